@@ -1,0 +1,421 @@
+Interface
+=========
+
+This page gives everything that can be seen at the ports and registers of
+``harmonic_analyzer``. You can verify the block from it alone. The
+algorithms behind the values are in :doc:`specification`.
+
+Ports
+-----
+
+Every port is driven at the top level by ``sg13g2_buf_4`` and loaded with
+20 fF. Budgets count from the mean clock arrival at the block's registers.
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - Core clock, 101.376 MHz (9.864 ns)
+   * - ``clk_acq``
+     - in
+     - Acquisition clock, 98.304 MHz (10.172 ns), asynchronous to ``clk_core``
+   * - ``clk_axi``
+     - in
+     - Register clock, 50.688 MHz, ``clk_core`` divided by two outside the
+       block, rising edges aligned with ``clk_core``
+   * - ``scan_clk``
+     - in
+     - Test clock, 25 MHz, asynchronous
+   * - ``rst_core_n``, ``rst_acq_n``, ``rst_axi_n``
+     - in
+     - Active-low reset of each domain, asserted asynchronously, released
+       through a two-stage synchronizer in the domain
+   * - ``test_mode``
+     - in
+     - Low in functional operation. High in shift and capture
+   * - ``scan_en``
+     - in
+     - Shift enable, meaningful only with ``test_mode`` high
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - Scan chain inputs and outputs, on ``scan_clk`` during shift
+
+.. list-table:: Data ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Budget
+     - Description
+   * - ``smp_valid``
+     - in
+     - ``clk_acq``
+     - 4.6 ns input
+     - A sample is offered
+   * - ``smp_channel[2:0]``
+     - in
+     - ``clk_acq``
+     - 4.6 ns input
+     - Channel 0 to 3 are voltages V1 to V4, 4 to 7 the currents I1 to I4
+   * - ``smp_data[23:0]``
+     - in
+     - ``clk_acq``
+     - 4.6 ns input
+     - Two's complement sample
+   * - ``smp_ready``
+     - out
+     - ``clk_acq``
+     - 4.6 ns output
+     - The block takes the sample in a cycle where ``smp_valid`` and
+       ``smp_ready`` are both high
+   * - ``wave_in[159:0]``
+     - in
+     - ``clk_acq``
+     - 5.1 ns input
+     - Disturbance recorder waveform bus, passed through
+   * - ``wave_out[159:0]``
+     - out
+     - ``clk_acq``
+     - 4.6 ns output
+     - ``wave_in`` delayed by exactly two ``clk_acq`` cycles
+   * - ``rec_valid``
+     - out
+     - ``clk_core``
+     - 4.1 ns output
+     - A record is offered
+   * - ``rec_data[63:0]``
+     - out
+     - ``clk_core``
+     - 4.1 ns output
+     - Record, see `Records`_
+   * - ``rec_last``
+     - out
+     - ``clk_core``
+     - 4.1 ns output
+     - High with the last record of a window
+   * - ``rec_ready``
+     - in
+     - ``clk_core``
+     - 4.1 ns input
+     - The receiver takes the record in a cycle where ``rec_valid`` and
+       ``rec_ready`` are both high
+   * - ``axi_*``
+     - both
+     - ``clk_axi``
+     - 8.1 ns input and output
+     - AXI4-Lite slave, see `Register access`_
+
+The AXI4-Lite port has the usual channel signals: ``axi_awvalid``,
+``axi_awready``, ``axi_awaddr[11:0]``, ``axi_awprot[2:0]``, ``axi_wvalid``,
+``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``,
+``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``,
+``axi_araddr[11:0]``, ``axi_arprot[2:0]``, ``axi_rvalid``, ``axi_rready``,
+``axi_rdata[31:0]`` and ``axi_rresp[1:0]``. The protection bits are ignored.
+
+Sample input
+------------
+
+The stream is an ordinary valid/ready stream. ``smp_valid``, ``smp_channel``
+and ``smp_data`` must stay stable while ``smp_valid`` is high and
+``smp_ready`` is low. The source sends the eight channels of one sample
+instant in the order 0 to 7, then the next instant. The block does not check
+this order beyond the rules below.
+
+* After ``rst_acq_n`` or ``rst_core_n`` is released, the block takes and
+  discards every sample until the first sample of channel 0. Acquisition
+  restarts with that sample.
+* ``smp_ready`` is low while either ``clk_acq`` or ``clk_core`` logic is in
+  reset, and until both are out of reset and the sample FIFO has been cleared.
+* With the interpolators in use, ``smp_ready`` is low while the interpolator
+  engine computes a round (128 cycles) and while the history memory is busy.
+  A sample can then wait up to 130 ``clk_acq`` cycles.
+* In bypass, one sample is taken in every cycle while the FIFO and the ring
+  have space.
+* Samples are not taken while the coefficient table is not marked valid
+  (interpolators in use) and ``ENABLE`` is clear. The FIFO then stays empty.
+
+Waveform bus
+------------
+
+``wave_out`` equals ``wave_in`` two ``clk_acq`` cycles earlier. The two
+register stages have no reset and no enable, so the bus passes data during
+every reset. In capture mode the stages capture like every other register.
+Bit ``i`` of ``wave_in`` enters on the west edge and bit ``i`` of
+``wave_out`` leaves on the east edge at the same height, with bit 0
+southmost. The pin order is in :doc:`integration`.
+
+Records
+-------
+
+Each window of 1,536 resampled samples per channel gives 1,208 records, 302
+for each voltage/current pair, in pair order 0 to 3. Within a pair, for
+order h from 0 to 50, the records are:
+
+#. harmonic subgroup of the voltage, order h
+#. harmonic subgroup of the current, order h
+#. active power, order h (h of 1 and more)
+#. reactive power, order h (h of 1 and more)
+#. interharmonic subgroup of the voltage, order h (h of 49 and less)
+#. interharmonic subgroup of the current, order h (h of 49 and less)
+
+.. list-table:: Record fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - type
+     - 0 harmonic subgroup, 1 interharmonic subgroup, 2 active power,
+       3 reactive power
+   * - 61:59
+     - channel
+     - Channel 0 to 7 for subgroups, pair 0 to 3 for power
+   * - 58:53
+     - order
+     - 0 to 50
+   * - 52:42
+     - window
+     - Window count, modulo 2,048
+   * - 41
+     - report
+     - The window is a reported 200 ms value (every twelfth clean window)
+   * - 40
+     - invalid
+     - The window is not clean, see `Windows`_
+   * - 39
+     - system
+     - 0 for 50 Hz, 1 for 60 Hz, from the window's own configuration
+   * - 38:32
+     - reserved
+     - 0
+   * - 31:0
+     - value
+     - Unsigned for subgroups, two's complement for power
+
+The value scales are given in :doc:`specification`. ``rec_last`` is high
+with the last record of pair 3. The stream holds ``rec_valid`` and the record
+stable until ``rec_ready`` is high. Back-pressure stalls the post-processor
+and, if it lasts, the FFT and the ring. Records are never dropped.
+
+Windows
+-------
+
+A window is closed when every channel has advanced 128 samples since the
+previous one and at least 1,536 samples have been taken since acquisition
+started. Window counts start at 0 after a reset of ``clk_core`` and step by
+one for each window.
+
+A window is clean when all of its samples carry the same configuration
+number and the lock bit. The configuration number changes when ``BYPASS`` or
+``SYSTEM_60HZ`` takes a new value, after a reset of ``clk_acq``, and when the
+frequency-locked loop loses lock. In bypass the lock bit is always set. Every
+record of a window that is not clean has the invalid bit set. The count of
+twelve for the 200 ms value restarts at the first clean window after a
+window that was not clean, and that window is the first of twelve: its
+twelfth clean window, counted from it, carries the report bit.
+
+Register access
+---------------
+
+Addresses are byte addresses. Every register is 32 bits wide and word
+aligned. ``axi_wstrb`` is honoured for registers and ignored for the tables,
+which are always written whole. An address outside the map returns SLVERR
+and writes nothing. The slave handles one transaction at a time, and a read
+and a write that arrive in the same cycle are taken write first.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4841_0100
+     - Block identifier and version
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x0000_0000
+     - Bit 0 ``ENABLE``, bit 1 ``BYPASS``, bit 2 ``SYSTEM_60HZ``,
+       bits 5:4 ``FLL_CHANNEL``
+   * - 0x008
+     - ``TABLES``
+     - RW
+     - 0x0000_0000
+     - Bit 0 ``COEFFICIENTS_VALID``, bit 1 ``TWIDDLES_VALID``
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0x0000_0000
+     - Bit 0 ``ACQ_READY``, bit 1 ``CORE_READY``, bit 2 ``LOCKED``,
+       bit 3 ``FFT_BUSY``, bits 7:4 configuration number and lock seen by
+       the last window
+   * - 0x010
+     - ``FLL_STEP``
+     - RO
+     - 0
+     - Resampling step, unsigned Q4.20
+   * - 0x014
+     - ``FLL_PERIOD``
+     - RO
+     - 0
+     - Last measured count of samples in 10 (50 Hz) or 12 (60 Hz)
+       fundamental cycles
+   * - 0x018
+     - ``WINDOWS``
+     - RO
+     - 0
+     - Windows closed since the reset of ``clk_core``
+   * - 0x01C
+     - ``TRANSFORM_CYCLES``
+     - RO
+     - 0
+     - Bits 15:0 cycles of the last transform, bits 31:16 the largest since
+       the reset of ``clk_core``
+   * - 0x020
+     - ``WRITEBACK_CYCLES``
+     - RO
+     - 0
+     - Bits 7:0 the largest distance in cycles from a working-store read to
+       the write-back of that word since the reset of ``clk_core``
+   * - 0x400 to 0x700
+     - twiddle table
+     - RW
+     - none
+     - Entry r at 0x400 + 4r, r from 0 to 192. Bits 15:0 cosine,
+       bits 31:16 sine, each Q1.15. Entries 193 to 255 are stored and unused
+   * - 0x800 to 0xFFC
+     - coefficient table
+     - RW
+     - none
+     - Entry i at 0x800 + 4i, i from 0 to 511, in bits 15:0 (Q1.15).
+       Bits 31:16 read as 0
+
+``CONTROL`` and ``TABLES`` belong to the ``clk_axi`` domain. ``STATUS``,
+``FLL_STEP``, ``FLL_PERIOD`` and ``WINDOWS`` are synchronized copies and
+always answer OKAY, with the values of the last cycles before a domain's
+reset while it is in reset.
+
+The acquisition side takes ``BYPASS``, ``SYSTEM_60HZ`` and ``FLL_CHANNEL`` at
+the start of the next interpolator round, or at the next sample in bypass,
+and the ring writer takes them with the first sample that carries the new
+configuration number. ``ENABLE`` low stops the sample input after the
+current sample and holds ``smp_ready`` low. Windows in progress then finish.
+
+Tables and engines
+------------------
+
+The interpolators run only while ``COEFFICIENTS_VALID`` is set, and the FFT
+starts a transform only while ``TWIDDLES_VALID`` is set. Software writes a
+table while its valid bit is clear, then sets the bit.
+
+.. list-table:: Requests that meet on one resource
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Table read or write while its valid bit is set
+     - SLVERR, nothing is written, the read data is 0
+   * - Twiddle table access while its valid bit is clear and a transform
+       started earlier is still running
+     - SLVERR. Clearing the bit stops new transforms only
+   * - Coefficient table access while its valid bit is clear
+     - Waits for the end of the interpolator round, then OKAY
+   * - Write and read of one register in the same cycle
+     - The write completes first, the read returns the new value
+   * - Write to a read-only register
+     - SLVERR, nothing changes
+   * - Write of ``TABLES`` while a table access is waiting
+     - Cannot happen. The slave takes one transaction at a time
+
+Resets
+------
+
+Each domain can be reset alone. While a domain's reset is low, and for the
+cycles its synchronizer takes afterwards, its logic is in reset.
+
+.. list-table:: Reset of one domain
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_acq_n``
+     - The sample input, loop, interpolators and FIFO write side restart.
+       The FIFO empties. The first sample after the reset carries the start
+       bit, so the ring writer restarts its windows: the next window closes
+       1,536 samples per channel later, no window mixes samples from before
+       and after the reset, and the count of twelve restarts
+   * - ``rst_core_n``
+     - The FIFO read side, ring, window count, FFT and post-processor
+       restart. Pending and partly sent records are lost, ``rec_valid``
+       falls with the reset and stays low until a window completes. The
+       acquisition side holds ``smp_ready`` low and clears the FIFO
+   * - ``rst_axi_n``
+     - ``CONTROL`` and ``TABLES`` return to 0, so the engines stop at the
+       end of their current round or transform. An AXI transaction in
+       progress is lost
+
+.. list-table:: SLVERR window of table accesses
+   :header-rows: 1
+
+   * - Table
+     - Domain
+     - SLVERR from
+     - SLVERR until
+   * - Coefficients
+     - ``clk_acq``
+     - the ``clk_axi`` edge after ``rst_acq_n`` falls, at the latest two
+       ``clk_axi`` cycles later
+     - three ``clk_axi`` cycles after the acquisition side reports ready,
+       which is two ``clk_acq`` cycles after ``rst_acq_n`` rises
+   * - Twiddles
+     - ``clk_core``
+     - the ``clk_axi`` edge after ``rst_core_n`` falls, at the latest two
+       ``clk_axi`` cycles later
+     - two ``clk_axi`` cycles after the core side leaves reset, which is
+       two ``clk_core`` cycles after ``rst_core_n`` rises
+
+A coefficient access that is waiting for the acquisition side when its ready
+status falls ends with SLVERR. The acquisition side acts only on a request
+that it sees after its own reset has ended, so a table word is written
+either completely before the reset or not at all. In the first cycle after
+each reset, every port is in its reset state: ``smp_ready``, ``rec_valid``,
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` are low.
+
+Test modes
+----------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - any
+     - functional clocks
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` on every register
+   * - ``capture``
+     - 1
+     - 0
+     - two functional-period pulses on ``clk_core`` and ``clk_acq``
+       registers, ``scan_clk`` on ``clk_axi`` registers
+
+With ``test_mode`` high the reset ports reach the registers directly, and the
+tester holds them high. There are 16 chains, listed in :doc:`integration`.

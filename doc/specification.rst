@@ -1,0 +1,446 @@
+Specification
+=============
+
+``harmonic_analyzer`` is the harmonic and interharmonic analyzer of the
+power-quality metering SoC. It takes 24-bit samples of four voltages and four
+currents, resamples them so that each window holds exactly 1,536 samples per
+channel, transforms each voltage/current pair as one complex 1,536-point
+sequence, and streams 64-bit records of harmonic and interharmonic subgroups
+and of the active and reactive power of each harmonic. The ports, registers
+and records are in :doc:`interface`. The floorplan and clocking are in
+:doc:`floorplan`.
+
+The block is one flat level in IHP SG13G2 with ten single-port SRAM macros.
+Every register is clocked by one of four clocks.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Source
+   * - ``clk_core``
+     - 101.376 MHz
+     - 9.864 ns
+     - system PLL, 2,112 times the 48 kS/s sample rate
+   * - ``clk_acq``
+     - 98.304 MHz
+     - 10.172 ns
+     - metrology PLL, asynchronous to ``clk_core``
+   * - ``clk_axi``
+     - 50.688 MHz
+     - 19.728 ns
+     - ``clk_core`` divided by two outside the block, edge-aligned
+   * - ``scan_clk``
+     - 25 MHz
+     - 40.000 ns
+     - test controller, asynchronous
+
+Data flow
+---------
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Memories
+   * - Sample input and bypass
+     - ``ha_sample_input``
+     - ``clk_acq``
+     -
+   * - Frequency-locked loop
+     - ``ha_fll``
+     - ``clk_acq``
+     -
+   * - Interpolator engine
+     - ``ha_interpolator``
+     - ``clk_acq``
+     - history 256x32, coefficients 512x16
+   * - Acquisition configuration
+     - ``ha_acq_config``
+     - ``clk_acq``
+     -
+   * - Sample FIFO
+     - ``ha_sample_fifo``
+     - both
+     -
+   * - Ring writer and window scheduler
+     - ``ha_ring_writer``, ``ha_window_scheduler``
+     - ``clk_core``
+     - ring, four 1024x64
+   * - FFT sequencer
+     - ``ha_fft_sequencer``
+     - ``clk_core``
+     -
+   * - FFT lanes
+     - ``ha_fft_lane``
+     - ``clk_core``
+     -
+   * - Bank crossbar and working store
+     - ``ha_bank_crossbar``
+     - ``clk_core``
+     - working store, three 512x64
+   * - Twiddle unit
+     - ``ha_twiddle_unit``
+     - ``clk_core``
+     - twiddles 256x32
+   * - Post-processor and record output
+     - ``ha_post_processor``, ``ha_record_output``
+     - ``clk_core``
+     -
+   * - AXI4-Lite slave and register file
+     - ``ha_axi_slave``, ``ha_register_file``
+     - ``clk_axi``
+     -
+   * - Waveform bus
+     - ``ha_wave_bus``
+     - ``clk_acq``
+     -
+   * - Clock controllers, clock gates, synchronizers
+     - ``ha_clock_controller``, ``ha_clock_mux``, ``ha_clock_gate``,
+       ``ha_sync``, ``ha_reset_sync``
+     - all
+     -
+
+Samples enter on the west edge. The sample input takes them, the loop
+measures the fundamental on one voltage channel, and the interpolator engine
+resamples all eight channels at the instants that the loop sets. The
+resampled 16-bit samples cross to ``clk_core`` through the sample FIFO and
+are stored in the ring. Every 128 samples per channel the window scheduler
+starts four transforms, one for each pair. The post-processor reads each
+finished transform from the working store and sends its records east.
+
+Sample input
+------------
+
+The sample input holds one sample. After a reset of ``clk_acq`` it discards
+samples up to the first one of channel 0. In bypass it rounds each sample to 16
+bits, ``out = saturate16((data + 128) >>> 8)``, and passes it to the FIFO with
+the current configuration number and the lock bit set.
+
+Frequency-locked loop
+---------------------
+
+The loop watches the accepted samples of channel ``FLL_CHANNEL``. A positive
+zero crossing is a sample that is 0 or more after a sample that is below 0.
+The loop counts the samples of that channel from one crossing to the
+crossing ``M`` crossings later, where ``M`` is 10 at 50 Hz and 12 at 60 Hz.
+That count ``P`` is ``FLL_PERIOD``. Each new ``P`` sets the step.
+
+* ``P`` is in range from 8,348 to 11,294 (42.5 Hz to 57.5 Hz at 50 Hz, 51 Hz
+  to 69 Hz at 60 Hz). An out-of-range count clears the lock and sets the
+  step to its nominal value.
+* An in-range count sets ``step = floor(P * 2^11 / 3)``, which is ``P / 1536``
+  in unsigned Q4.20 (nominal 6.25, ``P`` = 9,600).
+* The loop is locked after two consecutive in-range counts that differ by at
+  most 8. It loses lock on an out-of-range count or on a count that differs
+  from the one before by more than 8.
+* After reset the step is nominal, the loop is unlocked, and the first
+  crossing starts the first count.
+
+A change of ``SYSTEM_60HZ`` or ``BYPASS`` restarts the loop: it is unlocked,
+its step is nominal, and it counts from the next crossing. A loss of lock
+steps the configuration number. The interpolator takes a new
+step only at the start of a round, so that all eight channels of a round are
+resampled at one instant.
+
+Interpolator engine
+-------------------
+
+One phase accumulator ``A`` serves all eight channels. It has an integer part
+``I`` (the index of a sample of each channel, counted from the restart) and a
+20-bit fraction ``F``. Each channel keeps its last 32 samples in the history
+memory at address ``channel * 32 + (index mod 32)``, 24 bits in bits 23:0.
+
+A round computes, for each channel c from 0 to 7 in turn,
+
+``acc = sum over i of h[phase * 16 + i] * x_c[I - i]``, i from 0 to 15,
+
+where ``phase = F[19:15]`` and ``h`` is the coefficient table, and sends
+``y = saturate16((acc + 2^22) >>> 23)``. Products are exact (24 by 16 bits)
+and ``acc`` is exact. A round starts when every channel has sample ``I``, that
+is when all eight channels have delivered ``I + 1`` samples since the restart,
+and it takes 128 cycles, one memory read of each kind per cycle. The first
+round after a restart has ``A = 15.0``. After each round ``A`` grows by the
+step, and a step that the loop sets during a round is used from the next
+round on. Samples that arrive during a round wait in the sample input.
+Between rounds, each waiting sample is written to the history memory in one
+cycle. In bypass nothing is written to the history. A change of ``BYPASS``
+restarts the engine: sample indices count from the first sample after the
+change and ``A`` is 15.0 again. A change of ``SYSTEM_60HZ`` or
+``FLL_CHANNEL`` takes effect at the start of the next round, or at the next
+sample in bypass, and does not restart the engine. The configuration that a
+round uses is the one in force when the round starts, and the bench's rule
+(the control word of the segment that holds sample ``I``) gives the same
+result because the bench lets every round that needs only older samples
+finish before it writes ``CONTROL``. The first output sample of channel 0 after a restart carries the start
+bit.
+
+The coefficient table is loaded by software (512 entries, Q1.15) and
+``tests/cases`` holds the table that the reference model generates: a
+windowed-sinc low-pass with its cut-off at the resampled Nyquist frequency,
+phase ``p`` giving the fractional delay ``p / 32``.
+
+Sample FIFO
+-----------
+
+The sample FIFO is a Gray-pointer asynchronous FIFO of 16 entries of 23 bits:
+sample (16), channel (3), start bit (1), configuration number (2) and lock
+bit (1). Both pointers are reset when either domain is reset: each side
+resets its pointer from its own reset and from a synchronized copy of the
+other side's reset. The write side reports ready only when both sides are
+out of reset (``write_online``), and the read side shows empty until then.
+
+The acquisition side writes the FIFO through one output stage. After a reset
+of ``clk_acq``, and whenever ``write_online`` rises, that stage discards
+output samples up to the next one of channel 0 and sets the start bit on
+that sample. So a reset of either domain alone never pairs a voltage with a
+current of another instant.
+
+Ring writer and window scheduler
+--------------------------------
+
+The ring writer stores sample n of channel c in ring bank ``c mod 4``, word
+``(n / 2) mod 1024``. A ring word holds two complex points, V + jI, of pair
+``c mod 4``: bits 15:0 are the voltage of sample 2k, 31:16 its current,
+47:32 the voltage of sample 2k + 1 and 63:48 its current. Each write sets 16
+bits with the bit mask. A sample with the start bit resets all eight sample
+counts to 0 before it is stored, so that channel p and channel p + 4 hold the
+same instants, and restarts the windows: the first window after it closes
+when 1,536 samples per channel have been stored, and it counts as the first
+after a window that was not clean.
+
+A window closes when all eight counts have reached a multiple of 128 and at
+least 1,536 samples have been stored since the start. The window's first
+sample is 1,536 samples back. For each hop of 128 samples the ring writer
+keeps the configuration number of its first sample, whether all its samples
+had that number, and whether all had the lock bit. A window is clean when its
+twelve hops all carry one number, no hop is mixed and every hop is locked.
+
+The ring writer does not accept a sample that would overwrite a sample of a
+window whose radix-3 pass has not read it yet, and it does not accept the
+sample that completes a window while another closed window is still waiting
+for the FFT. So at most one window waits. A ring write has priority over a
+read of the same bank by the radix-3 pass.
+
+FFT
+---
+
+A transform of N = 1,536 = 3 x 512 points is decimation in frequency in six
+passes: one radix-3 pass, four radix-2² passes and one radix-2 pass
+(*The Design of FFT Processor for Real-time Power Quality Analysis System*,
+section 3, for the radix-2² split; *New Parallel MDC FFT Processor for Low
+Computation Complexity*, section III, for the shift-and-add constant
+multipliers). Point p of the sequence is ``z[p] = V[p] + j I[p]``, with 16-bit
+real and imaginary parts.
+
+Storage
+~~~~~~~
+
+Point p is stored in word ``w = p >> 1`` (bits 31:0 for an even p, 63:32 for
+an odd p, real part in the lower half). Word w lies in bank ``w mod 3`` at
+address ``slot * 256 + w / 3``. Every pass works in place, so a word keeps its
+bank and address. After the last pass, position ``p = 512 m + q`` (q from 0 to
+511) holds bin ``k = 3 * bitreverse9(q) + m``.
+
+Twiddles
+~~~~~~~~
+
+``W^e`` is ``exp(-j 2 pi e / 1536)``. The twiddle memory holds entries r from
+0 to 192 with ``C[r] = min(32767, round(32768 cos(2 pi r / 1536)))`` and
+``S[r] = round(32768 sin(2 pi r / 1536))``. For an exponent e, reduced modulo
+1,536, let ``o = e / 192`` and ``r = e mod 192``, and ``r' = 192 - r``. The
+twiddle unit returns ``(wr, wi) = (cos, -sin)`` with
+
+.. list-table::
+   :header-rows: 1
+
+   * - o
+     - cos
+     - sin
+   * - 0
+     - C[r]
+     - S[r]
+   * - 1
+     - S[r']
+     - C[r']
+   * - 2
+     - -S[r]
+     - C[r]
+   * - 3
+     - -C[r']
+     - S[r']
+   * - 4
+     - -C[r]
+     - -S[r]
+   * - 5
+     - -S[r']
+     - -C[r']
+   * - 6
+     - S[r]
+     - -C[r]
+   * - 7
+     - C[r']
+     - -S[r']
+
+Twiddled output
+~~~~~~~~~~~~~~~
+
+A butterfly output y (18-bit real and imaginary parts) that takes twiddle
+``W^e`` becomes ``Y = saturate16((y * W + 2^16) >>> 17)``, each part of the
+complex product exact before rounding. An exponent of 0 takes no
+multiplication: ``Y = saturate16((y + 2) >>> 2)``. Both forms include the
+pass's scaling by 1/4. ``saturate16`` limits to -32,768 and 32,767.
+
+Radix-3 pass
+~~~~~~~~~~~~
+
+For n from 0 to 511, with ``x0, x1, x2`` the points n, n + 512 and n + 1024:
+
+* ``s = x1 + x2``, ``d = x1 - x2``
+* ``X0 = x0 + s``, ``t = x0 - (s >>> 1)``
+* ``c = (d * 28378 + 2^14) >>> 15`` on each part (the square root of 3 over
+  2, a shift-and-add constant multiplier), ``u = -j c``, that is
+  ``(c.im, -c.re)``
+* ``X1 = t + u``, ``X2 = t - u``
+
+Point n takes ``X0`` with exponent 0, point n + 512 takes ``X1`` with
+exponent n, and point n + 1024 takes ``X2`` with exponent 2n. The pass reads
+the window from the ring directly, sample ``base + p`` for point p, where the
+window base is even.
+
+Radix-2² passes
+~~~~~~~~~~~~~~~
+
+Pass k (k from 1 to 4) works on groups of span ``L = 512 / 4^(k-1)``
+(512, 128, 32, 8). For n from 0 to ``L/4 - 1`` in each group, with ``x0`` to
+``x3`` the points at group offset n, n + L/4, n + L/2 and n + 3L/4:
+
+* ``a0 = x0 + x2``, ``a1 = x1 + x3``, ``a2 = x0 - x2``,
+  ``a3 = -j (x1 - x3)``
+* ``y0 = a0 + a1``, ``y1 = a0 - a1``, ``y2 = a2 + a3``, ``y3 = a2 - a3``
+
+Offset n takes ``y0`` with exponent 0, n + L/4 takes ``y1`` with exponent
+``2 n * 1536 / L``, n + L/2 takes ``y2`` with exponent ``n * 1536 / L``, and
+n + 3L/4 takes ``y3`` with exponent ``3 n * 1536 / L``.
+
+Radix-2 pass
+~~~~~~~~~~~~
+
+For each even p, ``Y0 = saturate16((x0 + x1 + 1) >>> 1)`` and
+``Y1 = saturate16((x0 - x1 + 1) >>> 1)`` with ``x0, x1`` the points p and
+p + 1.
+
+The transform therefore gives ``DFT(z) / 2048`` with rounding. Against a
+double-precision DFT of the same input, divided by 2,048, the error of every
+bin stays within the bound that the reference model measures and
+:doc:`verification` states.
+
+Schedule
+~~~~~~~~
+
+The radix-3 pass runs on lane 0 alone: one gather every four cycles reads
+the three ring words that hold points n and n + 1, n + 512 and n + 513, and
+n + 1024 and n + 1025 (two butterflies, n even), takes four twiddles (``W^n``, ``W^2n``, ``W^(n+1)``,
+``W^(2n+2)``), and writes three working-store words, which lie in three
+different banks. It takes 1,024 cycles plus one cycle for each ring write to
+the same bank.
+
+In passes 1 to 5 each lane handles one gather of four words in each period
+of eight cycles. A gather of pass k holds the four words whose word indices
+differ only in digit k of the base-4 form of the point index (bits 8:7 for
+pass 1 down to 2:1 for pass 4, and the same four words as pass 4 in pass 5),
+so it holds two butterflies, one of even and one of odd points. Lane 0 reads
+its words at cycles 0 to 3 of the period and writes them back, in the same
+order, at cycles 11 to 14. Lane 1 does the same four cycles later. Every
+word is thus written back eleven cycles after its read, the gather included.
+
+Because ``4 mod 3 = 1``, the four words of a gather lie in banks ``s``,
+``s + 1``, ``s + 2`` and ``s`` (modulo 3), where s is the bank of the first.
+The lanes never meet on a bank when s steps by one from each period to the
+next on both lanes and lane 1's s is lane 0's plus two. The sequencer orders
+the gathers so:
+
+* Pass 1: for m from 0 to 63, lane 0 takes group 1 and lane 1 group 0, at
+  butterfly pair m. Then for m from 0 to 31, both take group 2, lane 0 at
+  pair m and lane 1 at pair m + 32.
+* Passes 2 to 5, with G groups (12, 48, 192, 192) and ``h = G / 2``: for i
+  from 0 to h - 1 and each pair m, lane 0 takes group i and lane 1 group
+  ``h + (i + h - 1) mod h``.
+
+Groups are numbered by their first point divided by L, and butterfly pair m
+holds the butterflies at offsets ``2m`` and ``2m + 1``. Each lane has two
+complex twiddle multipliers, one for each butterfly, and both lanes use the
+same six twiddles in each period (same offsets, other groups), so the twiddle
+memory is read six times in eight cycles. In the second half of pass 1, lane
+1's twiddles are lane 0's rotated: ``W^(e + 128 j)`` for output j is lane 0's
+``W^e`` times ``W_8^j``. The rotation by ``W_8^2`` is ``(wi, -wr)``, and the
+rotations by ``W_8`` and ``W_8^3`` are
+
+* ``W_8``: ``(r(wr + wi), r(wi - wr))``
+* ``W_8^3``: ``(r(wi - wr), r(-wr - wi))``
+
+with ``r(v) = (v * 23170 + 2^14) >>> 15``, a shift-and-add constant
+multiplier, saturated to 16 bits.
+
+The sequencer drains the lanes between passes, so no read ever meets a
+pending write. A pass takes 768 cycles and 15 cycles of drain, and a
+transform about 1,024 + 5 x 783 = 4,939 cycles. One bank is free in every
+cycle, and the post-processor's unload uses it.
+
+The working store holds two transforms, one in slot 0 and one in slot 1. A
+transform starts only when a slot is free. The post-processor frees a slot
+when it has read all that it needs.
+
+Post-processor
+--------------
+
+For each bin k it reads ``Z[k]`` and ``Z[N - k]`` (``Z[0]`` for k = 0), which
+lie in the words of positions for bins k and 768 - k, and forms twice the
+voltage and current spectra, each part 17 bits:
+
+* ``Vr = Zr[k] + Zr[N-k]``, ``Vi = Zi[k] - Zi[N-k]``
+* ``Ir = Zi[k] + Zi[N-k]``, ``Ii = Zr[N-k] - Zr[k]``
+
+The harmonic of order h lies in bin ``B h``, with B = 10 at 50 Hz and 12 at
+60 Hz.
+
+* Harmonic subgroup of order h: bins ``B h - 1`` to ``B h + 1`` (0 and 1 for
+  order 0). Value: the sum of ``Vr^2 + Vi^2`` (or the current's) over those
+  bins, shifted right by 5, unsigned 32 bits.
+* Interharmonic subgroup of order h: bins ``B h + 2`` to ``B h + B - 2``,
+  summed and shifted alike.
+* Active power of order h: ``(Vr Ir + Vi Ii) >>> 3`` at bin ``B h``, signed
+  32 bits. Reactive power: ``(Vi Ir - Vr Ii) >>> 3``.
+
+The post-processor has one pipelined multiplier pair, and it takes the
+window's system (50 or 60 Hz) from the window's own configuration.
+
+Acquisition configuration
+-------------------------
+
+``ha_acq_config`` holds the ``clk_acq`` copy of ``BYPASS``, ``SYSTEM_60HZ``
+and ``FLL_CHANNEL`` and the 2-bit configuration number, which starts at 0
+after reset and steps by one on each change of ``BYPASS`` or
+``SYSTEM_60HZ`` and on each loss of lock while the interpolators are in use.
+A reset of ``clk_acq`` sets it to 0. The first sample after a reset of either
+domain carries the start bit, and the ring writer then restarts its windows,
+so that no window mixes samples from before and after a reset, and the count
+of twelve for the 200 ms value restarts.
+
+Resets and clocking
+-------------------
+
+Each domain's reset is asserted asynchronously and released by
+``ha_reset_sync`` (two stages). With ``test_mode`` high the domain's reset is
+taken from its port. ``ha_clock_controller`` at the roots of ``clk_core`` and
+``clk_acq`` passes the functional clock with ``test_mode`` low, switches
+glitch-free to ``scan_clk`` when ``test_mode`` and ``scan_en`` are high, and
+after ``scan_en`` falls gives exactly two pulses at the functional period,
+then holds the clock low until ``scan_en`` rises. ``ha_clock_mux`` selects
+``scan_clk`` for ``clk_axi`` registers under ``test_mode``. Clock gates are
+``ha_clock_gate`` around ``sg13g2_slgcp_1``, with the test enable from
+``scan_en``.

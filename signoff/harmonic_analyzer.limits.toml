@@ -1,0 +1,86 @@
+# Harmonic analyzer limits, from the requirements
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Planned size is about 32,000 cells; the ceiling is twice that
+cells = 64000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Clocks
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func", "shift", "capture"]
+period_ns = 9.864
+uncertainty_ns = [0.05, 0.296]
+
+[[timing.clock]]
+name = ["clk_acq"]
+modes = ["func", "shift", "capture"]
+period_ns = 10.172
+uncertainty_ns = [0.05, 0.305]
+
+[[timing.clock]]
+name = ["clk_axi"]
+modes = ["func", "shift", "capture"]
+period_ns = 19.728
+uncertainty_ns = [0.05, 0.592]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift", "capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# Functional port budgets
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["wave_in*"]
+modes = ["func"]
+input_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = ["wave_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["rec_*"]
+modes = ["func"]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 8.1]
+output_ns = [0.0, 8.1]
+
+# Drive and load at the top level
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Throughput and latency, from the testbench's FIGURE lines
+[[goal]]
+figure = "bench_max_transform_cycles"
+max = 6000
+
+[[goal]]
+figure = "bench_max_record_latency_ns"
+max = 1000000
+
+[[goal]]
+figure = "bench_max_writeback_cycles"
+max = 11

@@ -1,0 +1,18 @@
+// Clock gate model for RTL simulation
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+
+  reg enable_latched;
+
+  // Open the latch while the clock is low
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable_latched <= GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

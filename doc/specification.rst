@@ -136,7 +136,8 @@ That count ``P`` is ``FLL_PERIOD``. Each new ``P`` sets the step.
 * An in-range count sets ``step = floor(P * 2^11 / 3)``, which is ``P / 1536``
   in unsigned Q4.20 (nominal 6.25, ``P`` = 9,600).
 * The loop is locked after two consecutive in-range counts that differ by at
-  most 8. It loses lock on an out-of-range count or on a count that differs
+  most 8. Counts follow each other, the crossing that ends one starting the
+  next. It loses lock on an out-of-range count or on a count that differs
   from the one before by more than 8.
 * After reset the step is nominal, the loop is unlocked, and the first
   crossing starts the first count.
@@ -335,9 +336,8 @@ For each even p, ``Y0 = saturate16((x0 + x1 + 1) >>> 1)`` and
 p + 1.
 
 The transform therefore gives ``DFT(z) / 2048`` with rounding. Against a
-double-precision DFT of the same input, divided by 2,048, the error of every
-bin stays within the bound that the reference model measures and
-:doc:`verification` states.
+double-precision DFT of the same input, divided by 2,048, every part of every
+bin is within 2 LSB.
 
 Schedule
 ~~~~~~~~
@@ -376,8 +376,10 @@ holds the butterflies at offsets ``2m`` and ``2m + 1``. Each lane has two
 complex twiddle multipliers, one for each butterfly, and both lanes use the
 same six twiddles in each period (same offsets, other groups), so the twiddle
 memory is read six times in eight cycles. In the second half of pass 1, lane
-1's twiddles are lane 0's rotated: ``W^(e + 128 j)`` for output j is lane 0's
-``W^e`` times ``W_8^j``. The rotation by ``W_8^2`` is ``(wi, -wr)``, and the
+1 works at offsets 64 higher than lane 0, so its exponents are lane 0's plus
+192 j, with j = 1 for the output at n + L/2, 2 for n + L/4 and 3 for
+n + 3L/4. Its twiddles are lane 0's ``W^e`` rotated by ``W_8^j``, always
+through the multiplier, even where lane 0's exponent is 0. The rotation by ``W_8^2`` is ``(wi, -wr)``, and the
 rotations by ``W_8`` and ``W_8^3`` are
 
 * ``W_8``: ``(r(wr + wi), r(wi - wr))``
@@ -398,8 +400,7 @@ when it has read all that it needs.
 Post-processor
 --------------
 
-For each bin k it reads ``Z[k]`` and ``Z[N - k]`` (``Z[0]`` for k = 0), which
-lie in the words of positions for bins k and 768 - k, and forms twice the
+For each bin k it reads ``Z[k]`` and ``Z[(N - k) mod N]``, and forms twice the
 voltage and current spectra, each part 17 bits:
 
 * ``Vr = Zr[k] + Zr[N-k]``, ``Vi = Zi[k] - Zi[N-k]``

@@ -120,7 +120,9 @@ Reference model
 
 ``model/ha_model.py`` repeats the block's arithmetic bit for bit: the loop,
 the interpolators, the FFT with its scaling, the post-processor and the
-record format. ``model/make_cases.py`` writes the tables and, for each run
+record format. Against a double-precision DFT divided by 2,048, every part of
+every bin of its FFT is within 2 LSB (``model/error_bound.py`` measures 1.85
+at most over 6,400 random full-scale transforms). ``model/make_cases.py`` writes the tables and, for each run
 that compares records, ``tests/cases/RUN.records.hex`` with one 64-bit record
 a line and ``tests/cases/RUN.windows.hex`` with, for each window, the index of
 the input sample instant whose channel 7 sample completes it. The bench

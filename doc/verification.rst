@@ -111,7 +111,7 @@ figures, which the bench reads over AXI4-Lite.
   is written back at most 11 cycles after its read (``FIGURE
   writeback_cycles``).
 * At most one twiddle memory read in each cycle.
-* Channels p and p + 4 have equal counts at every window start.
+* Channels p and p + 4 have equal counts at every window close.
 * All eight channels of a round use the same phase.
 * No control output is unknown after reset.
 

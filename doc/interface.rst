@@ -264,7 +264,7 @@ and a write that arrive in the same cycle are taken write first.
      - ``FLL_STEP``
      - RO
      - 0
-     - Resampling step, unsigned Q4.20
+     - Resampling step, unsigned Q4.20 (0x0064_0000, nominal 6.25, until the first snapshot after a reset of either domain)
    * - 0x014
      - ``FLL_PERIOD``
      - RO

@@ -1,0 +1,553 @@
+# Layout check
+source flow/settings.tcl
+
+set floorplan_def $build_dir/2_scan.def
+set placed_def [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : "$build_dir/4_place.def"}]
+set passed 0
+set failed 0
+
+# Count and print one item
+proc check {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    incr ::passed
+    puts "layout check: pass: [uplevel 1 [list subst $message]]"
+  } else {
+    incr ::failed
+    puts "layout check: FAIL: [uplevel 1 [list subst $message]]"
+  }
+}
+
+# Print the totals and exit
+proc finish {} {
+  puts "layout_check: $::passed passed, $::failed failed"
+  exit [expr {$::failed > 0 || $::passed == 0}]
+}
+
+# Check the inputs
+foreach file [list $floorplan_def $placed_def] {
+  if {![file exists $file]} {
+    puts "layout check: FAIL: $file is missing"
+    incr failed
+    finish
+  }
+}
+
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc master_area {master} {
+  expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+# Read the placed layout
+read_views
+read_def $placed_def
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [$db getTech]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set die_x1 [microns [$die xMax]]
+set die_y1 [microns [$die yMax]]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+
+# Check the floorplan utilization
+# The scan netlist's components are read as text, as one session holds one design.
+set file [open $floorplan_def]
+set inside 0
+set floorplan_area 0.0
+while {[gets $file line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} {
+    set inside 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    break
+  } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+    set floorplan_area [expr {$floorplan_area + [master_area [$db findMaster $name]]}]
+  }
+}
+close $file
+set utilization [expr {100 * $floorplan_area / $core_area}]
+set target [expr {100 * $target_utilization}]
+check {abs($utilization - $target) <= 1.0} {utilization at the floorplan [format %.2f $utilization]% against $target%}
+# Check the outline
+set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
+check {abs($aspect - $aspect_ratio) < 0.005} {core aspect ratio [format %.3f $aspect]}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set placed_area [expr {$placed_area + [master_area [$inst getMaster]]}]
+}
+puts [format "layout check: placed utilization %.2f%%, %d instances" [expr {100 * $placed_area / $core_area}] [llength [$block getInsts]]]
+
+# Check the routing layers
+set top_level [[$tech findLayer Metal5] getRoutingLevel]
+foreach name [list $signal_layer_bottom $signal_layer_top $clock_layer_bottom $clock_layer_top] {
+  set layer [$tech findLayer $name]
+  check {$layer ne "NULL" && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $top_level} \
+    {routing layer $name within Metal1 to Metal5}
+}
+
+# Find the memories
+proc memories {master unit} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match "$unit\[./\]*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set tolerance 0.5
+proc box {inst} {
+  set bbox [$inst getBBox]
+  list [microns [$bbox xMin]] [microns [$bbox yMin]] [microns [$bbox xMax]] [microns [$bbox yMax]]
+}
+proc touches {inst edge} {
+  global core_x0 core_y0 core_x1 core_y1 tolerance
+  lassign [box $inst] x0 y0 x1 y1
+  switch $edge {
+    north {expr {abs($y1 - $core_y1) < $tolerance}}
+    south {expr {abs($y0 - $core_y0) < $tolerance}}
+    west {expr {abs($x0 - $core_x0) < $tolerance}}
+    east {expr {abs($x1 - $core_x1) < $tolerance}}
+  }
+}
+proc short_name {inst} {
+  regsub -all {\\} [$inst getName] {}
+}
+
+set history [memories $history_master u_acquisition]
+set coefficients [memories $coefficient_master u_acquisition]
+set ring [memories $ring_master u_ring]
+set store [memories $store_master u_fft]
+set twiddles [memories $twiddle_master u_fft]
+set memories_found [expr {[llength $history] == 1 && [llength $coefficients] == 1 && [llength $ring] == 4
+  && [llength $store] == 3 && [llength $twiddles] == 1}]
+check {$memories_found} {ten memories found by master and unit}
+if {!$memories_found} {
+  finish
+}
+
+check {[touches $history north] && [touches $history west] && [$history getOrient] eq "R0"} \
+  {history memory in the north-west corner, R0}
+check {[touches $coefficients south] && [touches $coefficients west] && [$coefficients getOrient] eq "MX"} \
+  {coefficient memory in the south-west corner, MX}
+
+# Check the ring banks
+set north_ring {}
+set south_ring {}
+foreach inst $ring {
+  if {[touches $inst north] && [$inst getOrient] eq "R0"} {
+    lappend north_ring $inst
+  } elseif {[touches $inst south] && [$inst getOrient] eq "MX"} {
+    lappend south_ring $inst
+  }
+}
+check {[llength $north_ring] == 2 && [llength $south_ring] == 2} {ring banks two north in R0 and two south in MX}
+foreach edge {north south} {
+  set banks [lsort -real -index 0 [lmap inst [set ${edge}_ring] {concat [box $inst] $inst}]]
+  if {[llength $banks] != 2} {
+    continue
+  }
+  set gap_x0 [lindex $banks 0 2]
+  set gap_x1 [lindex $banks 1 0]
+  set ${edge}_gap [list $gap_x0 $gap_x1]
+  check {abs(($gap_x1 - $gap_x0) - $bank_gap) < $tolerance} \
+    {gap between the $edge ring banks [format %.2f [expr {$gap_x1 - $gap_x0}]] um}
+  check {$gap_x0 > [lindex [box $history] 2] && $gap_x0 > [lindex [box $coefficients] 2]} \
+    {$edge ring banks east of the interpolator memories}
+}
+
+# Check the working-store banks
+set south_store {}
+set north_store {}
+set inside_store {}
+foreach inst $store {
+  if {[touches $inst south]} {
+    lappend south_store $inst
+  } elseif {[touches $inst north]} {
+    lappend north_store $inst
+  } else {
+    lappend inside_store $inst
+  }
+}
+check {[llength $south_store] == 1 && [touches [lindex $south_store 0] east]
+  && [[lindex $south_store 0] getOrient] eq "MX"} {working-store bank in the south-east corner, MX}
+check {([llength $north_store] == 1 && [llength $inside_store] == 1) || ([llength $north_store] == 0 && [llength $inside_store] == 2)} \
+  {working-store banks [llength $north_store] north and [llength $inside_store] inside}
+foreach inst $north_store {
+  check {[touches $inst east] && [$inst getOrient] eq "R0"} {north working-store bank at the east end, R0}
+}
+set ring_bottom [expr {$core_y1 - [microns [[[lindex $ring 0] getMaster] getHeight]]}]
+set inside_bottom $core_y1
+set inside_east 0
+foreach inst $inside_store {
+  lassign [box $inst] x0 y0 x1 y1
+  set inside_bottom [expr {min($inside_bottom, $y0)}]
+  incr inside_east [touches $inst east]
+  check {[$inst getOrient] eq "MX" && $y1 < $ring_bottom - $macro_halo_y} \
+    {inside working-store bank [short_name $inst] below the lane channel, MX}
+}
+check {$inside_east == 1} {one inside working-store bank at the east edge}
+
+# Check the twiddle memory
+lassign [box $twiddles] x0 y0 x1 y1
+check {[$twiddles getOrient] eq "R0" && [touches $twiddles east] && $y0 > $inside_bottom} {twiddle memory in the lane channel, R0}
+
+# Check grid, core, halos and overlaps
+set memories [concat $history $coefficients $ring $store $twiddles]
+foreach inst $memories {
+  lassign [$inst getLocation] x y
+  lassign [box $inst] x0 y0 x1 y1
+  set name [short_name $inst]
+  check {$x % [$tech getManufacturingGrid] == 0 && $y % [$tech getManufacturingGrid] == 0} {$name on the manufacturing grid}
+  check {$x0 >= $core_x0 - $tolerance && $y0 >= $core_y0 - $tolerance && $x1 <= $core_x1 + $tolerance && $y1 <= $core_y1 + $tolerance} \
+    {$name inside the core}
+  set halo [$inst getHalo]
+  check {$halo ne "NULL" && [microns [$halo xMin]] >= $macro_halo_x && [microns [$halo yMin]] >= $macro_halo_y
+    && [microns [$halo xMax]] >= $macro_halo_x && [microns [$halo yMax]] >= $macro_halo_y} {$name has its halo}
+  set keep_out($inst) [list [expr {$x0 - $macro_halo_x}] [expr {$y0 - $macro_halo_y}] \
+    [expr {$x1 + $macro_halo_x}] [expr {$y1 + $macro_halo_y}]]
+}
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+set overlapping 0
+foreach a $memories {
+  foreach b $memories {
+    if {$a ne $b && [overlaps [box $a] [box $b]]} {
+      incr overlapping
+    }
+  }
+}
+check {$overlapping == 0} {no memories overlap}
+set rows_in_halos 0
+foreach row [$block getRows] {
+  set bbox [$row getBBox]
+  set row_box [list [microns [$bbox xMin]] [microns [$bbox yMin]] [microns [$bbox xMax]] [microns [$bbox yMax]]]
+  foreach inst $memories {
+    if {[overlaps $row_box $keep_out($inst)]} {
+      incr rows_in_halos
+    }
+  }
+}
+check {$rows_in_halos == 0} {no rows in the memories' halos ($rows_in_halos found)}
+set cells_in_halos 0
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![$inst isPlaced]} {
+    incr unplaced
+    continue
+  }
+  foreach memory $memories {
+    if {[overlaps [box $inst] $keep_out($memory)]} {
+      incr cells_in_halos
+    }
+  }
+}
+check {$unplaced == 0} {every cell placed ($unplaced unplaced)}
+check {$cells_in_halos == 0} {no cells in the memories' halos ($cells_in_halos found)}
+check {![catch {check_placement} message]} {placement legal}
+
+# Check the corridor and its fence
+set region [$block findRegion wave_bus]
+check {$region ne "NULL"} {wave bus fence present}
+if {$region ne "NULL"} {
+  set fence [lindex [$region getBoundaries] 0]
+  set corridor_y0 [microns [$fence yMin]]
+  set corridor_y1 [microns [$fence yMax]]
+  set fence_box [list [microns [$fence xMin]] $corridor_y0 [microns [$fence xMax]] $corridor_y1]
+  check {abs(($corridor_y1 - $corridor_y0) - $corridor_height) <= $row_height && abs([lindex $fence_box 0] - $core_x0) < $tolerance} \
+    {corridor [format %.2f [expr {$corridor_y1 - $corridor_y0}]] um tall with the fence at its west end}
+  set band [list $core_x0 $corridor_y0 $core_x1 $corridor_y1]
+  set blocking 0
+  foreach inst $memories {
+    if {[overlaps $band [box $inst]]} {
+      incr blocking
+    }
+  }
+  check {$blocking == 0 && $corridor_y1 <= $inside_bottom} {corridor free of memories across the width, below the inside banks}
+  set wave_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[string match wave_* [$bterm getName]]} {
+      incr wave_ports
+    }
+  }
+  set wave_flops 0
+  set outside 0
+  set group [$block findGroup wave_bus]
+  set members [expr {$group eq "NULL" ? {} : [$group getInsts]}]
+  foreach inst $members {
+    if {[$inst findITerm CLK] ne "NULL"} {
+      incr wave_flops
+    }
+    lassign [box $inst] x0 y0 x1 y1
+    if {$x0 < [lindex $fence_box 0] - $tolerance || $y0 < $corridor_y0 - $tolerance
+        || $x1 > [lindex $fence_box 2] + $tolerance || $y1 > $corridor_y1 + $tolerance} {
+      incr outside
+    }
+  }
+  set strays 0
+  foreach inst [$block getInsts] {
+    if {[string match {u_wave_bus[./]*} [$inst getName]] && [$inst getGroup] ne $group} {
+      incr strays
+    }
+  }
+  check {$wave_flops == $wave_ports && $outside == 0 && $strays == 0} \
+    {$wave_flops flops fenced for $wave_ports waveform ports ($outside outside the fence, $strays of u_wave_bus not fenced)}
+} else {
+  set corridor_y0 0
+  set corridor_y1 0
+}
+
+# Check the pins
+proc pin_place {bterm} {
+  global die_x1 die_y1 tolerance
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    return {}
+  }
+  set shape [lindex [[lindex $pins 0] getBoxes] 0]
+  set x [expr {([microns [$shape xMin]] + [microns [$shape xMax]]) / 2}]
+  set y [expr {([microns [$shape yMin]] + [microns [$shape yMax]]) / 2}]
+  set side none
+  if {[microns [$shape xMin]] < $tolerance} {
+    set side west
+  } elseif {[microns [$shape xMax]] > $die_x1 - $tolerance} {
+    set side east
+  } elseif {[microns [$shape yMin]] < $tolerance} {
+    set side south
+  } elseif {[microns [$shape yMax]] > $die_y1 - $tolerance} {
+    set side north
+  }
+  list $side $x $y [[$shape getTechLayer] getName]
+}
+set north_span [expr {[info exists north_gap] ? $north_gap : {0 0}}]
+set south_span [expr {[info exists south_gap] ? $south_gap : {0 0}}]
+set pin_rules [list \
+  {wave_in*} west [list $corridor_y0 $corridor_y1] \
+  {wave_out*} east [list $corridor_y0 $corridor_y1] \
+  {smp_*} west {} \
+  {rec_*} east {} \
+  {axi_*} north $north_span \
+  {clk_* scan_clk rst_* test_mode scan_en scan_in* scan_out*} south $south_span]
+set misplaced {}
+set unplaced_pins 0
+set high_pins 0
+foreach bterm [$block getBTerms] {
+  set name [string map {\\ {}} [$bterm getName]]
+  set place [pin_place $bterm]
+  if {$place eq ""} {
+    incr unplaced_pins
+    continue
+  }
+  lassign $place side x y layer
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    if {$layer ne $stripe_layer} {
+      lappend misplaced $name
+    }
+    continue
+  }
+  if {[[$tech findLayer $layer] getRoutingLevel] > $top_level} {
+    incr high_pins
+  }
+  set wave_bit [regexp {^wave_(in|out)\[(\d+)\]$} $name -> direction bit]
+  if {$wave_bit} {
+    set wave_y($direction,$bit) $y
+  }
+  foreach {patterns edge span} $pin_rules {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set along [expr {$edge in {north south} ? $x : $y}]
+    if {$side ne $edge || ([llength $span] == 2 && ($along < [lindex $span 0] || $along > [lindex $span 1]))} {
+      lappend misplaced $name
+    }
+    break
+  }
+}
+check {$unplaced_pins == 0} {every port has a pin ($unplaced_pins without)}
+check {[llength $misplaced] == 0} {pins on their sides and spans ([llength $misplaced] off: [lrange $misplaced 0 7])}
+check {$high_pins == 0} {signal pins at or below Metal5 ($high_pins above)}
+set wave_order 0
+set wave_bits [llength [array names wave_y in,*]]
+for {set bit 0} {$bit < $wave_bits} {incr bit} {
+  if {![info exists wave_y(out,$bit)] || abs($wave_y(in,$bit) - $wave_y(out,$bit)) > 0.01
+      || ($bit > 0 && $wave_y(in,$bit) <= $wave_y(in,[expr {$bit - 1}]))} {
+    incr wave_order
+  }
+}
+check {$wave_bits > 0 && $wave_order == 0} {waveform pins paired across and in bit order from south ($wave_order out of order)}
+
+# Follow scan data through buffers
+proc passes_through {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match *buf* $master] || [string match *dlygate* $master]}
+}
+proc scan_loads {net} {
+  set loads {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      set name [string map {\\ {}} [$bterm getName]]
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* $name]} {
+        lappend loads [list port $name]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend loads [list flop $inst]
+      } elseif {[passes_through $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# Trace a clock net to its ports
+proc clock_ports {net} {
+  set ports {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm GCLK] ne "NULL"} {
+        lappend pending [[$inst findITerm CLK] getNet]
+      } elseif {![[$inst getMaster] isSequential]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return $ports
+}
+
+# Name a flop's clock domain
+proc domain {inst} {
+  global domain_of_net
+  set net [[$inst findITerm CLK] getNet]
+  set key [$net getName]
+  if {![info exists domain_of_net($key)]} {
+    set found {}
+    foreach port [clock_ports $net] {
+      foreach {name clock} $::domain_clocks {
+        if {$port eq $clock} {
+          lappend found $name
+        }
+      }
+    }
+    set domain_of_net($key) $found
+  }
+  return $domain_of_net($key)
+}
+
+# Check the scan chains
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+    lappend scan_flops $inst
+  }
+}
+array set on_chain {}
+set chain_count 0
+set domain_flops {}
+set domain_chains {}
+for {set index 0} {[set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {incr index} {
+  set flops {}
+  set ending {}
+  set net [$scan_in getNet]
+  while {1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set ending "[llength $loads] scan loads after [llength $flops] flops"
+      break
+    }
+    lassign [lindex $loads 0] kind target
+    if {$kind eq "port"} {
+      set ending $target
+      break
+    }
+    if {[info exists on_chain($target)]} {
+      set ending "[short_name $target] met twice"
+      break
+    }
+    set on_chain($target) $index
+    lappend flops $target
+    set net [[$target findITerm Q] getNet]
+  }
+  set domains [lsort -unique [lmap inst $flops {domain $inst}]]
+  check {$ending eq "scan_out\[$index\]" && [llength $flops] > 0} {chain $index ends on [expr {$ending eq "" ? "nothing" : $ending}] after [llength $flops] flops}
+  check {[llength $domains] == 1} {chain $index in one clock domain ($domains)}
+  if {[llength $flops] > 0} {
+    set last [lindex $flops end]
+    check {![string match $sync_first_stage_pattern [$last getName]]} {chain $index does not end on a synchronizer first stage}
+  }
+  if {[llength $domains] == 1} {
+    dict incr domain_chains $domains
+  }
+  incr chain_count
+}
+check {$chain_count == $scan_chains} {$chain_count chains}
+set off_chain 0
+foreach inst $scan_flops {
+  if {![info exists on_chain($inst)]} {
+    incr off_chain
+  } else {
+    dict incr domain_flops [domain $inst]
+  }
+}
+check {[llength $scan_flops] > 0 && $off_chain == 0} {[llength $scan_flops] scan flops, $off_chain off every chain}
+set flop_total [llength $scan_flops]
+dict for {name count} $domain_flops {
+  set chains [expr {[dict exists $domain_chains $name] ? [dict get $domain_chains $name] : 0}]
+  set share [expr {double($scan_chains) * $count / $flop_total}]
+  check {abs($chains - $share) < 1.0} {$name domain has $chains chains for $count flops}
+}
+
+finish

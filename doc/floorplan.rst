@@ -1,0 +1,438 @@
+Floorplan and clocking
+======================
+
+``harmonic_analyzer`` is laid out as one flat block, twice as wide as it is
+tall. Eight of the ten memories stand in rows along the north and south
+edges, and two stand inside, all with their pins turned to the logic. Samples
+enter on the west edge and records leave on the east edge, following the data
+flow of :doc:`specification`. A macro-free corridor carries the waveform bus
+straight across the block. Clocks, resets and test pins enter through a gap
+in the south row at 0.4 of the width, and the register port through a gap in
+the north row.
+
+The layout is built by four stage scripts in ``flow/``, all of which take
+their settings from ``flow/settings.tcl``. Each script prints the figures that
+this chapter derives, so you can follow a change of the netlist in the logs.
+Coordinates below are in um from the south-west corner of the die, for the
+netlist of the current RTL.
+
+.. list-table:: Layout stages
+   :header-rows: 1
+
+   * - Script
+     - Reads
+     - Writes
+     - Does
+   * - ``flow/floorplan.tcl``
+     - synthesized netlist
+     - ``1_floorplan.odb``
+     - outline, tracks, memories, halos, corridor, pins
+   * - ``flow/scan.tcl``
+     - ``1_floorplan.odb``
+     - ``2_scan.odb``
+     - swaps every flop for its scan twin
+   * - ``flow/power_grid.tcl``
+     - ``2_scan.odb``
+     - ``3_power_grid.odb``
+     - supply connections and grid
+   * - ``flow/place.tcl``
+     - ``3_power_grid.odb``
+     - ``4_place.odb``
+     - global placement, scan stitching, legalization
+
+Every stage also writes a DEF beside its database. The scripts run from the
+project root with ``BUILD_DIR``, ``SYNTH_NETLIST``, ``FLOW_SDC`` and
+``THREADS`` set, which ``make floorplan`` and ``make place`` do for you. The
+tools that run each step are listed in ``tools/README.rst``.
+
+Outline
+-------
+
+The core is sized so that the standard cells of the scan-inserted netlist and
+the ten memories fill 52% of it. The scan swap comes after the floorplan, so
+the floorplan counts every flop at the area of its scan twin (a
+``sg13g2_dfrbpq_1`` of 49.0 um2 becomes a ``sg13g2_sdfrbpq_1`` of
+63.5 um2).
+
+.. list-table:: Outline from the current netlist
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells as synthesized
+     - 882,744 um2
+   * - Growth by the scan swap, 7,684 flops
+     - 111,535 um2
+   * - Standard cells with scan
+     - 994,278 um2
+   * - Memories
+     - 1,650,378 um2
+   * - Core needed at 52%
+     - 5,085,877 um2
+   * - Core, 422 rows by 6,647 sites
+     - 3,190.56 x 1,595.16 um
+   * - Utilization
+     - 51.96%
+   * - Core margin, west and east
+     - 30.24 um
+   * - Core margin, south and north
+     - 15.12 um
+   * - Die
+     - 3,251.04 x 1,625.40 um
+
+The height is the square root of half the core area, rounded to whole rows of
+3.78 um, and the width is twice the height, rounded to whole sites of
+0.48 um. The east and west margins are twice the north and south margins, so
+the die keeps the aspect ratio of 2.00 too. Both margins are whole numbers of
+sites and rows, which keeps the rows and the tracks on one grid.
+
+The outline follows the netlist until the RTL is frozen. You then write the
+core into ``core_size`` in ``flow/settings.tcl``, and the floorplan takes it
+from there and only reports the utilization.
+
+Memory rows
+-----------
+
+Every memory view has all its signal pins on its south edge, and the
+floorplan stops with an error if one does not. A memory in R0 therefore faces
+its pins south, and one in MX faces them north. Each memory faces the logic
+that it serves. The memories on the north edge and the twiddle memory, whose
+lanes lie below it, stand in R0, and all others in MX.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Memory
+     - View
+     - Size (um)
+     - Lower left (um)
+     - Orientation
+     - Place
+   * - History
+     - ``RM_IHPSG13_1P_256x32``
+     - 416.64 x 118.78
+     - 30.24, 1,491.50
+     - R0
+     - north-west corner
+   * - Coefficients
+     - ``RM_IHPSG13_1P_512x16``
+     - 236.80 x 191.34
+     - 30.24, 15.12
+     - MX
+     - south-west corner
+   * - Ring bank 0
+     - ``RM_IHPSG13_1P_1024x64``
+     - 784.48 x 336.46
+     - 486.88, 1,273.82
+     - R0
+     - north edge
+   * - Ring bank 1
+     - ``RM_IHPSG13_1P_1024x64``
+     - 784.48 x 336.46
+     - 1,421.36, 1,273.82
+     - R0
+     - north edge
+   * - Ring bank 2
+     - ``RM_IHPSG13_1P_1024x64``
+     - 784.48 x 336.46
+     - 446.88, 15.12
+     - MX
+     - south edge
+   * - Ring bank 3
+     - ``RM_IHPSG13_1P_1024x64``
+     - 784.48 x 336.46
+     - 1,381.36, 15.12
+     - MX
+     - south edge
+   * - Working store bank 0
+     - ``RM_IHPSG13_1P_512x64``
+     - 784.48 x 191.34
+     - 2,436.32, 1,418.94
+     - R0
+     - north-east corner
+   * - Working store bank 1
+     - ``RM_IHPSG13_1P_512x64``
+     - 784.48 x 191.34
+     - 2,436.32, 842.48
+     - MX
+     - inside, east edge
+   * - Working store bank 2
+     - ``RM_IHPSG13_1P_512x64``
+     - 784.48 x 191.34
+     - 2,436.32, 15.12
+     - MX
+     - south-east corner
+   * - Twiddles
+     - ``RM_IHPSG13_1P_256x32``
+     - 416.64 x 118.78
+     - 2,804.16, 1,220.16
+     - R0
+     - lane channel, east edge
+
+The memories are found by their view and by the unit in whose hierarchy they
+lie, and the banks of one kind are taken in the order of their names. Every
+position is on the manufacturing grid.
+
+Each memory carries a halo of 20 um to the west and east and 40 um to the
+south and north, and the rows are cut under the halos, so no cell can be
+placed there. The 40 um on the pin side is the routing room for up to 350
+memory pins along 784 um. Neighbouring memories in a row stand 40 um apart,
+so their halos meet without a sliver of rows between them.
+
+The north row holds the history memory, two ring banks with a gap of 150 um
+between them, and one working-store bank at the east end. With its gaps it
+needs 3,000.08 um, against a core width of 3,190.56 um, so it fits. On a
+smaller netlist it would not, and the floorplan then moves that bank inside,
+beside the other inside bank, and puts the twiddle memory into the
+north-east corner. The south row needs 2,820.24 um and always fits. Its ring
+banks are moved east until the gap between them is centred at 0.4 of the
+width, which leaves 180 um between them and the coefficient memory.
+
+The inside working-store bank stands 240 um below the north ring banks. The
+band above it is the lane channel, 385 um tall at the east end, where the FFT
+lanes meet the pins of all three working-store banks. The twiddle memory sits
+in this channel against the east edge, 80 um below the north bank, with its
+pins facing south to the lanes.
+
+Waveform corridor
+-----------------
+
+The corridor is a band of 32 rows (120.96 um) from 680.40 to 801.36 um, just
+below the halo of the inside bank. No memory reaches into it anywhere along
+the width, and the 289 um between it and the halos of the south row keep
+room for the post-processor.
+
+``wave_in[i]`` enters on the west edge and ``wave_out[i]`` leaves on the east
+edge at the same height, bit 0 southmost, from 707.70 to 774.48 um. The bits
+alternate between Metal3 and Metal5, so each layer carries a pin on every
+second track (0.84 um) and the bus needs only 67 um of the edge.
+
+Both register stages of ``u_wave_bus`` (320 flops) stand in an exclusive
+fence at the west end of the corridor, 336.48 um wide and as tall as the
+corridor, filled to 50%. The flops on the waveform ports join the fence by
+connection as well as by name. The output stage then drives the bus across
+the whole width to the east edge, and placement buffers these 160 nets along
+the corridor.
+
+Pins
+----
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span (um)
+     - Layer
+   * - ``wave_in``
+     - west
+     - 707.70 to 774.48
+     - Metal3 and Metal5
+   * - ``smp_*``
+     - west
+     - above the corridor, below the history memory
+     - Metal3
+   * - ``wave_out``
+     - east
+     - 707.70 to 774.48
+     - Metal3 and Metal5
+   * - ``rec_*``
+     - east
+     - below the corridor, above the south working-store bank
+     - Metal3
+   * - ``axi_*``
+     - north
+     - 1,271.36 to 1,421.36, between the north ring banks
+     - Metal4
+   * - ``clk_*``, ``scan_clk``, ``rst_*``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - south
+     - 1,231.36 to 1,381.36, between the south ring banks
+     - Metal4
+   * - ``VDD``, ``VSS``
+     - over the block
+     - every stripe
+     - TopMetal1
+
+Signals are routed on Metal2 to Metal5. Metal1 carries the cell pins and the
+rails, and TopMetal2 is left to the level above.
+
+The kit's layer pitches do not match the cells' pin grid. The floorplan
+therefore makes the tracks of Metal1 to Metal5 at 0.48 um across and 0.42 um
+along, from the die's corner, which puts every cell pin on a track.
+
+Power grid
+----------
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+     - Joins
+   * - Metal1
+     - rails along the rows
+     - 0.44
+     - 3.78
+     - cell supply pins
+   * - Metal5
+     - straps across each memory
+     - 2.0
+     - 20.0 for each net
+     - the memories' Metal4 pins ``VDD!``, ``VDDARRAY!``, ``VSS!``
+   * - TopMetal1
+     - stripes over the whole block
+     - 4.0
+     - 75.6 for each net
+     - rails, straps, block pins
+
+The memories block Metal1 to Metal4, and their supply pins run upright on
+Metal4, and part of the ``VDD!`` pins cover only the 38.8 um periphery band
+at the pin edge. A strap pitch of 20 um puts at least one ``VDD`` and one
+``VSS`` strap over that band in every memory, whichever way it is turned. All three memory supply pins and the cells' ``VDD`` and
+``VSS`` are connected to the two block nets before the grid is built, and the
+grid stage checks that every shape of both nets is connected.
+
+The placement stage estimates the static drop at the default switching
+activity, with the grid fed along every stripe. It reads 0.1% to 0.3% of the
+supply against the limit of 3%. A feed at the bumps of the top level will
+read more, so you should repeat the estimate with those sources.
+
+Clocking and scan
+-----------------
+
+The four clock ports enter in the south gap, at about 0.4 of the width. The
+clock controllers of ``clk_core`` and ``clk_acq`` and the clock mux of
+``clk_axi`` are free to move, and the clock trees are built from them after
+placement. Every flop belongs to the domain of the functional clock port that
+its clock pin leads back to, through buffers, logic and the clock pins of the
+clock gates.
+
+The scan stage swaps every flop for its scan twin and ties its ``SCE`` pin to
+``scan_en``. The registers of ``u_core_clock`` and ``u_acq_clock`` keep their
+plain flops, since they make the test clocks themselves. Placement buffers
+the ``scan_en`` net, which would otherwise drive 7,684 pins.
+
+.. list-table:: Scan twins
+   :header-rows: 1
+
+   * - Flop
+     - Scan twin
+   * - ``sg13g2_dfrbpq_1``
+     - ``sg13g2_sdfrbpq_1``
+   * - ``sg13g2_dfrbpq_2``
+     - ``sg13g2_sdfrbpq_2``
+   * - ``sg13g2_dfrbp_1``
+     - ``sg13g2_sdfrbp_1``
+   * - ``sg13g2_dfrbp_2``
+     - ``sg13g2_sdfrbp_2``
+
+A flop of any other kind stops the scan stage with an error.
+
+The chains are stitched after global placement, by location. Each domain
+gets a share of the 16 chains in proportion to its flops, and at least one.
+Its flops are ordered along a Hilbert curve over the core and cut into equal
+pieces, so each chain covers a compact area and no chain crosses a domain.
+Chain ``i`` runs from ``scan_in[i]`` through ``SCD`` and ``Q`` of each flop to
+``scan_out[i]``. Synthesis drives the unstitched ``scan_out`` ports through a
+buffer from a tie cell. The buffer is kept as the port driver and the unused
+tie cell is removed.
+
+No chain may end on the first stage of a synchronizer, which is a register
+named ``first_stage`` in ``ha_sync`` or ``ha_reset_sync``, because that stage
+would then drive a port. A chain that would is reversed, or its last other flop is
+moved to the end. ``$BUILD_DIR/scan_chains.txt`` lists every chain in order.
+
+.. list-table:: Scan chains of the current netlist
+   :header-rows: 1
+
+   * - Domain
+     - Flops
+     - Chains
+     - Flops a chain
+     - Stitched length a chain
+   * - ``clk_core``
+     - 6,157
+     - 12 (0 to 11)
+     - 513 or 514
+     - 8.3 to 13.4 mm
+   * - ``clk_acq``
+     - 1,382
+     - 3 (12 to 14)
+     - 460 or 461
+     - 9.0 to 10.0 mm
+   * - ``clk_axi``
+     - 145
+     - 1 (15)
+     - 145
+     - 5.8 mm
+
+Placement
+---------
+
+Global placement aims at a density of 55% and is timing-driven with the
+flow's constraints, which buffers and sizes as it goes. The cells then fill a
+little over half of the area between the memories, and the rest stays free
+for the clock trees, repair and routing.
+
+.. list-table:: Placed result of the current netlist
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Instances after placement
+     - about 66,000, from 59,932 synthesized
+   * - Utilization at the floorplan
+     - 51.96%
+   * - Utilization after placement
+     - 52.9%
+   * - Final density overflow of global placement
+     - 0.099
+   * - Mean and largest move in legalization
+     - 2.1 um and 268 um
+   * - Worst slack at global placement, ideal clocks
+     - +0.30 ns
+   * - Run time of the four stages
+     - about 13 s
+
+The largest moves are buffers that global placement first put over a
+memory, and that legalization moved out of it. Every cell is legal after
+placement.
+
+Checking the layout
+-------------------
+
+``checks/layout_check.tcl`` holds the placed layout to this chapter. It
+reads ``$BUILD_DIR/4_place.def`` (or the DEF named by ``LAYOUT_DEF``) and the
+components of ``$BUILD_DIR/2_scan.def``, prints one line for each item, ends
+with a count of passed and failed items and exits with 1 if any failed.
+``make layout-check`` runs it. It requires the following.
+
+* The scan netlist fills 52% of the core within one point, and the core's
+  aspect ratio is 2.00.
+* The routing layers in the settings lie within Metal1 to Metal5.
+* Each memory stands at its edge and in its orientation as in the table
+  above, on the manufacturing grid, inside the core and clear of the others.
+* Every memory has its halo, and no row or cell lies in a halo.
+* Every cell is placed and the placement is legal.
+* The corridor is free of memories across the width and lies below the
+  inside banks, and its fence holds one flop for each waveform port.
+* Every port has a pin on its edge and within its span. No signal pin lies
+  above Metal5, the supply pins are on TopMetal1, and the waveform pins face
+  each other in bit order.
+* There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]`` in one
+  clock domain and none ending on a synchronizer's first stage. Every scan
+  flop is on a chain, and each domain has its share of chains within one.
+
+The check was seen to fail on deliberately wrong layouts made from a good
+one. These were a scan netlist without its XOR cells (utilization 49.98%), a
+ring bank turned to MX on the north edge, ``axi_awvalid`` moved to the west
+edge, a ``clk_core`` flop and a ``clk_axi`` flop swapped between their chains,
+and a chain reordered to end on ``u_core_reset.first_stage``. Each exited with
+1 and named the failed items. A build folder without its DEFs fails too.
+
+You can draw a picture of the placed layout, without the supply grid, with
+``BUILD_DIR=build/layout openroad -exit flow/picture.tcl``. It writes
+``$BUILD_DIR/layout.png``, or the file named by ``PICTURE``.

@@ -374,16 +374,18 @@ cycles its synchronizer takes afterwards, its logic is in reset.
      - SLVERR until
    * - Coefficients
      - ``clk_acq``
-     - the ``clk_axi`` edge after ``rst_acq_n`` falls, at the latest two
-       ``clk_axi`` cycles later
-     - three ``clk_axi`` cycles after the acquisition side reports ready,
-       which is two ``clk_acq`` cycles after ``rst_acq_n`` rises
+     - the second ``clk_axi`` edge after ``rst_acq_n`` falls (the third
+       if the synchronizer resolves late)
+     - two to three ``clk_axi`` edges after the acquisition side reports
+       ready, which is at least four ``clk_acq`` edges after ``rst_acq_n``
+       rises and only after the ``clk_axi`` side has dropped every request
+       raised before the reset
    * - Twiddles
      - ``clk_core``
-     - the ``clk_axi`` edge after ``rst_core_n`` falls, at the latest two
-       ``clk_axi`` cycles later
-     - two ``clk_axi`` cycles after the core side leaves reset, which is
-       two ``clk_core`` cycles after ``rst_core_n`` rises
+     - the second ``clk_axi`` edge after ``rst_core_n`` falls (the third
+       if the synchronizer resolves late)
+     - two ``clk_axi`` edges after the core side leaves reset, which is two
+       ``clk_core`` edges after ``rst_core_n`` rises
 
 A coefficient access that is waiting for the acquisition side when its ready
 status falls ends with SLVERR. The acquisition side acts only on a request

@@ -195,11 +195,13 @@ module harmonic_analyzer (
   logic [63:0] ring_read_data;
   logic [31:0] window_count;
   logic [3:0]  window_status;
+  logic        control_system_60hz;
 
   ha_ring u_ring (
     .clock               (core_clock),
     .reset_n             (core_reset_n),
     .test_enable         (scan_en),
+    .system_60hz         (control_system_60hz),
     .fifo_valid          (fifo_read_valid),
     .fifo_data           (fifo_read_data),
     .fifo_ready          (fifo_read_ready),
@@ -309,13 +311,18 @@ module harmonic_analyzer (
   );
 
   // Register access
-  logic        acq_request;
-  logic [31:0] acq_request_data;
-  logic [9:0]  acq_request_address;
-  logic [1:0]  acq_request_kind;
-  logic        acq_acknowledge;
-  logic [31:0] acq_response_data;
   logic        acq_ready_status;
+  logic        acq_configured;
+  logic        acq_request;
+  logic        acq_request_control;
+  logic        acq_request_write;
+  logic [8:0]  acq_request_address;
+  logic [15:0] acq_request_data;
+  logic        acq_acknowledge;
+  logic [15:0] acq_response_data;
+  logic        acq_fll_locked;
+  logic [23:0] acq_fll_step;
+  logic [13:0] acq_fll_period;
 
   ha_axi_slave u_axi_slave (
     .clock               (axi_clock),
@@ -341,6 +348,7 @@ module harmonic_analyzer (
     .axi_rresp           (axi_rresp),
     .core_reset_n        (core_reset_n),
     .twiddles_valid      (twiddles_valid),
+    .control_system_60hz (control_system_60hz),
     .fft_busy            (fft_busy),
     .window_count        (window_count),
     .window_status       (window_status),
@@ -355,12 +363,17 @@ module harmonic_analyzer (
     .twiddle_error       (twiddle_error),
     .twiddle_read_data   (twiddle_read_data),
     .acq_ready_status    (acq_ready_status),
+    .acq_configured      (acq_configured),
     .acq_request         (acq_request),
-    .acq_request_kind    (acq_request_kind),
+    .acq_request_control (acq_request_control),
+    .acq_request_write   (acq_request_write),
     .acq_request_address (acq_request_address),
     .acq_request_data    (acq_request_data),
     .acq_acknowledge     (acq_acknowledge),
-    .acq_response_data   (acq_response_data)
+    .acq_response_data   (acq_response_data),
+    .acq_fll_locked      (acq_fll_locked),
+    .acq_fll_step        (acq_fll_step),
+    .acq_fll_period      (acq_fll_period)
   );
 
   ha_acq_bridge u_acq_bridge (
@@ -369,12 +382,17 @@ module harmonic_analyzer (
     .axi_clock              (axi_clock),
     .axi_reset_n            (axi_reset_n),
     .acq_ready_status       (acq_ready_status),
+    .acq_configured         (acq_configured),
     .acq_request            (acq_request),
-    .acq_request_kind       (acq_request_kind),
+    .acq_request_control    (acq_request_control),
+    .acq_request_write      (acq_request_write),
     .acq_request_address    (acq_request_address),
     .acq_request_data       (acq_request_data),
     .acq_acknowledge        (acq_acknowledge),
     .acq_response_data      (acq_response_data),
+    .acq_fll_locked         (acq_fll_locked),
+    .acq_fll_step           (acq_fll_step),
+    .acq_fll_period         (acq_fll_period),
     .enable                 (acq_enable),
     .bypass                 (acq_bypass),
     .system_60hz            (acq_system_60hz),

@@ -1,0 +1,55 @@
+# Project checks
+
+# Keep the including Makefile's default goal
+CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+BUILD ?= build
+THREADS ?= 4
+CHECKS_DIR := $(BUILD)/checks
+CHECKS_TOP := harmonic_analyzer
+CHECKS_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECKS_SYNTH_NETLIST := $(BUILD)/synth/$(CHECKS_TOP).v
+CHECKS_PLACED_DB := $(BUILD)/layout/4_place.odb
+
+# Netlists and seeds
+CAPTURE_NETLIST ?=
+CAPTURE_SEEDS ?= 4
+SCAN_NETLIST ?= $(CHECKS_DIR)/scan_shift/4_place.v
+RESET_X_SEEDS ?= 3
+
+.PHONY: capture scan-shift reset-x targets
+
+# Capture pulses of the clock controllers, on the RTL and on a netlist when one is named
+capture:
+	python3 checks/capture/run_capture.py --build $(CHECKS_DIR)/capture --seeds $(CAPTURE_SEEDS)
+	$(if $(CAPTURE_NETLIST),python3 checks/capture/run_capture.py --build $(CHECKS_DIR)/capture --seeds $(CAPTURE_SEEDS) --netlist $(CAPTURE_NETLIST))
+
+# Reset from an unknown state in the four-state simulator
+reset-x:
+	SIMULATOR_FOURSTATE="$(SIMULATOR_FOURSTATE)" checks/reset_x/run_reset_x.sh $(CHECKS_DIR)/reset_x $(RESET_X_SEEDS) $(CHECKS_RTL)
+
+# Shift through the stitched chains of the placed netlist
+$(CHECKS_DIR)/scan_shift/4_place.v: $(CHECKS_PLACED_DB)
+	$(if $(value layout),,@echo "scan_shift: no layout command in tools/tools.mk"; echo "scan_shift: FAIL"; exit 1)
+	@mkdir -p $(@D)
+	@PLACED_DB=$< NETLIST=$@ $(call layout,checks/scan_shift/write_netlist.tcl,$(@D)/write_netlist.log) > /dev/null \
+	  || { tail -5 $(@D)/write_netlist.log; echo "scan_shift: FAIL"; exit 1; }
+	@test -s $@
+
+scan-shift: $(SCAN_NETLIST)
+	python3 checks/scan_shift/run_scan_shift.py $(SCAN_NETLIST) --build $(CHECKS_DIR)/scan_shift
+
+# Cell count, starting utilization and outline against the plan
+targets: $(CHECKS_PLACED_DB) $(CHECKS_SYNTH_NETLIST)
+	$(if $(value layout),,@echo "targets: no layout command in tools/tools.mk"; echo "targets: FAIL"; exit 1)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	BUILD_DIR=$(BUILD)/layout SYNTH_NETLIST=$(CHECKS_SYNTH_NETLIST) \
+	  $(call layout,checks/targets.tcl,$(CHECKS_DIR)/targets.log) > /dev/null 2>&1 || status=$$?; \
+	grep '^targets:' $(CHECKS_DIR)/targets.log || true; \
+	if [ $$status -ne 0 ] && ! grep -q '^targets: FAIL' $(CHECKS_DIR)/targets.log; then \
+	  tail -5 $(CHECKS_DIR)/targets.log; echo "targets: FAIL"; \
+	fi; \
+	exit $$status
+
+.DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

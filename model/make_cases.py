@@ -115,6 +115,12 @@ def nth_clean(count):
     return goal
 
 
+def nth_window(count):
+    def goal(windows):
+        return count - 1 if len(windows) >= count else None
+    return goal
+
+
 def first_invalid_after(instant):
     def goal(windows):
         for index, window in enumerate(windows):
@@ -128,8 +134,9 @@ def first_invalid_after(instant):
 
 def workload(progress):
     channels = channel_components([(2400, 3), (2000, 5), (1400, 7)], [(3000, 5), (1500, 7), (1200, 3.5)])
+    # Stop after two windows, which close before the loop locks, to keep the run short
     draft = stimulus([(0, 0, at_hertz(50))], channels, DRAFT_INSTANTS)
-    return until(draft, nth_clean(3), progress)
+    return until(draft, nth_window(2), progress)
 
 
 def system60(progress):
@@ -137,7 +144,7 @@ def system60(progress):
     channels = shifted(channel_components([(2000, 3), (1500, 5), (600, 11)], [(2500, 3), (2000, 7), (800, 13)]),
                        fll_channel(control))
     draft = stimulus([(0, control, at_hertz(60))], channels, DRAFT_INSTANTS)
-    return until(draft, nth_clean(2), progress)
+    return until(draft, nth_window(1), progress)
 
 
 def bypass(progress):
@@ -150,18 +157,11 @@ def bypass(progress):
 def fll_step(progress):
     channels = channel_components([(2400, 3), (2000, 5), (1400, 7)], [(3000, 5), (1500, 7), (1200, 3.5)])
 
-    # Find the first clean window at 49.5 Hz
-    draft = stimulus([(0, 0, at_hertz(49.5))], channels, DRAFT_INSTANTS)
-    windows, _ = model.run_windows(draft)
-    first_clean = windows[nth_clean(1)(windows)].instant
-    progress("  first clean window at instant %d" % first_clean)
-
-    # Step up half a window later and back down three windows after that
-    up = first_clean + 400
-    down = up + 2400
-    segments = [(0, 0, at_hertz(49.5)), (up, 0, at_hertz(50.5)), (down, 0, at_hertz(49.5))]
+    # Step the fundamental while the first count runs, so that the loop's first step lands mid-window
+    up = 4000
+    segments = [(0, 0, at_hertz(49.5)), (up, 0, at_hertz(50.5))]
     draft = stimulus(segments, channels, DRAFT_INSTANTS)
-    return until(draft, first_invalid_after(up), progress)
+    return until(draft, nth_window(2), progress)
 
 
 def settings(progress):

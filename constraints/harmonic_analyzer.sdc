@@ -1,0 +1,172 @@
+# Harmonic analyzer constraints
+
+# The file that sources this one sets mode to func, shift, capture or flow.
+# The flow leaves test_mode and scan_en free, so that layout repairs shift paths as well.
+
+# Clocks
+create_clock -name clk_core -period 9.864 [get_ports clk_core]
+create_clock -name clk_acq -period 10.172 [get_ports clk_acq]
+create_clock -name clk_axi -period 19.728 [get_ports clk_axi]
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 0.296 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.305 [get_clocks clk_acq]
+set_clock_uncertainty -setup 0.592 [get_clocks clk_axi]
+set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.050 [all_clocks]
+
+# Clock roots by mode
+# Each clock controller joins a gated functional clock and a gated scan_clk in an OR gate.
+proc scan_gates {} {
+  get_pins -of_objects [get_nets {u_core_clock.scan_gated u_acq_clock.scan_gated}] -filter "direction == output"
+}
+switch $mode {
+  func {
+    # Functional operation holds test_mode low
+    set_case_analysis 0 [get_ports test_mode]
+    # With test_mode low the scan synchronizer is held in reset, so the scan gates stay shut
+    set_case_analysis 0 [scan_gates]
+  }
+  shift {
+    # Shift holds test_mode high
+    set_case_analysis 1 [get_ports test_mode]
+    # Shift holds scan_en high
+    set_case_analysis 1 [get_ports scan_en]
+    # While scan_en is high the controllers keep their functional gates shut
+    set_case_analysis 0 [get_pins {u_core_clock.u_functional_gate.u_cell/GCLK u_acq_clock.u_functional_gate.u_cell/GCLK}]
+  }
+  capture {
+    # Capture holds test_mode high
+    set_case_analysis 1 [get_ports test_mode]
+    # Capture holds scan_en low
+    set_case_analysis 0 [get_ports scan_en]
+    # With scan_en low the scan gate latches hold the scan gates shut
+    set_case_analysis 0 [scan_gates]
+  }
+}
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port clocks by mode
+# In shift every register runs on scan_clk; in capture the clk_axi registers do.
+source /opt/signoff/sdc.tcl
+switch $mode {
+  shift {
+    set acq [at_mean_arrival scan_clk]
+    set core $acq
+    set axi $acq
+  }
+  capture {
+    set acq [at_mean_arrival clk_acq]
+    set core [at_mean_arrival clk_core]
+    set axi [at_mean_arrival scan_clk]
+  }
+  default {
+    set acq [at_mean_arrival clk_acq]
+    set core [at_mean_arrival clk_core]
+    set axi [at_mean_arrival clk_axi]
+  }
+}
+
+# Sample input
+set sample_inputs [get_ports {smp_valid smp_channel[*] smp_data[*]}]
+set_input_delay {*}$acq -max 4.6 $sample_inputs
+set_input_delay {*}$acq -min 0.0 $sample_inputs
+set_output_delay {*}$acq -max 4.6 [get_ports smp_ready]
+set_output_delay {*}$acq -min 0.0 [get_ports smp_ready]
+
+# Waveform bus
+set_input_delay {*}$acq -max 5.1 [get_ports {wave_in[*]}]
+set_input_delay {*}$acq -min 0.0 [get_ports {wave_in[*]}]
+set_output_delay {*}$acq -max 4.6 [get_ports {wave_out[*]}]
+set_output_delay {*}$acq -min 0.0 [get_ports {wave_out[*]}]
+
+# Record stream
+set record_outputs [get_ports {rec_valid rec_data[*] rec_last}]
+set_output_delay {*}$core -max 4.1 $record_outputs
+set_output_delay {*}$core -min 0.0 $record_outputs
+set_input_delay {*}$core -max 4.1 [get_ports rec_ready]
+set_input_delay {*}$core -min 0.0 [get_ports rec_ready]
+
+# AXI4-Lite
+set axi_inputs [get_ports axi_* -filter "direction == input"]
+set axi_outputs [get_ports axi_* -filter "direction == output"]
+set_input_delay {*}$axi -max 8.1 $axi_inputs
+set_input_delay {*}$axi -min 0.0 $axi_inputs
+set_output_delay {*}$axi -max 8.1 $axi_outputs
+set_output_delay {*}$axi -min 0.0 $axi_outputs
+
+# Scan chains
+if {$mode ne "func"} {
+  set scan [at_mean_arrival scan_clk]
+  set_input_delay {*}$scan -max 8.0 [get_ports {scan_in[*]}]
+  set_input_delay {*}$scan -min 0.0 [get_ports {scan_in[*]}]
+  set_output_delay {*}$scan -max 8.0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$scan -min 0.0 [get_ports {scan_out[*]}]
+}
+if {$mode eq "flow"} {
+  set_input_delay {*}$scan -max 8.0 [get_ports scan_en]
+  set_input_delay {*}$scan -min 0.0 [get_ports scan_en]
+}
+
+# Crossings between clk_acq and clk_core
+# The sample FIFO passes Gray pointers and reset states through two-stage synchronizers, so each path is bounded by one clk_core period and has no hold check.
+set_max_delay 9.864 -ignore_clock_latency -from [get_clocks clk_acq] -to [get_clocks clk_core]
+set_max_delay 9.864 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_acq]
+set_false_path -hold -from [get_clocks clk_acq] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_acq]
+
+# Crossings between clk_acq and clk_axi
+# The acquisition bridge passes held words under a synchronized handshake, so each path is bounded by one clk_acq period and has no hold check.
+set_max_delay 10.172 -ignore_clock_latency -from [get_clocks clk_acq] -to [get_clocks clk_axi]
+set_max_delay 10.172 -ignore_clock_latency -from [get_clocks clk_axi] -to [get_clocks clk_acq]
+set_false_path -hold -from [get_clocks clk_acq] -to [get_clocks clk_axi]
+set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks clk_acq]
+
+# Crossings between scan_clk and the functional clocks
+# The clock controllers pass each gate's state to the other clock through two-stage synchronizers, and in capture the clk_axi registers run on scan_clk while the others take functional pulses.
+# Each path is bounded by one period of the functional clock and has no hold check.
+set_max_delay 9.864 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_core]
+set_max_delay 9.864 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks scan_clk]
+set_max_delay 10.172 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_acq]
+set_max_delay 10.172 -ignore_clock_latency -from [get_clocks clk_acq] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_acq]
+set_false_path -hold -from [get_clocks clk_acq] -to [get_clocks scan_clk]
+if {$mode eq "flow"} {
+  # With test_mode free the clk_axi registers also see scan_clk, a pairing that no test mode has.
+  set_max_delay 19.728 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_axi]
+  set_max_delay 19.728 -ignore_clock_latency -from [get_clocks clk_axi] -to [get_clocks scan_clk]
+  set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_axi]
+  set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks scan_clk]
+}
+
+# Resets
+# Each reset is asserted asynchronously and released through a two-stage synchronizer, and in test modes the tester holds it high.
+# Its paths are bounded by one clk_core period and have no hold check.
+set resets [get_ports {rst_core_n rst_acq_n rst_axi_n}]
+set_max_delay 9.864 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# Static test inputs
+# In functional operation scan_en and the scan chains stand still, so their paths are bounded by one clk_core period and have no hold check.
+if {$mode eq "func"} {
+  set_max_delay 9.864 -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}]
+  set_max_delay 9.864 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  set_false_path -hold -from [get_ports {scan_en scan_in[*]}]
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+}
+# The flow leaves test_mode free, which stands still through every test, so any clk_core budget serves.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -max 0.0 [get_ports test_mode]
+  set_input_delay {*}$core -min 0.0 [get_ports test_mode]
+}

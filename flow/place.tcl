@@ -287,9 +287,48 @@ foreach item $chains {
 }
 close $chain_file
 
+# Repair slew, capacitance and fan-out
+# The flow constraints leave scan_en free, so it gets a buffer tree here like any net over the fan-out limit of 8.
+if {$flow_sdc ne ""} {
+  estimate_parasitics -placement
+  repair_design
+}
+
 # Legalize
 detailed_placement
 check_placement -verbose
+
+# Report timing by clock
+# Clocks are still ideal, and wires are estimated from the placement.
+if {$flow_sdc ne ""} {
+  estimate_parasitics -placement
+  set report [open $build_dir/4_place.timing.txt w]
+  foreach clock {clk_core clk_acq clk_axi scan_clk} {
+    set worst 0.0
+    set total 0.0
+    set count 0
+    foreach path [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 100000 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$count == 0} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+      incr count
+    }
+    puts $report [format "clock %-9s worst_slack_ns %7.3f tns_ns %9.3f endpoints %d" $clock $worst $total $count]
+    puts [format "place: %-9s worst slack %7.3f ns, TNS %9.3f ns over %d endpoints" $clock $worst $total $count]
+  }
+  puts $report [format "cells %d" [llength [$block getInsts]]]
+  close $report
+  sta::redirect_file_begin $build_dir/4_place.paths.txt
+  foreach clock {clk_core clk_acq clk_axi scan_clk} {
+    report_checks -path_delay max -path_group $clock -group_path_count 3 -fields {slew cap fanout} -digits 3
+  }
+  sta::redirect_file_end
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/4_place.drv.txt
+}
 
 # Report the scan enable and the drop
 set scan_enable_loads [llength [[$block findNet scan_en] getITerms]]

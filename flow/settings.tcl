@@ -9,7 +9,9 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Process kit
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+# Sign-off reads the layout with the flow platform's technology LEF, which names the TopVia1 array rule viagen56
+# where the kit's own calls it viaTop1Array, so layout uses the same file and writes via names that sign-off knows.
+set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set corner slow_1p08V_125C
 set cell_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib

@@ -28,7 +28,7 @@ SRAM_MODELS := $(foreach size,256x32 512x16 512x64 1024x64,$(KIT)/sg13g2_sram/ve
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: all synth floorplan place cts route eco finish bench bench4 eqcheck eqcheck-place early \
-        layout-check ci signoff model clean FORCE
+        layout-check ci signoff model picture clean FORCE
 
 all: place
 
@@ -131,6 +131,14 @@ ci:
 	$(MAKE) --no-print-directory eqcheck-place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory layout-check
+
+# Layout picture of the latest stage, for the README
+PICTURE_DEF ?= $(lastword $(wildcard $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/8_finish.def))
+picture:
+	@test -n "$(PICTURE_DEF)" || { echo "picture: no placed layout"; exit 1; }
+	BUILD_DIR=$(LAYOUT_DIR) PICTURE_DEF=$(PICTURE_DEF) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -5 $(LAYOUT_DIR)/picture.log; exit 1; }
+	@echo "picture: doc/layout.png from $(PICTURE_DEF)"
 
 # Whole sign-off
 signoff: $(LAYOUT_DIR)/8_finish.odb

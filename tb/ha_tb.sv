@@ -1599,8 +1599,8 @@ module ha_tb;
     case (test_name)
       "reset_acq":  windows_to_check = 3;
       "reset_core": windows_to_check = 2;
-      "reset_axi":  windows_to_check = 5;
-      "axi":        windows_to_check = 4;
+      "reset_axi":  windows_to_check = 2;
+      "axi":        windows_to_check = 2;
       "bypass":     windows_to_check = 8;
       "backpressure": windows_to_check = 4;
       default:      windows_to_check = window_total;

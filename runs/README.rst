@@ -1,0 +1,33 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. The table
+gives the state that each run reached. Slack is the worst setup slack of
+``clk_core`` at the slow corner (1.08 V, 125 C) with the 5% derates and the
+locked uncertainty; before the clock tree it is taken with ideal clocks.
+Hold is the worst hold slack at the fast corner. Area is the standard-cell
+area of the placed or routed database, the ten SRAMs left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `001 <001_first_placement.rst>`_
+     - ``4a9fbba``
+     - placement
+     - +0.395
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 67,228
+     - 1,074,299

@@ -24,8 +24,10 @@ would cost margin or throughput.
        newest finishes about 1.24 ms after its last sample.
      - serious
      - The ring writer does not take the sample that completes a window
-       while another closed window waits, so at most one waits. Latency is
-       then at most 8T + 1,300 cycles.
+       while another closed window waits, so at most one waits. The
+       estimate was 8T + 1,300 cycles. The bench measured up to 600 us
+       (about 60,800 ``clk_core`` cycles) in ``bypass``, more than the
+       estimate, and 656 us under record back-pressure, both within 1 ms.
      - bench run ``bypass`` (eight windows, largest
        ``record_latency_ns``)
    * - R2

@@ -264,7 +264,9 @@ and a write that arrive in the same cycle are taken write first.
      - ``FLL_STEP``
      - RO
      - 0
-     - Resampling step, unsigned Q4.20 (0x0064_0000, nominal 6.25, until the first snapshot after a reset of either domain)
+     - Resampling step, unsigned Q4.20. It reads 0 from a reset of
+       ``clk_axi`` until the first snapshot, which then gives the loop's
+       step (0x0064_0000, nominal 6.25, until the loop first moves it)
    * - 0x014
      - ``FLL_PERIOD``
      - RO

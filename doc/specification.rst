@@ -116,7 +116,9 @@ finished transform from the working store and sends its records east.
 Sample input
 ------------
 
-The sample input holds one sample. After a reset of ``clk_acq`` it discards
+The sample input holds up to two samples, a held one and a skid register
+behind it, so that ``smp_ready`` can be registered and still take the sample
+that arrives in the cycle it falls. After a reset of ``clk_acq`` it discards
 samples up to the first one of channel 0. In bypass it rounds each sample to 16
 bits, ``out = saturate16((data + 128) >>> 8)``, and passes it to the FIFO with
 the current configuration number and the lock bit set.

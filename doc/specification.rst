@@ -75,7 +75,7 @@ Data flow
      - ``ha_fft_sequencer``
      - ``clk_core``
      -
-   * - FFT lanes
+   * - FFT lanes (two)
      - ``ha_fft_lane``
      - ``clk_core``
      -
@@ -344,56 +344,74 @@ bin is within 2 LSB.
 Schedule
 ~~~~~~~~
 
-The radix-3 pass runs on lane 0 alone: one gather every four cycles reads
-the three ring words that hold points n and n + 1, n + 512 and n + 513, and
-n + 1024 and n + 1025 (two butterflies, n even), takes four twiddles (``W^n``, ``W^2n``, ``W^(n+1)``,
-``W^(2n+2)``), and writes three working-store words, which lie in three
-different banks. It takes 1,024 cycles plus one cycle for each ring write to
-the same bank.
+In the radix-3 pass one gather every four cycles reads the three ring words
+that hold points n and n + 1, n + 512 and n + 513, and n + 1024 and n + 1025
+(two butterflies, n even, one on each lane), takes four twiddles (``W^n``,
+``W^2n``, ``W^(n+1)``, ``W^(2n+2)``), and writes three working-store words,
+which lie in three different banks. It takes 1,024 cycles plus one cycle for
+each ring write to the same bank.
 
-In passes 1 to 5 each lane handles one gather of four words in each period
-of eight cycles. A gather of pass k holds the four words whose word indices
-differ only in digit k of the base-4 form of the point index (bits 8:7 for
-pass 1 down to 2:1 for pass 4, and the same four words as pass 4 in pass 5),
-so it holds two butterflies, one of even and one of odd points. Lane 0 reads
-its words at cycles 0 to 3 of the period and writes them back, in the same
-order, at cycles 11 to 14. Lane 1 does the same four cycles later. Every
-word is thus written back eleven cycles after its read, the gather included.
+In passes 1 to 5 the sequencer starts a gather of four words every four
+cycles. A gather of pass k holds the four words whose word indices differ
+only in digit k of the base-4 form of the point index (bits 8:7 for pass 1
+down to 2:1 for pass 4, and the same four words as pass 4 in pass 5), so it
+holds two butterflies, one of even and one of odd points. Its words are read
+on four consecutive cycles and written back, in the same order, eleven
+cycles after each read, so the gather is part of the eleven cycles. The
+gathers alternate between two streams, A and B, each with a period of eight
+cycles and B four cycles behind A.
+
+The two butterfly lanes work on every gather side by side: lane 0 on the
+butterfly of the even points and lane 1 on that of the odd points. Each lane
+has one complex twiddle multiplier, which takes the outputs of its butterfly
+on consecutive cycles, so every word leaves the lanes one cycle after the one
+before. Output 0, every exponent of 0 and the radix-2 pass take the twiddle
+``(2^15, 0)``, which gives the rounding of the forms without a
+multiplication. The multiplier forms the three real
+products ``k1 = wr (yr + yi)``, ``k2 = yr (wi - wr)`` and
+``k3 = yi (wr + wi)``, so that ``Y = (k1 - k3) + j (k1 + k2)`` before
+rounding. It has three register stages: the part products of each product,
+with both operands split at bit 9, then a carry-save sum of each output, then
+the final addition. The result is saturated in the write stage.
 
 Because ``4 mod 3 = 1``, the four words of a gather lie in banks ``s``,
 ``s + 1``, ``s + 2`` and ``s`` (modulo 3), where s is the bank of the first.
-The lanes never meet on a bank when s steps by one from each period to the
-next on both lanes and lane 1's s is lane 0's plus two. The sequencer orders
-the gathers so:
+A read and a write of the gathers in flight never meet on a bank when s
+steps by one from each period to the next in both streams and stream B's s
+is stream A's plus two. The sequencer orders the gathers so:
 
-* Pass 1: for m from 0 to 63, lane 0 takes group 1 and lane 1 group 0, at
-  butterfly pair m. Then for m from 0 to 31, both take group 2, lane 0 at
-  pair m and lane 1 at pair m + 32.
+* Pass 1: for m from 0 to 63, stream A takes group 1 and stream B group 0,
+  at butterfly pair m. Then for m from 0 to 31, both take group 2, stream A
+  at pair m and stream B at pair m + 32.
 * Passes 2 to 5, with G groups (12, 48, 192, 192) and ``h = G / 2``: for i
-  from 0 to h - 1 and each pair m, lane 0 takes group i and lane 1 group
+  from 0 to h - 1 and each pair m, stream A takes group i and stream B group
   ``h + (i + h - 1) mod h``.
 
 Groups are numbered by their first point divided by L, and butterfly pair m
-holds the butterflies at offsets ``2m`` and ``2m + 1``. Each lane has two
-complex twiddle multipliers, one for each butterfly, and both lanes use the
-same six twiddles in each period (same offsets, other groups), so the twiddle
-memory is read six times in eight cycles. In the second half of pass 1, lane
-1 works at offsets 64 higher than lane 0, so its exponents are lane 0's plus
-192 j, with j = 1 for the output at n + L/2, 2 for n + L/4 and 3 for
-n + 3L/4. Its twiddles are lane 0's ``W^e`` rotated by ``W_8^j``, always
-through the multiplier, even where lane 0's exponent is 0. The rotation by ``W_8^2`` is ``(wi, -wr)``, and the
-rotations by ``W_8`` and ``W_8^3`` are
+holds the butterflies at offsets ``2m`` and ``2m + 1``. The two gathers of a
+period use the same six twiddles (same offsets, other groups), so the
+twiddle memory is read six times in eight cycles. In the second half of
+pass 1, stream B works at offsets 64 higher than stream A, so its exponents
+are stream A's plus 192 j, with j = 1 for the output at n + L/2, 2 for
+n + L/4 and 3 for n + 3L/4. Its twiddles are stream A's ``W^e`` rotated by
+``W_8^j``, always through the multiplier, even where stream A's exponent is
+0. The rotation by ``W_8^2`` is ``(wi, -wr)``, and the rotations by ``W_8``
+and ``W_8^3`` are
 
 * ``W_8``: ``(r(wr + wi), r(wi - wr))``
 * ``W_8^3``: ``(r(wi - wr), r(-wr - wi))``
 
 with ``r(v) = (v * 23170 + 2^14) >>> 15``, a shift-and-add constant
-multiplier, saturated to 16 bits.
+multiplier, saturated to 16 bits. The rotator takes four cycles, so each of
+stream B's twiddles follows stream A's by the four cycles between the
+streams. The sequencer asks for stream A's six twiddles in the order of the
+lanes (lane 0's outputs 1 to 3, then lane 1's), so that the two streams never
+load a twiddle into the same lane in one cycle.
 
 The sequencer drains the lanes between passes, so no read ever meets a
-pending write. A pass takes 768 cycles and 15 cycles of drain, and a
-transform about 1,024 + 5 x 783 = 4,939 cycles. One bank is free in every
-cycle, and the post-processor's unload uses it.
+pending write. A pass takes 768 cycles and 11 cycles of drain, and a
+transform takes 4,930 cycles when no ring write meets the radix-3 pass. One
+bank is free in every cycle, and the post-processor's unload uses it.
 
 The working store holds two transforms, one in slot 0 and one in slot 1. A
 transform starts only when a slot is free. The post-processor frees a slot

@@ -1,48 +1,44 @@
 // Bank crossbar and working store
-module ha_bank_crossbar #(
-  parameter int FFT_LANES = 2
-) (
-  input  logic                          clock,
-  input  logic                          reset_n,
-  input  logic                          test_enable,
+module ha_bank_crossbar (
+  input  logic        clock,
+  input  logic        reset_n,
+  input  logic        test_enable,
 
   // Reads, one cycle ahead and in the access cycle
-  input  logic                          next_read_valid,
-  input  logic [1:0]                    next_read_bank,
-  input  logic                          read_valid,
-  input  logic                          read_lane,
-  input  logic [1:0]                    read_slot,
-  input  logic [1:0]                    read_bank,
-  input  logic [8:0]                    read_address,
+  input  logic        next_read_valid,
+  input  logic [1:0]  next_read_bank,
+  input  logic        read_valid,
+  input  logic [1:0]  read_slot,
+  input  logic [1:0]  read_bank,
+  input  logic [8:0]  read_address,
 
   // Ring words for the radix-3 pass
-  input  logic                          ring_taken,
-  input  logic [1:0]                    ring_slot,
-  input  logic [63:0]                   ring_read_data,
+  input  logic        ring_taken,
+  input  logic [1:0]  ring_slot,
+  input  logic [63:0] ring_read_data,
 
-  // Gather words to the lanes
-  output logic                          load_valid,
-  output logic                          load_lane,
-  output logic [1:0]                    load_slot,
-  output logic [63:0]                   load_data,
+  // Gather words to both lanes
+  output logic        load_valid,
+  output logic [1:0]  load_slot,
+  output logic [63:0] load_data,
 
-  // Write-backs from the lanes
-  input  logic [FFT_LANES-1:0]          write_valid,
-  input  logic [FFT_LANES-1:0][1:0]     write_bank,
-  input  logic [FFT_LANES-1:0][8:0]     write_address,
-  input  logic [FFT_LANES-1:0][63:0]    write_data,
-  input  logic [FFT_LANES-1:0][7:0]     write_stamp,
-  input  logic [FFT_LANES-1:0]          write_measured,
-  input  logic [7:0]                    stamp,
-  output logic [7:0]                    writeback_cycles_max,
+  // Write-back: the queue's oldest entry in its write cycle, the lanes' data in the next
+  input  logic        write_valid,
+  input  logic [1:0]  write_bank,
+  input  logic [8:0]  write_address,
+  input  logic [7:0]  write_stamp,
+  input  logic        write_measured,
+  input  logic [63:0] store_data,
+  input  logic [7:0]  stamp,
+  output logic [7:0]  writeback_cycles_max,
 
   // Unload port
-  input  logic                          unload_request,
-  input  logic                          unload_slot,
-  input  logic [9:0]                    unload_word,
-  output logic                          unload_grant,
-  output logic                          unload_data_valid,
-  output logic [63:0]                   unload_data
+  input  logic        unload_request,
+  input  logic        unload_slot,
+  input  logic [9:0]  unload_word,
+  output logic        unload_grant,
+  output logic        unload_data_valid,
+  output logic [63:0] unload_data
 );
 
   logic [1:0]        unload_bank;
@@ -63,16 +59,13 @@ module ha_bank_crossbar #(
   logic              store_valid;
   logic [1:0]        store_bank;
   logic [8:0]        store_address;
-  logic [63:0]       store_data;
   logic [7:0]        store_stamp;
   logic              store_measured;
   logic [7:0]        store_distance;
-  logic              store_lane;
 
   // Gather word token from the access to the lanes
   logic              fetch_valid;
   logic              fetch_ring;
-  logic              fetch_lane;
   logic [1:0]        fetch_slot;
   logic [1:0]        fetch_bank;
   logic              load_ring;
@@ -102,15 +95,11 @@ module ha_bank_crossbar #(
     .row  (unload_row)
   );
 
-  // Grant the unload a bank that no lane reads or writes in the next cycle
+  // Grant the unload a bank that is neither read nor written in the next cycle
   always_comb begin
     for (int bank = 0; bank < 3; bank++) begin
-      bank_busy[bank] = next_read_valid && (next_read_bank == 2'(bank));
-      for (int lane = 0; lane < FFT_LANES; lane++) begin
-        if (write_valid[lane] && (write_bank[lane] == 2'(bank))) begin
-          bank_busy[bank] = 1'b1;
-        end
-      end
+      bank_busy[bank] = (next_read_valid && (next_read_bank == 2'(bank)))
+                      || (write_valid && (write_bank == 2'(bank)));
     end
   end
 
@@ -148,29 +137,19 @@ module ha_bank_crossbar #(
     end
   end
 
-  // Take the write-back of whichever lane has one
-  always_comb begin
-    store_lane = 1'b0;
-    for (int lane = 1; lane < FFT_LANES; lane++) begin
-      if (write_valid[lane]) begin
-        store_lane = 1'b1;
-      end
-    end
-  end
-
+  // Write-back address and stamp; the data comes from the lanes' own registers
   ha_clock_gate u_store_gate (
     .clock       (clock),
-    .enable      (|write_valid),
+    .enable      (write_valid),
     .test_enable (test_enable),
     .gated_clock (store_clock)
   );
 
   always_ff @(posedge store_clock) begin
-    store_bank <= write_bank[store_lane];
-    store_address <= write_address[store_lane];
-    store_data <= write_data[store_lane];
-    store_stamp <= write_stamp[store_lane];
-    store_measured <= write_measured[store_lane];
+    store_bank <= write_bank;
+    store_address <= write_address;
+    store_stamp <= write_stamp;
+    store_measured <= write_measured;
   end
 
   // Measure each word from its read to its write-back
@@ -181,7 +160,7 @@ module ha_bank_crossbar #(
       store_valid <= 1'b0;
       writeback_cycles_max <= '0;
     end else begin
-      store_valid <= |write_valid;
+      store_valid <= write_valid;
       if (store_valid && store_measured && (store_distance > writeback_cycles_max)) begin
         writeback_cycles_max <= store_distance;
       end
@@ -249,20 +228,16 @@ module ha_bank_crossbar #(
     if (!reset_n) begin
       fetch_valid <= 1'b0;
       fetch_ring <= 1'b0;
-      fetch_lane <= 1'b0;
       fetch_slot <= '0;
       fetch_bank <= '0;
       load_valid <= 1'b0;
-      load_lane <= 1'b0;
       load_slot <= '0;
     end else begin
       fetch_valid <= read_valid || ring_taken;
       fetch_ring <= ring_taken;
-      fetch_lane <= ring_taken ? 1'b0 : read_lane;
       fetch_slot <= ring_taken ? ring_slot : read_slot;
       fetch_bank <= read_bank;
       load_valid <= fetch_valid;
-      load_lane <= fetch_lane;
       load_slot <= fetch_slot;
     end
   end
@@ -302,21 +277,18 @@ module ha_bank_crossbar #(
     unload_data <= select_bank(bank_data, unload_ready_bank);
   end
 
-  // Lanes, radix-3 writer and unload never meet on a bank
+  // Reads, write-backs and the unload never meet on a bank
   assert property (@(posedge clock) disable iff (!reset_n)
     !(read_valid && store_valid && (read_bank == store_bank)))
     else $error("FFT: read and write-back on one working-store bank");
 
   assert property (@(posedge clock) disable iff (!reset_n)
     !(read_valid && unload_access && (read_bank == unload_access_bank)))
-    else $error("FFT: lane read and unload on one working-store bank");
+    else $error("FFT: gather read and unload on one working-store bank");
 
   assert property (@(posedge clock) disable iff (!reset_n)
     !(store_valid && unload_access && (store_bank == unload_access_bank)))
     else $error("FFT: write-back and unload on one working-store bank");
-
-  assert property (@(posedge clock) disable iff (!reset_n) (write_valid & (write_valid - 1'b1)) == '0)
-    else $error("FFT: two lanes write back in one cycle");
 
   assert property (@(posedge clock) disable iff (!reset_n)
     !unload_request || (unload_word < 10'd768))

@@ -1,7 +1,5 @@
 // FFT engine
-module ha_fft #(
-  parameter int FFT_LANES = 2
-) (
+module ha_fft (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        test_enable,
@@ -52,66 +50,60 @@ module ha_fft #(
   output logic [7:0]  writeback_cycles_max
 );
 
-  // With one lane both gathers of a period run on lane 0, which needs its rotated
-  // twiddles later
-  localparam int SECOND_DELAY = (FFT_LANES == 1) ? 6 : 3;
+  // Two lanes work on every gather side by side, one on each of its butterflies
+  localparam int FFT_LANES = 2;
 
-  logic                          ring_taken;
-  logic [1:0]                    ring_slot;
-  logic                          next_read_valid;
-  logic [1:0]                    next_read_bank;
-  logic                          read_valid;
-  logic                          read_lane;
-  logic [1:0]                    read_slot;
-  logic [1:0]                    read_bank;
-  logic [8:0]                    read_address;
-  logic                          gather_done;
-  logic                          gather_lane;
-  logic [1:0]                    gather_mode;
-  logic                          push_valid;
-  logic                          push_lane;
-  logic [1:0]                    push_bank;
-  logic [8:0]                    push_address;
-  logic [7:0]                    push_stamp;
-  logic                          push_measured;
-  logic [7:0]                    stamp;
+  logic                       ring_taken;
+  logic [1:0]                 ring_slot;
+  logic                       next_read_valid;
+  logic [1:0]                 next_read_bank;
+  logic                       read_valid;
+  logic [1:0]                 read_slot;
+  logic [1:0]                 read_bank;
+  logic [8:0]                 read_address;
+  logic                       push_valid;
+  logic [1:0]                 push_bank;
+  logic [8:0]                 push_address;
+  logic [7:0]                 push_stamp;
+  logic                       push_measured;
+  logic [7:0]                 stamp;
 
-  logic                          exponent_valid;
-  logic [10:0]                   exponent;
-  logic                          exponent_butterfly;
-  logic [1:0]                    exponent_word;
-  logic                          exponent_zero;
-  logic                          exponent_rotate;
-  logic                          exponent_second;
+  logic [1:0]                 mode;
+  logic                       radix3_step;
+  logic                       radix3_finish;
+  logic                       stage_two;
+  logic                       multiply_valid;
+  logic [1:0]                 select_word;
+  logic                       upper_pair;
+  logic                       sum_valid;
+  logic                       round_valid;
+  logic                       write_valid;
 
-  logic                          first_valid;
-  logic                          first_butterfly;
-  logic [1:0]                    first_word;
-  logic [16:0]                   first_real;
-  logic [16:0]                   first_imag;
-  logic                          first_bypass;
-  logic                          second_valid;
-  logic                          second_butterfly;
-  logic [1:0]                    second_word;
-  logic [16:0]                   second_real;
-  logic [16:0]                   second_imag;
-  logic                          second_bypass;
+  logic                       exponent_valid;
+  logic [10:0]                exponent;
+  logic                       exponent_butterfly;
+  logic [1:0]                 exponent_word;
+  logic                       exponent_zero;
+  logic                       exponent_rotate;
+  logic                       exponent_second;
 
-  logic                          load_valid;
-  logic                          load_lane;
-  logic [1:0]                    load_slot;
-  logic [63:0]                   load_data;
+  logic [FFT_LANES-1:0]       twiddle_valid;
+  logic [FFT_LANES-1:0][1:0]  twiddle_word;
+  logic [FFT_LANES-1:0][16:0] twiddle_real;
+  logic [FFT_LANES-1:0][16:0] twiddle_imag;
+  logic [FFT_LANES-1:0]       twiddle_bypass;
 
-  logic [FFT_LANES-1:0]          write_valid;
-  logic [FFT_LANES-1:0][1:0]     write_bank;
-  logic [FFT_LANES-1:0][8:0]     write_address;
-  logic [FFT_LANES-1:0][63:0]    write_data;
-  logic [FFT_LANES-1:0][7:0]     write_stamp;
-  logic [FFT_LANES-1:0]          write_measured;
+  logic                       load_valid;
+  logic [1:0]                 load_slot;
+  logic [63:0]                load_data;
 
-  ha_fft_sequencer #(
-    .FFT_LANES (FFT_LANES)
-  ) u_sequencer (
+  logic [1:0]                 write_bank;
+  logic [8:0]                 write_address;
+  logic [7:0]                 write_stamp;
+  logic                       write_measured;
+  logic [FFT_LANES-1:0][31:0] store_data;
+
+  ha_fft_sequencer u_sequencer (
     .clock                 (clock),
     .reset_n               (reset_n),
     .test_enable           (test_enable),
@@ -138,20 +130,25 @@ module ha_fft #(
     .next_read_valid       (next_read_valid),
     .next_read_bank        (next_read_bank),
     .read_valid            (read_valid),
-    .read_lane             (read_lane),
     .read_slot             (read_slot),
     .read_bank             (read_bank),
     .read_address          (read_address),
-    .gather_done           (gather_done),
-    .gather_lane           (gather_lane),
-    .gather_mode           (gather_mode),
     .push_valid            (push_valid),
-    .push_lane             (push_lane),
     .push_bank             (push_bank),
     .push_address          (push_address),
     .push_stamp            (push_stamp),
     .push_measured         (push_measured),
     .stamp                 (stamp),
+    .mode                  (mode),
+    .radix3_step           (radix3_step),
+    .radix3_finish         (radix3_finish),
+    .stage_two             (stage_two),
+    .multiply_valid        (multiply_valid),
+    .select_word           (select_word),
+    .upper_pair            (upper_pair),
+    .sum_valid             (sum_valid),
+    .round_valid           (round_valid),
+    .write_valid           (write_valid),
     .exponent_valid        (exponent_valid),
     .exponent              (exponent),
     .exponent_butterfly    (exponent_butterfly),
@@ -163,9 +160,7 @@ module ha_fft #(
     .transform_cycles_max  (transform_cycles_max)
   );
 
-  ha_twiddle_unit #(
-    .SECOND_DELAY (SECOND_DELAY)
-  ) u_twiddle_unit (
+  ha_twiddle_unit u_twiddle_unit (
     .clock               (clock),
     .reset_n             (reset_n),
     .test_enable         (test_enable),
@@ -184,30 +179,20 @@ module ha_fft #(
     .exponent_zero       (exponent_zero),
     .exponent_rotate     (exponent_rotate),
     .exponent_second     (exponent_second),
-    .first_valid         (first_valid),
-    .first_butterfly     (first_butterfly),
-    .first_word          (first_word),
-    .first_real          (first_real),
-    .first_imag          (first_imag),
-    .first_bypass        (first_bypass),
-    .second_valid        (second_valid),
-    .second_butterfly    (second_butterfly),
-    .second_word         (second_word),
-    .second_real         (second_real),
-    .second_imag         (second_imag),
-    .second_bypass       (second_bypass)
+    .lane_valid          (twiddle_valid),
+    .lane_word           (twiddle_word),
+    .lane_real           (twiddle_real),
+    .lane_imag           (twiddle_imag),
+    .lane_bypass         (twiddle_bypass)
   );
 
-  ha_bank_crossbar #(
-    .FFT_LANES (FFT_LANES)
-  ) u_crossbar (
+  ha_bank_crossbar u_crossbar (
     .clock                (clock),
     .reset_n              (reset_n),
     .test_enable          (test_enable),
     .next_read_valid      (next_read_valid),
     .next_read_bank       (next_read_bank),
     .read_valid           (read_valid),
-    .read_lane            (read_lane),
     .read_slot            (read_slot),
     .read_bank            (read_bank),
     .read_address         (read_address),
@@ -215,15 +200,14 @@ module ha_fft #(
     .ring_slot            (ring_slot),
     .ring_read_data       (ring_read_data),
     .load_valid           (load_valid),
-    .load_lane            (load_lane),
     .load_slot            (load_slot),
     .load_data            (load_data),
     .write_valid          (write_valid),
     .write_bank           (write_bank),
     .write_address        (write_address),
-    .write_data           (write_data),
     .write_stamp          (write_stamp),
     .write_measured       (write_measured),
+    .store_data           (store_data),
     .stamp                (stamp),
     .writeback_cycles_max (writeback_cycles_max),
     .unload_request       (unload_request),
@@ -234,70 +218,51 @@ module ha_fft #(
     .unload_data          (unload_data)
   );
 
+  ha_fft_write_queue u_queue (
+    .clock         (clock),
+    .reset_n       (reset_n),
+    .test_enable   (test_enable),
+    .push          (push_valid),
+    .push_bank     (push_bank),
+    .push_address  (push_address),
+    .push_stamp    (push_stamp),
+    .push_measured (push_measured),
+    .pop           (write_valid),
+    .head_bank     (write_bank),
+    .head_address  (write_address),
+    .head_stamp    (write_stamp),
+    .head_measured (write_measured),
+    .check_valid   (read_valid),
+    .check_bank    (read_bank),
+    .check_address (read_address)
+  );
+
+  // Lane 0 takes the even point of every word and lane 1 the odd one
   for (genvar lane = 0; lane < FFT_LANES; lane++) begin : g_lane
-    logic        twiddle_valid;
-    logic        twiddle_butterfly;
-    logic [1:0]  twiddle_word;
-    logic [16:0] twiddle_real;
-    logic [16:0] twiddle_imag;
-    logic        twiddle_bypass;
-
-    // Lane 0 takes the first gather of each period, and the second too when alone
-    if (lane == 1) begin : g_second
-      assign twiddle_valid = second_valid;
-      assign twiddle_butterfly = second_butterfly;
-      assign twiddle_word = second_word;
-      assign twiddle_real = second_real;
-      assign twiddle_imag = second_imag;
-      assign twiddle_bypass = second_bypass;
-    end else if (FFT_LANES == 1) begin : g_both
-      assign twiddle_valid = first_valid || second_valid;
-      assign twiddle_butterfly = first_valid ? first_butterfly : second_butterfly;
-      assign twiddle_word = first_valid ? first_word : second_word;
-      assign twiddle_real = first_valid ? first_real : second_real;
-      assign twiddle_imag = first_valid ? first_imag : second_imag;
-      assign twiddle_bypass = first_valid ? first_bypass : second_bypass;
-    end else begin : g_first
-      assign twiddle_valid = first_valid;
-      assign twiddle_butterfly = first_butterfly;
-      assign twiddle_word = first_word;
-      assign twiddle_real = first_real;
-      assign twiddle_imag = first_imag;
-      assign twiddle_bypass = first_bypass;
-    end
-
-    // Only lane 0 runs the radix-3 pass
     ha_fft_lane #(
-      .RADIX3 (lane == 0)
+      .BUTTERFLY (lane == 1)
     ) u_lane (
-      .clock             (clock),
-      .reset_n           (reset_n),
-      .test_enable       (test_enable),
-      .load_valid        (load_valid && (load_lane == 1'(lane))),
-      .load_slot         (load_slot),
-      .load_data         (load_data),
-      .push_valid        (push_valid && (push_lane == 1'(lane))),
-      .push_bank         (push_bank),
-      .push_address      (push_address),
-      .push_stamp        (push_stamp),
-      .push_measured     (push_measured),
-      .check_valid       (read_valid),
-      .check_bank        (read_bank),
-      .check_address     (read_address),
-      .gather_done       (gather_done && (gather_lane == 1'(lane))),
-      .gather_mode       (gather_mode),
-      .twiddle_valid     (twiddle_valid),
-      .twiddle_butterfly (twiddle_butterfly),
-      .twiddle_word      (twiddle_word),
-      .twiddle_real      (twiddle_real),
-      .twiddle_imag      (twiddle_imag),
-      .twiddle_bypass    (twiddle_bypass),
-      .write_valid       (write_valid[lane]),
-      .write_bank        (write_bank[lane]),
-      .write_address     (write_address[lane]),
-      .write_data        (write_data[lane]),
-      .write_stamp       (write_stamp[lane]),
-      .write_measured    (write_measured[lane])
+      .clock          (clock),
+      .test_enable    (test_enable),
+      .load_valid     (load_valid),
+      .load_slot      (load_slot),
+      .load_data      (load_data),
+      .mode           (mode),
+      .radix3_step    (radix3_step),
+      .radix3_finish  (radix3_finish),
+      .stage_two      (stage_two),
+      .multiply_valid (multiply_valid),
+      .select_word    (select_word),
+      .upper_pair     (upper_pair),
+      .sum_valid      (sum_valid),
+      .round_valid    (round_valid),
+      .write_valid    (write_valid),
+      .twiddle_valid  (twiddle_valid[lane]),
+      .twiddle_word   (twiddle_word[lane]),
+      .twiddle_real   (twiddle_real[lane]),
+      .twiddle_imag   (twiddle_imag[lane]),
+      .twiddle_bypass (twiddle_bypass[lane]),
+      .store_data     (store_data[lane])
     );
   end
 

@@ -1,9 +1,8 @@
-// FFT lane
+// FFT butterfly lane
 module ha_fft_lane #(
-  parameter bit RADIX3 = 1'b1
+  parameter bit BUTTERFLY = 1'b0
 ) (
   input  logic        clock,
-  input  logic        reset_n,
   input  logic        test_enable,
 
   // Gather words from the crossbar
@@ -11,35 +10,27 @@ module ha_fft_lane #(
   input  logic [1:0]  load_slot,
   input  logic [63:0] load_data,
 
-  // Words waiting for their write-back
-  input  logic        push_valid,
-  input  logic [1:0]  push_bank,
-  input  logic [8:0]  push_address,
-  input  logic [7:0]  push_stamp,
-  input  logic        push_measured,
-  input  logic        check_valid,
-  input  logic [1:0]  check_bank,
-  input  logic [8:0]  check_address,
+  // Steps from the sequencer
+  input  logic [1:0]  mode,
+  input  logic        radix3_step,
+  input  logic        radix3_finish,
+  input  logic        stage_two,
+  input  logic        multiply_valid,
+  input  logic [1:0]  select_word,
+  input  logic        upper_pair,
+  input  logic        sum_valid,
+  input  logic        round_valid,
+  input  logic        write_valid,
 
-  // Gather start
-  input  logic        gather_done,
-  input  logic [1:0]  gather_mode,
-
-  // Twiddles
+  // Twiddles of this lane's butterfly
   input  logic        twiddle_valid,
-  input  logic        twiddle_butterfly,
   input  logic [1:0]  twiddle_word,
   input  logic [16:0] twiddle_real,
   input  logic [16:0] twiddle_imag,
   input  logic        twiddle_bypass,
 
-  // Write-back
-  output logic        write_valid,
-  output logic [1:0]  write_bank,
-  output logic [8:0]  write_address,
-  output logic [63:0] write_data,
-  output logic [7:0]  write_stamp,
-  output logic        write_measured
+  // This lane's half of the write-back word
+  output logic [31:0] store_data
 );
 
   localparam logic [1:0] MODE_RADIX2_SQUARED = 2'd0;
@@ -49,83 +40,79 @@ module ha_fft_lane #(
   // Exponent 0 multiplies by 2^15, which gives the rounding of the bypass
   localparam logic [16:0] UNITY = 17'd32768;
 
-  // Control
-  logic [1:0]  mode;
-  logic        start_delay;
-  logic        stage_one_valid;
-  logic        radix3_valid;
-  logic        radix3_mode;
-  logic        radix3_finish;
-  logic        stage_two_valid;
-  logic        multiply_valid;
-  logic [1:0]  multiply_word;
-  logic [1:0]  next_word;
-  logic        round_valid;
+  logic                  radix2;
+  logic                  radix3;
+  logic                  radix2_squared;
 
-  // Gather words; the even point of each word feeds butterfly 0, the odd one butterfly 1
-  logic [3:0][15:0]      even_real;
-  logic [3:0][15:0]      even_imag;
-  logic [3:0][15:0]      odd_real;
-  logic [3:0][15:0]      odd_imag;
+  // Points of the word on the load bus; the lane's own point is the even one in lane 0
+  logic [15:0]           own_real;
+  logic [15:0]           own_imag;
+  logic [15:0]           other_real;
+  logic [15:0]           other_imag;
 
-  // Butterfly registers a0 to a3 and y0 to y3 of each butterfly
-  logic [1:0][1:0][16:0] a_low_real;
-  logic [1:0][1:0][16:0] a_low_imag;
-  logic [1:0][16:0]      a_two_real;
-  logic [1:0][16:0]      a_two_imag;
-  logic [1:0][16:0]      a_three_real;
-  logic [1:0][16:0]      a_three_imag;
-  logic [1:0][3:0][16:0] a_real;
-  logic [1:0][3:0][16:0] a_imag;
-  logic [1:0][3:0][16:0] next_a_real;
-  logic [1:0][3:0][16:0] next_a_imag;
-  logic [1:0][16:0]      step_real;
-  logic [1:0][16:0]      step_imag;
-  logic [1:0][16:0]      root3_real;
-  logic [1:0][16:0]      root3_imag;
-  logic [1:0][3:0][17:0] y_real;
-  logic [1:0][3:0][17:0] y_imag;
-  logic [1:0][3:0][17:0] next_y_real;
-  logic [1:0][3:0][17:0] next_y_imag;
+  // Stage one as words arrive: a sum and a difference of a point against the bus
+  logic [16:0]           left_real;
+  logic [16:0]           left_imag;
+  logic                  rotate;
+  logic [16:0]           sum_real;
+  logic [16:0]           sum_imag;
+  logic [16:0]           difference_real;
+  logic [16:0]           difference_imag;
+  logic [16:0]           pair_real;
+  logic [16:0]           pair_imag;
+
+  // Butterfly registers a0 to a3; a0 and a1 hold words 0 and 1 until words 2 and 3 come
+  logic [3:0]            a_enable;
+  logic                  a3_imag_enable;
+  logic [3:0][16:0]      next_a_real;
+  logic [3:0][16:0]      next_a_imag;
+  logic [3:0][16:0]      a_real;
+  logic [3:0][16:0]      a_imag;
+  logic [16:0]           a3_real;
+  logic [16:0]           a3_imag;
+  logic [16:0]           step_real;
+  logic [16:0]           step_imag;
+  logic [23:0]           root3_high;
+  logic [22:0]           root3_low;
+  logic [23:0]           root3_next_high;
+  logic [22:0]           root3_next_low;
+  logic [16:0]           root3;
+
+  // Stage two: the word in front of the multiplier and the one after it
+  logic                  use_spare;
+  logic                  spare_enable;
+  logic [17:0]           plus_real;
+  logic [17:0]           plus_imag;
+  logic [17:0]           minus_real;
+  logic [17:0]           minus_imag;
+  logic [17:0]           next_y_real;
+  logic [17:0]           next_y_imag;
+  logic [17:0]           y_real;
+  logic [17:0]           y_imag;
+  logic [18:0]           y_sum;
+  logic [17:0]           spare_real;
+  logic [17:0]           spare_imag;
 
   // Twiddles of words 1 to 3 and the multiplier operands
-  logic [1:0][3:1][16:0] w_real;
-  logic [1:0][3:1][16:0] w_imag;
-  logic [1:0][3:1]       w_bypass;
-  logic [1:0][16:0]      next_w_real;
-  logic [1:0][16:0]      next_w_imag;
-  logic [1:0][16:0]      multiply_w_real;
-  logic [1:0][16:0]      multiply_w_imag;
-  logic [1:0][37:0]      result;
+  logic [3:1][16:0]      w_real;
+  logic [3:1][16:0]      w_imag;
+  logic [3:1]            w_bypass;
+  logic [16:0]           next_w_real;
+  logic [16:0]           next_w_imag;
+  logic [16:0]           multiply_w_real;
+  logic [17:0]           multiply_w_difference;
+  logic [17:0]           multiply_w_sum;
+  logic [37:0]           result;
 
-  logic [3:0]            gather_clock;
-  logic                  a_low_clock;
-  logic                  a_two_clock;
-  logic                  a_three_clock;
+  logic [3:0]            a_clock;
+  logic                  a3_imag_clock;
+  logic                  root3_clock;
+  logic                  root3_next_clock;
   logic                  y_clock;
+  logic                  spare_clock;
   logic                  select_clock;
-  logic [1:0][3:1]       w_clock;
-
-  // Multiply by 28378 = 111 * 2^8 - 38, the square root of 3 over 2 times 2^15, in two
-  // halves; the negated form gives -c as floor(-x + 2^15 - 1) to avoid a second adder
-  function automatic logic [23:0] root3_high(input logic [16:0] value, input logic negate);
-    logic [23:0] wide;
-    wide = 24'(signed'(value));
-    root3_high = negate ? (wide << 4) + wide - (wide << 7) : (wide << 7) - (wide << 4) - wide;
-  endfunction
-
-  function automatic logic [22:0] root3_low(input logic [16:0] value, input logic negate);
-    logic [22:0] wide;
-    wide = 23'(signed'(value));
-    root3_low = negate ? (wide << 5) + (wide << 2) + (wide << 1) + 23'd16383
-                       : 23'd16384 - (wide << 5) - (wide << 2) - (wide << 1);
-  endfunction
-
-  function automatic logic [16:0] root3_round(input logic [23:0] high, input logic [22:0] low);
-    logic [31:0] total;
-    total = (32'(signed'(high)) << 8) + 32'(signed'(low));
-    root3_round = 17'(total >> 15);
-  endfunction
+  logic [3:1]            w_clock;
+  logic                  store_clock;
 
   function automatic logic [15:0] saturate(input logic [18:0] value);
     if (!value[18] && (value[17:15] != 3'b000)) begin
@@ -137,268 +124,216 @@ module ha_fft_lane #(
     end
   endfunction
 
-  // Add or subtract with one adder and a carry in
-  function automatic logic [16:0] add_subtract(input logic [15:0] left, input logic [15:0] right,
-                                               input logic subtract);
-    add_subtract = 17'(signed'(left)) + (17'(signed'(right)) ^ {17{subtract}}) + 17'(subtract);
+  // Multiply by 28378 = 111 * 2^8 - 38, the square root of 3 over 2 times 2^15, in two
+  // halves, with the rounding constant in the lower one
+  function automatic logic [23:0] root3_high_part(input logic [16:0] value);
+    logic [23:0] wide;
+    wide = 24'(signed'(value));
+    root3_high_part = (wide << 7) - (wide << 4) - wide;
   endfunction
 
-  // The radix-3 step takes two cycles, which also lets the last radix-3 twiddle arrive
-  assign radix3_mode = RADIX3 && (mode == MODE_RADIX3);
-  assign next_word = stage_two_valid ? 2'd0 : multiply_word + 2'd1;
+  function automatic logic [22:0] root3_low_part(input logic [16:0] value, input logic [22:0] constant);
+    logic [22:0] wide;
+    wide = 23'(signed'(value));
+    root3_low_part = constant - (wide << 5) - (wide << 2) - (wide << 1);
+  endfunction
 
-  // Sequence a gather through the butterfly and the multipliers
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      mode <= MODE_RADIX2_SQUARED;
-      start_delay <= 1'b0;
-      stage_one_valid <= 1'b0;
-      radix3_valid <= 1'b0;
-      radix3_finish <= 1'b0;
-      stage_two_valid <= 1'b0;
-      multiply_valid <= 1'b0;
-      multiply_word <= '0;
-      round_valid <= 1'b0;
-      write_valid <= 1'b0;
+  function automatic logic [16:0] root3_round(input logic [23:0] high, input logic [22:0] low);
+    logic [31:0] total;
+    total = (32'(signed'(high)) << 8) + 32'(signed'(low));
+    root3_round = 17'(total >> 15);
+  endfunction
+
+  assign radix2 = (mode == MODE_RADIX2);
+  assign radix3 = (mode == MODE_RADIX3);
+  assign radix2_squared = (mode == MODE_RADIX2_SQUARED);
+
+  assign {own_imag, own_real} = BUTTERFLY ? load_data[63:32] : load_data[31:0];
+  assign {other_imag, other_real} = BUTTERFLY ? load_data[31:0] : load_data[63:32];
+
+  // Stage one against the word on the load bus: x0 + x2 and x0 - x2 at word 2, x1 + x3
+  // and -j (x1 - x3) at word 3; radix-3 s = x1 + x2 and d = x1 - x2 at word 2; radix-2
+  // the sum (lane 0) or difference (lane 1) of the two points of every word
+  always_comb begin
+    if (radix2) begin
+      left_real = 17'(signed'(other_real));
+      left_imag = 17'(signed'(other_imag));
+    end else if (radix2_squared && (load_slot == 2'd2)) begin
+      left_real = a_real[0];
+      left_imag = a_imag[0];
     end else begin
-      if (gather_done) begin
-        mode <= gather_mode;
-      end
-      start_delay <= gather_done;
-      stage_one_valid <= start_delay;
-      radix3_valid <= stage_one_valid && radix3_mode;
-      radix3_finish <= radix3_valid;
-      stage_two_valid <= (stage_one_valid && !radix3_mode) || radix3_finish;
-      if (stage_two_valid) begin
-        multiply_valid <= 1'b1;
-        multiply_word <= '0;
-      end else if (multiply_valid) begin
-        multiply_valid <= (multiply_word != (radix3_mode ? 2'd2 : 2'd3));
-        multiply_word <= multiply_word + 2'd1;
-      end
-      round_valid <= multiply_valid;
-      write_valid <= round_valid;
+      left_real = a_real[1];
+      left_imag = a_imag[1];
     end
+    rotate = radix2_squared && (load_slot == 2'd3);
+
+    sum_real = left_real + 17'(signed'(own_real));
+    sum_imag = left_imag + 17'(signed'(own_imag));
+
+    // -j (x1 - x3) is (x1.im - x3.im, x3.re - x1.re)
+    if (rotate) begin
+      difference_real = left_imag - 17'(signed'(own_imag));
+      difference_imag = 17'(signed'(own_real)) - left_real;
+    end else begin
+      difference_real = left_real - 17'(signed'(own_real));
+      difference_imag = left_imag - 17'(signed'(own_imag));
+    end
+
+    pair_real = BUTTERFLY ? difference_real : sum_real;
+    pair_imag = BUTTERFLY ? difference_imag : sum_imag;
   end
 
-  // Gather registers
-  for (genvar slot = 0; slot < 4; slot++) begin : g_gather
-    logic [63:0] word;
+  // Load a0 to a3 by pass, word and radix-3 step
+  always_comb begin
+    a_enable[0] = load_valid && (radix2 ? (load_slot == 2'd0) : ((load_slot == 2'd0) || (radix2_squared && (load_slot == 2'd2))));
+    a_enable[1] = load_valid && (radix2 ? (load_slot == 2'd1)
+                                        : ((load_slot == 2'd1) || (load_slot == (radix3 ? 2'd2 : 2'd3))));
+    a_enable[2] = (load_valid && (load_slot == 2'd2)) || radix3_finish;
+    a_enable[3] = (load_valid && (load_slot == 2'd3)) || radix3_finish;
+    a3_imag_enable = (load_valid && (load_slot == 2'd3)) || (radix3 && stage_two);
+
+    for (int index = 0; index < 2; index++) begin
+      if (radix2) begin
+        next_a_real[index] = pair_real;
+        next_a_imag[index] = pair_imag;
+      end else if (load_slot == 2'(index)) begin
+        next_a_real[index] = 17'(signed'(own_real));
+        next_a_imag[index] = 17'(signed'(own_imag));
+      end else begin
+        next_a_real[index] = sum_real;
+        next_a_imag[index] = sum_imag;
+      end
+    end
+
+    if (radix3_finish) begin
+      next_a_real[2] = step_real;
+      next_a_imag[2] = step_imag;
+    end else begin
+      next_a_real[2] = radix2 ? pair_real : difference_real;
+      next_a_imag[2] = radix2 ? pair_imag : difference_imag;
+    end
+
+    next_a_real[3] = radix3 ? root3 : (radix2 ? pair_real : difference_real);
+    next_a_imag[3] = radix3 ? root3 : (radix2 ? pair_imag : difference_imag);
+  end
+
+  for (genvar index = 0; index < 3; index++) begin : g_a
+    logic [16:0] stored_real;
+    logic [16:0] stored_imag;
 
     ha_clock_gate u_gate (
       .clock       (clock),
-      .enable      (load_valid && (load_slot == 2'(slot))),
+      .enable      (a_enable[index]),
       .test_enable (test_enable),
-      .gated_clock (gather_clock[slot])
+      .gated_clock (a_clock[index])
     );
 
-    always_ff @(posedge gather_clock[slot]) begin
-      word <= load_data;
+    always_ff @(posedge a_clock[index]) begin
+      stored_real <= next_a_real[index];
+      stored_imag <= next_a_imag[index];
     end
 
-    assign {even_imag[slot], even_real[slot]} = word[31:0];
-    assign {odd_imag[slot], odd_real[slot]} = word[63:32];
+    assign a_real[index] = stored_real;
+    assign a_imag[index] = stored_imag;
   end
 
-  // Stage one: a0 = x0 + x2, a1 = x1 + x3, a2 = x0 - x2, a3 = -j (x1 - x3); radix-3 x0,
-  // s = x1 + x2 and d = x1 - x2; radix-2 the sum (butterfly 0) or difference of a word
-  always_comb begin
-    for (int butterfly = 0; butterfly < 2; butterfly++) begin
-      logic [3:0][15:0] point_real;
-      logic [3:0][15:0] point_imag;
-
-      point_real = (butterfly == 1) ? odd_real : even_real;
-      point_imag = (butterfly == 1) ? odd_imag : even_imag;
-
-      for (int index = 0; index < 4; index++) begin
-        logic [15:0] left_real;
-        logic [15:0] left_imag;
-        logic [15:0] right_real;
-        logic [15:0] right_imag;
-        logic        subtract;
-
-        if (mode == MODE_RADIX2) begin
-          left_real = even_real[index];
-          left_imag = even_imag[index];
-          right_real = odd_real[index];
-          right_imag = odd_imag[index];
-          subtract = (butterfly == 1);
-        end else begin
-          case (index)
-            0: begin
-              left_real = point_real[0];
-              left_imag = point_imag[0];
-              right_real = radix3_mode ? 16'd0 : point_real[2];
-              right_imag = radix3_mode ? 16'd0 : point_imag[2];
-              subtract = 1'b0;
-            end
-            1: begin
-              left_real = point_real[1];
-              left_imag = point_imag[1];
-              right_real = radix3_mode ? point_real[2] : point_real[3];
-              right_imag = radix3_mode ? point_imag[2] : point_imag[3];
-              subtract = 1'b0;
-            end
-            2: begin
-              left_real = radix3_mode ? point_real[1] : point_real[0];
-              left_imag = radix3_mode ? point_imag[1] : point_imag[0];
-              right_real = point_real[2];
-              right_imag = point_imag[2];
-              subtract = 1'b1;
-            end
-            default: begin
-              left_real = point_imag[1];
-              left_imag = point_real[3];
-              right_real = point_imag[3];
-              right_imag = point_real[1];
-              subtract = 1'b1;
-            end
-          endcase
-        end
-
-        next_a_real[butterfly][index] = add_subtract(left_real, right_real, subtract);
-        next_a_imag[butterfly][index] = add_subtract(left_imag, right_imag, subtract);
-      end
-    end
-  end
-
-  // Butterfly registers a0 to a3
-  ha_clock_gate u_a_low_gate (
+  // The radix-3 steps load the two parts of a3 one after the other
+  ha_clock_gate u_a3_real_gate (
     .clock       (clock),
-    .enable      (stage_one_valid),
+    .enable      (a_enable[3]),
     .test_enable (test_enable),
-    .gated_clock (a_low_clock)
+    .gated_clock (a_clock[3])
   );
 
-  ha_clock_gate u_a_two_gate (
+  ha_clock_gate u_a3_imag_gate (
     .clock       (clock),
-    .enable      (stage_one_valid || radix3_valid),
+    .enable      (a3_imag_enable),
     .test_enable (test_enable),
-    .gated_clock (a_two_clock)
+    .gated_clock (a3_imag_clock)
   );
 
-  ha_clock_gate u_a_three_gate (
+  always_ff @(posedge a_clock[3]) begin
+    a3_real <= next_a_real[3];
+  end
+
+  always_ff @(posedge a3_imag_clock) begin
+    a3_imag <= next_a_imag[3];
+  end
+
+  assign a_real[3] = a3_real;
+  assign a_imag[3] = a3_imag;
+
+  // Radix-3 steps: u = -j c with c = d * sqrt(3) / 2 and d in a2 is (c.im, -c.re). The
+  // first step splits the products of d.im and of ~d.re in two halves each and puts
+  // x0 + s into the spare word. The second puts c.im into a3 and t = x0 - s / 2 into a2,
+  // and stage two puts -c.re into a3, since
+  // -c.re = (~d.re * 28378 + 28378 + 2^14 - 1) >>> 15.
+  ha_clock_gate u_root3_gate (
     .clock       (clock),
-    .enable      (stage_one_valid || radix3_finish),
+    .enable      (radix3_step || radix3_finish),
     .test_enable (test_enable),
-    .gated_clock (a_three_clock)
+    .gated_clock (root3_clock)
   );
 
-  always_ff @(posedge a_low_clock) begin
-    for (int butterfly = 0; butterfly < 2; butterfly++) begin
-      for (int index = 0; index < 2; index++) begin
-        a_low_real[butterfly][index] <= next_a_real[butterfly][index];
-        a_low_imag[butterfly][index] <= next_a_imag[butterfly][index];
-      end
-    end
+  ha_clock_gate u_root3_next_gate (
+    .clock       (clock),
+    .enable      (radix3_step),
+    .test_enable (test_enable),
+    .gated_clock (root3_next_clock)
+  );
+
+  always_ff @(posedge root3_clock) begin
+    root3_high <= radix3_step ? root3_high_part(a_imag[2]) : root3_next_high;
+    root3_low <= radix3_step ? root3_low_part(a_imag[2], 23'd16384) : root3_next_low;
   end
 
-  always_ff @(posedge a_two_clock) begin
-    for (int butterfly = 0; butterfly < 2; butterfly++) begin
-      a_two_real[butterfly] <= radix3_valid ? step_real[butterfly] : next_a_real[butterfly][2];
-      a_two_imag[butterfly] <= radix3_valid ? step_imag[butterfly] : next_a_imag[butterfly][2];
-    end
-  end
-
-  always_ff @(posedge a_three_clock) begin
-    for (int butterfly = 0; butterfly < 2; butterfly++) begin
-      a_three_real[butterfly] <= radix3_finish ? root3_real[butterfly] : next_a_real[butterfly][3];
-      a_three_imag[butterfly] <= radix3_finish ? root3_imag[butterfly] : next_a_imag[butterfly][3];
-    end
+  always_ff @(posedge root3_next_clock) begin
+    root3_next_high <= root3_high_part(~a_real[2]);
+    root3_next_low <= root3_low_part(~a_real[2], 23'd44761);
   end
 
   always_comb begin
-    for (int butterfly = 0; butterfly < 2; butterfly++) begin
-      a_real[butterfly] = {a_three_real[butterfly], a_two_real[butterfly], a_low_real[butterfly]};
-      a_imag[butterfly] = {a_three_imag[butterfly], a_two_imag[butterfly], a_low_imag[butterfly]};
-    end
+    root3 = root3_round(root3_high, root3_low);
+    step_real = 17'(signed'(a_real[0]) - (signed'(a_real[1]) >>> 1));
+    step_imag = 17'(signed'(a_imag[0]) - (signed'(a_imag[1]) >>> 1));
   end
 
-  // Radix-3 step: a2 becomes t = x0 - s / 2, then a3 becomes u = -j c with
-  // c = d * sqrt(3) / 2, that is (c.im, -c.re)
-  if (RADIX3) begin : g_radix3
-    logic [1:0][23:0] high_real;
-    logic [1:0][23:0] high_imag;
-    logic [1:0][22:0] low_real;
-    logic [1:0][22:0] low_imag;
-    logic             root3_clock;
-
-    always_comb begin
-      for (int butterfly = 0; butterfly < 2; butterfly++) begin
-        step_real[butterfly] = 17'(signed'(a_real[butterfly][0]) - (signed'(a_real[butterfly][1]) >>> 1));
-        step_imag[butterfly] = 17'(signed'(a_imag[butterfly][0]) - (signed'(a_imag[butterfly][1]) >>> 1));
-        root3_real[butterfly] = root3_round(high_real[butterfly], low_real[butterfly]);
-        root3_imag[butterfly] = root3_round(high_imag[butterfly], low_imag[butterfly]);
-      end
-    end
-
-    ha_clock_gate u_root3_gate (
-      .clock       (clock),
-      .enable      (radix3_valid),
-      .test_enable (test_enable),
-      .gated_clock (root3_clock)
-    );
-
-    always_ff @(posedge root3_clock) begin
-      for (int butterfly = 0; butterfly < 2; butterfly++) begin
-        high_real[butterfly] <= root3_high(a_imag[butterfly][2], 1'b0);
-        low_real[butterfly] <= root3_low(a_imag[butterfly][2], 1'b0);
-        high_imag[butterfly] <= root3_high(a_real[butterfly][2], 1'b1);
-        low_imag[butterfly] <= root3_low(a_real[butterfly][2], 1'b1);
-      end
-    end
-  end else begin : g_no_radix3
-    assign step_real = '0;
-    assign step_imag = '0;
-    assign root3_real = '0;
-    assign root3_imag = '0;
-  end
-
-  // Stage two: y0 = a0 + a1, y1 = a0 - a1, y2 = a2 + a3, y3 = a2 - a3, loaded in write-back
-  // order and shifted by one word in every multiply cycle
+  // Stage two, one word per multiply cycle in write-back order: a0 + a1 and a0 - a1 as
+  // words 0 and 1, then a2 + a3 and a2 - a3 as words 2 and 3. Each difference waits in the
+  // spare word for a cycle. The radix-3 pass writes x0 + s, t + u and t - u.
   always_comb begin
-    for (int butterfly = 0; butterfly < 2; butterfly++) begin
-      logic [3:0][17:0] sum_real;
-      logic [3:0][17:0] sum_imag;
+    use_spare = radix3 ? (select_word != 2'd1) : select_word[0];
+    spare_enable = radix3_step
+                 || ((stage_two || multiply_valid) && (radix3 ? (select_word == 2'd1) : (radix2_squared && !select_word[0])));
 
-      sum_real[0] = 18'(signed'(a_real[butterfly][0])) + 18'(signed'(a_real[butterfly][1]));
-      sum_imag[0] = 18'(signed'(a_imag[butterfly][0])) + 18'(signed'(a_imag[butterfly][1]));
-      sum_real[1] = 18'(signed'(a_real[butterfly][0])) - 18'(signed'(a_real[butterfly][1]));
-      sum_imag[1] = 18'(signed'(a_imag[butterfly][0])) - 18'(signed'(a_imag[butterfly][1]));
-      sum_real[2] = 18'(signed'(a_real[butterfly][2])) + 18'(signed'(a_real[butterfly][3]));
-      sum_imag[2] = 18'(signed'(a_imag[butterfly][2])) + 18'(signed'(a_imag[butterfly][3]));
-      sum_real[3] = 18'(signed'(a_real[butterfly][2])) - 18'(signed'(a_real[butterfly][3]));
-      sum_imag[3] = 18'(signed'(a_imag[butterfly][2])) - 18'(signed'(a_imag[butterfly][3]));
+    if (upper_pair) begin
+      plus_real = 18'(signed'(a_real[2])) + 18'(signed'(a_real[3]));
+      plus_imag = 18'(signed'(a_imag[2])) + 18'(signed'(a_imag[3]));
+      minus_real = 18'(signed'(a_real[2])) - 18'(signed'(a_real[3]));
+      minus_imag = 18'(signed'(a_imag[2])) - 18'(signed'(a_imag[3]));
+    end else begin
+      plus_real = 18'(signed'(a_real[0])) + 18'(signed'(a_real[1]));
+      plus_imag = 18'(signed'(a_imag[0])) + 18'(signed'(a_imag[1]));
+      minus_real = 18'(signed'(a_real[0])) - 18'(signed'(a_real[1]));
+      minus_imag = 18'(signed'(a_imag[0])) - 18'(signed'(a_imag[1]));
+    end
 
-      for (int index = 0; index < 3; index++) begin
-        next_y_real[butterfly][index] = y_real[butterfly][index + 1];
-        next_y_imag[butterfly][index] = y_imag[butterfly][index + 1];
-      end
-      next_y_real[butterfly][3] = y_real[butterfly][3];
-      next_y_imag[butterfly][3] = y_imag[butterfly][3];
-
-      if (stage_two_valid) begin
-        for (int index = 0; index < 4; index++) begin
-          if (mode == MODE_RADIX2) begin
-            // Double the pair so that the common rounding (y + 2) >>> 2 gives (x + 1) >>> 1
-            next_y_real[butterfly][index] = {a_real[butterfly][index], 1'b0};
-            next_y_imag[butterfly][index] = {a_imag[butterfly][index], 1'b0};
-          end else if (radix3_mode && (index != 0)) begin
-            // Write X1 = t + u and X2 = t - u as words 1 and 2
-            next_y_real[butterfly][index] = sum_real[(index == 3) ? 3 : index + 1];
-            next_y_imag[butterfly][index] = sum_imag[(index == 3) ? 3 : index + 1];
-          end else begin
-            next_y_real[butterfly][index] = sum_real[index];
-            next_y_imag[butterfly][index] = sum_imag[index];
-          end
-        end
-      end
+    if (radix2) begin
+      // Double the pair so that the common rounding (y + 2) >>> 2 gives (x + 1) >>> 1
+      next_y_real = {a_real[select_word], 1'b0};
+      next_y_imag = {a_imag[select_word], 1'b0};
+    end else if (use_spare) begin
+      next_y_real = spare_real;
+      next_y_imag = spare_imag;
+    end else begin
+      next_y_real = plus_real;
+      next_y_imag = plus_imag;
     end
   end
 
   ha_clock_gate u_y_gate (
     .clock       (clock),
-    .enable      (stage_two_valid || multiply_valid),
+    .enable      (stage_two || multiply_valid),
     .test_enable (test_enable),
     .gated_clock (y_clock)
   );
@@ -406,92 +341,96 @@ module ha_fft_lane #(
   always_ff @(posedge y_clock) begin
     y_real <= next_y_real;
     y_imag <= next_y_imag;
+    y_sum <= 19'(signed'(next_y_real)) + 19'(signed'(next_y_imag));
+  end
+
+  ha_clock_gate u_spare_gate (
+    .clock       (clock),
+    .enable      (spare_enable),
+    .test_enable (test_enable),
+    .gated_clock (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_real <= radix3_step ? plus_real : minus_real;
+    spare_imag <= radix3_step ? plus_imag : minus_imag;
+  end
+
+  // Twiddles of words 1 to 3
+  for (genvar word = 1; word < 4; word++) begin : g_word
+    logic [16:0] stored_real;
+    logic [16:0] stored_imag;
+    logic        stored_bypass;
+
+    ha_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (twiddle_valid && (twiddle_word == 2'(word))),
+      .test_enable (test_enable),
+      .gated_clock (w_clock[word])
+    );
+
+    always_ff @(posedge w_clock[word]) begin
+      stored_real <= twiddle_real;
+      stored_imag <= twiddle_imag;
+      stored_bypass <= twiddle_bypass;
+    end
+
+    assign w_real[word] = stored_real;
+    assign w_imag[word] = stored_imag;
+    assign w_bypass[word] = stored_bypass;
+  end
+
+  // Select the next word's twiddle a cycle ahead, with its sum and difference for the
+  // multiplier; word 0, the radix-2 pass and exponent 0 take no multiplication
+  always_comb begin
+    next_w_real = UNITY;
+    next_w_imag = '0;
+    for (int word = 1; word < 4; word++) begin
+      if ((select_word == 2'(word)) && !radix2 && !w_bypass[word]) begin
+        next_w_real = w_real[word];
+        next_w_imag = w_imag[word];
+      end
+    end
   end
 
   ha_clock_gate u_select_gate (
     .clock       (clock),
-    .enable      (stage_two_valid || multiply_valid),
+    .enable      (stage_two || multiply_valid),
     .test_enable (test_enable),
     .gated_clock (select_clock)
   );
 
-  // Twiddles and multipliers, one of each for every butterfly
-  for (genvar butterfly = 0; butterfly < 2; butterfly++) begin : g_butterfly
-    for (genvar word = 1; word < 4; word++) begin : g_word
-      logic [16:0] stored_real;
-      logic [16:0] stored_imag;
-      logic        stored_bypass;
-
-      ha_clock_gate u_gate (
-        .clock       (clock),
-        .enable      (twiddle_valid && (twiddle_butterfly == 1'(butterfly)) && (twiddle_word == 2'(word))),
-        .test_enable (test_enable),
-        .gated_clock (w_clock[butterfly][word])
-      );
-
-      always_ff @(posedge w_clock[butterfly][word]) begin
-        stored_real <= twiddle_real;
-        stored_imag <= twiddle_imag;
-        stored_bypass <= twiddle_bypass;
-      end
-
-      assign w_real[butterfly][word] = stored_real;
-      assign w_imag[butterfly][word] = stored_imag;
-      assign w_bypass[butterfly][word] = stored_bypass;
-    end
-
-    // Select the next word's twiddle a cycle ahead, which keeps the mux out of the
-    // multiplier; word 0, the radix-2 pass and exponent 0 take no multiplication
-    always_comb begin
-      next_w_real[butterfly] = UNITY;
-      next_w_imag[butterfly] = '0;
-      for (int word = 1; word < 4; word++) begin
-        if ((next_word == 2'(word)) && (mode != MODE_RADIX2) && !w_bypass[butterfly][word]) begin
-          next_w_real[butterfly] = w_real[butterfly][word];
-          next_w_imag[butterfly] = w_imag[butterfly][word];
-        end
-      end
-    end
-
-    always_ff @(posedge select_clock) begin
-      multiply_w_real[butterfly] <= next_w_real[butterfly];
-      multiply_w_imag[butterfly] <= next_w_imag[butterfly];
-    end
-
-    ha_fft_multiplier u_multiplier (
-      .clock           (clock),
-      .test_enable     (test_enable),
-      .multiply_enable (multiply_valid),
-      .round_enable    (round_valid),
-      .value_real      (y_real[butterfly][0]),
-      .value_imag      (y_imag[butterfly][0]),
-      .twiddle_real    (multiply_w_real[butterfly]),
-      .twiddle_imag    (multiply_w_imag[butterfly]),
-      .result          (result[butterfly])
-    );
+  always_ff @(posedge select_clock) begin
+    multiply_w_real <= next_w_real;
+    multiply_w_difference <= 18'(signed'(next_w_imag)) - 18'(signed'(next_w_real));
+    multiply_w_sum <= 18'(signed'(next_w_real)) + 18'(signed'(next_w_imag));
   end
 
-  // Saturate in the write crossbar cycle; even points in the lower half of the word
-  assign write_data = {saturate(result[1][37:19]), saturate(result[1][18:0]),
-                       saturate(result[0][37:19]), saturate(result[0][18:0])};
-
-  ha_fft_write_queue u_queue (
-    .clock         (clock),
-    .reset_n       (reset_n),
-    .test_enable   (test_enable),
-    .push          (push_valid),
-    .push_bank     (push_bank),
-    .push_address  (push_address),
-    .push_stamp    (push_stamp),
-    .push_measured (push_measured),
-    .pop           (write_valid),
-    .head_bank     (write_bank),
-    .head_address  (write_address),
-    .head_stamp    (write_stamp),
-    .head_measured (write_measured),
-    .check_valid   (check_valid),
-    .check_bank    (check_bank),
-    .check_address (check_address)
+  ha_fft_multiplier u_multiplier (
+    .clock              (clock),
+    .test_enable        (test_enable),
+    .multiply_enable    (multiply_valid),
+    .sum_enable         (sum_valid),
+    .round_enable       (round_valid),
+    .value_real         (y_real),
+    .value_imag         (y_imag),
+    .value_sum          (y_sum),
+    .twiddle_real       (multiply_w_real),
+    .twiddle_difference (multiply_w_difference),
+    .twiddle_sum        (multiply_w_sum),
+    .result             (result)
   );
+
+  // Saturate into the half word for the write cycle
+  ha_clock_gate u_store_gate (
+    .clock       (clock),
+    .enable      (write_valid),
+    .test_enable (test_enable),
+    .gated_clock (store_clock)
+  );
+
+  always_ff @(posedge store_clock) begin
+    store_data <= {saturate(result[37:19]), saturate(result[18:0])};
+  end
 
 endmodule

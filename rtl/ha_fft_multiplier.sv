@@ -3,77 +3,101 @@ module ha_fft_multiplier (
   input  logic        clock,
   input  logic        test_enable,
   input  logic        multiply_enable,
+  input  logic        sum_enable,
   input  logic        round_enable,
   input  logic [17:0] value_real,
   input  logic [17:0] value_imag,
+  input  logic [18:0] value_sum,
   input  logic [16:0] twiddle_real,
-  input  logic [16:0] twiddle_imag,
+  input  logic [17:0] twiddle_difference,
+  input  logic [17:0] twiddle_sum,
   output logic [37:0] result
 );
 
-  localparam int PARTS = 3;
+  // Three products: k1 = wr (yr + yi), k2 = yr (wi - wr) and k3 = yi (wr + wi) give
+  // yr wr - yi wi = k1 - k3 and yr wi + yi wr = k1 + k2. Both operands of each product
+  // are split into a signed upper part and an unsigned nine-bit lower part, and no stage
+  // holds a carry chain longer than 20 bits.
+  localparam int PRODUCTS = 3;
 
-  logic signed [17:0]            y_real;
-  logic signed [17:0]            y_imag;
-  logic [PARTS-1:0][6:0]         w_real;
-  logic [PARTS-1:0][6:0]         w_imag;
+  logic [PRODUCTS-1:0][18:0]      value;
+  logic [PRODUCTS-1:0][17:0]      twiddle;
 
-  logic [PARTS-1:0][24:0]        real_real;
-  logic [PARTS-1:0][24:0]        imag_imag;
-  logic [PARTS-1:0][24:0]        real_imag;
-  logic [PARTS-1:0][24:0]        imag_real;
+  logic [PRODUCTS-1:0][17:0]      low_low;
+  logic [PRODUCTS-1:0][19:0]      high_low;
+  logic [PRODUCTS-1:0][18:0]      low_high;
+  logic [PRODUCTS-1:0][18:0]      high_high;
+  logic [36:0]                    next_real_sum;
+  logic [36:0]                    next_real_carry;
+  logic [36:0]                    next_imag_sum;
+  logic [36:0]                    next_imag_carry;
+  logic [19:0]                    real_sum;
+  logic [19:0]                    real_carry;
+  logic                           real_low;
+  logic [19:0]                    imag_sum;
+  logic [19:0]                    imag_carry;
+  logic                           imag_low;
 
-  logic [35:0]                   product_real;
-  logic [35:0]                   product_imag;
-  logic signed [18:0]            rounded_real;
-  logic signed [18:0]            rounded_imag;
+  logic                           multiply_clock;
+  logic                           sum_clock;
+  logic                           round_clock;
 
-  logic                          multiply_clock;
-  logic                          round_clock;
+  // Pick part 3, 2, 1 or 0 of a product at its weight: upper times upper, the two cross
+  // parts, lower times lower
+  function automatic logic [36:0] product_part(input logic [18:0] high_high_part,
+                                               input logic [19:0] high_low_part,
+                                               input logic [18:0] low_high_part,
+                                               input logic [17:0] low_low_part,
+                                               input int part);
+    case (part)
+      3:       product_part = 37'(signed'(high_high_part)) << 18;
+      2:       product_part = 37'(signed'(high_low_part)) << 9;
+      1:       product_part = 37'(signed'(low_high_part)) << 9;
+      default: product_part = 37'(low_low_part);
+    endcase
+  endfunction
 
   // Add three words as a sum word and a carry word
-  function automatic logic [71:0] compress(input logic [35:0] first,
-                                           input logic [35:0] second,
-                                           input logic [35:0] third);
+  function automatic logic [73:0] compress(input logic [36:0] first, input logic [36:0] second,
+                                           input logic [36:0] third);
     compress = {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
   endfunction
 
-  // Add the partial products and a constant through four carry-save levels and one adder
-  function automatic logic [35:0] add_partials(input logic [5:0][35:0] partial,
-                                               input logic [35:0] constant);
-    logic [35:0] sum_one;
-    logic [35:0] carry_one;
-    logic [35:0] sum_two;
-    logic [35:0] carry_two;
-    logic [35:0] sum_three;
-    logic [35:0] carry_three;
-    logic [35:0] sum_four;
-    logic [35:0] carry_four;
-    logic [35:0] sum_five;
-    logic [35:0] carry_five;
+  // Reduce eight words and a constant through four carry-save levels
+  function automatic logic [73:0] reduce(input logic [7:0][36:0] terms, input logic [36:0] constant);
+    logic [36:0] sum_one;
+    logic [36:0] carry_one;
+    logic [36:0] sum_two;
+    logic [36:0] carry_two;
+    logic [36:0] sum_three;
+    logic [36:0] carry_three;
+    logic [36:0] sum_four;
+    logic [36:0] carry_four;
+    logic [36:0] sum_five;
+    logic [36:0] carry_five;
+    logic [36:0] sum_six;
+    logic [36:0] carry_six;
 
-    {carry_one, sum_one} = compress(partial[0], partial[1], partial[2]);
-    {carry_two, sum_two} = compress(partial[3], partial[4], partial[5]);
-    {carry_three, sum_three} = compress(sum_one, carry_one, sum_two);
-    {carry_four, sum_four} = compress(sum_three, carry_three, carry_two);
-    {carry_five, sum_five} = compress(sum_four, carry_four, constant);
-    add_partials = sum_five + carry_five;
+    {carry_one, sum_one} = compress(terms[0], terms[1], terms[2]);
+    {carry_two, sum_two} = compress(terms[3], terms[4], terms[5]);
+    {carry_three, sum_three} = compress(terms[6], terms[7], constant);
+    {carry_four, sum_four} = compress(sum_one, carry_one, sum_two);
+    {carry_five, sum_five} = compress(carry_two, sum_three, carry_three);
+    {carry_six, sum_six} = compress(sum_four, carry_four, sum_five);
+    reduce = compress(sum_six, carry_six, carry_five);
   endfunction
 
-  // Place a part's product at its weight, inverted when it is subtracted
-  function automatic logic [35:0] weigh(input logic [24:0] product, input int part,
-                                        input logic invert);
-    weigh = (36'(signed'(product)) << (part == 2 ? 11 : part == 1 ? 5 : 0)) ^ {36{invert}};
+  // Carry out of bits 16:0 of a sum word and a carry word
+  function automatic logic low_carry(input logic [36:0] sum, input logic [36:0] carry);
+    logic [17:0] low;
+    low = 18'(sum[16:0]) + 18'(carry[16:0]);
+    low_carry = low[17];
   endfunction
 
-  // Split the twiddle in three (signed bits 16:11, unsigned 10:5 and 4:0) so that each
-  // first-stage product stays short
-  assign y_real = signed'(value_real);
-  assign y_imag = signed'(value_imag);
-  assign w_real = {7'(signed'(twiddle_real[16:11])), {1'b0, twiddle_real[10:5]}, {2'b0, twiddle_real[4:0]}};
-  assign w_imag = {7'(signed'(twiddle_imag[16:11])), {1'b0, twiddle_imag[10:5]}, {2'b0, twiddle_imag[4:0]}};
+  assign value = {19'(signed'(value_imag)), 19'(signed'(value_real)), value_sum};
+  assign twiddle = {twiddle_sum, twiddle_difference, 18'(signed'(twiddle_real))};
 
-  // Stage one: twelve partial products
+  // Stage one: four part products of each product
   ha_clock_gate u_multiply_gate (
     .clock       (clock),
     .enable      (multiply_enable),
@@ -82,28 +106,50 @@ module ha_fft_multiplier (
   );
 
   always_ff @(posedge multiply_clock) begin
-    for (int part = 0; part < PARTS; part++) begin
-      real_real[part] <= 25'(y_real * signed'(w_real[part]));
-      imag_imag[part] <= 25'(y_imag * signed'(w_imag[part]));
-      real_imag[part] <= 25'(y_real * signed'(w_imag[part]));
-      imag_real[part] <= 25'(y_imag * signed'(w_real[part]));
+    for (int index = 0; index < PRODUCTS; index++) begin
+      low_low[index] <= value[index][8:0] * twiddle[index][8:0];
+      high_low[index] <= 20'(signed'(value[index][18:9]) * signed'({1'b0, twiddle[index][8:0]}));
+      low_high[index] <= 19'(signed'({1'b0, value[index][8:0]}) * signed'(twiddle[index][17:9]));
+      high_high[index] <= 19'(signed'(value[index][18:9]) * signed'(twiddle[index][17:9]));
     end
   end
 
-  // Stage two: sum, round by 2^16 and scale by 2^-17, leaving saturation to the write
-  // crossbar cycle; the imaginary products are subtracted as inverted words with three
-  // added to the rounding constant
-  assign product_real = add_partials({weigh(real_real[2], 2, 1'b0), weigh(real_real[1], 1, 1'b0),
-                                      weigh(real_real[0], 0, 1'b0), weigh(imag_imag[2], 2, 1'b1),
-                                      weigh(imag_imag[1], 1, 1'b1), weigh(imag_imag[0], 0, 1'b1)},
-                                     36'd65539);
-  assign product_imag = add_partials({weigh(real_imag[2], 2, 1'b0), weigh(real_imag[1], 1, 1'b0),
-                                      weigh(real_imag[0], 0, 1'b0), weigh(imag_real[2], 2, 1'b0),
-                                      weigh(imag_real[1], 1, 1'b0), weigh(imag_real[0], 0, 1'b0)},
-                                     36'd65536);
-  assign rounded_real = 19'(product_real >> 17);
-  assign rounded_imag = 19'(product_imag >> 17);
+  // Stage two: reduce each output's eight part products and its constant to a sum word
+  // and a carry word, and resolve the carry out of bits 16:0, which lie below the result.
+  // The parts of k3 are subtracted as inverted words, with four added to the constant.
+  always_comb begin
+    logic [7:0][36:0] real_terms;
+    logic [7:0][36:0] imag_terms;
 
+    for (int part = 0; part < 4; part++) begin
+      real_terms[part] = product_part(high_high[0], high_low[0], low_high[0], low_low[0], part);
+      imag_terms[part] = real_terms[part];
+      real_terms[part + 4] = ~product_part(high_high[2], high_low[2], low_high[2], low_low[2], part);
+      imag_terms[part + 4] = product_part(high_high[1], high_low[1], low_high[1], low_low[1], part);
+    end
+
+    {next_real_carry, next_real_sum} = reduce(real_terms, 37'd65540);
+    {next_imag_carry, next_imag_sum} = reduce(imag_terms, 37'd65536);
+  end
+
+  ha_clock_gate u_sum_gate (
+    .clock       (clock),
+    .enable      (sum_enable),
+    .test_enable (test_enable),
+    .gated_clock (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    real_sum <= next_real_sum[36:17];
+    real_carry <= next_real_carry[36:17];
+    real_low <= low_carry(next_real_sum, next_real_carry);
+    imag_sum <= next_imag_sum[36:17];
+    imag_carry <= next_imag_carry[36:17];
+    imag_low <= low_carry(next_imag_sum, next_imag_carry);
+  end
+
+  // Stage three: add the upper words, which scales by 2^-17 with the rounding already in;
+  // saturation is left to the write stage
   ha_clock_gate u_round_gate (
     .clock       (clock),
     .enable      (round_enable),
@@ -112,7 +158,7 @@ module ha_fft_multiplier (
   );
 
   always_ff @(posedge round_clock) begin
-    result <= {rounded_imag, rounded_real};
+    result <= {19'(imag_sum + imag_carry + 20'(imag_low)), 19'(real_sum + real_carry + 20'(real_low))};
   end
 
 endmodule

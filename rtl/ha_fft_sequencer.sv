@@ -1,7 +1,5 @@
 // FFT sequencer
-module ha_fft_sequencer #(
-  parameter int FFT_LANES = 2
-) (
+module ha_fft_sequencer (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        test_enable,
@@ -36,22 +34,29 @@ module ha_fft_sequencer #(
   output logic        next_read_valid,
   output logic [1:0]  next_read_bank,
   output logic        read_valid,
-  output logic        read_lane,
   output logic [1:0]  read_slot,
   output logic [1:0]  read_bank,
   output logic [8:0]  read_address,
 
-  // Lane control
-  output logic        gather_done,
-  output logic        gather_lane,
-  output logic [1:0]  gather_mode,
+  // Write-back queue entries
   output logic        push_valid,
-  output logic        push_lane,
   output logic [1:0]  push_bank,
   output logic [8:0]  push_address,
   output logic [7:0]  push_stamp,
   output logic        push_measured,
   output logic [7:0]  stamp,
+
+  // Lane steps
+  output logic [1:0]  mode,
+  output logic        radix3_step,
+  output logic        radix3_finish,
+  output logic        stage_two,
+  output logic        multiply_valid,
+  output logic [1:0]  select_word,
+  output logic        upper_pair,
+  output logic        sum_valid,
+  output logic        round_valid,
+  output logic        write_valid,
 
   // Twiddle requests
   output logic        exponent_valid,
@@ -77,9 +82,7 @@ module ha_fft_sequencer #(
   localparam logic [2:0] STATE_PASS   = 3'd3;
   localparam logic [2:0] STATE_FLUSH  = 3'd4;
 
-  // Two lanes read in every cycle of a pass, one lane in four cycles of eight
-  localparam logic [7:0] LAST_PERIOD = (FFT_LANES == 1) ? 8'd191 : 8'd95;
-  localparam logic [2:0] LAST_CYCLE  = (FFT_LANES == 1) ? 3'd3 : 3'd7;
+  localparam logic [7:0] LAST_PERIOD = 8'd95;
 
   // Reads of a pass start the cycle after the last write-back of the one before. The
   // counters run three cycles ahead of the read, and a word is written back eleven
@@ -102,10 +105,12 @@ module ha_fft_sequencer #(
   // Radix-3 gathers
   logic [1:0]  step;
   logic [7:0]  gather;
+  logic [7:0]  next_gather;
   logic [9:0]  gather_word;
   logic        last_gather;
   logic        radix3_gather_done;
   logic        radix3_last_read;
+  logic        radix3_plan;
   logic        exponent_emit_active;
   logic [1:0]  exponent_emit_count;
   logic        write_emit_active;
@@ -113,11 +118,8 @@ module ha_fft_sequencer #(
   logic [7:0]  write_emit_gather;
 
   // Slot decode at the counters
-  logic        slot_read;
   logic        slot_second;
-  logic        slot_lane;
   logic [1:0]  slot_word;
-  logic [7:0]  pair_period;
   logic [2:0]  pair_shift;
   logic [7:0]  half_groups;
   logic [7:0]  group_index;
@@ -127,6 +129,8 @@ module ha_fft_sequencer #(
   logic        slot_twiddle;
   logic [5:0]  twiddle_pair;
   logic        twiddle_rotate;
+  logic        twiddle_butterfly;
+  logic [1:0]  twiddle_word;
   logic [6:0]  twiddle_offset;
   logic [6:0]  twiddle_scaled;
   logic [10:0] twiddle_exponent;
@@ -136,29 +140,32 @@ module ha_fft_sequencer #(
   // Word pipeline: index, issue, access
   logic        word_valid;
   logic        word_read;
-  logic        word_lane;
   logic [1:0]  word_slot;
   logic        word_last;
-  logic        word_final;
   logic [9:0]  word_index;
   logic [1:0]  split_bank;
   logic [7:0]  split_row;
   logic        issue_valid;
   logic        issue_read;
-  logic        issue_lane;
   logic [1:0]  issue_slot;
   logic        issue_last;
-  logic        issue_final;
   logic [1:0]  issue_bank;
   logic [7:0]  issue_row;
   logic        access_valid;
   logic        access_read;
-  logic        access_lane;
   logic [1:0]  access_slot;
   logic        access_last;
-  logic        access_final;
   logic [1:0]  access_bank;
   logic [7:0]  access_row;
+
+  // Lane steps from the last read of a gather to its write-back
+  logic        gather_done;
+  logic        gather_loaded;
+  logic [1:0]  multiply_word;
+  logic        next_stage_two;
+  logic [1:0]  next_multiply_word;
+  logic        next_radix3_step;
+  logic [1:0]  next_select_word;
 
   // Exponent pipeline, one stage before the twiddle unit
   logic        planned_valid;
@@ -175,23 +182,17 @@ module ha_fft_sequencer #(
   assign radix3_last_read = radix3_gather_done && last_gather;
   assign last_write = (state == STATE_FLUSH) && (gap_count == 4'd1);
 
+  // Plan a radix-3 gather's twiddles from the cycle before its first ring read
+  assign radix3_plan = transform_accept || ((state == STATE_RADIX3) && (step == 2'd3));
+  assign next_gather = transform_accept ? 8'd0 : gather + 8'd1;
+
   // Accept only between transforms, with a free slot and a valid table
   assign transform_accept = transform_request && twiddles_valid && (state == STATE_IDLE)
                           && (slot_free != 2'b00);
 
   // Slot decode
   always_comb begin
-    if (FFT_LANES == 1) begin
-      slot_read = !cycle[2];
-      slot_second = period[0];
-      slot_lane = 1'b0;
-      pair_period = {1'b0, period[7:1]};
-    end else begin
-      slot_read = 1'b1;
-      slot_second = cycle[2];
-      slot_lane = cycle[2];
-      pair_period = period;
-    end
+    slot_second = cycle[2];
     slot_word = cycle[1:0];
 
     case (pass_index)
@@ -208,18 +209,18 @@ module ha_fft_sequencer #(
     endcase
 
     // Pick the group and butterfly pair of each gather
-    group_index = pair_period >> pair_shift;
-    pair = 6'(pair_period & ((8'd1 << pair_shift) - 8'd1));
+    group_index = period >> pair_shift;
+    pair = 6'(period & ((8'd1 << pair_shift) - 8'd1));
     twiddle_pair = pair;
     twiddle_rotate = 1'b0;
     if (pass_index == 3'd1) begin
-      twiddle_pair = pair_period[5:0];
-      if (!pair_period[6]) begin
+      twiddle_pair = period[5:0];
+      if (!period[6]) begin
         group = slot_second ? 8'd0 : 8'd1;
-        pair = pair_period[5:0];
+        pair = period[5:0];
       end else begin
         group = 8'd2;
-        pair = slot_second ? {1'b1, pair_period[4:0]} : pair_period[5:0];
+        pair = slot_second ? {1'b1, period[4:0]} : period[5:0];
         twiddle_rotate = 1'b1;
       end
     end else if (!slot_second) begin
@@ -233,17 +234,24 @@ module ha_fft_sequencer #(
     // Join group, gather slot and pair into the word index
     slot_word_index = (10'(group) << (4'(pair_shift) + 4'd2)) | (10'(slot_word) << pair_shift) | 10'(pair);
 
-    // Plan six twiddles per period for the first gather's pair: 2nE, nE and 3nE
-    slot_twiddle = (pass_index != 3'd5) && (cycle < 3'd6) && ((FFT_LANES != 1) || !period[0]);
-    twiddle_offset = {twiddle_pair, cycle[0]};
+    // Plan six twiddles per period for stream A's pair, words 1 to 3 of the even
+    // butterfly and then of the odd one: 2nE, nE and 3nE
+    slot_twiddle = (pass_index != 3'd5) && (cycle < 3'd6);
+    twiddle_butterfly = (cycle >= 3'd3);
+    case (cycle)
+      3'd0, 3'd3: twiddle_word = 2'd1;
+      3'd1, 3'd4: twiddle_word = 2'd2;
+      default:    twiddle_word = 2'd3;
+    endcase
+    twiddle_offset = {twiddle_pair, twiddle_butterfly};
     twiddle_scaled = twiddle_offset << (2 * (pass_index - 3'd1));
-    case (cycle[2:1])
-      2'd0:    twiddle_exponent = (11'(twiddle_scaled) << 2) + (11'(twiddle_scaled) << 1);
-      2'd1:    twiddle_exponent = (11'(twiddle_scaled) << 1) + 11'(twiddle_scaled);
+    case (twiddle_word)
+      2'd1:    twiddle_exponent = (11'(twiddle_scaled) << 2) + (11'(twiddle_scaled) << 1);
+      2'd2:    twiddle_exponent = (11'(twiddle_scaled) << 1) + 11'(twiddle_scaled);
       default: twiddle_exponent = (11'(twiddle_scaled) << 3) + 11'(twiddle_scaled);
     endcase
 
-    last_slot = (period == LAST_PERIOD) && (cycle == LAST_CYCLE);
+    last_slot = (period == LAST_PERIOD) && (cycle == 3'd7);
   end
 
   // Transform control
@@ -251,6 +259,7 @@ module ha_fft_sequencer #(
     if (!reset_n) begin
       state <= STATE_IDLE;
       busy <= 1'b0;
+      mode <= MODE_RADIX2_SQUARED;
       pass_index <= 3'd0;
       period <= '0;
       cycle <= '0;
@@ -282,6 +291,7 @@ module ha_fft_sequencer #(
         tag <= transform_tag;
         busy <= 1'b1;
         state <= STATE_RADIX3;
+        mode <= MODE_RADIX3;
         pass_index <= 3'd0;
         step <= '0;
         gather <= '0;
@@ -318,6 +328,7 @@ module ha_fft_sequencer #(
         gap_count <= gap_count - 4'd1;
         if (gap_count == 4'd1) begin
           state <= STATE_PASS;
+          mode <= (pass_index == 3'd4) ? MODE_RADIX2 : MODE_RADIX2_SQUARED;
           pass_index <= pass_index + 3'd1;
           period <= '0;
           cycle <= '0;
@@ -347,8 +358,8 @@ module ha_fft_sequencer #(
     end
   end
 
-  // Radix-3 emitters: four twiddles from the first ring read of a gather, three
-  // write-back words from the last
+  // Radix-3 emitters: four twiddles from the cycle before a gather's first ring read,
+  // three write-back words from its last
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       exponent_emit_active <= 1'b0;
@@ -356,7 +367,7 @@ module ha_fft_sequencer #(
       write_emit_active <= 1'b0;
       write_emit_count <= '0;
     end else begin
-      if (ring_taken && (step == 2'd0)) begin
+      if (radix3_plan) begin
         exponent_emit_active <= 1'b1;
         exponent_emit_count <= 2'd1;
       end else if (exponent_emit_active) begin
@@ -381,18 +392,67 @@ module ha_fft_sequencer #(
       issue_valid <= 1'b0;
       access_valid <= 1'b0;
       push_valid <= 1'b0;
-      gather_done <= 1'b0;
       planned_valid <= 1'b0;
       exponent_valid <= 1'b0;
     end else begin
-      word_valid <= ((state == STATE_PASS) && slot_read) || radix3_gather_done || write_emit_active;
+      word_valid <= (state == STATE_PASS) || radix3_gather_done || write_emit_active;
       issue_valid <= word_valid;
       access_valid <= issue_valid;
       push_valid <= access_valid;
-      gather_done <= (access_valid && access_read && access_last) || radix3_gather_done;
-      planned_valid <= ((state == STATE_PASS) && slot_twiddle) || (ring_taken && (step == 2'd0))
-                     || exponent_emit_active;
+      planned_valid <= ((state == STATE_PASS) && slot_twiddle) || radix3_plan || exponent_emit_active;
       exponent_valid <= planned_valid;
+    end
+  end
+
+  // Lane steps: the last gather word reaches the lanes two cycles after its read. The
+  // radix-3 butterfly takes two more steps before stage two, and the multipliers then
+  // take three words, or four in the other passes.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      gather_done <= 1'b0;
+      gather_loaded <= 1'b0;
+      radix3_step <= 1'b0;
+      radix3_finish <= 1'b0;
+      stage_two <= 1'b0;
+      multiply_valid <= 1'b0;
+      multiply_word <= '0;
+      select_word <= '0;
+      upper_pair <= 1'b0;
+      sum_valid <= 1'b0;
+      round_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      gather_done <= (access_valid && access_read && access_last) || radix3_gather_done;
+      gather_loaded <= gather_done;
+      radix3_step <= next_radix3_step;
+      radix3_finish <= radix3_step;
+      stage_two <= next_stage_two;
+      multiply_word <= next_multiply_word;
+      select_word <= next_select_word;
+      upper_pair <= !next_radix3_step && ((mode == MODE_RADIX3) ? (next_select_word != 2'd0) : next_select_word[1]);
+      if (stage_two) begin
+        multiply_valid <= 1'b1;
+      end else if (multiply_valid) begin
+        multiply_valid <= (multiply_word != ((mode == MODE_RADIX3) ? 2'd2 : 2'd3));
+      end
+      sum_valid <= multiply_valid;
+      round_valid <= sum_valid;
+      write_valid <= round_valid;
+    end
+  end
+
+  // Next lane steps, which set the word and twiddle selects a cycle ahead
+  assign next_radix3_step = gather_loaded && (mode == MODE_RADIX3);
+  assign next_stage_two = (gather_loaded && (mode != MODE_RADIX3)) || radix3_finish;
+  assign next_select_word = next_stage_two ? 2'd0 : next_multiply_word + 2'd1;
+
+  always_comb begin
+    if (stage_two) begin
+      next_multiply_word = '0;
+    end else if (multiply_valid) begin
+      next_multiply_word = multiply_word + 2'd1;
+    end else begin
+      next_multiply_word = multiply_word;
     end
   end
 
@@ -413,17 +473,13 @@ module ha_fft_sequencer #(
   always_ff @(posedge datapath_clock) begin
     if (state == STATE_PASS) begin
       word_read <= 1'b1;
-      word_lane <= slot_lane;
       word_slot <= slot_word;
       word_last <= (slot_word == 2'd3);
-      word_final <= (pass_index == 3'd5);
       word_index <= slot_word_index;
     end else begin
       word_read <= 1'b0;
-      word_lane <= 1'b0;
       word_slot <= radix3_gather_done ? 2'd0 : write_emit_count;
       word_last <= 1'b0;
-      word_final <= 1'b0;
       word_index <= radix3_gather_done ? {2'd0, gather} : {write_emit_count, write_emit_gather};
     end
     if (radix3_gather_done) begin
@@ -431,54 +487,45 @@ module ha_fft_sequencer #(
     end
 
     issue_read <= word_read;
-    issue_lane <= word_lane;
     issue_slot <= word_slot;
     issue_last <= word_last;
-    issue_final <= word_final;
     issue_bank <= split_bank;
     issue_row <= split_row;
 
     access_read <= issue_read;
-    access_lane <= issue_lane;
     access_slot <= issue_slot;
     access_last <= issue_last;
-    access_final <= issue_final;
     access_bank <= issue_bank;
     access_row <= issue_row;
 
-    push_lane <= access_lane;
     push_bank <= access_bank;
     push_address <= {transform_slot, access_row};
     push_stamp <= stamp;
     push_measured <= access_read;
-    gather_lane <= radix3_gather_done ? 1'b0 : access_lane;
-    if (radix3_gather_done) begin
-      gather_mode <= MODE_RADIX3;
-    end else begin
-      gather_mode <= access_final ? MODE_RADIX2 : MODE_RADIX2_SQUARED;
-    end
   end
 
   // Exponent pipeline
   always_ff @(posedge datapath_clock) begin
     if (state == STATE_PASS) begin
       planned_exponent <= twiddle_exponent;
-      planned_butterfly <= cycle[0];
-      planned_word <= cycle[2:1] + 2'd1;
+      planned_butterfly <= twiddle_butterfly;
+      planned_word <= twiddle_word;
       planned_zero <= (twiddle_offset == 7'd0);
       planned_rotate <= twiddle_rotate;
       planned_second <= 1'b1;
     end else begin
-      // Plan W^n, W^(n+1), W^2n and W^(2n+2) for the radix-3 gather at n = 2 * gather
+      // Plan W^n, W^(n+1), W^2n and W^(2n+2) for the radix-3 gather at n = 2 * gather;
+      // the first comes a cycle before the gather counter moves on
       case (exponent_emit_active ? exponent_emit_count : 2'd0)
-        2'd0:    planned_exponent <= {2'd0, gather, 1'b0};
+        2'd0:    planned_exponent <= {2'd0, next_gather, 1'b0};
         2'd1:    planned_exponent <= {2'd0, gather, 1'b1};
         2'd2:    planned_exponent <= {1'd0, gather, 2'd0};
         default: planned_exponent <= {1'd0, gather, 2'd2};
       endcase
       planned_butterfly <= exponent_emit_active && exponent_emit_count[0];
       planned_word <= (exponent_emit_active && exponent_emit_count[1]) ? 2'd2 : 2'd1;
-      planned_zero <= (gather == 8'd0) && !(exponent_emit_active && exponent_emit_count[0]);
+      planned_zero <= exponent_emit_active ? ((exponent_emit_count == 2'd2) && (gather == 8'd0))
+                                           : (next_gather == 8'd0);
       planned_rotate <= 1'b0;
       planned_second <= 1'b0;
     end
@@ -494,7 +541,6 @@ module ha_fft_sequencer #(
   assign next_read_valid = issue_valid && issue_read;
   assign next_read_bank = issue_bank;
   assign read_valid = access_valid && access_read;
-  assign read_lane = access_lane;
   assign read_slot = access_slot;
   assign read_bank = access_bank;
   assign read_address = {transform_slot, access_row};
@@ -533,5 +579,10 @@ module ha_fft_sequencer #(
   assert property (@(posedge clock) disable iff (!reset_n)
     !slot_release || !slot_free[slot_release_slot])
     else $error("FFT: release of a slot that is free");
+
+  // The lanes hold one gather between stage two and the multipliers
+  assert property (@(posedge clock) disable iff (!reset_n)
+    !stage_two || !multiply_valid || (multiply_word == ((mode == MODE_RADIX3) ? 2'd2 : 2'd3)))
+    else $error("FFT: gather enters the lanes before the one before has left");
 
 endmodule

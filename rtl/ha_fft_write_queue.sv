@@ -24,7 +24,9 @@ module ha_fft_write_queue (
   input  logic [8:0] check_address
 );
 
-  localparam int DEPTH = 8;
+  // A word waits from the cycle after its read until its write-back, up to nine words
+  // when both streams read
+  localparam int DEPTH = 9;
   localparam int WIDTH = 20;
 
   // Entries shift in at index 0, the oldest sits at count - 1
@@ -68,7 +70,7 @@ module ha_fft_write_queue (
   end
 
   assign empty = (count == 4'd0);
-  assign head = entry[3'(count - 4'd1)];
+  assign head = entry[count - 4'd1];
   assign {head_measured, head_stamp, head_bank, head_address} = head;
 
   assert property (@(posedge clock) disable iff (!reset_n) !pop || !empty)

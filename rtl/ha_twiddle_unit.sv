@@ -1,45 +1,34 @@
 // FFT twiddle unit
-module ha_twiddle_unit #(
-  parameter int SECOND_DELAY = 3
-) (
-  input  logic        clock,
-  input  logic        reset_n,
-  input  logic        test_enable,
-  input  logic        busy,
+module ha_twiddle_unit (
+  input  logic             clock,
+  input  logic             reset_n,
+  input  logic             test_enable,
+  input  logic             busy,
 
   // Table access from the register file
-  input  logic        twiddle_request,
-  input  logic        twiddle_write,
-  input  logic [7:0]  twiddle_address,
-  input  logic [31:0] twiddle_write_data,
-  output logic        twiddle_acknowledge,
-  output logic        twiddle_error,
-  output logic [31:0] twiddle_read_data,
+  input  logic             twiddle_request,
+  input  logic             twiddle_write,
+  input  logic [7:0]       twiddle_address,
+  input  logic [31:0]      twiddle_write_data,
+  output logic             twiddle_acknowledge,
+  output logic             twiddle_error,
+  output logic [31:0]      twiddle_read_data,
 
   // Exponents from the sequencer
-  input  logic        exponent_valid,
-  input  logic [10:0] exponent,
-  input  logic        exponent_butterfly,
-  input  logic [1:0]  exponent_word,
-  input  logic        exponent_zero,
-  input  logic        exponent_rotate,
-  input  logic        exponent_second,
+  input  logic             exponent_valid,
+  input  logic [10:0]      exponent,
+  input  logic             exponent_butterfly,
+  input  logic [1:0]       exponent_word,
+  input  logic             exponent_zero,
+  input  logic             exponent_rotate,
+  input  logic             exponent_second,
 
-  // Twiddles for the first gather of a period
-  output logic        first_valid,
-  output logic        first_butterfly,
-  output logic [1:0]  first_word,
-  output logic [16:0] first_real,
-  output logic [16:0] first_imag,
-  output logic        first_bypass,
-
-  // Twiddles for the second gather of a period
-  output logic        second_valid,
-  output logic        second_butterfly,
-  output logic [1:0]  second_word,
-  output logic [16:0] second_real,
-  output logic [16:0] second_imag,
-  output logic        second_bypass
+  // Twiddles for each lane, from stream A's lookup or stream B's rotation
+  output logic [1:0]       lane_valid,
+  output logic [1:0][1:0]  lane_word,
+  output logic [1:0][16:0] lane_real,
+  output logic [1:0][16:0] lane_imag,
+  output logic [1:0]       lane_bypass
 );
 
   localparam logic [1:0] ACCESS_IDLE    = 2'd0;
@@ -81,8 +70,20 @@ module ha_twiddle_unit #(
   logic        map_zero;
   logic        map_rotate;
   logic        map_second;
+  logic        first_valid;
+  logic        first_butterfly;
+  logic [1:0]  first_word;
+  logic [16:0] first_real;
+  logic [16:0] first_imag;
+  logic        first_bypass;
   logic        first_rotate;
   logic        first_second;
+  logic        second_valid;
+  logic        second_butterfly;
+  logic [1:0]  second_word;
+  logic [16:0] second_real;
+  logic [16:0] second_imag;
+  logic        second_bypass;
 
   logic        memory_enable;
   logic [7:0]  memory_address;
@@ -269,9 +270,7 @@ module ha_twiddle_unit #(
     first_second <= map_second;
   end
 
-  ha_fft_twiddle_rotator #(
-    .DELAY (SECOND_DELAY)
-  ) u_rotator (
+  ha_fft_twiddle_rotator u_rotator (
     .clock            (clock),
     .reset_n          (reset_n),
     .test_enable      (test_enable),
@@ -290,7 +289,31 @@ module ha_twiddle_unit #(
     .output_bypass    (second_bypass)
   );
 
+  // Steer each stream to the lane of its butterfly; the sequencer's order keeps the two
+  // streams on different lanes in every cycle
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (first_valid && (first_butterfly == 1'(lane))) begin
+        lane_valid[lane] = 1'b1;
+        lane_word[lane] = first_word;
+        lane_real[lane] = first_real;
+        lane_imag[lane] = first_imag;
+        lane_bypass[lane] = first_bypass;
+      end else begin
+        lane_valid[lane] = second_valid && (second_butterfly == 1'(lane));
+        lane_word[lane] = second_word;
+        lane_real[lane] = second_real;
+        lane_imag[lane] = second_imag;
+        lane_bypass[lane] = second_bypass;
+      end
+    end
+  end
+
   assert property (@(posedge clock) disable iff (!reset_n) !(lookup_valid && access_memory))
     else $error("FFT: two twiddle memory accesses in one cycle");
+
+  assert property (@(posedge clock) disable iff (!reset_n)
+    !(first_valid && second_valid && (first_butterfly == second_butterfly)))
+    else $error("FFT: twiddles of both streams for one lane in one cycle");
 
 endmodule

@@ -392,7 +392,9 @@ cycles its synchronizer takes afterwards, its logic is in reset.
 A coefficient access that is waiting for the acquisition side when its ready
 status falls ends with SLVERR. The acquisition side acts only on a request
 that it sees after its own reset has ended, so a table word is written
-either completely before the reset or not at all. In the first cycle after
+either completely before the reset or not at all. A twiddle access that is
+waiting for the core side when ``rst_core_n`` falls ends with SLVERR in the
+same way, and the core side never acts on it after its reset. In the first cycle after
 each reset, every port is in its reset state: ``smp_ready``, ``rec_valid``,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are low.

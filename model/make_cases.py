@@ -166,14 +166,16 @@ def fll_step(progress):
 
 def settings(progress):
     channels = channel_components([(2400, 3), (2000, 5)], [(3000, 5), (1200, 3.5)])
+    # The change to 60 Hz in bypass falls on a hop boundary and is followed by
+    # a whole clean window, so that its records depend on taking the new system
+    # at the first sample of the new configuration number.
     segments = [
         (0, BYPASS, at_cycles(BYPASS_CYCLES_50HZ)),
-        (1700, BYPASS | SYSTEM_60HZ, at_cycles(BYPASS_CYCLES_60HZ)),
-        (2600, SYSTEM_60HZ, at_hertz(60)),
-        (3100, 0, at_hertz(50)),
-        (3600, BYPASS, at_cycles(BYPASS_CYCLES_50HZ)),
+        (model.HOP, BYPASS | SYSTEM_60HZ, at_cycles(BYPASS_CYCLES_60HZ)),
+        (1700, SYSTEM_60HZ, at_hertz(60)),
+        (2200, BYPASS, at_cycles(BYPASS_CYCLES_50HZ)),
     ]
-    return stimulus(segments, channels, 3600 + model.WINDOW + 2 * model.HOP)
+    return stimulus(segments, channels, 2200 + model.WINDOW + 2 * model.HOP)
 
 
 def plain_bypass(progress):

@@ -1248,15 +1248,34 @@ module ha_tb;
     end_disturbance();
   endtask
 
-  task automatic pulse_core_reset(input int first_junk_channel, input logic twiddles_cleared);
+  task automatic pulse_core_reset(input int first_junk_channel, input logic twiddles_cleared,
+                                  input logic write_in_flight = 1'b0);
     logic [31:0] data;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
 
     start_disturbance();
 
-    // Assert the reset and drop the partial window
-    @(posedge clk_core);
-    #2.0;
-    rst_core_n = 1'b0;
+    // Assert the reset and drop the partial window, with a twiddle write
+    // waiting for the core if asked
+    if (write_in_flight) begin
+      write_register(twiddle_address(240), 32'h0240_0240, OKAY, "twiddle entry before rst_core_n");
+      fork
+        axi_access(1'b1, twiddle_address(240), 32'h5A5A_A5A5, 4'hF, 1'b0, '0, 0, 0, 0,
+                   write_response, read_response, data);
+        begin
+          @(posedge clk_axi);
+          @(posedge clk_core);
+          #2.0;
+          rst_core_n = 1'b0;
+        end
+      join
+      $display("[%0t] twiddle write across rst_core_n answered %s", $realtime, response_name(write_response));
+    end else begin
+      @(posedge clk_core);
+      #2.0;
+      rst_core_n = 1'b0;
+    end
     if (rx_index > 0)
       $display("[%0t] rst_core_n low, %0d records of window %0d are lost", $realtime, rx_index, rx_window);
     else
@@ -1282,6 +1301,14 @@ module ha_tb;
     repeat (10) @(posedge clk_axi);
     if (twiddles_cleared) begin
       check_read(twiddle_address(13), twiddle_table[13], "twiddle read after rst_core_n");
+
+      // Check that a write answered with SLVERR left the entry alone
+      if (write_in_flight) begin
+        read_register(twiddle_address(240), data, OKAY, "twiddle entry written across rst_core_n");
+        if (write_response === SLVERR ? data !== 32'h0240_0240 : data !== 32'h5A5A_A5A5)
+          fail_now($sformatf("twiddle entry 240 reads 0x%08h after a write answered %s",
+                             data, response_name(write_response)));
+      end
       write_register(twiddle_address(250), 32'h1234_8765, OKAY, "unused twiddle entry");
       check_read(twiddle_address(250), 32'h1234_8765, "unused twiddle entry");
       write_register(TABLES_ADDRESS, 32'h3, OKAY, "TABLES after rst_core_n");
@@ -1289,6 +1316,7 @@ module ha_tb;
       check_error_read(twiddle_address(13), 1'b1, "twiddle read with TWIDDLES_VALID set");
     end
     check_read(WINDOWS_ADDRESS, 32'h0, "WINDOWS after rst_core_n");
+
     end_disturbance();
   endtask
 
@@ -1344,6 +1372,12 @@ module ha_tb;
     wait_for_stream_window(1);
     wait_for_full_fifo(60);
     pulse_core_reset(7, 1'b0);
+
+    // Reset with a twiddle write waiting for the core
+    wait_for_record(0, 100);
+    write_register(TABLES_ADDRESS, 32'h1, OKAY, "TABLES");
+    wait_status(3, 1'b0, 2000, "FFT_BUSY after TABLES");
+    pulse_core_reset(4, 1'b1, 1'b1);
 
     wait_for_windows(windows_to_check);
   endtask
@@ -1578,6 +1612,14 @@ module ha_tb;
     if (int'(windows) < epoch_windows[epoch_count - 1])
       fail_now($sformatf("WINDOWS reads %0d after %0d windows were received", windows, epoch_windows[epoch_count - 1]));
     $display("transforms: last %0d cycles, largest %0d cycles", transform_cycles[15:0], transform_cycles[31:16]);
+
+    // Hold the counters to the schedule: at least 1,024 + 5 x 768 cycles a
+    // transform, at most the goal of 6,000, and every write-back after exactly 11
+    if (transform_cycles[15:0] < 16'd4864 || transform_cycles[31:16] > 16'd6000
+        || transform_cycles[31:16] < transform_cycles[15:0])
+      fail_now($sformatf("TRANSFORM_CYCLES reads last %0d, largest %0d", transform_cycles[15:0], transform_cycles[31:16]));
+    if (writeback_cycles[7:0] != 8'd11)
+      fail_now($sformatf("WRITEBACK_CYCLES reads %0d", writeback_cycles[7:0]));
     $display("smp_ready low in %0d of %0d cycles with a sample offered", stalled_cycles, offered_cycles);
     $display("FIGURE transform_cycles %0d", transform_cycles[31:16]);
     $display("FIGURE writeback_cycles %0d", writeback_cycles[7:0]);

@@ -10,7 +10,7 @@ read_def $layout_def
 
 # Draw the cells, memories, halos and pins without the supply grid, at a scale where the rows still show
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$build_dir/layout.png"}]
-save_image -resolution 4.5 \
+save_image -resolution 3.5 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

@@ -31,3 +31,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - not routed
      - 67,228
      - 1,074,299
+   * - `002 <002_shared_fft_datapath.rst>`_
+     - ``a61a753``
+     - placement
+     - +0.388
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 43,812
+     - 731,646

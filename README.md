@@ -11,10 +11,10 @@ three sign-off modes (`func`, `shift`, `capture`).
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placement of run 001 (commit `4a9fbba`): FFT working
-store and twiddle memory on the right, ring banks along the top and bottom
-edges, interpolator memories on the left, with the waveform corridor between
-the south macros.
+The picture shows the placement of run 002 (commit `a61a753`): FFT working
+store and twiddle memory on the right, ring banks along the north and south
+edges, interpolator memories on the west edge, and the waveform bus crossing
+the block between the south macros.
 
 ## Targets and results
 
@@ -23,15 +23,16 @@ records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed cells | about 32,000, at most 64,000 | 67,218 (missed) | 001 |
-| Starting utilization | 52% | 52.02% | 001 |
-| Outline aspect ratio | 2.0 | 2.00 (3258.24 x 1629.18 um) | 001 |
-| clk_core setup, slow corner, placed | within about 5% (-0.49 ns) | +0.395 ns, ideal clocks | 001 |
-| clk_acq setup, slow corner, placed | within about 5% | +0.992 ns, ideal clocks | 001 |
-| Transform cycles | at most 6,000 | 4,962 | bench, commit `5fe2515` |
-| Write-back loop | at most 11 cycles | 11 | bench, commit `5fe2515` |
-| Record latency | at most 1 ms | 214 us (workload) | bench, commit `5fe2515` |
-| Bench runs | 10 runs, under 40 s together | 10 pass, 44 s | sign-off `bench` |
+| Placed cells | about 32,000, at most 64,000 | 43,812 (37% over the plan) | 002 |
+| Synthesized cells and area | | 38,365 cells, 600,848 um2 of cells and 1,650,378 um2 of SRAMs | 002 |
+| Starting utilization | 52% | 51.90% | 002 |
+| Outline | aspect ratio 2.0 | 3061.92 x 1530.90 um (4.687 mm2), ratio 2.00 | 002 |
+| clk_core setup, slow corner, placed | within about 5% (-0.49 ns) | +0.388 ns, ideal clocks | 002 |
+| clk_acq setup, slow corner, placed | within about 5% | +0.793 ns, ideal clocks | 002 |
+| Transform cycles | at most 6,000 | 4,962 | bench, commit `a61a753` |
+| Write-back loop | at most 11 cycles | 11 | bench, commit `a61a753` |
+| Record latency | at most 1 ms | 214 us (workload), 656 us (bypass under back-pressure) | bench, commit `a61a753` |
+| Bench runs | at most 12, under 40 s together | 10 pass, about 39 s serial | bench, commit `a61a753` |
 | Clock skew, insertion | 0.6 ns, 3.0 ns | not built yet | |
 | IR drop | 3% | not measured yet | |
 
@@ -49,10 +50,11 @@ Closed:
 
 Open:
 
-- Placed cells are over the 64,000 ceiling. The FFT engine is being
-  reorganized to share one datapath between its two gather streams.
+- Placed cells are under the 64,000 ceiling but 37% over the plan's
+  32,000.
 - Clock trees, routing, GDS and the whole sign-off run.
-- The bench takes 44 s, over its 40 s budget.
+- The mutant check of the control logic was at 12 of 20 before the bench
+  was strengthened, and has not been rerun since.
 
 ## Use
 

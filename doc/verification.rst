@@ -63,9 +63,11 @@ Runs
      - Checks
    * - ``workload``
      - 50 Hz through the interpolators with harmonics 3, 5 and 7 and an
-       interharmonic, samples offered in every cycle, three windows
+       interharmonic, samples offered in every cycle, two windows
      - records against the model, ``FIGURE transform_cycles``,
-       ``FIGURE record_latency_ns``, ``FIGURE writeback_cycles``
+       ``FIGURE record_latency_ns``, ``FIGURE writeback_cycles``, and
+       ``TRANSFORM_CYCLES`` between 4,864 and 6,000 with ``WRITEBACK_CYCLES``
+       at 11 (checked in every run)
    * - ``system60``
      - 60 Hz system and signal through the interpolators
      - records against the model
@@ -77,19 +79,22 @@ Runs
      - as ``bypass`` with ``rec_ready`` low at random
      - records against the model, no record lost or repeated
    * - ``fll_step``
-     - the fundamental steps between 49.5 and 50.5 Hz every few windows
+     - the fundamental steps from 49.5 to 50.5 Hz within two windows
      - records against the model, one phase for the eight channels of a round
    * - ``settings``
-     - ``BYPASS`` and ``SYSTEM_60HZ`` changed mid-stream
+     - ``SYSTEM_60HZ`` changed in bypass on a hop boundary and followed by a
+       clean window, then two changes of ``BYPASS``
      - invalid bits and values against the model
    * - ``reset_acq``
      - ``rst_acq_n`` alone pulsed in mid-traffic at several FIFO fill levels,
        a coefficient access in the first cycle after the reset ends
      - SLVERR window, no stale FIFO entry, channel counts aligned
    * - ``reset_core``
-     - ``rst_core_n`` alone pulsed in mid-traffic, a twiddle access in the
-       first cycle after
-     - ``rec_valid`` low in reset, records resume, SLVERR window
+     - ``rst_core_n`` alone pulsed in mid-traffic four times, a twiddle
+       access in the first cycle after, and once with a twiddle write
+       waiting for the core
+     - ``rec_valid`` low in reset, records resume, SLVERR window, a write
+       answered with SLVERR leaves the entry alone
    * - ``reset_axi``
      - ``rst_axi_n`` alone pulsed, a register access in the first cycle
        after

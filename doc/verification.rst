@@ -133,3 +133,47 @@ a line and ``tests/cases/RUN.windows.hex`` with, for each window, the index of
 the input sample instant whose channel 7 sample completes it. The bench
 measures ``record_latency_ns`` from the acceptance of that sample to the
 acceptance of the window's ``rec_last`` record. The files are generated and say so in their first comment line.
+
+Known gaps
+----------
+
+The sign-off command's mutant check passes (26 of 30 drawn over all modules
+and 14 of 20 in control logic are needed). These mutants survive the bench
+and are not caught by any run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - ``ha_ring_writer.sv`` line 104, ``distance_0[3:2] == 2'b00`` stuck at 0
+     - Not analysed. It feeds the clear of bank 0 and no compared record
+       changes with it.
+   * - ``ha_reset_sync.sv`` line 23, ``reset_n_in`` stuck at 1 in the test
+       bypass
+     - The bench never raises ``test_mode``. The capture check in
+       ``checks/capture`` drives test mode but holds the resets high, as a
+       tester does.
+   * - ``ha_clock_controller.sv`` line 77, ``test_mode & scan_enable`` stuck
+       at 1
+     - Not analysed. The bench holds ``test_mode`` low; the capture check
+       does not run on mutants.
+   * - ``ha_twiddle_unit.sv`` line 143, ``fetch_second`` stuck at 1
+     - The rotator then also runs for first-stream fetches, whose rotated
+       twiddles no lane takes, so only power changes.
+   * - ``ha_ring_writer.sv`` line 216, ``!=`` inverted in ``system_taken``
+     - The system is then taken one sample late. The bench writes
+       ``CONTROL`` only after the input has been idle, so no sample of the
+       old number is in flight and the late take gives the same system.
+   * - ``ha_bank_crossbar.sv`` line 164, the compare of
+       ``writeback_cycles_max`` stuck at 1
+     - The register then holds the last distance instead of the largest.
+       Every write-back takes exactly 11 cycles, so both are 11.
+   * - ``ha_interpolator.sv`` line 66, ``access_issue`` stuck at 0 in
+       ``access_active``
+     - A table access runs only while ``COEFFICIENTS_VALID`` is clear, when
+       no round can start, so the issue cycle never meets a round start in
+       the bench.
+   * - ``ha_acq_output.sv`` line 29, ``fifo_write_valid`` not reset
+     - The FIFO write side ignores the stage until ``write_online`` rises
+       after a reset, so a stale valid is not written.

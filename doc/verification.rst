@@ -139,7 +139,8 @@ Known gaps
 
 The sign-off command's mutant check passes (26 of 30 drawn over all modules
 and 14 of 20 in control logic are needed). These mutants survive the bench
-and are not caught by any run:
+and are not caught by any run. The reasons come from reading the RTL and
+are not proven.
 
 .. list-table::
    :header-rows: 1

@@ -85,6 +85,31 @@ route: $(LAYOUT_DIR)/6_route.odb
 eco: $(LAYOUT_DIR)/7_eco.odb
 finish: $(LAYOUT_DIR)/8_finish.odb
 
+# Timing views of the finished block, each corner in a session of its own
+VIEW_CORNERS := slow fast
+views: $(LAYOUT_DIR)/8_finish.odb
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "Timing view at the $$corner corner"; \
+	  $(LAYOUT_ENV) VIEW_CORNER=$$corner $(call layout,flow/finish.tcl,$(LAYOUT_DIR)/8_finish.$$corner.log) > /dev/null \
+	    || { tail -20 $(LAYOUT_DIR)/8_finish.$$corner.log; exit 1; }; \
+	done
+
+# Clock skew and insertion on the routed layout, each mode and corner in a session of its own
+CLOCK_MODES := func shift capture
+CLOCK_CORNERS := slow fast
+clock-check: $(LAYOUT_DIR)/8_finish.odb
+	@mkdir -p $(LAYOUT_DIR)/clock_check
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    log=$(LAYOUT_DIR)/clock_check/$$mode.$$corner.log; \
+	    echo "Clock tree check in $$mode at the $$corner corner"; \
+	    $(LAYOUT_ENV) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(call layout,checks/clock_tree.tcl,$$log) > /dev/null || status=1; \
+	    grep -E "^(PASS|FAIL)" $$log || { echo "FAIL clock_tree $$mode $$corner gave no result"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
 # Bench runs in Verilator, through the sign-off command
 bench:
 	signoff run $(CONFIG) --only design,bench --out build/signoff/bench
@@ -124,13 +149,14 @@ layout-check: $(LAYOUT_DIR)/4_place.odb
 
 # Continuous integration
 ci:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory eqcheck
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory eqcheck-place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory layout-check
+	$(MAKE) --no-print-directory bench4 capture reset-x targets
 
 # Layout picture of the latest stage, for the README
 PICTURE_DEF ?= $(lastword $(wildcard $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/8_finish.def))
@@ -141,7 +167,7 @@ picture:
 	@echo "picture: doc/layout.png from $(PICTURE_DEF)"
 
 # Whole sign-off
-signoff: $(LAYOUT_DIR)/8_finish.odb
+signoff: $(LAYOUT_DIR)/8_finish.odb views clock-check
 	signoff run $(CONFIG)
 
 # Test cases from the reference model

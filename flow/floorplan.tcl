@@ -183,7 +183,7 @@ place_memory [lindex $store 1] $x_east $inside_y MX
 if {$north_store} {
   set store_north_y [expr {$core_y1 - $store_height}]
   place_memory [lindex $store 0] $x_east $store_north_y R0
-  set twiddle_y [expr {$store_north_y - 2 * $macro_halo_y - $twiddle_height}]
+  set twiddle_y [expr {$store_north_y - 2 * $macro_halo_y - $store_pin_channel - $twiddle_height}]
   place_memory $twiddles [expr {$core_x1 - $twiddle_width}] $twiddle_y R0
 } else {
   set x [expr {$x_east - $row_gap - $store_width}]

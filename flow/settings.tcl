@@ -43,6 +43,8 @@ set macro_halo_y 40
 set row_gap 40
 set bank_gap 150
 set lane_channel 240
+# Rows between the north working-store bank's pins and the twiddle memory, so that its read data can be buffered at the pins
+set store_pin_channel 60.48
 set corridor_height 120
 set corridor_min_clearance 100
 set wave_region_density 0.5
@@ -107,3 +109,156 @@ proc read_views {} {
 
 # Limit the threads
 set_thread_count $threads
+
+# Settings by stage: clock tree, routing, ECO and finish
+
+# Timing corners
+# Hold is repaired at the fast corner and setup at the slow one, so the later stages load both.
+set slow_corner slow_1p08V_125C
+set fast_corner fast_1p32V_m40C
+set fast_sram_corner fast_1p32V_m55C
+
+# Clock tree
+# The tree is built without a buffer distance. With one of 160 um the clk_core tree grew to 38 levels and 2.9 ns
+# of insertion, against 12 levels and 1.8 ns without, because the root then crosses the core in short hops.
+set cts_cluster_size 8
+set cts_reference_clock clk_core
+set cts_balanced_roots {clk_acq u_acq_clock.clock_out clk_axi u_axi_clock.clock_out}
+set cts_delay_cell sg13g2_dlygate4sd1_1
+set cts_balance_tolerance 0.1
+set cts_hold_margin 0.1
+set cts_setup_margin 0.05
+set limit_margin 20
+set clock_ports {clk_core clk_acq clk_axi scan_clk}
+set controller_registers {u_core_clock.* u_acq_clock.*}
+set controller_clock_buffer sg13g2_buf_4
+set stage_clocks {clk_core clk_acq clk_axi scan_clk}
+
+# Global and detailed routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# ECO
+# Sign-off's extraction read setup 0.06 ns worse and loads about 12% higher than the flow's on the same wires,
+# so the ECO starts below a setup slack of 0.1 ns and repairs to 0.15 ns, and repairs slew and load with a margin.
+set eco_hold_margin 0.05
+set eco_setup_trigger 0.1
+set eco_setup_margin 0.15
+
+# Hand-off views
+set stdcell_gds $kit_dir/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set view_corners [list slow $slow_corner $slow_corner fast $fast_corner $fast_sram_corner]
+set layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+# Read both timing corners
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach {corner cell_corner sram_corner} $::view_corners {
+    read_liberty -corner $corner $::kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+    foreach master $::sram_masters {
+      read_liberty -corner $corner $::kit_dir/sg13g2_sram/lib/${master}_$sram_corner.lib
+    }
+  }
+}
+
+# Read the flow constraints behind the tree
+# Port budgets count from the mean arrival at the registers once the tree stands, so the file is read again after it.
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::flow_sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Report setup and hold by clock
+proc report_stage_timing {stage} {
+  set block [ord::get_db_block]
+  set report [open $::build_dir/$stage.timing.txt w]
+  foreach clock $::stage_clocks {
+    foreach {side label} {max setup min hold} {
+      set worst 0.0
+      set total 0.0
+      set count 0
+      foreach path [find_timing_paths -path_delay $side -path_group $clock -sort_by_slack \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$count == 0} {
+          set worst $slack
+        }
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+        }
+        incr count
+      }
+      puts $report [format "clock %-9s %-5s worst_slack_ns %7.3f tns_ns %9.3f endpoints %d" \
+        $clock $label $worst $total $count]
+      puts [format "$stage: %-9s %-5s worst slack %7.3f ns, TNS %9.3f ns over %d endpoints" \
+        $clock $label $worst $total $count]
+    }
+  }
+  foreach {side label} {max setup min hold} {
+    set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      puts $report [format "all       %-5s worst_slack_ns %7.3f at %s" $label [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::fill_cells} {
+      incr cells
+    }
+  }
+  puts $report [format "cells %d" $cells]
+  close $report
+  sta::redirect_file_begin $::build_dir/$stage.paths.txt
+  report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 3
+  foreach clock $::stage_clocks {
+    report_checks -path_delay max -path_group $clock -group_path_count 3 -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -path_group $clock -group_path_count 3 -fields {slew cap fanout} -digits 3
+  }
+  sta::redirect_file_end
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build_dir/$stage.drv.txt
+}
+
+# Worst slack over every path group
+proc worst_slack {side} {
+  set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return 0.0
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Count the markers in a router report
+proc route_markers {file} {
+  set markers 0
+  if {[file exists $file]} {
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+      if {[string match "violation type*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $stream
+  }
+  return $markers
+}
+
+# Count the pins over a slew, load or fanout limit
+proc limit_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  regexp -all {VIOLATED} $text
+}
+
+# Time the routed wires
+# The extraction goes out to a SPEF file and is read back, which is how the timer takes it.
+proc time_routed_wires {spef} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  read_spef $spef
+}

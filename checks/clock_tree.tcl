@@ -1,0 +1,145 @@
+# Clock tree check
+
+source flow/settings.tcl
+set failures 0
+
+proc result {name passed detail} {
+  puts [format "%-4s %-24s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+proc conclude {} {
+  puts "clock_tree: $::failures failed"
+  exit [expr {$::failures > 0}]
+}
+
+proc setting {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
+set mode [setting CLOCK_MODE func]
+set corner [setting CLOCK_CORNER slow]
+set database [setting CLOCK_DB $build_dir/8_finish.odb]
+set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
+set insertion_limit [setting CLOCK_INSERTION_LIMIT 3.0]
+set sdc constraints/$mode.sdc
+set label "$mode $corner"
+puts "clock_tree: $database in $mode at the $corner corner"
+
+# Find the inputs
+foreach file [list $database $sdc] {
+  if {![file readable $file]} {
+    result inputs 0 "$label: cannot read $file"
+    conclude
+  }
+}
+set index [lsearch -exact $view_corners $corner]
+if {$index < 0 || $index % 3 != 0} {
+  result inputs 0 "$label: no corner named $corner"
+  conclude
+}
+
+# Read one corner
+# Each corner is timed in a session of its own, so no clock latency mixes two corners.
+lassign [lrange $view_corners [expr {$index + 1}] [expr {$index + 2}]] cell_corner sram_corner
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach master $sram_masters {
+  read_liberty $kit_dir/sg13g2_sram/lib/${master}_$sram_corner.lib
+}
+read_db $database
+
+# Extract the routed wires
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+if {$routed == 0} {
+  result inputs 0 "$label: $database holds no routed wires"
+  conclude
+}
+file mkdir $build_dir/clock_check
+set spef $build_dir/clock_check/$mode.$corner.spef
+time_routed_wires $spef
+file delete $spef
+
+# Read the mode's constraints
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} message]} {
+  result inputs 0 "$label: $sdc: $message"
+  conclude
+}
+set clocks [all_clocks]
+if {[llength $clocks] == 0} {
+  result inputs 0 "$label: $sdc defines no clocks"
+  conclude
+}
+set_propagated_clock $clocks
+
+# Read the latest arrival of a clock's rising edge at a pin
+proc late_arrival {clock pin} {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  foreach line [split $text \n] {
+    if {[regexp "^\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $line -> rise_early rise_late fall_early fall_late]} {
+      foreach value [list $rise_late $fall_late] {
+        if {[string is double -strict $value]} {
+          return $value
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Measure each clock
+# The controllers' own registers are clocked straight from the ports, ahead of the trees, so they count apart.
+set measured 0
+foreach clock [lsort [lmap item $clocks {get_name $item}]] {
+  set latencies {}
+  set controller_latencies {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set arrival [late_arrival $clock $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    set controller 0
+    foreach pattern $controller_registers {
+      if {[string match $pattern $cell]} {
+        set controller 1
+      }
+    }
+    if {$controller} {
+      lappend controller_latencies $arrival
+    } else {
+      lappend latencies [list $arrival [get_full_name $pin]]
+    }
+  }
+  if {[llength $controller_latencies]} {
+    puts [format "clock_tree: %s %-9s %d controller registers at %.3f to %.3f ns" $label $clock \
+      [llength $controller_latencies] [tcl::mathfunc::min {*}$controller_latencies] \
+      [tcl::mathfunc::max {*}$controller_latencies]]
+  }
+  if {[llength $latencies] == 0} {
+    puts "clock_tree: $label $clock reaches no register of a tree"
+    continue
+  }
+  incr measured
+  set sorted [lsort -real -index 0 $latencies]
+  lassign [lindex $sorted 0] earliest earliest_pin
+  lassign [lindex $sorted end] latest latest_pin
+  set skew [expr {$latest - $earliest}]
+  result "skew $clock" [expr {$skew <= $skew_limit}] [format "%s: %.3f ns over %d registers (limit %.3f), %s to %s" \
+    $label $skew [llength $latencies] $skew_limit $earliest_pin $latest_pin]
+  result "insertion $clock" [expr {$latest <= $insertion_limit}] [format "%s: %.3f ns at %s (limit %.3f)" \
+    $label $latest $latest_pin $insertion_limit]
+}
+
+if {$measured == 0} {
+  result registers 0 "$label: no clock reaches a register of a tree"
+}
+conclude

@@ -105,16 +105,13 @@ set_output_delay {*}$axi -max 8.1 $axi_outputs
 set_output_delay {*}$axi -min 0.0 $axi_outputs
 
 # Scan chains
-if {$mode ne "func"} {
+# The chains shift only in shift mode, where every register runs on scan_clk.
+if {$mode in {shift flow}} {
   set scan [at_mean_arrival scan_clk]
   set_input_delay {*}$scan -max 8.0 [get_ports {scan_in[*]}]
   set_input_delay {*}$scan -min 0.0 [get_ports {scan_in[*]}]
   set_output_delay {*}$scan -max 8.0 [get_ports {scan_out[*]}]
   set_output_delay {*}$scan -min 0.0 [get_ports {scan_out[*]}]
-}
-if {$mode eq "flow"} {
-  set_input_delay {*}$scan -max 8.0 [get_ports scan_en]
-  set_input_delay {*}$scan -min 0.0 [get_ports scan_en]
 }
 
 # Crossings between clk_acq and clk_core
@@ -158,12 +155,25 @@ set_max_delay 9.864 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Static test inputs
-# In functional operation scan_en and the scan chains stand still, so their paths are bounded by one clk_core period and have no hold check.
-if {$mode eq "func"} {
-  set_max_delay 9.864 -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}]
+# In functional operation scan_en and the scan chains stand still, and in capture the chains do, because scan_en is low.
+# Their paths are bounded by one clk_core period and have no hold check.
+if {$mode in {func capture}} {
+  set_max_delay 9.864 -ignore_clock_latency -from [get_ports {scan_in[*]}]
   set_max_delay 9.864 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-  set_false_path -hold -from [get_ports {scan_en scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
   set_false_path -hold -to [get_ports {scan_out[*]}]
+}
+# scan_en changes only while scan_clk is low and at least five scan_clk periods before a capture pulse, so in the flow
+# it has the same bound as in functional operation. Shift and capture hold it by case analysis.
+if {$mode in {func flow}} {
+  set_max_delay 9.864 -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
+# In the flow the scan inputs are captured by scan_clk alone in shift, so the bound between scan_clk and the functional
+# clocks, meant for the controllers' synchronizers, gives way to one scan_clk period.
+if {$mode eq "flow"} {
+  set_max_delay 40.0 -from [get_ports {scan_in[*]}]
+  set_max_delay 40.0 -to [get_ports {scan_out[*]}]
 }
 # The flow leaves test_mode free, which stands still through every test, so any clk_core budget serves.
 if {$mode eq "flow"} {

@@ -68,15 +68,15 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 8.1]
 output_ns = [0.0, 8.1]
 
-# Scan chains, a fifth of the scan_clk period
+# Scan chains, a fifth of the scan_clk period, in shift alone: in capture scan_en is low and the chains stand still
 [[timing.port]]
 name = ["scan_in*"]
-modes = ["shift", "capture"]
+modes = ["shift"]
 input_ns = [0.0, 8.0]
 
 [[timing.port]]
 name = ["scan_out*"]
-modes = ["shift", "capture"]
+modes = ["shift"]
 output_ns = [0.0, 8.0]
 
 # In functional operation scan_clk reaches only the clock controllers' own synchronizers

@@ -10,9 +10,10 @@ straight across the block. Clocks, resets and test pins enter through a gap
 in the south row at 0.4 of the width, and the register port through a gap in
 the north row.
 
-The layout is built by four stage scripts in ``flow/``, all of which take
-their settings from ``flow/settings.tcl``. Each script prints the figures that
-this chapter derives, so you can follow a change of the netlist in the logs.
+The layout up to placement is built by four stage scripts in ``flow/``, all
+of which take their settings from ``flow/settings.tcl``. Each script prints
+the figures that this chapter derives, so you can follow a change of the
+netlist in the logs.
 Coordinates below are in um from the south-west corner of the die, for the
 netlist of the current RTL.
 
@@ -45,6 +46,15 @@ project root with ``BUILD_DIR``, ``SYNTH_NETLIST``, ``FLOW_SDC`` and
 ``THREADS`` set, which ``make floorplan`` and ``make place`` do for you. The
 tools that run each step are listed in ``tools/README.rst``.
 
+Four more stages continue from ``4_place.odb``. ``flow/cts.tcl`` builds the
+clock trees (``5_cts.odb``), ``flow/route.tcl`` routes the block
+(``6_route.odb``), ``flow/eco.tcl`` repairs timing on the routed wires
+(``7_eco.odb``), and ``flow/finish.tcl`` writes the final layout and its
+hand-off views (``8_finish.odb``). ``make cts``, ``make route``, ``make eco``
+and ``make finish`` run them. This chapter ends at placement, and the
+results of each recorded run, with the stage it reached, are kept in
+``runs/``.
+
 Outline
 -------
 
@@ -60,25 +70,25 @@ the floorplan counts every flop at the area of its scan twin (a
    * - Quantity
      - Value
    * - Standard cells as synthesized
-     - 882,744 um2
-   * - Growth by the scan swap, 7,684 flops
-     - 111,535 um2
+     - 601,709 um2
+   * - Growth by the scan swap, 5,944 flops
+     - 86,278 um2
    * - Standard cells with scan
-     - 994,278 um2
+     - 687,988 um2
    * - Memories
      - 1,650,378 um2
    * - Core needed at 52%
-     - 5,085,877 um2
-   * - Core, 422 rows by 6,647 sites
-     - 3,190.56 x 1,595.16 um
+     - 4,496,858 um2
+   * - Core, 397 rows by 6,253 sites
+     - 3,001.44 x 1,500.66 um
    * - Utilization
-     - 51.96%
+     - 51.92%
    * - Core margin, west and east
      - 30.24 um
    * - Core margin, south and north
      - 15.12 um
    * - Die
-     - 3,251.04 x 1,625.40 um
+     - 3,061.92 x 1,530.90 um
 
 The height is the square root of half the core area, rounded to whole rows of
 3.78 um, and the width is twice the height, rounded to whole sites of
@@ -111,7 +121,7 @@ lanes lie below it, stand in R0, and all others in MX.
    * - History
      - ``RM_IHPSG13_1P_256x32``
      - 416.64 x 118.78
-     - 30.24, 1,491.50
+     - 30.24, 1,397.00
      - R0
      - north-west corner
    * - Coefficients
@@ -123,49 +133,49 @@ lanes lie below it, stand in R0, and all others in MX.
    * - Ring bank 0
      - ``RM_IHPSG13_1P_1024x64``
      - 784.48 x 336.46
-     - 486.88, 1,273.82
+     - 486.88, 1,179.32
      - R0
      - north edge
    * - Ring bank 1
      - ``RM_IHPSG13_1P_1024x64``
      - 784.48 x 336.46
-     - 1,421.36, 1,273.82
+     - 1,421.36, 1,179.32
      - R0
      - north edge
    * - Ring bank 2
      - ``RM_IHPSG13_1P_1024x64``
      - 784.48 x 336.46
-     - 446.88, 15.12
+     - 371.52, 15.12
      - MX
      - south edge
    * - Ring bank 3
      - ``RM_IHPSG13_1P_1024x64``
      - 784.48 x 336.46
-     - 1,381.36, 15.12
+     - 1,306.00, 15.12
      - MX
      - south edge
    * - Working store bank 0
      - ``RM_IHPSG13_1P_512x64``
      - 784.48 x 191.34
-     - 2,436.32, 1,418.94
+     - 2,247.20, 1,324.44
      - R0
      - north-east corner
    * - Working store bank 1
      - ``RM_IHPSG13_1P_512x64``
      - 784.48 x 191.34
-     - 2,436.32, 842.48
+     - 2,247.20, 747.98
      - MX
      - inside, east edge
    * - Working store bank 2
      - ``RM_IHPSG13_1P_512x64``
      - 784.48 x 191.34
-     - 2,436.32, 15.12
+     - 2,247.20, 15.12
      - MX
      - south-east corner
    * - Twiddles
      - ``RM_IHPSG13_1P_256x32``
      - 416.64 x 118.78
-     - 2,804.16, 1,220.16
+     - 2,615.04, 1,065.18
      - R0
      - lane channel, east edge
 
@@ -181,29 +191,33 @@ so their halos meet without a sliver of rows between them.
 
 The north row holds the history memory, two ring banks with a gap of 150 um
 between them, and one working-store bank at the east end. With its gaps it
-needs 3,000.08 um, against a core width of 3,190.56 um, so it fits. On a
-smaller netlist it would not, and the floorplan then moves that bank inside,
-beside the other inside bank, and puts the twiddle memory into the
-north-east corner. The south row needs 2,820.24 um and always fits. Its ring
+needs 3,000.08 um, against a core width of 3,001.44 um, so it fits by
+1.36 um. On a smaller netlist it would not, and the floorplan then moves that
+bank inside, beside the other inside bank, and puts the twiddle memory into
+the north-east corner. The south row needs 2,820.24 um and always fits. Its ring
 banks are moved east until the gap between them is centred at 0.4 of the
-width, which leaves 180 um between them and the coefficient memory.
+width, which leaves 104.48 um between them and the coefficient memory.
 
 The inside working-store bank stands 240 um below the north ring banks. The
 band above it is the lane channel, 385 um tall at the east end, where the FFT
 lanes meet the pins of all three working-store banks. The twiddle memory sits
-in this channel against the east edge, 80 um below the north bank, with its
-pins facing south to the lanes.
+in this channel against the east edge, 140.48 um below the north bank, with
+its pins facing south to the lanes. Between the halos of the two lie
+60.48 um of rows (``store_pin_channel`` in ``flow/settings.tcl``), where the
+read data of the north bank is buffered next to its pins. With only the two
+halos of 40 um between them, two read-data pins of that bank were over
+their load limit of 64 fF.
 
 Waveform corridor
 -----------------
 
-The corridor is a band of 32 rows (120.96 um) from 680.40 to 801.36 um, just
+The corridor is a band of 32 rows (120.96 um) from 585.90 to 706.86 um, just
 below the halo of the inside bank. No memory reaches into it anywhere along
-the width, and the 289 um between it and the halos of the south row keep
+the width, and the 194.32 um between it and the halos of the south row keep
 room for the post-processor.
 
 ``wave_in[i]`` enters on the west edge and ``wave_out[i]`` leaves on the east
-edge at the same height, bit 0 southmost, from 707.70 to 774.48 um. The bits
+edge at the same height, bit 0 southmost, from 613.20 to 679.98 um. The bits
 alternate between Metal3 and Metal5, so each layer carries a pin on every
 second track (0.84 um) and the bus needs only 67 um of the edge.
 
@@ -226,28 +240,29 @@ Pins
      - Layer
    * - ``wave_in``
      - west
-     - 707.70 to 774.48
+     - 613.20 to 679.98
      - Metal3 and Metal5
    * - ``smp_*``
      - west
-     - above the corridor, below the history memory
+     - 1,122.66 to 1,217.58, above the corridor, below the history memory
      - Metal3
    * - ``wave_out``
      - east
-     - 707.70 to 774.48
+     - 613.20 to 679.98
      - Metal3 and Metal5
    * - ``rec_*``
      - east
-     - below the corridor, above the south working-store bank
+     - 369.18 to 522.06, below the corridor, above the south working-store
+       bank
      - Metal3
    * - ``axi_*``
      - north
-     - 1,271.36 to 1,421.36, between the north ring banks
+     - 1,271.52 to 1,421.28, between the north ring banks
      - Metal4
    * - ``clk_*``, ``scan_clk``, ``rst_*``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - south
-     - 1,231.36 to 1,381.36, between the south ring banks
+     - 1,156.32 to 1,305.12, between the south ring banks
      - Metal4
    * - ``VDD``, ``VSS``
      - over the block
@@ -296,9 +311,10 @@ at the pin edge. A strap pitch of 20 um puts at least one ``VDD`` and one
 grid stage checks that every shape of both nets is connected.
 
 The placement stage estimates the static drop at the default switching
-activity, with the grid fed along every stripe. It reads 0.1% to 0.3% of the
-supply against the limit of 3%. A feed at the bumps of the top level will
-read more, so you should repeat the estimate with those sources.
+activity, with the grid fed along every stripe. It reads 0.10% of the supply
+on ``VDD`` and 0.17% on ``VSS``, against the limit of 3%. A feed at the bumps
+of the top level will read more, so you should repeat the estimate with
+those sources.
 
 Clocking and scan
 -----------------
@@ -310,10 +326,11 @@ placement. Every flop belongs to the domain of the functional clock port that
 its clock pin leads back to, through buffers, logic and the clock pins of the
 clock gates.
 
-The scan stage swaps every flop for its scan twin and ties its ``SCE`` pin to
-``scan_en``. The registers of ``u_core_clock`` and ``u_acq_clock`` keep their
-plain flops, since they make the test clocks themselves. Placement buffers
-the ``scan_en`` net, which would otherwise drive 7,684 pins.
+The scan stage swaps every flop for its scan twin, 5,944 flops in all, and
+ties its ``SCE`` pin to ``scan_en``. The registers of ``u_core_clock`` and
+``u_acq_clock`` (24 flops) keep their plain flops, since they make the test
+clocks themselves. Placement buffers the ``scan_en`` net, which would
+otherwise drive 5,944 pins, and the port then drives 5 pins.
 
 .. list-table:: Scan twins
    :header-rows: 1
@@ -354,20 +371,20 @@ moved to the end. ``$BUILD_DIR/scan_chains.txt`` lists every chain in order.
      - Flops a chain
      - Stitched length a chain
    * - ``clk_core``
-     - 6,157
+     - 4,413
      - 12 (0 to 11)
-     - 513 or 514
-     - 8.3 to 13.4 mm
+     - 367 or 368
+     - 6,475 to 9,831 um
    * - ``clk_acq``
-     - 1,382
+     - 1,385
      - 3 (12 to 14)
-     - 460 or 461
-     - 9.0 to 10.0 mm
+     - 461 or 462
+     - 9,198 to 10,630 um
    * - ``clk_axi``
-     - 145
+     - 146
      - 1 (15)
-     - 145
-     - 5.8 mm
+     - 146
+     - 5,130 um
 
 Placement
 ---------
@@ -383,19 +400,17 @@ for the clock trees, repair and routing.
    * - Quantity
      - Value
    * - Instances after placement
-     - about 66,000, from 59,932 synthesized
+     - 43,840, from 38,349 synthesized
    * - Utilization at the floorplan
-     - 51.96%
+     - 51.92%
    * - Utilization after placement
-     - 52.9%
+     - 53.2%
    * - Final density overflow of global placement
-     - 0.099
+     - 0.0997
    * - Mean and largest move in legalization
-     - 2.1 um and 268 um
-   * - Worst slack at global placement, ideal clocks
-     - +0.30 ns
-   * - Run time of the four stages
-     - about 13 s
+     - 2.1 um and 143.8 um
+   * - Worst slack after placement, ideal clocks
+     - +0.603 ns (``clk_core``)
 
 The largest moves are buffers that global placement first put over a
 memory, and that legalization moved out of it. Every cell is legal after
@@ -427,12 +442,13 @@ with a count of passed and failed items and exits with 1 if any failed.
   flop is on a chain, and each domain has its share of chains within one.
 
 The check was seen to fail on deliberately wrong layouts made from a good
-one. These were a scan netlist without its XOR cells (utilization 49.98%), a
-ring bank turned to MX on the north edge, ``axi_awvalid`` moved to the west
-edge, a ``clk_core`` flop and a ``clk_axi`` flop swapped between their chains,
-and a chain reordered to end on ``u_core_reset.first_stage``. Each exited with
+one. These were a scan netlist without its XOR cells, a ring bank turned to
+MX on the north edge, ``axi_awvalid`` moved to the west edge, a ``clk_core``
+flop and a ``clk_axi`` flop swapped between their chains, and a chain
+reordered to end on ``u_core_reset.first_stage``. Each exited with
 1 and named the failed items. A build folder without its DEFs fails too.
 
-You can draw a picture of the placed layout, without the supply grid, with
-``BUILD_DIR=build/layout openroad -exit flow/picture.tcl``. It writes
-``$BUILD_DIR/layout.png``, or the file named by ``PICTURE``.
+``make picture`` draws the latest layout, without the supply grid, at
+3.5 um per pixel into ``doc/layout.png``. It runs ``flow/picture.tcl`` on
+``8_finish.def`` once the finish stage has run and on ``4_place.def``
+before, and you can name another DEF with ``PICTURE_DEF``.

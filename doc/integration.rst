@@ -62,7 +62,7 @@ Give the level above the same budgets.
 
 The waveform bus passes through the block in exactly two ``clk_acq`` cycles.
 Its pins face each other across the block, on the west and east edges at
-the same heights (707.70 to 774.48 um).
+the same heights (613.20 to 679.98 um).
 
 Test
 ----

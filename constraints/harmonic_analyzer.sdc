@@ -45,6 +45,14 @@ switch $mode {
   }
 }
 
+# Memory read data
+# The memories' read-data pins drive wires of several hundred um to the lanes, and sign-off's extraction reads loads
+# about 12% above the flow's, so the flow holds these pins to 40 fF of their 64 fF limit to have them buffered early.
+if {$mode eq "flow"} {
+  set memory_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*" *] -filter "direction == output"]
+  set_max_capacitance 0.040 $memory_outputs
+}
+
 # Derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -133,10 +141,12 @@ set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks clk_acq]
 # Each path is bounded by one period of the functional clock and has no hold check.
 set_max_delay 9.864 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_core]
 set_max_delay 9.864 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks scan_clk]
-set_max_delay 10.172 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_acq]
-set_max_delay 10.172 -ignore_clock_latency -from [get_clocks clk_acq] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks scan_clk]
+
+# Bound the paths between scan_clk and clk_acq by one clk_acq period, without hold checks, for the same reason.
+set_max_delay 10.172 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_acq]
+set_max_delay 10.172 -ignore_clock_latency -from [get_clocks clk_acq] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_acq]
 set_false_path -hold -from [get_clocks clk_acq] -to [get_clocks scan_clk]
 if {$mode eq "flow"} {

@@ -225,7 +225,8 @@ Register access
 
 Addresses are byte addresses. Every register is 32 bits wide and word
 aligned. ``axi_wstrb`` is honoured for registers and ignored for the tables,
-which are always written whole. An address outside the map returns SLVERR
+which are always written whole. Every writable register bit lies in byte 0,
+so only ``axi_wstrb[0]`` has an effect. An address outside the map returns SLVERR
 and writes nothing. The slave handles one transaction at a time, and a read
 and a write that arrive in the same cycle are taken write first.
 

@@ -94,12 +94,6 @@ from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_axi_slave.acq_
 reason = "Gray pointers of the sample FIFO, handshake bits of the acquisition bridge and the gate states of the clock controllers, each into a two-stage ha_sync"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["scan_en"]
-to = ["u_core_clock.u_functional_sync.first_stage", "u_acq_clock.u_functional_sync.first_stage"]
-reason = "the clock controllers take scan_en through their own two-stage synchronizers"
-
-[[crossing]]
 scheme = "static"
 from = ["scan_en"]
 reason = "scan_en stands still in functional operation; it reaches the test enables of the clock gates and the scan flops"
@@ -136,6 +130,12 @@ reason = "the answer words stay still from before the acknowledge rises until th
 [[crossing]]
 scheme = "other"
 modes = ["shift", "capture"]
+from = ["u_sample_fifo.u_read_reset_sync.data_out"]
+reason = "with test_mode high the FIFO's reset synchronizer passes rst_acq_n, which the tester holds high through shift and capture, so the reset state that crosses to clk_core stands still"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
 from = ["rst_core_n", "rst_acq_n", "rst_axi_n"]
 reason = "with test_mode high the resets bypass their synchronizers, and the tester holds them high through shift and capture"
 
@@ -154,6 +154,16 @@ to = ["u_axi_slave.*"]
 reason = "in capture the register access runs on scan_clk while the core takes its own two pulses, so the tester captures these paths in separate patterns"
 
 # Structure
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "registers are word aligned, protection is not used, and the writable register bits all lie in byte 0, so these AXI4-Lite inputs have no effect"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, so bit 0 of each response is always 0"
 
 [[allow]]
 what = "latch"

@@ -34,8 +34,9 @@ set core_margin_x 30.24
 set core_margin_y 15.12
 
 # Frozen core
-# Give the core as {width height} in um once the RTL is frozen. While it is empty, the floorplan sizes the core from the netlist.
-set core_size {}
+# The core was sized from the frozen RTL's scan netlist (687,988 um2) and the ten memories (1,650,378 um2) at 52%
+# utilization and an aspect ratio of 2. Empty it to size the core from the netlist again.
+set core_size {3001.44 1500.66}
 
 # Macro rows and keep-outs
 set macro_halo_x 20

@@ -41,3 +41,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - not routed
      - 43,812
      - 731,646
+   * - `003 <003_first_full_signoff.rst>`_
+     - ``06c7a7f``
+     - sign-off
+     - +0.512
+     - 0
+     - +0.097
+     - 28 edges over adjusted capacity, none over real
+     - 0
+     - 46,328
+     - 757,220

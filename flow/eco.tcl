@@ -43,6 +43,9 @@ if {$setup_slack >= $eco_setup_trigger && $hold_slack >= 0 && $limits == 0} {
   global_route -start_incremental
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
   repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+
+  # Repair the limits again, because timing repair adds buffers that can drive long wires
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
   detailed_placement
   set after [cell_states]
 
@@ -74,6 +77,10 @@ if {$setup_slack >= $eco_setup_trigger && $hold_slack >= 0 && $limits == 0} {
   }
   puts "eco: [llength $touched] nets touched, wires taken off $cleared"
   global_route -end_incremental
+
+  # Repair antennas on the new routes
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  check_placement -verbose
 
   # Fill and route again
   filler_placement $fill_cells

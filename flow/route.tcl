@@ -50,6 +50,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {
   global_route -start_incremental
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
   repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

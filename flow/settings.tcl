@@ -138,7 +138,9 @@ set stage_clocks {clk_core clk_acq clk_axi scan_clk}
 # Global and detailed routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
-set antenna_margin 30
+# Detailed routes came out longer than the global ones: one address net of a ring bank reached a ratio of 200.78
+# on Metal3 against 200 after a margin of 30, so the repair aims at half the limit.
+set antenna_margin 50
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 

@@ -14,7 +14,8 @@ CHECKS_PLACED_DB := $(BUILD)/layout/4_place.odb
 # Netlists and seeds
 CAPTURE_NETLIST ?=
 CAPTURE_SEEDS ?= 4
-SCAN_NETLIST ?= $(CHECKS_DIR)/scan_shift/4_place.v
+SCAN_DB ?= $(CHECKS_PLACED_DB)
+SCAN_NETLIST ?= $(CHECKS_DIR)/scan_shift/$(basename $(notdir $(SCAN_DB))).v
 RESET_X_SEEDS ?= 3
 
 .PHONY: capture scan-shift reset-x targets
@@ -29,7 +30,7 @@ reset-x:
 	SIMULATOR_FOURSTATE="$(SIMULATOR_FOURSTATE)" checks/reset_x/run_reset_x.sh $(CHECKS_DIR)/reset_x $(RESET_X_SEEDS) $(CHECKS_RTL)
 
 # Shift through the stitched chains of the placed netlist
-$(CHECKS_DIR)/scan_shift/4_place.v: $(CHECKS_PLACED_DB)
+$(SCAN_NETLIST): $(SCAN_DB)
 	$(if $(value layout),,@echo "scan_shift: no layout command in tools/tools.mk"; echo "scan_shift: FAIL"; exit 1)
 	@mkdir -p $(@D)
 	@PLACED_DB=$< NETLIST=$@ $(call layout,checks/scan_shift/write_netlist.tcl,$(@D)/write_netlist.log) > /dev/null \

@@ -35,6 +35,27 @@ def reference(netlist, net):
     return "u_top.\\%s " % net
 
 
+def through_buffers(connectivity, net, steps=8):
+    """Nets reached from a net through a chain of buffers and delay cells, such as a clock tree's root cells."""
+    reached = []
+    for _ in range(steps):
+        loads = connectivity.loads.get(net, [])
+        if len(loads) != 1:
+            break
+        instance = loads[0][0]
+        cell = connectivity.cells[instance][0]
+        if not re.match(r"sg13g2_(buf|dlygate)", cell):
+            break
+        outputs = [pin for pin in connectivity.cells[instance][1]
+                   if connectivity.net(instance, pin) in connectivity.drivers
+                   and (instance, pin, 0) in connectivity.drivers[connectivity.net(instance, pin)]]
+        if len(outputs) != 1:
+            break
+        net = connectivity.net(instance, outputs[0])
+        reached.append(net)
+    return reached
+
+
 def find_outputs(path, kit):
     """Each controller's output net, by name and by the gate that joins its functional branch."""
     netlist = nl.read_netlist(path, "harmonic_analyzer")
@@ -56,7 +77,7 @@ def find_outputs(path, kit):
                            and (instance, pin, 0) in connectivity.drivers[connectivity.net(instance, pin)]]
                 if len(outputs) == 1:
                     joined = connectivity.net(instance, outputs[0])
-        if named and joined and named != joined:
+        if named and joined and named != joined and named not in through_buffers(connectivity, joined):
             raise nl.NetlistError("%s: net %s and the gate after its clock gate (%s) disagree" % (unit, named, joined))
         net = named or joined
         if net is None:

@@ -51,3 +51,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 46,328
      - 757,220
+   * - `004 <004_frozen_signoff.rst>`_
+     - ``b39259c``
+     - sign-off, SIGNOFF PASS
+     - +0.698
+     - 0
+     - +0.092
+     - 15 edges over adjusted capacity, none over real
+     - 0
+     - 45,990
+     - 758,621

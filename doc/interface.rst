@@ -250,8 +250,9 @@ and a write that arrive in the same cycle are taken write first.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4841_0100
-     - Block identifier and version
+     - 0x4841_0101
+     - Block identifier and version: 0x4841_0101 in release 1.1,
+       0x4841_0100 in release 1.0
    * - 0x004
      - ``CONTROL``
      - RW
@@ -301,6 +302,21 @@ and a write that arrive in the same cycle are taken write first.
      - 0
      - Bits 7:0 the largest distance in cycles from a working-store read to
        the write-back of that word since the reset of ``clk_core``
+   * - 0x024
+     - ``EVENTS``
+     - W1C
+     - 0
+     - Sticky window events. Bit 0 ``INVALID_WINDOW``, set when a window
+       closes that is not clean. Bit 1 ``UNLOCKED_WINDOW``, set when a
+       window closes in which not every hop was locked (the window's
+       ``STATUS`` bit 6 low). Bits 31:2 read 0. Writing 1 to a bit clears
+       it, writing 0 leaves it. Release 1.0 lacks this register and answers
+       SLVERR at 0x024
+   * - 0x028 to 0x3FC
+     - reserved
+     - none
+     - none
+     - Outside the map, SLVERR for reads and writes
    * - 0x400 to 0x7FC
      - twiddle table
      - RW
@@ -314,21 +330,70 @@ and a write that arrive in the same cycle are taken write first.
      - Entry i at 0x800 + 4i, i from 0 to 511, in bits 15:0 (Q1.15).
        Bits 31:16 read as 0
 
-``CONTROL`` and ``TABLES`` belong to the ``clk_axi`` domain. ``LOCKED``,
+``CONTROL`` and ``TABLES`` belong to the ``clk_axi`` domain, ``EVENTS`` to
+the ``clk_core`` domain (see `Window events`_). ``LOCKED``,
 ``FLL_STEP`` and ``FLL_PERIOD`` are snapshots that the acquisition bridge
 takes over and over. A reset of ``clk_axi`` clears them, and they keep the
 last snapshot while ``clk_acq`` is in reset. ``WINDOWS``,
-``TRANSFORM_CYCLES``, ``WRITEBACK_CYCLES`` and ``STATUS`` bits 3 and 7:4 are
-read directly from the ``clk_core`` domain, which is synchronous to
+``TRANSFORM_CYCLES``, ``WRITEBACK_CYCLES``, ``EVENTS`` and ``STATUS`` bits 3
+and 7:4 are read directly from the ``clk_core`` domain, which is synchronous to
 ``clk_axi``. They read 0 while ``clk_core`` is in reset and are not cleared
 by a reset of ``clk_axi``. ``ACQ_READY`` and ``CORE_READY`` come through
-two-stage synchronizers. Every status register answers OKAY at any time.
+two-stage synchronizers. Every status register, and ``EVENTS`` for reads and
+writes, answers OKAY at any time.
 
 The acquisition side takes ``BYPASS``, ``SYSTEM_60HZ`` and ``FLL_CHANNEL`` at
 the start of the next interpolator round, or at the next sample in bypass,
 and the ring writer takes them with the first sample that carries the new
 configuration number. ``ENABLE`` low stops the sample input after the
 current sample and holds ``smp_ready`` low. Windows in progress then finish.
+
+Window events
+-------------
+
+``EVENTS`` keeps a flag for each kind of window that firmware reading
+``STATUS`` at a slower rate would miss. A window closes at a ``clk_core``
+rising edge, the edge at which ``WINDOWS`` steps by one and ``STATUS`` bits
+7:4 take the window's values. At the same edge ``INVALID_WINDOW`` is set if
+the window is not clean, and ``UNLOCKED_WINDOW`` if not every hop of it was
+locked. A flag stays set until it is cleared by a write or by a reset of
+``clk_core``.
+
+In bypass, a window closes at the eighth ``clk_core`` rising edge after the
+``clk_acq`` rising edge at which the block takes the channel 7 sample that
+completes it (``smp_valid`` and ``smp_ready`` high), provided that the sample
+FIFO was empty and no earlier window still waits for the FFT.
+
+A write is accepted at the ``clk_axi`` rising edge at which ``axi_awready``
+and ``axi_wready`` rise. They stay high for one ``clk_axi`` cycle, the write
+cycle, which spans two ``clk_core`` cycles: its middle ``clk_core`` edge
+and the edge that ends it, which is also the next ``clk_axi`` edge. The
+outcome of a write to ``EVENTS`` is:
+
+.. list-table:: Writes to ``EVENTS``
+   :header-rows: 1
+
+   * - Write
+     - Outcome
+   * - ``axi_wstrb[0]`` high, bit n of ``axi_wdata`` set (n = 0 or 1)
+     - Flag n is cleared at the middle edge of the write cycle, and only
+       there. A window that closes at the middle edge or later sets its flag
+       again, because at one edge a set wins over the clear. A window that
+       closed at the accepting edge or earlier stays cleared
+   * - ``axi_wstrb[0]`` high, bit n of ``axi_wdata`` clear
+     - Flag n is unchanged
+   * - ``axi_wstrb[0]`` low
+     - Both flags are unchanged
+   * - Any of these while ``clk_core`` is in reset
+     - Nothing changes, and the flags read 0
+
+Every write to ``EVENTS`` answers OKAY, with ``axi_bvalid`` rising at the
+edge that ends the write cycle. A read is accepted at the ``clk_axi`` edge
+at which ``axi_arready`` rises, and ``axi_rvalid`` rises one ``clk_axi``
+cycle later. The read returns the flags as they stand after the middle edge
+of the cycle in which ``axi_arready`` is high, as a read of ``WINDOWS``
+does, so a window that closes at the edge that ends that cycle shows in the
+next read.
 
 Tables and engines
 ------------------
@@ -353,6 +418,18 @@ table while its valid bit is clear, then sets the bit.
      - The write completes first, the read returns the new value
    * - Write to a read-only register
      - SLVERR, nothing changes
+   * - Clearing write of ``EVENTS`` in the ``clk_axi`` cycle in which a
+       window closes, at either of its two ``clk_core`` edges
+     - The flag of that window stays set
+   * - Clearing write of ``EVENTS`` accepted at or after the ``clk_axi``
+       edge at which a window closes
+     - The flag is cleared, and the next window that is not clean or not
+       locked sets it again
+   * - Read of ``EVENTS`` in the ``clk_axi`` cycle in which a window closes
+     - The flags after the middle ``clk_core`` edge of the cycle in which
+       ``axi_arready`` is high
+   * - Access to ``EVENTS`` while ``clk_core`` is in reset
+     - OKAY. A read returns 0, and a write changes nothing
    * - Write of ``TABLES`` while a table access is waiting
      - Cannot happen. The slave takes one transaction at a time
 
@@ -374,14 +451,14 @@ cycles its synchronizer takes afterwards, its logic is in reset.
        1,536 samples per channel later, no window mixes samples from before
        and after the reset, and the count of twelve restarts
    * - ``rst_core_n``
-     - The FIFO read side, ring, window count, FFT and post-processor
-       restart. Pending and partly sent records are lost, ``rec_valid``
+     - The FIFO read side, ring, window count, ``EVENTS``, FFT and
+       post-processor restart. Pending and partly sent records are lost, ``rec_valid``
        falls with the reset and stays low until a window completes. The
        acquisition side holds ``smp_ready`` low and clears the FIFO
    * - ``rst_axi_n``
      - ``CONTROL`` and ``TABLES`` return to 0, so the engines stop at the
        end of their current round or transform. An AXI transaction in
-       progress is lost
+       progress is lost. ``EVENTS`` keeps its flags
 
 .. list-table:: SLVERR window of table accesses
    :header-rows: 1

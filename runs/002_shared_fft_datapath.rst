@@ -1,8 +1,11 @@
 002: Placement with the shared FFT datapath
 ===========================================
 
-Commit ``a61a753``, ``make synth place THREADS=8``, then ``make eqcheck
-eqcheck-place early layout-check targets``.
+Commit ``a61a753``, ``make synth place THREADS=8``, then the two
+equivalence targets and ``make early layout-check targets``. At that commit
+the equivalence targets carried the checker's name. They were renamed
+``equivalence`` and ``equivalence-place`` later, with no change to what they
+run.
 
 Run 001 placed 67,218 cells against a ceiling of 64,000, and the FFT engine
 was 44,616 of the 58,962 synthesized cells. Its two lanes each had two

@@ -23,6 +23,7 @@ PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
 SUPPORT = 20
 CANDIDATES = 8
+RESTRUCTURED_SUPPORT = 4
 
 
 class Netlist:
@@ -366,6 +367,9 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="Liberty files that give cell functions")
     parser.add_argument("--changed", action="append", default=[],
                         help="instance name, * as wildcard, of a released register whose next state the patch changes")
+    parser.add_argument("--restructured", action="append", default=[],
+                        help="instance name, * as wildcard, of a released register whose cone is copied in the"
+                             " structure of the patched synthesis, taking released nets of small support only")
     parser.add_argument("--scan-twin", action="append", default=[], help="FLOP:SCANFLOP master pair")
     parser.add_argument("--prefix", default="eco_window_events", help="prefix of new cell and net names")
     parser.add_argument("--output", required=True, help="Tcl file to write")
@@ -387,18 +391,26 @@ def main():
     new_registers = [name for name in patched_registers if name not in released_registers]
     if any(not patched.masters[name].startswith(("sg13g2_dfrbp",)) for name in new_registers):
         sys.exit("netlist_patch: a new register is not a plain flop: %s" % new_registers)
-    changed = []
-    for pattern in arguments.changed:
-        expression = re.compile(re.escape(pattern).replace(r"\*", ".*") + "$")
-        found = [name for name in patched_registers if expression.match(name)]
-        if not found:
-            sys.exit("netlist_patch: no register matches %s" % pattern)
-        changed.extend(found)
-    print("netlist_patch: %d new registers, %d changed registers" % (len(new_registers), len(changed)))
+    def registers_matching(patterns):
+        found_all = []
+        for pattern in patterns:
+            expression = re.compile(re.escape(pattern).replace(r"\*", ".*") + "$")
+            found = [name for name in patched_registers if expression.match(name)]
+            if not found:
+                sys.exit("netlist_patch: no register matches %s" % pattern)
+            found_all.extend(found)
+        return found_all
+
+    changed = registers_matching(arguments.changed)
+    restructured = registers_matching(arguments.restructured)
+    print("netlist_patch: %d new registers, %d changed registers, %d restructured registers"
+          % (len(new_registers), len(changed), len(restructured)))
     for name in new_registers:
         print("netlist_patch:   new     %s" % name)
     for name in changed:
         print("netlist_patch:   changed %s" % name)
+    for name in restructured:
+        print("netlist_patch:   restructured %s" % name)
 
     # Simulate both netlists and index the released nets by their values
     # Among equal nets the one with the fewest loads is taken, so that the patch adds little fan-out.
@@ -442,13 +454,13 @@ def main():
     counter = [0]
     reused = set()
 
-    def copy(net, trail=()):
+    def copy(net, trail=(), widest=SUPPORT):
         if net in mapping:
             return mapping[net]
         if net in ("1'b0", "1'b1", "1'h0", "1'h1"):
             sys.exit("netlist_patch: a constant feeds the cone directly at %s" % (trail[-1:],))
         if net in patched.aliases:
-            mapping[net] = copy(patched.aliases[net], trail + (net,))
+            mapping[net] = copy(patched.aliases[net], trail + (net,), widest)
             return mapping[net]
         if net not in patched.driver:
             sys.exit("netlist_patch: nothing drives %s in the patched synthesis" % net)
@@ -459,10 +471,11 @@ def main():
         if patched.is_sequential(inst):
             sys.exit("netlist_patch: the register %s is in neither netlist" % inst)
         if patched.is_buffer(inst):
-            mapping[net] = copy(patched.pins[inst]["A"], trail + (net,))
+            mapping[net] = copy(patched.pins[inst]["A"], trail + (net,), widest)
             return mapping[net]
         value = patched_values.get(net)
-        if not master.startswith(TIES) and value in index:
+        support = patched_cone.support(net)
+        if not master.startswith(TIES) and value in index and support is not None and len(support) <= widest:
             for _, candidate in index[value][:CANDIDATES]:
                 checks[0] += 1
                 if exactly_equal(patched_cone, net, released_cone, candidate):
@@ -473,7 +486,7 @@ def main():
         inputs = {}
         for input_pin, input_net in patched.pins[inst].items():
             if directions[master].get(input_pin) != "OUTPUT":
-                inputs[input_pin] = copy(input_net, trail + (net,))
+                inputs[input_pin] = copy(input_net, trail + (net,), widest)
         counter[0] += 1
         cell = "%s_cell_%d" % (arguments.prefix, counter[0])
         output = "%s_net_%d" % (arguments.prefix, counter[0])
@@ -506,6 +519,8 @@ def main():
             print("netlist_patch:   %s keeps its data net" % name)
             continue
         rewires.append((name, "D", data))
+    for name in restructured:
+        rewires.append((name, "D", copy(patched.pins[name]["D"], widest=RESTRUCTURED_SUPPORT)))
 
     if missing:
         sys.exit("netlist_patch: released registers missing from the patched synthesis: %s" % missing[:10])
@@ -513,7 +528,7 @@ def main():
     # Measure the cones in the patched synthesis, which bound the patch
     cone_gates = set()
     cone_nets = set()
-    pending = [patched.pins[name]["D"] for name in new_registers + changed]
+    pending = [patched.pins[name]["D"] for name in new_registers + changed + restructured]
     while pending:
         net = pending.pop()
         if net in cone_nets:
@@ -531,7 +546,7 @@ def main():
         for pin, input_net in patched.pins[inst].items():
             if directions[master].get(pin) != "OUTPUT":
                 pending.append(input_net)
-    print("netlist_patch: the cones of the new and changed registers hold %d gates and %d nets in the patched"
+    print("netlist_patch: the cones of the new, changed and restructured registers hold %d gates and %d nets in the patched"
           " synthesis" % (len(cone_gates), len(cone_nets)))
 
     with open(arguments.output, "w") as stream:

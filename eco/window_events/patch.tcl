@@ -13,6 +13,17 @@ set changed_registers {
   {u_axi_slave.axi_rdata[1]$*}
 }
 
+# Registers whose cones take the structure of the patched synthesis
+# Sign-off's equivalence check leaves these five bits of a 9 x 9 product undecided between the released cones and
+# the resynthesis, although the two are equal on all 2^18 inputs. Copying the resynthesized cones lets it decide.
+set restructured_registers {
+  {u_fft.g_lane[0].u_lane.u_multiplier.low_low[8]$*}
+  {u_fft.g_lane[0].u_lane.u_multiplier.low_low[9]$*}
+  {u_fft.g_lane[0].u_lane.u_multiplier.low_low[10]$*}
+  {u_fft.g_lane[0].u_lane.u_multiplier.low_low[11]$*}
+  {u_fft.g_lane[0].u_lane.u_multiplier.low_low[12]$*}
+}
+
 # Compute the netlist patch
 set arguments [list --released $released_dir/8_finish.v --patched $patched_netlist \
   --lef $cell_lef --liberty $cell_liberty --prefix eco_window_events --output $build_dir/netlist_patch.tcl]
@@ -21,6 +32,9 @@ foreach master $sram_masters {
 }
 foreach pattern $changed_registers {
   lappend arguments --changed $pattern
+}
+foreach pattern $restructured_registers {
+  lappend arguments --restructured $pattern
 }
 foreach {flop scan_flop} $scan_twins {
   lappend arguments --scan-twin $flop:$scan_flop

@@ -12,52 +12,124 @@ foreach {layer adjustment} $route_adjustments {
 }
 set block [ord::get_db_block]
 
-# Read the nets that the patch touched
+# Read the nets and the cells that the patch made or touched
 set stream [open $build_dir/7_patch.nets.txt]
 set touched [split [string trim [read $stream]] \n]
 close $stream
+set stream [open $build_dir/7_patch.cells.txt]
+set new_cells {}
+foreach line [split [string trim [read $stream]] \n] {
+  dict set new_cells [lindex $line 0] 1
+}
+close $stream
+
+# Note each cell's master, place and nets
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [lsort $nets]]
+  }
+  return $states
+}
+
+# Take the old wires off a list of nets
+proc clear_wires {names} {
+  set cleared 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+# Fill, repair antennas and route in detail
+proc finish_routes {drc_file} {
+  repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
+  check_placement -verbose
+  filler_placement $::fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route \
+    -output_drc $drc_file \
+    -bottom_routing_layer $::signal_layer_bottom \
+    -top_routing_layer $::signal_layer_top
+}
 
 # Route the touched nets again
 # Their old wires end at pins that moved or left the net, so they are taken off and routed anew.
 global_route -start_incremental
-set cleared 0
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "route: no net $name"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
+set cleared [clear_wires $touched]
 puts "route: [llength $touched] nets touched, wires taken off $cleared"
 global_route -end_incremental
+finish_routes $build_dir/7_eco.first.drc.rpt
 
-# Judge the global route
-estimate_parasitics -global_routing
+# Time the routed wires
+time_routed_wires $build_dir/7_eco.first.spef
 set setup_slack [worst_slack max]
 set hold_slack [worst_slack min]
-set limits [limit_violations]
-puts [format "route: worst slack at global route %.3f ns setup, %.3f ns hold, %d pins over a limit" \
-  $setup_slack $hold_slack $limits]
+puts [format "route: worst slack on the routed wires %.3f ns setup, %.3f ns hold, %d pins over a limit" \
+  $setup_slack $hold_slack [limit_violations]]
 
-# Repair antennas on the new routes
-repair_antennas $antenna_cell -ratio_margin $antenna_margin
-check_placement -verbose
-
-# Fill the rows again
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# Route in detail
-set drc_file $build_dir/7_eco.drc.rpt
-detailed_route \
-  -output_drc $drc_file \
-  -bottom_routing_layer $signal_layer_bottom \
-  -top_routing_layer $signal_layer_top
-set markers [route_markers $drc_file]
+# Repair setup on the new cells
+# The copied cones come at synthesis sizes. Released cells are locked and keep their masters, so the repair can
+# only size new cells and add buffers.
+if {$setup_slack < $eco_setup_trigger} {
+  remove_fillers
+  set before [cell_states]
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]]} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setDoNotTouch 1
+    }
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $statuses $name]} {
+      $inst setPlacementStatus [dict get $statuses $name]
+      $inst setDoNotTouch 0
+    }
+  }
+  check_placement -verbose
+  set after [cell_states]
+  set repaired {}
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      lappend repaired {*}[lindex $state 2]
+      if {[dict exists $before $name]} {
+        lappend repaired {*}[lindex [dict get $before $name] 2]
+      }
+    }
+  }
+  set repaired [lsort -unique $repaired]
+  puts "route: the repair touched [llength $repaired] nets, wires taken off [clear_wires $repaired]"
+  global_route -end_incremental
+  finish_routes $build_dir/7_eco.drc.rpt
+} else {
+  file copy -force $build_dir/7_eco.first.drc.rpt $build_dir/7_eco.drc.rpt
+}
+set markers [route_markers $build_dir/7_eco.drc.rpt]
 set antennas [check_antennas -report_file $build_dir/7_eco.antenna.txt]
 puts "route: $markers router violations, $antennas antenna violations"
 

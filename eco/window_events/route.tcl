@@ -11,6 +11,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Read the nets and the cells that the patch made or touched
 set stream [open $build_dir/7_patch.nets.txt]
@@ -83,12 +84,60 @@ set hold_slack [worst_slack min]
 puts [format "route: worst slack on the routed wires %.3f ns setup, %.3f ns hold, %d pins over a limit" \
   $setup_slack $hold_slack [limit_violations]]
 
-# Repair setup on the new cells
+# Find the nets that the new wires pushed near their capacitance limit
+set guard_arguments [list --before $::env(RELEASED_DIR)/8_finish.spef --after $build_dir/7_eco.first.spef \
+  --liberty $cell_liberty --output $build_dir/7_eco.guard.txt]
+foreach master $sram_masters {
+  lappend guard_arguments --liberty $kit_dir/sg13g2_sram/lib/${master}_$corner.lib
+}
+puts [exec python3 [file dirname [info script]]/limit_guard.py {*}$guard_arguments]
+set stream [open $build_dir/7_eco.guard.txt]
+set guarded [split [string trim [read $stream]] \n]
+close $stream
+
+# Repair setup on the new cells and split the guarded nets
 # The copied cones come at synthesis sizes. Released cells are locked and keep their masters, so the repair can
-# only size new cells and add buffers.
-if {$setup_slack < $eco_setup_trigger} {
+# only size new cells and add buffers. A guarded net gets a buffer halfway between its driver and its loads.
+if {$setup_slack < $eco_setup_trigger || [llength $guarded] > 0} {
   remove_fillers
   set before [cell_states]
+  global_route -start_incremental
+  set guard_master [[ord::get_db] findMaster sg13g2_buf_2]
+  set count 0
+  foreach name $guarded {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      incr sum_x [[[$iterm getInst] getBBox] xCenter]
+      incr sum_y [[[$iterm getInst] getBBox] yCenter]
+    }
+    set box [[$driver getInst] getBBox]
+    set x [expr {([$box xCenter] + $sum_x / [llength $loads]) / 2}]
+    set y [expr {([$box yCenter] + $sum_y / [llength $loads]) / 2}]
+    incr count
+    set buffer [odb::dbInst_create $block $guard_master eco_window_events_guard_$count]
+    dict set new_cells eco_window_events_guard_$count 1
+    set output [odb::dbNet_create $block eco_window_events_guarded_$count]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "route: %s split by a buffer at %.1f %.1f um" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
   set statuses {}
   foreach inst [$block getInsts] {
     if {![dict exists $new_cells [$inst getName]]} {
@@ -96,8 +145,9 @@ if {$setup_slack < $eco_setup_trigger} {
       $inst setDoNotTouch 1
     }
   }
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin
+  if {$setup_slack < $eco_setup_trigger} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
   foreach inst [$block getInsts] {
     if {[dict exists $statuses [$inst getName]]} {
       $inst setPlacementStatus LOCKED

@@ -10,8 +10,6 @@ THREADS ?= 4
 CONFIG := signoff/$(TOP).toml
 
 include tools/tools.mk
-include checks/checks.mk
-include flow/handoff.mk
 
 design = $(shell python3 -c "import json; design = json.load(open('design.json')); print(' '.join($(1)))")
 RTL := $(call design,design['files'])
@@ -22,14 +20,14 @@ SDC := constraints/harmonic_analyzer.sdc
 FLOW_SDC := constraints/flow.sdc
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-LAYOUT_DIR := build/layout
-LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS)
+BASE_LAYOUT := build/layout
+BASE_ENV := BUILD_DIR=$(BASE_LAYOUT) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS)
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(foreach size,256x32 512x16 512x64 1024x64,$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: all synth floorplan place cts route eco finish bench bench4 equivalence equivalence-place early \
-        layout-check ci signoff handoff model picture clean clock-check views FORCE
+        layout-check ci signoff release-signoff handoff model picture picture-eco clean clock-check views FORCE
 
 all: place
 
@@ -54,43 +52,72 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 
 synth: $(SYNTH_NETLIST)
 
-# Layout stages
+# Layout stages of release 1.0
 # Each stage script reads the database of the stage before it (the floorplan reads the netlist) and writes its own odb and def.
 LAYOUT_COMMON := flow/settings.tcl $(SDC) $(FLOW_SDC) tools/tools.mk
 
 define layout_stage
-$(LAYOUT_DIR)/$(1).inputs.md5: $(2) flow/$(3).tcl $(LAYOUT_COMMON) FORCE
+$(BASE_LAYOUT)/$(1).inputs.md5: $(2) flow/$(3).tcl $(LAYOUT_COMMON) FORCE
 	$$(stamp)
 
-$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs.md5
+$(BASE_LAYOUT)/$(1).odb: $(BASE_LAYOUT)/$(1).inputs.md5
 	@echo "Layout stage $(1)"
-	@$(LAYOUT_ENV) $$(call layout,flow/$(3).tcl,$(LAYOUT_DIR)/$(1).log) > /dev/null \
-	  || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
+	@$(BASE_ENV) $$(call layout,flow/$(3).tcl,$(BASE_LAYOUT)/$(1).log) > /dev/null \
+	  || { tail -20 $(BASE_LAYOUT)/$(1).log; exit 1; }
 	@test -s $$@
-	@test -s $(LAYOUT_DIR)/$(1).def
+	@test -s $(BASE_LAYOUT)/$(1).def
 endef
 
 $(eval $(call layout_stage,1_floorplan,$(SYNTH_NETLIST),floorplan))
-$(eval $(call layout_stage,2_scan,$(LAYOUT_DIR)/1_floorplan.odb,scan))
-$(eval $(call layout_stage,3_power_grid,$(LAYOUT_DIR)/2_scan.odb,power_grid))
-$(eval $(call layout_stage,4_place,$(LAYOUT_DIR)/3_power_grid.odb,place))
-$(eval $(call layout_stage,5_cts,$(LAYOUT_DIR)/4_place.odb,cts))
-$(eval $(call layout_stage,6_route,$(LAYOUT_DIR)/5_cts.odb,route))
-$(eval $(call layout_stage,7_eco,$(LAYOUT_DIR)/6_route.odb,eco))
-$(eval $(call layout_stage,8_finish,$(LAYOUT_DIR)/7_eco.odb,finish))
+$(eval $(call layout_stage,2_scan,$(BASE_LAYOUT)/1_floorplan.odb,scan))
+$(eval $(call layout_stage,3_power_grid,$(BASE_LAYOUT)/2_scan.odb,power_grid))
+$(eval $(call layout_stage,4_place,$(BASE_LAYOUT)/3_power_grid.odb,place))
+$(eval $(call layout_stage,5_cts,$(BASE_LAYOUT)/4_place.odb,cts))
+$(eval $(call layout_stage,6_route,$(BASE_LAYOUT)/5_cts.odb,route))
+$(eval $(call layout_stage,7_eco,$(BASE_LAYOUT)/6_route.odb,eco))
+$(eval $(call layout_stage,8_finish,$(BASE_LAYOUT)/7_eco.odb,finish))
 
-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
-place: $(LAYOUT_DIR)/4_place.odb
-cts: $(LAYOUT_DIR)/5_cts.odb
-route: $(LAYOUT_DIR)/6_route.odb
-eco: $(LAYOUT_DIR)/7_eco.odb
-finish: $(LAYOUT_DIR)/8_finish.odb
+floorplan: $(BASE_LAYOUT)/1_floorplan.odb
+place: $(BASE_LAYOUT)/4_place.odb
+cts: $(BASE_LAYOUT)/5_cts.odb
+route: $(BASE_LAYOUT)/6_route.odb
+eco: $(BASE_LAYOUT)/7_eco.odb
+finish: $(BASE_LAYOUT)/8_finish.odb
+
+# The ECO of release 1.1
+include eco/eco.mk
+
+# Release
+# The views, the checks, the hand-off and sign-off read the layout of the release that RELEASE names.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+LAYOUT_DIR := $(BASE_LAYOUT)
+RELEASE_SYNTH := $(SYNTH_NETLIST)
+RELEASE_DESIGN := design.json
+RELEASE_CONFIG := $(CONFIG)
+HANDOFF_DIR := build/handoff-1.0
+HANDOFF_BASE :=
+else ifeq ($(RELEASE),1.1)
+LAYOUT_DIR := $(ECO_LAYOUT)
+RELEASE_SYNTH := $(ECO_SYNTH_NETLIST)
+RELEASE_DESIGN := $(ECO_DESIGN)
+RELEASE_CONFIG := $(ECO_CONFIG)
+HANDOFF_DIR := build/handoff
+HANDOFF_BASE := $(BASE_LAYOUT)
+else
+$(error RELEASE is 1.0 or 1.1, not '$(RELEASE)')
+endif
+LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(RELEASE_SYNTH) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS)
+release_files = $(shell python3 -c "import json; design = json.load(open('$(RELEASE_DESIGN)')); print(' '.join($(1)))")
+
+include checks/checks.mk
+include flow/handoff.mk
 
 # Timing views of the finished block, each corner in a session of its own
 VIEW_CORNERS := slow fast
 views: $(LAYOUT_DIR)/8_finish.odb
 	@for corner in $(VIEW_CORNERS); do \
-	  echo "Timing view at the $$corner corner"; \
+	  echo "Timing view of $(RELEASE) at the $$corner corner"; \
 	  $(LAYOUT_ENV) VIEW_CORNER=$$corner $(call layout,flow/finish.tcl,$(LAYOUT_DIR)/8_finish.$$corner.log) > /dev/null \
 	    || { tail -20 $(LAYOUT_DIR)/8_finish.$$corner.log; exit 1; }; \
 	done
@@ -104,7 +131,7 @@ clock-check: $(LAYOUT_DIR)/8_finish.odb
 	for mode in $(CLOCK_MODES); do \
 	  for corner in $(CLOCK_CORNERS); do \
 	    log=$(LAYOUT_DIR)/clock_check/$$mode.$$corner.log; \
-	    echo "Clock tree check in $$mode at the $$corner corner"; \
+	    echo "Clock tree check of $(RELEASE) in $$mode at the $$corner corner"; \
 	    $(LAYOUT_ENV) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(call layout,checks/clock_tree.tcl,$$log) > /dev/null || status=1; \
 	    grep -E "^(PASS|FAIL)" $$log || { echo "FAIL clock_tree $$mode $$corner gave no result"; status=1; }; \
 	  done; \
@@ -112,90 +139,128 @@ clock-check: $(LAYOUT_DIR)/8_finish.odb
 	exit $$status
 
 # Bench runs in Verilator, through the sign-off command
-bench:
-	signoff run $(CONFIG) --only design,bench --out build/signoff/bench
+bench: $(RELEASE_DESIGN)
+	signoff run $(RELEASE_CONFIG) --only design,bench --out build/signoff/bench-$(RELEASE)
 
 # Bench runs in the four-state simulator
-bench4:
-	@mkdir -p build/bench4
-	@printf '%s\n' -DFUNCTIONAL $(RTL) $(BENCH_FILES) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) > build/bench4/files.f
+bench4: $(RELEASE_DESIGN)
+	@mkdir -p build/bench4/$(RELEASE)
+	@printf '%s\n' -DFUNCTIONAL $(call release_files,design['files'] + design['bench']['files']) \
+	  tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) > build/bench4/$(RELEASE)/files.f
 	@for run in $(BENCH_RUNS); do \
-	  echo "Four-state run $$run"; \
-	  $(call simulate,build/bench4/files.f,$$run) > build/bench4/$$run.log 2>&1 \
-	    || { tail -5 build/bench4/$$run.log; exit 1; }; \
-	  tail -1 build/bench4/$$run.log; \
+	  echo "Four-state run $$run of $(RELEASE)"; \
+	  $(call simulate,build/bench4/$(RELEASE)/files.f,$$run) > build/bench4/$(RELEASE)/$$run.log 2>&1 \
+	    || { tail -5 build/bench4/$(RELEASE)/$$run.log; exit 1; }; \
+	  tail -1 build/bench4/$(RELEASE)/$$run.log; \
 	done
 
-# Equivalence with the RTL
+# Equivalence of release 1.0 with the RTL
 equivalence: $(SYNTH_NETLIST)
 	@SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) $(call equivalence,synth,$(SYNTH_NETLIST))
 
-equivalence-place: $(SYNTH_NETLIST) $(LAYOUT_DIR)/4_place.odb
-	@SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) $(call equivalence,place,$(LAYOUT_DIR)/4_place.odb,scan)
+equivalence-place: $(SYNTH_NETLIST) $(BASE_LAYOUT)/4_place.odb
+	@SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) $(call equivalence,place,$(BASE_LAYOUT)/4_place.odb,scan)
 
-# Constraints and taps on the placed layout
-early: $(LAYOUT_DIR)/4_place.odb
-	signoff run $(CONFIG) --early $(LAYOUT_DIR)/4_place.def --out build/signoff/early
+# Constraints and taps on the placed layout of release 1.0
+early: $(BASE_LAYOUT)/4_place.odb
+	signoff run $(CONFIG) --early $(BASE_LAYOUT)/4_place.def --out build/signoff/early
 
-# Placement reports and the floorplan's own check
-layout-check: $(LAYOUT_DIR)/4_place.odb
+# Placement reports and the floorplan's own check, on release 1.0
+layout-check: $(BASE_LAYOUT)/4_place.odb
 	@echo "Placement check"
-	@$(LAYOUT_ENV) $(call layout,checks/placement.tcl,build/layout/placement_check.log) > /dev/null \
-	  || { grep -E "^(PASS|FAIL)" build/layout/placement_check.log; exit 1; }
-	@grep -E "^(PASS|FAIL)" build/layout/placement_check.log
+	@$(BASE_ENV) $(call layout,checks/placement.tcl,$(BASE_LAYOUT)/placement_check.log) > /dev/null \
+	  || { grep -E "^(PASS|FAIL)" $(BASE_LAYOUT)/placement_check.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(BASE_LAYOUT)/placement_check.log
 	@echo "Floorplan check"
-	@$(LAYOUT_ENV) $(call layout,checks/layout_check.tcl,build/layout/layout_check.log) > /dev/null \
-	  || { grep -E "fail|FAIL" build/layout/layout_check.log | head -20; tail -3 build/layout/layout_check.log; exit 1; }
-	@tail -1 build/layout/layout_check.log
+	@$(BASE_ENV) $(call layout,checks/layout_check.tcl,$(BASE_LAYOUT)/layout_check.log) > /dev/null \
+	  || { grep -E "fail|FAIL" $(BASE_LAYOUT)/layout_check.log | head -20; tail -3 $(BASE_LAYOUT)/layout_check.log; exit 1; }
+	@tail -1 $(BASE_LAYOUT)/layout_check.log
 
 # Continuous integration
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equivalence-place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory layout-check
-	$(MAKE) --no-print-directory bench4 capture reset-x targets
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory bench4 capture reset-x targets RELEASE=1.0
+	$(MAKE) --no-print-directory handoff RELEASE=1.0
+	$(MAKE) --no-print-directory handoff-check RELEASE=1.0
 
 # Layout picture of the latest stage, for the README
 PICTURE_DEF ?= $(lastword $(wildcard $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/8_finish.def))
 picture:
-	@test -n "$(PICTURE_DEF)" || { echo "picture: no placed layout"; exit 1; }
+	@test -n "$(PICTURE_DEF)" || { echo "picture: no placed layout in $(LAYOUT_DIR)"; exit 1; }
 	BUILD_DIR=$(LAYOUT_DIR) PICTURE_DEF=$(PICTURE_DEF) PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -5 $(LAYOUT_DIR)/picture.log; exit 1; }
 	@echo "picture: doc/layout.png from $(PICTURE_DEF)"
 
+# Picture of the ECO's cells and routes, for the integration notes
+picture-eco: $(ECO_LAYOUT)/8_finish.odb
+	BUILD_DIR=$(ECO_LAYOUT) PICTURE_DEF=$(ECO_LAYOUT)/8_finish.def PICTURE=doc/eco_window_events.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init eco/window_events/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1 || { tail -5 $(ECO_LAYOUT)/picture.log; exit 1; }
+	@echo "picture: doc/eco_window_events.png from $(ECO_LAYOUT)/8_finish.def"
+
 # Whole sign-off
-# The sign-off command runs first, then every own check on the final layout, each to its own log, so that one
-# failure does not hide the others. The last line gives every verdict.
+# Both releases are built first, each to its own log. Then each release gets the sign-off command and every own
+# check, each to its own log, so that one failure does not hide the others. The last two lines give every verdict.
 SIGNOFF_ARGS ?=
-VERDICT_DIR := build/verdict
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_RELEASES := 1.0 1.1
+VERDICT_DIR ?= build/verdict
 OWN_CHECKS := clock-check scan-shift capture reset-x targets
 OWN_CHECK_VARS := SCAN_DB=$(LAYOUT_DIR)/8_finish.odb CAPTURE_NETLIST=$(LAYOUT_DIR)/8_finish.v THREADS=$(THREADS)
-signoff: $(LAYOUT_DIR)/8_finish.odb views handoff
-	@mkdir -p $(VERDICT_DIR)
-	@status=0; \
-	echo "Sign-off: signoff run $(CONFIG) $(SIGNOFF_ARGS)"; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(VERDICT_DIR)/signoff.log 2>&1 || status=1; \
-	grep -E "^(FAIL|ERROR)|SIGNOFF" $(VERDICT_DIR)/signoff.log || true; \
-	verdict=$$(grep -Eo "SIGNOFF [A-Z]+" $(VERDICT_DIR)/signoff.log | tail -1); \
+
+signoff:
+	@status=0; declare -A built; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  mkdir -p $(VERDICT_DIR)/$$release; \
+	  rm -f $(VERDICT_DIR)/$$release/summary.txt; \
+	  echo "Build of $$release: layout, views and hand-off"; \
+	  if $(MAKE) --no-print-directory views handoff RELEASE=$$release > $(VERDICT_DIR)/$$release/build.log 2>&1; then \
+	    built[$$release]=pass; \
+	  else \
+	    tail -20 $(VERDICT_DIR)/$$release/build.log; \
+	    built[$$release]=FAIL; \
+	  fi; \
+	done; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  $(MAKE) --no-print-directory release-signoff RELEASE=$$release RELEASE_BUILD=$${built[$$release]} || status=1; \
+	done; \
+	echo "Verdicts"; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  cat $(VERDICT_DIR)/$$release/summary.txt 2>/dev/null || { echo "$$release: no verdict"; status=1; }; \
+	done; \
+	exit $$status
+
+# Sign-off of one release, on the layout and hand-off folder as they stand
+RELEASE_BUILD ?=
+RELEASE_SIGNOFF_OUT := $(SIGNOFF_OUT)/$(basename $(notdir $(RELEASE_CONFIG)))
+release-signoff:
+	@mkdir -p $(VERDICT_DIR)/$(RELEASE)
+	@verdicts=$(VERDICT_DIR)/$(RELEASE); status=0; summary="$(RELEASE):"; \
+	if [ -n "$(RELEASE_BUILD)" ] && [ "$(RELEASE_BUILD)" != pass ]; then summary="$$summary build $(RELEASE_BUILD),"; status=1; fi; \
+	echo "Sign-off of $(RELEASE): signoff run $(RELEASE_CONFIG) --out $(RELEASE_SIGNOFF_OUT) $(SIGNOFF_ARGS)"; \
+	signoff run $(RELEASE_CONFIG) --out $(RELEASE_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $$verdicts/signoff.log 2>&1 || status=1; \
+	grep -E "^(FAIL|ERROR)|SIGNOFF" $$verdicts/signoff.log || true; \
+	verdict=$$(grep -Eo "SIGNOFF [A-Z]+" $$verdicts/signoff.log | tail -1); \
 	[ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
-	summary="$${verdict:-SIGNOFF no verdict}"; \
+	summary="$$summary $${verdict:-SIGNOFF no verdict}"; \
 	for check in $(OWN_CHECKS); do \
-	  echo "Own check: $$check"; \
-	  if $(MAKE) --no-print-directory $$check $(OWN_CHECK_VARS) > $(VERDICT_DIR)/$$check.log 2>&1; then \
+	  echo "Own check of $(RELEASE): $$check"; \
+	  if $(MAKE) --no-print-directory $$check RELEASE=$(RELEASE) $(OWN_CHECK_VARS) > $$verdicts/$$check.log 2>&1; then \
 	    result=pass; \
 	  else \
 	    result=FAIL; status=1; \
 	  fi; \
-	  grep -E "^(PASS|FAIL)|: (PASS|FAIL)|^targets:" $(VERDICT_DIR)/$$check.log | tail -20 || true; \
+	  grep -E "^(PASS|FAIL)|: (PASS|FAIL)|^targets:" $$verdicts/$$check.log | tail -20 || true; \
 	  summary="$$summary, $$check $$result"; \
 	done; \
-	echo "$$summary" | tee $(VERDICT_DIR)/summary.txt; \
+	echo "$$summary" | tee $$verdicts/summary.txt; \
 	exit $$status
 
 # Test cases from the reference model
@@ -203,4 +268,5 @@ model:
 	python3 model/make_cases.py
 
 clean:
-	rm -rf build/synth build/layout build/equivalence build/signoff build/bench4
+	rm -rf build/synth build/layout build/eco build/equivalence build/signoff build/bench4 build/checks build/verdict \
+	  build/handoff build/handoff.work build/handoff-1.0 build/handoff-1.0.work

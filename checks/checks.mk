@@ -5,11 +5,14 @@ CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 BUILD ?= build
 THREADS ?= 4
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR := $(BUILD)/checks/$(RELEASE)
 CHECKS_TOP := harmonic_analyzer
-CHECKS_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-CHECKS_SYNTH_NETLIST := $(BUILD)/synth/$(CHECKS_TOP).v
-CHECKS_PLACED_DB := $(BUILD)/layout/4_place.odb
+CHECKS_DESIGN := $(RELEASE_DESIGN)
+CHECKS_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECKS_DESIGN)'))['files']))")
+CHECKS_SYNTH_NETLIST := $(RELEASE_SYNTH)
+
+# Release 1.1 has no placement of its own, so its targets and its default shift netlist come from the final layout.
+CHECKS_PLACED_DB := $(if $(filter 1.0,$(RELEASE)),$(LAYOUT_DIR)/4_place.odb,$(LAYOUT_DIR)/8_finish.odb)
 
 # Netlists and seeds
 CAPTURE_NETLIST ?=
@@ -21,12 +24,13 @@ RESET_X_SEEDS ?= 3
 .PHONY: capture scan-shift reset-x targets
 
 # Capture pulses of the clock controllers, on the RTL and on a netlist when one is named
-capture:
-	python3 checks/capture/run_capture.py --build $(CHECKS_DIR)/capture --seeds $(CAPTURE_SEEDS)
-	$(if $(CAPTURE_NETLIST),python3 checks/capture/run_capture.py --build $(CHECKS_DIR)/capture --seeds $(CAPTURE_SEEDS) --netlist $(CAPTURE_NETLIST))
+capture: $(CHECKS_DESIGN)
+	python3 checks/capture/run_capture.py --design $(CHECKS_DESIGN) --build $(CHECKS_DIR)/capture --seeds $(CAPTURE_SEEDS)
+	$(if $(CAPTURE_NETLIST),python3 checks/capture/run_capture.py --design $(CHECKS_DESIGN) --build $(CHECKS_DIR)/capture \
+	  --seeds $(CAPTURE_SEEDS) --netlist $(CAPTURE_NETLIST))
 
 # Reset from an unknown state in the four-state simulator
-reset-x:
+reset-x: $(CHECKS_DESIGN)
 	SIMULATOR_FOURSTATE="$(SIMULATOR_FOURSTATE)" checks/reset_x/run_reset_x.sh $(CHECKS_DIR)/reset_x $(RESET_X_SEEDS) $(CHECKS_RTL)
 
 # Shift through the stitched chains of the placed netlist
@@ -37,15 +41,15 @@ $(SCAN_NETLIST): $(SCAN_DB)
 	  || { tail -5 $(@D)/write_netlist.log; echo "scan_shift: FAIL"; exit 1; }
 	@test -s $@
 
-scan-shift: $(SCAN_NETLIST)
-	python3 checks/scan_shift/run_scan_shift.py $(SCAN_NETLIST) --build $(CHECKS_DIR)/scan_shift
+scan-shift: $(SCAN_NETLIST) $(CHECKS_DESIGN)
+	python3 checks/scan_shift/run_scan_shift.py $(SCAN_NETLIST) --design $(CHECKS_DESIGN) --build $(CHECKS_DIR)/scan_shift
 
 # Cell count, starting utilization and outline against the plan
 targets: $(CHECKS_PLACED_DB) $(CHECKS_SYNTH_NETLIST)
 	$(if $(value layout),,@echo "targets: no layout command in tools/tools.mk"; echo "targets: FAIL"; exit 1)
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	BUILD_DIR=$(BUILD)/layout SYNTH_NETLIST=$(CHECKS_SYNTH_NETLIST) \
+	BUILD_DIR=$(LAYOUT_DIR) PLACED_DB=$(CHECKS_PLACED_DB) SYNTH_NETLIST=$(CHECKS_SYNTH_NETLIST) \
 	  $(call layout,checks/targets.tcl,$(CHECKS_DIR)/targets.log) > /dev/null 2>&1 || status=$$?; \
 	grep '^targets:' $(CHECKS_DIR)/targets.log || true; \
 	if [ $$status -ne 0 ] && ! grep -q '^targets: FAIL' $(CHECKS_DIR)/targets.log; then \

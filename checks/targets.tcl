@@ -2,7 +2,7 @@
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/layout"}]
 set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/synth/harmonic_analyzer.v"}]
-set placed_db $build_dir/4_place.odb
+set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build_dir/4_place.odb"}]
 
 set planned_cells 32000
 set cell_floor 16000
@@ -40,7 +40,12 @@ foreach path [list $placed_db $synth_netlist] {
 }
 
 # Read the placed design
+# An ECO release has no placement stage, so its cells are counted on the final layout, with the clock trees and the
+# repair buffers that placement does not have yet.
 puts "targets: reading $placed_db"
+if {[file tail $placed_db] ne "4_place.odb"} {
+  puts "targets: [file tail $placed_db] is past placement, so the cell count includes the clock trees and repair buffers"
+}
 read_db $placed_db
 set db [ord::get_db]
 set block [ord::get_db_block]

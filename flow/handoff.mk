@@ -1,6 +1,5 @@
 # Hand-off views
 
-HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR).work
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := slow fast
@@ -14,9 +13,9 @@ HANDOFF_ARRIVALS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_C
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .pg.v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
   $(HANDOFF_DIR)/scan_chains.csv $(HANDOFF_DIR)/wave_pins.csv $(HANDOFF_SDC)
 
-# The layout folder is set after this file is read, so prerequisites name it through a second expansion.
+# The arrivals rule names its mode's constraints through a second expansion.
 .SECONDEXPANSION:
-FINISH_DB = $$(LAYOUT_DIR)/8_finish.odb
+FINISH_DB := $(LAYOUT_DIR)/8_finish.odb
 handoff_commit = $(shell git rev-parse HEAD)
 handoff_tree = $(if $(shell git status --porcelain --untracked-files=no),dirty,clean)
 handoff_provenance = Layout $(abspath $(LAYOUT_DIR))/8_finish.odb, hand-off built at commit $(handoff_commit) ($(handoff_tree) tree)
@@ -58,7 +57,7 @@ $(HANDOFF_DIR)/$(TOP).lef: $(FINISH_DB) flow/abstract_lef.py
 
 # Write each corner's timing view
 # An existing view is taken when it is newer than the layout and the scripts, as the views target leaves it.
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINISH_DB) flow/finish.tcl flow/settings.tcl $$(SDC)
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINISH_DB) flow/finish.tcl flow/settings.tcl $(SDC)
 	@mkdir -p $(@D)
 	@view=$(LAYOUT_DIR)/8_finish.$*.lib; fresh=1; \
 	  for input in $^; do [ -s $$view ] && [ $$view -nt $$input ] || fresh=0; done; \
@@ -84,7 +83,7 @@ $(HANDOFF_DIR)/wave_pins.csv: $(FINISH_DB) flow/wave_pins.py
 	python3 flow/wave_pins.py $(LAYOUT_DIR)/8_finish.def $@ --bits $(WAVE_BITS)
 
 # Measure the mean clock arrivals, each mode and corner in a session of its own
-$(HANDOFF_WORK)/arrivals.%.txt: $(FINISH_DB) flow/clock_arrivals.tcl flow/settings.tcl $$(SDC) constraints/$$(word 1,$$(subst ., ,$$*)).sdc
+$(HANDOFF_WORK)/arrivals.%.txt: $(FINISH_DB) flow/clock_arrivals.tcl flow/settings.tcl $(SDC) constraints/$$(word 1,$$(subst ., ,$$*)).sdc
 	@mkdir -p $(@D)
 	@$(LAYOUT_ENV) HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) HANDOFF_ARRIVALS=$@ \
 	  $(call layout,flow/clock_arrivals.tcl,$(@D)/arrivals.$*.log) | grep '^clock_arrivals:' \
@@ -92,7 +91,7 @@ $(HANDOFF_WORK)/arrivals.%.txt: $(FINISH_DB) flow/clock_arrivals.tcl flow/settin
 	@test -s $@
 
 # Write the stand-alone constraints
-$(HANDOFF_SDC) &: $(HANDOFF_ARRIVALS) flow/write_sdc.tcl $$(SDC) $(FINISH_DB)
+$(HANDOFF_SDC) &: $(HANDOFF_ARRIVALS) flow/write_sdc.tcl $(SDC) $(FINISH_DB)
 	@mkdir -p $(HANDOFF_DIR)
 	@$(LAYOUT_ENV) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PROVENANCE="$(handoff_provenance)" \
 	  $(call layout,flow/write_sdc.tcl,$(HANDOFF_WORK)/write_sdc.log) | grep '^write_sdc:' \
@@ -113,10 +112,13 @@ handoff-check:
 	  && cmp $(HANDOFF_WORK)/wave_pins.csv doc/wave_pins.csv \
 	  && echo "wave_pins: the table matches $(HANDOFF_DIR)/wave_pins.csv and doc/wave_pins.csv" \
 	  || { echo "wave_pins: the table differs from $(HANDOFF_DIR)/wave_pins.csv or doc/wave_pins.csv"; echo "wave_pins: FAIL"; exit 1; }
+	$(if $(HANDOFF_BASE),@HANDOFF_OBSTRUCTED="$(HANDOFF_OBSTRUCTED)" WAVE_BITS=$(WAVE_BITS) checks/handoff/check_unchanged.sh \
+	  $(HANDOFF_BASE) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/wave_pins.csv $(HANDOFF_WORK)/unchanged)
 	@checks/handoff/check_standalone.sh $(HANDOFF_SDC)
 	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) STA="$(STA)" checks/handoff/check_views.sh
 
 # See each check fail on a broken input
 handoff-check-fault:
-	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) LAYOUT_DIR=$(LAYOUT_DIR) STA="$(STA)" \
-	  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef checks/handoff/faults.sh
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) LAYOUT_DIR=$(LAYOUT_DIR) BASE_LAYOUT=$(BASE_LAYOUT) STA="$(STA)" \
+	  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef HANDOFF_OBSTRUCTED="$(HANDOFF_OBSTRUCTED)" \
+	  WAVE_BITS=$(WAVE_BITS) checks/handoff/faults.sh

@@ -174,4 +174,4 @@ reason = "each clock controller gates scan_clk with a latch that is open while s
 
 [[rebuilt]]
 committed = "doc/wave_pins.csv"
-built = "build/handoff/wave_pins.csv"
+built = "build/handoff-1.0/wave_pins.csv"

@@ -2,6 +2,7 @@
 # Capture clock check
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -13,8 +14,7 @@ import netlist as nl  # noqa: E402
 
 UNITS = ("u_core_clock", "u_acq_clock")
 BENCH = ["checks/capture/capture_tb.sv", "checks/capture/capture_monitor.sv"]
-RTL = ["checks/capture/capture_rtl.sv", "rtl/ha_clock_controller.sv", "rtl/ha_sync.sv", "rtl/ha_clock_gate.sv",
-       "tb/models/sg13g2_slgcp_1.v"]
+CONTROLLER = ("ha_clock_controller.sv", "ha_sync.sv", "ha_clock_gate.sv")
 
 
 def say(message):
@@ -25,6 +25,22 @@ def fail(message):
     say(message)
     say("FAIL")
     sys.exit(1)
+
+
+def controller_sources(design_file):
+    """The clock controller's RTL files as the design lists them, so that a patched copy is taken when it is named."""
+    try:
+        with open(design_file) as handle:
+            files = json.load(handle)["files"]
+    except (OSError, ValueError, KeyError) as error:
+        fail("cannot read the RTL files from %s: %s" % (design_file, error))
+    sources = []
+    for name in CONTROLLER:
+        found = [path for path in files if os.path.basename(path) == name]
+        if len(found) != 1:
+            fail("%s names %s %d times" % (design_file, name, len(found)))
+        sources += found
+    return sources
 
 
 def reference(netlist, net):
@@ -123,7 +139,8 @@ def main():
             handle.write("assign acq_clock = %s;\n" % probes["u_acq_clock"])
         sources = BENCH + ["checks/capture/capture_netlist.sv", arguments.netlist] + models
     else:
-        sources = BENCH + RTL
+        sources = BENCH + ["checks/capture/capture_rtl.sv"] + controller_sources(arguments.design) + \
+            ["tb/models/sg13g2_slgcp_1.v"]
     missing = [path for path in sources if not os.path.isfile(path)]
     if missing:
         fail("missing %s" % ", ".join(missing))

@@ -13,13 +13,41 @@ A run that is to be recorded in `runs/` starts this way, from a clean
 checkout of the commit it names. `make` rebuilds every result from committed
 files, so the link can point anywhere and nothing in it needs to be kept.
 
+## Releases
+
+Release 1.0 is the layout that the stages below build in `build/layout`.
+Release 1.1 adds the `EVENTS` register as a functional ECO on that layout.
+Its RTL change stands as patches in `eco/window_events/`, which are applied
+to a copy of the sources under `build/eco/window_events/source/`, and its
+layout starts from the released `build/layout/8_finish.odb`. The 1.0
+sources, constraints and flow scripts stay as they are, so `make finish`
+still gives the 1.0 layout exactly (final DEF md5
+`218316f3ff95d90ac09d8fcb6c679092`).
+
+`RELEASE` selects the release that the views, the clock tree check, the own
+checks, the hand-off, the bench targets, the picture and `make
+release-signoff` work on. It is 1.1 unless you set `RELEASE=1.0`.
+
+| | `RELEASE=1.0` | `RELEASE=1.1` |
+|---|---|---|
+| Layout | `build/layout/` | `build/eco/window_events/layout/` |
+| Synthesized netlist | `build/synth/harmonic_analyzer.v` | `build/eco/window_events/synth/harmonic_analyzer.v` |
+| Design description | `design.json` | `build/eco/window_events/source/design.json` |
+| Sign-off configuration | `signoff/harmonic_analyzer.toml` | `signoff/harmonic_analyzer_window_events.toml` |
+| Hand-off folder | `build/handoff-1.0/` | `build/handoff/` |
+| Own check results | `build/checks/1.0/` | `build/checks/1.1/` |
+
+Synthesis equivalence, the early sign-off and the placement checks
+(`make equivalence`, `make equivalence-place`, `make early`, `make
+layout-check`) belong to the 1.0 stages and ignore `RELEASE`.
+
 ## Stages
 
 A stage is redone when the content of its inputs changes, not their dates.
 Each stage writes a content stamp (`*.inputs.md5`) beside its database, and
 the stamp is rewritten only when a hash changes. Each layout stage reads the
 database of the stage before it and writes its own `.odb` and `.def`, so you
-restart from the stage that changed:
+restart from the stage that changed. The stages of release 1.0 are these:
 
 | Stage | Target | Script | Writes |
 |---|---|---|---|
@@ -30,31 +58,85 @@ restart from the stage that changed:
 | Placement | `make place` | `flow/place.tcl` | `4_place.odb` |
 | Clock trees | `make cts` | `flow/cts.tcl` | `5_cts.odb` |
 | Routing | `make route` | `flow/route.tcl` | `6_route.odb` |
-| ECO | `make eco` | `flow/eco.tcl` | `7_eco.odb` |
+| Timing ECO | `make eco` | `flow/eco.tcl` | `7_eco.odb` |
 | Finish | `make finish` | `flow/finish.tcl` | `8_finish.{odb,def,gds,v,spef,lef}` |
-| Views | `make views` | `flow/finish.tcl` | Liberty at each corner, one session a corner |
-| Hand-off | `make handoff` | `flow/handoff.mk` | `build/handoff/` |
+
+Release 1.1 adds its own stages, which write to `build/eco/window_events/`:
+
+| Stage | Target | Script | Writes |
+|---|---|---|---|
+| Patched sources | `make eco-source` | `eco/window_events/*.patch` | `source/design.json` and the patched copy |
+| Synthesis | `make eco-synth` | `tools/synthesis.tcl` | `synth/harmonic_analyzer.v` |
+| Netlist patch | `make eco-patch` | `eco/window_events/patch.tcl` | `layout/7_patch.odb` |
+| ECO routing | `make eco-route` | `eco/window_events/route.tcl` | `layout/7_eco.odb` |
+| Finish | `make eco-finish` | `flow/finish.tcl` | `layout/8_finish.{odb,def,gds,v,spef,lef}` |
+
+Note that `make eco` is the timing ECO of the 1.0 flow and not release 1.1.
+The patch stage reads the released database and netlist from the folder in
+`RELEASED_DIR` and the patched synthesis from `PATCHED_NETLIST`. The stamps
+of the patch and ECO routing stages cover every file in
+`eco/window_events/` except the patches, which synthesis covers already.
+To try other scripts, name them with `ECO_PATCH_SCRIPT` and
+`ECO_ROUTE_SCRIPT`, and set `ECO_LAYOUT` to a folder of your own.
+
+These targets work on the release that `RELEASE` selects:
+
+| Target | Script | Writes |
+|---|---|---|
+| `make views` | `flow/finish.tcl` | Liberty at each corner, one session a corner |
+| `make handoff` | `flow/handoff.mk` | the release's hand-off folder |
+
+To build release 1.1 and its hand-off folder, you run:
+
+    make eco-finish
+    make views handoff handoff-check
 
 `THREADS` sets the thread count of every layout stage (4 by default). Runs
 repeat exactly only at a fixed count, so records name it. The flow from
-synthesis to GDS takes about five minutes at `THREADS=8`.
+synthesis to GDS takes about five minutes at `THREADS=8`, and the ECO
+stages of release 1.1 take under a minute.
 
 ## Checks
 
-`make signoff` is the whole sign-off. It rebuilds what changed, runs the
-`signoff` command and then every own check on the final layout, each to its
-own log in `build/verdict/`, and ends with one line that names every verdict.
-`SIGNOFF_ARGS` passes options to the command (`--record` to renew
-`runs/signoff.csv`, `--release` for the release bars). A whole run takes
-about 100 minutes, most of it in DRC. Run one whole sign-off at a time.
+`make signoff` is the whole sign-off of both releases. It rebuilds what
+changed, from synthesis of 1.0 to the ECO layout of 1.1, with the timing
+views and both hand-off folders. For each release it then runs the
+`signoff` command on that release's configuration and every own check, each
+to its own log in `build/verdict/1.0/` or `build/verdict/1.1/`, and ends
+with one line per release that names every verdict:
+
+    1.0: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass
+    1.1: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass
+
+It exits non-zero when any verdict fails. Both hand-off folders are built
+before either sign-off run, because the configuration of 1.0 compares
+`doc/wave_pins.csv` with the table in `build/handoff/`, the folder of 1.1.
+`SIGNOFF_ARGS` passes options to both runs (`--record` to renew
+`runs/signoff.csv`, `--release` for the release bars). The reports go to
+`build/signoff/harmonic_analyzer/` and
+`build/signoff/harmonic_analyzer_window_events/`. The 1.0 release run took
+31 minutes for one release, so expect about an hour for both. Run one whole
+sign-off at a time.
+
+`make release-signoff RELEASE=1.0` runs the sign-off command and the own
+checks of one release on what is built, with the same logs and verdict
+line.
 
 While you work, run parts of the sign-off with `--only` and give each its own
 output folder, since a run empties its folder first:
 
     signoff run signoff/harmonic_analyzer.toml --only slack,electrical --out build/signoff/slack
 
+`make handoff-check` checks the hand-off folder of the release. For release
+1.1 it also builds the abstract and the waveform pin table of release 1.0
+from `build/layout/8_finish.lef` and `build/layout/8_finish.def` and
+compares the 1.1 files with them byte for byte, which prints `unchanged:
+PASS` or `unchanged: FAIL`. `make handoff-check-fault` shows every hand-off
+check failing on a broken input.
+
 `make ci` is the test command that CI runs on a clean checkout, in about
-eight minutes.
+ten minutes. Its layout part runs on release 1.0. Release 1.1 gets its
+patched sources and the lock, design and bench checks of its configuration.
 
 ## Tools
 

@@ -445,3 +445,204 @@ write_ready``, with ``write_ready`` needing ``write_online``. The stage's
 data register is loaded by ``pass``, which needs ``online``. So no output
 changes. This holds in test mode as well, where ``clk_acq`` may stop during
 the reset: the first edge still comes before ``online`` can rise.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``EVENTS`` at 0x024 as an ECO on the 1.0
+layout, with the cycle rules that :doc:`interface` gives under "Window
+events". The 1.0 bench stays as it is. Its changes for 1.1 are in
+``eco/window_events/tb.patch``, which ``make eco-source`` applies after the
+RTL patch to the copy in ``build/eco/window_events/source``. The patch
+expects ``ID`` 0x4841_0101, takes 0x024 out of the unmapped addresses of
+``axi``, checks ``EVENTS`` in every run and in ``fll_step``, and adds the
+runs ``events`` and ``events_reset``. You run the patched bench with::
+
+   make eco-source
+   signoff run signoff/harmonic_analyzer_window_events.toml --only design,bench --out build/signoff/eco-bench
+
+.. list-table:: Checks of ``EVENTS``
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Rule in :doc:`interface`
+   * - every run
+     - A run that never writes ``EVENTS`` must end with ``INVALID_WINDOW``
+       set exactly when a window received since the reset of ``clk_core``
+       was not clean, and ``UNLOCKED_WINDOW`` set exactly when one came
+       through the interpolators
+     - Register map
+   * - ``axi``
+     - ``ID`` reads 0x4841_0101, and reads and writes of 0x028, 0x0FC,
+       0x200 and 0x3FC answer SLVERR
+     - Register map
+   * - ``fll_step``
+     - Both windows close unlocked. After each, ``STATUS`` bits 7:6 read 0
+       and ``EVENTS`` reads 0x3. Writing 0x2 after the first window leaves
+       0x1, and writing 0x1 after the second leaves 0x2. Writes of 0,
+       without strobes and with ``axi_wstrb[0]`` low change nothing
+     - Window events, writes to ``EVENTS``
+   * - ``events``
+     - ``EVENTS`` reads 0 after reset, and two clean windows leave it at 0
+       with ``STATUS`` bits 7:6 at 3. The first window that holds the
+       change of ``SYSTEM_60HZ`` sets ``INVALID_WINDOW`` alone, with
+       ``STATUS`` bits 7:6 at 1. Writes of 0, without strobes, with
+       ``axi_wstrb[0]`` low and with every bit but bit 0 set leave the flag
+     - Window events, writes to ``EVENTS``
+   * - ``events``
+     - A clearing write leaves the flag set when the window closes at the
+       middle edge or at the last edge of its write cycle, and clears it
+       when the window closes at the accepting edge. A read shows a close
+       at the middle edge of its ``axi_arready`` cycle, and a close at the
+       last edge only in the next read. ``axi_bvalid`` and ``axi_rvalid``
+       rise one ``clk_axi`` cycle after the ready signals
+     - Window events, Requests that meet on one resource
+   * - ``events_reset``
+     - ``EVENTS`` reads 0 after reset. With the flag set, it reads 0 during
+       ``rst_core_n`` and after it. Reads and writes during the reset and in
+       the first cycle after answer OKAY. The next window that is not clean
+       sets the flag again. ``rst_axi_n`` keeps it, a read in
+       the first cycle after one pulse gives 0x1, and a clearing write in
+       the first cycle after a second pulse clears it. Clean windows after
+       the restart leave it at 0
+     - Resets, the domain paragraph of the register map
+
+The bench makes its own windows that are not clean. It holds the stream at
+a sample of channel 0, writes ``CONTROL`` with ``SYSTEM_60HZ`` set, lets two
+instants pass and writes ``CONTROL`` back, so that both changes fall in one
+hop of 128 samples (instants 1,700 and 1,702 in ``events``, 40 and 42 in
+``events_reset``). Every window that holds this hop is not clean, and the
+others stay clean. The samples stay those of the ``bypass`` case, and so
+does the system of every window, which comes from its last sample. The
+bench therefore compares the records with the case file, with the invalid
+bit set where the hop lies in the window and the report bit counted again.
+
+``UNLOCKED_WINDOW`` needs a window through the interpolators, and the first
+of those takes about 3 ms to simulate. The bench therefore checks it in
+``fll_step``, whose two windows close at instants 9,608 and 10,407. The loop
+cannot lock before two counts of at least 8,348 samples each, so neither
+window can be locked.
+
+Window closes at chosen edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In bypass a window closes at the eighth ``clk_core`` edge after the
+``clk_acq`` edge at which its channel 7 sample is taken, provided that the
+FIFO is empty and no window waits for the FFT. ``events`` holds that sample
+until the first record of the window before has arrived and ``smp_ready``
+has been high for 100 cycles. It then offers the sample at the ``clk_acq``
+edge that puts the close on a ``clk_core`` edge at a ``clk_axi`` rise or at
+a ``clk_axi`` fall, as the case needs, and raises the AXI valid signals so
+that the ready signals rise one or two ``clk_core`` edges before the close,
+or at it. The delay from valid to ready is measured first, on a write and a
+read of ``EVENTS``, and is one ``clk_axi`` edge for both. The bench checks
+the edge at which the sample was taken and the edge at which the access was
+accepted, and stops with ``aim missed`` when either differs from the aim.
+It times these steps in ps from the clock generator, because Verilator gives
+``$realtime`` in whole ns.
+
+``WINDOWS`` is read before and after each aimed close and must step by one.
+The results also tie the close to the eighth edge. If it came one
+``clk_core`` edge later, the close aimed at the accepting edge would fall on
+the middle edge and leave the flag set. If it came one edge earlier, the
+close aimed at the middle edge would fall on the accepting edge and be
+cleared. A larger error fails one of the three writes in the same way, and
+the two reads bound the close from both sides on their own.
+
+Copies of the bench were changed to see these checks fail on the patched
+RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the bench
+     - Result in ``events``
+   * - Close taken as nine edges after the sample
+     - ``EVENTS after a close at the middle edge of a clearing write: read
+       of 0x024 gave 0x00000000, expected 0x00000001``
+   * - Close taken as seven edges after the sample
+     - ``EVENTS after a close at the edge that accepts a clearing write:
+       read of 0x024 gave 0x00000001, expected 0x00000000``
+   * - Clearing write raised one ``clk_axi`` cycle early
+     - ``aim missed: the access to EVENTS was accepted at 564716992 ps, not
+       at 564736722 ps``
+
+Run time
+~~~~~~~~
+
+The table gives the processor time of each new run and of all twelve runs
+in ``signoff run signoff/harmonic_analyzer_window_events.toml -j 4 --only
+design,bench --out build/signoff/eco-bench``. Load on the machine moved the
+total between 16.2 s and 23.7 s over three sign-off runs, against 21.5 s
+for the ten runs of the release run. The other runs take the same
+simulated time as in 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated (us)
+     - Processor (s)
+   * - ``events``
+     - 1,711
+     - 1.15
+   * - ``events_reset``
+     - 899
+     - 1.03
+   * - ``fll_step``, with its new checks
+     - 3,356
+     - 2.43
+   * - All twelve runs
+     - 22,920
+     - 20.9
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/harmonic_analyzer_window_events.toml -j 4 --only
+design,bench,coverage,mutants --out build/signoff/eco-mutants`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (run 006)
+     - 1.1
+   * - Mutants, all modules
+     - 30 of 30
+     - 30 of 30
+   * - Mutants, control logic
+     - 16 of 20, 1 proved equivalent
+     - 16 of 20, 1 proved equivalent
+   * - Line coverage
+     - 98.6 %
+     - 98.6 % (1,643 of 1,667)
+   * - Branch coverage
+     - 97.2 %
+     - 97.2 % (619 of 637)
+
+The draw holds the same 50 mutants as in 1.0, because it follows the text of
+each expression, and none of them lies in the new logic. The survivors are
+mutants 95, 101, 102 and 103, argued above. The ECO leaves their modules
+alone. It changes the register side, where an acquisition update now starts
+from ``updates_control``, which is true for ``CONTROL`` and ``TABLES`` alone
+as ``writable`` was in 1.0, so the argument for mutant 102 holds as
+written.
+
+The lines and branches that are not reached are those of the release run,
+so every line and branch of the new logic is reached. Note that line 199 of
+``ha_acq_bridge.sv`` (a snapshot request while the acquisition side is not
+ready) is reached once in ``reset_acq``, by the timing of the run alone. A
+first version of the patch read ``EVENTS`` after reset in every run, which
+moved that timing enough to miss the line, so only the new runs read it
+there.
+
+Because the draw misses the new logic, two more draws were run for a review
+with ``--seed 2`` and ``--seed 3``. Neither put a mutant in the new logic.
+``--seed 3`` caught 27 of 30 and 19 of 20. ``--seed 2`` caught 22 of 30,
+below the bar of 26, and 16 of 20. Its survivors lie in the loop, the
+snapshot handshake, the sample rounding, the configuration number, the
+``clk_axi`` reset synchronizer, the ring writer, the post-processor, the
+window counter and two RAM models. Those parts are unchanged from 1.0, and
+the bench has no tests for them beyond those of 1.0.

@@ -211,3 +211,19 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Faults of the EVENTS logic, which the standard mutant draw does not reach
+[[fault]]
+patch = "tests/cases/faults/events_clear_held.patch"
+build = "make eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/events_clear_wins.patch"
+build = "make eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/events_axi_reset.patch"
+build = "make eco-source"
+fails = "bench"

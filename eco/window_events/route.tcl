@@ -95,10 +95,13 @@ set stream [open $build_dir/7_eco.guard.txt]
 set guarded [split [string trim [read $stream]] \n]
 close $stream
 
-# Repair setup on the new cells and split the guarded nets
-# The copied cones come at synthesis sizes. Released cells are locked and keep their masters, so the repair can
-# only size new cells and add buffers. A guarded net gets a buffer halfway between its driver and its loads.
-if {$setup_slack < $eco_setup_trigger || [llength $guarded] > 0} {
+# Repair setup on the new logic and split the guarded nets
+# The copied cones come at synthesis sizes, and the product bits sit in the block's tightest stage, where sign-off
+# reads up to 0.2 ns less slack than the flow. They are repaired to a margin of 0.6 ns, so that they stay clear of
+# 1.0's worst path, and the repair may spend area freely on so few cells. Released cells and nets are locked and untouchable, so the repair can only size new cells and
+# buffer new nets. A guarded net gets a buffer halfway between its driver and its loads.
+set patch_setup_margin 0.6
+if {[dict size $new_cells] > 0 || [llength $guarded] > 0} {
   remove_fillers
   set before [cell_states]
   global_route -start_incremental
@@ -145,8 +148,17 @@ if {$setup_slack < $eco_setup_trigger || [llength $guarded] > 0} {
       $inst setDoNotTouch 1
     }
   }
-  if {$setup_slack < $eco_setup_trigger} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+  set locked_nets {}
+  foreach net [$block getNets] {
+    if {![string match eco_window_events_* [$net getName]] && ![$net isSpecial]} {
+      $net setDoNotTouch 1
+      lappend locked_nets $net
+    }
+  }
+  set_opt_config -area_per_period 30
+  repair_timing -setup -setup_margin $patch_setup_margin
+  foreach net $locked_nets {
+    $net setDoNotTouch 0
   }
   foreach inst [$block getInsts] {
     if {[dict exists $statuses [$inst getName]]} {

@@ -55,7 +55,7 @@ ECO_ENV := BUILD_DIR=$(ECO_LAYOUT) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) FLOW_SDC=$
   RELEASED_DIR=$(BASE_LAYOUT) PATCHED_NETLIST=$(ECO_SYNTH_NETLIST)
 
 ECO_PATCH_INPUTS := $(ECO_SRC)/netlist_patch.py
-ECO_ROUTE_INPUTS := $(ECO_SRC)/limit_guard.py
+ECO_ROUTE_INPUTS := $(ECO_SRC)/limit_guard.py tools/layout_options.tcl
 
 define eco_stage
 $(ECO_LAYOUT)/$(1).inputs.md5: $(2) $(3) $(LAYOUT_COMMON) FORCE

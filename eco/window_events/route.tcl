@@ -97,9 +97,10 @@ close $stream
 
 # Repair setup on the new logic and split the guarded nets
 # The copied cones come at synthesis sizes, and the product bits sit in the block's tightest stage, where sign-off
-# reads up to 0.2 ns less slack than the flow. They are repaired to a margin of 0.6 ns, so that they stay clear of
-# 1.0's worst path, and the repair may spend area freely on so few cells. Released cells and nets are locked and untouchable, so the repair can only size new cells and
-# buffer new nets. A guarded net gets a buffer halfway between its driver and its loads.
+# reads up to 0.25 ns less slack than the flow. They are repaired to a margin of 0.6 ns, so that they stay clear of
+# 1.0's worst path, and the router's own options may let the repair spend more area on them. Released cells and
+# nets are locked and untouchable, so the repair can only size new cells and buffer new nets. A guarded net gets a
+# buffer halfway between its driver and its loads.
 set patch_setup_margin 0.6
 if {[dict size $new_cells] > 0 || [llength $guarded] > 0} {
   remove_fillers
@@ -155,7 +156,13 @@ if {[dict size $new_cells] > 0 || [llength $guarded] > 0} {
       lappend locked_nets $net
     }
   }
-  set_opt_config -area_per_period 30
+  set eco_repair_options {}
+  if {[info exists ::env(LAYOUT_TOOL_OPTIONS)]} {
+    source $::env(LAYOUT_TOOL_OPTIONS)
+  }
+  if {[llength $eco_repair_options]} {
+    set_opt_config {*}$eco_repair_options
+  }
   repair_timing -setup -setup_margin $patch_setup_margin
   foreach net $locked_nets {
     $net setDoNotTouch 0

@@ -73,9 +73,11 @@ Release 1.1 adds its own stages, which write to `build/eco/window_events/`:
 
 Note that `make eco` is the timing ECO of the 1.0 flow and not release 1.1.
 The patch stage reads the released database and netlist from the folder in
-`RELEASED_DIR` and the patched synthesis from `PATCHED_NETLIST`. The stamps
-of the patch and ECO routing stages cover every file in
-`eco/window_events/` except the patches, which synthesis covers already.
+`RELEASED_DIR` and the patched synthesis from `PATCHED_NETLIST`. The stamp
+of the patch stage covers `patch.tcl` and `netlist_patch.py`, and that of
+the ECO routing stage covers `route.tcl`, `limit_guard.py` and
+`tools/layout_options.tcl`. `picture.tcl` draws `doc/eco_window_events.png`
+(`make picture-eco`) and reruns nothing.
 To try other scripts, name them with `ECO_PATCH_SCRIPT` and
 `ECO_ROUTE_SCRIPT`, and set `ECO_LAYOUT` to a folder of your own.
 

@@ -69,5 +69,5 @@ foreach layer {TopMetal1 TopMetal2 TopVia1 TopVia2} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Misc/Instances/Names false}
-save_image -area $area -resolution 0.25 {*}$options $::env(PICTURE)
+save_image -area $area -resolution 0.5 {*}$options $::env(PICTURE)
 puts "picture: wrote $::env(PICTURE) of [format {%.0f x %.0f um} [expr {[lindex $area 2] - [lindex $area 0]}] [expr {[lindex $area 3] - [lindex $area 1]}]]"

@@ -9,13 +9,70 @@ row, and clocks, resets and test pins enter through a gap in the south row.
 The ports and registers are described in :doc:`interface`, and the layout in
 :doc:`floorplan`.
 
-Release 1.0 is commit ``1e911a3``. Figures of "the release run" come from
-its sign-off run from a clean checkout, run 006 in ``runs/``.
+Release 1.1 is the current release. It adds the ``EVENTS`` register as an
+ECO on the routed database of release 1.0, so the outline, the pins and the
+placement of every 1.0 cell stand unchanged. `Changes in release 1.1`_ says
+which views changed. Figures of "the release run" elsewhere on this page
+come from the sign-off run of release 1.0 from a clean checkout of commit
+``1e911a3`` (run 006 in ``runs/``), and the section on 1.1 gives those that
+the ECO moved.
+
+Changes in release 1.1
+----------------------
+
+``ID`` reads 0x4841_0101, and ``EVENTS`` at 0x024 keeps sticky flags of
+windows that were not clean or not locked (:doc:`interface`). No port, pin
+or other register changed. The ECO placed 334 new cells in free sites and
+moved, removed or resized no cell of 1.0: the register logic and the four
+new flops stand near the AXI slave and the window scheduler, a copy of five
+bits of lane 0's low product stands beside that lane, and one buffer splits
+a waveform stage net. ``doc/eco_window_events.png`` shows them with their
+routes. ``runs/007_window_events_eco.rst`` describes the ECO.
+
+.. list-table:: Hand-off views of 1.1 against 1.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change
+   * - ``harmonic_analyzer.lef``
+     - None. ``make handoff-check`` builds 1.0's abstract again and
+       compares the two byte for byte
+   * - ``wave_pins.csv``
+     - None, checked the same way
+   * - ``harmonic_analyzer.gds``
+     - New cells and routes inside the block. Outline, pins and supply
+       stripes are those of 1.0
+   * - ``harmonic_analyzer.v``, ``harmonic_analyzer.pg.v``
+     - New cells and nets. Replace both
+   * - ``harmonic_analyzer.spef``
+     - New parasitics. Replace it with the netlists
+   * - ``harmonic_analyzer_slow.lib``, ``harmonic_analyzer_fast.lib``
+     - Written again from the 1.1 layout. The port arcs follow the layout,
+       and the views check holds them to flat timing as in 1.0
+   * - ``func_*.sdc``, ``shift_*.sdc``, ``capture_*.sdc``
+     - The mean clock arrivals moved by 1.3 ps at most. Nothing else
+       changed
+   * - ``scan_chains.csv``
+     - Chain 3 (``clk_core``) holds the four new flops ahead of
+       ``u_ring.u_scheduler.clean_count[0]`` and grew from 368 to 372
+       flops. Regenerate the test patterns. The other 15 chains are
+       unchanged
+   * - ``MANIFEST.csv``
+     - Names the 1.1 layout and commit
+
+The worst setup slack at the slow corner fell from +0.357 to +0.239 ns, now
+at the copied product bit ``u_multiplier.low_low[12]`` of lane 0, and hold
+stays at +0.090 ns at the fast corner. The port budgets, the clock arrivals
+and the supply are those of 1.0 to within a few picoseconds, and the static
+IR drop stays at 0.172% on ``VSS``. The power of the ``workload`` run rose
+from 27.09 to 27.14 mW. The 1.0 views stay in
+``build/handoff-1.0/`` after ``make handoff RELEASE=1.0``.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into
+``make handoff`` writes the views of the final layout of release 1.1 into
 ``build/handoff/``, and ``make handoff-check`` checks them. It reads the
 abstract back against the final DEF, writes the waveform pin table again
 and compares it with the built and the committed copy, confirms that no

@@ -81,3 +81,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 46,443
      - 758,753
+   * - `007 <007_window_events_eco.rst>`_
+     - ``5867b38``
+     - ECO of release 1.1, SIGNOFF PASS with the record
+     - +0.239
+     - 0
+     - +0.090
+     - not judged again (incremental route)
+     - 0
+     - 46,777
+     - 762,186

@@ -110,9 +110,9 @@ with one line per release that names every verdict:
     1.0: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass
     1.1: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass
 
-It exits non-zero when any verdict fails. Both hand-off folders are built
-before either sign-off run, because the configuration of 1.0 compares
-`doc/wave_pins.csv` with the table in `build/handoff/`, the folder of 1.1.
+It exits non-zero when any verdict fails. Both releases are built before
+either sign-off run, so that a release that fails to build does not stop the
+other's sign-off.
 `SIGNOFF_ARGS` passes options to both runs (`--record` to renew
 `runs/signoff.csv`, `--release` for the release bars). The reports go to
 `build/signoff/harmonic_analyzer/` and
@@ -137,8 +137,9 @@ PASS` or `unchanged: FAIL`. `make handoff-check-fault` shows every hand-off
 check failing on a broken input.
 
 `make ci` is the test command that CI runs on a clean checkout, in about
-ten minutes. Its layout part runs on release 1.0. Release 1.1 gets its
-patched sources and the lock, design and bench checks of its configuration.
+14 minutes. Its layout part runs on release 1.0. Release 1.1 gets its
+patched sources and the lock, design, bench, coverage and mutant checks of
+its configuration.
 
 ## Tools
 

@@ -9,8 +9,9 @@ row, and clocks, resets and test pins enter through a gap in the south row.
 The ports and registers are described in :doc:`interface`, and the layout in
 :doc:`floorplan`.
 
-Release 1.1 is the current release. It adds the ``EVENTS`` register as an
-ECO on the routed database of release 1.0, so the outline, the pins and the
+Release 1.1 is commit ``f3105fa``, signed off with release 1.0 in run 008
+of ``runs/``. It adds the ``EVENTS`` register as an ECO on the routed
+database of release 1.0, so the outline, the pins and the
 placement of every 1.0 cell stand unchanged. `Changes in release 1.1`_ says
 which views changed. Figures of "the release run" elsewhere on this page
 come from the sign-off run of release 1.0 from a clean checkout of commit

@@ -91,3 +91,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 46,777
      - 762,186
+   * - `008 <008_release_1_1.rst>`_
+     - ``f3105fa``
+     - release sign-off of 1.0 and 1.1 and own checks, SIGNOFF PASS for both
+     - +0.239
+     - 0
+     - +0.090
+     - not judged again (incremental route)
+     - 0
+     - 46,777
+     - 762,186

@@ -520,7 +520,14 @@ def main():
             continue
         rewires.append((name, "D", data))
     for name in restructured:
-        rewires.append((name, "D", copy(patched.pins[name]["D"], widest=RESTRUCTURED_SUPPORT)))
+        patched_data = patched.pins[name]["D"]
+        released_data = released.pins[name]["D"]
+        if not exactly_equal(patched_cone, patched_data, released_cone, released_data):
+            sys.exit("netlist_patch: %s differs from its released cone, or its support is over %d inputs"
+                     % (name, SUPPORT))
+        support = len(patched_cone.support(patched_data) | released_cone.support(released_data))
+        print("netlist_patch:   %s equals its released cone on all 2^%d input combinations" % (name, support))
+        rewires.append((name, "D", copy(patched_data, widest=RESTRUCTURED_SUPPORT)))
 
     if missing:
         sys.exit("netlist_patch: released registers missing from the patched synthesis: %s" % missing[:10])

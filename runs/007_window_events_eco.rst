@@ -69,7 +69,9 @@ These are bits 8 to 12 of lane 0's 9 x 9 low product, whose RTL did not
 change. The resynthesis built that multiplier differently, and the
 equivalence engine could not decide the two structures (a separate run with
 a million conflicts did not end within 10 minutes). Exhaustive simulation
-over their 18 inputs shows them equal. The patch now copies these five
+over their 18 inputs shows them equal, and ``netlist_patch.py`` checks this
+on every run since the commit after the release run (it gave the same patch
+database, and it fails when bit 8 is set against bit 9). The patch now copies these five
 cones in the structure of the patched synthesis, taking released nets of a
 support of 4 at most, and the check proves all 5,976 registers. This costs
 251 more cells, and the old cones of the five bits are left in place

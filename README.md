@@ -129,8 +129,9 @@ Open, with the reason:
 - The ECO copies five bits of lane 0's low product in the structure of the
   patched synthesis, because sign-off's equivalence check cannot decide the
   released structure against it. The two structures are shown equal only by
-  an exhaustive simulation over their 18 inputs in
-  `eco/window_events/netlist_patch.py`. The copy costs 251 gates and the
+  an exhaustive simulation over their 18 inputs, which
+  `eco/window_events/netlist_patch.py` repeats on every run since commit
+  `ba74f34` (after the release run, with the same patch database). The copy costs 251 gates and the
   worst setup slack (+0.239 ns against +0.357 ns in 1.0).
 - 28 released cells of the replaced cones drive nothing in 1.1, since the
   ECO may remove no released cell.

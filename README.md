@@ -131,8 +131,9 @@ Open, with the reason:
   released structure against it. The two structures are shown equal only by
   an exhaustive simulation over their 18 inputs, which
   `eco/window_events/netlist_patch.py` repeats on every run since commit
-  `ba74f34` (after the release run, with the same patch database). The copy costs 251 gates and the
-  worst setup slack (+0.239 ns against +0.357 ns in 1.0).
+  `ba74f34` (after the release run, with the same patch database). The
+  copy costs 251 gates and the worst setup slack (+0.239 ns against
+  +0.357 ns in 1.0).
 - 28 released cells of the replaced cones drive nothing in 1.1, since the
   ECO may remove no released cell.
 - The standard mutant draw of 1.1 holds no mutant of the new logic. Three

@@ -165,6 +165,12 @@ The four flops went into chain 3 (``clk_core``), ahead of
 ``u_ring.u_scheduler.clean_count[0]``, which grew from 368 to 372 flops.
 The scan shift check passes through all 16 chains, 5,948 flops.
 
+Each setup figure is the worst of the setup and recovery checks, and each
+hold figure the worst of the hold and removal checks, as the slack items of
+run 006's report and of the recorded run's report give them. In ``shift``
+the worst setup figure is the recovery check from ``rst_core_n`` to
+``u_fft.u_sequencer.multiply_word[0]``.
+
 .. list-table:: Worst slack in sign-off, 1.0 (run 006) and 1.1 (ns)
    :header-rows: 1
 
@@ -188,14 +194,14 @@ The scan shift check passes through all 16 chains, 5,948 flops.
      - +0.090
    * - ``shift``
      - slow
-     - +6.378
-     - +6.378
+     - +5.570
+     - +5.567
      - +0.289
      - +0.289
    * - ``shift``
      - fast
-     - +8.535
-     - +8.535
+     - +8.252
+     - +8.251
      - +0.090
      - +0.090
    * - ``capture``

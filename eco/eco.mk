@@ -1,4 +1,4 @@
-# Release 1.1: the window events ECO on the released 1.0 layout
+# Release 1.2: the window events ECO on the released 1.0 layout
 # The 1.0 sources stay as they are. The ECO's source changes are patches, applied here to a copy under build/.
 
 ECO := window_events

@@ -1,4 +1,4 @@
-# Release 1.1: the window events ECO on the released 1.0 layout
+# Release 1.2: the window events ECO on the released 1.0 layout
 include = "signoff/harmonic_analyzer.limits.toml"
 design = "build/eco/window_events/source/design.json"
 
@@ -180,25 +180,30 @@ built = "build/handoff/wave_pins.csv"
 # The ECO against the released layout
 # Netlist, logic and clock tree cannot be kept: the patch adds registers and logic, moves the data pins of three
 # registers and hangs the new registers on a new leaf buffer of the clk_core tree. Base layers cannot be kept
-# either, because the new cells take free sites where fill stood. No released cell moves or is removed, and the
-# block's ports, pin shapes, pin order and outline stay those of release 1.0.
+# either, because the new cells take free sites where fill stood. No released cell moves, and the block's ports,
+# pin shapes, pin order and outline stay those of release 1.0. The cells under except are the old cones of the
+# three changed registers, which drive nothing once the data pins have moved, and the ECO removes them
+# (eco/window_events/patch.tcl lists them in 7_patch.removed.txt).
 [frozen]
 start = "build/layout/8_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "functional ECO of release 1.1 on the routed database of release 1.0"
+except = ["_34030_", "_34034_", "_34042_", "_34043_", "_34046_", "_34047_", "_34053_", "_34060_", "_34063_",
+  "_34064_", "_34065_", "_34066_", "_34067_", "_34068_", "_34069_", "_34071_", "_64117_", "_64118_",
+  "_64119_"]
+reason = "functional ECO of release 1.2 on the routed database of release 1.0; the cells under except are the released cones of the changed registers, left without loads by the patch and removed"
 
 # Bounds on the change, from the synthesis of the patched RTL
-# The cones of the four new registers, the three registers whose next state changes and the five product bits
-# whose cones are copied for the equivalence check hold 387 gates and 486 nets there. The patch may add no more
-# than a copy of those cones with the new registers, buffers included, and reroute at most each cone net and one
-# neighbour for it. Released cells keep their places and masters.
+# The cones of the four new registers and the three registers whose next state changes hold 123 gates and 184
+# nets there. The patch may add no more than a copy of those cones with the new registers, buffers included, and
+# reroute at most each cone net and one neighbour for it. Released cells keep their places and masters, and only
+# the old cones of the changed registers are removed.
 [[goal]]
 figure = "cells_added"
-max = 391
+max = 127
 
 [[goal]]
 figure = "nets_rerouted"
-max = 972
+max = 368
 
 [[goal]]
 figure = "cells_moved"
@@ -206,7 +211,8 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+min = 19
+max = 19
 
 [[goal]]
 figure = "cells_resized"

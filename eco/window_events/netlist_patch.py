@@ -23,7 +23,6 @@ PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
 SUPPORT = 20
 CANDIDATES = 8
-RESTRUCTURED_SUPPORT = 4
 
 
 class Netlist:
@@ -367,9 +366,6 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="Liberty files that give cell functions")
     parser.add_argument("--changed", action="append", default=[],
                         help="instance name, * as wildcard, of a released register whose next state the patch changes")
-    parser.add_argument("--restructured", action="append", default=[],
-                        help="instance name, * as wildcard, of a released register whose cone is copied in the"
-                             " structure of the patched synthesis, taking released nets of small support only")
     parser.add_argument("--scan-twin", action="append", default=[], help="FLOP:SCANFLOP master pair")
     parser.add_argument("--prefix", default="eco_window_events", help="prefix of new cell and net names")
     parser.add_argument("--output", required=True, help="Tcl file to write")
@@ -402,15 +398,11 @@ def main():
         return found_all
 
     changed = registers_matching(arguments.changed)
-    restructured = registers_matching(arguments.restructured)
-    print("netlist_patch: %d new registers, %d changed registers, %d restructured registers"
-          % (len(new_registers), len(changed), len(restructured)))
+    print("netlist_patch: %d new registers, %d changed registers" % (len(new_registers), len(changed)))
     for name in new_registers:
         print("netlist_patch:   new     %s" % name)
     for name in changed:
         print("netlist_patch:   changed %s" % name)
-    for name in restructured:
-        print("netlist_patch:   restructured %s" % name)
 
     # Simulate both netlists and index the released nets by their values
     # Among equal nets the one with the fewest loads is taken, so that the patch adds little fan-out.
@@ -454,13 +446,13 @@ def main():
     counter = [0]
     reused = set()
 
-    def copy(net, trail=(), widest=SUPPORT):
+    def copy(net, trail=()):
         if net in mapping:
             return mapping[net]
         if net in ("1'b0", "1'b1", "1'h0", "1'h1"):
             sys.exit("netlist_patch: a constant feeds the cone directly at %s" % (trail[-1:],))
         if net in patched.aliases:
-            mapping[net] = copy(patched.aliases[net], trail + (net,), widest)
+            mapping[net] = copy(patched.aliases[net], trail + (net,))
             return mapping[net]
         if net not in patched.driver:
             sys.exit("netlist_patch: nothing drives %s in the patched synthesis" % net)
@@ -471,11 +463,11 @@ def main():
         if patched.is_sequential(inst):
             sys.exit("netlist_patch: the register %s is in neither netlist" % inst)
         if patched.is_buffer(inst):
-            mapping[net] = copy(patched.pins[inst]["A"], trail + (net,), widest)
+            mapping[net] = copy(patched.pins[inst]["A"], trail + (net,))
             return mapping[net]
         value = patched_values.get(net)
         support = patched_cone.support(net)
-        if not master.startswith(TIES) and value in index and support is not None and len(support) <= widest:
+        if not master.startswith(TIES) and value in index and support is not None and len(support) <= SUPPORT:
             for _, candidate in index[value][:CANDIDATES]:
                 checks[0] += 1
                 if exactly_equal(patched_cone, net, released_cone, candidate):
@@ -486,7 +478,7 @@ def main():
         inputs = {}
         for input_pin, input_net in patched.pins[inst].items():
             if directions[master].get(input_pin) != "OUTPUT":
-                inputs[input_pin] = copy(input_net, trail + (net,), widest)
+                inputs[input_pin] = copy(input_net, trail + (net,))
         counter[0] += 1
         cell = "%s_cell_%d" % (arguments.prefix, counter[0])
         output = "%s_net_%d" % (arguments.prefix, counter[0])
@@ -519,23 +511,13 @@ def main():
             print("netlist_patch:   %s keeps its data net" % name)
             continue
         rewires.append((name, "D", data))
-    for name in restructured:
-        patched_data = patched.pins[name]["D"]
-        released_data = released.pins[name]["D"]
-        if not exactly_equal(patched_cone, patched_data, released_cone, released_data):
-            sys.exit("netlist_patch: %s differs from its released cone, or its support is over %d inputs"
-                     % (name, SUPPORT))
-        support = len(patched_cone.support(patched_data) | released_cone.support(released_data))
-        print("netlist_patch:   %s equals its released cone on all 2^%d input combinations" % (name, support))
-        rewires.append((name, "D", copy(patched_data, widest=RESTRUCTURED_SUPPORT)))
-
     if missing:
         sys.exit("netlist_patch: released registers missing from the patched synthesis: %s" % missing[:10])
 
     # Measure the cones in the patched synthesis, which bound the patch
     cone_gates = set()
     cone_nets = set()
-    pending = [patched.pins[name]["D"] for name in new_registers + changed + restructured]
+    pending = [patched.pins[name]["D"] for name in new_registers + changed]
     while pending:
         net = pending.pop()
         if net in cone_nets:
@@ -553,7 +535,7 @@ def main():
         for pin, input_net in patched.pins[inst].items():
             if directions[master].get(pin) != "OUTPUT":
                 pending.append(input_net)
-    print("netlist_patch: the cones of the new, changed and restructured registers hold %d gates and %d nets in the patched"
+    print("netlist_patch: the cones of the new and changed registers hold %d gates and %d nets in the patched"
           " synthesis" % (len(cone_gates), len(cone_nets)))
 
     with open(arguments.output, "w") as stream:

@@ -13,17 +13,6 @@ set changed_registers {
   {u_axi_slave.axi_rdata[1]$*}
 }
 
-# Registers whose cones take the structure of the patched synthesis
-# Sign-off's equivalence check leaves these five bits of a 9 x 9 product undecided between the released cones and
-# the resynthesis, although the two are equal on all 2^18 inputs. Copying the resynthesized cones lets it decide.
-set restructured_registers {
-  {u_fft.g_lane[0].u_lane.u_multiplier.low_low[8]$*}
-  {u_fft.g_lane[0].u_lane.u_multiplier.low_low[9]$*}
-  {u_fft.g_lane[0].u_lane.u_multiplier.low_low[10]$*}
-  {u_fft.g_lane[0].u_lane.u_multiplier.low_low[11]$*}
-  {u_fft.g_lane[0].u_lane.u_multiplier.low_low[12]$*}
-}
-
 # Compute the netlist patch
 set arguments [list --released $released_dir/8_finish.v --patched $patched_netlist \
   --lef $cell_lef --liberty $cell_liberty --prefix eco_window_events --output $build_dir/netlist_patch.tcl]
@@ -32,9 +21,6 @@ foreach master $sram_masters {
 }
 foreach pattern $changed_registers {
   lappend arguments --changed $pattern
-}
-foreach pattern $restructured_registers {
-  lappend arguments --restructured $pattern
 }
 foreach {flop scan_flop} $scan_twins {
   lappend arguments --scan-twin $flop:$scan_flop
@@ -139,6 +125,58 @@ foreach item $patch_rewires {
   $iterm connect [find_net $net_name]
   puts "patch: $name/$pin moved to $net_name"
 }
+
+# Remove the released cells that the moved data pins leave without loads
+# Only the old cones of the changed registers can lose every load. Antenna diodes on the nets of a removed cell
+# go with it, because nothing drives those nets any more.
+proc has_loads {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed_cells {}
+set pending $touched_nets
+while {[llength $pending] > 0} {
+  set net [$block findNet [lindex $pending 0]]
+  set pending [lrange $pending 1 end]
+  if {$net eq "NULL" || [$net isSpecial] || [has_loads $net]} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [$driver findITerm CLK] ne "NULL"} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [[$iterm getNet] getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $driver} {
+      lappend removed_cells [$inst getName]
+      odb::dbInst_destroy $inst
+    }
+  }
+  lappend removed_cells [$driver getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+set stream [open $build_dir/7_patch.removed.txt w]
+puts $stream [join [lsort $removed_cells] \n]
+close $stream
+puts "patch: [llength $removed_cells] released cells without loads removed"
 
 # Put each new cell at the mean of the cells that it connects
 # Cells that connect only new cells take the mean of those placed before them, so the loop runs until all stand.
@@ -437,14 +475,29 @@ dict for {name state} $after {
 close $report
 dict for {name state} $released_cells {
   if {![dict exists $after $name]} {
-    error "patch: the released cell $name is gone"
+    if {$name ni $removed_cells} {
+      error "patch: the released cell $name is gone"
+    }
+    lappend touched_nets {*}[lindex $state 2]
   }
 }
-set touched_nets [lsort -unique $touched_nets]
+set routed {}
+foreach name [lsort -unique $touched_nets] {
+  if {[$block findNet $name] ne "NULL"} {
+    lappend routed $name
+  }
+}
+set touched_nets $routed
 set stream [open $build_dir/7_patch.nets.txt w]
 puts $stream [join $touched_nets \n]
 close $stream
-puts "patch: [expr {[dict size $after] - [dict size $released_cells]}] new cells, [llength $touched_nets] nets to route"
+set added 0
+foreach name [dict keys $after] {
+  if {![dict exists $released_cells $name]} {
+    incr added
+  }
+}
+puts "patch: $added new cells, [llength $removed_cells] released cells removed, [llength $touched_nets] nets to route"
 
 write_db $build_dir/7_patch.odb
 write_def $build_dir/7_patch.def

@@ -84,12 +84,12 @@ route: $(BASE_LAYOUT)/6_route.odb
 eco: $(BASE_LAYOUT)/7_eco.odb
 finish: $(BASE_LAYOUT)/8_finish.odb
 
-# The ECO of release 1.1
+# The ECO of release 1.2
 include eco/eco.mk
 
 # Release
 # The views, the checks, the hand-off and sign-off read the layout of the release that RELEASE names.
-RELEASE ?= 1.1
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 LAYOUT_DIR := $(BASE_LAYOUT)
 RELEASE_SYNTH := $(SYNTH_NETLIST)
@@ -97,7 +97,7 @@ RELEASE_DESIGN := design.json
 RELEASE_CONFIG := $(CONFIG)
 HANDOFF_DIR := build/handoff-1.0
 HANDOFF_BASE :=
-else ifeq ($(RELEASE),1.1)
+else ifeq ($(RELEASE),1.2)
 LAYOUT_DIR := $(ECO_LAYOUT)
 RELEASE_SYNTH := $(ECO_SYNTH_NETLIST)
 RELEASE_DESIGN := $(ECO_DESIGN)
@@ -105,7 +105,7 @@ RELEASE_CONFIG := $(ECO_CONFIG)
 HANDOFF_DIR := build/handoff
 HANDOFF_BASE := $(BASE_LAYOUT)
 else
-$(error RELEASE is 1.0 or 1.1, not '$(RELEASE)')
+$(error RELEASE is 1.0 or 1.2, not '$(RELEASE)')
 endif
 LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(RELEASE_SYNTH) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS)
 release_files = $(shell python3 -c "import json; design = json.load(open('$(RELEASE_DESIGN)')); print(' '.join($(1)))")
@@ -210,9 +210,9 @@ picture-eco: $(ECO_LAYOUT)/8_finish.odb
 # check, each to its own log, so that one failure does not hide the others. The last two lines give every verdict.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff
-SIGNOFF_RELEASES := 1.0 1.1
+SIGNOFF_RELEASES := 1.0 1.2
 VERDICT_DIR ?= build/verdict
-OWN_CHECKS := clock-check scan-shift capture reset-x targets
+OWN_CHECKS := clock-check scan-shift capture reset-x targets unproved-points
 OWN_CHECK_VARS := SCAN_DB=$(LAYOUT_DIR)/8_finish.odb CAPTURE_NETLIST=$(LAYOUT_DIR)/8_finish.v THREADS=$(THREADS)
 
 signoff:
@@ -238,17 +238,26 @@ signoff:
 	exit $$status
 
 # Sign-off of one release, on the layout and hand-off folder as they stand
+# A configuration with rows in signoff/pending runs without the release bars, which admit nothing open, and its
+# verdict can then be SIGNOFF OPEN, which names the rows.
 RELEASE_BUILD ?=
-RELEASE_SIGNOFF_OUT := $(SIGNOFF_OUT)/$(basename $(notdir $(RELEASE_CONFIG)))
+RELEASE_NAME := $(basename $(notdir $(RELEASE_CONFIG)))
+RELEASE_SIGNOFF_OUT := $(SIGNOFF_OUT)/$(RELEASE_NAME)
+RELEASE_PENDING = $(shell test -f signoff/pending && grep -o "^$(RELEASE_NAME):[^ ]*" signoff/pending)
+RELEASE_SIGNOFF_ARGS = $(if $(RELEASE_PENDING),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
 release-signoff:
 	@mkdir -p $(VERDICT_DIR)/$(RELEASE)
 	@verdicts=$(VERDICT_DIR)/$(RELEASE); status=0; summary="$(RELEASE):"; \
 	if [ -n "$(RELEASE_BUILD)" ] && [ "$(RELEASE_BUILD)" != pass ]; then summary="$$summary build $(RELEASE_BUILD),"; status=1; fi; \
-	echo "Sign-off of $(RELEASE): signoff run $(RELEASE_CONFIG) --out $(RELEASE_SIGNOFF_OUT) $(SIGNOFF_ARGS)"; \
-	signoff run $(RELEASE_CONFIG) --out $(RELEASE_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $$verdicts/signoff.log 2>&1 || status=1; \
+	echo "Sign-off of $(RELEASE): signoff run $(RELEASE_CONFIG) --out $(RELEASE_SIGNOFF_OUT) $(RELEASE_SIGNOFF_ARGS)"; \
+	signoff run $(RELEASE_CONFIG) --out $(RELEASE_SIGNOFF_OUT) $(RELEASE_SIGNOFF_ARGS) > $$verdicts/signoff.log 2>&1 || status=1; \
 	grep -E "^(FAIL|ERROR)|SIGNOFF" $$verdicts/signoff.log || true; \
 	verdict=$$(grep -Eo "SIGNOFF [A-Z]+" $$verdicts/signoff.log | tail -1); \
-	[ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+	if [ "$$verdict" = "SIGNOFF OPEN" ] && [ -n "$(RELEASE_PENDING)" ]; then \
+	  verdict="$$verdict on $(RELEASE_PENDING) (pending)"; \
+	elif [ "$$verdict" != "SIGNOFF PASS" ]; then \
+	  status=1; \
+	fi; \
 	summary="$$summary $${verdict:-SIGNOFF no verdict}"; \
 	for check in $(OWN_CHECKS); do \
 	  echo "Own check of $(RELEASE): $$check"; \

@@ -200,10 +200,13 @@ picture:
 	@echo "picture: doc/layout.png from $(PICTURE_DEF)"
 
 # Picture of the ECO's cells and routes, for the integration notes
+# The layout is read and sorted into groups first, and the shapes are then drawn over the die in a second tool.
 picture-eco: $(ECO_LAYOUT)/8_finish.odb
-	BUILD_DIR=$(ECO_LAYOUT) PICTURE_DEF=$(ECO_LAYOUT)/8_finish.def PICTURE=doc/eco_window_events.png QT_QPA_PLATFORM=offscreen \
+	BUILD_DIR=$(ECO_LAYOUT) PICTURE_DEF=$(ECO_LAYOUT)/8_finish.def PICTURE_SHAPES=$(ECO_LAYOUT)/picture.shapes.txt \
 	  openroad -exit -no_init eco/window_events/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1 || { tail -5 $(ECO_LAYOUT)/picture.log; exit 1; }
-	@echo "picture: doc/eco_window_events.png from $(ECO_LAYOUT)/8_finish.def"
+	klayout -zz -r eco/window_events/picture.py -rd shapes=$(ECO_LAYOUT)/picture.shapes.txt -rd output=doc/eco_window_events.png \
+	  >> $(ECO_LAYOUT)/picture.log 2>&1 || { tail -5 $(ECO_LAYOUT)/picture.log; exit 1; }
+	@grep '^picture:' $(ECO_LAYOUT)/picture.log
 
 # Whole sign-off
 # Both releases are built first, each to its own log. Then each release gets the sign-off command and every own

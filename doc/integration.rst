@@ -24,11 +24,68 @@ Changes in release 1.1
 ``ID`` reads 0x4841_0101, and ``EVENTS`` at 0x024 keeps sticky flags of
 windows that were not clean or not locked (:doc:`interface`). No port, pin
 or other register changed. The ECO placed 334 new cells in free sites and
-moved, removed or resized no cell of 1.0: the register logic and the four
-new flops stand near the AXI slave and the window scheduler, a copy of five
-bits of lane 0's low product stands beside that lane, and one buffer splits
-a waveform stage net. ``doc/eco_window_events.png`` shows them with their
-routes. ``runs/007_window_events_eco.rst`` describes the ECO.
+moved, removed or resized no cell of 1.0. ``runs/007_window_events_eco.rst``
+describes the ECO.
+
+.. figure:: eco_window_events.png
+   :width: 100%
+
+   New cells of release 1.1 and their routes over the whole die (top), with
+   a close-up of the change (bottom). The die and core outline, the ten
+   SRAMs and the waveform corridor with its two fences are drawn in faint
+   colours. Each group of new cells has its own colour, and its wires take
+   a lighter shade of it.
+
+The figure shows where the new cells stand and how far their wires run.
+All new cells but one stand in an area of about 600 x 700 um near the
+middle of the die, between the north ring banks and the south memory row.
+The one buffer in the corridor stands further east. The legend names each
+group by the hierarchy of the registers that its cells are or feed, or by
+the kind of buffer.
+
+.. list-table:: Groups of new cells in ``doc/eco_window_events.png``
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Legend
+     - Cells
+     - Contents and place
+   * - ``u_axi_slave``
+     - 38
+     - Decode of the new address and the next state of ``axi_rdata[0]``,
+       ``axi_rdata[1]`` and ``response_error``, which carry ``EVENTS`` and
+       the new ``ID``. South of the north ring banks at about x 1010 to
+       1250 um
+   * - ``u_ring.u_scheduler``
+     - 20
+     - The four new event flag flops and their next-state logic, among the
+       register decode
+   * - ``u_fft.g_lane[0].u_lane.u_multiplier``
+     - 251
+     - Copy of five bits of lane 0's low product, beside that lane just
+       south of the corridor and partly in it (x 1390 to 1600 um)
+   * - clock leaf buffers
+     - 1
+     - The new ``clk_core`` leaf buffer, among the four new flops
+   * - fan-out buffers
+     - 23
+     - Buffers that take the new loads off nets over the fan-out limit,
+       among the register logic and the product bits
+   * - limit guard buffers
+     - 1
+     - Buffer in the corridor at x 2134 um that splits a net of the
+       waveform bus (to ``u_wave_bus.wave_out[79]``) which the new wires had
+       pushed near its capacitance limit. Its two nets run from a repeater
+       of 1.0 at x 1290 um to the second stage in the east fence
+
+The black links are the scan stitch. The four new flops join chain 3 ahead
+of ``u_ring.u_scheduler.clean_count[0]``, and the open squares mark the two
+released flops at the ends of the stitch. ``make picture-eco`` draws the
+figure from the final 1.1 layout. The committed picture comes from a
+rebuild of that layout whose final DEF has md5
+``35c47d1fc033835e9b3408829dcd7898``, not from the DEF of the release run
+(``9541b328f05172b278f9dbcbd9a42e59``), although both hold the 334 new
+cells.
 
 .. list-table:: Hand-off views of 1.1 against 1.0
    :header-rows: 1

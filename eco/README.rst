@@ -52,5 +52,42 @@ the exhaustive simulation shows them equal.
 
 New cells are named ``eco_window_events_*``, and the new registers keep the
 names that synthesis gives them (``u_ring.u_scheduler.events*``).
-``picture.tcl`` draws the new cells with their routes into
-``doc/eco_window_events.png``.
+
+Picture
+~~~~~~~
+
+``make picture-eco`` draws the new cells with their routes into
+``doc/eco_window_events.png``, over the die and core outline, the SRAMs and
+the waveform corridor, with a close-up of the change and a scale bar in
+each panel. ``picture.tcl`` reads the final DEF in OpenROAD, takes the new
+registers from ``netlist_patch.tcl`` beside it and sorts every new cell
+into a group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - New cells
+     - Group
+   * - New registers
+     - Their own hierarchy (``u_ring.u_scheduler``)
+   * - ``eco_window_events_cell_*``, copied from the patched synthesis
+     - The hierarchy of the registers that their outputs reach through new
+       cells (``u_axi_slave``, ``u_ring.u_scheduler``,
+       ``u_fft.g_lane[0].u_lane.u_multiplier``)
+   * - Other ``eco_window_events_<kind>_<n>``
+     - The kind: ``clock_buffer`` and ``buffer`` from ``patch.tcl``,
+       ``guard`` from ``route.tcl``
+
+A copied cell that feeds registers of several units goes with the first in
+name order, and the script names such cells in its log. The corridor is
+taken from the fences of the database, stretched across the core. The
+script writes every shape into ``picture.shapes.txt`` in the layout folder
+and prints the cells, nets and wire length of each group and the links of
+the scan stitch. ``picture.py`` then draws that file with KLayout. The
+close-up frames the middle 98% of the new cells on each axis, so that a
+lone cell far off, such as the limit guard buffer, stays in the whole-die
+panel only. Both steps stop with an error when they find no new cell. The
+groups come from names, the netlist patch and connections alone, so any
+layout of this ECO can be drawn, and a group that a later patch no longer
+makes drops out of the legend. Released cells that an ECO removes are not
+drawn.

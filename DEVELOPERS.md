@@ -76,8 +76,9 @@ The patch stage reads the released database and netlist from the folder in
 `RELEASED_DIR` and the patched synthesis from `PATCHED_NETLIST`. The stamp
 of the patch stage covers `patch.tcl` and `netlist_patch.py`, and that of
 the ECO routing stage covers `route.tcl`, `limit_guard.py` and
-`tools/layout_options.tcl`. `picture.tcl` draws `doc/eco_window_events.png`
-(`make picture-eco`) and reruns nothing.
+`tools/layout_options.tcl`. `picture.tcl` sorts the new cells into groups
+and `picture.py` draws them into `doc/eco_window_events.png`
+(`make picture-eco`), which reruns nothing.
 To try other scripts, name them with `ECO_PATCH_SCRIPT` and
 `ECO_ROUTE_SCRIPT`, and set `ECO_LAYOUT` to a folder of your own.
 

@@ -24,7 +24,7 @@ edge. The TopMetal1 supply stripes (blue) run north to south, 4 um wide,
 75.6 um apart for each net, and the diamonds mark the centres of their pins.
 The 334 cells of the ECO are too small to see here.
 [doc/eco_window_events.png](doc/eco_window_events.png) shows them with
-their routes.
+their routes over the die, in a close-up and by group.
 
 ## Targets and results
 
@@ -185,7 +185,7 @@ the IHP SG13G2 PDK under `$PDK_ROOT` with OpenROAD's flow platform under
 | `make handoff`, `make handoff-check`, `make handoff-check-fault` | the hand-off folder `build/handoff/`, its checks, and the checks on broken inputs |
 | `make bench`, `make bench4` | the bench through the sign-off command, or in the four-state simulator |
 | `make capture reset-x scan-shift targets` | the own checks one by one |
-| `make picture`, `make picture-eco` | `doc/layout.png` from the final layout, and `doc/eco_window_events.png` of the ECO's cells |
+| `make picture`, `make picture-eco` | `doc/layout.png` from the final layout, and `doc/eco_window_events.png` of the ECO's cells by group over the die |
 | `make model` | the reference model's tables and cases in `tests/cases` |
 
 Every target that reads a layout works on release 1.1 unless you add

@@ -84,9 +84,9 @@ taken from the fences of the database, stretched across the core. The
 script writes every shape into ``picture.shapes.txt`` in the layout folder
 and prints the cells, nets and wire length of each group and the links of
 the scan stitch. ``picture.py`` then draws that file with KLayout. The
-close-up frames the middle 98% of the new cells on each axis, so that a
-lone cell far off, such as the limit guard buffer, stays in the whole-die
-panel only. Both steps stop with an error when they find no new cell. The
+close-up frames every new cell that has another new cell within 150 um, so
+that a lone cell far off, such as the limit guard buffer, shows in the
+whole-die panel only. Both steps stop with an error when they find no new cell. The
 groups come from names, the netlist patch and connections alone, so any
 layout of this ECO can be drawn, and a group that a later patch no longer
 makes drops out of the legend. Released cells that an ECO removes are not

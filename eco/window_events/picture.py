@@ -9,7 +9,8 @@ import pya
 PIXELS_WIDE = 1800
 MARGIN = 60.0
 TEXT = 24.0
-GROUP_COLORS = [0x1F5FD0, 0xD62728, 0x2CA02C, 0xC020C0, 0xFF7F0E, 0x009A9A, 0x8C564B, 0x000000]
+UNIT_COLORS = [0x1F5FD0, 0xD62728, 0x2CA02C, 0x8C564B, 0x7040C0, 0x000000]
+KIND_COLORS = {"clock_buffer": 0xC020C0, "buffer": 0xFF7F0E, "guard": 0x009A9A, "unclassified": 0x808080}
 
 
 def blend(color, share):
@@ -49,13 +50,15 @@ if not cells:
     sys.exit(1)
 
 # Frame the change
-# The window holds the middle 98% of the new cells on each axis, so that a lone cell far off does not widen it.
+# The window leaves out a new cell with no other new cell within 150 um, so that a lone buffer far off does not
+# widen it. That cell still shows on the whole die.
 centers = [box.center() for group in cells.values() for box in group]
-xs = sorted(point.x for point in centers)
-ys = sorted(point.y for point in centers)
-trim = len(centers) // 100
-window = pya.DBox(xs[trim], ys[trim], xs[-1 - trim], ys[-1 - trim]).enlarged(40.0, 40.0)
-window = window & die
+near = [point for point in centers
+        if any(other is not point and point.distance(other) <= 150.0 for other in centers)] or centers
+window = pya.DBox()
+for point in near:
+    window += point
+window = window.enlarged(40.0, 40.0) & die
 inside = sum(1 for point in centers if window.contains(point))
 
 # Fit the close-up below the die
@@ -99,14 +102,19 @@ fence_layer = add_layer("fence", 0xFBD9A0, 0xE8B870)
 core_layer = add_layer("core", 0, 0x808080, filled=False)
 die_layer = add_layer("die", 0, 0x404040, width=2, filled=False)
 frame_layer = add_layer("frame", 0, 0x606060, filled=False)
+# Keep the buffers' colours fixed and give the units theirs in order
+colors = {}
+units = [group for group, _ in groups if group not in KIND_COLORS]
+for position, group in enumerate(units):
+    colors[group] = UNIT_COLORS[min(position, len(UNIT_COLORS) - 1)]
+for group, _ in groups:
+    colors.setdefault(group, KIND_COLORS.get(group))
 wire_layers = {}
 cell_layers = {}
-for position, (group, label) in enumerate(groups):
-    color = GROUP_COLORS[min(position, len(GROUP_COLORS) - 1)]
-    wire_layers[group] = add_layer(f"{group} wires", blend(color, 0.45), blend(color, 0.45))
-for position, (group, label) in enumerate(groups):
-    color = GROUP_COLORS[min(position, len(GROUP_COLORS) - 1)]
-    cell_layers[group] = add_layer(f"{group} cells", color, color, width=2)
+for group, _ in groups:
+    wire_layers[group] = add_layer(f"{group} wires", blend(colors[group], 0.45), blend(colors[group], 0.45))
+for group, _ in groups:
+    cell_layers[group] = add_layer(f"{group} cells", colors[group], colors[group], width=2)
 stitch_layer = add_layer("scan stitch", 0x000000, 0x000000)
 anchor_layer = add_layer("released flop", 0xFFFFFF, 0x000000, width=2)
 ink_layer = add_layer("text", 0x000000, 0x000000)
@@ -171,7 +179,7 @@ line = 2.2 * TEXT
 total = sum(group_counts.values())
 text(f"{total} new cells of the window events ECO", legend_x, legend_y, 1.2 * TEXT)
 legend_y -= 1.5 * line
-for position, (group, label) in enumerate(groups):
+for group, label in groups:
     swatch = pya.DBox(legend_x, legend_y, legend_x + 40, legend_y + 24)
     cell_layers[group].insert(swatch)
     wire_layers[group].insert(pya.DBox(legend_x + 50, legend_y + 10, legend_x + 110, legend_y + 14))

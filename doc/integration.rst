@@ -31,10 +31,10 @@ describes the ECO.
    :width: 100%
 
    New cells of release 1.1 and their routes over the whole die (top), with
-   a close-up of the change (bottom). The die and core outline, the ten
-   SRAMs and the waveform corridor with its two fences are drawn in faint
-   colours. Each group of new cells has its own colour, and its wires take
-   a lighter shade of it.
+   a close-up of the change (bottom). The die and core are drawn as
+   outlines, and the ten SRAMs and the waveform corridor with its two
+   fences in faint colours. Each group of new cells has its own colour, and
+   its wires take a lighter shade of it.
 
 The figure shows where the new cells stand and how far their wires run.
 All new cells but one stand in an area of about 600 x 700 um near the
@@ -79,7 +79,7 @@ the kind of buffer.
        of 1.0 at x 1290 um to the second stage in the east fence
 
 The black links are the scan stitch. The four new flops join chain 3 ahead
-of ``u_ring.u_scheduler.clean_count[0]``, and the open squares mark the two
+of ``u_ring.u_scheduler.clean_count[0]``, and the open boxes mark the two
 released flops at the ends of the stitch. ``make picture-eco`` draws the
 figure from the final 1.1 layout. The committed picture comes from a
 rebuild of that layout whose final DEF has md5

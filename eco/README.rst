@@ -9,7 +9,7 @@ copy under ``build/eco/``, and the scripts that change the released layout.
 It has a sign-off configuration of its own in ``signoff/``, with the same
 locked limits and a ``[frozen]`` table against the 1.0 database.
 
-``window_events`` (release 1.1)
+``window_events`` (release 1.2)
 -------------------------------
 
 The ECO adds the ``EVENTS`` register (:doc:`../doc/interface`). Its stages
@@ -25,7 +25,8 @@ run after ``8_finish`` of 1.0 and write into
    * - ``7_patch``
      - ``patch.tcl``, ``netlist_patch.py``
      - Computes the netlist patch from the synthesis of the patched RTL,
-       applies it to the released database, places the new cells in free
+       applies it to the released database, removes the released cells
+       that the patch leaves without loads, places the new cells in free
        sites with every released cell locked, clocks the new flops from a
        new ``clk_core`` leaf buffer, stitches them into a core scan chain
        and buffers nets that the new loads take over the fan-out limit
@@ -40,15 +41,24 @@ run after ``8_finish`` of 1.0 and write into
      - Writes the netlists, SPEF, abstract and the merged GDS
 
 ``netlist_patch.py`` copies the fan-in cones of the new registers and of the
-registers whose next state the patch changes from the patched synthesis.
-Both netlists are simulated with the same random values on ports and
-register outputs, and a cone net whose values equal those of a released net
-is taken from the released netlist once the two agree on every combination
-of their inputs (20 at most). Only the rest is made as new cells. Five bits
-of lane 0's low product (``u_multiplier.low_low[8]`` to ``[12]``) are copied
-in the structure of the patched synthesis as well, because sign-off's
-equivalence check cannot decide them between the two structures, although
-the exhaustive simulation shows them equal.
+registers whose next state the patch changes from the patched synthesis, and
+nothing else. Both netlists are simulated with the same random values on
+ports and register outputs, and a cone net whose values equal those of a
+released net is taken from the released netlist once the two agree on every
+combination of their inputs (20 at most). Only the rest is made as new
+cells. Once the data pins of the changed registers have moved, their old
+cones drive nothing, and ``patch.tcl`` removes each such cell, with any
+antenna diode on its output, and lists them in ``7_patch.removed.txt``.
+The ``[frozen]`` table of the configuration names the same cells under
+``except``.
+
+Every other released gate stays as it is, although the resynthesis builds
+some unchanged logic differently. Sign-off's equivalence check cannot decide
+five bits of lane 0's low product (``u_multiplier.low_low[8]`` to ``[12]``)
+between the released gates and the resynthesis, so that check stands open
+in ``signoff/pending``, and ``make unproved-points``
+(``checks/unproved_points/``) compares every point that it leaves over the
+point's whole support.
 
 New cells are named ``eco_window_events_*``, and the new registers keep the
 names that synthesis gives them (``u_ring.u_scheduler.events*``).
@@ -72,8 +82,7 @@ into a group:
      - Their own hierarchy (``u_ring.u_scheduler``)
    * - ``eco_window_events_cell_*``, copied from the patched synthesis
      - The hierarchy of the registers that their outputs reach through new
-       cells (``u_axi_slave``, ``u_ring.u_scheduler``,
-       ``u_fft.g_lane[0].u_lane.u_multiplier``)
+       cells (``u_axi_slave``, ``u_ring.u_scheduler``)
    * - Other ``eco_window_events_<kind>_<n>``
      - The kind: ``clock_buffer`` and ``buffer`` from ``patch.tcl``,
        ``guard`` from ``route.tcl``

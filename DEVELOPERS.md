@@ -16,7 +16,10 @@ files, so the link can point anywhere and nothing in it needs to be kept.
 ## Releases
 
 Release 1.0 is the layout that the stages below build in `build/layout`.
-Release 1.1 adds the `EVENTS` register as a functional ECO on that layout.
+Release 1.2 adds the `EVENTS` register as a functional ECO on that layout.
+It replaces release 1.1 (commit `f3105fa`), which had the same function but
+also rebuilt logic that the change does not touch. Check out that commit to
+build 1.1.
 Its RTL change stands as patches in `eco/window_events/`, which are applied
 to a copy of the sources under `build/eco/window_events/source/`, and its
 layout starts from the released `build/layout/8_finish.odb`. The 1.0
@@ -26,16 +29,16 @@ still gives the 1.0 layout exactly (final DEF md5
 
 `RELEASE` selects the release that the views, the clock tree check, the own
 checks, the hand-off, the bench targets, the picture and `make
-release-signoff` work on. It is 1.1 unless you set `RELEASE=1.0`.
+release-signoff` work on. It is 1.2 unless you set `RELEASE=1.0`.
 
-| | `RELEASE=1.0` | `RELEASE=1.1` |
+| | `RELEASE=1.0` | `RELEASE=1.2` |
 |---|---|---|
 | Layout | `build/layout/` | `build/eco/window_events/layout/` |
 | Synthesized netlist | `build/synth/harmonic_analyzer.v` | `build/eco/window_events/synth/harmonic_analyzer.v` |
 | Design description | `design.json` | `build/eco/window_events/source/design.json` |
 | Sign-off configuration | `signoff/harmonic_analyzer.toml` | `signoff/harmonic_analyzer_window_events.toml` |
 | Hand-off folder | `build/handoff-1.0/` | `build/handoff/` |
-| Own check results | `build/checks/1.0/` | `build/checks/1.1/` |
+| Own check results | `build/checks/1.0/` | `build/checks/1.2/` |
 
 Synthesis equivalence, the early sign-off and the placement checks
 (`make equivalence`, `make equivalence-place`, `make early`, `make
@@ -61,7 +64,7 @@ restart from the stage that changed. The stages of release 1.0 are these:
 | Timing ECO | `make eco` | `flow/eco.tcl` | `7_eco.odb` |
 | Finish | `make finish` | `flow/finish.tcl` | `8_finish.{odb,def,gds,v,spef,lef}` |
 
-Release 1.1 adds its own stages, which write to `build/eco/window_events/`:
+Release 1.2 adds its own stages, which write to `build/eco/window_events/`:
 
 | Stage | Target | Script | Writes |
 |---|---|---|---|
@@ -71,7 +74,7 @@ Release 1.1 adds its own stages, which write to `build/eco/window_events/`:
 | ECO routing | `make eco-route` | `eco/window_events/route.tcl` | `layout/7_eco.odb` |
 | Finish | `make eco-finish` | `flow/finish.tcl` | `layout/8_finish.{odb,def,gds,v,spef,lef}` |
 
-Note that `make eco` is the timing ECO of the 1.0 flow and not release 1.1.
+Note that `make eco` is the timing ECO of the 1.0 flow and not release 1.2.
 The patch stage reads the released database and netlist from the folder in
 `RELEASED_DIR` and the patched synthesis from `PATCHED_NETLIST`. The stamp
 of the patch stage covers `patch.tcl` and `netlist_patch.py`, and that of
@@ -89,7 +92,7 @@ These targets work on the release that `RELEASE` selects:
 | `make views` | `flow/finish.tcl` | Liberty at each corner, one session a corner |
 | `make handoff` | `flow/handoff.mk` | the release's hand-off folder |
 
-To build release 1.1 and its hand-off folder, you run:
+To build release 1.2 and its hand-off folder, you run:
 
     make eco-finish
     make views handoff handoff-check
@@ -97,21 +100,24 @@ To build release 1.1 and its hand-off folder, you run:
 `THREADS` sets the thread count of every layout stage (4 by default). Runs
 repeat exactly only at a fixed count, so records name it. The flow from
 synthesis to GDS takes about five minutes at `THREADS=8`, and the ECO
-stages of release 1.1 take under a minute.
+stages of release 1.2 take under a minute.
 
 ## Checks
 
 `make signoff` is the whole sign-off of both releases. It rebuilds what
-changed, from synthesis of 1.0 to the ECO layout of 1.1, with the timing
+changed, from synthesis of 1.0 to the ECO layout of 1.2, with the timing
 views and both hand-off folders. For each release it then runs the
 `signoff` command on that release's configuration and every own check, each
-to its own log in `build/verdict/1.0/` or `build/verdict/1.1/`, and ends
+to its own log in `build/verdict/1.0/` or `build/verdict/1.2/`, and ends
 with one line per release that names every verdict:
 
-    1.0: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass
-    1.1: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass
+    1.0: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass, unproved-points pass
 
-It exits non-zero when any verdict fails. Both releases are built before
+It exits non-zero when any verdict fails. A configuration with rows in
+`signoff/pending` runs without `--release`, whose bars admit nothing open,
+and its verdict `SIGNOFF OPEN` then counts as passed and names the pending
+keys. That is the case for release 1.2, whose equivalence check is open (see
+`README.md`). Both releases are built before
 either sign-off run, so that a release that fails to build does not stop the
 other's sign-off.
 `SIGNOFF_ARGS` passes options to both runs (`--record` to renew
@@ -131,14 +137,14 @@ output folder, since a run empties its folder first:
     signoff run signoff/harmonic_analyzer.toml --only slack,electrical --out build/signoff/slack
 
 `make handoff-check` checks the hand-off folder of the release. For release
-1.1 it also builds the abstract and the waveform pin table of release 1.0
+1.2 it also builds the abstract and the waveform pin table of release 1.0
 from `build/layout/8_finish.lef` and `build/layout/8_finish.def` and
-compares the 1.1 files with them byte for byte, which prints `unchanged:
+compares the 1.2 files with them byte for byte, which prints `unchanged:
 PASS` or `unchanged: FAIL`. `make handoff-check-fault` shows every hand-off
 check failing on a broken input.
 
 `make ci` is the test command that CI runs on a clean checkout, in about
-14 minutes. Its layout part runs on release 1.0. Release 1.1 gets its
+14 minutes. Its layout part runs on release 1.0. Release 1.2 gets its
 patched sources and the lock, design, bench, coverage and mutant checks of
 its configuration.
 

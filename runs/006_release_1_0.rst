@@ -89,7 +89,8 @@ Figures
    * - Largest skew and insertion, own clock check
      - 0.241 ns and 2.032 ns, ``scan_clk`` in ``shift`` at the slow corner
    * - Largest port skew, sign-off
-     - 0.095 ns, ``clk_acq`` in ``func`` at the slow corner
+     - 0.097 ns, ``scan_clk`` in ``shift`` at the slow corner (0.095 ns
+       for ``clk_acq`` in ``func``)
    * - IR drop
      - 0.172% on ``VSS`` (2.06 mV), 0.084% on ``VDD``
    * - Power, ``workload`` run at the typical corner

@@ -219,7 +219,7 @@ the worst setup figure is the recovery check from ``rst_core_n`` to
 
 The worst setup path of 1.1 ends at the copied ``low_low[12]``, and every
 other worst path is the one of 1.0. The output budgets moved by 2 ps at
-most, the port skew is 0.097 ns at most (0.095 in 1.0), the static IR drop
+most, the port skew is 0.097 ns at most as in 1.0, the static IR drop
 stays at 0.172% on ``VSS`` (2.06 mV), and the power of the ``workload`` run
 rose from 27.09 to 27.14 mW.
 

@@ -80,8 +80,8 @@ Figures of 1.1
    * - Hold slack, fast corner
      - +0.090 ns
      - +0.090 ns
-   * - Largest port skew
-     - 0.095 ns
+   * - Largest port skew (``scan_clk`` in ``shift``, slow corner)
+     - 0.097 ns
      - 0.097 ns
    * - Clock skew and insertion, own check
      - 0.241 and 2.032 ns

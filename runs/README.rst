@@ -101,3 +101,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 46,777
      - 762,186
+   * - `009 <009_window_events_cones.rst>`_
+     - ``cbb6a16``
+     - ECO of release 1.2 on the cones of the change, SIGNOFF OPEN with the record (``equiv`` pending)
+     - +0.355
+     - 0
+     - +0.090
+     - not judged again (incremental route)
+     - 0
+     - 46,486
+     - 759,335

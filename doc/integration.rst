@@ -9,39 +9,39 @@ row, and clocks, resets and test pins enter through a gap in the south row.
 The ports and registers are described in :doc:`interface`, and the layout in
 :doc:`floorplan`.
 
-Release 1.1 is commit ``f3105fa``, signed off with release 1.0 in run 008
-of ``runs/``. It adds the ``EVENTS`` register as an ECO on the routed
-database of release 1.0, so the outline, the pins and the
-placement of every 1.0 cell stand unchanged. `Changes in release 1.1`_ says
-which views changed. Figures of "the release run" elsewhere on this page
-come from the sign-off run of release 1.0 from a clean checkout of commit
-``1e911a3`` (run 006 in ``runs/``), and the section on 1.1 gives those that
+Release 1.2 adds the ``EVENTS`` register as an ECO on the routed database
+of release 1.0, so the outline, the pins and the placement of every kept
+1.0 cell stand unchanged. It replaces release 1.1 (commit ``f3105fa``),
+which had the same function and ``ID`` but also rebuilt five bits of an FFT
+product whose RTL did not change. `Changes in release 1.2`_ says which
+views changed. Figures of "the release run" elsewhere on this page come
+from the sign-off run of release 1.0 from a clean checkout of commit
+``1e911a3`` (run 006 in ``runs/``), and the section on 1.2 gives those that
 the ECO moved.
 
-Changes in release 1.1
+Changes in release 1.2
 ----------------------
 
 ``ID`` reads 0x4841_0101, and ``EVENTS`` at 0x024 keeps sticky flags of
 windows that were not clean or not locked (:doc:`interface`). No port, pin
-or other register changed. The ECO placed 334 new cells in free sites and
-moved, removed or resized no cell of 1.0. ``runs/007_window_events_eco.rst``
-describes the ECO.
+or other register changed. The ECO placed 62 new cells in free sites,
+removed the 19 cells of 1.0 that the change left without loads, and moved
+or resized no cell of 1.0. ``runs/009_window_events_cones.rst`` describes
+the ECO.
 
 .. figure:: eco_window_events.png
    :width: 100%
 
-   New cells of release 1.1 and their routes over the whole die (top), with
+   New cells of release 1.2 and their routes over the whole die (top), with
    a close-up of the change (bottom). The die and core are drawn as
    outlines, and the ten SRAMs and the waveform corridor with its two
    fences in faint colours. Each group of new cells has its own colour, and
    its wires take a lighter shade of it.
 
-The figure shows where the new cells stand and how far their wires run.
-All new cells but one stand in an area of about 600 x 700 um near the
-middle of the die, between the north ring banks and the south memory row.
-The one buffer in the corridor stands further east. The legend names each
-group by the hierarchy of the registers that its cells are or feed, or by
-the kind of buffer.
+All new cells stand in an area of about 300 x 300 um north of the
+corridor, south of the north ring banks, where the register logic of the
+AXI slave lies. The legend names each group by the hierarchy of the
+registers that its cells are or feed, or by the kind of buffer.
 
 .. list-table:: Groups of new cells in ``doc/eco_window_events.png``
    :header-rows: 1
@@ -54,83 +54,69 @@ the kind of buffer.
      - 38
      - Decode of the new address and the next state of ``axi_rdata[0]``,
        ``axi_rdata[1]`` and ``response_error``, which carry ``EVENTS`` and
-       the new ``ID``. South of the north ring banks at about x 1010 to
-       1250 um
+       the new ``ID`` (x 1009 to 1244 um, y 824 to 1111 um)
    * - ``u_ring.u_scheduler``
      - 20
      - The four new event flag flops and their next-state logic, among the
        register decode
-   * - ``u_fft.g_lane[0].u_lane.u_multiplier``
-     - 251
-     - Copy of five bits of lane 0's low product, beside that lane just
-       south of the corridor and partly in it (x 1390 to 1600 um)
    * - clock leaf buffers
      - 1
-     - The new ``clk_core`` leaf buffer, among the four new flops
+     - The new ``clk_core`` leaf buffer, beside the four new flops
    * - fan-out buffers
-     - 23
-     - Buffers that take the new loads off nets over the fan-out limit,
-       among the register logic and the product bits
-   * - limit guard buffers
-     - 1
-     - Buffer in the corridor at x 2134 um that splits a net of the
-       waveform bus (to ``u_wave_bus.wave_out[79]``) which the new wires had
-       pushed near its capacitance limit. Its two nets run from a repeater
-       of 1.0 at x 1290 um to the second stage in the east fence
+     - 3
+     - Buffers that take the new loads off nets over the fan-out limit
 
 The black links are the scan stitch. The four new flops join chain 3 ahead
 of ``u_ring.u_scheduler.clean_count[0]``, and the open boxes mark the two
-released flops at the ends of the stitch. ``make picture-eco`` draws the
-figure from the final 1.1 layout. The committed picture comes from a
-rebuild of that layout whose final DEF has md5
-``35c47d1fc033835e9b3408829dcd7898``, not from the DEF of the release run
-(``9541b328f05172b278f9dbcbd9a42e59``), although both hold the 334 new
-cells.
+released flops at the ends of the stitch. The 19 removed cells stood among
+the ``u_axi_slave`` group and are not drawn. ``make picture-eco`` draws the
+figure from the final layout of 1.2.
 
-.. list-table:: Hand-off views of 1.1 against 1.0
+.. list-table:: Hand-off views of 1.2 against 1.1 and 1.0
    :header-rows: 1
    :widths: 30 70
 
    * - File
      - Change
    * - ``harmonic_analyzer.lef``
-     - None. ``make handoff-check`` builds 1.0's abstract again and
-       compares the two byte for byte
+     - None against either. ``make handoff-check`` builds 1.0's abstract
+       again and compares the two byte for byte
    * - ``wave_pins.csv``
-     - None, checked the same way
+     - None against either, checked the same way
    * - ``harmonic_analyzer.gds``
-     - New cells and routes inside the block. Outline, pins and supply
-       stripes are those of 1.0
+     - New and removed cells and their routes inside the block. Outline,
+       pins and supply stripes are those of 1.0
    * - ``harmonic_analyzer.v``, ``harmonic_analyzer.pg.v``
-     - New cells and nets. Replace both
+     - New cells and nets, and 19 cells of 1.0 removed. Against 1.1 the
+       copy of the product bits is gone. Replace both
    * - ``harmonic_analyzer.spef``
      - New parasitics. Replace it with the netlists
    * - ``harmonic_analyzer_slow.lib``, ``harmonic_analyzer_fast.lib``
-     - Written again from the 1.1 layout. The port arcs follow the layout,
+     - Written again from the 1.2 layout. The port arcs follow the layout,
        and the views check holds them to flat timing as in 1.0
    * - ``func_*.sdc``, ``shift_*.sdc``, ``capture_*.sdc``
-     - The mean clock arrivals moved by 1.3 ps at most. Nothing else
-       changed
+     - The mean clock arrivals moved by 1.8 ps at most against 1.0 and by
+       0.6 ps at most against 1.1. Nothing else changed
    * - ``scan_chains.csv``
      - Chain 3 (``clk_core``) holds the four new flops ahead of
-       ``u_ring.u_scheduler.clean_count[0]`` and grew from 368 to 372
-       flops. Regenerate the test patterns. The other 15 chains are
-       unchanged
+       ``u_ring.u_scheduler.clean_count[0]`` and has 372 flops against 368
+       in 1.0. Against 1.1, ``events[0]`` and ``events[1]`` swap places.
+       Regenerate the test patterns. The other 15 chains are unchanged
    * - ``MANIFEST.csv``
-     - Names the 1.1 layout and commit
+     - Names the 1.2 layout and commit
 
-The worst setup slack at the slow corner fell from +0.357 to +0.239 ns, now
-at the copied product bit ``u_multiplier.low_low[12]`` of lane 0, and hold
-stays at +0.090 ns at the fast corner. The port budgets, the clock arrivals
-and the supply are those of 1.0 to within a few picoseconds, and the static
-IR drop stays at 0.172% on ``VSS``. The power of the ``workload`` run rose
-from 27.09 to 27.14 mW. The 1.0 views stay in
-``build/handoff-1.0/`` after ``make handoff RELEASE=1.0``.
+The worst setup slack at the slow corner is +0.355 ns on the path of 1.0
+(+0.357 ns in 1.0, +0.239 ns in 1.1), and hold stays at +0.090 ns at the
+fast corner. The port budgets, the clock arrivals and the supply are those
+of 1.0 to within a few picoseconds, and the static IR drop stays at 0.172%
+on ``VSS``. The power of the ``workload`` run is 27.12 mW (27.09 mW in 1.0,
+27.14 mW in 1.1). The 1.0 views stay in ``build/handoff-1.0/`` after ``make
+handoff RELEASE=1.0``, and the 1.1 views come from its own commit.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout of release 1.1 into
+``make handoff`` writes the views of the final layout of release 1.2 into
 ``build/handoff/``, and ``make handoff-check`` checks them. It reads the
 abstract back against the final DEF, writes the waveform pin table again
 and compares it with the built and the committed copy, confirms that no

@@ -251,7 +251,7 @@ and a write that arrive in the same cycle are taken write first.
      - ``ID``
      - RO
      - 0x4841_0101
-     - Block identifier and version: 0x4841_0101 in release 1.1,
+     - Block identifier and version: 0x4841_0101 in releases 1.1 and 1.2,
        0x4841_0100 in release 1.0
    * - 0x004
      - ``CONTROL``

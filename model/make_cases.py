@@ -170,6 +170,10 @@ def fll_step(progress):
 
 def settings(progress):
     channels = channel_components([(2400, 3), (2000, 5)], [(3000, 5), (1200, 3.5)])
+    # Drive V2 past full scale with a second fundamental component, so that its
+    # peaks saturate at the input and in the bypass rounding, on both signs
+    _, multiple, turns = channels[1][0]
+    channels[1] = [(65535, multiple, turns), (6000, multiple, turns)] + channels[1][1:]
     # The change to 60 Hz in bypass falls on a hop boundary and is followed by
     # a whole clean window, so that its records depend on taking the new system
     # at the first sample of the new configuration number.

@@ -19,6 +19,19 @@ module ha_tb;
   localparam real STALL_LIMIT_NS  = 1.0e6;
   localparam real LATENCY_LIMIT_NS = 1.0e6;
 
+  // Loop and ring checks
+  localparam int          LOOP_CROSSINGS = 55;
+  localparam int          FIRST_COUNT    = 9725;
+  localparam int          SECOND_COUNT   = 9730;
+  localparam int          SHORT_COUNT    = 8347;
+  localparam int          THIRD_COUNT    = 11288;
+  localparam int          FOURTH_COUNT   = 11294;
+  localparam logic [23:0] NOMINAL_STEP   = 24'h64_0000;
+  localparam int          SKIP_INSTANTS  = 1728;
+  localparam int          STALL_CYCLES   = 2000;
+  localparam int          EXTRA_LOOP     = 0;
+  localparam int          EXTRA_SKIP     = 1;
+
   // Register map
   localparam logic [11:0] ID_ADDRESS               = 12'h000;
   localparam logic [11:0] CONTROL_ADDRESS          = 12'h004;
@@ -183,6 +196,17 @@ module ha_tb;
   logic [159:0] wave_driven [0:2];
   int          wave_count;
   real         axi_rise_time = -1.0;
+  int          accept_edges;
+
+  // Samples outside the case
+  logic        extra_on;
+  int          extra_kind;
+  int          extra_next;
+  int          extra_end;
+  int          loop_crossing [0:LOOP_CROSSINGS-1];
+  logic        stop_armed;
+  int          stop_instant;
+  int          stop_channel;
 
   // Clocks
   // Keep every rising edge at its period and move each falling edge onto a
@@ -594,6 +618,17 @@ module ha_tb;
     foreach (wave_driven[i])
       wave_driven[i] = '0;
     wave_count = 0;
+    accept_edges = 0;
+
+    extra_on = 1'b0;
+    extra_kind = EXTRA_LOOP;
+    extra_next = 0;
+    extra_end = 0;
+    foreach (loop_crossing[i])
+      loop_crossing[i] = 0;
+    stop_armed = 1'b0;
+    stop_instant = 0;
+    stop_channel = 0;
   endtask
 
   // Sample generator
@@ -665,9 +700,56 @@ module ha_tb;
       phase[slot] = stimulus[2 + slot];
   endfunction
 
+  // Samples outside the case
+  // The loop samples go to the watched channel alone, as a square wave whose
+  // positive crossings lie at loop_crossing. The skip samples give every
+  // channel but channel 5.
+  function automatic void plan_count(input int first, input int count, input int crossings);
+    for (int crossing = 1; crossing <= crossings; crossing++)
+      loop_crossing[first + crossing] = loop_crossing[first] + crossing * count / crossings;
+  endfunction
+
+  // Count at 50 Hz twice, restart and count at 60 Hz below the range, then
+  // restart and count twice at the top of the range
+  function automatic void plan_loop_crossings();
+    loop_crossing[0] = 1;
+    plan_count(0, FIRST_COUNT, 10);
+    plan_count(10, SECOND_COUNT, 10);
+    loop_crossing[21] = loop_crossing[20] + 500;
+    plan_count(21, SHORT_COUNT, 12);
+    loop_crossing[34] = loop_crossing[33] + 500;
+    plan_count(34, THIRD_COUNT, 10);
+    plan_count(44, FOURTH_COUNT, 10);
+  endfunction
+
+  function automatic logic loop_negative(input int index);
+    if (index < loop_crossing[0])
+      return 1'b1;
+    for (int crossing = 0; crossing < LOOP_CROSSINGS - 1; crossing++)
+      if (index < loop_crossing[crossing + 1])
+        return index - loop_crossing[crossing] >= (loop_crossing[crossing + 1] - loop_crossing[crossing]) / 2;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [2:0] extra_channel(input int index);
+    if (extra_kind == EXTRA_LOOP)
+      return {1'b0, applied_control[3:2]};
+    return (index % 7 < 5) ? 3'(index % 7) : 3'(index % 7 + 1);
+  endfunction
+
+  function automatic logic [23:0] extra_data(input int index);
+    if (extra_kind == EXTRA_SKIP)
+      return 24'h00_1000 + 24'(index % 4096);
+    return loop_negative(index) ? 24'hFF_F000 : 24'h00_1000;
+  endfunction
+
   function automatic void take_sample();
     samples_accepted++;
     last_progress = $realtime;
+    if (extra_on) begin
+      extra_next++;
+      return;
+    end
     if (junk_remaining > 0) begin
       junk_remaining--;
       return;
@@ -687,13 +769,19 @@ module ha_tb;
   endfunction
 
   function automatic void offer_sample();
-    if (!stream_on || stream_paused) begin
+    if (extra_on) begin
+      smp_valid <= extra_next < extra_end;
+      smp_channel <= extra_channel(extra_next);
+      smp_data <= extra_data(extra_next);
+    end else if (!stream_on || stream_paused) begin
       smp_valid <= 1'b0;
     end else if (junk_remaining > 0) begin
       smp_valid <= 1'b1;
       smp_channel <= 3'(8 - junk_remaining);
       smp_data <= 24'h5A_0000 | 24'(junk_remaining * 24'h1111);
     end else if (stream_instant >= instant_total) begin
+      smp_valid <= 1'b0;
+    end else if (stop_armed && stream_instant == stop_instant && stream_channel == stop_channel) begin
       smp_valid <= 1'b0;
     end else begin
       if (!instant_prepared)
@@ -1023,6 +1111,7 @@ module ha_tb;
     int   write_wait;
     int   read_wait;
     int   cycle;
+    logic accepted;
 
     address_done = !do_write;
     data_done = !do_write;
@@ -1032,6 +1121,7 @@ module ha_tb;
     write_wait = 0;
     read_wait = 0;
     cycle = 0;
+    accepted = 1'b0;
     write_response = OKAY;
     read_response = OKAY;
     read_data = '0;
@@ -1057,6 +1147,12 @@ module ha_tb;
         data_done = 1'b1;
       if (axi_arvalid && axi_arready === 1'b1)
         read_address_done = 1'b1;
+
+      // Count the clk_axi edges up to the acceptance
+      if (!accepted && address_done && data_done && read_address_done) begin
+        accepted = 1'b1;
+        accept_edges = cycle + 1;
+      end
       if (axi_bvalid === 1'b1) begin
         if (write_done)
           fail_now("write response without a write");
@@ -1529,6 +1625,135 @@ module ha_tb;
     end_disturbance();
   endtask
 
+  // Loop and ring checks with samples outside the case
+  task automatic drive_extra(input int kind, input int first, input int last);
+    int waited;
+
+    extra_kind = kind;
+    extra_next = first;
+    extra_end = last;
+    extra_on = 1'b1;
+    waited = 0;
+    while (extra_next < extra_end) begin
+      @(posedge clk_acq);
+      waited++;
+      if (waited > 4 * (last - first) + 10000)
+        fail_now($sformatf("only %0d of %0d samples outside the case were taken", extra_next - first, last - first));
+    end
+    @(posedge clk_acq);
+    extra_on = 1'b0;
+  endtask
+
+  function automatic logic [23:0] loop_step(input int count);
+    return 24'((longint'(count) * 2048) / 3);
+  endfunction
+
+  task automatic check_loop(input logic locked, input int period, input logic [23:0] step, input string what);
+    logic [31:0] status;
+    logic [31:0] period_read;
+    logic [31:0] step_read;
+
+    repeat (100) @(posedge clk_acq);
+    read_register(STATUS_ADDRESS, status, OKAY, what);
+    read_register(FLL_PERIOD_ADDRESS, period_read, OKAY, what);
+    read_register(FLL_STEP_ADDRESS, step_read, OKAY, what);
+    $display("[%0t] %s: LOCKED %0d, FLL_PERIOD %0d, FLL_STEP 0x%08h", $realtime, what, status[2], period_read, step_read);
+    if (status[2] !== locked || (period >= 0 && period_read !== 32'(period)) || step_read !== {8'h0, step})
+      fail_now($sformatf("%s: expected LOCKED %0d, FLL_PERIOD %0d, FLL_STEP 0x%08h", what, locked, period, {8'h0, step}));
+  endtask
+
+  // Lock the loop on the watched channel alone and restart it with
+  // SYSTEM_60HZ, offer instants without channel 5, which must close no window,
+  // and reset clk_axi while clk_acq is in reset with the loop locked, which
+  // must clear the snapshot registers
+  task automatic check_loop_and_hops();
+    logic [31:0] status;
+
+    check_loop(1'b0, 0, NOMINAL_STEP, "loop after reset");
+    plan_loop_crossings();
+    drive_extra(EXTRA_LOOP, 0, loop_crossing[10] + 1);
+    check_loop(1'b0, FIRST_COUNT, loop_step(FIRST_COUNT), "loop after one count");
+    drive_extra(EXTRA_LOOP, loop_crossing[10] + 1, loop_crossing[20] + 1);
+    check_loop(1'b1, SECOND_COUNT, loop_step(SECOND_COUNT), "loop after two steady counts");
+
+    // Restart the loop and count twelve crossings
+    write_register(CONTROL_ADDRESS, control_value(applied_control | 4'b0010), OKAY, "CONTROL with SYSTEM_60HZ");
+    check_loop(1'b0, SECOND_COUNT, NOMINAL_STEP, "loop after SYSTEM_60HZ was set");
+    drive_extra(EXTRA_LOOP, loop_crossing[20] + 1, loop_crossing[33] + 1);
+    check_loop(1'b0, SHORT_COUNT, NOMINAL_STEP, "loop after a short count of twelve crossings");
+    write_register(CONTROL_ADDRESS, control_value(applied_control), OKAY, "CONTROL without SYSTEM_60HZ");
+    check_loop(1'b0, SHORT_COUNT, NOMINAL_STEP, "loop after SYSTEM_60HZ was cleared");
+    drive_extra(EXTRA_LOOP, loop_crossing[33] + 1, loop_crossing[54] + 1);
+    check_loop(1'b1, FOURTH_COUNT, loop_step(FOURTH_COUNT), "loop after two counts at the top of the range");
+
+    // Skip channel 5, with samples that cross no zero
+    drive_extra(EXTRA_SKIP, 0, 7 * SKIP_INSTANTS);
+    repeat (100) @(posedge clk_acq);
+    check_read(WINDOWS_ADDRESS, 32'h0, "WINDOWS after instants without channel 5");
+    $display("[%0t] %0d instants without channel 5 closed no window", $realtime, SKIP_INSTANTS);
+    check_loop(1'b1, FOURTH_COUNT, loop_step(FOURTH_COUNT), "loop after instants without channel 5");
+
+    // Reset clk_axi within rst_acq_n
+    @(posedge clk_acq);
+    #3.0;
+    rst_acq_n = 1'b0;
+    repeat (4) @(posedge clk_axi);
+    #2.0;
+    rst_axi_n = 1'b0;
+    repeat (6) @(posedge clk_axi);
+    #3.0;
+    rst_axi_n = 1'b1;
+    repeat (20) @(posedge clk_axi);
+    read_register(STATUS_ADDRESS, status, OKAY, "STATUS after rst_axi_n within rst_acq_n");
+    if (status[2] !== 1'b0)
+      fail_now($sformatf("STATUS is 0x%08h after rst_axi_n within rst_acq_n, LOCKED should be clear", status));
+    check_read(FLL_STEP_ADDRESS, 32'h0, "FLL_STEP after rst_axi_n within rst_acq_n");
+    check_read(FLL_PERIOD_ADDRESS, 32'h0, "FLL_PERIOD after rst_axi_n within rst_acq_n");
+    $display("[%0t] rst_axi_n within rst_acq_n cleared LOCKED, FLL_STEP and FLL_PERIOD", $realtime);
+
+    // Release rst_acq_n and write the registers again
+    @(posedge clk_acq);
+    #3.0;
+    rst_acq_n = 1'b1;
+    wait_status(0, 1'b1, 50, "ACQ_READY after rst_acq_n");
+    check_loop(1'b0, -1, NOMINAL_STEP, "loop after rst_acq_n");
+    start_engines();
+    write_register(TABLES_ADDRESS, 32'h3, OKAY, "TABLES after rst_axi_n");
+  endtask
+
+  // Hold the records at the first one, which must leave the input running up
+  // to the sample that completes window 2, then close window 3 with no window
+  // left in the FFT
+  task automatic run_backpressure();
+    int waited;
+
+    stop_instant = int'(window_list[4]);
+    stop_channel = 7;
+    stop_armed = 1'b1;
+    rec_ready_low = 1'b1;
+    start_disturbance();
+    stream_on = 1'b1;
+    wait (record_held);
+    waited = 0;
+    while (ready_low_run < STALL_CYCLES && !(stream_instant == stop_instant && stream_channel == stop_channel)) begin
+      @(posedge clk_acq);
+      waited++;
+      if (waited > 200000)
+        fail_now("smp_ready did not stay low while the records were held");
+    end
+    if (stream_instant < int'(window_list[3]) || (stream_instant == int'(window_list[3]) && stream_channel < 7))
+      fail_now($sformatf("with the first record of window 0 held, the input stopped at instant %0d channel %0d, before the sample that completes window 2 (instant %0d channel 7)",
+                         stream_instant, stream_channel, window_list[3]));
+    $display("[%0t] first record held, input stopped at instant %0d channel %0d", $realtime, stream_instant, stream_channel);
+    rec_ready_low = 1'b0;
+    end_disturbance();
+
+    wait (rx_window >= 3);
+    stop_armed = 1'b0;
+    $display("[%0t] sample that completes window 3 offered after the rec_last of window 2", $realtime);
+    wait_for_windows(windows_to_check);
+  endtask
+
   // Runs
   task automatic run_stream();
     stream_on = 1'b1;
@@ -1536,6 +1761,8 @@ module ha_tb;
   endtask
 
   task automatic run_reset_acq();
+    check_loop_and_hops();
+
     // Let the stream run without the coefficient table
     write_register(TABLES_ADDRESS, 32'h2, OKAY, "TABLES");
     stream_on = 1'b1;
@@ -1674,15 +1901,35 @@ module ha_tb;
     end_disturbance();
   endtask
 
+  // The two-stage synchronizer holds the clk_axi domain for two more edges,
+  // so an access in the first cycle after rst_axi_n is taken two edges later
+  // than the same access to the idle slave
+  function automatic void check_reset_lag(input int idle_edges, input string what);
+    if (accept_edges != idle_edges + 2)
+      fail_now($sformatf("%s was taken at clk_axi edge %0d, expected %0d (idle slave %0d, synchronizer 2)",
+                         what, accept_edges, idle_edges + 2, idle_edges));
+  endfunction
+
   task automatic run_reset_axi();
     logic [31:0] data;
+    int          read_edges;
+    int          write_edges;
 
     stream_on = 1'b1;
+
+    // Time a read and a write of the idle slave
+    check_read(ID_ADDRESS, ID_VALUE, "ID");
+    read_edges = accept_edges;
+    write_register(CONTROL_ADDRESS, control_value(applied_control), OKAY, "CONTROL");
+    write_edges = accept_edges;
+    $display("[%0t] the idle slave takes a read at clk_axi edge %0d and a write at edge %0d",
+             $realtime, read_edges, write_edges);
 
     // Stop with a write response pending, then read in the first cycle after
     wait_for_record(0, 300);
     stop_by_axi_reset(1'b1);
     check_read(CONTROL_ADDRESS, 32'h0, "CONTROL in the first cycle after rst_axi_n");
+    check_reset_lag(read_edges, "a read in the first cycle after rst_axi_n");
     check_read(TABLES_ADDRESS, 32'h0, "TABLES after rst_axi_n");
     check_read(ID_ADDRESS, ID_VALUE, "ID after rst_axi_n");
     repeat (10) @(posedge clk_acq);
@@ -1709,6 +1956,7 @@ module ha_tb;
     wait_for_record(2, 100);
     stop_by_axi_reset(1'b0);
     write_register(TABLES_ADDRESS, 32'h3, OKAY, "TABLES in the first cycle after rst_axi_n");
+    check_reset_lag(write_edges, "a write in the first cycle after rst_axi_n");
     check_read(TABLES_ADDRESS, 32'h3, "TABLES after rst_axi_n");
     check_read(CONTROL_ADDRESS, 32'h0, "CONTROL after rst_axi_n");
     resume_after_axi_reset();
@@ -1870,6 +2118,7 @@ module ha_tb;
       "reset_core": run_reset_core();
       "reset_axi":  run_reset_axi();
       "axi":        run_axi();
+      "backpressure": run_backpressure();
       default:      run_stream();
     endcase
     report_figures();

@@ -13,7 +13,7 @@
    "spec": "doc/specification.rst",
 --- a/tb/ha_tb.sv
 +++ b/tb/ha_tb.sv
-@@ -29,9 +29,20 @@
+@@ -42,9 +42,20 @@
    localparam logic [11:0] WINDOWS_ADDRESS          = 12'h018;
    localparam logic [11:0] TRANSFORM_CYCLES_ADDRESS = 12'h01C;
    localparam logic [11:0] WRITEBACK_CYCLES_ADDRESS = 12'h020;
@@ -35,9 +35,9 @@
  
    // Responses
    localparam logic [1:0] OKAY   = 2'b00;
-@@ -184,6 +195,25 @@
-   int          wave_count;
-   real         axi_rise_time = -1.0;
+@@ -208,6 +219,25 @@
+   int          stop_instant;
+   int          stop_channel;
  
 +  // Window events
 +  longint      clock_ps;
@@ -61,7 +61,7 @@
    // Clocks
    // Keep every rising edge at its period and move each falling edge onto a
    // rising or falling edge of the other clock where the high phase stays
-@@ -212,9 +242,10 @@
+@@ -236,9 +266,10 @@
      clk_core = 1'b0;
      clk_axi = 1'b0;
      clk_acq = 1'b0;
@@ -74,7 +74,7 @@
      now = 0;
      core_rise = core_period / 2;
      acq_rise = 2300 + acq_period / 2;
-@@ -228,6 +259,7 @@
+@@ -252,6 +283,7 @@
          next = acq_fall;
        #(real'(next - now) / 1000.0);
        now = next;
@@ -82,7 +82,7 @@
        if (core_fall == now) begin
          clk_core = 1'b0;
          core_fall = -1;
-@@ -311,6 +343,9 @@
+@@ -335,6 +367,9 @@
      core_period_ns = 9.864;
      if ($value$plusargs("period_ns=%f", core_period_ns))
        $display("clk_core period %0.3f ns from +period_ns", core_period_ns);
@@ -92,7 +92,7 @@
      cases_directory = "tests/cases";
      if ($value$plusargs("cases=%s", cases_directory))
        $display("case files from %s", cases_directory);
-@@ -338,7 +373,7 @@
+@@ -362,7 +397,7 @@
          backpressure = 1'b1;
          overlap_tables = 1'b1;
        end
@@ -101,10 +101,10 @@
          case_name = "bypass";
          overlap_tables = 1'b1;
        end
-@@ -594,6 +629,22 @@
-     foreach (wave_driven[i])
-       wave_driven[i] = '0;
-     wave_count = 0;
+@@ -629,6 +664,22 @@
+     stop_armed = 1'b0;
+     stop_instant = 0;
+     stop_channel = 0;
 +
 +    close_sample_ps = -1;
 +    hold_armed = 1'b0;
@@ -124,7 +124,7 @@
    endtask
  
    // Sample generator
-@@ -660,6 +711,7 @@
+@@ -695,6 +746,7 @@
      stream_segment = 0;
      instant_prepared = 1'b0;
      next_stream_window = 0;
@@ -132,7 +132,7 @@
      junk_remaining = 8 - first_junk_channel;
      for (int slot = 0; slot < 32; slot++)
        phase[slot] = stimulus[2 + slot];
-@@ -676,6 +728,7 @@
+@@ -758,6 +810,7 @@
        if (next_stream_window < window_total
            && stream_instant == int'(window_list[next_stream_window + 1])) begin
          completion_time[stream_epoch][next_stream_window] = $realtime;
@@ -140,9 +140,9 @@
          next_stream_window++;
        end
        stream_instant++;
-@@ -695,6 +748,9 @@
-       smp_data <= 24'h5A_0000 | 24'(junk_remaining * 24'h1111);
-     end else if (stream_instant >= instant_total) begin
+@@ -783,6 +836,9 @@
+       smp_valid <= 1'b0;
+     end else if (stop_armed && stream_instant == stop_instant && stream_channel == stop_channel) begin
        smp_valid <= 1'b0;
 +    end else if (hold_armed && stream_instant == hold_instant && stream_channel == hold_channel) begin
 +      smp_valid <= 1'b0;
@@ -150,7 +150,7 @@
      end else begin
        if (!instant_prepared)
          prepare_instant();
-@@ -719,7 +775,7 @@
+@@ -807,7 +863,7 @@
        ready_low_run++;
      else
        ready_low_run = 0;
@@ -159,7 +159,7 @@
        pause_ready_run++;
      else
        pause_ready_run = 0;
-@@ -814,10 +870,46 @@
+@@ -902,10 +958,46 @@
      end
    endfunction
  
@@ -206,7 +206,7 @@
      // Measure the latency unless a deliberate stop overlaps it
      done = completion_time[rx_epoch][file_window];
      if (done < 0.0)
-@@ -870,6 +962,10 @@
+@@ -958,6 +1050,10 @@
      // Expect the case record with this epoch's window count
      expected = expected_records[file_window * RECORDS_PER_WINDOW + rx_index];
      expected[52:42] = expected[52:42] + 11'(epoch_first_count[rx_epoch]);
@@ -217,7 +217,7 @@
  
      // Check the record's place in the window
      pair = rx_index / RECORDS_PER_PAIR;
-@@ -1158,6 +1254,280 @@
+@@ -1254,6 +1350,280 @@
      fail_now($sformatf("%s: STATUS bit %0d did not become %0d", what, bit_index, level));
    endtask
  
@@ -498,7 +498,7 @@
    // Disturbances that stop the block on purpose
    function automatic void start_disturbance();
      disturbance_start = $realtime;
-@@ -1482,6 +1852,9 @@
+@@ -1578,6 +1948,9 @@
      rx_index = 0;
      record_held = 1'b0;
      open_epoch(rx_window, 0);
@@ -508,7 +508,7 @@
      @(posedge clk_acq);
      #3.0;
      rewind_stream(first_junk_channel);
-@@ -1721,14 +2094,14 @@
+@@ -1969,14 +2342,14 @@
      logic [1:0]  read_response;
      logic [31:0] data;
      logic [11:0] read_only [0:6];
@@ -525,7 +525,7 @@
  
      // Write to read-only registers
      foreach (read_only[i])
-@@ -1809,11 +2182,185 @@
+@@ -2057,11 +2430,185 @@
      wait_for_windows(windows_to_check);
    endtask
  
@@ -711,7 +711,7 @@
  
      read_register(TRANSFORM_CYCLES_ADDRESS, transform_cycles, OKAY, "TRANSFORM_CYCLES");
      read_register(WRITEBACK_CYCLES_ADDRESS, writeback_cycles, OKAY, "WRITEBACK_CYCLES");
-@@ -1822,6 +2369,15 @@
+@@ -2070,6 +2617,15 @@
        fail_now($sformatf("WINDOWS reads %0d after %0d windows were received", windows, epoch_windows[epoch_count - 1]));
      $display("transforms: last %0d cycles, largest %0d cycles", transform_cycles[15:0], transform_cycles[31:16]);
  
@@ -727,7 +727,7 @@
      // Hold the counters to the schedule: at least 1,024 + 5 x 768 cycles a
      // transform, at most the goal of 6,000, and every write-back after exactly 11
      if (transform_cycles[15:0] < 16'd4864 || transform_cycles[31:16] > 16'd6000
-@@ -1852,6 +2408,8 @@
+@@ -2100,6 +2656,8 @@
        "reset_core": windows_to_check = 2;
        "reset_axi":  windows_to_check = 2;
        "axi":        windows_to_check = 2;
@@ -736,7 +736,7 @@
        "bypass":     windows_to_check = 8;
        "backpressure": windows_to_check = 4;
        default:      windows_to_check = window_total;
-@@ -1862,6 +2420,12 @@
+@@ -2110,6 +2668,12 @@
      if (test_name.substr(0, 5) == "reset_")
        run_limit_ns = run_limit_ns * 3.0;
  
@@ -749,10 +749,10 @@
      release_resets();
      set_up_block();
      last_progress = $realtime;
-@@ -1870,6 +2434,9 @@
-       "reset_core": run_reset_core();
+@@ -2119,6 +2683,9 @@
        "reset_axi":  run_reset_axi();
        "axi":        run_axi();
+       "backpressure": run_backpressure();
 +      "fll_step":   run_fll_step();
 +      "events":     run_events();
 +      "events_reset": run_events_reset();
@@ -761,8 +761,8 @@
      report_figures();
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -45,7 +45,9 @@
-        2,000 to 10,000 cycles, four windows compared
+@@ -50,7 +50,9 @@
+        the FFT
     * - ``fll_step``
       - ``fll_step``
 -     - Fundamental stepping between segments, all windows compared
@@ -772,7 +772,7 @@
     * - ``settings``
       - ``settings``
       - Pauses at each new control word, also just before the channel 7
-@@ -75,6 +77,20 @@
+@@ -84,6 +86,20 @@
       - Read-only and unmapped addresses, a write and a read of one register
         in the same cycle, byte strobes, table accesses with the valid bits
         set and clear and during a transform, two windows compared
@@ -793,7 +793,7 @@
  
  Every run also checks the ports throughout:
  
-@@ -88,6 +104,11 @@
+@@ -97,6 +113,11 @@
    ``axi_rvalid`` are low in each reset and in the first cycle after it, and
    never unknown once the reset has been released,
  * ``wave_out`` equals ``wave_in`` two ``clk_acq`` cycles earlier,
@@ -805,7 +805,7 @@
  * no window takes 1 ms or more from its last sample to its ``rec_last``,
  * while ``test_mode`` is high with ``scan_en`` low, no record moves and
    ``wave_out`` stands still, and ``rec_valid`` falls as soon as
-@@ -105,6 +126,17 @@
+@@ -133,6 +154,17 @@
  and offers the case again from instant 0, with junk up to the next
  channel 0.
  

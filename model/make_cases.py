@@ -147,6 +147,9 @@ def system60(progress):
     control = SYSTEM_60HZ | (1 << 2)
     channels = shifted(channel_components([(2000, 3), (1500, 5), (600, 11)], [(2500, 3), (2000, 7), (800, 13)]),
                        fll_channel(control))
+    # Clip V3 at full scale, so that the interpolators' output saturates on both signs
+    _, multiple, turns = channels[2][0]
+    channels[2] = [(65535, multiple, turns), (6000, multiple, turns)] + channels[2][1:3]
     draft = stimulus([(0, control, at_hertz(60))], channels, DRAFT_INSTANTS)
     return until(draft, nth_window(1), progress)
 

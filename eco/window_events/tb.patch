@@ -761,7 +761,7 @@
      report_figures();
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -50,7 +50,9 @@
+@@ -51,7 +51,9 @@
         the FFT
     * - ``fll_step``
       - ``fll_step``
@@ -772,7 +772,7 @@
     * - ``settings``
       - ``settings``
       - Pauses at each new control word, also just before the channel 7
-@@ -84,6 +86,20 @@
+@@ -85,6 +87,20 @@
       - Read-only and unmapped addresses, a write and a read of one register
         in the same cycle, byte strobes, table accesses with the valid bits
         set and clear and during a transform, two windows compared
@@ -793,7 +793,7 @@
  
  Every run also checks the ports throughout:
  
-@@ -97,6 +113,11 @@
+@@ -98,6 +114,11 @@
    ``axi_rvalid`` are low in each reset and in the first cycle after it, and
    never unknown once the reset has been released,
  * ``wave_out`` equals ``wave_in`` two ``clk_acq`` cycles earlier,
@@ -805,7 +805,7 @@
  * no window takes 1 ms or more from its last sample to its ``rec_last``,
  * while ``test_mode`` is high with ``scan_en`` low, no record moves and
    ``wave_out`` stands still, and ``rec_valid`` falls as soon as
-@@ -133,6 +154,17 @@
+@@ -134,6 +155,17 @@
  and offers the case again from instant 0, with junk up to the next
  channel 0.
  

@@ -55,6 +55,14 @@ finished every round it can make), writes ``CONTROL``, waits another 100
 cycles and goes on. The model applies the new control word from the first
 sample of the segment.
 
+``reset_acq`` also offers samples that no case file describes, before the
+case starts. Its loop samples go to the watched channel alone, as a square
+wave of 0x001000 and 0xFFF000 whose positive crossings the bench places so
+that each count has a chosen length, and its hop samples leave out
+channel 5. ``tb/README.rst`` lists the steps. The block stays in bypass, and
+a reset of ``clk_acq`` ends the part, so that the case starts as in the
+other runs.
+
 ``tests/cases/RUN.windows.hex`` holds the number of windows W that the run
 checks, then W words, each the index of the sample instant whose channel 7
 sample completes that window. ``tests/cases/RUN.records.hex`` holds the W x
@@ -78,7 +86,8 @@ Runs
        ``TRANSFORM_CYCLES`` between 4,864 and 6,000 with ``WRITEBACK_CYCLES``
        at 11 (checked in every run)
    * - ``system60``
-     - 60 Hz system and signal through the interpolators
+     - 60 Hz system and signal through the interpolators, with V3 driven
+       past full scale
      - records against the model
    * - ``bypass``
      - bypass, one sample in every ``clk_acq`` cycle, at least eight windows
@@ -86,21 +95,30 @@ Runs
        with ``smp_ready`` low counted, and at every ``rec_last`` of window w
        the last sample of window w + 2 already taken
    * - ``backpressure``
-     - as ``bypass`` with ``rec_ready`` low at random
-     - records against the model, no record lost or repeated
+     - as ``bypass`` with ``rec_ready`` low at random, the first record held
+       until the input stalls, and the sample that completes window 3 held
+       until the ``rec_last`` of window 2
+     - records against the model, no record lost or repeated, every sample
+       before the one that completes window 2 taken while the first record
+       is held, window 3 closed with no window in the FFT
    * - ``fll_step``
      - the fundamental steps from 49.5 to 50.5 Hz within two windows
      - records against the model, one phase for the eight channels of a round
    * - ``settings``
      - ``SYSTEM_60HZ`` changed in bypass on a hop boundary and followed by a
        clean window, then two changes of ``BYPASS``, and a change to 60 Hz
-       just before the channel 7 sample that closes the last window
+       just before the channel 7 sample that closes the last window, with V2
+       driven past full scale
      - invalid bits and values against the model, the last window's system
        taken from its one sample of the new configuration number
    * - ``reset_acq``
-     - ``rst_acq_n`` alone pulsed in mid-traffic at several FIFO fill levels,
-       a coefficient access in the first cycle after the reset ends
-     - SLVERR window, no stale FIFO entry, channel counts aligned
+     - first samples outside the case (see below), then ``rst_acq_n`` alone
+       pulsed in mid-traffic at several FIFO fill levels, a coefficient
+       access in the first cycle after the reset ends
+     - ``LOCKED``, ``FLL_PERIOD`` and ``FLL_STEP`` after each count and
+       restart, no window without channel 5, snapshot registers cleared by
+       ``rst_axi_n`` within ``rst_acq_n``, SLVERR window, no stale FIFO
+       entry, channel counts aligned
    * - ``reset_core``
      - ``rst_core_n`` alone pulsed in mid-traffic four times, a twiddle
        access in the first cycle after, once with a twiddle write waiting
@@ -113,7 +131,8 @@ Runs
    * - ``reset_axi``
      - ``rst_axi_n`` alone pulsed, a register access in the first cycle
        after
-     - registers at reset values, analysis stops and restarts
+     - registers at reset values, the access taken two ``clk_axi`` edges
+       later than on the idle slave, analysis stops and restarts
    * - ``axi``
      - accesses that meet on one register or table, table writes while the
        engines run, unmapped addresses
@@ -638,11 +657,460 @@ first version of the patch read ``EVENTS`` after reset in every run, which
 moved that timing enough to miss the line, so only the new runs read it
 there.
 
-Because the draw misses the new logic, two more draws were run for a review
-with ``--seed 2`` and ``--seed 3``. Neither put a mutant in the new logic.
-``--seed 3`` caught 27 of 30 and 19 of 20. ``--seed 2`` caught 22 of 30,
-below the bar of 26, and 16 of 20. Its survivors lie in the loop, the
-snapshot handshake, the sample rounding, the configuration number, the
-``clk_axi`` reset synchronizer, the ring writer, the post-processor, the
-window counter and two RAM models. Those parts are unchanged from 1.0, and
-the bench has no tests for them beyond those of 1.0.
+Because the draw misses the new logic, more draws were run with other seeds.
+They are described in `Draws with other seeds`_.
+
+Draws with other seeds
+----------------------
+
+``--seed N`` makes the mutant check draw other mutants. Draws with
+``--seed 2`` and ``--seed 3`` on the 1.1 configuration put no mutant in the
+new logic, but ``--seed 2`` caught only 22 of 30, below the bar of 26. Most
+of its survivors and those of ``--seed 3`` lay in logic of 1.0 that no check
+of the bench reached: the loop's lock and counts, the snapshot handshake, the
+positive saturation of the bypass rounding, the release of the ``clk_axi``
+reset, the ring writer's lead and hop count, and the window queue. The
+checks below were written from :doc:`specification` and :doc:`interface`
+against those two draws, and they stand in the 1.0 bench, so that they run
+for both releases. A fourth draw, ``--seed 4``, was run once they stood,
+and one more case was then written against one of its survivors.
+
+.. list-table:: Checks added for the draws
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Rule
+   * - ``settings``
+     - V2 is driven past full scale, so that its positive peaks reach the
+       saturation of the bypass rounding (0x7FFF80 and more give 32,767)
+     - Sample input, ``out = saturate16((data + 128) >>> 8)``
+   * - ``reset_acq``
+     - After counts of 9,725 and 9,730 samples between crossings of the
+       watched channel, ``FLL_PERIOD`` reads the count, ``FLL_STEP`` reads
+       floor(P x 2048 / 3), and ``LOCKED`` is set after the second
+     - Frequency-locked loop, the ``FLL_STEP`` and ``FLL_PERIOD`` registers
+   * - ``reset_acq``
+     - Setting and clearing ``SYSTEM_60HZ`` clears ``LOCKED``, gives the
+       nominal step and leaves ``FLL_PERIOD`` alone. A count of 8,347 over
+       twelve crossings at 60 Hz reads back with the nominal step. Counts
+       of 11,288 and 11,294 lock again
+     - Frequency-locked loop, restart and range
+   * - ``reset_acq``
+     - 1,728 instants without channel 5 close no window
+     - A window closes when all eight counts have reached a multiple of 128
+   * - ``reset_acq``
+     - ``rst_axi_n`` pulsed within ``rst_acq_n``, with the loop locked,
+       leaves ``LOCKED``, ``FLL_STEP`` and ``FLL_PERIOD`` at 0
+     - A reset of ``clk_axi`` clears the snapshots, and no snapshot is taken
+       while ``clk_acq`` is in reset
+   * - ``backpressure``
+     - With the first record of window 0 held until ``smp_ready`` has been
+       low for 2,000 cycles, every sample before the one that completes
+       window 2 has been taken
+     - The ring writer refuses only a sample that would overwrite a window
+       not yet read by its radix-3 pass, or that would close a window while
+       another waits. Window 2's samples overwrite nothing of window 0, and
+       window 1 does not wait while window 0 is in the FFT
+   * - ``backpressure``
+     - The sample that completes window 3 is held until the ``rec_last`` of
+       window 2, so that window 3 closes with no window in the FFT, and its
+       records are compared
+     - Records of every window
+   * - ``reset_axi``
+     - A read and a write in the first cycle after ``rst_axi_n`` are taken
+       exactly two ``clk_axi`` edges later than the same access to the idle
+       slave, which the run times first (two edges)
+     - Reset released through a two-stage synchronizer in the domain
+
+Each check was seen to fail on a scratch copy of the RTL under ``build/``
+with the mutant applied by hand, and to pass on the RTL as it stands, in
+Verilator without assertions, as the mutant check runs.
+
+.. list-table:: Survivors of ``--seed 2`` and ``--seed 3``
+   :header-rows: 1
+
+   * - Draw and mutant
+     - Change
+     - Result
+   * - 2/1
+     - ``ha_ring_writer.sv`` line 105, ``distance_1[3:2] == 2'b00`` inverted
+       in ``clear_1``
+     - Caught by ``backpressure``: the input stops 128 instants short of the
+       sample that completes window 2 ("the input stopped at instant 1666
+       channel 5")
+   * - 2/5
+     - ``ha_acq_bridge.sv`` line 196, ``snapshot_request`` set again after a
+       snapshot
+     - Caught by ``reset_acq``: the snapshots stop, and ``FLL_PERIOD`` reads
+       0 after the first count
+   * - 2/6
+     - ``ha_fll.sv`` line 117, bit 6 of ``period`` inverted at a restart
+     - Caught by ``reset_acq``: ``FLL_PERIOD`` reads 64 after the restart
+       that the first ``CONTROL`` write gives
+   * - 2/13
+     - ``ha_sample_input.sv`` line 90, the positive saturation of the bypass
+       rounding left out
+     - Caught by ``settings``: window 0 mismatches
+   * - 2/23
+     - ``ha_sram_512x64.sv`` line 17, ``A_REN`` high on write cycles in
+       working-store bank 1
+     - Survives, argued below
+   * - 2/25
+     - ``ha_sram_512x16.sv`` line 17, ``A_REN`` high on write cycles in the
+       coefficient memory
+     - Survives, argued below
+   * - 2/26
+     - ``ha_acq_config.sv`` line 36, bit 1 of ``number_step`` stuck at 0
+     - Survives, no check, see below
+   * - 2/29
+     - ``ha_reset_sync.sv`` line 12, ``first_stage`` of ``u_axi_reset`` stuck
+       at 1
+     - Caught by ``reset_axi``: the read in the first cycle after
+       ``rst_axi_n`` is taken at edge 3 instead of 4
+   * - 2/103
+     - ``ha_post_processor.sv`` line 455, ``!s4_valid`` left out of
+       ``job_end``
+     - Survives, argued below
+   * - 2/105
+     - ``ha_fll.sv`` line 121, ``locked`` never takes ``locked_next``
+     - Caught by ``reset_acq``: ``LOCKED`` stays clear after two steady
+       counts
+   * - 2/109
+     - ``ha_fll.sv`` line 78, bit 10 of ``count_third`` inverted at each step
+     - Caught by ``reset_acq``: ``FLL_STEP`` is wrong after the first count
+   * - 2/110
+     - ``ha_window_scheduler.sv`` line 61, bit 24 of ``window_count`` stuck at
+       0 in its increment
+     - Survives, no check, see below
+   * - 3/1
+     - ``ha_window_scheduler.sv`` line 135, bit 1 of ``window_end`` stuck at 0
+       where a window closes with the queue empty
+     - Caught by ``backpressure``: window 3, closed with the queue empty,
+       is transformed from the wrong ring base and mismatches
+   * - 3/4
+     - ``ha_ring_writer.sv`` line 109, ``hop_reached[5]`` stuck at 1
+     - Caught by ``reset_acq``: ``WINDOWS`` reads 2 after the instants
+       without channel 5
+   * - 3/26
+     - ``ha_fll.sv`` line 96, bit 8 of ``count`` stuck at 1 in
+       ``difference``
+     - Caught by ``reset_acq``: ``LOCKED`` stays clear after two steady
+       counts, because 9,730 has bit 8 clear
+   * - 3/109
+     - ``ha_acq_bridge.sv`` line 196, ``acq_fll_locked`` takes the snapshot
+       in every cycle
+     - Caught by ``reset_acq``: ``LOCKED`` reads 1 after ``rst_axi_n``
+       within ``rst_acq_n``
+
+Line numbers are those of the patched copy, which equal those of ``rtl/``
+except in ``ha_window_scheduler.sv`` and ``ha_register_file.sv`` (line 135
+is line 111 in ``rtl/``).
+
+Mutant 2/23, read enable of a working-store bank on write cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``A_REN`` high on a write cycle, the kit's model loads its output
+register with the written word (write-through), where the design keeps the
+word of the last read. The write itself and every read cycle stay as they
+were. The output of a bank reaches only the bank's ``data`` register in
+``ha_bank_crossbar``, which is clocked at the edge that ends cycle c + 1
+only when the bank had a read or unload access in cycle c (``bank_read``),
+and then takes the output as set at the end of cycle c. So the two designs
+can differ there only if cycle c was a write cycle of the bank as well.
+
+An unload and a write-back never share a cycle on a bank. The unload is
+granted only for a bank that neither the next read nor the queue's write
+(``write_valid``, ``write_bank``) uses in the grant cycle, and both the
+unload access and ``store_valid`` follow one cycle later. A gather read and
+a write-back do not share a cycle either. Gather reads happen only in
+``STATE_PASS``, and from the cycle of ``radix3_last_read`` to the last
+write-back of a transform the sequencer takes no input: ``STATE_GAP``,
+``STATE_PASS`` and ``STATE_FLUSH`` run on counters without a wait, and every
+write-back follows its read through registers without an enable. Every
+transform therefore gives the same pattern of reads and write-backs from
+that cycle on, and before it the radix-3 pass reads only the ring. The RTL
+assertion "FFT: read and write-back on one working-store bank" checks that
+pattern in every cycle of every bench run, and every run completes whole
+transforms. The ``data`` register thus loads the same value in both designs
+at every edge at which it loads, and no output changes. The argument rests
+on that one fixed pattern being checked, not on a proof by a tool.
+
+Mutant 2/25, read enable of the coefficient memory on write cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coefficient memory is read by the taps of a round and by table
+accesses. A tap is issued in a cycle with ``issue`` and a table access in a
+cycle with ``access_start``, which exclude each other through ``issuing``,
+and the memory's control registers take either one cycle later. So the
+access cycle of a tap is always a read cycle of the macro. The output goes
+only to ``coefficient_value``, which loads whenever the pipeline gate is
+open. The sum takes ``product`` only at an edge with ``product_valid``
+high. ``product`` was loaded one edge before with ``partial_valid`` high,
+from ``product_high`` and ``product_low`` loaded one edge before that with
+``data_valid`` high, from ``coefficient_value`` loaded one edge before that
+with ``read_valid`` high, which is the edge after the tap's access cycle.
+Each of these valid bits is the one before delayed by a register without
+an enable, so every product that the sum takes comes from the output of a
+read cycle. A table read takes ``coefficient_value`` at the edge with
+``access_read`` high, after its own read cycle, and a table write answers
+with ``coefficient_write_data``, not with the output. The written word
+therefore reaches only ``coefficient_value`` and the products loaded from
+it, and each of them is loaded again before the sum or a read answer takes
+it. No output changes.
+
+Mutant 2/103, job_end one cycle early
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The post-processor's stages s1 to s4 follow s0 without a stall, and s0
+holds each bin for two or four cycles after ``load_bin``. Once ``binning``
+has fallen with the last bin, the mutant's ``job_end`` comes in the cycle in
+which the job's last operation is in s4, exactly one cycle before the
+original. In that cycle ``push`` still forms its record from ``job_pair``
+and ``job_tag``, which change only at the next ``job_start``, a cycle later
+at the earliest, so every record keeps its value and its place in the
+stream. The slot's last unload read came before the last bin entered s0, so
+freeing the slot early loses no read. What moves is ``slot_release``, one
+cycle earlier, and with it the earliest start of the next transform into
+the slot and of a waiting job. Later events may then shift by a cycle: the
+records on the port, ``smp_ready`` through the ring, and the ring writes
+that meet radix-3 reads, which ``TRANSFORM_CYCLES`` counts. The
+specification fixes none of these cycles (a slot is freed when the
+post-processor has read all that it needs), so no check written from it can
+tell the two designs apart. The mutant stays a survivor.
+
+Mutants left without a check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 2/26 and 4/14 lie in the step of the configuration number on a
+loss of lock with the interpolators in use. Mutant 4/14 never takes that
+step. Mutant 2/26 takes none when the loss falls in the same ``clk_acq``
+cycle as a change of ``BYPASS`` or ``SYSTEM_60HZ`` (``number_step`` is then
+2). Either would show in ``STATUS`` bits 5:4 after the next window, and 2/26
+with a change of ``SYSTEM_60HZ`` also in the system of the windows after it,
+because the ring writer takes the system with a new configuration number. A
+check needs the loop locked through the interpolators, that is two counts
+of at least 8,348 instants with all eight channels. By the rate of the
+interpolated runs that is about 5 ms of simulated time and 5 s of processor
+time, a sixth of the bench's budget, and 2/26 also needs a ``CONTROL`` write
+aimed so that it reaches the acquisition side in the cycle that takes the
+crossing sample. No run of the bench locks the loop through the
+interpolators, and neither check was written.
+
+Mutant 2/110 changes ``WINDOWS`` only after 2^24 windows, over 12 hours of
+operation at 48 kS/s, and no port can preload the count, so no bench run
+reaches it.
+
+Draw ``--seed 4``
+~~~~~~~~~~~~~~~~~
+
+``--seed 4`` was drawn once the checks above stood in the bench (commit
+``9001a91``), and no case had been written against it. It caught 25 of 30,
+below the bar, and 18 of 20. One survivor then got a case, five are argued
+below, and one is left without a check.
+
+.. list-table:: Survivors of ``--seed 4``
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+   * - 4/2
+     - ``ha_bank_crossbar.sv`` line 227, ``load_slot`` without reset
+     - Survives, argued below
+   * - 4/5
+     - ``ha_interpolator.sv`` line 303, ``sum_rounded[21]`` stuck at 1, so
+       that the interpolators' output never saturates high
+     - Caught by ``system60`` once V3 of its case is driven past full scale
+       (window 0 mismatches)
+   * - 4/6
+     - ``ha_fft_twiddle_rotator.sv`` line 73, bit 13 of -32,768 inverted where
+       the rotated real part saturates low
+     - Survives, argued below
+   * - 4/14
+     - ``ha_acq_config.sv`` line 27, ``lock_lost && !bypass`` stuck at 0, so
+       that a loss of lock never steps the configuration number
+     - Survives, no check, see `Mutants left without a check`_
+   * - 4/15
+     - ``ha_fft_word_split.sv`` line 24, bit 3 of
+       ``(18'(word) << 8) + (18'(word) << 6)`` stuck at 0 in the split of the
+       sequencer
+     - Survives, argued below
+   * - 4/95
+     - ``ha_fft_sequencer.sv`` line 567, ``last_write`` inverted as the
+       condition that loads ``result_pair``
+     - Survives, argued below
+   * - 4/107
+     - ``ha_interpolator.sv`` line 171, ``coefficient_enable`` stuck at 1
+     - Survives, argued below
+
+Mutant 4/2: ``load_slot`` is loaded from ``fetch_slot`` at every edge. Without
+its reset it keeps its value when ``rst_core_n`` falls and goes on taking
+``fetch_slot``, which is reset, so it equals the original from the first
+``clk_core`` edge after the reset is asserted. The lanes use ``load_slot``
+only in the enables and next values of their ``a`` registers, and each of
+those enables also needs ``load_valid``, ``radix3_finish`` or
+``radix3 && stage_two``. These are reset, so no ``a`` register loads before
+that edge, and no output changes.
+
+Mutant 4/6: with the table that the specification gives, every twiddle that
+the rotator scales has ``|wr| + |wi|`` of at most 46,340 (``C[192] +
+S[192]``), so ``r(wr + wi)``, ``r(wi - wr)`` and ``r(-wr - wi)`` lie between
+-32,767 and 32,767. ``twiddle()`` of the model over all 1,536 exponents gives
+exactly that range. The saturation branches of ``saturate()`` are therefore
+never taken (the coverage report lists lines 70 and 72 as not reached), and
+the mutant changes only the value that one of them gives. A table that
+breaks the specification could reach it.
+
+Mutant 4/15: both addends of ``(18'(word) << 8) + (18'(word) << 6)`` have
+bits 5:0 at 0, so bit 3 of their sum is 0 for every word, and the mutant is
+equivalent. The check's proof did not decide it.
+
+Mutant 4/95: ``result_pair`` is read only by the post-processor, as
+``pending_pair``, in the cycle after ``last_write``, when ``result_valid``
+is high. The original loads it at the edge that ends the ``last_write``
+cycle, and the mutant at every other edge, so in the ``result_valid`` cycle
+it holds ``ring_read_bank`` as it stood one cycle earlier. ``ring_read_bank``
+changes only at ``transform_accept``, in ``STATE_IDLE``, and the cycle
+before ``last_write`` lies within the transform, so both values are the
+same. Both designs reset ``result_pair`` to 0.
+
+Mutant 4/107: with ``coefficient_enable`` high, the coefficient memory also
+reads its address in the cycles in which the design leaves it idle. Writes
+are the same. The argument for mutant 2/25 shows that every value taken from
+the memory's output, by a product that reaches the sum or by the answer to a
+table read, is the output as set at the end of a tap or table read cycle, in
+which both designs read the same address. So no output changes.
+
+Scores
+~~~~~~
+
+Every draw ran the design, bench, coverage and mutant checks on the 1.1
+configuration, with ``signoff run signoff/harmonic_analyzer_window_events.toml
+-j 4 --only design,bench,coverage,mutants``, the ``--seed`` of the table and
+the output folder under ``build/signoff/`` that the table names. The bar is
+26 of 30 over all modules and 14 of 20 in control logic. "Before" is the
+bench of commit ``925245e``, before the checks above. The checks were
+written against the draws of seeds 2 and 3, and against none of the
+standard draw and seed 4. The ``system60`` clipping was written afterwards
+against survivor 4/5.
+
+.. list-table:: Mutant scores of 1.1
+   :header-rows: 1
+
+   * - Draw
+     - Bench
+     - Output folder
+     - All modules
+     - Control logic
+   * - standard (no ``--seed``)
+     - before (release run, run 008)
+     -
+     - 30 of 30
+     - 16 of 20, 1 proved equivalent
+   * - standard (no ``--seed``)
+     - ``432ee7e``
+     - ``standard-1.1``
+     - 30 of 30
+     - 16 of 20, 1 proved equivalent
+   * - ``--seed 2``
+     - before
+     -
+     - 22 of 30
+     - 16 of 20
+   * - ``--seed 2``
+     - ``9001a91``
+     - ``seed2``
+     - 27 of 30, 1 proved equivalent
+     - 18 of 20
+   * - ``--seed 2``
+     - ``432ee7e``
+     - ``seed2-final``
+     - 27 of 30, 1 proved equivalent
+     - 18 of 20
+   * - ``--seed 3``
+     - before
+     -
+     - 27 of 30
+     - 19 of 20
+   * - ``--seed 3``
+     - ``9001a91``
+     - ``seed3``
+     - 30 of 30, 1 proved equivalent
+     - 20 of 20
+   * - ``--seed 3``
+     - ``432ee7e``
+     - ``seed3-final``
+     - 30 of 30, 1 proved equivalent
+     - 20 of 20
+   * - ``--seed 4``
+     - ``9001a91``, no case written against it
+     - ``seed4``
+     - 25 of 30
+     - 18 of 20
+   * - ``--seed 4``
+     - ``432ee7e``, with the ``system60`` clipping
+     - ``seed4-final``
+     - 26 of 30
+     - 18 of 20
+
+The survivors of the standard draw are mutants 95, 101, 102 and 103 of
+`Mutants`_, argued there. Those of the other draws with the bench of
+``432ee7e`` are 2/23, 2/25, 2/26, 2/103, 2/110, 4/2, 4/6, 4/14, 4/15, 4/95 and
+4/107. Eight of them are argued above, 2/103 only as far as the
+specification goes, since it moves cycles that the specification leaves
+free. 2/26, 4/14 and 2/110 are left without a check. Besides the survivors,
+the check set aside mutants that change only a RAM's idle pins or reads
+that no output uses (three in each draw of seed 2 and one in each draw of
+seeds 3 and 4), and redrew them.
+
+On release 1.0, ``signoff run signoff/harmonic_analyzer.toml -j 4 --only
+design,bench,coverage,mutants --out build/signoff/standard-1.0`` gave 30 of
+30 and 16 of 20 with 1 proved equivalent, the survivors again mutants 95,
+101, 102 and 103.
+
+Run time and coverage
+~~~~~~~~~~~~~~~~~~~~~
+
+The runs of ``reset_acq`` and ``backpressure`` are longer in simulated time,
+and the bench as a whole by 3 %: 23,599 us for the twelve runs of 1.1
+against 22,919 us before (``reset_acq`` 2,883 us against 2,223 us,
+``backpressure`` 950 us against 931 us). The processor time moves more with
+the load on the machine than with the bench. ``make bench RELEASE=1.1``
+(``build/signoff/bench-1.1`` and a second run into ``bench-1.1b``) gave
+24.1 s and 20.1 s for ``rtl_simulation_s`` on a lightly loaded machine, and
+the bench of ``925245e``, run the same way from an exported copy, gave
+22.1 s and 23.5 s. With two draws running side by side the figure rose to
+27.1 s in ``standard-1.1`` and to 29.7 s in ``seed2-final``, within the
+limit of 30 s but close to it, and ``seed3-final``, which ran alone, gave
+19.8 s. ``make bench RELEASE=1.0`` gave 17.1 s for
+the ten runs of 1.0, and ``standard-1.0`` 22.8 s. ``make bench4`` passed
+every run for 1.0 and 1.1. Note that it takes its list of runs from the 1.0
+``design.json`` even with ``RELEASE=1.1``, so it leaves out ``events`` and
+``events_reset``. Those two were run by hand in the four-state simulator
+with the file list that ``make bench4 RELEASE=1.1`` writes, and passed.
+
+.. list-table:: Coverage
+   :header-rows: 1
+
+   * - Release
+     - Run
+     - Lines
+     - Branches
+   * - 1.1
+     - before (release run)
+     - 98.56 %
+     - 97.17 %
+   * - 1.1
+     - ``standard-1.1``
+     - 98.92 % (1,649 of 1,667)
+     - 97.65 % (622 of 637)
+   * - 1.0
+     - ``standard-1.0``
+     - 98.91 % (1,640 of 1,658)
+     - 97.63 % (617 of 632)
+
+Six more lines and three more branches are reached than in the release run.
+The count saturation of the loop (``ha_fll.sv`` line 76) is still not
+reached.
+

@@ -137,9 +137,15 @@ Open, with the reason:
 - 28 released cells of the replaced cones drive nothing in 1.1, since the
   ECO may remove no released cell.
 - The standard mutant draw of 1.1 holds no mutant of the new logic. Three
-  faults of that logic stand in for it, and each fails the bench. A draw
-  with another seed (`--seed 2`) caught 22 of 30, below the bar, with every
-  survivor in logic of 1.0.
+  faults of that logic stand in for it, and each fails the bench. Draws
+  with `--seed 2`, `3` and `4` catch 27, 30 and 26 of 30 with the bench
+  of commit `432ee7e` (`doc/verification.rst`, "Draws with other
+  seeds"). Eight of their survivors are argued there, and three are left
+  without a check: two need the loop locked through the interpolators,
+  about a sixth of the bench's time budget, and one needs 2^24 windows.
+- The bench's processor time for 1.1 was 19.8 s to 24.1 s on a lightly
+  loaded machine and reached 29.7 s of the 30 s limit with two mutant
+  draws running beside it.
 - The IR drop is static with the supply fed at every TopMetal1 stripe, so it
   says nothing of the grid above the block.
 - DRC and LVS treat the kit's SRAMs as black boxes, and metal density was

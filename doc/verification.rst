@@ -982,6 +982,11 @@ the memory's output, by a product that reaches the sum or by the answer to a
 table read, is the output as set at the end of a tap or table read cycle, in
 which both designs read the same address. So no output changes.
 
+Scratch copies of the RTL with mutants 2/23 and 2/25 together, 4/2, 4/95
+and 4/107 each passed ``workload`` and two or three of ``bypass``, ``axi``,
+``reset_acq`` and ``reset_core``. This agrees with the arguments and adds
+nothing to them.
+
 Scores
 ~~~~~~
 

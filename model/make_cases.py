@@ -147,6 +147,9 @@ def system60(progress):
     control = SYSTEM_60HZ | (1 << 2)
     channels = shifted(channel_components([(2000, 3), (1500, 5), (600, 11)], [(2500, 3), (2000, 7), (800, 13)]),
                        fll_channel(control))
+    # Clip V3 at full scale, so that the interpolators' output saturates on both signs
+    _, multiple, turns = channels[2][0]
+    channels[2] = [(65535, multiple, turns), (6000, multiple, turns)] + channels[2][1:3]
     draft = stimulus([(0, control, at_hertz(60))], channels, DRAFT_INSTANTS)
     return until(draft, nth_window(1), progress)
 
@@ -170,6 +173,10 @@ def fll_step(progress):
 
 def settings(progress):
     channels = channel_components([(2400, 3), (2000, 5)], [(3000, 5), (1200, 3.5)])
+    # Drive V2 past full scale with a second fundamental component, so that its
+    # peaks saturate at the input and in the bypass rounding, on both signs
+    _, multiple, turns = channels[1][0]
+    channels[1] = [(65535, multiple, turns), (6000, multiple, turns)] + channels[1][1:]
     # The change to 60 Hz in bypass falls on a hop boundary and is followed by
     # a whole clean window, so that its records depend on taking the new system
     # at the first sample of the new configuration number.

@@ -14,7 +14,6 @@ include tools/tools.mk
 design = $(shell python3 -c "import json; design = json.load(open('design.json')); print(' '.join($(1)))")
 RTL := $(call design,design['files'])
 BENCH_FILES := $(call design,design['bench']['files'])
-BENCH_RUNS := $(call design,argument.split('=')[1] for argument in design['bench']['plusargs'])
 
 SDC := constraints/harmonic_analyzer.sdc
 FLOW_SDC := constraints/flow.sdc
@@ -147,7 +146,7 @@ bench4: $(RELEASE_DESIGN)
 	@mkdir -p build/bench4/$(RELEASE)
 	@printf '%s\n' -DFUNCTIONAL $(call release_files,design['files'] + design['bench']['files']) \
 	  tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) > build/bench4/$(RELEASE)/files.f
-	@for run in $(BENCH_RUNS); do \
+	@for run in $(call release_files,argument.split('=')[1] for argument in design['bench']['plusargs']); do \
 	  echo "Four-state run $$run of $(RELEASE)"; \
 	  $(call simulate,build/bench4/$(RELEASE)/files.f,$$run) > build/bench4/$(RELEASE)/$$run.log 2>&1 \
 	    || { tail -5 build/bench4/$(RELEASE)/$$run.log; exit 1; }; \

@@ -465,12 +465,15 @@ data register is loaded by ``pass``, which needs ``online``. So no output
 changes. This holds in test mode as well, where ``clk_acq`` may stop during
 the reset: the first edge still comes before ``online`` can rise.
 
-Release 1.1
------------
+Releases 1.1 and 1.2
+--------------------
 
-Release 1.1 adds the register ``EVENTS`` at 0x024 as an ECO on the 1.0
+Release 1.1 added the register ``EVENTS`` at 0x024 as an ECO on the 1.0
 layout, with the cycle rules that :doc:`interface` gives under "Window
-events". The 1.0 bench stays as it is. Its changes for 1.1 are in
+events". Release 1.2 replaces it with the same RTL patch and the same bench
+patch on a smaller layout change, so everything below that names 1.1 holds
+for the RTL and bench of 1.2 as well. The 1.0 bench stays as it is. Its
+changes for the ECO are in
 ``eco/window_events/tb.patch``, which ``make eco-source`` applies after the
 RTL patch to the copy in ``build/eco/window_events/source``. The patch
 expects ``ID`` 0x4841_0101, takes 0x024 out of the unmapped addresses of
@@ -664,7 +667,8 @@ Draws with other seeds
 ----------------------
 
 ``--seed N`` makes the mutant check draw other mutants. Draws with
-``--seed 2`` and ``--seed 3`` on the 1.1 configuration put no mutant in the
+``--seed 2`` and ``--seed 3`` on the ECO configuration (release 1.1, whose
+RTL and bench 1.2 keeps) put no mutant in the
 new logic, but ``--seed 2`` caught only 22 of 30, below the bar of 26. Most
 of its survivors and those of ``--seed 3`` lay in logic of 1.0 that no check
 of the bench reached: the loop's lock and counts, the snapshot handshake, the
@@ -1090,10 +1094,12 @@ the bench of ``925245e``, run the same way from an exported copy, gave
 limit of 30 s but close to it, and ``seed3-final``, which ran alone, gave
 19.8 s. ``make bench RELEASE=1.0`` gave 17.1 s for
 the ten runs of 1.0, and ``standard-1.0`` 22.8 s. ``make bench4`` passed
-every run for 1.0 and 1.1. Note that it takes its list of runs from the 1.0
-``design.json`` even with ``RELEASE=1.1``, so it leaves out ``events`` and
+every run for 1.0 and 1.1. It then took its list of runs from the 1.0
+``design.json`` even with ``RELEASE=1.1``, so it left out ``events`` and
 ``events_reset``. Those two were run by hand in the four-state simulator
 with the file list that ``make bench4 RELEASE=1.1`` writes, and passed.
+``make bench4`` now takes the runs from the release's own design
+description, so ``RELEASE=1.2`` runs all twelve.
 
 .. list-table:: Coverage
    :header-rows: 1

@@ -1125,3 +1125,13 @@ Six more lines and three more branches are reached than in the release run.
 The count saturation of the loop (``ha_fll.sv`` line 76) is still not
 reached.
 
+
+In the release run of 1.2 (``runs/010_release_1_2.rst``) the bench check
+gave 29.6 s for the twelve runs of 1.2 and 18.7 s for the ten runs of 1.0,
+and coverage of 98.92 % and 97.65 % for 1.2 and 98.91 % and 97.63 % for
+1.0, as in the table. After that run the machine was slower: the bench
+check alone gave 35.1 s, and the ``workload`` run of the same binary took
+4.2 to 4.8 s by itself against 2.6 to 2.7 s in the release run. The bench
+therefore meets the 30 s goal only on a machine as fast as the one of the
+release run, with 0.4 s to spare there. Sign-off's bar of 40 s is met on
+both.

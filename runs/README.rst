@@ -111,3 +111,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 46,486
      - 759,335
+   * - `010 <010_release_1_2.rst>`_
+     - ``a4130a1``
+     - release sign-off of 1.0 and 1.2 and own checks, SIGNOFF PASS for 1.0 and SIGNOFF OPEN for 1.2 (``equiv`` pending)
+     - +0.355
+     - 0
+     - +0.090
+     - not judged again (incremental route)
+     - 0
+     - 46,486
+     - 759,335

@@ -26,7 +26,7 @@ SRAM_MODELS := $(foreach size,256x32 512x16 512x64 1024x64,$(KIT)/sg13g2_sram/ve
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: all synth floorplan place cts route eco finish bench bench4 equivalence equivalence-place early \
-        layout-check ci signoff release-signoff handoff model picture picture-eco clean clock-check views FORCE
+        layout-check ci signoff release-signoff handoff model picture clean clock-check views FORCE
 
 all: place
 
@@ -51,7 +51,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 
 synth: $(SYNTH_NETLIST)
 
-# Layout stages of release 1.0
+# Layout stages
 # Each stage script reads the database of the stage before it (the floorplan reads the netlist) and writes its own odb and def.
 LAYOUT_COMMON := flow/settings.tcl $(SDC) $(FLOW_SDC) tools/tools.mk
 
@@ -83,29 +83,14 @@ route: $(BASE_LAYOUT)/6_route.odb
 eco: $(BASE_LAYOUT)/7_eco.odb
 finish: $(BASE_LAYOUT)/8_finish.odb
 
-# The ECO of release 1.2
-include eco/eco.mk
-
 # Release
-# The views, the checks, the hand-off and sign-off read the layout of the release that RELEASE names.
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.0)
+# Main builds release 2.0 from its RTL. Releases 1.0 and 1.2 rebuild from their own commits (README).
+RELEASE := 2.0
 LAYOUT_DIR := $(BASE_LAYOUT)
 RELEASE_SYNTH := $(SYNTH_NETLIST)
 RELEASE_DESIGN := design.json
 RELEASE_CONFIG := $(CONFIG)
-HANDOFF_DIR := build/handoff-1.0
-HANDOFF_BASE :=
-else ifeq ($(RELEASE),1.2)
-LAYOUT_DIR := $(ECO_LAYOUT)
-RELEASE_SYNTH := $(ECO_SYNTH_NETLIST)
-RELEASE_DESIGN := $(ECO_DESIGN)
-RELEASE_CONFIG := $(ECO_CONFIG)
 HANDOFF_DIR := build/handoff
-HANDOFF_BASE := $(BASE_LAYOUT)
-else
-$(error RELEASE is 1.0 or 1.2, not '$(RELEASE)')
-endif
 LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(RELEASE_SYNTH) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS)
 release_files = $(shell python3 -c "import json; design = json.load(open('$(RELEASE_DESIGN)')); print(' '.join($(1)))")
 
@@ -153,18 +138,18 @@ bench4: $(RELEASE_DESIGN)
 	  tail -1 build/bench4/$(RELEASE)/$$run.log; \
 	done
 
-# Equivalence of release 1.0 with the RTL
+# Equivalence of the synthesis with the RTL
 equivalence: $(SYNTH_NETLIST)
 	@SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) $(call equivalence,synth,$(SYNTH_NETLIST))
 
 equivalence-place: $(SYNTH_NETLIST) $(BASE_LAYOUT)/4_place.odb
 	@SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) $(call equivalence,place,$(BASE_LAYOUT)/4_place.odb,scan)
 
-# Constraints and taps on the placed layout of release 1.0
+# Constraints and taps on the placed layout
 early: $(BASE_LAYOUT)/4_place.odb
 	signoff run $(CONFIG) --early $(BASE_LAYOUT)/4_place.def --out build/signoff/early
 
-# Placement reports and the floorplan's own check, on release 1.0
+# Placement reports and the floorplan's own check
 layout-check: $(BASE_LAYOUT)/4_place.odb
 	@echo "Placement check"
 	@$(BASE_ENV) $(call layout,checks/placement.tcl,$(BASE_LAYOUT)/placement_check.log) > /dev/null \
@@ -178,17 +163,15 @@ layout-check: $(BASE_LAYOUT)/4_place.odb
 # Continuous integration
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) --no-print-directory eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equivalence-place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory layout-check
-	$(MAKE) --no-print-directory bench4 capture reset-x targets RELEASE=1.0
-	$(MAKE) --no-print-directory handoff RELEASE=1.0
-	$(MAKE) --no-print-directory handoff-check RELEASE=1.0
+	$(MAKE) --no-print-directory bench4 capture reset-x targets
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-check
 
 # Layout picture of the latest stage, for the README
 PICTURE_DEF ?= $(lastword $(wildcard $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/8_finish.def))
@@ -198,23 +181,14 @@ picture:
 	  openroad -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -5 $(LAYOUT_DIR)/picture.log; exit 1; }
 	@echo "picture: doc/layout.png from $(PICTURE_DEF)"
 
-# Picture of the ECO's cells and routes, for the integration notes
-# The layout is read and sorted into groups first, and the shapes are then drawn over the die in a second tool.
-picture-eco: $(ECO_LAYOUT)/8_finish.odb
-	BUILD_DIR=$(ECO_LAYOUT) PICTURE_DEF=$(ECO_LAYOUT)/8_finish.def PICTURE_SHAPES=$(ECO_LAYOUT)/picture.shapes.txt \
-	  openroad -exit -no_init eco/window_events/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1 || { tail -5 $(ECO_LAYOUT)/picture.log; exit 1; }
-	klayout -zz -r eco/window_events/picture.py -rd shapes=$(ECO_LAYOUT)/picture.shapes.txt -rd output=doc/eco_window_events.png \
-	  >> $(ECO_LAYOUT)/picture.log 2>&1 || { tail -5 $(ECO_LAYOUT)/picture.log; exit 1; }
-	@grep '^picture:' $(ECO_LAYOUT)/picture.log
-
 # Whole sign-off
-# Both releases are built first, each to its own log. Then each release gets the sign-off command and every own
-# check, each to its own log, so that one failure does not hide the others. The last two lines give every verdict.
+# The release is built first, to its own log. Then it gets the sign-off command and every own check, each to its
+# own log, so that one failure does not hide the others. The last line gives every verdict.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff
-SIGNOFF_RELEASES := 1.0 1.2
+SIGNOFF_RELEASES := $(RELEASE)
 VERDICT_DIR ?= build/verdict
-OWN_CHECKS := clock-check scan-shift capture reset-x targets unproved-points
+OWN_CHECKS := clock-check scan-shift capture reset-x targets
 OWN_CHECK_VARS := SCAN_DB=$(LAYOUT_DIR)/8_finish.odb CAPTURE_NETLIST=$(LAYOUT_DIR)/8_finish.v THREADS=$(THREADS)
 
 signoff:
@@ -279,5 +253,5 @@ model:
 	python3 model/make_cases.py
 
 clean:
-	rm -rf build/synth build/layout build/eco build/equivalence build/signoff build/bench4 build/checks build/verdict \
-	  build/handoff build/handoff.work build/handoff-1.0 build/handoff-1.0.work
+	rm -rf build/synth build/layout build/equivalence build/signoff build/bench4 build/checks build/verdict \
+	  build/handoff build/handoff.work

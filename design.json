@@ -99,7 +99,9 @@
       "+test=reset_acq",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=axi"
+      "+test=axi",
+      "+test=events",
+      "+test=events_reset"
     ]
   },
   "spec": "doc/specification.rst",

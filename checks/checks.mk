@@ -11,8 +11,8 @@ CHECKS_DESIGN := $(RELEASE_DESIGN)
 CHECKS_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECKS_DESIGN)'))['files']))")
 CHECKS_SYNTH_NETLIST := $(RELEASE_SYNTH)
 
-# Release 1.2 has no placement of its own, so its targets and its default shift netlist come from the final layout.
-CHECKS_PLACED_DB := $(if $(filter 1.0,$(RELEASE)),$(LAYOUT_DIR)/4_place.odb,$(LAYOUT_DIR)/8_finish.odb)
+# Targets and the default shift netlist come from the placed layout.
+CHECKS_PLACED_DB := $(LAYOUT_DIR)/4_place.odb
 
 # Netlists and seeds
 CAPTURE_NETLIST ?=
@@ -21,7 +21,7 @@ SCAN_DB ?= $(CHECKS_PLACED_DB)
 SCAN_NETLIST ?= $(CHECKS_DIR)/scan_shift/$(basename $(notdir $(SCAN_DB))).v
 RESET_X_SEEDS ?= 3
 
-.PHONY: capture scan-shift reset-x targets unproved-points unproved-points-fault
+.PHONY: capture scan-shift reset-x targets
 
 # Capture pulses of the clock controllers, on the RTL and on a netlist when one is named
 capture: $(CHECKS_DESIGN)
@@ -56,25 +56,5 @@ targets: $(CHECKS_PLACED_DB) $(CHECKS_SYNTH_NETLIST)
 	  tail -5 $(CHECKS_DIR)/targets.log; echo "targets: FAIL"; \
 	fi; \
 	exit $$status
-
-# Points that sign-off's equivalence check left unproved, compared over every input combination
-# The list is the check's own, from the sign-off run of the release, and scan_en is held low as the check holds it.
-UNPROVED_POINTS ?= $(SIGNOFF_OUT)/$(basename $(notdir $(RELEASE_CONFIG)))/equiv/points.txt
-UNPROVED_ARGS = --final $(LAYOUT_DIR)/8_finish.v --synth $(RELEASE_SYNTH) --hold scan_en=0 \
-  --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(call release_files,design['macros']),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) \
-  --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-UNPROVED_FAULT := u_fft.g_lane[0].u_lane.u_multiplier.low_low[8]
-
-unproved-points: $(LAYOUT_DIR)/8_finish.odb $(RELEASE_SYNTH)
-	python3 checks/unproved_points/check_points.py --points $(UNPROVED_POINTS) $(UNPROVED_ARGS)
-
-# The same check on bit 8 of a product paired with bit 9, which must fail
-unproved-points-fault: $(LAYOUT_DIR)/8_finish.odb $(RELEASE_SYNTH)
-	@if python3 checks/unproved_points/check_points.py --points tests/cases/unproved_points/low_low_8.txt $(UNPROVED_ARGS) \
-	  --pair '$(UNPROVED_FAULT)=$(subst [8],[9],$(UNPROVED_FAULT))'; then \
-	  echo "unproved-points-fault: the check passed a register paired with another bit"; exit 1; \
-	else \
-	  echo "unproved-points-fault: the check failed as it must"; \
-	fi
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -34,6 +34,8 @@ module ha_axi_slave (
   input  logic [15:0] transform_cycles_last,
   input  logic [15:0] transform_cycles_max,
   input  logic [7:0]  writeback_cycles_max,
+  input  logic [1:0]  window_events,
+  output logic [1:0]  window_events_clear,
   output logic        twiddle_request,
   output logic        twiddle_write,
   output logic [7:0]  twiddle_address,
@@ -97,6 +99,7 @@ module ha_axi_slave (
   logic        register_write;
   logic        readable;
   logic        writable;
+  logic        updates_control;
   logic [31:0] register_data;
   logic        enable;
   logic        bypass;
@@ -113,6 +116,7 @@ module ha_axi_slave (
     .write_data            (hold_data),
     .readable              (readable),
     .writable              (writable),
+    .updates_control       (updates_control),
     .read_data             (register_data),
     .enable                (enable),
     .bypass                (bypass),
@@ -120,6 +124,8 @@ module ha_axi_slave (
     .fll_channel           (fll_channel),
     .coefficients_valid    (coefficients_valid),
     .twiddles_valid        (twiddles_valid),
+    .events                (window_events),
+    .events_clear          (window_events_clear),
     .acq_ready             (acq_ready_status),
     .core_ready            (core_ready),
     .fll_locked            (acq_fll_locked),
@@ -216,7 +222,7 @@ module ha_axi_slave (
           state <= RESPOND;
           if (register_page && hold_write) begin
             response_error <= !writable;
-            if (writable && acq_ready_status) begin
+            if (updates_control && acq_ready_status) begin
               state <= UPDATE;
             end
           end else if (register_page) begin

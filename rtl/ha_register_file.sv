@@ -10,6 +10,7 @@ module ha_register_file (
   input  logic [31:0] write_data,
   output logic        readable,
   output logic        writable,
+  output logic        updates_control,
   output logic [31:0] read_data,
 
   // Control
@@ -19,6 +20,10 @@ module ha_register_file (
   output logic [1:0]  fll_channel,
   output logic        coefficients_valid,
   output logic        twiddles_valid,
+
+  // Window events, clk_core
+  input  logic [1:0]  events,
+  output logic [1:0]  events_clear,
 
   // Status
   input  logic        acq_ready,
@@ -43,12 +48,19 @@ module ha_register_file (
   localparam logic [9:0] WINDOWS = 10'd6;
   localparam logic [9:0] TRANSFORM_CYCLES = 10'd7;
   localparam logic [9:0] WRITEBACK_CYCLES = 10'd8;
+  localparam logic [9:0] EVENTS = 10'd9;
 
-  localparam logic [31:0] IDENTIFIER = 32'h4841_0100;
+  localparam logic [31:0] IDENTIFIER = 32'h4841_0101;
 
   // Decode the address
-  assign readable = address <= WRITEBACK_CYCLES;
-  assign writable = address == CONTROL || address == TABLES;
+  // Only CONTROL and TABLES have copies on the acquisition side that a write must update.
+  assign readable = address <= EVENTS;
+  assign writable = address == CONTROL || address == TABLES || address == EVENTS;
+  assign updates_control = address == CONTROL || address == TABLES;
+
+  // Clear the events whose bits are written with 1
+  // The write is high for one clk_axi cycle, and the window scheduler acts on its first clk_core cycle.
+  assign events_clear = write && write_low_byte && address == EVENTS ? write_data[1:0] : 2'd0;
 
   // Write CONTROL and TABLES, whose bits all lie in the low byte
   always_ff @(posedge clock or negedge reset_n) begin
@@ -85,6 +97,7 @@ module ha_register_file (
       WINDOWS:          read_data = window_count;
       TRANSFORM_CYCLES: read_data = {transform_cycles_max, transform_cycles_last};
       WRITEBACK_CYCLES: read_data = {24'd0, writeback_cycles_max};
+      EVENTS:           read_data = {30'd0, events};
       default:          read_data = 32'd0;
     endcase
   end

@@ -27,7 +27,9 @@ module ha_ring (
 
   // Status
   output logic [31:0] window_count,
-  output logic [3:0]  window_status
+  output logic [3:0]  window_status,
+  output logic [1:0]  window_events,
+  input  logic [1:0]  window_events_clear
 );
 
   logic        protect_valid_0;
@@ -100,7 +102,9 @@ module ha_ring (
     .protect_end_1        (protect_end_1),
     .window_waiting       (window_waiting),
     .window_count         (window_count),
-    .window_status        (window_status)
+    .window_status        (window_status),
+    .events               (window_events),
+    .events_clear         (window_events_clear)
   );
 
   // Access the banks, writes first

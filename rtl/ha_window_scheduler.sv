@@ -30,7 +30,11 @@ module ha_window_scheduler (
 
   // Status
   output logic [31:0] window_count,
-  output logic [3:0]  window_status
+  output logic [3:0]  window_status,
+
+  // Sticky window events and their clear from clk_axi
+  output logic [1:0]  events,
+  input  logic [1:0]  events_clear
 );
 
   // Tag the closing window
@@ -57,6 +61,26 @@ module ha_window_scheduler (
         window_count <= window_count + 32'd1;
         window_status <= {window_clean, window_locked, window_configuration};
       end
+    end
+  end
+
+  // Keep the window events until software clears them
+  // A clear is high for one clk_axi cycle, which spans two clk_core cycles. It acts only in the first of
+  // them, and a window that closes in the same cycle sets its flag, so that no event is lost.
+  logic [1:0] events_set;
+  logic [1:0] events_clear_last;
+  logic [1:0] events_clear_first;
+
+  assign events_set = {window_close && !window_locked, window_close && !window_clean};
+  assign events_clear_first = events_clear & ~events_clear_last;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      events <= '0;
+      events_clear_last <= '0;
+    end else begin
+      events <= events_set | (events & ~events_clear_first);
+      events_clear_last <= events_clear;
     end
   end
 

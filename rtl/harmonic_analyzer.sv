@@ -195,6 +195,8 @@ module harmonic_analyzer (
   logic [63:0] ring_read_data;
   logic [31:0] window_count;
   logic [3:0]  window_status;
+  logic [1:0]  window_events;
+  logic [1:0]  window_events_clear;
   logic        control_system_60hz;
 
   ha_ring u_ring (
@@ -217,7 +219,9 @@ module harmonic_analyzer (
     .ring_read_grant     (ring_read_grant),
     .ring_read_data      (ring_read_data),
     .window_count        (window_count),
-    .window_status       (window_status)
+    .window_status       (window_status),
+    .window_events       (window_events),
+    .window_events_clear (window_events_clear)
   );
 
   // FFT
@@ -352,6 +356,8 @@ module harmonic_analyzer (
     .fft_busy            (fft_busy),
     .window_count        (window_count),
     .window_status       (window_status),
+    .window_events       (window_events),
+    .window_events_clear (window_events_clear),
     .transform_cycles_last (transform_cycles_last),
     .transform_cycles_max  (transform_cycles_max),
     .writeback_cycles_max  (writeback_cycles_max),

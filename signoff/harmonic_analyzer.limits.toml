@@ -91,3 +91,24 @@ max = 11
 figure = "die_area_um2"
 min = 4687492
 max = 4687494
+
+# Power over the whole workload run, in functional mode at the typical corner
+[power]
+workload = "+test=workload"
+from_ns = 0
+mode = "func"
+corner = "typ_1p20V_25C"
+
+# Power recovery of release 2.0: 11% below the 27.09 mW and 90,926 nJ of release 1.0,
+# over a workload no shorter than release 1.0's 3,356,316 ns less 2%
+[[goal]]
+figure = "power_mw"
+max = 24.0
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 80550
+
+[[goal]]
+figure = "workload_ns"
+min = 3290000

@@ -174,4 +174,17 @@ reason = "each clock controller gates scan_clk with a latch that is open while s
 
 [[rebuilt]]
 committed = "doc/wave_pins.csv"
-built = "build/handoff-1.0/wave_pins.csv"
+built = "build/handoff/wave_pins.csv"
+
+# Faults of the EVENTS logic, which the standard mutant draw does not reach
+[[fault]]
+patch = "tests/cases/faults/events_clear_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/events_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/events_axi_reset.patch"
+fails = "bench"

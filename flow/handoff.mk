@@ -112,13 +112,12 @@ handoff-check:
 	  && cmp $(HANDOFF_WORK)/wave_pins.csv doc/wave_pins.csv \
 	  && echo "wave_pins: the table matches $(HANDOFF_DIR)/wave_pins.csv and doc/wave_pins.csv" \
 	  || { echo "wave_pins: the table differs from $(HANDOFF_DIR)/wave_pins.csv or doc/wave_pins.csv"; echo "wave_pins: FAIL"; exit 1; }
-	$(if $(HANDOFF_BASE),@HANDOFF_OBSTRUCTED="$(HANDOFF_OBSTRUCTED)" WAVE_BITS=$(WAVE_BITS) checks/handoff/check_unchanged.sh \
-	  $(HANDOFF_BASE) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/wave_pins.csv $(HANDOFF_WORK)/unchanged)
+	@checks/handoff/check_unchanged.sh $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/wave_pins.csv doc/lef_pins.csv doc/wave_pins.csv
 	@checks/handoff/check_standalone.sh $(HANDOFF_SDC)
 	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) STA="$(STA)" checks/handoff/check_views.sh
 
 # See each check fail on a broken input
 handoff-check-fault:
-	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) LAYOUT_DIR=$(LAYOUT_DIR) BASE_LAYOUT=$(BASE_LAYOUT) STA="$(STA)" \
+	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) LAYOUT_DIR=$(LAYOUT_DIR) STA="$(STA)" \
 	  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef HANDOFF_OBSTRUCTED="$(HANDOFF_OBSTRUCTED)" \
 	  WAVE_BITS=$(WAVE_BITS) checks/handoff/faults.sh

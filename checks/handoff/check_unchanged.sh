@@ -1,51 +1,34 @@
 #!/usr/bin/env bash
-# Abstract and pin table against the base release
+# Abstract and pin table against the committed tables of release 1.0
 set -uo pipefail
 
-base=${1:?layout folder of the base release}
-lef=${2:?abstract to compare}
-pins=${3:?pin table to compare}
-work=${4:?work folder}
-obstructed=${HANDOFF_OBSTRUCTED:?layers to obstruct}
-bits=${WAVE_BITS:?waveform bus width}
+lef=${1:?abstract to compare}
+pins=${2:?pin table to compare}
+lef_table=${3:?committed table of the abstract}
+pin_table=${4:?committed waveform pin table}
 
 say() {
   echo "unchanged: $*"
 }
 
-fail() {
-  say "$*"
-  say "FAIL"
-  exit 1
-}
-
-# Find the inputs
-for file in "$base/8_finish.lef" "$base/8_finish.def" "$lef" "$pins"; do
-  [ -s "$file" ] || fail "cannot read $file"
-done
-mkdir -p "$work"
-
-# Build the base release's abstract and pin table as the hand-off does
-python3 flow/abstract_lef.py "$base/8_finish.lef" "$work/harmonic_analyzer.lef" --macro harmonic_analyzer \
-  --obstruct $obstructed > "$work/abstract_lef.log" 2>&1 \
-  || { tail -5 "$work/abstract_lef.log"; fail "no abstract from $base/8_finish.lef"; }
-python3 flow/wave_pins.py "$base/8_finish.def" "$work/wave_pins.csv" --bits "$bits" > "$work/wave_pins.log" 2>&1 \
-  || { tail -5 "$work/wave_pins.log"; fail "no pin table from $base/8_finish.def"; }
-
-# Compare byte for byte
+# Compare the outline and pin shapes
 status=0
-for pair in "$work/harmonic_analyzer.lef $lef" "$work/wave_pins.csv $pins"; do
-  read -r built given <<< "$pair"
-  if cmp -s "$built" "$given"; then
-    say "$given equals the one built from $base"
-  else
-    say "$given differs from the one built from $base, first at $(cmp "$built" "$given" 2>&1 | sed -n '1s/.* differ: //p')"
-    diff "$built" "$given" | head -6 | sed 's/^/  /'
-    status=1
-  fi
-done
+python3 checks/handoff/lef_pins.py "$lef" --macro harmonic_analyzer --against "$lef_table" || status=1
+
+# Compare the waveform pins
+if [ ! -s "$pins" ] || [ ! -s "$pin_table" ]; then
+  say "cannot read $pins or $pin_table"
+  status=1
+elif cmp -s "$pins" "$pin_table"; then
+  say "$pins equals $pin_table"
+else
+  say "$pins differs from $pin_table, first at $(cmp "$pins" "$pin_table" 2>&1 | sed -n '1s/.* differ: //p')"
+  diff "$pin_table" "$pins" | head -6 | sed 's/^/  /'
+  status=1
+fi
+
 if [ $status -ne 0 ]; then
   say "FAIL"
   exit 1
 fi
-say "PASS, the abstract and the waveform pins are those of $base"
+say "PASS, the outline, pins and waveform pin order are those of release 1.0"

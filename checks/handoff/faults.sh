@@ -43,12 +43,13 @@ expect_failure swapped_bits python3 flow/wave_pins.py "$faults/swapped_bits.def"
 expect_failure missing_bit python3 flow/wave_pins.py "$faults/missing_bit.def" "$faults/missing_bit.csv"
 expect_failure wrong_edge python3 flow/wave_pins.py "$faults/wrong_edge.def" "$faults/wrong_edge.csv"
 
-# Depart from the base release, with a moved pin and with the rows of bits 0 and 1 swapped
+# Depart from release 1.0, with a moved pin and with the rows of bits 0 and 1 swapped
 swapped_rows=$faults/swapped_rows.csv
 sed '3{h;d};4{G}' "$HANDOFF_DIR/wave_pins.csv" > "$swapped_rows"
-unchanged_check=(env HANDOFF_OBSTRUCTED="$HANDOFF_OBSTRUCTED" WAVE_BITS="$WAVE_BITS" checks/handoff/check_unchanged.sh "$BASE_LAYOUT")
-expect_failure moved_pin_since_base "${unchanged_check[@]}" "$faults/pin_off_edge.lef" "$HANDOFF_DIR/wave_pins.csv" "$faults/unchanged"
-expect_failure swapped_rows_since_base "${unchanged_check[@]}" "$HANDOFF_DIR/harmonic_analyzer.lef" "$swapped_rows" "$faults/unchanged"
+expect_failure moved_pin_since_1_0 checks/handoff/check_unchanged.sh "$faults/pin_off_edge.lef" "$HANDOFF_DIR/wave_pins.csv" \
+  doc/lef_pins.csv doc/wave_pins.csv
+expect_failure swapped_rows_since_1_0 checks/handoff/check_unchanged.sh "$HANDOFF_DIR/harmonic_analyzer.lef" "$swapped_rows" \
+  doc/lef_pins.csv doc/wave_pins.csv
 
 # Give the constraints a file to read
 expect_failure sourcing_sdc checks/handoff/check_standalone.sh "$HANDOFF_DIR/func_slow.sdc" "$LAYOUT_DIR/8_finish.views.sdc"

@@ -67,7 +67,7 @@ $(BASE_LAYOUT)/$(1).odb: $(BASE_LAYOUT)/$(1).inputs.md5
 	@test -s $(BASE_LAYOUT)/$(1).def
 endef
 
-$(eval $(call layout_stage,1_floorplan,$(SYNTH_NETLIST),floorplan))
+$(eval $(call layout_stage,1_floorplan,$(SYNTH_NETLIST) doc/lef_pins.csv,floorplan))
 $(eval $(call layout_stage,2_scan,$(BASE_LAYOUT)/1_floorplan.odb,scan))
 $(eval $(call layout_stage,3_power_grid,$(BASE_LAYOUT)/2_scan.odb,power_grid))
 $(eval $(call layout_stage,4_place,$(BASE_LAYOUT)/3_power_grid.odb,place))

@@ -304,17 +304,25 @@ for {set bit 0} {$bit < $wave_bits} {incr bit} {
   place_pin -pin_name "wave_out\[$bit\]" -layer $layer -location [list $die_width $y] -force_to_die_boundary
 }
 
-# Place the other pins
-set smp_y0 [expr {$corridor_y1 + $macro_halo_y}]
-set smp_y1 [expr {$core_y1 - $history_height - $macro_halo_y}]
-set rec_y0 [expr {$core_y0 + $store_height + $macro_halo_y}]
-set rec_y1 [expr {$corridor_y0 - $macro_halo_y}]
-set_io_pin_constraint -pin_names [get_ports smp_*] -region left:$smp_y0-$smp_y1
-set_io_pin_constraint -pin_names [get_ports rec_*] -region right:$rec_y0-$rec_y1
-set_io_pin_constraint -pin_names [get_ports axi_*] -region top:$north_gap_x0-$north_gap_x1
-set test_ports [get_ports {clk_* scan_clk rst_* test_mode scan_en scan_in* scan_out*}]
-set_io_pin_constraint -pin_names $test_ports -region bottom:$south_gap_x0-$south_gap_x1
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Place the other pins where release 1.0 placed them
+# The pins are frozen since release 1.0, so each shape comes from the committed table of its abstract.
+set frozen_pins [open $frozen_pin_table]
+set placed_pins 0
+while {[gets $frozen_pins line] >= 0} {
+  lassign [split $line ,] kind name direction use layer x0 y0 x1 y1
+  if {$kind ne "pin" || $use ne "SIGNAL" || [string match "wave_*" $name]} continue
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+  incr placed_pins
+}
+close $frozen_pins
+set unplaced [lsearch -all -inline -not [lmap bterm [$block getBTerms] {
+  expr {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : ""}
+}] ""]
+if {[llength $unplaced] > 0} {
+  error "floorplan: [llength $unplaced] pins have no place in $frozen_pin_table: [lrange $unplaced 0 9]"
+}
+puts "floorplan: $placed_pins pins placed as in $frozen_pin_table"
 
 # Report the floorplan
 puts [format "floorplan: axi pins in %.2f to %.2f um, test pins in %.2f to %.2f um (%.2f of the width)" \

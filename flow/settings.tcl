@@ -55,6 +55,7 @@ set test_pin_share 0.4
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set wave_pin_layers {Metal3 Metal5}
+set frozen_pin_table doc/lef_pins.csv
 set wave_pin_pitch 0.42
 set track_pitch_x 0.48
 set track_pitch_y 0.42

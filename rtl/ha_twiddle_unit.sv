@@ -91,7 +91,12 @@ module ha_twiddle_unit (
   logic [31:0] raw;
   logic        raw_clock;
   logic        address_clock;
+  logic        fetch_clock;
+  logic        map_clock;
   logic        first_clock;
+  logic        access_clock;
+  logic        answer_clock;
+  logic        access_start;
 
   logic signed [16:0] cosine_value;
   logic signed [16:0] sine_value;
@@ -146,12 +151,49 @@ module ha_twiddle_unit (
       fetch_valid <= 1'b0;
       map_valid <= 1'b0;
       first_valid <= 1'b0;
+    end else begin
+      lookup_valid <= exponent_valid;
+      fetch_valid <= lookup_valid;
+      map_valid <= fetch_valid;
+      first_valid <= map_valid;
+    end
+  end
+
+  // Step the lookup fields only behind a valid stage
+  ha_clock_gate u_fetch_gate (
+    .clock       (clock),
+    .enable      (lookup_valid),
+    .test_enable (test_enable),
+    .gated_clock (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock or negedge reset_n) begin
+    if (!reset_n) begin
       fetch_octant <= '0;
       fetch_butterfly <= 1'b0;
       fetch_word <= '0;
       fetch_zero <= 1'b0;
       fetch_rotate <= 1'b0;
       fetch_second <= 1'b0;
+    end else begin
+      fetch_octant <= lookup_octant;
+      fetch_butterfly <= lookup_butterfly;
+      fetch_word <= lookup_word;
+      fetch_zero <= lookup_zero;
+      fetch_rotate <= lookup_rotate;
+      fetch_second <= lookup_second;
+    end
+  end
+
+  ha_clock_gate u_map_gate (
+    .clock       (clock),
+    .enable      (fetch_valid),
+    .test_enable (test_enable),
+    .gated_clock (map_clock)
+  );
+
+  always_ff @(posedge map_clock or negedge reset_n) begin
+    if (!reset_n) begin
       map_octant <= '0;
       map_butterfly <= 1'b0;
       map_word <= '0;
@@ -159,16 +201,6 @@ module ha_twiddle_unit (
       map_rotate <= 1'b0;
       map_second <= 1'b0;
     end else begin
-      lookup_valid <= exponent_valid;
-      fetch_valid <= lookup_valid;
-      map_valid <= fetch_valid;
-      first_valid <= map_valid;
-      fetch_octant <= lookup_octant;
-      fetch_butterfly <= lookup_butterfly;
-      fetch_word <= lookup_word;
-      fetch_zero <= lookup_zero;
-      fetch_rotate <= lookup_rotate;
-      fetch_second <= lookup_second;
       map_octant <= fetch_octant;
       map_butterfly <= fetch_butterfly;
       map_word <= fetch_word;
@@ -179,26 +211,19 @@ module ha_twiddle_unit (
   end
 
   // Table access handshake: the busy state at the request decides the refusal
+  assign access_start = (access_state == ACCESS_IDLE) && twiddle_request && !twiddle_acknowledge;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       access_state <= ACCESS_IDLE;
       access_dout <= 1'b0;
-      access_write <= 1'b0;
-      access_address <= '0;
-      access_data <= '0;
       twiddle_acknowledge <= 1'b0;
-      twiddle_error <= 1'b0;
-      twiddle_read_data <= '0;
     end else begin
       access_dout <= access_memory;
       case (access_state)
         ACCESS_IDLE: begin
-          if (twiddle_request && !twiddle_acknowledge) begin
+          if (access_start) begin
             access_state <= ACCESS_MEMORY;
-            access_write <= twiddle_write;
-            access_address <= twiddle_address;
-            access_data <= twiddle_write_data;
-            twiddle_error <= busy;
           end else if (!twiddle_request) begin
             twiddle_acknowledge <= 1'b0;
           end
@@ -209,13 +234,49 @@ module ha_twiddle_unit (
         ACCESS_CAPTURE: begin
           access_state <= ACCESS_ANSWER;
         end
-        // Answer with the entry, or zero for a write or a refused access
         default: begin
-          twiddle_read_data <= (access_write || twiddle_error) ? 32'd0 : raw;
           twiddle_acknowledge <= 1'b1;
           access_state <= ACCESS_IDLE;
         end
       endcase
+    end
+  end
+
+  // Take the request fields at the start of an access
+  ha_clock_gate u_access_gate (
+    .clock       (clock),
+    .enable      (access_start),
+    .test_enable (test_enable),
+    .gated_clock (access_clock)
+  );
+
+  always_ff @(posedge access_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      access_write <= 1'b0;
+      access_address <= '0;
+      access_data <= '0;
+      twiddle_error <= 1'b0;
+    end else begin
+      access_write <= twiddle_write;
+      access_address <= twiddle_address;
+      access_data <= twiddle_write_data;
+      twiddle_error <= busy;
+    end
+  end
+
+  // Answer with the entry, or zero for a write or a refused access
+  ha_clock_gate u_answer_gate (
+    .clock       (clock),
+    .enable      (access_state == ACCESS_ANSWER),
+    .test_enable (test_enable),
+    .gated_clock (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      twiddle_read_data <= '0;
+    end else begin
+      twiddle_read_data <= (access_write || twiddle_error) ? 32'd0 : raw;
     end
   end
 

@@ -101,6 +101,9 @@ module ha_fft_sequencer (
   logic [13:0] tag;
   logic [15:0] cycle_count;
   logic        datapath_clock;
+  logic        accept_clock;
+  logic        gather_clock;
+  logic        result_clock;
 
   // Radix-3 gathers
   logic [1:0]  step;
@@ -254,26 +257,10 @@ module ha_fft_sequencer (
     last_slot = (period == LAST_PERIOD) && (cycle == 3'd7);
   end
 
-  // Transform control
+  // Slots and single-cycle strobes
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      state <= STATE_IDLE;
-      busy <= 1'b0;
-      mode <= MODE_RADIX2_SQUARED;
-      pass_index <= 3'd0;
-      period <= '0;
-      cycle <= '0;
-      gap_count <= '0;
       slot_free <= 2'b11;
-      transform_slot <= 1'b0;
-      ring_read_bank <= '0;
-      tag <= '0;
-      step <= '0;
-      gather <= '0;
-      gather_word <= '0;
-      last_gather <= 1'b0;
-      ring_read_request <= 1'b0;
-      ring_read_address <= '0;
       transform_ring_done <= 1'b0;
       result_valid <= 1'b0;
     end else begin
@@ -285,42 +272,32 @@ module ha_fft_sequencer (
         slot_free[slot_release_slot] <= 1'b1;
       end
       if (transform_accept) begin
-        transform_slot <= !slot_free[0];
         slot_free[!slot_free[0]] <= 1'b0;
-        ring_read_bank <= transform_pair;
-        tag <= transform_tag;
+      end
+    end
+  end
+
+  // Transform control, which moves only while busy or on an accept
+  always_ff @(posedge datapath_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= STATE_IDLE;
+      busy <= 1'b0;
+      mode <= MODE_RADIX2_SQUARED;
+      pass_index <= 3'd0;
+      period <= '0;
+      cycle <= '0;
+      gap_count <= '0;
+    end else begin
+      if (transform_accept) begin
         busy <= 1'b1;
         state <= STATE_RADIX3;
         mode <= MODE_RADIX3;
         pass_index <= 3'd0;
-        step <= '0;
-        gather <= '0;
-        gather_word <= transform_base;
-        last_gather <= 1'b0;
-        ring_read_request <= 1'b1;
-        ring_read_address <= transform_base;
       end
 
-      // Read three ring words per gather, then leave one cycle free
-      if (state == STATE_RADIX3) begin
-        if (step == 2'd3) begin
-          step <= '0;
-          gather <= gather + 8'd1;
-          gather_word <= gather_word + 10'd1;
-          last_gather <= (gather == 8'd254);
-          ring_read_request <= 1'b1;
-          ring_read_address <= gather_word + 10'd1;
-        end else if (ring_read_grant) begin
-          step <= step + 2'd1;
-          ring_read_address[9:8] <= ring_read_address[9:8] + 2'd1;
-          if (step == 2'd2) begin
-            ring_read_request <= 1'b0;
-          end
-        end
-        if (radix3_last_read) begin
-          state <= STATE_GAP;
-          gap_count <= RADIX3_GAP;
-        end
+      if ((state == STATE_RADIX3) && radix3_last_read) begin
+        state <= STATE_GAP;
+        gap_count <= RADIX3_GAP;
       end
 
       // Drain the lanes between passes
@@ -353,6 +330,72 @@ module ha_fft_sequencer (
         if (last_write) begin
           state <= STATE_IDLE;
           busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Transform fields, taken on accept
+  ha_clock_gate u_accept_gate (
+    .clock       (clock),
+    .enable      (transform_accept),
+    .test_enable (test_enable),
+    .gated_clock (accept_clock)
+  );
+
+  always_ff @(posedge accept_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      transform_slot <= 1'b0;
+      ring_read_bank <= '0;
+      tag <= '0;
+    end else begin
+      transform_slot <= !slot_free[0];
+      ring_read_bank <= transform_pair;
+      tag <= transform_tag;
+    end
+  end
+
+  // Ring reads of the radix-3 pass
+  ha_clock_gate u_gather_gate (
+    .clock       (clock),
+    .enable      (transform_accept || (state == STATE_RADIX3)),
+    .test_enable (test_enable),
+    .gated_clock (gather_clock)
+  );
+
+  always_ff @(posedge gather_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      step <= '0;
+      gather <= '0;
+      gather_word <= '0;
+      last_gather <= 1'b0;
+      ring_read_request <= 1'b0;
+      ring_read_address <= '0;
+    end else begin
+      if (transform_accept) begin
+        step <= '0;
+        gather <= '0;
+        gather_word <= transform_base;
+        last_gather <= 1'b0;
+        ring_read_request <= 1'b1;
+        ring_read_address <= transform_base;
+      end
+
+      // Read three ring words per gather, then leave one cycle free
+      if (state == STATE_RADIX3) begin
+        if (step == 2'd3) begin
+          step <= '0;
+          gather <= gather + 8'd1;
+          gather_word <= gather_word + 10'd1;
+          last_gather <= (gather == 8'd254);
+          ring_read_request <= 1'b1;
+          ring_read_address <= gather_word + 10'd1;
+        end else if (ring_read_grant) begin
+          step <= step + 2'd1;
+          ring_read_address[9:8] <= ring_read_address[9:8] + 2'd1;
+          if (step == 2'd2) begin
+            ring_read_request <= 1'b0;
+          end
         end
       end
     end
@@ -545,16 +588,11 @@ module ha_fft_sequencer (
   assign read_bank = access_bank;
   assign read_address = {transform_slot, access_row};
 
-  // Results and statistics; the ring bank holds the pair
-  always_ff @(posedge clock or negedge reset_n) begin
+  // Cycle counters, which run only while busy
+  always_ff @(posedge datapath_clock or negedge reset_n) begin
     if (!reset_n) begin
-      result_slot <= 1'b0;
-      result_pair <= '0;
-      result_tag <= '0;
       cycle_count <= '0;
       stamp <= '0;
-      transform_cycles_last <= '0;
-      transform_cycles_max <= '0;
     end else begin
       if (transform_accept) begin
         cycle_count <= 16'd1;
@@ -564,14 +602,31 @@ module ha_fft_sequencer (
       if (busy) begin
         stamp <= stamp + 8'd1;
       end
-      if (last_write) begin
-        result_slot <= transform_slot;
-        result_pair <= ring_read_bank;
-        result_tag <= tag;
-        transform_cycles_last <= cycle_count;
-        if (cycle_count > transform_cycles_max) begin
-          transform_cycles_max <= cycle_count;
-        end
+    end
+  end
+
+  // Results and statistics at the last write-back; the ring bank holds the pair
+  ha_clock_gate u_result_gate (
+    .clock       (clock),
+    .enable      (last_write),
+    .test_enable (test_enable),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      result_slot <= 1'b0;
+      result_pair <= '0;
+      result_tag <= '0;
+      transform_cycles_last <= '0;
+      transform_cycles_max <= '0;
+    end else begin
+      result_slot <= transform_slot;
+      result_pair <= ring_read_bank;
+      result_tag <= tag;
+      transform_cycles_last <= cycle_count;
+      if (cycle_count > transform_cycles_max) begin
+        transform_cycles_max <= cycle_count;
       end
     end
   end

@@ -80,6 +80,8 @@ module ha_bank_crossbar (
   logic              ring_clock;
   logic              store_clock;
   logic              unload_clock;
+  logic              access_clock;
+  logic              distance_clock;
 
   function automatic logic [63:0] select_bank(input logic [2:0][63:0] data, input logic [1:0] bank);
     case (bank)
@@ -113,11 +115,27 @@ module ha_bank_crossbar (
 
   assign unload_grant = unload_request && !unload_blocked;
 
+  // Take the unload address on a grant, which needs the request
+  ha_clock_gate u_access_gate (
+    .clock       (clock),
+    .enable      (unload_request),
+    .test_enable (test_enable),
+    .gated_clock (access_clock)
+  );
+
+  always_ff @(posedge access_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      unload_access_bank <= '0;
+      unload_access_address <= '0;
+    end else if (unload_grant) begin
+      unload_access_bank <= unload_bank;
+      unload_access_address <= {unload_slot, unload_row};
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       unload_access <= 1'b0;
-      unload_access_bank <= '0;
-      unload_access_address <= '0;
       unload_read <= 1'b0;
       unload_read_bank <= '0;
       unload_ready <= 1'b0;
@@ -125,10 +143,6 @@ module ha_bank_crossbar (
       unload_data_valid <= 1'b0;
     end else begin
       unload_access <= unload_grant;
-      if (unload_grant) begin
-        unload_access_bank <= unload_bank;
-        unload_access_address <= {unload_slot, unload_row};
-      end
       unload_read <= unload_access;
       unload_read_bank <= unload_access_bank;
       unload_ready <= unload_read;
@@ -158,12 +172,23 @@ module ha_bank_crossbar (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       store_valid <= 1'b0;
-      writeback_cycles_max <= '0;
     end else begin
       store_valid <= write_valid;
-      if (store_valid && store_measured && (store_distance > writeback_cycles_max)) begin
-        writeback_cycles_max <= store_distance;
-      end
+    end
+  end
+
+  ha_clock_gate u_distance_gate (
+    .clock       (clock),
+    .enable      (store_valid),
+    .test_enable (test_enable),
+    .gated_clock (distance_clock)
+  );
+
+  always_ff @(posedge distance_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      writeback_cycles_max <= '0;
+    end else if (store_measured && (store_distance > writeback_cycles_max)) begin
+      writeback_cycles_max <= store_distance;
     end
   end
 

@@ -69,16 +69,32 @@ module ha_post_fetch (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      unload_request <= 1'b0;
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight_next;
+      unload_request <= (start || (reading && !(grant && last_read))) && in_flight_next < 3'(DEPTH);
+    end
+  end
+
+  // Step the read order on a start or a request; the grant needs the request
+  logic order_clock;
+
+  ha_clock_gate u_order_gate (
+    .clock       (clock),
+    .enable      (start || unload_request),
+    .test_enable (test_enable),
+    .gated_clock (order_clock)
+  );
+
+  always_ff @(posedge order_clock or negedge reset_n) begin
+    if (!reset_n) begin
       bin_third <= '0;
       bin_phase <= '0;
       second <= 1'b0;
       reading <= 1'b0;
       unload_word <= '0;
-      unload_request <= 1'b0;
-      in_flight <= '0;
     end else begin
-      in_flight <= in_flight_next;
-
       if (start) begin
         bin_third <= '0;
         bin_phase <= '0;
@@ -92,8 +108,6 @@ module ha_post_fetch (
         reading <= !last_read;
         unload_word <= next_word;
       end
-
-      unload_request <= (start || (reading && !(grant && last_read))) && in_flight_next < 3'(DEPTH);
     end
   end
 

@@ -54,6 +54,8 @@ module ha_post_processor (
   logic        job_start;
   logic        job_end;
   logic        job_system;
+  logic        pending_clock;
+  logic        job_clock;
 
   assign job_start = !job_active && pending_valid;
   assign job_system = job_tag[13];
@@ -61,30 +63,18 @@ module ha_post_processor (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pending_valid <= 1'b0;
-      pending_slot <= 1'b0;
-      pending_pair <= '0;
-      pending_tag <= '0;
       job_active <= 1'b0;
-      unload_slot <= 1'b0;
-      job_pair <= '0;
-      job_tag <= '0;
       slot_release <= 1'b0;
       slot_release_slot <= 1'b0;
     end else begin
       if (result_valid) begin
         pending_valid <= 1'b1;
-        pending_slot <= result_slot;
-        pending_pair <= result_pair;
-        pending_tag <= result_tag;
       end else if (job_start) begin
         pending_valid <= 1'b0;
       end
 
       if (job_start) begin
         job_active <= 1'b1;
-        unload_slot <= pending_slot;
-        job_pair <= pending_pair;
-        job_tag <= pending_tag;
       end else if (job_end) begin
         job_active <= 1'b0;
       end
@@ -93,6 +83,46 @@ module ha_post_processor (
       if (job_end) begin
         slot_release_slot <= unload_slot;
       end
+    end
+  end
+
+  // Hold the waiting transform
+  ha_clock_gate u_pending_gate (
+    .clock       (clock),
+    .enable      (result_valid),
+    .test_enable (test_enable),
+    .gated_clock (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pending_slot <= 1'b0;
+      pending_pair <= '0;
+      pending_tag <= '0;
+    end else begin
+      pending_slot <= result_slot;
+      pending_pair <= result_pair;
+      pending_tag <= result_tag;
+    end
+  end
+
+  // Hold the transform in work
+  ha_clock_gate u_job_gate (
+    .clock       (clock),
+    .enable      (job_start),
+    .test_enable (test_enable),
+    .gated_clock (job_clock)
+  );
+
+  always_ff @(posedge job_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      unload_slot <= 1'b0;
+      job_pair <= '0;
+      job_tag <= '0;
+    end else begin
+      unload_slot <= pending_slot;
+      job_pair <= pending_pair;
+      job_tag <= pending_tag;
     end
   end
 
@@ -132,6 +162,7 @@ module ha_post_processor (
   logic       power_compute;
   logic       power_emit;
   logic [3:0] bin_records;
+  logic       bin_clock;
 
   assign last_offset = job_system ? 4'd11 : 4'd9;
   assign bin_zero = order == 6'd0 && offset == 4'd1;
@@ -150,7 +181,15 @@ module ha_post_processor (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // Clock the bin counters only through a job
+  ha_clock_gate u_bin_gate (
+    .clock       (clock),
+    .enable      (job_start || binning),
+    .test_enable (test_enable),
+    .gated_clock (bin_clock)
+  );
+
+  always_ff @(posedge bin_clock or negedge reset_n) begin
     if (!reset_n) begin
       order <= '0;
       offset <= '0;

@@ -282,8 +282,10 @@ module ha_twiddle_unit (
 
   assign access_memory = (access_state == ACCESS_MEMORY) && !twiddle_error;
 
-  // Share the single port; a table access goes through only while no transform runs
-  assign memory_enable = lookup_valid || access_memory;
+  // Share the single port; a table access goes through only while no transform runs.
+  // Skip the read for exponent 0 without rotation, whose twiddle every lane bypasses;
+  // the held output then reaches only registers marked bypass.
+  assign memory_enable = (lookup_valid && !(lookup_zero && !lookup_rotate)) || access_memory;
   assign memory_address = access_memory ? access_address : lookup_address;
 
   ha_sram_256x32 u_memory (

@@ -77,7 +77,7 @@ module ha_post_fetch (
     end
   end
 
-  // Step the read order on a start or a request; the grant needs the request
+  // Clock the read order on a start or a request, which every grant needs
   logic order_clock;
 
   ha_clock_gate u_order_gate (

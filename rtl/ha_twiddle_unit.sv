@@ -283,8 +283,8 @@ module ha_twiddle_unit (
   assign access_memory = (access_state == ACCESS_MEMORY) && !twiddle_error;
 
   // Share the single port; a table access goes through only while no transform runs.
-  // Skip the read for exponent 0 without rotation, whose twiddle every lane bypasses;
-  // the held output then reaches only registers marked bypass.
+  // Skip the read for exponent 0 without rotation, because every lane bypasses that
+  // twiddle. The held output then reaches only registers marked bypass.
   assign memory_enable = (lookup_valid && !(lookup_zero && !lookup_rotate)) || access_memory;
   assign memory_address = access_memory ? access_address : lookup_address;
 

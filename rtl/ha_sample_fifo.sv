@@ -13,7 +13,10 @@ module ha_sample_fifo (
   input  logic        read_reset_n,
   output logic        read_valid,
   output logic [22:0] read_data,
-  input  logic        read_ready
+  input  logic        read_ready,
+
+  // Test
+  input  logic        test_enable
 );
 
   logic [15:0][22:0] entries;
@@ -62,9 +65,19 @@ module ha_sample_fifo (
     end
   end
 
-  always_ff @(posedge write_clock) begin
-    if (write) begin
-      entries[write_pointer[3:0]] <= write_data;
+  // Clock each entry only on its own write
+  logic [15:0] entry_clock;
+
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    ha_clock_gate u_entry_gate (
+      .clock       (write_clock),
+      .enable      (write && write_pointer[3:0] == 4'(entry)),
+      .test_enable (test_enable),
+      .gated_clock (entry_clock[entry])
+    );
+
+    always_ff @(posedge entry_clock[entry]) begin
+      entries[entry] <= write_data;
     end
   end
 

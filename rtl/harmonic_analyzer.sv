@@ -172,7 +172,8 @@ module harmonic_analyzer (
     .read_reset_n  (core_reset_n),
     .read_valid    (fifo_read_valid),
     .read_data     (fifo_read_data),
-    .read_ready    (fifo_read_ready)
+    .read_ready    (fifo_read_ready),
+    .test_enable   (scan_en)
   );
 
   ha_wave_bus u_wave_bus (

@@ -2,6 +2,7 @@
 module ha_acq_output (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,
   input  logic        online,
   input  logic        restart,
 
@@ -48,10 +49,17 @@ module ha_acq_output (
   end
 
   // Mark the first sample after a reset or restart with the start bit
-  always_ff @(posedge clock) begin
-    if (pass) begin
-      fifo_write_data <= {input_lock, input_configuration, start_pending, input_channel, input_sample};
-    end
+  logic data_clock;
+
+  ha_clock_gate u_data_gate (
+    .clock       (clock),
+    .enable      (pass),
+    .test_enable (test_enable),
+    .gated_clock (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    fifo_write_data <= {input_lock, input_configuration, start_pending, input_channel, input_sample};
   end
 
 endmodule

@@ -97,6 +97,7 @@ module ha_acquisition (
   ha_fll u_fll (
     .clock           (clock),
     .reset_n         (reset_n),
+    .test_enable     (test_enable),
     .sample_valid    (sample_take),
     .sample_channel  (sample_channel),
     .sample_negative (sample_data[23]),
@@ -151,6 +152,7 @@ module ha_acquisition (
   ha_acq_output u_output (
     .clock               (clock),
     .reset_n             (reset_n),
+    .test_enable         (test_enable),
     .online              (fifo_online),
     .restart             (engine_restart),
     .input_valid         (mode_bypass ? sample_valid : result_valid),

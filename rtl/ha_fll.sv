@@ -2,6 +2,7 @@
 module ha_fll (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,
   input  logic        sample_valid,
   input  logic [2:0]  sample_channel,
   input  logic        sample_negative,
@@ -26,7 +27,19 @@ module ha_fll (
   assign watched = sample_valid && (sample_channel == {1'b0, channel});
   assign crossing = watched && below_zero && !sample_negative;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // Clock the loop only on a watched sample, a restart or a reset
+  // The gate is also opened during reset because step resets to a nonzero value, and a
+  // simulator that starts with reset already low sees no reset edge.
+  logic loop_clock;
+
+  ha_clock_gate u_loop_gate (
+    .clock       (clock),
+    .enable      (watched || restart || !reset_n),
+    .test_enable (test_enable),
+    .gated_clock (loop_clock)
+  );
+
+  always_ff @(posedge loop_clock or negedge reset_n) begin
     if (!reset_n) begin
       below_zero <= 1'b0;
     end else if (restart) begin
@@ -50,7 +63,7 @@ module ha_fll (
   assign count_full = count == 14'h3FFF;
   assign measure = crossing && counting && (crossings == (system_60hz ? 4'd11 : 4'd9));
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge loop_clock or negedge reset_n) begin
     if (!reset_n) begin
       counting <= 1'b0;
       crossings <= 4'd0;
@@ -108,7 +121,7 @@ module ha_fll (
     endcase
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge loop_clock or negedge reset_n) begin
     if (!reset_n) begin
       period <= 14'd0;
       previous_in_range <= 1'b0;

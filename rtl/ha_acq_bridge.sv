@@ -4,6 +4,7 @@ module ha_acq_bridge (
   input  logic        reset_n,
   input  logic        axi_clock,
   input  logic        axi_reset_n,
+  input  logic        test_enable,
 
   // Requests from the register side, clk_axi
   output logic        acq_ready_status,
@@ -94,9 +95,6 @@ module ha_acq_bridge (
       busy <= 1'b0;
       configured <= 1'b0;
       coefficient_access <= 1'b0;
-      coefficient_write <= 1'b0;
-      coefficient_address <= 9'd0;
-      coefficient_write_data <= 16'd0;
     end else begin
       coefficient_access <= start && !acq_request_control;
       if (start && acq_request_control) begin
@@ -104,15 +102,34 @@ module ha_acq_bridge (
         configured <= 1'b1;
       end else if (start) begin
         busy <= 1'b1;
-        coefficient_write <= acq_request_write;
-        coefficient_address <= acq_request_address;
-        coefficient_write_data <= acq_request_data;
       end else if (busy && coefficient_done) begin
         busy <= 1'b0;
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // Hold the coefficient request
+  logic request_clock;
+
+  ha_clock_gate u_request_gate (
+    .clock       (clock),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gated_clock (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      coefficient_write <= 1'b0;
+      coefficient_address <= 9'd0;
+      coefficient_write_data <= 16'd0;
+    end else if (!acq_request_control) begin
+      coefficient_write <= acq_request_write;
+      coefficient_address <= acq_request_address;
+      coefficient_write_data <= acq_request_data;
     end
   end
 
@@ -140,10 +157,17 @@ module ha_acq_bridge (
   end
 
   // Hold the read word for the register side, without reset
-  always_ff @(posedge clock) begin
-    if (busy && coefficient_done) begin
-      acq_response_data <= coefficient_read_data;
-    end
+  logic response_clock;
+
+  ha_clock_gate u_response_gate (
+    .clock       (clock),
+    .enable      (busy && coefficient_done),
+    .test_enable (test_enable),
+    .gated_clock (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    acq_response_data <= coefficient_read_data;
   end
 
   // Capture the loop status on each snapshot request, into a word without reset
@@ -161,10 +185,17 @@ module ha_acq_bridge (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (snapshot_start) begin
-      snapshot <= {fll_locked, fll_step, fll_period};
-    end
+  logic snapshot_clock;
+
+  ha_clock_gate u_snapshot_gate (
+    .clock       (clock),
+    .enable      (snapshot_start),
+    .test_enable (test_enable),
+    .gated_clock (snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock) begin
+    snapshot <= {fll_locked, fll_step, fll_period};
   end
 
   // Synchronize the acquisition side's state to clk_axi
@@ -187,15 +218,33 @@ module ha_acq_bridge (
   end
 
   // Request snapshots continuously and keep the last one through a clk_acq reset
-  always_ff @(posedge axi_clock or negedge axi_reset_n) begin
+  logic snapshot_taken;
+  logic status_clock;
+
+  assign snapshot_taken = snapshot_request && snapshot_acknowledge_sync;
+
+  ha_clock_gate u_status_gate (
+    .clock       (axi_clock),
+    .enable      (snapshot_taken),
+    .test_enable (test_enable),
+    .gated_clock (status_clock)
+  );
+
+  always_ff @(posedge status_clock or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
-      snapshot_request <= 1'b0;
       acq_fll_locked <= 1'b0;
       acq_fll_step <= 24'd0;
       acq_fll_period <= 14'd0;
-    end else if (snapshot_request && snapshot_acknowledge_sync) begin
-      snapshot_request <= 1'b0;
+    end else begin
       {acq_fll_locked, acq_fll_step, acq_fll_period} <= snapshot;
+    end
+  end
+
+  always_ff @(posedge axi_clock or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
+      snapshot_request <= 1'b0;
+    end else if (snapshot_taken) begin
+      snapshot_request <= 1'b0;
     end else if (snapshot_request && !acq_ready_status) begin
       snapshot_request <= 1'b0;
     end else if (!snapshot_request && !snapshot_acknowledge_sync && acq_ready_status) begin

@@ -388,6 +388,7 @@ module harmonic_analyzer (
     .reset_n                (acq_reset_n),
     .axi_clock              (axi_clock),
     .axi_reset_n            (axi_reset_n),
+    .test_enable            (scan_en),
     .acq_ready_status       (acq_ready_status),
     .acq_configured         (acq_configured),
     .acq_request            (acq_request),

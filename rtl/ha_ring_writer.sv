@@ -75,6 +75,7 @@ module ha_ring_writer (
   end
 
   // Count samples and hops
+  logic             accept_clock;
   logic [7:0][10:0] count;
   logic [7:0]       hop_reached;
   logic [3:0]       hops;
@@ -106,12 +107,21 @@ module ha_ring_writer (
   assign hold_window = window_completes && (window_waiting || window_close);
   assign accept = sample_valid && clear_0 && clear_1 && !hold_window;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // Clock the counters, hop flags and runs only on an accepted sample
+  // The ring write registers below share this gate.
+  ha_clock_gate u_write_gate (
+    .clock       (clock),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gated_clock (accept_clock)
+  );
+
+  always_ff @(posedge accept_clock or negedge reset_n) begin
     if (!reset_n) begin
       count <= '0;
       hop_reached <= '0;
       hops <= '0;
-    end else if (accept) begin
+    end else begin
       for (int channel = 0; channel < 8; channel++) begin
         if (sample_start) begin
           count[channel] <= (channel == int'(sample_channel)) ? 11'd1 : 11'd0;
@@ -149,14 +159,22 @@ module ha_ring_writer (
   assign closing_mixed = !opens_hop && (hop_mixed || sample_configuration != hop_configuration);
   assign closing_locked = opens_hop ? sample_lock : hop_locked && sample_lock;
 
+  // Keep hop_first on the free clock, because it resets to one and a simulator that
+  // starts with reset already low gives a gated register no reset edge.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       hop_first <= 1'b1;
+    end else if (accept) begin
+      hop_first <= hop_completes;
+    end
+  end
+
+  always_ff @(posedge accept_clock or negedge reset_n) begin
+    if (!reset_n) begin
       hop_configuration <= '0;
       hop_mixed <= 1'b0;
       hop_locked <= 1'b0;
-    end else if (accept) begin
-      hop_first <= hop_completes;
+    end else begin
       hop_configuration <= closing_configuration;
       hop_mixed <= closing_mixed;
       hop_locked <= closing_locked;
@@ -189,15 +207,15 @@ module ha_ring_writer (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge accept_clock or negedge reset_n) begin
     if (!reset_n) begin
       clean_run <= '0;
       locked_run <= '0;
       run_configuration <= '0;
-    end else if (accept && sample_start) begin
+    end else if (sample_start) begin
       clean_run <= '0;
       locked_run <= '0;
-    end else if (accept && hop_completes) begin
+    end else if (hop_completes) begin
       clean_run <= clean_run_next;
       locked_run <= locked_run_next;
       run_configuration <= closing_configuration;
@@ -216,11 +234,11 @@ module ha_ring_writer (
   assign system_taken = sample_start || sample_configuration != last_configuration;
   assign system_next = system_taken ? system_60hz : system_current;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge accept_clock or negedge reset_n) begin
     if (!reset_n) begin
       last_configuration <= '0;
       system_current <= 1'b0;
-    end else if (accept) begin
+    end else begin
       last_configuration <= sample_configuration;
       system_current <= system_next;
     end
@@ -231,27 +249,29 @@ module ha_ring_writer (
     if (!reset_n) begin
       restart <= 1'b0;
       window_close <= 1'b0;
+    end else begin
+      restart <= accept && sample_start;
+      window_close <= accept && window_completes;
+    end
+  end
+
+  always_ff @(posedge accept_clock or negedge reset_n) begin
+    if (!reset_n) begin
       window_end <= '0;
       window_clean <= 1'b0;
       window_locked <= 1'b0;
       window_configuration <= '0;
       window_system <= 1'b0;
-    end else begin
-      restart <= accept && sample_start;
-      window_close <= accept && window_completes;
-      if (accept && window_completes) begin
-        window_end <= position[10:7] + 4'd1;
-        window_clean <= clean_run_next == HOPS_PER_WINDOW;
-        window_locked <= locked_run_next == HOPS_PER_WINDOW;
-        window_configuration <= closing_configuration;
-        window_system <= system_next;
-      end
+    end else if (window_completes) begin
+      window_end <= position[10:7] + 4'd1;
+      window_clean <= clean_run_next == HOPS_PER_WINDOW;
+      window_locked <= locked_run_next == HOPS_PER_WINDOW;
+      window_configuration <= closing_configuration;
+      window_system <= system_next;
     end
   end
 
   // Register the ring write
-  logic write_clock;
-
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       write_valid <= 1'b0;
@@ -260,14 +280,7 @@ module ha_ring_writer (
     end
   end
 
-  ha_clock_gate u_write_gate (
-    .clock       (clock),
-    .enable      (accept),
-    .test_enable (test_enable),
-    .gated_clock (write_clock)
-  );
-
-  always_ff @(posedge write_clock) begin
+  always_ff @(posedge accept_clock) begin
     write_bank <= pair;
     write_address <= position[10:1];
     write_lane <= 4'b0001 << {position[0], sample_channel[2]};

@@ -82,6 +82,7 @@ module ha_ring (
   ha_window_scheduler u_scheduler (
     .clock                (clock),
     .reset_n              (reset_n),
+    .test_enable          (test_enable),
     .restart              (restart),
     .window_close         (window_close),
     .window_end           (window_end),

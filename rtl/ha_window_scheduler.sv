@@ -2,6 +2,7 @@
 module ha_window_scheduler (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,
 
   // Restarts and window closes
   input  logic        restart,
@@ -45,7 +46,17 @@ module ha_window_scheduler (
   assign report = window_clean && clean_count == 4'd11;
   assign new_tag = {window_system, !window_clean, report, window_count[10:0]};
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // Clock the window counters only on a restart or a close
+  logic count_clock;
+
+  ha_clock_gate u_count_gate (
+    .clock       (clock),
+    .enable      (restart || window_close),
+    .test_enable (test_enable),
+    .gated_clock (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge reset_n) begin
     if (!reset_n) begin
       clean_count <= '0;
       window_count <= '0;
@@ -101,17 +112,41 @@ module ha_window_scheduler (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      head_accepted <= '0;
+      head_done <= '0;
+    end else if (retire) begin
+      head_accepted <= '0;
+      head_done <= '0;
+    end else begin
+      if (transform_accept) begin
+        head_accepted <= head_accepted + 3'd1;
+      end
+
+      if (transform_ring_done) begin
+        head_done <= head_done + 3'd1;
+      end
+    end
+  end
+
+  // Clock the queue entries only on a retire or a close
+  logic queue_clock;
+
+  ha_clock_gate u_queue_gate (
+    .clock       (clock),
+    .enable      (retire || window_close),
+    .test_enable (test_enable),
+    .gated_clock (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock or negedge reset_n) begin
+    if (!reset_n) begin
       head_valid <= 1'b0;
       head_end <= '0;
       head_tag <= '0;
-      head_accepted <= '0;
-      head_done <= '0;
       next_valid <= 1'b0;
       next_end <= '0;
       next_tag <= '0;
     end else if (retire) begin
-      head_accepted <= '0;
-      head_done <= '0;
       if (next_valid) begin
         head_end <= next_end;
         head_tag <= next_tag;
@@ -123,24 +158,14 @@ module ha_window_scheduler (
         head_end <= window_end;
         head_tag <= new_tag;
       end
-    end else begin
-      if (transform_accept) begin
-        head_accepted <= head_accepted + 3'd1;
-      end
-
-      if (transform_ring_done) begin
-        head_done <= head_done + 3'd1;
-      end
-
-      if (window_close && !head_valid) begin
-        head_valid <= 1'b1;
-        head_end <= window_end;
-        head_tag <= new_tag;
-      end else if (window_close) begin
-        next_valid <= 1'b1;
-        next_end <= window_end;
-        next_tag <= new_tag;
-      end
+    end else if (window_close && !head_valid) begin
+      head_valid <= 1'b1;
+      head_end <= window_end;
+      head_tag <= new_tag;
+    end else if (window_close) begin
+      next_valid <= 1'b1;
+      next_end <= window_end;
+      next_tag <= new_tag;
     end
   end
 

@@ -184,7 +184,7 @@ module ha_interpolator (
       end else begin
         history_address <= {sample_channel, sample_count[sample_channel][4:0]};
       end
-      coefficient_enable <= issue || access_start;
+      coefficient_enable <= (issue && (tap[6:4] == 3'd0)) || access_start;
       coefficient_write_enable <= access_start && coefficient_write;
       if (issue) begin
         coefficient_memory_address <= {round_phase, tap[3:0]};
@@ -227,6 +227,8 @@ module ha_interpolator (
   logic product_valid;
   logic sum_last;
   logic [3:0] term;
+  logic buffer_fill;
+  logic [3:0] read_term;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -237,6 +239,8 @@ module ha_interpolator (
       product_valid <= 1'b0;
       sum_last <= 1'b0;
       term <= 4'd0;
+      buffer_fill <= 1'b0;
+      read_term <= 4'd0;
     end else begin
       issue_valid <= issue;
       read_valid <= issue_valid;
@@ -247,7 +251,35 @@ module ha_interpolator (
       if (product_valid) begin
         term <= term + 4'd1;
       end
+      buffer_fill <= issue_valid && coefficient_enable;
+      read_term <= coefficient_memory_address[3:0];
     end
+  end
+
+  // Keep channel 0's coefficients for the other seven channels
+  // Each word is written in the cycle that the memory returns it for channel 0, and
+  // read at the same stage by channels 1 to 7, which make no read of their own.
+  logic [15:0][15:0] coefficient_buffer;
+  logic              buffer_read;
+
+  assign buffer_read = read_valid && !buffer_fill;
+
+  for (genvar word = 0; word < 16; word++) begin : g_buffer
+    logic        word_clock;
+    logic [15:0] stored;
+
+    ha_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (buffer_fill && (read_term == 4'(word))),
+      .test_enable (test_enable),
+      .gated_clock (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      stored <= coefficient_memory_read_data;
+    end
+
+    assign coefficient_buffer[word] = stored;
   end
 
   // Gate the multiplier pipeline while no tap or access is in flight
@@ -278,7 +310,7 @@ module ha_interpolator (
 
   always_ff @(posedge pipeline_clock) begin
     history_value <= history_read_data[23:0];
-    coefficient_value <= coefficient_memory_read_data;
+    coefficient_value <= buffer_read ? coefficient_buffer[read_term] : coefficient_memory_read_data;
     product_high <= history_value * $signed(coefficient_value[15:8]);
     product_low <= history_value * $signed({1'b0, coefficient_value[7:0]});
     product <= $signed({product_high, 8'd0}) + 40'(product_low);
@@ -347,6 +379,13 @@ module ha_interpolator (
   assert property (@(posedge clock) disable iff (!reset_n)
                    issue_valid |-> coefficient_memory_address[8:4] == round_phase)
     else $error("interpolator tap read another phase");
+
+  // Check each buffered coefficient against the table
+  // The macro's simulation model is read directly, because these taps make no read.
+  assert property (@(posedge clock) disable iff (!reset_n)
+                   buffer_read |-> coefficient_buffer[read_term]
+                                   == u_coefficients.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[{round_phase, read_term}])
+    else $error("interpolator buffered coefficient differs from the table");
 
   // Check that a write never replaces a sample that the next round needs
   logic [5:0] write_lead;

@@ -87,38 +87,13 @@ module ha_interpolator (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      position <= FIRST_POSITION;
-      sample_count <= '0;
-    end else if (restart) begin
-      position <= FIRST_POSITION;
-      sample_count <= '0;
-    end else begin
-      if (round_start) begin
-        position <= position + 26'(step);
-      end
-      if (sample_take) begin
-        sample_count[sample_channel] <= sample_count[sample_channel] + 6'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
       busy <= 1'b0;
       issuing <= 1'b0;
       tap <= 7'd0;
-      round_index <= 5'd0;
-      round_phase <= 5'd0;
-      result_lock <= 1'b0;
-      result_configuration <= 2'd0;
     end else if (round_start) begin
       busy <= 1'b1;
       issuing <= 1'b1;
       tap <= 7'd0;
-      round_index <= position[24:20];
-      round_phase <= position[19:15];
-      result_lock <= locked;
-      result_configuration <= configuration_number;
     end else begin
       if (issue) begin
         tap <= tap + 7'd1;
@@ -129,6 +104,56 @@ module ha_interpolator (
       if (result_taken && (result_channel == 3'd7)) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  // Gate the position and the round's settings between rounds
+  // Both gates below also open during reset, because a reset that is already low
+  // at the start gives the simulator no edge to clear these registers with.
+  logic round_clock;
+
+  ha_clock_gate u_round_gate (
+    .clock       (clock),
+    .enable      (round_start || restart || !reset_n),
+    .test_enable (test_enable),
+    .gated_clock (round_clock)
+  );
+
+  always_ff @(posedge round_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      position <= FIRST_POSITION;
+      round_index <= 5'd0;
+      round_phase <= 5'd0;
+      result_lock <= 1'b0;
+      result_configuration <= 2'd0;
+    end else if (restart) begin
+      position <= FIRST_POSITION;
+    end else if (round_start) begin
+      position <= position + 26'(step);
+      round_index <= position[24:20];
+      round_phase <= position[19:15];
+      result_lock <= locked;
+      result_configuration <= configuration_number;
+    end
+  end
+
+  // Count samples, gated while none is taken
+  logic sample_clock;
+
+  ha_clock_gate u_sample_gate (
+    .clock       (clock),
+    .enable      (sample_take || restart || !reset_n),
+    .test_enable (test_enable),
+    .gated_clock (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sample_count <= '0;
+    end else if (restart) begin
+      sample_count <= '0;
+    end else if (sample_take) begin
+      sample_count[sample_channel] <= sample_count[sample_channel] + 6'd1;
     end
   end
 
@@ -157,7 +182,7 @@ module ha_interpolator (
   logic        history_enable;
   logic        history_write;
   logic [7:0]  history_address;
-  logic [31:0] history_write_data;
+  logic [23:0] history_write_data;
   logic [31:0] history_read_data;
   logic        coefficient_enable;
   logic        coefficient_write_enable;
@@ -194,8 +219,21 @@ module ha_interpolator (
     end
   end
 
-  always_ff @(posedge clock) begin
-    history_write_data <= {8'd0, sample_data};
+  // Load the write data only for a sample or a table access
+  logic write_data_clock;
+
+  ha_clock_gate u_write_data_gate (
+    .clock       (clock),
+    .enable      (access_start),
+    .test_enable (test_enable),
+    .gated_clock (write_data_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
+    history_write_data <= sample_data;
+  end
+
+  always_ff @(posedge write_data_clock) begin
     coefficient_memory_write_data <= coefficient_write_data;
   end
 
@@ -204,7 +242,7 @@ module ha_interpolator (
     .enable     (history_enable),
     .write      (history_write),
     .address    (history_address),
-    .write_data (history_write_data),
+    .write_data ({8'd0, history_write_data}),
     .write_mask ('1),
     .read_data  (history_read_data)
   );
@@ -358,17 +396,31 @@ module ha_interpolator (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (sum_last) begin
-      result_sample <= sum_saturated;
-    end
+  logic result_clock;
+
+  ha_clock_gate u_result_gate (
+    .clock       (clock),
+    .enable      (sum_last),
+    .test_enable (test_enable),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    result_sample <= sum_saturated;
   end
 
   // Answer table accesses, a write with the written value
-  always_ff @(posedge clock) begin
-    if (access_data) begin
-      coefficient_read_data <= coefficient_write ? coefficient_write_data : coefficient_value;
-    end
+  logic read_data_clock;
+
+  ha_clock_gate u_read_data_gate (
+    .clock       (clock),
+    .enable      (access_data),
+    .test_enable (test_enable),
+    .gated_clock (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
+    coefficient_read_data <= coefficient_write ? coefficient_write_data : coefficient_value;
   end
 
   // Check that a round keeps one phase and one position

@@ -87,38 +87,13 @@ module ha_interpolator (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      position <= FIRST_POSITION;
-      sample_count <= '0;
-    end else if (restart) begin
-      position <= FIRST_POSITION;
-      sample_count <= '0;
-    end else begin
-      if (round_start) begin
-        position <= position + 26'(step);
-      end
-      if (sample_take) begin
-        sample_count[sample_channel] <= sample_count[sample_channel] + 6'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
       busy <= 1'b0;
       issuing <= 1'b0;
       tap <= 7'd0;
-      round_index <= 5'd0;
-      round_phase <= 5'd0;
-      result_lock <= 1'b0;
-      result_configuration <= 2'd0;
     end else if (round_start) begin
       busy <= 1'b1;
       issuing <= 1'b1;
       tap <= 7'd0;
-      round_index <= position[24:20];
-      round_phase <= position[19:15];
-      result_lock <= locked;
-      result_configuration <= configuration_number;
     end else begin
       if (issue) begin
         tap <= tap + 7'd1;
@@ -129,6 +104,56 @@ module ha_interpolator (
       if (result_taken && (result_channel == 3'd7)) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  // Gate the position and the round's settings between rounds
+  // Both gates below also open during reset, because a reset that is already low
+  // at the start gives the simulator no edge to clear these registers with.
+  logic round_clock;
+
+  ha_clock_gate u_round_gate (
+    .clock       (clock),
+    .enable      (round_start || restart || !reset_n),
+    .test_enable (test_enable),
+    .gated_clock (round_clock)
+  );
+
+  always_ff @(posedge round_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      position <= FIRST_POSITION;
+      round_index <= 5'd0;
+      round_phase <= 5'd0;
+      result_lock <= 1'b0;
+      result_configuration <= 2'd0;
+    end else if (restart) begin
+      position <= FIRST_POSITION;
+    end else if (round_start) begin
+      position <= position + 26'(step);
+      round_index <= position[24:20];
+      round_phase <= position[19:15];
+      result_lock <= locked;
+      result_configuration <= configuration_number;
+    end
+  end
+
+  // Count samples, gated while none is taken
+  logic sample_clock;
+
+  ha_clock_gate u_sample_gate (
+    .clock       (clock),
+    .enable      (sample_take || restart || !reset_n),
+    .test_enable (test_enable),
+    .gated_clock (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sample_count <= '0;
+    end else if (restart) begin
+      sample_count <= '0;
+    end else if (sample_take) begin
+      sample_count[sample_channel] <= sample_count[sample_channel] + 6'd1;
     end
   end
 
@@ -157,7 +182,7 @@ module ha_interpolator (
   logic        history_enable;
   logic        history_write;
   logic [7:0]  history_address;
-  logic [31:0] history_write_data;
+  logic [23:0] history_write_data;
   logic [31:0] history_read_data;
   logic        coefficient_enable;
   logic        coefficient_write_enable;
@@ -184,7 +209,7 @@ module ha_interpolator (
       end else begin
         history_address <= {sample_channel, sample_count[sample_channel][4:0]};
       end
-      coefficient_enable <= issue || access_start;
+      coefficient_enable <= (issue && (tap[6:4] == 3'd0)) || access_start;
       coefficient_write_enable <= access_start && coefficient_write;
       if (issue) begin
         coefficient_memory_address <= {round_phase, tap[3:0]};
@@ -194,8 +219,21 @@ module ha_interpolator (
     end
   end
 
-  always_ff @(posedge clock) begin
-    history_write_data <= {8'd0, sample_data};
+  // Load the write data only for a sample or a table access
+  logic write_data_clock;
+
+  ha_clock_gate u_write_data_gate (
+    .clock       (clock),
+    .enable      (access_start),
+    .test_enable (test_enable),
+    .gated_clock (write_data_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
+    history_write_data <= sample_data;
+  end
+
+  always_ff @(posedge write_data_clock) begin
     coefficient_memory_write_data <= coefficient_write_data;
   end
 
@@ -204,7 +242,7 @@ module ha_interpolator (
     .enable     (history_enable),
     .write      (history_write),
     .address    (history_address),
-    .write_data (history_write_data),
+    .write_data ({8'd0, history_write_data}),
     .write_mask ('1),
     .read_data  (history_read_data)
   );
@@ -227,6 +265,8 @@ module ha_interpolator (
   logic product_valid;
   logic sum_last;
   logic [3:0] term;
+  logic buffer_fill;
+  logic [3:0] read_term;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -237,6 +277,8 @@ module ha_interpolator (
       product_valid <= 1'b0;
       sum_last <= 1'b0;
       term <= 4'd0;
+      buffer_fill <= 1'b0;
+      read_term <= 4'd0;
     end else begin
       issue_valid <= issue;
       read_valid <= issue_valid;
@@ -247,7 +289,35 @@ module ha_interpolator (
       if (product_valid) begin
         term <= term + 4'd1;
       end
+      buffer_fill <= issue_valid && coefficient_enable;
+      read_term <= coefficient_memory_address[3:0];
     end
+  end
+
+  // Keep channel 0's coefficients for the other seven channels
+  // Each word is written in the cycle that the memory returns it for channel 0, and
+  // read at the same stage by channels 1 to 7, which make no read of their own.
+  logic [15:0][15:0] coefficient_buffer;
+  logic              buffer_read;
+
+  assign buffer_read = read_valid && !buffer_fill;
+
+  for (genvar word = 0; word < 16; word++) begin : g_buffer
+    logic        word_clock;
+    logic [15:0] stored;
+
+    ha_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (buffer_fill && (read_term == 4'(word))),
+      .test_enable (test_enable),
+      .gated_clock (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      stored <= coefficient_memory_read_data;
+    end
+
+    assign coefficient_buffer[word] = stored;
   end
 
   // Gate the multiplier pipeline while no tap or access is in flight
@@ -278,7 +348,7 @@ module ha_interpolator (
 
   always_ff @(posedge pipeline_clock) begin
     history_value <= history_read_data[23:0];
-    coefficient_value <= coefficient_memory_read_data;
+    coefficient_value <= buffer_read ? coefficient_buffer[read_term] : coefficient_memory_read_data;
     product_high <= history_value * $signed(coefficient_value[15:8]);
     product_low <= history_value * $signed({1'b0, coefficient_value[7:0]});
     product <= $signed({product_high, 8'd0}) + 40'(product_low);
@@ -326,17 +396,31 @@ module ha_interpolator (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (sum_last) begin
-      result_sample <= sum_saturated;
-    end
+  logic result_clock;
+
+  ha_clock_gate u_result_gate (
+    .clock       (clock),
+    .enable      (sum_last),
+    .test_enable (test_enable),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    result_sample <= sum_saturated;
   end
 
   // Answer table accesses, a write with the written value
-  always_ff @(posedge clock) begin
-    if (access_data) begin
-      coefficient_read_data <= coefficient_write ? coefficient_write_data : coefficient_value;
-    end
+  logic read_data_clock;
+
+  ha_clock_gate u_read_data_gate (
+    .clock       (clock),
+    .enable      (access_data),
+    .test_enable (test_enable),
+    .gated_clock (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
+    coefficient_read_data <= coefficient_write ? coefficient_write_data : coefficient_value;
   end
 
   // Check that a round keeps one phase and one position
@@ -347,6 +431,13 @@ module ha_interpolator (
   assert property (@(posedge clock) disable iff (!reset_n)
                    issue_valid |-> coefficient_memory_address[8:4] == round_phase)
     else $error("interpolator tap read another phase");
+
+  // Check each buffered coefficient against the table
+  // The macro's simulation model is read directly, because these taps make no read.
+  assert property (@(posedge clock) disable iff (!reset_n)
+                   buffer_read |-> coefficient_buffer[read_term]
+                                   == u_coefficients.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[{round_phase, read_term}])
+    else $error("interpolator buffered coefficient differs from the table");
 
   // Check that a write never replaces a sample that the next round needs
   logic [5:0] write_lead;

@@ -9,20 +9,12 @@ module ha_sram_512x16 (
   output logic [15:0] read_data
 );
 
-  // Raise the read and write enables only with the macro enable
-  // The macro draws power at every clock edge while A_REN or A_WEN is high, even with A_MEN low.
-  logic read_enable;
-  logic write_enable;
-
-  assign read_enable = enable && !write;
-  assign write_enable = enable && write;
-
   // Tie A_DLY high and the BIST port off, as the datasheet asks
   RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
     .A_CLK       (clock),
     .A_MEN       (enable),
-    .A_WEN       (write_enable),
-    .A_REN       (read_enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),

@@ -433,11 +433,14 @@ module ha_interpolator (
     else $error("interpolator tap read another phase");
 
   // Check each buffered coefficient against the table
-  // The macro's simulation model is read directly, because these taps make no read.
+  // The macro's simulation model is read directly, because these taps make no read. Tools that
+  // read the macro as a black box cannot resolve that path, so the check stands outside synthesis.
+`ifndef SYNTHESIS
   assert property (@(posedge clock) disable iff (!reset_n)
                    buffer_read |-> coefficient_buffer[read_term]
                                    == u_coefficients.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[{round_phase, read_term}])
     else $error("interpolator buffered coefficient differs from the table");
+`endif
 
   // Check that a write never replaces a sample that the next round needs
   logic [5:0] write_lead;

@@ -251,8 +251,11 @@ and a write that arrive in the same cycle are taken write first.
      - ``ID``
      - RO
      - 0x4841_0101
-     - Block identifier and version: 0x4841_0101 in releases 1.1 and 1.2,
-       0x4841_0100 in release 1.0
+     - Block identifier and version of the programming model: 0x4841_0101
+       in releases 1.1, 1.2 and 2.0, which share one register map, and
+       0x4841_0100 in release 1.0, which has no ``EVENTS`` register.
+       Release 2.0 changes power and cycle timing only, so it keeps the
+       value.
    * - 0x004
      - ``CONTROL``
      - RW

@@ -735,21 +735,21 @@ def print_tables(paths):
 
     units = sorted({unit for record in records for unit in record["units"]},
                    key=lambda unit: (unit == "top", unit))
+    unit_header = ["Unit"]
+    for record in records:
+        unit_header += ["%s total / sequential / macros (mW)" % record["label"], "%s flops behind a gate" % record["label"]]
     unit_rows = []
     for unit in units:
-        def figure(record, key, unit=unit):
+        cells = ["``%s``" % unit if unit != "top" else "no unit (logic, buffers, clock trees)"]
+        for record in records:
             figures = record["units"].get(unit)
-            return None if figures is None else figures[key]
-        unit_rows.append(row("``%s`` total / internal / switching / leakage (mW)" % unit,
-                             lambda r: "" if figure(r, "total") is None
-                             else joined([figure(r, part) for part in ("total",) + PARTS[:3]], milliwatt_text)))
-        unit_rows.append(row("``%s`` sequential / gates / macros / tree / combinational (mW)" % unit,
-                             lambda r: "" if figure(r, "total") is None
-                             else joined([figure(r, group) for group in GROUPS], milliwatt_text)))
-        if any(figure(record, "flops") for record in records):
-            unit_rows.append(row("``%s`` flops / behind a gate" % unit,
-                                 lambda r: "" if figure(r, "flops") is None
-                                 else joined([figure(r, "flops"), figure(r, "gated_flops")], count_text)))
+            if figures is None:
+                cells += ["", ""]
+                continue
+            cells.append(joined([figures["total"], figures["sequential"], figures["macros"]], milliwatt_text))
+            cells.append("" if not figures["flops"] else "%s of %s" % (count_text(figures["gated_flops"]),
+                                                                        count_text(figures["flops"])))
+        unit_rows.append(cells)
 
     ports = []
     for record in records:
@@ -779,7 +779,7 @@ def print_tables(paths):
         ]
 
     print(list_table("Block", header, block_rows))
-    print(list_table("Units", header, unit_rows))
+    print(list_table("Units", unit_header, unit_rows))
     print(list_table("Clock trees", header, domain_rows))
 
 

@@ -166,7 +166,10 @@ where ``phase = F[19:15]`` and ``h`` is the coefficient table, and sends
 ``y = saturate16((acc + 2^22) >>> 23)``. Products are exact (24 by 16 bits)
 and ``acc`` is exact. A round starts when every channel has sample ``I``, that
 is when all eight channels have delivered ``I + 1`` samples since the restart,
-and it takes 128 cycles, one memory read of each kind per cycle. The first
+and it takes 128 cycles, with one history read in each. The coefficient
+memory is read only in the sixteen cycles of channel 0, and a buffer keeps
+those sixteen words for channels 1 to 7, which use them at the same
+pipeline stage (release 2.0, to save the seven repeated reads). The first
 round after a restart has ``A = 15.0``. After each round ``A`` grows by the
 step, and a step that the loop sets during a round is used from the next
 round on. Samples that arrive during a round wait in the sample input.

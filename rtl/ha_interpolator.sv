@@ -219,7 +219,7 @@ module ha_interpolator (
     end
   end
 
-  // Load the write data only for a sample or a table access
+  // Load the history word with a sample and the table word with a table access
   logic write_data_clock;
 
   ha_clock_gate u_write_data_gate (

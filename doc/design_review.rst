@@ -250,3 +250,128 @@ crossbar and the lanes therefore breaks the schedule. The schedule in
 :doc:`specification` names the checks that catch such a change. No assertion
 checks the timing of the twiddle registers directly, so a late twiddle shows
 only in the records.
+
+Power recovery (release 2.0)
+----------------------------
+
+The plan to cut the workload power of release 1.0 was reviewed before the
+work, against the power report of 1.0 and the sign-off rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A power window over the phase in which the workload writes the
+       coefficient table leaves out the interpolator memories' reads, and
+       27.09 - 3.40 = 23.69 mW meets the goal with nothing changed. A slower
+       design also lowers average power without saving energy.
+     - serious
+     - The power settings give the run by its arguments and a window from 0
+       past the run's end, and the goals bound the workload's energy and
+       its length as well as its power.
+     - sign-off's power check on every attempt, with energy and workload
+       length in runs 011 to 013
+   * - P2
+     - The release run does not record figures and compares with the
+       record of 1.0, from which 2.0 is 27% off, beyond the 2% the record
+       allows.
+     - serious
+     - The figures of the 2.0 layout are recorded in a run of their own and
+       committed before the release run.
+     - run 013 (record), and the record check of the release run
+   * - P3
+     - A placement estimate has no clock tree and no workload activity, so
+       it sees neither the 5.10 mW of the trees nor the cycles in which a
+       register holds.
+     - serious
+     - Every attempt is judged by sign-off's power check on its routed
+       layout.
+     - runs 011 to 013. Run 012 also shows the check's own limit with the
+       macros' enables.
+   * - P4
+     - A gate on the sample input's skid register, whose enable comes from
+       a port after a 4.6 ns input delay, moves its clock arrival against
+       the other port registers (0.097 ns of port skew) and puts a clock
+       gating check on a port path, to save about 0.1 mW.
+     - minor
+     - Port registers stay ungated: the sample input, the record output,
+       the AXI holding registers and the waveform stages
+       (:doc:`floorplan`, "Clock gating").
+     - the port skew of sign-off's clock check and the own clock tree
+       check, run 013
+   * - P5
+     - At the commits of 1.0 and 1.2 the bench and limits differ from the
+       new lock, so a sign-off there fails the lock check.
+     - minor
+     - The README promises only that their layouts and hand-off views
+       rebuild from their commits, and cites their release runs for the
+       verdicts.
+     - the README's release entries
+
+Coefficient buffer
+~~~~~~~~~~~~~~~~~~
+
+Every channel of a round uses the same sixteen coefficients, so the
+interpolator reads the coefficient memory only for channel 0 and keeps the
+words in a buffer of sixteen gated words, from which channels 1 to 7 take
+them at the same pipeline stage. The change had a review by a reader who
+had no part in it, who worked the cases below through the RTL cycle by
+cycle against the released interpolator and ran both side by side on
+random stimulus (40 seeds in Verilator and 3 in the four-state simulator,
+with stalls, table accesses, restarts, bypass and resets in mid-round). No
+serious or minor fault was shown, and no output differed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Covered by
+   * - A normal round: channel 0's taps 0 and 15 fill the buffer from the
+       memory, channel 1's tap 0 and channel 7's tap 15 take the word that
+       the memory would have given, at the same edge
+     - RTL assertion that every buffered word equals the table entry in the
+       memory's model (186,368 buffer reads in ``workload``), records
+       against the model in ``workload``, ``system60``, ``fll_step`` and
+       ``settings``
+   * - A halt of the issue by a waiting result, in channel 1, and that none
+       can fall in channel 0 (channel 0's first result comes after its last
+       tap)
+     - ``settings`` (halts in channels 4 to 6) and the RTL assertion. No
+       bench run halts in channels 0 to 3
+   * - A table write during a round, between rounds and in the cycle after
+       the last tap: the access waits for the issue to end, no fill is
+       started, and the next round refills the buffer from the new table
+     - bench runs ``workload`` and ``axi`` for writes between rounds. No
+       bench run makes a table access during a round or right after it
+   * - A table read at the same points: the answer takes the memory's
+       word, never the buffer's
+     - bench run ``axi`` (reads between rounds)
+   * - A restart, and a reset of ``clk_acq`` in mid-round: the buffer words
+       have no reset, but every round's first sixteen read stages refill
+       them at least 16 cycles before channel 1 reads them
+     - ``settings`` (restarts). No bench run resets ``clk_acq`` during a
+       round
+   * - Bypass, and ``COEFFICIENTS_VALID`` cleared during a round: no round
+       starts, so no buffer word is loaded
+     - ``bypass`` and ``reset_acq``
+   * - Each new gate's enable covers every cycle in which a register behind
+       it may change, and the history word is loaded at the edge that the
+       memory write needs
+     - bench runs, sign-off's slack check for the gates' setup checks
+   * - Scan: every gate passes the clock with ``scan_en`` high, and the
+       buffer words, without reset, take scan twins like every other flop
+     - own check ``scan-shift`` on the final netlist
+
+The reader noted three documents out of step with the RTL, which were
+mended: the specification's description of the reads, the arguments of two
+mutant survivors that assumed a read for every tap, and a comment. The
+cases that no bench run reaches (a table access during a round, a halt in
+the first four channels, a reset in mid-round) rest on the review's own
+simulation and the RTL assertion, not on the locked bench.

@@ -235,6 +235,12 @@ the 2.66 mm between the fences is a register-to-register path with a whole
 Pins
 ----
 
+The pins are frozen since release 1.0. The floorplan places the waveform
+pins by the rule below and every other signal pin at the shape that
+``doc/lef_pins.csv`` gives for it, the table of the 1.0 hand-off abstract,
+and stops if a pin has no row. The hand-off check compares the new abstract
+with the same table.
+
 .. list-table:: Pin sides
    :header-rows: 1
 
@@ -390,6 +396,158 @@ moved to the end. ``$BUILD_DIR/scan_chains.txt`` lists every chain in order.
      - 1 (15)
      - 146
      - 5,667 um
+
+Clock gating
+------------
+
+A register, or a set of registers loaded under one enable, sits behind a
+clock gate when it has at least 8 flops and holds its value in most cycles.
+A flop whose clock runs costs 3.3 to 4.5 uW at the typical corner even when
+its value stays, against 0.44 uW behind a closed gate, and a gate costs 2 to
+3 uW. Every gate is ``ha_clock_gate`` around ``sg13g2_slgcp_1`` with
+``scan_en`` on its test enable, so every gate passes the clock in ``shift``
+and in ``capture`` while ``scan_en`` is high. The enable of a gate is true in
+every cycle in which a register behind it may change, including restarts.
+Where a register behind a gate has a reset value other than 0, the enable is
+also true while the reset is asserted, because a simulation that starts in
+reset sees no reset edge.
+
+The port registers stay on the free clock, so that their clock arrival
+stays with the other port registers and no clock gating check lands on a
+port path. These are the sample input, the record output, the AXI holding
+registers and the two waveform stages.
+
+.. list-table:: Clock gates by unit, release 1.0 and release 2.0 (run 013)
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Flops behind a gate
+     - Registers gated in 2.0
+   * - ``u_fft``
+     - 49, 58
+     - 2,643 of 2,970, 2,900
+     - the twiddle unit's access, answer, lookup and map fields, the
+       sequencer's transform fields, tags, cycle counts and ring reads, the
+       crossbar's unload address and write-back maximum
+   * - ``u_post_processor``
+     - 18, 21
+     - 1,038 of 1,140, 1,105
+     - the job and pending tags, the bin counters and the fetch order
+   * - ``u_acquisition``
+     - 2, 25
+     - 188 of 571, 701 of 824
+     - the interpolator's position, round settings, sample counts, write
+       and read data, result and coefficient buffer (16 gates), the loop's
+       registers, the output word
+   * - ``u_sample_fifo``
+     - 0, 16
+     - 0 of 419, 368
+     - each entry, on the write of that entry
+   * - ``u_acq_bridge``
+     - 0, 4
+     - 0 of 151, 120
+     - the request, answer, snapshot and loop status words
+   * - ``u_ring``
+     - 2, 4
+     - 55 of 272, 259 of 276
+     - the writer's counts, hops, runs and window fields, the scheduler's
+       window count and queue entries
+   * - ``u_core_clock``, ``u_acq_clock``
+     - 2, 2
+     - none
+     - none (each controller's functional gate)
+   * - ``u_axi_slave``, ``u_wave_bus``, resets
+     - none
+     - none
+     - none (port registers and synchronizers)
+
+The gates raise the flops behind a gate from 3,924 of 5,968 in 1.0 to 5,453
+of 6,225 in 2.0, which include the 256 flops of the interpolator's
+coefficient buffer. The clock trees are built on the gated netlist as
+before, with clusters of at most 8 sinks. Each gate is a sink of its
+domain's tree and roots a tree of its own.
+
+.. list-table:: Clock trees, release 1.0 and release 2.0 (run 013)
+   :header-rows: 1
+
+   * - Domain
+     - Tree cells
+     - Leaves behind a gate
+     - Free leaves
+     - Levels
+     - Tree power (mW)
+   * - ``clk_core``
+     - 888, 897
+     - 549, 627
+     - 139, 65
+     - 11, 11
+     - 2.311, 1.616
+   * - ``clk_acq``
+     - 355, 350
+     - 28, 159
+     - 269, 100
+     - 11, 10
+     - 2.448, 1.449
+   * - ``clk_axi``
+     - 31, 32
+     - 0, 6
+     - 20, 17
+     - 9, 9
+     - 0.193, 0.187
+
+A leaf behind a closed gate does not toggle, so the trees' power falls with
+the free leaves although the number of cells stays about the same.
+
+.. list-table:: Power by unit in the workload, typical corner, release 1.0 and release 2.0 (run 013)
+   :header-rows: 1
+
+   * - Unit
+     - Power (mW)
+     - Of it in flops (mW)
+     - Of it in SRAMs (mW)
+   * - ``u_acquisition``
+     - 5.705, 3.881
+     - 2.303, 1.513
+     - 3.395, 2.324
+   * - ``u_fft``
+     - 4.728, 3.686
+     - 2.703, 1.667
+     - 1.937, 1.915
+   * - ``u_wave_bus``
+     - 3.132, 3.102
+     - 3.132, 3.102
+     -
+   * - ``u_ring``
+     - 1.682, 0.934
+     - 0.858, 0.107
+     - 0.820, 0.820
+   * - ``u_sample_fifo``
+     - 1.469, 0.233
+     - 1.469, 0.209
+     -
+   * - ``u_post_processor``
+     - 0.531, 0.263
+     - 0.502, 0.228
+     -
+   * - ``u_acq_bridge``, ``u_axi_slave``, clock controllers and resets
+     - 0.873, 0.482
+     - 0.867, 0.470
+     -
+   * - Logic, buffers and clock trees (no unit in the flat netlist)
+     - 8.970, 7.282
+     -
+     -
+   * - Block
+     - 27.091, 19.864
+     - 11.835, 7.296
+     - 6.152, 5.059
+
+The interpolator reads its coefficient memory once a round instead of once
+for each of the eight channels, and keeps the sixteen words of the round in
+a buffer, so that memory takes 0.188 mW against 1.258 mW. The waveform
+stages carry data in most cycles and have no enable at the ports, so they
+stay as they are and are now the largest unit after the acquisition.
 
 Placement
 ---------

@@ -1135,3 +1135,234 @@ check alone gave 35.1 s, and the ``workload`` run of the same binary took
 therefore meets the 30 s goal only on a machine as fast as the one of the
 release run, with 0.4 s to spare there. Sign-off's bar of 40 s is met on
 both.
+
+Release 2.0
+-----------
+
+Release 2.0 takes the function of 1.2 into its RTL and cuts the workload
+power with clock gates and the interpolator's coefficient buffer
+(:doc:`floorplan`, "Clock gating"). The bench, its cases and the design
+description's runs are those of 1.2, locked, so no case was added or
+changed. The RTL gained one assertion: every coefficient that channels 1
+to 7 take from the buffer must equal the table entry in the memory's
+simulation model. It stands under ``ifndef SYNTHESIS``, because tools that
+read the memory as a black box cannot resolve the model's name, and the
+bench, which defines ``FUNCTIONAL`` but not ``SYNTHESIS``, runs it. It was
+seen to fail on a copy of the RTL with a wrong buffer index, before the
+guard was added.
+
+A register with a reset value other than 0 behind a clock gate showed a
+simulation hazard. The bench starts with the resets already low, so the
+simulator sees no falling reset edge, and a register on a closed gate never
+takes its reset value. The loop's ``step`` stayed 0 and the interpolator's
+``position`` as well, and the runs through the loop and the interpolators
+failed (``fll_step`` and ``workload`` on the bench's time-out). Those gates are now also open while their reset is asserted. The
+four-state runs had passed, because there the reset edge comes from an
+unknown value.
+
+Mutants of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The draw follows the text of the RTL, so the new RTL gives a new draw of
+the same size. ``signoff run signoff/harmonic_analyzer.toml --only
+coverage,mutants --out build/signoff/mutants-d`` on commit ``6c3b709``
+caught 29 of 30 mutants over all modules and 17 of 20 in control logic,
+against bars of 26 and 14. Coverage was 98.96 % of lines and 96.83 % of
+branches. Mutants 106 and 107 are mutants 102 and 103 of 1.2 at new
+numbers. The four survivors change no output in legal use, for the reasons
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+   * - 19
+     - ``ha_acq_bridge.sv`` line 129, bit 0 of ``coefficient_address``
+       cleared in the hold path of the request register
+     - Survives, argued below. The cleared bit is never used.
+   * - 90
+     - ``ha_ring_writer.sv`` line 119, bit 7 of the channel 2 counter
+       ``count[2]`` (``count[29]``) inverted at the flop output
+     - Survives, argued below. No output changes while the source keeps the
+       channel order that :doc:`interface` requires.
+   * - 106
+     - ``ha_interpolator.sv`` line 66, ``access_issue`` stuck at 0 in
+       ``access_active``
+     - Survives, argued below. This is mutant 102 of release 1.2.
+   * - 107
+     - ``ha_acq_output.sv`` line 30, ``fifo_write_valid`` not reset
+     - Survives, argued below. This is mutant 103 of release 1.2.
+
+The arguments below come from the RTL and are not proofs by a tool.
+
+Mutant 19, coefficient_address bit 0 cleared on a control word
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The mutated ``$mux`` gives the next value of the request register
+``coefficient_address`` in ``u_acq_bridge``. Its select is
+``acq_request_control``. Pin A is ``acq_request_address`` and pin B is the
+register's own output, which is the value kept when the bridge takes a
+control word. The register is clocked through ``u_request_gate`` only in a
+cycle with ``start``, so with ``scan_en`` low the mutant clears bit 0 of the
+held address each time a control word is taken, and changes nothing else.
+
+``coefficient_address`` is read only by the interpolator, which copies it
+into ``coefficient_memory_address`` in every cycle without ``issue``. The
+coefficient memory uses that address only with ``coefficient_enable``, and
+outside the taps of a round this is set only by ``access_start``.
+``read_term`` also takes the low four bits of ``coefficient_memory_address``
+in every cycle, but it is used only while ``buffer_fill`` or
+``buffer_read`` is high. Both are high only two cycles after an ``issue``,
+when ``read_term`` holds a tap number. The register's value therefore
+matters only in a cycle with ``access_start``.
+
+A table access begins with a ``start`` with ``acq_request_control`` low.
+That edge loads the register from pin A in both designs and sets ``busy``.
+``coefficient_access`` rises in the next cycle, and ``access_start``
+follows while ``busy`` is still high, because ``busy`` falls only with
+``coefficient_done``. While ``busy`` is high no ``start`` is taken and the
+register is not clocked, so at ``access_start`` it holds the access's own
+address in both designs. A reset of ``clk_acq`` clears it in both. The
+cleared bit is overwritten before any access can use it, and no output
+changes.
+
+With ``scan_en`` high, which the interface allows only in shift, every
+clock gate is open and the register is clocked in each cycle. The register
+side keeps its request words still from before a request until the
+acknowledge has crossed back, with ``acq_request_control`` low for a table
+access, so the register reloads the same address during the access.
+
+The mutant is reached in every run of the bench. The last coefficient
+entry, 511, has an odd address, and the next control word clears its bit 0.
+
+Mutant 90, bit 7 of the channel 2 counter inverted
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Yosys keeps one 11-bit flop for each channel of ``count`` in
+``u_ring.u_writer``. ``count[29]`` is bit 7 of the flop of channel 2, which
+is bit 7 of ``position`` for a sample of that channel and the lowest bit of
+its hop number ``position[10:7]``. The mutant inverts the flop's output for
+all three readers. These are the multiplexer that gives ``position`` for a
+sample of channel 2, the increment for such a sample, and the hold path.
+The flop is clocked by ``accept_clock`` on every accepted sample, so the
+hold path writes the inverted bit back on each accepted sample of another
+channel. The stored bit then toggles, and so does the value that the
+readers see. A sample with the start bit loads a constant and does not read
+the flop.
+
+The value read for a sample of channel 2 is therefore the original count
+when an odd number of samples of other channels were accepted since the
+last sample of channel 2, or since the last start. The interface requires
+the source to send the channels of each instant in the order 0 to 7, and
+the writer receives them in the same order. In bypass the output stage
+passes the samples as they come, and the interpolators give the results of
+a round for channels 0 to 7 in turn. Samples are dropped only while
+``start_pending`` is set, and the next sample that passes is one of channel
+0 with the start bit. After a reset of ``clk_core`` the first sample that
+the writer takes also carries the start bit. So the writer takes channel 1
+alone between a start and the first sample of channel 2, and seven samples
+of other channels between two samples of channel 2. Both numbers are odd,
+so every read of channel 2's counter gives the original value and no output
+changes.
+
+A source that breaks the order can change the outputs. If an instant leaves
+out or repeats a channel other than 2, the position of channel 2 is 128
+samples off until the next start. Its samples then go to the other hop of a
+pair in the ring, and the windows that hold them would give other records.
+This case was not simulated.
+
+The bench breaks the order in ``reset_acq``, in bypass, where it offers
+samples of channel 0 alone for the loop checks and then 1,728 instants
+without channel 5. In the simulation described below, 1,280 accepted
+samples of channel 2 were written at another position in that phase. No
+window closes there, because channel 5 never completes a hop. The writer
+therefore has no protected window, and its stalls do not depend on the
+position. The run then pulses ``rst_acq_n``, the next sample carries the
+start bit and reloads every counter, and each later window reads only ring
+positions written after that start. The run passes, and no other run
+reaches the mutant.
+
+Mutant 106, access_issue left out of access_active
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+This is mutant 102 of release 1.2, and its argument still holds on the
+current RTL. ``access_active`` is still read only in ``round_start``, which
+still needs ``coefficients_valid``. Release 2.0 did not change the access
+pipeline (``access_pending``, ``access_issue``, ``access_read``,
+``access_data`` and ``coefficient_done``), the bridge's ``busy`` and its
+control copies, or the register side. The new clock gates and the
+coefficient buffer do not read ``access_active``, and the request register
+that the bridge now gates is loaded at the same ``start`` as before.
+
+So if ``access_issue`` is high in cycle c, the bridge took a table access
+without ``acq_request_control`` before c and its ``busy`` is still high in
+c, because ``busy`` falls only with ``coefficient_done``, three cycles
+after ``access_issue``. While ``busy`` is high no control word is taken and
+``coefficients_valid`` can only be cleared. When the access was taken the
+bit was clear. The register side raises a coefficient access only with its
+own ``COEFFICIENTS_VALID`` clear. It forwards every ``TABLES`` write before
+it answers and before it accepts another transaction, and it sends the
+whole control word first once the acquisition side is ready again after
+that side was not. A reset of ``clk_acq`` clears the bridge's copy, and so
+does a reset of ``clk_axi`` through ``axi_online``. ``round_start`` is therefore low
+in c in both designs, and the removed term never decides anything.
+
+Mutant 107, fifo_write_valid without reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+This is mutant 103 of release 1.2. The line moved from 29 to 30 with the
+new ``test_enable`` port, and the argument still holds. Without its reset,
+``fifo_write_valid`` keeps its value when the reset of ``clk_acq`` falls and
+goes on taking its next value. ``online`` is ``write_online`` of the sample
+FIFO, which comes from a synchronizer that the same reset clears
+asynchronously. ``online`` is therefore 0 from the moment the reset is
+asserted until the second ``clk_acq`` edge after it is released. The next
+value is 0 while ``online`` is 0, so from the first ``clk_acq`` edge after
+the reset is asserted the mutant's flop equals the original's.
+
+Before that edge only the readers of ``fifo_write_valid`` could see the
+difference, and all of them ignore it while ``online`` is 0.
+``input_ready`` is ``!online || ...``, and the FIFO writes only with
+``write_ready``, which needs ``write_online``. In release 2.0 the stage's
+data register is clocked through ``u_data_gate``, whose enable is
+``pass``, and ``pass`` still needs ``online``. So no output changes. This
+holds in test mode as well, where the reset reaches the synchronizer
+directly.
+
+In a simulation that starts with the reset already low, no edge of the
+reset occurs and the synchronizer takes its reset value at the first
+``clk_acq`` edge. The mutant's flop can then differ from the original's up
+to that edge, while ``online`` is 0 from it on, so the argument is the same.
+
+Simulation of the four mutants
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each mutation was applied by hand to a copy of the RTL, selected by a
+plusarg, with a monitor that compares the mutated signal with an unmutated
+copy of it. The locked bench was built from that copy with Verilator, with
+the memory models from the kit, and RTL assertions were left out as in the
+mutant check. All twelve runs were made for each mutant and for the RTL
+without a mutation, with the options of the mutant check. All 60 runs
+passed, and the monitors showed the following.
+
+* Mutant 19: bit 0 was cleared once in every run, and the address never
+  differed while ``busy`` was high.
+* Mutant 90: 1,280 accepted samples of channel 2 had another position in
+  ``reset_acq``, and none in the other eleven runs.
+* Mutant 106: ``access_issue`` was never high together with
+  ``coefficients_valid``, so ``round_start`` never differed.
+* Mutant 107: the flop differed only before the first ``clk_acq`` edge in
+  each run, and after reset assertions in ``reset_acq``, never while
+  ``online`` was high.
+
+These runs show only that the locked runs do not separate the mutants. No
+formal check was run on them.
+
+
+The arguments for the 1.2 draws' mutants 2/25 and 4/107 above assumed that
+every tap reads the coefficient memory. In 2.0 channels 1 to 7 take their
+coefficients from the buffer, which loads the memory's output only at the
+read stage of a channel 0 tap, an edge after a read cycle in both designs,
+so both arguments hold for 2.0 as well.

@@ -121,3 +121,33 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 46,486
      - 759,335
+   * - `011 <011_merged_baseline.rst>`_
+     - ``9ada82f``
+     - power, slack and clock checks on the 1.2 function built from its RTL (the power baseline, 26.62 mW)
+     - +0.652
+     - 0
+     - +0.092
+     - not judged
+     - not judged
+     - 45,978
+     - not measured
+   * - `012 <012_power_attempts.rst>`_
+     - ``6c3b709``
+     - power, slack and clock checks on four power attempts, the last at 19.86 mW
+     - +0.675
+     - 0
+     - +0.103
+     - not judged
+     - not judged
+     - 46,139
+     - 772,420
+   * - `013 <013_record_2_0.rst>`_
+     - ``4e3811d``
+     - sign-off with the record and own checks of release 2.0, SIGNOFF PASS
+     - +0.675
+     - 0
+     - +0.102
+     - not judged again (the layout of run 012)
+     - 0
+     - 46,129
+     - 772,417

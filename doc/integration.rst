@@ -9,133 +9,217 @@ row, and clocks, resets and test pins enter through a gap in the south row.
 The ports and registers are described in :doc:`interface`, and the layout in
 :doc:`floorplan`.
 
-Release 1.2 adds the ``EVENTS`` register as an ECO on the routed database
-of release 1.0, so the outline, the pins and the placement of every kept
-1.0 cell stand unchanged. It replaces release 1.1 (commit ``f3105fa``),
-which had the same function and ``ID`` but also rebuilt five bits of an FFT
-product whose RTL did not change. `Changes in release 1.2`_ says which
-views changed. Figures of "the release run" elsewhere on this page come
-from the sign-off run of release 1.0 from a clean checkout of commit
-``1e911a3`` (run 006 in ``runs/``), and the section on 1.2 gives those that
-the ECO moved.
+This page describes release 2.0. It has the function of release 1.2,
+whose ``EVENTS`` register is now part of the RTL, and it is built from
+synthesis with the floorplan, outline, supply grid and pins of release 1.0.
+Its 58 new clock gates and the interpolator's coefficient buffer lower the
+power of the ``workload`` run from 27.09 mW in release 1.0 to 19.86 mW.
+Releases 1.0, 1.1 and 1.2 rebuild from their own commits (``1e911a3``,
+``f3105fa`` and ``a4130a1``), and their release runs are runs 006, 008 and
+010 in ``runs/``. The figures of 2.0 on this page come from run 013, the
+sign-off run that recorded the 2.0 layout, and those of earlier releases
+name their run.
 
-Changes in release 1.2
+Changes in release 2.0
 ----------------------
 
-``ID`` reads 0x4841_0101, and ``EVENTS`` at 0x024 keeps sticky flags of
-windows that were not clean or not locked (:doc:`interface`). No port, pin
-or other register changed. The ECO placed 62 new cells in free sites,
-removed the 19 cells of 1.0 that the change left without loads, and moved
-or resized no cell of 1.0. ``runs/009_window_events_cones.rst`` describes
-the ECO.
+For the level above, release 2.0 is a new layout behind the pins of
+release 1.0. The outline, every signal pin, the ``VDD`` and ``VSS``
+stripes and the register map are those of release 1.2, so the block fits a
+floorplan made for 1.0 or 1.2 as it stands. ``ID`` reads 0x4841_0101 and
+``EVENTS`` sits at 0x024, as in 1.2 (:doc:`interface`). Against 1.0 these
+two registers are the only change to the programming model. Everything
+inside the outline was synthesized, placed and routed anew, so the
+instance names, the clock arrivals, the port timing and the scan chains
+differ from both earlier releases. Replace every view of the hand-off
+folder. Only the waveform pin table is the same file.
 
-.. figure:: eco_window_events.png
-   :width: 100%
-
-   New cells of release 1.2 and their routes over the whole die (top), with
-   a close-up of the change (bottom). The die and core are drawn as
-   outlines, and the ten SRAMs and the waveform corridor with its two
-   fences in faint colours. Each group of new cells has its own colour, and
-   its wires take a lighter shade of it.
-
-All new cells stand in an area of about 300 x 300 um north of the
-corridor, south of the north ring banks, where the register logic of the
-AXI slave lies. The legend names each group by the hierarchy of the
-registers that its cells are or feed, or by the kind of buffer.
-
-.. list-table:: Groups of new cells in ``doc/eco_window_events.png``
+.. list-table:: Hand-off views of 2.0 against 1.2 and 1.0
    :header-rows: 1
-   :widths: 30 8 62
-
-   * - Legend
-     - Cells
-     - Contents and place
-   * - ``u_axi_slave``
-     - 38
-     - Decode of the new address and the next state of ``axi_rdata[0]``,
-       ``axi_rdata[1]`` and ``response_error``, which carry ``EVENTS`` and
-       the new ``ID`` (x 1009 to 1244 um, y 824 to 1111 um)
-   * - ``u_ring.u_scheduler``
-     - 20
-     - The four new event flag flops and their next-state logic, among the
-       register decode
-   * - clock leaf buffers
-     - 1
-     - The new ``clk_core`` leaf buffer, beside the four new flops
-   * - fan-out buffers
-     - 3
-     - Buffers that take the new loads off nets over the fan-out limit
-
-The black links are the scan stitch. The four new flops join chain 3 ahead
-of ``u_ring.u_scheduler.clean_count[0]``, and the open boxes mark the two
-released flops at the ends of the stitch. The 19 removed cells stood among
-the ``u_axi_slave`` group and are not drawn. ``make picture-eco`` draws the
-figure from the final layout of 1.2.
-
-.. list-table:: Hand-off views of 1.2 against 1.1 and 1.0
-   :header-rows: 1
-   :widths: 30 70
+   :widths: 22 42 36
 
    * - File
-     - Change
+     - Change against 1.2
+     - Change against 1.0
    * - ``harmonic_analyzer.lef``
-     - None against either. ``make handoff-check`` builds 1.0's abstract
-       again and compares the two byte for byte
+     - The antenna figures of 466 of the 571 pins changed with the new
+       routes, and the router of the level above reads them. Without them
+       the file equals that of 1.2 line for line, and
+       ``checks/handoff/lef_pins.py`` finds the outline and every pin
+       shape equal to ``doc/lef_pins.csv``
+     - As against 1.2, because the abstract of 1.2 is that of 1.0
    * - ``wave_pins.csv``
-     - None against either, checked the same way
+     - None. It equals ``doc/wave_pins.csv`` byte for byte
+     - None
    * - ``harmonic_analyzer.gds``
-     - New and removed cells and their routes inside the block. Outline,
-       pins and supply stripes are those of 1.0
+     - New placement and routing inside the same outline. The pin shapes
+       and labels and the TopMetal1 stripes are those of 1.2
+     - As against 1.2
    * - ``harmonic_analyzer.v``, ``harmonic_analyzer.pg.v``
-     - New cells and nets, and 19 cells of 1.0 removed. Against 1.1 the
-       copy of the product bits is gone. Replace both
+     - A new netlist with new instance names. The port list is unchanged.
+       It holds 46,129 standard cells and the ten SRAMs, with 6,225 flops
+       and 131 clock gates (46,486 cells, 5,972 flops and 73 gates in 1.2)
+     - 46,443 cells, 5,968 flops and 73 gates in 1.0
    * - ``harmonic_analyzer.spef``
      - New parasitics. Replace it with the netlists
+     - As against 1.2
    * - ``harmonic_analyzer_slow.lib``, ``harmonic_analyzer_fast.lib``
-     - Written again from the 1.2 layout. The port arcs follow the layout,
-       and the views check holds them to flat timing as in 1.0
+     - Written from the 2.0 layout, with the same pins. The port arcs
+       moved by up to 1.24 ns (table below). The arcs of ``scan_in[11]``
+       and ``scan_out[11]`` now refer to ``clk_acq`` instead of
+       ``clk_core``
+     - As against 1.2. The port arcs of 1.2 differ from those of 1.0 by
+       0.19 ns at most (``axi_awvalid`` setup)
    * - ``func_*.sdc``, ``shift_*.sdc``, ``capture_*.sdc``
-     - The mean clock arrivals moved by 1.8 ps at most against 1.0 and by
-       0.6 ps at most against 1.1. Nothing else changed
+     - The mean clock arrivals, and the port delays with them, moved by
+       91 ps at most (``clk_acq`` at the slow corner, from 1.627 to
+       1.535 ns). The ``set_case_analysis`` on the outputs of the two scan
+       clock gates names new instances (``_31389_/X`` and ``_31392_/X``).
+       Apart from the comment that names the layout, nothing else changed
+     - The same moves, to within 2 ps
    * - ``scan_chains.csv``
-     - Chain 3 (``clk_core``) holds the four new flops ahead of
-       ``u_ring.u_scheduler.clean_count[0]`` and has 372 flops against 368
-       in 1.0. Against 1.1, ``events[0]`` and ``events[1]`` swap places.
-       Regenerate the test patterns. The other 15 chains are unchanged
+     - 6,201 flops on the 16 chains against 5,948. The 256 flops of the
+       coefficient buffer and five other interpolator flops were added,
+       and the eight bits of ``history_write_data`` that were always 0 are
+       gone. Every chain has a new length and order, and chain 11 moved
+       from ``clk_core`` to ``clk_acq`` (`Test`_). Regenerate the test
+       patterns
+     - 5,944 flops in 1.0, otherwise as against 1.2
    * - ``MANIFEST.csv``
-     - Names the 1.2 layout and commit
+     - Names the 2.0 layout and the commit it was built at
+     - As against 1.2
 
-The worst setup slack at the slow corner is +0.355 ns on the path of 1.0
-(+0.357 ns in 1.0, +0.239 ns in 1.1), and hold stays at +0.090 ns at the
-fast corner. The port budgets, the clock arrivals and the supply are those
-of 1.0 to within a few picoseconds, and the static IR drop stays at 0.172%
-on ``VSS``. The power of the ``workload`` run is 27.12 mW (27.09 mW in 1.0,
-27.14 mW in 1.1). The 1.0 views stay in ``build/handoff-1.0/`` after ``make
-handoff RELEASE=1.0``, and the 1.1 views come from its own commit.
+The port arcs of the Liberty models moved with the new port logic and
+clock trees. The table gives representative arcs of the slow models at a
+transition of 0.1 ns and a load of 20 fF, from the views of 1.0 and 1.2
+that run 010 built and the views of 2.0 that run 013 checked. Each figure
+is the larger of the rising and falling arc.
+
+.. list-table:: Port arcs of the slow models (ns)
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - 1.0
+     - 1.2
+     - 2.0
+   * - ``smp_valid``
+     - setup
+     - +0.068
+     - +0.068
+     - +0.601
+   * - ``smp_channel[2]``
+     - setup
+     - -0.524
+     - -0.524
+     - +0.141
+   * - ``smp_data[17]``
+     - hold
+     - +1.047
+     - +1.047
+     - +0.776
+   * - ``wave_in[63]``
+     - setup
+     - -0.633
+     - -0.633
+     - -0.340
+   * - ``wave_in[63]``
+     - hold
+     - +0.995
+     - +0.995
+     - +0.707
+   * - ``wave_out[122]``
+     - clock to output
+     - 2.543
+     - 2.543
+     - 2.269
+   * - ``rec_data[51]``
+     - clock to output
+     - 3.529
+     - 3.529
+     - 2.286
+   * - ``rec_ready``
+     - setup
+     - +0.747
+     - +0.747
+     - +0.927
+   * - ``axi_awvalid``
+     - setup
+     - +1.763
+     - +1.952
+     - +2.299
+   * - ``axi_wdata[27]``
+     - setup
+     - -0.282
+     - -0.284
+     - -0.617
+   * - ``axi_bvalid``
+     - clock to output
+     - 4.066
+     - 4.099
+     - 3.486
+
+The largest change is the clock-to-output time of ``rec_data[51]``,
+1.24 ns shorter than in 1.0 and 1.2. That output had the least slack of
+the outputs of 1.0 (`Port timing`_). Among the inputs, the setup time of
+``smp_channel[2]`` grew most, by 0.66 ns. At the fast corner the same arcs
+moved by 0.51 ns at most.
+
+.. list-table:: Sign-off figures of the three releases
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (run 010)
+     - 1.2 (run 010)
+     - 2.0 (run 013)
+   * - Setup slack, slow corner, ``func`` and ``capture`` / ``shift`` (ns)
+     - +0.357 / +5.570
+     - +0.355 / +5.569
+     - +0.675 / +4.379
+   * - Hold slack, fast corner, every mode (ns)
+     - +0.090
+     - +0.090
+     - +0.102
+   * - Final cells (sign-off), cell area (um2)
+     - 46,443, 758,753
+     - 46,486, 759,335
+     - 46,129, 772,417
+   * - Wire length (um)
+     - 3,551,971
+     - 3,560,883
+     - 3,549,343
+
+In 2.0 the worst setup path runs from the read data of ring bank 3 into
+``u_fft.u_crossbar.ring_data[9]``, and the worst hold path into the data
+input of the interpolator's coefficient memory. The port skew is given
+under `Clocks`_, and the IR drop and the power under `Supply`_.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout of release 1.2 into
+``make handoff`` writes the views of the final layout of release 2.0 into
 ``build/handoff/``, and ``make handoff-check`` checks them. It reads the
-abstract back against the final DEF, writes the waveform pin table again
-and compares it with the built and the committed copy, confirms that no
-constraint file sources anything, and compares the port slacks through each
-Liberty model with flat timing of the netlist and SPEF at its corner.
-``MANIFEST.csv`` names the stage and commit that every file comes from, with
-a checksum of each.
+abstract back against the final DEF and compares its outline and pin
+shapes with ``doc/lef_pins.csv``, the table of the 1.0 abstract. It writes
+the waveform pin table again and compares it with the built and the
+committed copy, confirms that no constraint file sources anything, and
+compares the port slacks through each Liberty model with flat timing of
+the netlist and SPEF at its corner. ``MANIFEST.csv`` names the stage and
+commit that every file comes from, with a checksum of each.
 
 The constraints come in one file for each mode and corner, because the mean
-clock arrivals at the two corners differ by 0.8 to 1.0 ns. A single file
-with the slow arrivals on the maximum delays and the fast ones on the
-minimum delays gave a false input hold miss of 0.49 ns at the slow corner.
+clock arrivals at the two corners differ by 0.8 to 1.0 ns (run 013). On the
+layout of release 1.0 (run 005), a single file with the slow arrivals on
+the maximum delays and the fast ones on the minimum delays gave a false
+input hold miss of 0.49 ns at the slow corner.
 
 The Liberty models carry the 5% cell derates of the constraints in their
 setup and hold arcs but not in their delay arcs. Apply the same derates to
-the models at the level above, since without them the output arcs came out
-up to 0.2 ns optimistic against flat timing. With the derates applied, the
-views check requires every port's slack through a model to lie within 10 ps
-above and 50 ps below its flat slack.
+the models at the level above, since without them the output arcs of
+release 1.0 (run 005) came out up to 0.2 ns optimistic against flat
+timing. With the derates applied, the views check requires every port's
+slack through a model to lie within 10 ps above and 50 ps below its flat
+slack.
 
 .. list-table::
    :header-rows: 1
@@ -194,19 +278,21 @@ Supply
 south over the whole core, 4.0 um wide, at a pitch of 75.6 um for each net.
 The first ``VDD`` stripe lies 18.9 um east of the core's west edge, and
 every ``VSS`` stripe lies halfway between two ``VDD`` stripes. The layout
-of the release run has 40 ``VDD`` and 39 ``VSS`` stripes. The stripes join
-the Metal1 rails of the cells and the Metal5 straps over the memories, so they are the
-only supply connection of the block. Drop onto every stripe from your
-TopMetal2 grid, at every crossing.
+has 40 ``VDD`` and 39 ``VSS`` stripes, as in every release. The stripes
+join the Metal1 rails of the cells and the Metal5 straps over the
+memories, so they are the only supply connection of the block. Drop onto
+every stripe from your TopMetal2 grid, at every crossing.
 
-The block was held to a static IR drop of 3% of the supply. The release run
-measured 0.084% on ``VDD`` and 0.172% on ``VSS`` (2.06 mV), at the workload's
-activity, with every TopMetal1 stripe fed as an ideal source. The worst point
-lies at the east edge, beside the second waveform stage's output buffers and
-beyond the last stripe of each net. That leaves you about 2.8% of the supply
-for the drop from your bumps to the stripes, provided that every stripe is
-fed. The power in the release run was 27.09 mW (the ``workload`` bench run,
-``func`` mode, typical corner), 5.10 mW of it in the clock trees.
+The block was held to a static IR drop of 3% of the supply. Run 013
+measured 0.060% (0.72 mV) on ``VDD`` and 0.130% (1.56 mV) on ``VSS``, at
+the workload's activity, with every TopMetal1 stripe fed as an ideal source
+(0.084% and 0.172% in release 1.0, run 006). The worst point lies at the
+east edge, beside the second waveform stage's output buffers and beyond
+the last stripe of each net. That leaves you about 2.8% of the supply for
+the drop from your bumps to the stripes, provided that every stripe is fed.
+The power in run 013 was 19.86 mW (the ``workload`` bench run, ``func``
+mode, typical corner), 3.49 mW of it in the clock trees, against 5.10 mW
+in the clock trees of release 1.0 (run 006).
 
 Clocks
 ------
@@ -249,13 +335,13 @@ the faster clock.
 The port delays of the constraints are placed at the mean clock arrival at
 the registers of each tree, and the stand-alone SDC files of the hand-off
 folder give those means as numbers (``flow/clock_arrivals.tcl``). The table
-gives them for the release run, with the register count, the largest
-insertion and the skew from the project's own clock tree check
+gives them for run 013, with the register count, the largest insertion and
+the skew from the project's own clock tree check
 (``checks/clock_tree.tcl``), which counts the SRAM clock pins with the
 registers. Both limits are the specification's: 3.0 ns of insertion from the
 port and 0.6 ns of skew in each domain.
 
-.. list-table:: Clock arrivals of the release run (ns)
+.. list-table:: Clock arrivals of run 013 (ns)
    :header-rows: 1
 
    * - Clock
@@ -269,55 +355,59 @@ port and 0.6 ns of skew in each domain.
      - Skew, fast
    * - ``clk_core``
      - ``func``, ``capture``
-     - 4,421
-     - 1.701
-     - 0.770
-     - 1.892
-     - 0.887
-     - 0.241
-     - 0.136
+     - 4,425
+     - 1.677
+     - 0.775
+     - 1.919
+     - 0.909
+     - 0.381
+     - 0.198
    * - ``clk_acq``
      - ``func``, ``capture``
-     - 1,387
-     - 1.627
-     - 0.733
-     - 1.828
-     - 0.897
-     - 0.162
-     - 0.175
+     - 1,640
+     - 1.535
+     - 0.716
+     - 1.721
+     - 0.815
+     - 0.292
+     - 0.128
    * - ``clk_axi``
      - ``func``
      - 146
-     - 1.573
-     - 0.690
-     - 1.687
-     - 0.753
-     - 0.010
-     - 0.012
+     - 1.617
+     - 0.702
+     - 1.724
+     - 0.761
+     - 0.025
+     - 0.034
    * - ``scan_clk``
      - ``shift``
-     - 5,954
-     - 1.815
-     - 0.815
-     - 2.032
-     - 0.952
-     - 0.241
-     - 0.175
+     - 6,211
+     - 1.763
+     - 0.809
+     - 2.047
+     - 0.961
+     - 0.489
+     - 0.222
    * - ``scan_clk``
      - ``capture`` (``clk_axi`` registers)
      - 146
-     - 1.701
-     - 0.745
-     - 1.868
-     - 0.831
-     - 0.010
-     - 0.012
+     - 1.745
+     - 0.756
+     - 1.906
+     - 0.839
+     - 0.025
+     - 0.034
 
-The largest insertion of every tree is 2.032 ns (``scan_clk`` in ``shift``
-at the slow corner) and the largest skew 0.241 ns. The sign-off command
-also holds the port registers alone to their own mean, with its own
-extraction. In the release run they lay within 0.095 ns of it
-(``clk_acq`` at the slow corner, where their mean was 1.653 ns).
+The largest insertion of every tree is 2.047 ns and the largest skew
+0.489 ns, both for ``scan_clk`` in ``shift`` at the slow corner. The skew
+lies between the clock pin of the interpolator's coefficient memory and a
+flop of the FFT crossbar. It was 0.241 ns in release 1.0 (run 006). The
+sign-off command also holds the port registers alone to their own mean,
+with its own extraction. In run 013 they lay within 0.144 ns of it
+(``scan_clk`` in ``shift`` at the slow corner, where their mean was
+1.805 ns), and in ``func`` within 0.086 ns (``clk_acq`` at the slow
+corner, mean 1.576 ns). In release 1.0 (run 006) the largest was 0.097 ns.
 
 Resets
 ------
@@ -415,6 +505,40 @@ the other modes. ``test_mode``, ``scan_en`` and the resets have no budget.
 Hold ``test_mode`` and ``scan_en`` low in functional operation, and tie
 ``scan_in`` at the level above, since the block does not.
 
+Sign-off met every budget in every mode and corner in run 013. The table
+gives the worst slack of each port group in ``func`` with the budgets
+above, setup at the slow corner and hold at the fast corner. The waveform
+ports are given under `Waveform bus`_.
+
+.. list-table:: Worst port slack in ``func``, run 013 (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - ``smp_*``
+     - +3.161 (``smp_valid``)
+     - +0.178
+     - +4.199 (``smp_ready``)
+     - +0.305
+   * - ``rec_*``
+     - +2.898 (``rec_ready``)
+     - +0.155
+     - +4.536 (``rec_valid``)
+     - +0.192
+   * - ``axi_*``
+     - +6.799 (``axi_awvalid``)
+     - +0.131
+     - +8.505 (``axi_rvalid``)
+     - +0.159
+
+In release 1.0 (run 010) the worst output setup slack was +3.369 ns on
+``rec_data[51]``, and the worst input setup slack +3.056 ns on
+``rec_ready``. In 2.0 the worst output is ``wave_out`` (`Waveform bus`_),
+and ``rec_ready`` has 0.16 ns less slack than in 1.0.
+
 Waveform bus
 ------------
 
@@ -438,8 +562,8 @@ second track. Route the bus straight on those layers.
    :header-rows: 1
 
 In run 004 both stages still stood in one fence at the west end, so the
-crossing lay on the ``wave_out`` port path. The table compares it with the
-release run, whose layout has the two fences.
+crossing lay on the ``wave_out`` port path. The table compares it with
+releases 1.0 and 2.0, whose layouts have the two fences.
 
 .. list-table:: Waveform bus slack (ns)
    :header-rows: 1
@@ -448,42 +572,49 @@ release run, whose layout has the two fences.
      - Check
      - Corner
      - Run 004
-     - Release run
+     - 1.0 (run 006)
+     - 2.0 (run 013)
    * - ``wave_in`` to first stage
      - setup
      - slow
      - +3.373
      - +3.347
+     - +3.405
    * - ``wave_in`` to first stage
      - hold
      - fast
      - +0.139
      - +0.153
+     - +0.190
    * - second stage to ``wave_out``
      - setup
      - slow
      - +0.914
      - +4.110
+     - +4.172
    * - second stage to ``wave_out``
      - hold
      - fast
      - +0.761
      - +0.227
+     - +0.200
    * - first stage to second stage
      - setup
      - slow
      - +8.770
      - +5.663
+     - +5.903
    * - first stage to second stage
      - hold
      - fast
      - +0.161
      - +0.678
+     - +0.662
 
 The figures are the worst bit of each path in ``func`` from the sign-off
-timing reports of each run. The ``clk_acq`` arrivals at the two ends differ by
-less than 0.1 ns, so the crossing takes about 4.5 ns of its 10.172 ns period
-at the slow corner.
+timing reports of each run. In run 013 the ``clk_acq`` arrivals at the two
+ends differ by less than 0.1 ns, so the crossing takes about 4.3 ns of its
+10.172 ns period at the slow corner.
 
 Test
 ----
@@ -493,7 +624,33 @@ domain, between ``scan_in[i]`` and ``scan_out[i]``. ``scan_chains.csv``
 lists each chain in order. Chains never cross a domain, and in ``shift``
 every chain runs on ``scan_clk`` through the clock controllers. The
 registers of the two clock controllers (24 flops) are not on a chain, since
-they make the test clocks.
+they make the test clocks. Each domain has a share of the chains in
+proportion to its flops.
+
+.. list-table:: Scan chains of release 2.0
+   :header-rows: 1
+
+   * - Domain
+     - Chains
+     - Flops
+     - Flops a chain
+   * - ``clk_core``
+     - 11 (0 to 10)
+     - 4,417
+     - 401 or 402
+   * - ``clk_acq``
+     - 4 (11 to 14)
+     - 1,638
+     - 409 or 410
+   * - ``clk_axi``
+     - 1 (15)
+     - 146
+     - 146
+
+With the coefficient buffer, ``clk_acq`` has 253 more flops than in 1.2
+and takes four chains instead of three, so chain 11 now belongs to
+``clk_acq``. In 1.2 it was the last ``clk_core`` chain, and the chains held
+367 to 372 flops (``clk_core``) and 461 or 462 (``clk_acq``).
 
 Test patterns must follow this sequence, because the controllers hand each
 clock over through synchronizers:
@@ -524,10 +681,11 @@ final netlist. It passes when both controllers give exactly two pulses one
 functional period apart after every fall of ``scan_en``, no pulse or low
 phase is shorter than half a functional period on entering or leaving
 shift, and every ``scan_clk`` edge while ``scan_en`` is high gives one
-pulse. In the release run the check passed on the RTL and on the final
-netlist, with the same figures in both.
+pulse. In run 013 the check passed on the RTL and on the final netlist of
+2.0, with the same figures in both and the same as in releases 1.0 and 1.2
+(runs 006 and 010).
 
-.. list-table:: Capture check, RTL and final netlist of the release run
+.. list-table:: Capture check, RTL and final netlist, run 013
    :header-rows: 1
 
    * - Figure
@@ -553,7 +711,9 @@ Both are zero-delay simulations, so they show the controllers' logic and
 not the pulse widths after the clock trees.
 ``make scan-shift SCAN_DB=build/layout/8_finish.odb`` shifts a pattern
 through every chain of the final netlist, and ``make signoff`` runs the
-capture and scan shift checks on the final layout.
+capture and scan shift checks on the final layout. In run 013 both
+patterns came out of all 16 chains after each chain's length, 6,201 flops
+in all.
 
 Known limits
 ------------
@@ -566,3 +726,13 @@ Known limits
   dynamic drop and the drop of your own grid were not analysed.
 * The Liberty models cover functional operation only. Time the test modes
   flat with the netlist, SPEF and the ``shift`` and ``capture`` constraints.
+* The power figure holds for the ``workload`` bench run at the typical
+  corner only. Other traffic, the slow and fast corners and the test modes
+  were not analysed.
+* Sign-off's power check weighs each power condition of an SRAM by the
+  product of its pins' duty cycles, as if the pins were independent. The
+  memory wrappers tie the read enable to the inverse of the write enable,
+  and with them a read counts at about its enable duty, which holds while
+  writes are rare. A wrapper that raised the read enable only with the macro
+  enable would have its reads counted at the square of that duty, and the
+  check would understate its power (run 012).

@@ -462,6 +462,10 @@ registers and the two waveform stages.
      - none
      - none (port registers and synchronizers)
 
+Each gate's enable is timed at its ``GATE`` pin. In run 013 the worst of
+them had +2.057 ns of setup slack at the slow corner and +0.162 ns of hold
+slack at the fast corner, over every mode.
+
 The gates raise the flops behind a gate from 3,924 of 5,968 in 1.0 to 5,453
 of 6,225 in 2.0, which include the 256 flops of the interpolator's
 coefficient buffer. The clock trees are built on the gated netlist as

@@ -72,6 +72,14 @@ and a largest insertion of 2.047 ns (``scan_clk`` in ``shift``, slow),
 against 3.0 ns. The skew grew with the gates, because the tree builder
 balances the branches behind gates against the free ones only coarsely.
 
+Every clock gate's enable is timed at the gate's ``GATE`` pin like any
+other endpoint. In the sign-off timing tables of this run the worst of the
+131 gates (134 in ``shift`` and 138 in ``capture``, with the controllers'
+scan gates) had a setup slack of +2.057 ns at the slow corner in ``func``
+and ``capture`` (``u_ring.u_writer.u_sample_gate``, a gate of 1.0, from
+``sample_start``), +4.881 ns in ``shift``, and a hold slack of at least
++0.162 ns at the fast corner in every mode.
+
 Layout
 ------
 

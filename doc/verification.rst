@@ -1160,6 +1160,18 @@ failed (``fll_step`` and ``workload`` on the bench's time-out). Those gates are 
 four-state runs had passed, because there the reset edge comes from an
 unknown value.
 
+Run time of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gates roughly doubled the simulator's time for every run. The
+twelve runs took 24.1 s of processor time on commit ``2bc8e11``, before any
+power change, and 44.3 s on the final RTL in a bench-only run on an idle
+machine, 40.1 s in the release run (``runs/014_release_2_0.rst``). The
+``workload`` run went from 3.6 s to 6.7 s and ``bypass``, which does not
+use the interpolators, from 1.5 s to 3.3 s. The bench is over its 30 s goal
+and just over the 40 s that sign-off asks for, which sign-off notes without
+failing.
+
 Mutants of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 

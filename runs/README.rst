@@ -151,3 +151,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 46,129
      - 772,417
+   * - `014 <014_release_2_0.rst>`_
+     - ``a26d782``
+     - release sign-off and own checks of release 2.0, SIGNOFF PASS
+     - +0.675
+     - 0
+     - +0.102
+     - not judged again (the layout of run 012)
+     - 0
+     - 46,129
+     - 772,417

@@ -7,12 +7,14 @@ each voltage and current pair as one complex 1,536-point FFT, and streams
 64-bit records of harmonic and interharmonic subgroups and of the active and
 reactive power of each harmonic. It is one flat level in IHP SG13G2 with ten
 SRAM macros, four clocks (`clk_core`, `clk_acq`, `clk_axi`, `scan_clk`) and
-three sign-off modes (`func`, `shift`, `capture`). Release 1.2 adds the
-`EVENTS` register as an ECO on the layout of release 1.0.
+three sign-off modes (`func`, `shift`, `capture`). Release 2.0 builds the
+function of release 1.2 from its RTL, in the outline and with the pins of
+release 1.0, and cuts the workload power from 27.09 mW to 19.86 mW with
+clock gates and a coefficient buffer in the interpolators.
 
 ![Final layout](doc/layout.png)
 
-The final layout of release 1.2, with the wiring hidden: a die of
+The final layout of release 2.0, with the wiring hidden: a die of
 3061.92 x 1530.90 um around a core of 3001.44 x 1500.66 um. The memories
 (green) stand along the edges: the interpolator's history and coefficient
 memories at the west corners, the four ring banks in the north and south
@@ -22,175 +24,196 @@ macro-free band from 585.90 to 706.86 um, and its two fences (darker grey)
 hold the first waveform stage at the west edge and the second at the east
 edge. The TopMetal1 supply stripes (blue) run north to south, 4 um wide,
 75.6 um apart for each net, and the diamonds mark the centres of their pins.
-The 62 cells that the ECO adds are too small to see here.
-[doc/eco_window_events.png](doc/eco_window_events.png) shows them with
-their routes over the die, in a close-up and by group.
 
 ## Targets and results
 
 The sign-off command `signoff` is the project's sign-off. The figures are
-those of release 1.2 from its release run (`runs/010_release_1_2.rst`) at
-commit `a4130a1`, which ran sign-off on release 1.0 and release 1.2 from
-one clean checkout. Bench figures are the largest over the twelve runs. The
-1.0 figures are in `runs/006_release_1_0.rst`, and those of the replaced
-release 1.1 in `runs/008_release_1_1.rst`.
+those of release 2.0 from its release run (`runs/014_release_2_0.rst`) at
+commit `a26d782`, whose layout is the one recorded in run 013. Bench
+figures are the largest over the twelve runs. The figures of 1.0 are in
+`runs/006_release_1_0.rst` and those of 1.2 in `runs/010_release_1_2.rst`.
 
 | Target | Limit or goal | Measured |
 |---|---|---|
-| Sign-off of 1.0 and of 1.2, every check in all three modes | SIGNOFF PASS with the release bars | 1.0: SIGNOFF PASS. 1.2: SIGNOFF OPEN, 32 checks passed and `equiv` open on five product bits that the check cannot decide (`tool:` row in `signoff/pending`), so 1.2 ran without the release bars; the own `unproved-points` check proves those bits by enumeration |
-| ECO: released cells moved or resized | none | none |
-| ECO: cells added, cells removed, nets rerouted | at most 127, exactly 19, at most 368 (the cones of the change in the patched synthesis) | 62, 19, 311 |
-| ECO: abstract and waveform pin table | equal to 1.0's | equal, byte for byte |
-| Setup slack, slow corner, every mode | at least 0 | +0.355 ns (`clk_core`, FFT lane 0 as in 1.0; +0.357 ns in 1.0, +0.239 ns in 1.1) |
-| Hold slack, fast corner, every mode | at least 0 | +0.090 ns (into the coefficient memory) |
-| Clock skew in each domain, every mode and corner (own check) | at most 0.6 ns | 0.241 ns (`scan_clk` in `shift`, slow corner) |
-| Clock insertion from each port, every mode and corner (own check) | at most 3.0 ns | 2.032 ns (`scan_clk` in `shift`, slow corner) |
-| Port budgets (sample input, waveform bus, record stream, AXI4-Lite) | slack at least 0 with the specification's port delays | met in every mode and corner; worst output setup +3.370 ns (`rec_data[51]`), largest port skew 0.097 ns |
-| Waveform bus, two `clk_acq` stages, one at each edge | latency of exactly two cycles | two cycles; setup +3.347 ns in, +4.110 ns out, +5.663 ns across the block (slow corner) |
-| Static IR drop | at most 3% per rail | 0.172% on `VSS` (2.06 mV), 0.084% on `VDD`, fed at every TopMetal1 stripe |
-| Placed cells (own check) | about 32,000 (an estimate), at most 64,000 | 46,426 in the final layout of 1.2, with the clock trees and repair buffers (44,056 at placement in 1.0), 38% over the estimate at placement (two FFT lanes, see below) |
-| Synthesized cells | | 38,264 for the patched RTL (38,254 as sign-off counts them), 5,974 of them registers |
-| Starting utilization (own check) | 52% | 51.93% from the scan netlist of the patched synthesis (51.92% in 1.0) |
-| Die | aspect ratio 2, locked at 4,687,493 um2 | 3061.92 x 1530.90 um, 4,687,493 um2, aspect ratio 2.00 |
+| Sign-off, every check in all three modes | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars, 32 checks passed, and every own check passed |
+| Workload power, `+test=workload` from 0 ns to its end, `func`, typical corner | at most 24.0 mW | 19.86 mW (27.09 mW in 1.0, 27.12 mW in 1.2) |
+| Workload energy | at most 80,550 nJ | 66,670 nJ (90,926 nJ in 1.0) |
+| Workload length | at least 3,290,000 ns | 3,356,375 ns (3,356,316 ns in 1.0) |
+| Abstract outline, pin shapes and order, waveform pin table | equal to 1.0's (`doc/lef_pins.csv`, `doc/wave_pins.csv`) | equal, all 648 pin shapes and 160 bit pairs (`make handoff-check`) |
+| Setup slack, slow corner, every mode | at least 0 | +0.675 ns (+0.357 ns in 1.0, +0.355 ns in 1.2) |
+| Hold slack, fast corner, every mode | at least 0 | +0.102 ns (+0.090 ns in 1.0) |
+| Clock skew in each domain, every mode and corner (own check) | at most 0.6 ns | 0.489 ns (`scan_clk` in `shift`, slow corner; 0.241 ns in 1.2) |
+| Clock insertion from each port, every mode and corner (own check) | at most 3.0 ns | 2.047 ns (`scan_clk` in `shift`, slow corner; 2.032 ns in 1.2) |
+| Port budgets (sample input, waveform bus, record stream, AXI4-Lite) | slack at least 0 with the specification's port delays | met in every mode and corner; largest port skew 0.144 ns (0.097 ns in 1.0), within sign-off's 2% of the period |
+| Waveform bus, two `clk_acq` stages, one at each edge | latency of exactly two cycles | two cycles, the stages in their fences at the two edges as in 1.0 (`doc/integration.rst`) |
+| Static IR drop | at most 3% per rail | 0.130% (1.56 mV), fed at every TopMetal1 stripe |
+| Placed cells (own check) | about 32,000 (an estimate), at most 64,000 | 42,912 at placement, 34% over the estimate; 46,129 in the final layout with the clock trees and repair buffers |
+| Synthesized cells | | 37,085 (37,075 as sign-off counts them), 6,227 of them registers |
+| Starting utilization (own check) | 52% | 52.05% from the scan netlist (51.92% in 1.0) |
+| Die | aspect ratio 2, locked at 4,687,493 um2 | 3061.92 x 1530.90 um, 4,687,493 um2, aspect ratio 2.00, as in 1.0 |
 | Transform time | at most 6,000 `clk_core` cycles | 4,964 |
 | Working-store read to write-back | at most 11 `clk_core` cycles | 11 |
 | Record latency after a window's last sample | at most 1 ms | 214 us in the workload, 600 us in `bypass` and `backpressure` |
-| Bench | at most 12 runs, 30 s of processor time | 12 runs, 29.6 s (18.7 s for the ten runs of 1.0); 35.1 s in a bench-only run after it on the same, slower machine, see Status |
-| Mutants | 85% caught, 70% in control logic | 30 of 30, 16 of 20 (the four left argued in `doc/verification.rst`); draws with seeds 2, 3 and 4 catch 27, 30 and 26 of 30; three faults of the `EVENTS` logic each fail the bench |
-| Line and branch coverage | at least 90% | 98.92% of lines, 97.65% of branches (98.91% and 97.63% in 1.0) |
+| Bench | at most 12 runs, 30 s of processor time | 12 runs, 40.1 s in the release run (44.3 s alone on the idle machine after it, 24.1 s before the clock gates), see Status |
+| Mutants | 85% caught, 70% in control logic | 29 of 30, 17 of 20 (the four left argued in `doc/verification.rst`); three faults of the `EVENTS` logic each fail the bench |
+| Line and branch coverage | at least 90% | 98.96% of lines, 96.83% of branches |
 | Capture pulses (own check, RTL and final netlist) | two functional-period pulses, none shorter than half a period | 615 captures of each controller on each, all two pulses, shortest 4.932 ns |
-| Scan shift (own check) | every chain shifts | 16 chains, 5,948 flops (chain 3 grew from 368 to 372) |
+| Scan shift (own check) | every chain shifts | 16 chains, 6,201 flops |
 | Reset in four-state simulation (own check) | no control output unknown | none in 3 seeds |
-| Power, `workload` run at the typical corner | | 27.12 mW (27.09 mW in 1.0) |
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 is commit `a4130a1`. From a clean checkout, `make signoff
-SIGNOFF_ARGS=--release` rebuilt release 1.0 and the ECO on it, the timing
-views and hand-off folders of both, ran the sign-off command on both
-configurations and then every own check on both layouts, and ended with:
+Release 2.0 is commit `a26d782`. From a clean checkout, `make signoff
+SIGNOFF_ARGS=--release` rebuilt it from synthesis to the hand-off folder,
+ran the sign-off command with the release bars and then every own check,
+and ended with:
 
 ```
-1.0: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass, unproved-points pass
-1.2: SIGNOFF OPEN on harmonic_analyzer_window_events:equiv:registers (pending), clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass, unproved-points pass
+2.0: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass
 ```
 
-Release 1.2 is not signed off. Its sign-off verdict is SIGNOFF OPEN on one
-item, `harmonic_analyzer_window_events:equiv:registers`: sign-off's
-equivalence check cannot decide the next states of bits 8 to 12 of FFT lane
-0's low product between the released gates, which the ECO keeps, and the
-resynthesis of the patched RTL. The check stops each point at its budget,
-and the row in `signoff/pending` says what was seen. Sign-off 1.6d, tried
-again in this run and with a larger `patience`, left the same five bits
-undecided. Because the release bars admit nothing open, the 1.2
-configuration ran without them. The own check `make unproved-points` stands
-in and passes: it takes the check's own list of unproved points and
-compares each over all 2^19 combinations of its inputs. Every other check of 1.2 passed.
+Release 2.0 has the function and the register map of release 1.2, so `ID`
+still reads 0x4841_0101 (`doc/interface.rst`). The `EVENTS` register, which
+1.2 added as an ECO, is now part of the RTL, the bench is the locked bench
+of 1.2 with its twelve runs, and the flow builds the block from synthesis
+with the floorplan, outline and grid of 1.0. The pins are placed from the
+committed table of the 1.0 abstract (`doc/lef_pins.csv`), and the hand-off
+check compares the new abstract and waveform pin table with the tables of
+1.0.
 
-Release 1.2 has the function of 1.1: the `EVENTS` register at 0x024
-(`doc/interface.rst`) and `ID` 0x4841_0101. Against 1.1 the ECO changes
-only the logic of its change. It copies the cones of the four new and three
-changed registers (62 cells against 334), removes the 19 cells of 1.0 that
-the change leaves without loads, and no longer rebuilds the five product
-bits, so setup is back at +0.355 ns (`runs/009_window_events_cones.rst`).
-Its RTL and bench changes are patches in `eco/window_events/`, which make
-applies to a copy of the sources, and its layout is made by scripts on the
-routed database of 1.0 (`eco/README.rst`). The 1.0 sources, constraints and
-flow scripts are unchanged, and `make finish` still gives 1.0's final DEF
-byte for byte (md5 `218316f3ff95d90ac09d8fcb6c679092`). The bench gained
-checks in the 1.0 runs for the survivors of three more mutant draws
-(`doc/verification.rst`). `doc/integration.rst` says which hand-off views
-differ from 1.1 and from 1.0. The sign-off configuration
-`signoff/harmonic_analyzer_window_events.toml` freezes ports, pins, pin
-order, outline and placement against 1.0, with the 19 removed cells
-excepted.
+The power changes, each traced to the lines of the power report that it
+answers (`runs/012_power_attempts.rst`):
+
+- 58 new clock gates, each on a register or a group of registers of at
+  least 8 flops that holds its value in most cycles, such as the sample
+  FIFO's entries (1.29 mW in 1.0, one gate an entry), the ring writer's
+  counts, the bridge's words, the loop, the tags and counts of the FFT
+  sequencer and the post-processor, and the twiddle unit's access words.
+  Port registers stay on the free clock. 5,453 of 6,225 flops now sit
+  behind a gate, against 3,924 of 5,968 in 1.0.
+- The interpolator reads each coefficient once a round for channel 0 and
+  keeps the sixteen words in a gated buffer for channels 1 to 7, which
+  read the same words, so the coefficient memory takes 0.19 mW against
+  1.26 mW. The change had a review with concrete cases
+  (`doc/design_review.rst`).
+- The twiddle unit no longer reads the memory for a lookup whose data the
+  lanes bypass.
+
+The clock trees were rebuilt on the gated netlist with the same settings,
+and their free leaves fell from 139 to 65 in `clk_core` and from 269 to
+100 in `clk_acq` (`doc/floorplan.rst`, "Clock gating").
+`doc/integration.rst` says what changed for chip integration against 1.2
+and 1.0.
+
+## Release 1.2 (not signed off, superseded by 2.0)
+
+Release 1.2 is commit `a4130a1`. It added the `EVENTS` register as an ECO on
+the routed database of 1.0. Its release run (`runs/010_release_1_2.rst`)
+ended SIGNOFF OPEN on one item, a `tool:` row: sign-off's equivalence check
+could not decide bits 8 to 12 of FFT lane 0's low product between the
+released gates, which the ECO kept, and the resynthesis of the patched RTL.
+An own check that compares each of those points over every combination of
+its inputs stood in and passed. Release 2.0 carries the same function,
+built from its RTL, and replaces it. Check out `a4130a1` to rebuild 1.2's
+layout and hand-off views.
 
 ## Release 1.1 (superseded)
 
 Release 1.1 is commit `f3105fa`, signed off with 1.0 in its release run
-(`runs/008_release_1_1.rst`). It is replaced by 1.2 because its ECO rebuilt
-five product bits whose RTL did not change, only so that the equivalence
-check could decide them (251 of its 334 new cells, and setup fell to
-+0.239 ns). Check out that commit to build it.
+(`runs/008_release_1_1.rst`). It was replaced by 1.2 because its ECO rebuilt
+five product bits whose RTL did not change. Check out that commit to build
+it.
 
-## Release 1.0
+## Release 1.0 (signed off)
 
 Release 1.0 is commit `1e911a3`. Its release run (`runs/006_release_1_0.rst`)
-gave SIGNOFF PASS and every own check passed. `make handoff RELEASE=1.0`
-builds its views into `build/handoff-1.0/`.
+gave SIGNOFF PASS and every own check passed. `make finish` at that commit
+rebuilds its final layout (DEF md5 `218316f3ff95d90ac09d8fcb6c679092`), and
+`make handoff RELEASE=1.0` its views. Its workload power is the 27.09 mW
+that release 2.0 was measured against.
+
+A sign-off at the commits of 1.0, 1.1 and 1.2 now fails the lock check,
+because the locked bench and limits have moved on to 2.0. Their verdicts
+are those of their release runs, and those commits are kept for their
+layouts and hand-off views.
 
 ## Status
 
 Closed:
 
-- The RTL of every unit (frozen at commit `516c732` for 1.0, patched for
-  1.2), the reference model and its cases, and a self-checking bench whose
-  twelve runs for 1.2 pass in Verilator and in the four-state simulator.
-  Every mutant of the standard draw that changes behaviour is caught. The
-  four that cannot are argued in `doc/verification.rst`.
+- The RTL of every unit, with the `EVENTS` register of 1.2 and the power
+  changes of 2.0, the reference model and its cases, and the locked
+  self-checking bench, whose twelve runs pass in Verilator and in the
+  four-state simulator.
+- The workload power, 19.86 mW against the goal of 24.0 mW, with the
+  energy and length goals, on sign-off's power check of the routed layout.
+  Every attempt on the way is recorded with its cause (`runs/011` to
+  `runs/013`).
 - Synthesis, floorplan, scan, power grid, placement, clock trees, routing,
-  the scripted timing ECO and the GDS of 1.0, inside the frozen outline
-  (commit `0638f0a`), with the waveform stages fenced at the two edges.
-- The functional ECO of 1.2 on the logic of its change alone: netlist
-  patch, removal of the 19 cells that it leaves without loads, placement in
-  free sites, incremental routing, fill and GDS, with no released cell
-  moved or resized, and the abstract and waveform pin table of 1.0.
-- The own checks on both final layouts, run by `make signoff`: the clock
+  the scripted timing ECO and the GDS, inside the frozen outline and with
+  the pins of 1.0, with the waveform stages fenced at the two edges.
+- The own checks on the final layout, run by `make signoff`: the clock
   tree check in every mode at both corners, the scan shift through all 16
-  chains of the final netlist, the capture check on the RTL and the final
-  netlist, the four-state reset run, the cell-count, utilization and
-  outline targets, and the exhaustive comparison of the points that the
-  equivalence check leaves unproved.
-- The hand-off folders (`make handoff`) and their checks (`make
-  handoff-check`), each seen to fail on a broken input (`make
+  chains, the capture check on the RTL and the final netlist, the
+  four-state reset run, and the cell-count, utilization and outline
+  targets.
+- The hand-off folder (`make handoff`) and its checks (`make
+  handoff-check`), including the abstract and waveform pins against the
+  committed tables of 1.0, each seen to fail on a broken input (`make
   handoff-check-fault`).
 
-Open, with the reason:
+Open, and weaknesses, with the reason:
 
-- Sign-off of release 1.2 (`signoff/pending`, a `tool:` row): the
-  equivalence check leaves bits 8 to 12 of FFT lane 0's low product
-  undecided between the released gates and the resynthesis, because they
-  need about five times its conflict budget (`runs/009_window_events_cones.rst`),
-  and sign-off 1.6d left them undecided again in run 010.
-  The ECO does not rebuild unchanged logic to suit the check. Their
-  equality rests on the own check `make unproved-points`, an exhaustive
-  simulation of each point's next state over its 19 inputs, which is seen
-  to fail on bit 8 paired with bit 9.
-- The placed cell count is 38% over the plan's estimate of 32,000 in 1.0
-  (44,056 at placement). The FFT has two butterfly lanes that both gather
-  streams share, and one lane would miss the 6,000-cycle transform goal
-  (8,750 cycles). The design is neither padded nor cut to meet the
-  estimate, and the ceiling of 64,000 is met.
-- The standard mutant draw of the ECO holds no mutant of the new logic.
-  Three faults of that logic stand in for it, and each fails the bench.
-  Draws with `--seed 2`, `3` and `4` catch 27, 30 and 26 of 30
-  (`doc/verification.rst`, "Draws with other seeds"). Eight of their
-  survivors are argued there, one of them (2/103) only as far as the
-  specification fixes cycle timing, and three are left without a check:
-  two need the loop locked through the interpolators, about a sixth of the
-  bench's time budget, and one needs 2^24 windows.
-- The bench's processor time for the twelve runs has little margin on the
-  30 s goal. It was 19.8 s to 24.1 s on a lightly loaded machine before,
-  29.6 s in the release run, and 35.1 s in a bench-only run after it, when
-  the same bench binary ran about 1.7 times slower than during that run.
-  Sign-off's own bar of 40 s is met.
-- The new logic of the ECO stands at synthesis sizes, since its setup
-  repair had nothing to change.
+- The bench's processor time is over its 30 s goal, and just over the
+  40 s that sign-off asks for, which sign-off notes without failing: 40.1 s
+  in the release run and 44.3 s in a bench-only run on the idle machine
+  after it, against 24.1 s for the same bench before the clock gates. The
+  gates roughly doubled the simulator's time in every run, most of it with
+  the gates of the acquisition, FIFO and ring, although no run measured one
+  group alone (`runs/014_release_2_0.rst`). The gate-level and mutant
+  checks repeat the bench, and took 18 and 27 minutes of the release run.
+  The bench is locked, so its runs were not shortened, and the gates were
+  not merged, since each merge costs power.
+- Four mutants of the standard draw survive. They are argued equivalent in
+  `doc/verification.rst` from the RTL and a simulation of each, not proved
+  by a tool. Mutant 90 changes records if a source breaks the channel order
+  that the interface requires. No case can be added, because the bench is
+  locked.
+- The review of the coefficient buffer found no fault, but three of its
+  cases (a table access during a round, a halt in the first four channels
+  and a `clk_acq` reset in mid-round) are reached by the review's own
+  simulation and the RTL assertion, not by the locked bench.
+- Sign-off's power check weighs each power condition of an SRAM by the
+  product of its pins' duty cycles (`runs/012_power_attempts.rst`). With the
+  released wrappers, whose read enable is the inverse of the write, this
+  is close for memories that are rarely written and counts the history
+  memory's reads somewhat low, as it did for the 1.0 figure that the goal
+  comes from. Raising the read enable only with the macro enable would save
+  about 0.3 mW of idle clock charge, but the check would then count each
+  read at the square of its enable's duty, so the wrappers stay as
+  released.
+- The own clock check's largest skew rose to 0.489 ns (limit 0.6 ns), and
+  the largest port skew to 0.144 ns (sign-off's bar is about 0.197 ns),
+  because the tree builder balances the branches behind the 58 new gates
+  against the free ones only coarsely.
+- The placed cell count is 34% over the plan's estimate of 32,000. The FFT
+  has two butterfly lanes that both gather streams share, and one lane
+  would miss the 6,000-cycle transform goal. The ceiling of 64,000 is met.
 - The IR drop is static with the supply fed at every TopMetal1 stripe, so it
   says nothing of the grid above the block.
 - DRC and LVS treat the kit's SRAMs as black boxes, and metal density was
   not checked.
 - The extraction rules have one nominal corner, which sign-off scales for
   the slow and fast corners.
-- The sign-off RTL check proves all but 572 of 20,566 compare points of
-  1.2, which rest on 64 random runs of 20,000 cycles.
+- The sign-off RTL check proves all but 561 of 21,325 compare points,
+  which rest on 20,000 random cycles (run 013).
 - No assertion checks the FFT twiddle register's load and use order
   directly. A change that breaks it is caught by the record comparison of
   the bench.
 - The bench clocks keep their periods on the rising edges but not a 50%
   duty cycle (`doc/verification.rst`), and `clk_core` runs at 9.865 ns
   there, within the 1% that sign-off allows.
-- The Liberty models of the hand-off folders cover `func` only, and the
+- The Liberty models of the hand-off folder cover `func` only, and the
   views check compares them with flat timing in `func` at the slow and fast
   corners. Their delay arcs carry no derates (`doc/integration.rst`). Time
   the test modes flat with the netlist, SPEF and SDC files.
@@ -198,8 +221,9 @@ Open, with the reason:
   assertion of the `scan_en` timing, not on a proof
   (`constraints/README.rst`). Sign-off times those paths in every mode.
 
-One item is pending, the `tool:` row above in `signoff/pending`. There is
-no `tb/pending`, and the locked limits were copied in unchanged.
+Nothing is pending: there is no `signoff/pending` and no `tb/pending`, and
+the locked limits were copied in unchanged. No locked item was found to
+misstate the requirements.
 
 ## Use
 
@@ -212,22 +236,20 @@ the IHP SG13G2 PDK under `$PDK_ROOT` with OpenROAD's flow platform under
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: the sign-off lock, design, bench, coverage and mutant checks of both releases, and for 1.0 synthesis, equivalence, placement, early sign-off, the placement checks, the four-state bench, the capture, reset and target checks, and the hand-off folder with its checks |
-| `make synth`, `make place`, `make route`, `make finish` | the 1.0 flow up to a stage; a stage reruns when its inputs' content changes |
-| `make eco-source`, `make eco-synth`, `make eco-finish` | the patched sources, their synthesis and the ECO layout of 1.2 |
-| `make equivalence`, `make equivalence-place` | equivalence of the synthesized and the placed netlist of 1.0 with the RTL |
+| `make ci` | the test command: the sign-off lock, design, bench, coverage and mutant checks, synthesis and its equivalence check, placement with the early sign-off and the placement checks, the four-state bench, the capture, reset and target checks, and the hand-off folder with its checks |
+| `make synth`, `make place`, `make route`, `make finish` | the flow up to a stage; a stage reruns when its inputs' content changes |
+| `make equivalence`, `make equivalence-place` | equivalence of the synthesized and the placed netlist with the RTL |
 | `make views`, `make clock-check` | Liberty views of the block, and the clock tree check |
-| `make signoff` | the whole sign-off of both releases and every own check, ending with one verdict line per release (2 h 14 min in the release run) |
-| `make handoff`, `make handoff-check`, `make handoff-check-fault` | the hand-off folder `build/handoff/`, its checks, and the checks on broken inputs |
+| `make signoff` | the whole sign-off and every own check, ending with one verdict line (46 min in the release run) |
+| `make handoff`, `make handoff-check`, `make handoff-check-fault` | the hand-off folder `build/handoff/`, its checks (with the abstract and waveform pins against 1.0's tables), and the checks on broken inputs |
 | `make bench`, `make bench4` | the bench through the sign-off command, or in the four-state simulator |
-| `make capture reset-x scan-shift targets unproved-points` | the own checks one by one (`unproved-points` reads the points of the last `make signoff`, and `make unproved-points-fault` shows it failing on a bad pairing) |
-| `make picture`, `make picture-eco` | `doc/layout.png` from the final layout, and `doc/eco_window_events.png` of the ECO's cells by group over the die |
+| `make capture reset-x scan-shift targets` | the own checks one by one |
+| `make picture` | `doc/layout.png` from the final layout |
 | `make model` | the reference model's tables and cases in `tests/cases` |
+| `python3 runs/power_units.py` | the power report of a sign-off run split by unit and clock tree, as in the run records |
 
-Every target that reads a layout works on release 1.2 unless you add
-`RELEASE=1.0`. DEVELOPERS.md lists the folders of each release.
-
-`doc/` holds the specification, the interface, the floorplan, the
-integration notes with the hand-off views, the verification plan and the
-review table. `constraints/README.rst` lists the modes and every exception
-with its reason, and `runs/` the runs that decided something.
+`doc/` holds the specification, the interface, the floorplan with the clock
+gating, the integration notes with the hand-off views, the verification
+plan and the review table. `constraints/README.rst` lists the modes and
+every exception with its reason, and `runs/` the runs that decided
+something.

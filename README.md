@@ -129,7 +129,7 @@ it.
 Release 1.0 is commit `1e911a3`. Its release run (`runs/006_release_1_0.rst`)
 gave SIGNOFF PASS and every own check passed. `make finish` at that commit
 rebuilds its final layout (DEF md5 `218316f3ff95d90ac09d8fcb6c679092`), and
-`make handoff RELEASE=1.0` its views. Its workload power is the 27.09 mW
+`make handoff` there its views. Its workload power is the 27.09 mW
 that release 2.0 was measured against.
 
 A sign-off at the commits of 1.0, 1.1 and 1.2 now fails the lock check,

@@ -1163,14 +1163,18 @@ unknown value.
 Run time of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock gates roughly doubled the simulator's time for every run. The
-twelve runs took 24.1 s of processor time on commit ``2bc8e11``, before any
-power change, and 44.3 s on the final RTL in a bench-only run on an idle
-machine, 40.1 s in the release run (``runs/014_release_2_0.rst``). The
-``workload`` run went from 3.6 s to 6.7 s and ``bypass``, which does not
-use the interpolators, from 1.5 s to 3.3 s. The bench is over its 30 s goal
-and just over the 40 s that sign-off asks for, which sign-off notes without
-failing.
+The clock gates make the simulator slower. Counted in instructions
+(callgrind on ``bypass``), the final RTL takes 9.24 billion against 7.05
+billion for commit ``2bc8e11``, the 1.2 function before any power change,
+or 1.31 times as many. Each gate costs about the same, 34 to 46 million
+instructions a run, because each gated clock adds a trigger and a latch
+evaluation to every pass of the scheduler. The processor time that
+sign-off reports varies with the host by more than the gates' share: the
+twelve runs of the final RTL took 40.1 s in the release run
+(``runs/014_release_2_0.rst``), 44.3 s in a bench-only run after it and
+27.8 s later on the same idle machine, against 22.4 s for ``2bc8e11``.
+The bench is over its 30 s goal in the release run and at about the 40 s
+that sign-off asks for, which sign-off notes without failing.
 
 Mutants of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~

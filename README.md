@@ -54,7 +54,7 @@ figures are the largest over the twelve runs. The figures of 1.0 are in
 | Transform time | at most 6,000 `clk_core` cycles | 4,964 |
 | Working-store read to write-back | at most 11 `clk_core` cycles | 11 |
 | Record latency after a window's last sample | at most 1 ms | 214 us in the workload, 600 us in `bypass` and `backpressure` |
-| Bench | at most 12 runs, 30 s of processor time | 12 runs, 40.1 s in the release run (44.3 s alone on the idle machine after it, 24.1 s before the clock gates), see Status |
+| Bench | at most 12 runs, 30 s of processor time | 12 runs, 40.1 s in the release run (27.8 to 44.3 s in runs alone on this machine), see Status |
 | Mutants | 85% caught, 70% in control logic | 29 of 30, 17 of 20 (the four left argued in `doc/verification.rst`); three faults of the `EVENTS` logic each fail the bench |
 | Line and branch coverage | at least 90% | 98.96% of lines, 96.83% of branches |
 | Capture pulses (own check, RTL and final netlist) | two functional-period pulses, none shorter than half a period | 615 captures of each controller on each, all two pulses, shortest 4.932 ns |
@@ -164,16 +164,16 @@ Closed:
 
 Open, and weaknesses, with the reason:
 
-- The bench's processor time is over its 30 s goal, and just over the
-  40 s that sign-off asks for, which sign-off notes without failing: 40.1 s
-  in the release run and 44.3 s in a bench-only run on the idle machine
-  after it, against 24.1 s for the same bench before the clock gates. The
-  gates roughly doubled the simulator's time in every run, most of it with
-  the gates of the acquisition, FIFO and ring, although no run measured one
-  group alone (`runs/014_release_2_0.rst`). The gate-level and mutant
-  checks repeat the bench, and took 18 and 27 minutes of the release run.
-  The bench is locked, so its runs were not shortened, and the gates were
-  not merged, since each merge costs power.
+- The bench's processor time is over its 30 s goal, and at about the 40 s
+  that sign-off asks for, which sign-off notes without failing: 40.1 s in
+  the release run, and 27.8 to 44.3 s for the same RTL in runs alone on
+  this machine, whose speed varies. The clock gates make the simulator do
+  1.31 times the instructions of the bench before them, about the same for
+  each gate (`doc/verification.rst`). The gate-level and mutant checks
+  repeat the bench, and took 18 and 27 minutes of the release run. The
+  bench is locked, so its runs were not shortened. One gate for the FIFO
+  entries and one for the coefficient buffer, in place of 16 each, would
+  save about 13% of the instructions, at a power cost not yet measured.
 - Four mutants of the standard draw survive. They are argued equivalent in
   `doc/verification.rst` from the RTL and a simulation of each, not proved
   by a tool. Mutant 90 changes records if a source breaks the channel order

@@ -130,7 +130,7 @@ bench: $(RELEASE_DESIGN)
 bench4: $(RELEASE_DESIGN)
 	@mkdir -p build/bench4/$(RELEASE)
 	@printf '%s\n' -DFUNCTIONAL $(call release_files,design['files'] + design['bench']['files']) \
-	  tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) > build/bench4/$(RELEASE)/files.f
+	  tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v tb/models/sg13g2_tielo.v $(SRAM_MODELS) > build/bench4/$(RELEASE)/files.f
 	@for run in $(call release_files,argument.split('=')[1] for argument in design['bench']['plusargs']); do \
 	  echo "Four-state run $$run of $(RELEASE)"; \
 	  $(call simulate,build/bench4/$(RELEASE)/files.f,$$run) > build/bench4/$(RELEASE)/$$run.log 2>&1 \

@@ -25,6 +25,7 @@
     "rtl/ha_record_output.sv",
     "rtl/ha_register_file.sv",
     "rtl/ha_reset_sync.sv",
+    "rtl/ha_revision_bit.sv",
     "rtl/ha_ring.sv",
     "rtl/ha_ring_writer.sv",
     "rtl/ha_sample_fifo.sv",

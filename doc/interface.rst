@@ -250,12 +250,13 @@ and a write that arrive in the same cycle are taken write first.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4841_0101
-     - Block identifier and version of the programming model: 0x4841_0101
-       in releases 1.1, 1.2 and 2.0, which share one register map, and
-       0x4841_0100 in release 1.0, which has no ``EVENTS`` register.
-       Release 2.0 changes power and cycle timing only, so it keeps the
-       value.
+     - 0x4841_0102
+     - Block identifier and version of the programming model, which changes
+       whenever a register is added or its meaning changes. 0x4841_0102
+       names release 2.1 and later, with ``REVISION``. 0x4841_0101 names
+       releases 1.1, 1.2 and 2.0, which share one register map without
+       ``REVISION``. 0x4841_0100 names release 1.0, which has no ``EVENTS``
+       register. A metal revision keeps the value
    * - 0x004
      - ``CONTROL``
      - RW
@@ -315,7 +316,14 @@ and a write that arrive in the same cycle are taken write first.
        ``STATUS`` bit 6 low). Bits 31:2 read 0. Writing 1 to a bit clears
        it, writing 0 leaves it. Release 1.0 lacks this register and answers
        SLVERR at 0x024
-   * - 0x028 to 0x3FC
+   * - 0x028
+     - ``REVISION``
+     - RO
+     - see text
+     - Bits 3:0 the metal revision of the layout, 0 in release 2.1. Bits
+       31:4 read 0. A write answers SLVERR and changes nothing. Releases
+       before 2.1 answer SLVERR at 0x028
+   * - 0x02C to 0x3FC
      - reserved
      - none
      - none
@@ -344,6 +352,11 @@ and 7:4 are read directly from the ``clk_core`` domain, which is synchronous to
 by a reset of ``clk_axi``. ``ACQ_READY`` and ``CORE_READY`` come through
 two-stage synchronizers. Every status register, and ``EVENTS`` for reads and
 writes, answers OKAY at any time.
+
+``ID`` and ``REVISION`` are constants, which no reset changes. ``REVISION``
+is wired in the layout from tie cells, one pair for each bit, so that a
+change of the metal and via layers alone can give a new value (see
+doc/integration.rst).
 
 The acquisition side takes ``BYPASS``, ``SYSTEM_60HZ`` and ``FLL_CHANNEL`` at
 the start of the next interpolator round, or at the next sample in bypass,

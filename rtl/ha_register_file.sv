@@ -49,18 +49,38 @@ module ha_register_file (
   localparam logic [9:0] TRANSFORM_CYCLES = 10'd7;
   localparam logic [9:0] WRITEBACK_CYCLES = 10'd8;
   localparam logic [9:0] EVENTS = 10'd9;
+  localparam logic [9:0] REVISION = 10'd10;
 
-  localparam logic [31:0] IDENTIFIER = 32'h4841_0101;
+  localparam logic [31:0] IDENTIFIER = 32'h4841_0102;
 
   // Decode the address
   // Only CONTROL and TABLES have copies on the acquisition side that a write must update.
-  assign readable = address <= EVENTS;
+  assign readable = address <= REVISION;
   assign writable = address == CONTROL || address == TABLES || address == EVENTS;
   assign updates_control = address == CONTROL || address == TABLES;
 
   // Clear the events whose bits are written with 1
   // The write is high for one clk_axi cycle, and the window scheduler acts on its first clk_core cycle.
   assign events_clear = write && write_low_byte && address == EVENTS ? write_data[1:0] : 2'd0;
+
+  // Take the metal revision from its tie cells
+  logic [3:0] revision;
+
+  ha_revision_bit #(.VALUE(1'b0)) u_revision_0 (
+    .value (revision[0])
+  );
+
+  ha_revision_bit #(.VALUE(1'b0)) u_revision_1 (
+    .value (revision[1])
+  );
+
+  ha_revision_bit #(.VALUE(1'b0)) u_revision_2 (
+    .value (revision[2])
+  );
+
+  ha_revision_bit #(.VALUE(1'b0)) u_revision_3 (
+    .value (revision[3])
+  );
 
   // Write CONTROL and TABLES, whose bits all lie in the low byte
   always_ff @(posedge clock or negedge reset_n) begin
@@ -98,6 +118,7 @@ module ha_register_file (
       TRANSFORM_CYCLES: read_data = {transform_cycles_max, transform_cycles_last};
       WRITEBACK_CYCLES: read_data = {24'd0, writeback_cycles_max};
       EVENTS:           read_data = {30'd0, events};
+      REVISION:         read_data = {28'd0, revision};
       default:          read_data = 32'd0;
     endcase
   end

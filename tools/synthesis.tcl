@@ -54,6 +54,11 @@ set clock_cells [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_dont_touch [concat $clock_cells [get_cells {u_core_clock u_acq_clock u_axi_clock}]]
 puts "Kept [llength $clock_cells] clock gates and the clock roots"
 
+# Keep the revision ties and their nets, so that no bit folds into the read multiplexer
+set revision_cells [get_cells -hierarchical *u_revision_*]
+set_dont_touch $revision_cells
+puts "Kept [llength $revision_cells] revision cells"
+
 synthesize -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.txt

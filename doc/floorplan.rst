@@ -553,6 +553,81 @@ a buffer, so that memory takes 0.188 mW against 1.258 mW. The waveform
 stages carry data in most cycles and have no enable at the ports, so they
 stay as they are and are now the largest unit after the acquisition.
 
+Spare cells and revision ties
+-----------------------------
+
+From release 2.1 the layout is a base for fixes in the metal and via layers
+alone. Such a fix can only rewire cells that the base already holds, so the
+block carries groups of spare cells over its whole standard-cell area, and
+the ``REVISION`` register takes its bits from tie cells that a metal change
+can swap (see :doc:`interface`).
+
+Every spare group holds the cells of a typical small fix, such as an extra
+enable term, a select, a counter bit or a flag with an asynchronous reset.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Use in a fix
+   * - 2
+     - ``sg13g2_nand2_1``
+     - enable and select terms
+   * - 2
+     - ``sg13g2_nor2_1``
+     - enable and select terms
+   * - 2
+     - ``sg13g2_inv_1``
+     - polarity
+   * - 1
+     - ``sg13g2_xor2_1``
+     - counter bit, compare
+   * - 1
+     - ``sg13g2_mux2_1``
+     - select
+   * - 1
+     - ``sg13g2_a21oi_1``
+     - AND-OR term
+   * - 1
+     - ``sg13g2_buf_4``
+     - a longer wire
+   * - 1
+     - ``sg13g2_dlygate4sd1_1``
+     - hold delay on a short path into a spare flop
+   * - 2
+     - ``sg13g2_sdfrbpq_1``
+     - register or flag with asynchronous reset
+   * - 3
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - the group's own ties
+
+The groups stand on a grid over the core. A grid point over a memory, its
+halo or a waveform fence gets no group. Every other point gets one group,
+placed by a script that finds free rows near the point by query, after global
+placement and before the chains are stitched. Every spare input of a logic
+cell is tied to one of the group's tie cells, at most eight inputs to a tie,
+and every output is open. Each spare flop is a scan flop with its ``Q`` fed
+back to ``D`` and ``RESET_B`` tied high. Its clock pin joins the free root of
+the clock domain that holds most of the flops around it, before the clock
+trees are built, so that the tree builder takes it in as an ordinary sink, and
+the stitcher puts it on that domain's chains. A fix that needs a flop cuts the
+loop in metal and takes ``D`` and, where needed, ``RESET_B`` from the new
+logic. The flop stays clocked, scanned and timed in every mode.
+
+The spare cells are named ``spare_<group>_<cell>``. After legalization they
+are fixed in place and marked untouchable, so that no repair resizes, buffers
+or moves them. The flops are marked only once their tree is built, since the
+tree builder cannot take an untouchable sink. Their tie and loop nets are
+marked as well, so no repair buffers them.
+
+The four ``REVISION`` bits each have their own ``sg13g2_tiehi`` and
+``sg13g2_tielo`` pair (``u_axi_slave.u_register_file.u_revision_<n>``). The
+bit net joins the tie that gives its value, and the other tie's output stays
+open. Synthesis keeps the pairs and the nets, and the placement stage puts each
+pair next to the read logic that its bit feeds, then fixes and marks them like
+the spare cells.
+
 Placement
 ---------
 

@@ -84,8 +84,8 @@ eco: $(BASE_LAYOUT)/7_eco.odb
 finish: $(BASE_LAYOUT)/8_finish.odb
 
 # Release
-# Main builds release 2.0 from its RTL. Releases 1.0 and 1.2 rebuild from their own commits (README).
-RELEASE := 2.0
+# Main builds release 2.1 from its RTL. Earlier releases rebuild from their own commits (README).
+RELEASE := 2.1
 LAYOUT_DIR := $(BASE_LAYOUT)
 RELEASE_SYNTH := $(SYNTH_NETLIST)
 RELEASE_DESIGN := design.json
@@ -169,6 +169,7 @@ ci:
 	$(MAKE) --no-print-directory equivalence-place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory layout-check
+	$(MAKE) --no-print-directory revision-check revision-check-fault REVISION_DEF=$(BASE_LAYOUT)/4_place.def
 	$(MAKE) --no-print-directory bench4 capture reset-x targets
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-check
@@ -188,8 +189,9 @@ SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_RELEASES := $(RELEASE)
 VERDICT_DIR ?= build/verdict
-OWN_CHECKS := clock-check scan-shift capture reset-x targets
-OWN_CHECK_VARS := SCAN_DB=$(LAYOUT_DIR)/8_finish.odb CAPTURE_NETLIST=$(LAYOUT_DIR)/8_finish.v THREADS=$(THREADS)
+OWN_CHECKS := clock-check scan-shift capture reset-x targets revision-check
+OWN_CHECK_VARS := SCAN_DB=$(LAYOUT_DIR)/8_finish.odb CAPTURE_NETLIST=$(LAYOUT_DIR)/8_finish.v \
+  REVISION_DEF=$(LAYOUT_DIR)/8_finish.def THREADS=$(THREADS)
 
 signoff:
 	@status=0; declare -A built; \

@@ -21,7 +21,7 @@ SCAN_DB ?= $(CHECKS_PLACED_DB)
 SCAN_NETLIST ?= $(CHECKS_DIR)/scan_shift/$(basename $(notdir $(SCAN_DB))).v
 RESET_X_SEEDS ?= 3
 
-.PHONY: capture scan-shift reset-x targets
+.PHONY: capture scan-shift reset-x targets revision-check revision-check-fault
 
 # Capture pulses of the clock controllers, on the RTL and on a netlist when one is named
 capture: $(CHECKS_DESIGN)
@@ -56,5 +56,21 @@ targets: $(CHECKS_PLACED_DB) $(CHECKS_SYNTH_NETLIST)
 	  tail -5 $(CHECKS_DIR)/targets.log; echo "targets: FAIL"; \
 	fi; \
 	exit $$status
+
+# Revision bits, each a net from its own tie cell to the read logic
+REVISION_DEF ?= $(LAYOUT_DIR)/8_finish.def
+REVISION_NETLIST ?= $(if $(filter %8_finish.def,$(REVISION_DEF)),$(REVISION_DEF:.def=.v))
+revision-check:
+	python3 checks/revision/revision_ties.py $(REVISION_DEF) $(if $(REVISION_NETLIST),--netlist $(REVISION_NETLIST))
+
+# Show that the revision check fails on a folded bit
+revision-check-fault:
+	@mkdir -p $(CHECKS_DIR)/revision
+	python3 checks/revision/fold_bit.py $(REVISION_DEF) $(CHECKS_DIR)/revision/folded.def
+	@if python3 checks/revision/revision_ties.py $(CHECKS_DIR)/revision/folded.def > $(CHECKS_DIR)/revision/folded.log; then \
+	  echo "revision-check-fault: the check passed a folded bit"; exit 1; \
+	fi
+	@grep "FAIL" $(CHECKS_DIR)/revision/folded.log
+	@echo "revision-check-fault: the check failed on the folded bit, as it must"
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -17,6 +17,7 @@ if {$flow_sdc ne ""} {
 global_placement {*}$placement_options
 
 set block [ord::get_db_block]
+source flow/revision_ties.tcl
 
 # Trace a clock net to its ports
 # The trace passes buffers, logic and a clock gate's CLK pin, and stops at other sequential outputs.
@@ -297,6 +298,14 @@ if {$flow_sdc ne ""} {
 # Legalize
 detailed_placement
 check_placement -verbose
+
+# Fix the revision ties
+# A metal revision moves a bit's net from one tie to the other, so neither tie may move from here on.
+foreach inst [$block getInsts] {
+  if {[string match $revision_prefix\_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Report timing by clock
 # Clocks are still ideal, and wires are estimated from the placement.

@@ -65,6 +65,127 @@ set_dont_touch [get_cells $controller_registers]
 estimate_parasitics -placement
 read_tree_constraints
 
+# Even out the branches
+# Even at its tightest bound the builder leaves a few branches early, such as SRAM clock pins on short free branches
+# and gated groups whose gate it timed from an estimate of the tree behind it. A branch that starts more than the band
+# before its domain's latest sink gets a buffer in front of its gate's clock pin, or of its leaf buffer, each round
+# until the next would overshoot. The latest sink of the first round stays the mark, so that an overshoot cannot
+# raise it round after round.
+
+# Read the late arrival of a clock's rising edge at the slow corner
+proc sink_arrival {clock pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  foreach line [split $text \n] {
+    if {[regexp "^\\($clock \\^\\) r \\S+:(\\S+) f" $line -> late] && [string is double -strict $late]} {
+      return $late
+    }
+  }
+  return ""
+}
+
+# Tell the cells of the clock controllers
+proc controller_cell {name} {
+  foreach pattern [concat $::controller_registers {u_*_clock.*}] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Find the pin in front of which a register's branch is delayed
+proc branch_point {pin} {
+  set leaf ""
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[controller_cell [get_full_name $cell]]} {
+      break
+    }
+    if {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == GCLK"]] == 1} {
+      return [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
+      break
+    }
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == A"]
+    if {$leaf eq ""} {
+      set leaf $pin
+    }
+  }
+  return $leaf
+}
+
+# Span the arrivals of a branch
+proc branch_range {clock pins} {
+  set times [lsearch -all -inline -not -exact [lmap pin $pins {sink_arrival $clock $pin}] ""]
+  if {[llength $times] == 0} {
+    return {}
+  }
+  list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+foreach clock $cts_branch_clocks {
+  set branches [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![controller_cell [get_full_name [get_cells -of_objects $pin]]]} {
+      set point [branch_point $pin]
+      if {$point ne ""} {
+        dict lappend branches $point $pin
+      }
+    }
+  }
+  set steps [dict create]
+  set added 0
+  for {set round 0} {$round <= $cts_branch_rounds} {incr round} {
+    set ranges [dict create]
+    dict for {point pins} $branches {
+      set range [branch_range $clock $pins]
+      if {[llength $range]} {
+        dict set ranges $point $range
+      }
+    }
+    if {[dict size $ranges] == 0} {
+      break
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap {point range} $ranges {lindex $range 0}]]
+    set last_sink [tcl::mathfunc::max {*}[lmap {point range} $ranges {lindex $range 1}]]
+    if {$round == 0} {
+      set latest $last_sink
+    }
+    puts [format "cts: %s round %d, %d branches from %.3f to %.3f ns after %d buffers" \
+      $clock $round [dict size $ranges] $earliest $last_sink $added]
+    if {$round == $cts_branch_rounds} {
+      break
+    }
+
+    # Delay the early branches
+    set moved [dict create]
+    dict for {point range} $ranges {
+      lassign $range first last
+      set step [expr {[dict exists $steps $point] ? [dict get $steps $point] : $cts_branch_step}]
+      if {$latest - $cts_branch_band - $first > $step / 2 && $last + $step / 2 < $latest} {
+        insert_buffer -load_pins $point -buffer_cell $cts_branch_cell -buffer_name ${clock}_branch -net_name ${clock}_branch
+        dict set moved $point $first
+      }
+    }
+    if {[dict size $moved] == 0} {
+      break
+    }
+    incr added [dict size $moved]
+    estimate_parasitics -placement
+
+    # Learn each branch's step from its last buffer
+    dict for {point first} $moved {
+      set range [branch_range $clock [dict get $branches $point]]
+      dict set steps $point [expr {max([lindex $range 0] - $first, 0.01)}]
+    }
+  }
+}
+
 # Bring the other trees up to clk_core
 # clk_axi is clk_core divided by two outside the block, so a short clk_axi tree would show as skew on every path
 # between the two. In shift every tree hangs from scan_clk, so clk_acq is brought up as well.

@@ -128,6 +128,12 @@ set cts_reference_clock clk_core
 set cts_balanced_roots {clk_acq u_acq_clock.clock_out clk_axi u_axi_clock.clock_out}
 set cts_delay_cell sg13g2_dlygate4sd1_1
 set cts_balance_tolerance 0.1
+# Branches that start more than the band before their domain's latest sink get buffers after the tree
+set cts_branch_clocks {clk_core clk_acq clk_axi}
+set cts_branch_cell sg13g2_buf_1
+set cts_branch_band 0.06
+set cts_branch_step 0.12
+set cts_branch_rounds 6
 set cts_hold_margin 0.1
 set cts_setup_margin 0.05
 set limit_margin 20

@@ -107,16 +107,21 @@ views: $(LAYOUT_DIR)/8_finish.odb
 	done
 
 # Clock skew and insertion on the routed layout, each mode and corner in a session of its own
+# CLOCK_STAGE=5_cts checks the tree before routing, with its wires estimated from placement.
 CLOCK_MODES := func shift capture
 CLOCK_CORNERS := slow fast
-clock-check: $(LAYOUT_DIR)/8_finish.odb
-	@mkdir -p $(LAYOUT_DIR)/clock_check
+CLOCK_STAGE ?= 8_finish
+CLOCK_LOGS := $(LAYOUT_DIR)/clock_check$(if $(filter-out 8_finish,$(CLOCK_STAGE)),/$(CLOCK_STAGE))
+CLOCK_ESTIMATE := $(if $(filter-out 6_route 7_eco 8_finish,$(CLOCK_STAGE)),1,0)
+clock-check: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
+	@mkdir -p $(CLOCK_LOGS)
 	@status=0; \
 	for mode in $(CLOCK_MODES); do \
 	  for corner in $(CLOCK_CORNERS); do \
-	    log=$(LAYOUT_DIR)/clock_check/$$mode.$$corner.log; \
-	    echo "Clock tree check of $(RELEASE) in $$mode at the $$corner corner"; \
-	    $(LAYOUT_ENV) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(call layout,checks/clock_tree.tcl,$$log) > /dev/null || status=1; \
+	    log=$(CLOCK_LOGS)/$$mode.$$corner.log; \
+	    echo "Clock tree check of $(RELEASE) $(CLOCK_STAGE) in $$mode at the $$corner corner"; \
+	    $(LAYOUT_ENV) CLOCK_DB=$< CLOCK_ESTIMATE=$(CLOCK_ESTIMATE) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	      $(call layout,checks/clock_tree.tcl,$$log) > /dev/null || status=1; \
 	    grep -E "^(PASS|FAIL)" $$log || { echo "FAIL clock_tree $$mode $$corner gave no result"; status=1; }; \
 	  done; \
 	done; \

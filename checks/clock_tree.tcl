@@ -24,6 +24,8 @@ set corner [setting CLOCK_CORNER slow]
 set database [setting CLOCK_DB $build_dir/8_finish.odb]
 set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 3.0]
+set domain_aim [setting CLOCK_DOMAIN_AIM 0.3]
+set estimate [setting CLOCK_ESTIMATE 0]
 set sdc constraints/$mode.sdc
 set label "$mode $corner"
 puts "clock_tree: $database in $mode at the $corner corner"
@@ -58,14 +60,19 @@ foreach net [$block getNets] {
     incr routed
   }
 }
-if {$routed == 0} {
+if {$estimate} {
+  set label "$mode $corner, estimated"
+  set_wire_rc -signal -layer Metal3
+  set_wire_rc -clock -layer Metal4
+} elseif {$routed == 0} {
   result inputs 0 "$label: $database holds no routed wires"
   conclude
+} else {
+  file mkdir $build_dir/clock_check
+  set spef $build_dir/clock_check/$mode.$corner.spef
+  time_routed_wires $spef
+  file delete $spef
 }
-file mkdir $build_dir/clock_check
-set spef $build_dir/clock_check/$mode.$corner.spef
-time_routed_wires $spef
-file delete $spef
 
 # Read the mode's constraints
 set ::clock_tree_built 1
@@ -79,6 +86,9 @@ if {[llength $clocks] == 0} {
   conclude
 }
 set_propagated_clock $clocks
+if {$estimate} {
+  estimate_parasitics -placement
+}
 
 # Read the latest arrival of a clock's rising edge at a pin
 proc late_arrival {clock pin} {
@@ -95,9 +105,46 @@ proc late_arrival {clock pin} {
   return ""
 }
 
+# Find the domain of a clock pin
+# The trace climbs buffers, inverters, delay cells and clock gates to the root net of a controller's tree.
+proc clock_domain {pin} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      return ""
+    }
+    foreach {short clock} $::domain_clocks {
+      if {[get_full_name $net] eq "u_${short}_clock.clock_out"} {
+        return $clock
+      }
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set pin [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "lib_pin_name == A || lib_pin_name == CLK"]
+    if {[llength $pin] != 1} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Tell the controllers' own registers
+proc controller_register {cell} {
+  foreach pattern $::controller_registers {
+    if {[string match $pattern $cell]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Measure each clock
 # The controllers' own registers are clocked straight from the ports, ahead of the trees, so they count apart.
 set measured 0
+set domains [dict create]
+set untraced 0
 foreach clock [lsort [lmap item $clocks {get_name $item}]] {
   set latencies {}
   set controller_latencies {}
@@ -107,16 +154,17 @@ foreach clock [lsort [lmap item $clocks {get_name $item}]] {
     if {$arrival eq ""} {
       continue
     }
-    set controller 0
-    foreach pattern $controller_registers {
-      if {[string match $pattern $cell]} {
-        set controller 1
-      }
-    }
+    set controller [controller_register $cell]
     if {$controller} {
       lappend controller_latencies $arrival
     } else {
       lappend latencies [list $arrival [get_full_name $pin]]
+      set domain [clock_domain $pin]
+      if {$domain eq ""} {
+        incr untraced
+      } else {
+        dict lappend domains $domain [list $arrival [get_full_name $pin] $clock]
+      }
     }
   }
   if {[llength $controller_latencies]} {
@@ -141,5 +189,26 @@ foreach clock [lsort [lmap item $clocks {get_name $item}]] {
 
 if {$measured == 0} {
   result registers 0 "$label: no clock reaches a register of a tree"
+}
+
+# Measure each functional domain
+# A domain is every register of one controller's tree, whichever clock of the mode reaches it, so that shift and
+# capture are judged within each tree as func is.
+result "domains traced" [expr {$untraced == 0}] "$label: $untraced registers lead to no tree root"
+foreach {short domain} $domain_clocks {
+  if {![dict exists $domains $domain]} {
+    result "domain $domain" 0 "$label: no register traced to u_${short}_clock.clock_out"
+    continue
+  }
+  set sinks [lsort -real -index 0 [dict get $domains $domain]]
+  lassign [lindex $sinks 0] earliest earliest_pin
+  lassign [lindex $sinks end] latest latest_pin
+  set skew [expr {$latest - $earliest}]
+  set clock_names [lsort -unique [lmap sink $sinks {lindex $sink 2}]]
+  puts [format "clock_tree: %s domain %-8s skew %.3f ns, aim %.3f %s" $label $domain $skew $domain_aim \
+    [expr {$skew <= $domain_aim ? "met" : "missed"}]]
+  result "domain skew $domain" [expr {$skew <= $skew_limit}] [format \
+    "%s: %.3f ns over %d registers by %s (limit %.3f, aim %.3f), %s at %.3f to %s at %.3f" $label $skew \
+    [llength $sinks] [join $clock_names ,] $skew_limit $domain_aim $earliest_pin $earliest $latest_pin $latest]
 }
 conclude

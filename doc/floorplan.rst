@@ -503,6 +503,69 @@ domain's tree and roots a tree of its own.
 A leaf behind a closed gate does not toggle, so the trees' power falls with
 the free leaves although the number of cells stays about the same.
 
+Clock tree balance
+------------------
+
+Each functional domain has one tree from its controller's output net
+(``u_core_clock.clock_out``, ``u_acq_clock.clock_out`` and
+``u_axi_clock.clock_out``). In ``shift`` and ``capture`` the same trees hang
+from ``scan_clk`` through the controllers, so the skew within a domain is
+the same in every mode and only the common delay above the root changes.
+The own clock check (``make clock-check``) gives that skew for each domain,
+with the earliest and the latest pin, over the registers and the SRAM clock
+pins.
+
+The tree builder sets the arrival at each clock gate's clock pin from an
+estimate of the tree behind the gate, which ran from 0.37 to 0.77 ns deep
+in the ``clk_core`` tree of release 2.0. Most sinks sit behind gates, so the balance of a domain
+rests on those estimates. The builder is given a skew bound of 0.1 ns
+(``tools/layout_options.tcl``). It keeps back about 0.23 ns of any bound for
+what routing may add, so this bound makes it balance as finely as it can.
+With the earlier bound of 0.25 ns the gated groups of ``clk_core`` landed up
+to 0.15 ns apart, and the SRAM clock pins, hung from small buffers on short
+free branches, arrived up to 0.2 ns before the first flop.
+
+After the tree is built, ``flow/cts.tcl`` evens out what is left. It groups
+every sink of a domain by the clock gate above it, or by its leaf buffer
+where it has no gate. A group whose earliest sink arrives more than
+0.06 ns (``cts_branch_band``) before the latest sink of the domain gets a
+``sg13g2_buf_1`` in front of the gate's clock pin or the leaf buffer, one a
+round, until the next would overshoot. The timing is the slow corner with
+wires estimated from placement, and the latest sink of the first round
+stays the mark. Routing adds 0.06 to 0.17 ns to each group, unevenly, so the
+band leaves room for that.
+
+.. list-table:: Skew within each domain, slow and fast corner, release 2.0 (run 013) and run 015 (ns)
+   :header-rows: 1
+
+   * - Domain
+     - 2.0, slow
+     - 2.0, fast
+     - 015, slow
+     - 015, fast
+   * - ``clk_core``
+     - 0.381
+     - 0.198
+     - 0.125
+     - 0.083
+   * - ``clk_acq``
+     - 0.292
+     - 0.128
+     - 0.125
+     - 0.095
+   * - ``clk_axi``
+     - 0.025
+     - 0.034
+     - 0.036
+     - 0.010
+
+The figures hold in all three modes, within 1 ps. The check fails a domain
+above 0.6 ns and reports the aim of 0.30 ns as met or missed. To judge a tree
+before routing, run ``make clock-check CLOCK_STAGE=5_cts``, which estimates
+the wires from placement. In run 015 that read 0.094 ns for ``clk_core``
+and 0.113 ns for ``clk_acq`` at the slow corner, against 0.125 ns for both
+once routed.
+
 .. list-table:: Power by unit in the workload, typical corner, release 1.0 and release 2.0 (run 013)
    :header-rows: 1
 

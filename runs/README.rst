@@ -161,3 +161,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 46,129
      - 772,417
+   * - `015 <015_clock_skew.rst>`_
+     - ``6bb6c5f``
+     - sign-off's slack and clock checks and the own clock check, on the trees balanced within each domain
+     - +0.377
+     - 0
+     - +0.104
+     - 51 edges over adjusted capacity, none over real
+     - 0
+     - 45,536 (the flow's count)
+     - 766,217 (the flow's count)

@@ -186,14 +186,21 @@ at the fast corner (``u_core_clock.u_functional_gate``, +0.162 ns in 2.0).
 The clock check was seen to fail with ``CLOCK_SKEW_LIMIT=0.1`` and on the
 tree stage's database without estimated wires.
 
+The spare flops of release 2.1 were stood in for by 80 ``sg13g2_sdfrbpq_1``
+with ``Q`` fed back to ``D``, two at each point of an 8 by 5 grid over the
+core, legalized into the placed database and hung on the free root of
+``clk_acq`` in the western 30% of the core and of ``clk_core`` elsewhere.
+At the route stage the fix gave 0.173 ns in ``clk_core`` and 0.116 ns in
+``clk_acq`` with them, and the settings of 2.0 gave 0.353 and 0.142 ns.
+
 Not checked
 -----------
 
 No whole sign-off was run, so power, equivalence, the bench on the final
 netlist, DRC, LVS and the record check were not run on this layout. The
 trees have fewer buffers, but their power was not measured. The spare
-flops of release 2.1 were not in this layout, so the balance was not seen
-with them on the free roots. The ring banks' read path was not given back
+flops were only stood in for, without their marking after the tree and
+taken no further than the route stage. The ring banks' read path was not given back
 its lead by a deliberate early SRAM clock. The stage stamps do not list
 ``tools/layout_options.tcl``, so a change to it needs the tree stage's stamp
 removed by hand.

@@ -10,8 +10,9 @@ skew that counts lies within a domain, and there ``clk_core`` had risen to
 with every other timing target held. The layout was built with ``make finish
 THREADS=4`` in a fresh build folder, first at commit ``f7e0598`` (the flow of
 2.0 on the RTL of 2.1 so far) and last at commit ``6bb6c5f``, whose final DEF
-has the md5 ``e27ecbd76b62bbe9f59d7cd40fb04cb8``. A build from synthesis
-took about three minutes.
+has the md5 ``e27ecbd76b62bbe9f59d7cd40fb04cb8``. A fresh clone of commit
+``4bfbb59`` with an empty build folder gave the same DEF from synthesis in
+under three minutes.
 
 Cause
 -----

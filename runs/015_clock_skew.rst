@@ -81,14 +81,14 @@ Each attempt started from the same placement. Skew is within the domain in
      - 0.254
      - 0.179
      - 0.054
-     - 8 buffers. The SRAMs moved up, but a reset synchronizer and the
-       estimate's error set the ends.
+     - Final layout, 8 buffers. The SRAMs moved up, but a reset
+       synchronizer and the estimate's error set the ends.
    * - Bound 0.25 ns, band 0.05 ns, the mark taken anew each round
      - 0.183
      - 0.092
      - 0.027
-     - 204 buffers. Groups that overshot raised the latest sink, and the
-       mark with it, by 0.18 ns over six rounds.
+     - At the route stage, with 204 buffers. Groups that overshot raised
+       the latest sink, and the mark with it, by 0.18 ns over six rounds.
    * - Bound 0.1 ns alone
      - 0.171
      - 0.117

@@ -53,7 +53,7 @@ synth: $(SYNTH_NETLIST)
 
 # Layout stages
 # Each stage script reads the database of the stage before it (the floorplan reads the netlist) and writes its own odb and def.
-LAYOUT_COMMON := flow/settings.tcl $(SDC) $(FLOW_SDC) tools/tools.mk
+LAYOUT_COMMON := flow/settings.tcl $(SDC) $(FLOW_SDC) tools/tools.mk tools/layout_options.tcl
 
 define layout_stage
 $(BASE_LAYOUT)/$(1).inputs.md5: $(2) flow/$(3).tcl $(LAYOUT_COMMON) FORCE

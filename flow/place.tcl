@@ -60,6 +60,10 @@ proc clock_sources {net} {
   set clock_sources_of($key) [lsort -unique $sources]
 }
 
+# Add the spare cell groups
+# The spare flops must exist before the sort, so that they join the chains of their domains.
+source flow/spares.tcl
+
 # Sort the scan flops into clock domains
 foreach {domain port} $domain_clocks {
   set domain_of_clock($port) $domain
@@ -287,6 +291,17 @@ foreach item $chains {
 }
 close $chain_file
 
+# Keep repair off the spare cells
+# The flops stay free until their clock tree is built, because the tree builder cannot take an untouchable sink.
+set spare_logic_cells {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] eq "NULL"} {
+    lappend spare_logic_cells [$inst getName]
+  }
+}
+set_dont_touch [get_cells $spare_logic_cells]
+set_dont_touch [get_nets spare_*]
+
 # Repair slew, capacitance and fan-out
 # The flow constraints leave scan_en free, so it gets a buffer tree here like any net over the fan-out limit of 8.
 if {$flow_sdc ne ""} {
@@ -297,6 +312,16 @@ if {$flow_sdc ne ""} {
 # Legalize
 detailed_placement
 check_placement -verbose
+
+# Fix the spare cells in place
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spare_count
+  }
+}
+puts "place: $spare_count spare cells fixed"
 
 # Report timing by clock
 # Clocks are still ideal, and wires are estimated from the placement.

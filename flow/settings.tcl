@@ -92,6 +92,33 @@ set domain_clocks {core clk_core acq clk_acq axi clk_axi}
 # Placement
 set placement_density 0.55
 
+# Spare cells
+# The pitch gives about 1.5% of the placed cells as spares (doc/floorplan.rst). A group stands in the free rows
+# nearest the centre of its grid cell, and a cell without free rows gets none.
+set spare_pitch 300.0
+set spare_group_width 34.0
+set spare_logic {
+  nand2_0 sg13g2_nand2_1
+  nand2_1 sg13g2_nand2_1
+  nor2_0  sg13g2_nor2_1
+  nor2_1  sg13g2_nor2_1
+  inv_0   sg13g2_inv_1
+  inv_1   sg13g2_inv_1
+  xor2    sg13g2_xor2_1
+  mux2    sg13g2_mux2_1
+  a21oi   sg13g2_a21oi_1
+  buf     sg13g2_buf_4
+  delay   sg13g2_dlygate4sd1_1
+}
+set spare_flop_master sg13g2_sdfrbpq_1
+set spare_flops 2
+set spare_ties {tielo_0 sg13g2_tielo tielo_1 sg13g2_tielo tiehi sg13g2_tiehi}
+set spare_tie_fanout 8
+set spare_clock_roots {core u_core_clock.clock_out acq u_acq_clock.clock_out axi u_axi_clock.clock_out}
+set spare_axi_unit u_axi_slave
+# A group can sit off its cell's centre next to a memory, so cells reach up to 400 um to the nearest group.
+set spare_reach 400.0
+
 # Read the timing libraries
 proc read_libraries {} {
   read_liberty $::cell_liberty

@@ -97,6 +97,10 @@ foreach clock $stage_clocks {
 # Every data port gets its own buffer, so no port meets logic directly.
 buffer_ports
 
+# Mark the spare flops
+# The tree is built, so the flops can now be kept out of repair like the rest of their groups.
+set_dont_touch [get_cells -filter "ref_name == $spare_flop_master" spare_*]
+
 # Repair setup and hold
 # Hold into the kit's SRAMs has needed a margin of 0.1 ns, so every hold end gets it.
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin

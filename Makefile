@@ -26,7 +26,7 @@ SRAM_MODELS := $(foreach size,256x32 512x16 512x64 1024x64,$(KIT)/sg13g2_sram/ve
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: all synth floorplan place cts route eco finish bench bench4 equivalence equivalence-place early \
-        layout-check ci signoff release-signoff handoff model picture clean clock-check views FORCE
+        layout-check layout-check-fault ci signoff release-signoff handoff model picture clean clock-check views FORCE
 
 all: place
 
@@ -70,7 +70,7 @@ endef
 $(eval $(call layout_stage,1_floorplan,$(SYNTH_NETLIST) doc/lef_pins.csv,floorplan))
 $(eval $(call layout_stage,2_scan,$(BASE_LAYOUT)/1_floorplan.odb,scan))
 $(eval $(call layout_stage,3_power_grid,$(BASE_LAYOUT)/2_scan.odb,power_grid))
-$(eval $(call layout_stage,4_place,$(BASE_LAYOUT)/3_power_grid.odb,place))
+$(eval $(call layout_stage,4_place,$(BASE_LAYOUT)/3_power_grid.odb flow/spares.tcl,place))
 $(eval $(call layout_stage,5_cts,$(BASE_LAYOUT)/4_place.odb,cts))
 $(eval $(call layout_stage,6_route,$(BASE_LAYOUT)/5_cts.odb,route))
 $(eval $(call layout_stage,7_eco,$(BASE_LAYOUT)/6_route.odb,eco))
@@ -159,6 +159,23 @@ layout-check: $(BASE_LAYOUT)/4_place.odb
 	@$(BASE_ENV) $(call layout,checks/layout_check.tcl,$(BASE_LAYOUT)/layout_check.log) > /dev/null \
 	  || { grep -E "fail|FAIL" $(BASE_LAYOUT)/layout_check.log | head -20; tail -3 $(BASE_LAYOUT)/layout_check.log; exit 1; }
 	@tail -1 $(BASE_LAYOUT)/layout_check.log
+
+# The layout check on broken spare groups, each of which must fail its own item
+SPARE_FAULTS := $(BASE_LAYOUT)/spare_faults
+layout-check-fault: $(BASE_LAYOUT)/4_place.odb
+	@python3 checks/spare_faults.py $(BASE_LAYOUT)/4_place.def $(SPARE_FAULTS)
+	@status=0; \
+	for def in $(SPARE_FAULTS)/*.def; do \
+	  fault=$$(basename $$def .def); log=$(SPARE_FAULTS)/$$fault.log; expected=$$(cat $(SPARE_FAULTS)/$$fault.expect); \
+	  if $(BASE_ENV) LAYOUT_DEF=$$def $(call layout,checks/layout_check.tcl,$$log) > /dev/null; then \
+	    echo "fault $$fault: the layout check passed on a broken input"; status=1; \
+	  elif grep -F "FAIL: $$expected" $$log; then \
+	    echo "fault $$fault: failed as it should"; \
+	  else \
+	    echo "fault $$fault: no failed item \"$$expected\""; tail -3 $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Continuous integration
 ci:

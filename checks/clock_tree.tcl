@@ -133,8 +133,9 @@ foreach clock [lsort [lmap item $clocks {get_name $item}]] {
   lassign [lindex $sorted 0] earliest earliest_pin
   lassign [lindex $sorted end] latest latest_pin
   set skew [expr {$latest - $earliest}]
-  result "skew $clock" [expr {$skew <= $skew_limit}] [format "%s: %.3f ns over %d registers (limit %.3f), %s to %s" \
-    $label $skew [llength $latencies] $skew_limit $earliest_pin $latest_pin]
+  set spares [llength [lsearch -all -glob -index 1 $latencies spare_*]]
+  result "skew $clock" [expr {$skew <= $skew_limit}] [format "%s: %.3f ns over %d registers, %d of them spare (limit %.3f), %s to %s" \
+    $label $skew [llength $latencies] $spares $skew_limit $earliest_pin $latest_pin]
   result "insertion $clock" [expr {$latest <= $insertion_limit}] [format "%s: %.3f ns at %s (limit %.3f)" \
     $label $latest $latest_pin $insertion_limit]
 }

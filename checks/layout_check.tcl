@@ -78,10 +78,19 @@ check {abs($utilization - $target) <= 1.0} {utilization at the floorplan [format
 set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
 check {abs($aspect - $aspect_ratio) < 0.005} {core aspect ratio [format %.3f $aspect]}
 set placed_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
-  set placed_area [expr {$placed_area + [master_area [$inst getMaster]]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+    incr spare_count
+  } else {
+    set placed_area [expr {$placed_area + [master_area [$inst getMaster]]}]
+  }
 }
-puts [format "layout check: placed utilization %.2f%%, %d instances" [expr {100 * $placed_area / $core_area}] [llength [$block getInsts]]]
+puts [format "layout check: placed utilization %.2f%% from %d function instances, and %.2f%% from %d spare cells (%.0f um2)" \
+  [expr {100 * $placed_area / $core_area}] [expr {[llength [$block getInsts]] - $spare_count}] \
+  [expr {100 * $spare_area / $core_area}] $spare_count $spare_area]
 
 # Check the routing layers
 set top_level [[$tech findLayer Metal5] getRoutingLevel]
@@ -569,12 +578,234 @@ foreach inst $scan_flops {
     dict incr domain_flops [domain $inst]
   }
 }
-check {[llength $scan_flops] > 0 && $off_chain == 0} {[llength $scan_flops] scan flops, $off_chain off every chain}
+set spare_scan_flops [llength [lsearch -all -glob [lmap inst $scan_flops {$inst getName}] spare_*]]
+check {[llength $scan_flops] > 0 && $off_chain == 0} \
+  {[llength $scan_flops] scan flops, [expr {[llength $scan_flops] - $spare_scan_flops}] function and $spare_scan_flops spare,\
+   $off_chain off every chain}
 set flop_total [llength $scan_flops]
 dict for {name count} $domain_flops {
   set chains [expr {[dict exists $domain_chains $name] ? [dict get $domain_chains $name] : 0}]
   set share [expr {double($scan_chains) * $count / $flop_total}]
   check {abs($chains - $share) < 1.0} {$name domain has $chains chains for $count flops}
 }
+
+# Sort the spare cells into groups
+set spare_members {}
+for {set index 0} {$index < $spare_flops} {incr index} {
+  lappend spare_members flop_$index $spare_flop_master
+}
+lappend spare_members {*}$spare_logic {*}$spare_ties
+set spare_groups {}
+set strays {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  set member ""
+  foreach {cell master_name} $spare_members {
+    if {[string match spare_*_$cell $name]} {
+      set member $cell
+      break
+    }
+  }
+  if {$member eq ""} {
+    lappend strays $name
+    continue
+  }
+  dict set spare_groups [string range $name 6 end-[expr {[string length $member] + 1}]] $member $inst
+}
+set incomplete {}
+dict for {group cells} $spare_groups {
+  foreach {cell master_name} $spare_members {
+    if {![dict exists $cells $cell] || [[[dict get $cells $cell] getMaster] getName] ne $master_name} {
+      lappend incomplete $group
+      break
+    }
+  }
+}
+check {[dict size $spare_groups] > 0 && [llength $incomplete] == 0 && [llength $strays] == 0} \
+  {[dict size $spare_groups] spare groups of [expr {[llength $spare_members] / 2}] cells, [llength $incomplete] incomplete\
+   [lrange $incomplete 0 3], [llength $strays] spare cells outside a group [lrange $strays 0 3]}
+
+# Find the driver of a net
+proc driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Check the ties, outputs and flops of each group
+set untied {}
+set overloaded {}
+set driven {}
+set broken_loops {}
+set off_scan_enable {}
+set mixed_domains {}
+set off_chain_spares {}
+set loose {}
+set spare_centres {}
+set group_domains {}
+dict for {group cells} $spare_groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  set domains {}
+  dict for {cell inst} $cells {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + [microns [$box xCenter]]}]
+    set sum_y [expr {$sum_y + [microns [$box yCenter]]}]
+    if {![$inst isFixed]} {
+      lappend loose [$inst getName]
+    }
+    set master_name [[$inst getMaster] getName]
+    if {[string match *tie* $master_name]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+            && [llength [[$iterm getNet] getITerms]] - 1 > $spare_tie_fanout} {
+          lappend overloaded [$inst getName]
+        }
+      }
+    } elseif {[$inst findITerm CLK] ne "NULL"} {
+      set loop [[$inst findITerm Q] getNet]
+      set reset_tie [driver [[$inst findITerm RESET_B] getNet]]
+      if {$loop eq "NULL" || $loop ne [[$inst findITerm D] getNet] || $reset_tie eq ""
+          || [$reset_tie getName] ne "spare_${group}_tiehi"} {
+        lappend broken_loops [$inst getName]
+      }
+      set source [[$inst findITerm SCE] getNet]
+      while {[set buffer [driver $source]] ne "" && [passes_through $buffer]} {
+        set source [[$buffer findITerm A] getNet]
+      }
+      if {$source eq "NULL" || [lsearch -exact [lmap bterm [$source getBTerms] {$bterm getName}] scan_en] < 0} {
+        lappend off_scan_enable [$inst getName]
+      }
+      lappend domains [domain $inst]
+      if {![info exists on_chain($inst)]} {
+        lappend off_chain_spares [$inst getName]
+      }
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set tie [driver [$iterm getNet]]
+          if {$tie eq "" || ![string match "spare_${group}_tie*" [$tie getName]]} {
+            lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+          }
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+          if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+            lappend driven "[$inst getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+      }
+    }
+  }
+  set domains [lsort -unique $domains]
+  if {[llength $domains] != 1} {
+    lappend mixed_domains $group
+  }
+  dict set group_domains $group [lindex $domains 0]
+  lappend spare_centres [list [expr {$sum_x / [dict size $cells]}] [expr {$sum_y / [dict size $cells]}] $group]
+}
+check {[llength $untied] == 0 && [llength $overloaded] == 0} \
+  {every spare logic input on a tie of its own group ([llength $untied] not: [lrange $untied 0 3]),\
+   no tie over $spare_tie_fanout inputs ([llength $overloaded] over)}
+check {[llength $driven] == 0} {every spare logic output open ([llength $driven] connected: [lrange $driven 0 3])}
+check {[llength $broken_loops] == 0} \
+  {every spare flop with Q fed back to D and RESET_B on its group's tiehi ([llength $broken_loops] not: [lrange $broken_loops 0 3])}
+check {[llength $off_scan_enable] == 0} {every spare flop's SCE on scan_en ([llength $off_scan_enable] not: [lrange $off_scan_enable 0 3])}
+check {[llength $off_chain_spares] == 0} {every spare flop on a chain ([llength $off_chain_spares] off: [lrange $off_chain_spares 0 3])}
+check {[llength $loose] == 0} {every spare cell fixed in place ([llength $loose] not: [lrange $loose 0 3])}
+
+# Check each group's domain against the flops around it
+# A grid group takes the domain that most flops of its grid cell have, in a window that grows until it holds one,
+# and the group at the register slave takes that of the slave's flops.
+set columns [expr {max(1, round(($core_x1 - $core_x0) / $spare_pitch))}]
+set grid_rows [expr {max(1, round(($core_y1 - $core_y0) / $spare_pitch))}]
+set step_x [expr {($core_x1 - $core_x0) / $columns}]
+set step_y [expr {($core_y1 - $core_y0) / $grid_rows}]
+set function_flops {}
+foreach inst $scan_flops {
+  if {![string match spare_* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend function_flops [list [microns [$box xCenter]] [microns [$box yCenter]] [domain $inst] [$inst getName]]
+  }
+}
+set wrong_domains {}
+set domain_groups {}
+foreach centre $spare_centres {
+  set group [lindex $centre 2]
+  set counts {}
+  if {[regexp {^x(\d+)y(\d+)$} $group -> column row]} {
+    set x [expr {$core_x0 + ([scan $column %d] + 0.5) * $step_x}]
+    set y [expr {$core_y0 + ([scan $row %d] + 0.5) * $step_y}]
+    set half_window [expr {max($step_x, $step_y) / 2}]
+    while {[dict size $counts] == 0 && [llength $function_flops] > 0} {
+      foreach flop $function_flops {
+        lassign $flop fx fy flop_domain
+        if {abs($fx - $x) <= $half_window && abs($fy - $y) <= $half_window} {
+          dict incr counts $flop_domain
+        }
+      }
+      set half_window [expr {2 * $half_window}]
+    }
+  } else {
+    foreach flop $function_flops {
+      lassign $flop fx fy flop_domain name
+      if {[string match "$spare_axi_unit\[./\]*" $name]} {
+        dict incr counts $flop_domain
+      }
+    }
+  }
+  set most 0
+  dict for {name count} $counts {
+    set most [expr {max($most, $count)}]
+  }
+  set domain [dict get $group_domains $group]
+  if {![dict exists $counts $domain] || [dict get $counts $domain] < $most} {
+    lappend wrong_domains "$group ($domain, around it $counts)"
+  }
+  dict incr domain_groups $domain
+}
+check {[llength $mixed_domains] == 0 && [llength $wrong_domains] == 0} \
+  {spare flops clocked in the domain of the flops around them, groups by domain {$domain_groups}\
+   ([llength $mixed_domains] groups in two domains, [llength $wrong_domains] in another: [lrange $wrong_domains 0 1])}
+check {[dict exists $group_domains axi] && [dict get $group_domains axi] eq "axi"} {a spare group at $spare_axi_unit in the axi domain}
+
+# Measure the distance to the nearest group
+# The distance runs from each function cell's centre to the centre of the nearest group, along x plus along y.
+set farthest 0.0
+set farthest_cell ""
+set function_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match spare_* [$inst getName]]
+      || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} {
+    continue
+  }
+  incr function_cells
+  set box [$inst getBBox]
+  set x [microns [$box xCenter]]
+  set y [microns [$box yCenter]]
+  set nearest Inf
+  foreach centre $spare_centres {
+    set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_cell [short_name $inst]
+  }
+}
+check {[llength $spare_centres] > 0 && $farthest <= $spare_reach} \
+  {largest distance from a function cell to its nearest spare group [format %.1f $farthest] um\
+   at $farthest_cell, over $function_cells cells (limit $spare_reach um)}
 
 finish

@@ -13,6 +13,32 @@ proc result {name passed detail} {
   }
 }
 
+# Count the function and spare cells
+set dbu [$block getDbUnitsPerMicron]
+foreach kind {function spare} {
+  set cells($kind) 0
+  set area($kind) 0.0
+  set flops($kind) 0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set kind [expr {[string match spare_* [$inst getName]] ? "spare" : "function"}]
+  incr cells($kind)
+  set area($kind) [expr {$area($kind) + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isSequential]} {
+    incr flops($kind)
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+foreach kind {function spare} {
+  puts [format "%-9s cells %6d, %4d of them sequential, %9.0f um2, %5.2f%% of the core" \
+    $kind $cells($kind) $flops($kind) $area($kind) [expr {100 * $area($kind) / $core_area}]]
+}
+
 # Read the flow constraints and keep every message
 sta::redirect_string_begin
 set sdc_error [catch {read_sdc $flow_sdc} sdc_message]

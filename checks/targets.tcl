@@ -56,18 +56,28 @@ proc area_um2 {master} {
 }
 
 # Count the placed cells, leaving out fill and taps
+# The spare cells are counted apart, so that the targets hold for the function's cells alone.
 set placed_cells 0
 set placed_macros 0
 set physical_cells 0
 set scan_flops 0
 set buffers 0
 set sequential 0
+set spare_cells 0
+set spare_flops 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     incr placed_macros
   } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} {
     incr physical_cells
+  } elseif {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + [area_um2 $master]}]
+    if {[$master isSequential]} {
+      incr spare_flops
+    }
   } else {
     incr placed_cells
     set name [$master getName]
@@ -86,6 +96,7 @@ result cells [expr {$placed_cells >= $cell_floor && $placed_cells <= $cell_ceili
   [format "%d placed cells, %+.1f%% from the plan's %d (limits %d to %d), %d fill and tap cells left out" \
     $placed_cells $distance $planned_cells $cell_floor $cell_ceiling $physical_cells]
 puts "targets: $buffers of the placed cells are buffers and inverters, $sequential are flops, latches and clock gates"
+puts [format "targets: %d spare cells of %.0f um2 besides, %d of them flops" $spare_cells $spare_area $spare_flops]
 result macros [expr {$placed_macros == $macro_count}] "$placed_macros macros placed, $macro_count planned"
 
 # Measure the synthesized netlist, each flop outside the clock controllers at its scan twin's area
@@ -121,7 +132,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 result scan_flops [expr {$swapped == $scan_flops}] \
-  "$swapped flops of the synthesized netlist take scan twins, $scan_flops scan flops placed"
+  "$swapped flops of the synthesized netlist take scan twins, $scan_flops function scan flops placed, $spare_flops spare"
 
 # Compare the starting utilization and the outline with the plan
 set core [$block getCoreArea]

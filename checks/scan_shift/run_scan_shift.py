@@ -11,6 +11,7 @@ sys.dont_write_bytecode = True
 import netlist as nl  # noqa: E402
 
 CHAINS = 16
+SPARE_PREFIX = "spare_"
 PATTERN_LENGTH = 64
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
 INVERTERS = ("sg13g2_inv_",)
@@ -114,7 +115,10 @@ def main():
     if connectivity.unknown_cells:
         say("cells without a Liberty view: %s" % ", ".join(connectivity.unknown_cells))
     tracer = Tracer(connectivity)
-    say("%d cells, %d scan flops" % (len(netlist.instances), len(tracer.scan_flops)))
+    spare_cells = [name for name in connectivity.cells if name.startswith(SPARE_PREFIX)]
+    spare_flops = {name for name in tracer.scan_flops if name.startswith(SPARE_PREFIX)}
+    say("%d cells, %d scan flops, of which %d spare cells and %d spare scan flops"
+        % (len(netlist.instances), len(tracer.scan_flops), len(spare_cells), len(spare_flops)))
 
     # Trace each chain from scan_in to scan_out
     chains = []
@@ -128,9 +132,10 @@ def main():
             continue
         chains.append((flops, parity))
         inverted = sum(1 for position in range(1, len(flops)) if flops[position][1] != flops[position - 1][1])
-        say("chain %2d: %4d flops, %s to %s, %s" % (index, len(flops), flops[0][0] if flops else "-",
-                                                    flops[-1][0] if flops else "-",
-                                                    "inverting" if parity else "not inverting"))
+        spares = sum(1 for name, _ in flops if name in spare_flops)
+        say("chain %2d: %4d flops (%d spare), %s to %s, %s" % (index, len(flops), spares, flops[0][0] if flops else "-",
+                                                               flops[-1][0] if flops else "-",
+                                                               "inverting" if parity else "not inverting"))
         if inverted:
             say("chain %2d: %d inversions inside the chain" % (index, inverted))
     if problems:
@@ -210,7 +215,8 @@ def main():
             say("chain %2d: %d flops, %d cycles match" % (index, length, compared))
     if failed:
         fail("%d of %d chains do not shift" % (failed, CHAINS))
-    say("%d chains, %d flops, both patterns seen at scan_out after each chain's length" % (CHAINS, sum(lengths)))
+    say("%d chains, %d flops (%d function, %d spare), both patterns seen at scan_out after each chain's length"
+        % (CHAINS, sum(lengths), sum(lengths) - len(spare_flops), len(spare_flops)))
     say("PASS")
 
 

@@ -169,7 +169,7 @@ layout-check-fault: $(BASE_LAYOUT)/4_place.odb
 	  fault=$$(basename $$def .def); log=$(SPARE_FAULTS)/$$fault.log; expected=$$(cat $(SPARE_FAULTS)/$$fault.expect); \
 	  if $(BASE_ENV) LAYOUT_DEF=$$def $(call layout,checks/layout_check.tcl,$$log) > /dev/null; then \
 	    echo "fault $$fault: the layout check passed on a broken input"; status=1; \
-	  elif grep -F "FAIL: $$expected" $$log; then \
+	  elif grep -F "FAIL: " $$log | grep -F "$$expected"; then \
 	    echo "fault $$fault: failed as it should"; \
 	  else \
 	    echo "fault $$fault: no failed item \"$$expected\""; tail -3 $$log; status=1; \

@@ -11,7 +11,7 @@ STA ?= sta
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
 HANDOFF_ARRIVALS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrivals.$(mode).$(corner).txt))
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .pg.v .spef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
-  $(HANDOFF_DIR)/scan_chains.csv $(HANDOFF_DIR)/wave_pins.csv $(HANDOFF_SDC)
+  $(HANDOFF_DIR)/scan_chains.csv $(HANDOFF_DIR)/wave_pins.csv $(HANDOFF_DIR)/spare_cells.csv $(HANDOFF_SDC)
 
 # The arrivals rule names its mode's constraints through a second expansion.
 .SECONDEXPANSION:
@@ -81,6 +81,11 @@ $(HANDOFF_DIR)/scan_chains.csv: $(FINISH_DB) flow/scan_chains.py checks/scan_shi
 $(HANDOFF_DIR)/wave_pins.csv: $(FINISH_DB) flow/wave_pins.py
 	@mkdir -p $(@D)
 	python3 flow/wave_pins.py $(LAYOUT_DIR)/8_finish.def $@ --bits $(WAVE_BITS)
+
+# List the spare cells
+$(HANDOFF_DIR)/spare_cells.csv: $(FINISH_DB) flow/spare_table.py
+	@mkdir -p $(@D)
+	python3 flow/spare_table.py $(LAYOUT_DIR)/8_finish.def $@
 
 # Measure the mean clock arrivals, each mode and corner in a session of its own
 $(HANDOFF_WORK)/arrivals.%.txt: $(FINISH_DB) flow/clock_arrivals.tcl flow/settings.tcl $(SDC) constraints/$$(word 1,$$(subst ., ,$$*)).sdc

@@ -63,6 +63,7 @@ def main():
          "8_finish.spef"),
         ("scan_chains.csv", "scan chains traced from scan_in to scan_out", "8_finish", "8_finish.v"),
         ("wave_pins.csv", "waveform bus pins in bit order, checked", "8_finish", "8_finish.def"),
+        ("spare_cells.csv", "spare cells with group, place and orientation", "8_finish", "8_finish.def"),
     ]
     for mode in ("func", "shift", "capture"):
         for corner in ("slow", "fast"):

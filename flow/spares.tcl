@@ -188,9 +188,10 @@ proc make_spare_group {group rows domain} {
     }
     dict lappend loads $chosen $iterm
   }
+  # Name each tie net apart from its cell, because a Verilog module cannot hold a net and an instance of one name
   dict for {cell pins} $loads {
     set tie [dict get $made $cell]
-    set net [odb::dbNet_create $block spare_${group}_$cell]
+    set net [odb::dbNet_create $block spare_${group}_${cell}_out]
     foreach iterm [$tie getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $net

@@ -564,69 +564,177 @@ can swap (see :doc:`interface`).
 
 Every spare group holds the cells of a typical small fix, such as an extra
 enable term, a select, a counter bit or a flag with an asynchronous reset.
+A group has 16 cells and covers 259.5 um2.
 
 .. list-table:: Cells of one spare group
    :header-rows: 1
 
    * - Cells
      - Master
+     - Name
      - Use in a fix
    * - 2
      - ``sg13g2_nand2_1``
+     - ``nand2_0``, ``nand2_1``
      - enable and select terms
    * - 2
      - ``sg13g2_nor2_1``
+     - ``nor2_0``, ``nor2_1``
      - enable and select terms
    * - 2
      - ``sg13g2_inv_1``
+     - ``inv_0``, ``inv_1``
      - polarity
    * - 1
      - ``sg13g2_xor2_1``
+     - ``xor2``
      - counter bit, compare
    * - 1
      - ``sg13g2_mux2_1``
+     - ``mux2``
      - select
    * - 1
      - ``sg13g2_a21oi_1``
+     - ``a21oi``
      - AND-OR term
    * - 1
      - ``sg13g2_buf_4``
+     - ``buf``
      - a longer wire
    * - 1
      - ``sg13g2_dlygate4sd1_1``
+     - ``delay``
      - hold delay on a short path into a spare flop
    * - 2
      - ``sg13g2_sdfrbpq_1``
+     - ``flop_0``, ``flop_1``
      - register or flag with asynchronous reset
-   * - 3
-     - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - the group's own ties
+   * - 2
+     - ``sg13g2_tielo``
+     - ``tielo_0``, ``tielo_1``
+     - the group's own low ties
+   * - 1
+     - ``sg13g2_tiehi``
+     - ``tiehi``
+     - the group's own high tie
 
-The groups stand on a grid over the core. A grid point over a memory, its
-halo or a waveform fence gets no group. Every other point gets one group,
-placed by a script that finds free rows near the point by query, after global
-placement and before the chains are stitched. Every spare input of a logic
-cell is tied to one of the group's tie cells, at most eight inputs to a tie,
-and every output is open. Each spare flop is a scan flop with its ``Q`` fed
-back to ``D`` and ``RESET_B`` tied high. Its clock pin joins the free root of
-the clock domain that holds most of the flops around it, before the clock
-trees are built, so that the tree builder takes it in as an ordinary sink, and
-the stitcher puts it on that domain's chains. A fix that needs a flop cuts the
-loop in metal and takes ``D`` and, where needed, ``RESET_B`` from the new
-logic. The flop stays clocked, scanned and timed in every mode.
+A spare cell is named ``spare_<group>_<name>``. A group on the grid below is
+named after its grid cell, ``x<column>y<row>`` counted from the south-west
+corner (``spare_x04y02_mux2``), and the group at the register slave is
+named ``axi``. No function cell has a name that starts with ``spare_``, and
+the four ``REVISION`` tie pairs keep their own names.
 
-The spare cells are named ``spare_<group>_<cell>``. After legalization they
-are fixed in place and marked untouchable, so that no repair resizes, buffers
-or moves them. The flops are marked only once their tree is built, since the
-tree builder cannot take an untouchable sink. Their tie and loop nets are
-marked as well, so no repair buffers them.
+Number and places
+~~~~~~~~~~~~~~~~~
+
+A base for metal fixes usually carries about 1.5% of its placed cells as
+spares. The function places 42,913 cells, so 1.5% is 644 cells, or 40
+groups. The groups are spread by a square grid over the core. The core is
+cut into whole grid cells close to ``spare_pitch`` (300 um), 10 by 5 cells
+of 300.1 um, and each grid cell gets one group in the free rows nearest its
+centre, within the cell. Seven grid cells lie wholly under memories, their
+halos or the waveform fences and get none, which leaves 43 groups. The
+register slave ``u_axi_slave`` lies between the north ring banks, where no
+grid cell centre falls, so it gets a group of its own at the centre of its
+flops. This gives 44 groups, 704 cells (1.64% of the placed cells) and
+11,416 um2 (0.25% of the core). A pitch of 320 um gives 9 by 5 cells and
+only 38 groups.
+
+``flow/spares.tcl`` makes the groups. ``flow/place.tcl`` sources it after
+global placement and before the scan flops are sorted into domains. The
+script reads the rows of the database and takes the rows nearest the grid
+cell's centre that hold the whole group width of 34 um clear of the fences,
+so a group stands in three neighbouring rows. The two flops fill one row,
+and the logic cells and ties the others. Legalization then places the
+groups with the function cells, and every spare cell is set FIRM (FIXED in
+the DEF) right after it, so no later legalization moves it.
+
+Ties and flops
+~~~~~~~~~~~~~~
+
+Every spare input of a logic cell is tied to a tie cell of its own group,
+at most eight inputs to a tie, and every output is left open. The reset
+pins of the two flops go to the ``tiehi``, and the logic inputs fill the
+two ``tielo`` cells in the order of the table and then the ``tiehi``.
+
+.. list-table:: Tie loads of one group
+   :header-rows: 1
+
+   * - Tie
+     - Inputs
+   * - ``tielo_0``
+     - ``A`` and ``B`` of both ``nand2`` and both ``nor2``
+   * - ``tielo_1``
+     - ``A`` of both ``inv``, ``A`` and ``B`` of ``xor2``, ``A0``, ``A1``
+       and ``S`` of ``mux2``, ``A1`` of ``a21oi``
+   * - ``tiehi``
+     - ``RESET_B`` of both flops, ``A2`` and ``B1`` of ``a21oi``, ``A`` of
+       ``buf`` and of ``delay``
+
+Each spare flop has its ``Q`` fed back to ``D``, ``SCE`` on ``scan_en`` and
+``RESET_B`` on the group's ``tiehi``. Its clock pin joins the free root of
+its domain (``u_core_clock.clock_out``, ``u_acq_clock.clock_out`` or
+``u_axi_clock.clock_out``) before the clock trees are built, so the tree
+builder takes it in as an ordinary sink and no clock gate is added. A grid
+group takes the domain of most of the flops in a window of one grid cell
+around the cell's centre, and the window doubles until it holds a flop. The
+group at the register slave takes the domain of the slave's flops. The
+stitcher then finds each spare flop's domain by its clock like any other
+scan flop and puts it on that domain's chains, with ``SCD`` from the flop
+before it. A fix that needs a flop cuts the loop in metal and takes ``D``
+and, where needed, ``RESET_B`` from the new logic. The flop stays clocked,
+scanned and timed in every mode.
+
+Each spare flop costs about 4 uW of clock power at the typical corner, so
+the 88 spare flops add about 0.35 mW to the workload power. That estimate
+was not measured by sign-off's power check.
+
+Protection in the later stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage marks the spare logic cells, the ties, the tie nets
+and the loop nets as untouchable after the chains are stitched, and before
+its own repair. The flops are marked in ``flow/cts.tcl`` once their tree is
+built and before timing repair, because the tree builder stops with
+ODB-0370 on an untouchable sink. Routing, the timing ECO and the finish
+stage then neither move, resize, buffer nor remove a spare cell, and fill
+goes around the groups. In the build below all 704 spare cells stood in the
+final DEF where placement had put them, with the same masters and
+orientations.
+
+.. list-table:: Spare groups, build of commit ``9b613d6`` at ``THREADS=4``
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Groups
+     - 44, of them 30 in ``clk_core``, 12 in ``clk_acq`` and 2 in ``clk_axi``
+   * - Spare cells
+     - 704, 11,416 um2, 0.25% of the core
+   * - Spare flops
+     - 88, of them 60 in ``clk_core``, 24 in ``clk_acq`` and 4 in ``clk_axi``
+   * - Function cells placed
+     - 42,913 (the target check counts them without the spares)
+   * - Utilization at the floorplan, function cells only
+     - 52.07%
+   * - Largest distance from a function cell to its nearest group
+     - 370.4 um, from ``u_wave_bus.wave_out[121]``
+   * - Chains, function and spare flops
+     - ``clk_core`` 11 chains of 407 flops, 60 of them spare (0 to 16 a
+       chain), ``clk_acq`` 4 chains of 415 or 416 flops, 24 spare,
+       ``clk_axi`` 1 chain of 150 flops, 4 spare
+
+The distance is measured by the layout check from the centre of every
+function cell to the centre of the nearest group, along x plus along y, and
+its limit is ``spare_reach`` (400 um). The farthest cells stand in the east
+waveform fence, whose grid cells hold no group.
 
 The four ``REVISION`` bits each have their own ``sg13g2_tiehi`` and
 ``sg13g2_tielo`` pair (``u_axi_slave.u_register_file.u_revision_<n>``). The
 bit net joins the tie that gives its value, and the other tie's output stays
 open. Synthesis keeps the pairs and the nets, and the placement stage puts each
 pair next to the read logic that its bit feeds, then fixes and marks them like
-the spare cells.
+the spare cells. They are function cells, and no spare check counts them.
 
 Placement
 ---------
@@ -685,6 +793,18 @@ with a count of passed and failed items and exits with 1 if any failed.
 * There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]`` in one
   clock domain and none ending on a synchronizer's first stage. Every scan
   flop is on a chain, and each domain has its share of chains within one.
+* Every spare group holds its 16 cells, and no spare cell stands outside a
+  group. Every spare logic input is on a tie of its own group, no tie has
+  more than eight inputs, and every spare output is open.
+* Every spare flop has ``Q`` fed back to ``D``, ``RESET_B`` on its group's
+  ``tiehi`` and ``SCE`` on ``scan_en`` (through buffers), and is on a
+  chain. The flops of a group share one domain, the domain of most flops
+  around the group, and the group at the register slave is in ``clk_axi``.
+* Every spare cell is fixed in place, and no function cell is farther than
+  ``spare_reach`` (400 um) from its nearest group.
+
+The check prints the placed utilization of the function cells and of the
+spare cells apart, and the scan flops as function and spare flops.
 
 The check was seen to fail on deliberately wrong layouts made from a good
 one. These were a scan netlist without its XOR cells, a ring bank turned to
@@ -693,6 +813,11 @@ flop and a ``clk_axi`` flop swapped between their chains, and a chain
 reordered to end on ``u_core_reset.first_stage``. Each exited with
 1 and named the failed items. The placed layout of run 004, whose two stages
 share one fence at the west end, fails both fence items. A build folder without its DEFs fails too.
+``make layout-check-fault`` writes seven copies of ``4_place.def``, each
+with one spare group broken (a logic input on another group's tie, an
+output driving a net, a flop loop cut, ``SCE`` off ``scan_en``, both flops
+moved to another domain, a cell no longer fixed and a cell missing), runs
+the check on each and passes only when each copy fails its own item.
 
 ``make picture`` draws the latest layout at 3.5 um per pixel into
 ``doc/layout.png``. It hides the signal and clock wiring and every layer but

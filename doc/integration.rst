@@ -267,6 +267,10 @@ slack.
      - Edge, layer and pin centre of all 160 bits of ``wave_in`` and
        ``wave_out``
      - Routing of the waveform bus at the level above
+   * - ``spare_cells.csv``
+     - Master, group, place and orientation of every spare cell, from
+       release 2.1
+     - Planning a fix in the metal and via layers (see Spare cells)
    * - ``MANIFEST.csv``
      - Each file, what it is, its stage and its commit
      - Tracing a view back to the layout that made it
@@ -714,6 +718,63 @@ through every chain of the final netlist, and ``make signoff`` runs the
 capture and scan shift checks on the final layout. In run 013 both
 patterns came out of all 16 chains after each chain's length, 6,201 flops
 in all.
+
+Spare cells
+-----------
+
+From release 2.1 the block carries 44 groups of spare cells, so that a
+later fix can be made in the metal and via layers alone. Each group holds
+two ``nand2``, two ``nor2``, two inverters, an ``xor2``, a ``mux2``, an
+``a21oi``, a ``buf_4``, a ``dlygate4sd1_1`` delay cell, two scan flops
+``sg13g2_sdfrbpq_1`` and its own two ``tielo`` and one ``tiehi`` cells. The
+groups stand on a 300 um grid over the standard-cell area, with one more at
+the register slave, and no function cell is more than 400 um from one
+(:doc:`floorplan`). ``spare_cells.csv`` in the hand-off folder lists every
+spare cell with its master, group, place in um and orientation, written from
+the final DEF by ``flow/spare_table.py``.
+
+.. list-table:: Spare cells in the hand-off folder
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``instance``
+     - ``spare_<group>_<name>``, such as ``spare_x04y02_mux2``
+   * - ``master``
+     - the standard cell
+   * - ``group``
+     - ``x<column>y<row>`` on the grid, or ``axi`` at the register slave
+   * - ``x_um``, ``y_um``
+     - lower-left corner of the placed cell, as in the DEF
+   * - ``orientation``
+     - DEF orientation
+   * - ``status``
+     - ``fixed`` for every spare cell
+
+To use a spare logic cell, you take the inputs that the fix needs off the
+group's tie net in metal and wire them to the new sources, and wire the
+output, which is open in the base, to its loads. An input that the fix does
+not need stays on its tie, and a free tie output can take another input of
+the same group, up to eight a tie. Use cells of the group nearest the
+change, so that the new wires stay short.
+
+A spare flop is already clocked from the free root of its domain, on a scan
+chain, with ``SCE`` on ``scan_en`` and ``RESET_B`` on its group's
+``tiehi``. Its ``Q`` is fed back to ``D`` on one net, which also carries
+``Q`` to the ``SCD`` pin of the next flop on its chain. To use it, you cut
+the wire into ``D`` and connect ``D`` to the new logic, and keep ``Q`` on
+the chain. A flag with an asynchronous reset takes ``RESET_B`` off the
+``tiehi`` and from the reset of its domain. Pick a flop whose domain
+matches the logic that it joins, which ``scan_chains.csv`` and the clock of
+its chain tell you. When the new path into ``D`` is short and fails hold,
+put the group's ``dlygate4sd1_1`` in it. The ``buf_4`` can drive a longer
+new wire.
+
+The spare cells are fixed in place and marked untouchable, and the base
+keeps them through routing, the timing ECO and the finish stage. A metal
+fix that changes their connections must still be timed in every mode, and
+sign-off's ``[frozen]`` check with ``keep = ["base_layers"]`` shows that
+no cell moved.
 
 Known limits
 ------------

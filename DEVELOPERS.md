@@ -87,6 +87,11 @@ output folder, since a run empties its folder first:
 
     signoff run signoff/harmonic_analyzer.toml --only slack,electrical --out build/signoff/slack
 
+`make layout-check` holds the placed layout to `doc/floorplan.rst`,
+including every spare cell group, and prints the largest distance from a
+function cell to its nearest group. `make layout-check-fault` shows each
+spare group item failing on a broken copy of the placed DEF.
+
 `make handoff-check` checks the hand-off folder. It also compares the
 outline and every pin shape of the abstract with `doc/lef_pins.csv`, and the
 waveform pin table with `doc/wave_pins.csv`, both written from the hand-off

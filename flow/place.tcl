@@ -61,6 +61,10 @@ proc clock_sources {net} {
   set clock_sources_of($key) [lsort -unique $sources]
 }
 
+# Add the spare cell groups
+# The spare flops must exist before the sort, so that they join the chains of their domains.
+source flow/spares.tcl
+
 # Sort the scan flops into clock domains
 foreach {domain port} $domain_clocks {
   set domain_of_clock($port) $domain
@@ -288,6 +292,17 @@ foreach item $chains {
 }
 close $chain_file
 
+# Keep repair off the spare cells
+# The flops stay free until their clock tree is built, because the tree builder cannot take an untouchable sink.
+set spare_logic_cells {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] eq "NULL"} {
+    lappend spare_logic_cells [$inst getName]
+  }
+}
+set_dont_touch [get_cells $spare_logic_cells]
+set_dont_touch [get_nets spare_*]
+
 # Repair slew, capacitance and fan-out
 # The flow constraints leave scan_en free, so it gets a buffer tree here like any net over the fan-out limit of 8.
 if {$flow_sdc ne ""} {
@@ -299,13 +314,18 @@ if {$flow_sdc ne ""} {
 detailed_placement
 check_placement -verbose
 
-# Fix the revision ties
-# A metal revision moves a bit's net from one tie to the other, so neither tie may move from here on.
+# Fix the revision ties and the spare cells
+# A metal fix rewires these cells where they stand, so none of them may move from here on.
+set spare_count 0
 foreach inst [$block getInsts] {
   if {[string match $revision_prefix\_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
+  } elseif {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spare_count
   }
 }
+puts "place: $spare_count spare cells fixed"
 
 # Report timing by clock
 # Clocks are still ideal, and wires are estimated from the placement.

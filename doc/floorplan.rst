@@ -729,6 +729,19 @@ function cell to the centre of the nearest group, along x plus along y, and
 its limit is ``spare_reach`` (400 um). The farthest cells stand in the east
 waveform fence, whose grid cells hold no group.
 
+On this build ``make layout-check`` passed all 130 items and ``make
+layout-check-fault`` saw each of its seven broken groups fail its own item.
+The scan shift check shifted both patterns through all 16 chains of the
+final netlist (6,289 flops, 88 of them spare), and the capture, target,
+clock tree and hand-off checks passed. Sign-off's ``equiv``, ``rtl``,
+``lvs``, ``antenna``, ``constrained``, ``electrical``, ``structure``,
+``crossings``, ``slack`` and ``clocks`` checks passed, with +0.644 ns of
+setup and +0.089 ns of hold slack, and ``rtl`` left 570 of 21,325 compare
+points to 20,000 random cycles. DRC was not run. The power check did not
+reach a figure, because the workload bench on this branch stops at the
+``ID`` read (0x4841_0102 against the 0x4841_0101 that the locked bench
+expects), so the spare flops' power is the estimate above.
+
 The four ``REVISION`` bits each have their own ``sg13g2_tiehi`` and
 ``sg13g2_tielo`` pair (``u_axi_slave.u_register_file.u_revision_<n>``). The
 bit net joins the tie that gives its value, and the other tie's output stays

@@ -21,7 +21,7 @@ SCAN_DB ?= $(CHECKS_PLACED_DB)
 SCAN_NETLIST ?= $(CHECKS_DIR)/scan_shift/$(basename $(notdir $(SCAN_DB))).v
 RESET_X_SEEDS ?= 3
 
-.PHONY: capture scan-shift reset-x targets revision-check revision-check-fault
+.PHONY: capture scan-shift reset-x targets revision-check revision-check-fault spare-hold
 
 # Capture pulses of the clock controllers, on the RTL and on a netlist when one is named
 capture: $(CHECKS_DESIGN)
@@ -55,6 +55,19 @@ targets: $(CHECKS_PLACED_DB) $(CHECKS_SYNTH_NETLIST)
 	if [ $$status -ne 0 ] && ! grep -q '^targets: FAIL' $(CHECKS_DIR)/targets.log; then \
 	  tail -5 $(CHECKS_DIR)/targets.log; echo "targets: FAIL"; \
 	fi; \
+	exit $$status
+
+# Hold slack at the fast corner into the spare flops and their neighbours, in each mode
+SPARE_HOLD_MODES := func shift capture
+spare-hold:
+	$(if $(value layout),,@echo "spare_hold: no layout command in tools/tools.mk"; echo "spare_hold: FAIL"; exit 1)
+	@mkdir -p $(CHECKS_DIR)/spare_hold
+	@status=0; \
+	for mode in $(SPARE_HOLD_MODES); do \
+	  BUILD_DIR=$(LAYOUT_DIR) SPARE_HOLD_MODE=$$mode SPARE_HOLD_REPORT=$(CHECKS_DIR)/spare_hold/$$mode.txt \
+	    $(call layout,checks/spare_hold.tcl,$(CHECKS_DIR)/spare_hold/$$mode.log) > /dev/null || status=1; \
+	  grep '^spare_hold:' $(CHECKS_DIR)/spare_hold/$$mode.log | tail -3 || { echo "spare_hold: FAIL, no result in $$mode"; status=1; }; \
+	done; \
 	exit $$status
 
 # Revision bits, each a net from its own tie cell to the read logic

@@ -675,7 +675,7 @@ dict for {group cells} $spare_groups {
       set loop [[$inst findITerm Q] getNet]
       set reset_tie [driver [[$inst findITerm RESET_B] getNet]]
       if {$loop eq "NULL" || $loop ne [[$inst findITerm D] getNet] || $reset_tie eq ""
-          || [$reset_tie getName] ne "spare_${group}_tiehi"} {
+          || ![string match "spare_${group}_tiehi*" [$reset_tie getName]]} {
         lappend broken_loops [$inst getName]
       }
       set source [[$inst findITerm SCE] getNet]

@@ -112,9 +112,9 @@ def main():
         elif fault == "driven_output":
             layout.add_pin(group + "_inv_0", "Y", layout.net_of(group + "_flop_0", "SCE"))
         elif fault == "open_loop":
-            layout.move_pin(group + "_flop_0", "D", layout.net_of(group + "_tiehi", "L_HI"))
+            layout.move_pin(group + "_flop_0", "D", layout.net_of(group + "_tiehi_0", "L_HI"))
         elif fault == "scan_enable":
-            layout.move_pin(group + "_flop_1", "SCE", layout.net_of(group + "_tiehi", "L_HI"))
+            layout.move_pin(group + "_flop_1", "SCE", layout.net_of(group + "_tiehi_0", "L_HI"))
         elif fault == "other_domain":
             clock = layout.net_of(other + "_flop_0", "CLK")
             layout.move_pin(group + "_flop_0", "CLK", clock)

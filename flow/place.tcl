@@ -294,6 +294,7 @@ close $chain_file
 
 # Keep repair off the spare cells
 # The flops stay free until their clock tree is built, because the tree builder cannot take an untouchable sink.
+# Each flop's loop net also carries the next flop's scan input, so it stays open to hold repair on that branch.
 set spare_logic_cells {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] eq "NULL"} {
@@ -301,7 +302,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $spare_logic_cells]
-set_dont_touch [get_nets spare_*]
+set_dont_touch [get_nets spare_*_out]
 
 # Repair slew, capacitance and fan-out
 # The flow constraints leave scan_en free, so it gets a buffer tree here like any net over the fan-out limit of 8.

@@ -108,12 +108,15 @@ set spare_logic {
   mux2    sg13g2_mux2_1
   a21oi   sg13g2_a21oi_1
   buf     sg13g2_buf_4
-  delay   sg13g2_dlygate4sd1_1
+  delay_0 sg13g2_dlygate4sd1_1
+  delay_1 sg13g2_dlygate4sd3_1
+  diode   sg13g2_antennanp
 }
 set spare_flop_master sg13g2_sdfrbpq_1
 set spare_flops 2
-set spare_ties {tielo_0 sg13g2_tielo tielo_1 sg13g2_tielo tiehi sg13g2_tiehi}
-set spare_tie_fanout 8
+# Each tie keeps room for two more loads under the fanout limit of 8, so that a fix can take a constant from it.
+set spare_ties {tielo_0 sg13g2_tielo tielo_1 sg13g2_tielo tielo_2 sg13g2_tielo tiehi_0 sg13g2_tiehi tiehi_1 sg13g2_tiehi}
+set spare_tie_fanout 6
 set spare_clock_roots {core u_core_clock.clock_out acq u_acq_clock.clock_out axi u_axi_clock.clock_out}
 set spare_axi_unit u_axi_slave
 # A group can sit off its cell's centre next to a memory, so cells reach up to 400 um to the nearest group.

@@ -375,3 +375,170 @@ mutant survivors that assumed a read for every tap, and a comment. The
 cases that no bench run reaches (a table access during a round, a halt in
 the first four channels, a reset in mid-round) rest on the review's own
 simulation and the RTL assertion, not on the locked bench.
+
+Metal-fix base (release 2.1)
+----------------------------
+
+Release 2.1 adds spare cells and the ``REVISION`` register, so that a later
+fix can be made in the metal and via layers alone. The plan was reviewed
+before it was filed (S1 to S6). The detailed design of the revision ties and
+the spare groups in :doc:`floorplan` and :doc:`interface` then had a second
+review, by a reader who had no part in it and worked a fix that needs a new
+flop in the FFT sequencer, a revision bump, a group at the edge of a halo or
+in a waveform fence, and the equivalence runs on the spare flops (V1 to
+V11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare scan flops left off the chains fail the layout check, the scan
+       shift check and the targets check, and plain spare flops would put
+       a flop on ``clk_core`` that shift can neither load nor read.
+     - serious
+     - Each spare flop is a scan flop on its domain's chain with ``Q`` fed
+       back to ``D``. The own checks count the spare flops apart.
+     - own checks ``scan-shift`` and ``targets`` on the final netlist
+   * - S2
+     - A spare flop with a tied clock is an unclocked register with
+       unconstrained inputs, and a fix could not hang it on a leaf that
+       already has eight sinks.
+     - serious
+     - Spare flops are placed before the clock trees are built and join
+       their domain's tree as ordinary sinks. Their clock power is counted
+       in the power goals.
+     - sign-off's constrained, electrical and power checks
+   * - S3
+     - The bench already has the twelve runs that sign-off allows.
+     - minor
+     - New cases go into existing runs, which keep their stimulus.
+     - sign-off's bench check
+   * - S4
+     - The four-state runs load only the clock gate and memory models, so
+       the tie cells of ``REVISION`` leave the design unbuilt.
+     - minor
+     - ``tb/models`` holds models of both tie cells, listed wherever the
+       clock gate's model is.
+     - ``make bench4`` and ``make reset-x``
+   * - S5
+     - A metal fix cannot add the hold buffer that a short path into a
+       spare flop may need at the fast corner.
+     - minor
+     - Each group holds delay cells. The skew aim applies within each
+       functional domain, and the run record gives the fast-corner hold
+       slack around the spare flops.
+     - own clock check per domain, fast-corner hold in the release run
+   * - S6
+     - The reset check simulates the RTL, which holds no spare cells.
+     - minor
+     - The reset check covers the revision ties. The spare cells are
+       covered by equivalence, scan shift and capture on the final netlist.
+     - ``make reset-x``, sign-off's equivalence checks, own checks
+       ``scan-shift`` and ``capture``
+   * - V1
+     - The bench still expected ``ID`` 0x4841_0101 and SLVERR at 0x028, and
+       no test read ``REVISION``.
+     - serious
+     - The bench expects 0x4841_0102, reads ``REVISION`` after reset and
+       after each domain's reset, and probes the reserved range at 0x02C.
+     - bench runs ``axi``, ``reset_core``, ``reset_acq`` and
+       ``reset_axi``, and sign-off's gate-level bench
+   * - V2
+     - Spare flops would fail the targets check, whose scan flop count must
+       equal the synthesized flops, and the other own counts would mix
+       spares in.
+     - serious
+     - Every own check that counts cells or flops counts ``spare_*`` apart.
+     - own checks ``targets``, ``scan-shift``, ``clock-check`` and the
+       layout check
+   * - V3
+     - The stitcher reuses a spare flop's loop net for the next flop's
+       ``SCD``, so an untouchable loop net would block hold repair on that
+       link in ``shift``.
+     - serious
+     - Only the tie nets are marked untouchable. The loop nets stay open to
+       hold repair, whose buffers drive only the scan input.
+     - sign-off's slack check in ``shift`` at the fast corner
+   * - V4
+     - A fix that uses a spare flop for a new register of the FFT sequencer
+       keeps the name ``spare_<group>_flop_<n>``, while the resynthesized
+       RTL names it after the register, so the equivalence checks cannot
+       pair it.
+     - serious
+     - The fix renames the spare instance to the register's name, which no
+       mask carries. If sign-off's ``[frozen]`` check compares names, the
+       spares that the fix uses go under ``except`` with that reason
+       (:doc:`integration`).
+     - not tested in release 2.1, which makes no fix. It falls to the first
+       metal fix and its sign-off run.
+   * - V5
+     - No stage makes a metal-only change. The timing ECO and route stages
+       resize, buffer and insert diodes, which ``base_layers`` forbids, and
+       a long new wire into a spare input cannot get a new diode.
+     - serious
+     - Each group holds an antenna diode, tied until a fix uses it. The
+       procedure for a metal-only change is written in
+       :doc:`integration`. Its script is left to the first metal fix.
+     - the layout check's group contents. The procedure itself is not
+       tested in release 2.1.
+   * - V6
+     - No layout check showed that each ``REVISION`` bit is a net from its
+       tie cell to the read logic.
+     - serious
+     - ``make revision-check`` checks each bit on the final layout and
+       netlist, and on the placed layout in CI. It passes a bit on either
+       tie when the RTL gives that value.
+     - ``make revision-check-fault``, in which a folded bit fails
+   * - V7
+     - One ``dlygate4sd1_1`` (about 0.1 ns at the fast corner) serves two
+       flops, while the trees' skew and the 2.0 hold repair, which chose
+       ``dlygate4sd3_1`` 292 times, point to larger needs.
+     - serious
+     - Each group holds one ``dlygate4sd1_1`` and one ``dlygate4sd3_1``.
+     - the layout check's group contents, and the fast-corner hold slack
+       around the spare flops in the release run
+   * - V8
+     - Spares were marked only after legalization, and the plan did not say
+       that ``SCE`` and the clock pin are joined before the chains are
+       stitched.
+     - minor
+     - The spare logic cells and their tie nets are marked before the
+       placement stage's first repair, the revision ties as they are
+       placed, and the flops right after their tree is built. ``SCE`` and
+       the clock pin are joined when a group is made, before the stitcher
+       sorts the flops.
+     - the layout check (clock domain, ``SCE``, chain and fixed items)
+   * - V9
+     - A group in a waveform fence or its legalization against a halo could
+       push cells out of the fence or off the rows.
+     - minor
+     - The free-row query skips rows in a fence, and no group is placed in
+       one. A fix to a waveform stage uses the nearest group outside its
+       fence, at most 371 um away. The memories' pin channels were not
+       excluded.
+     - the layout check (every group complete and fixed, nearest group
+       distance)
+   * - V10
+     - Eight inputs to a tie reach the Liberty fanout limit of 8, so a fix
+       could not take another constant from the group.
+     - minor
+     - At most six inputs to a tie, with a second ``tiehi`` left free.
+       Spare flops stay on the free root, and an enable uses the spare
+       ``mux2`` in front of ``D``.
+     - the layout check's tie item
+   * - V11
+     - The plan gave no grid pitch, group count or area, no rule for a
+       group near the register slave and no spare table, and the interface
+       pointed to an integration note on ``REVISION`` that did not exist.
+     - minor
+     - :doc:`floorplan` derives the grid, count and area, a group stands at
+       the centre of the slave's flops, the hand-off holds
+       ``spare_cells.csv``, and :doc:`integration` describes a revision
+       change.
+     - the layout check's slave group item, ``make handoff``

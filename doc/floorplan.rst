@@ -627,7 +627,7 @@ can swap (see :doc:`interface`).
 
 Every spare group holds the cells of a typical small fix, such as an extra
 enable term, a select, a counter bit or a flag with an asynchronous reset.
-A group has 16 cells and covers 259.5 um2.
+A group has 20 cells and covers 295.8 um2.
 
 .. list-table:: Cells of one spare group
    :header-rows: 1
@@ -666,20 +666,30 @@ A group has 16 cells and covers 259.5 um2.
      - a longer wire
    * - 1
      - ``sg13g2_dlygate4sd1_1``
-     - ``delay``
-     - hold delay on a short path into a spare flop
+     - ``delay_0``
+     - hold delay on a short path into a spare flop, about 0.1 ns at the
+       fast corner
+   * - 1
+     - ``sg13g2_dlygate4sd3_1``
+     - ``delay_1``
+     - hold delay where the launching flop hangs on another leaf, about
+       0.25 ns at the fast corner
+   * - 1
+     - ``sg13g2_antennanp``
+     - ``diode``
+     - antenna diode on a long new wire
    * - 2
      - ``sg13g2_sdfrbpq_1``
      - ``flop_0``, ``flop_1``
      - register or flag with asynchronous reset
-   * - 2
+   * - 3
      - ``sg13g2_tielo``
-     - ``tielo_0``, ``tielo_1``
+     - ``tielo_0`` to ``tielo_2``
      - the group's own low ties
-   * - 1
+   * - 2
      - ``sg13g2_tiehi``
-     - ``tiehi``
-     - the group's own high tie
+     - ``tiehi_0``, ``tiehi_1``
+     - the group's own high ties
 
 A spare cell is named ``spare_<group>_<name>``. A group on the grid below is
 named after its grid cell, ``x<column>y<row>`` counted from the south-west
@@ -691,17 +701,17 @@ Number and places
 ~~~~~~~~~~~~~~~~~
 
 A base for metal fixes usually carries about 1.5% of its placed cells as
-spares. The function places 42,913 cells, so 1.5% is 644 cells, or 40
-groups. The groups are spread by a square grid over the core. The core is
-cut into whole grid cells close to ``spare_pitch`` (300 um), 10 by 5 cells
-of 300.1 um, and each grid cell gets one group in the free rows nearest its
-centre, within the cell. Seven grid cells lie wholly under memories, their
-halos or the waveform fences and get none, which leaves 43 groups. The
-register slave ``u_axi_slave`` lies between the north ring banks, where no
-grid cell centre falls, so it gets a group of its own at the centre of its
-flops. This gives 44 groups, 704 cells (1.64% of the placed cells) and
-11,416 um2 (0.25% of the core). A pitch of 320 um gives 9 by 5 cells and
-only 38 groups.
+spares. The groups are spread by a square grid over the core, so that every
+function cell has a group within a few hundred um. The core is cut into
+whole grid cells close to ``spare_pitch`` (300 um), 10 by 5 cells of 300.1
+um, and each grid cell gets one group in the free rows nearest its centre,
+within the cell. Seven grid cells lie wholly under memories, their halos or
+the waveform fences and get none, which leaves 43 groups. The register slave
+``u_axi_slave`` lies between the north ring banks, where no grid cell centre
+falls, so it gets a group of its own at the centre of its flops. This gives
+44 groups and 880 cells, 2.05% of the 42,926 placed function cells, but
+only 13,013 um2 or 0.29% of the core, since the cells are the kit's
+smallest. A pitch of 320 um gives 9 by 5 cells and only 38 groups.
 
 ``flow/spares.tcl`` makes the groups. ``flow/place.tcl`` sources it after
 global placement and before the scan flops are sorted into domains. The
@@ -716,26 +726,17 @@ Ties and flops
 ~~~~~~~~~~~~~~
 
 Every spare input of a logic cell is tied to a tie cell of its own group,
-at most eight inputs to a tie, and every output is left open. The reset
-pins of the two flops go to the ``tiehi``, and the logic inputs fill the
-two ``tielo`` cells in the order of the table and then the ``tiehi``.
-
-.. list-table:: Tie loads of one group
-   :header-rows: 1
-
-   * - Tie
-     - Inputs
-   * - ``tielo_0``
-     - ``A`` and ``B`` of both ``nand2`` and both ``nor2``
-   * - ``tielo_1``
-     - ``A`` of both ``inv``, ``A`` and ``B`` of ``xor2``, ``A0``, ``A1``
-       and ``S`` of ``mux2``, ``A1`` of ``a21oi``
-   * - ``tiehi``
-     - ``RESET_B`` of both flops, ``A2`` and ``B1`` of ``a21oi``, ``A`` of
-       ``buf`` and of ``delay``
+at most six inputs to a tie, and every output is left open. The kit's
+Liberty allows a fanout of eight, so each loaded tie keeps room for two
+more inputs, and a fix can take a constant from the group without a new
+tie. The reset pins of the two flops go to ``tiehi_0``. The logic inputs
+fill ``tielo_0``, ``tielo_1`` and ``tielo_2`` in the order of the table, six
+each, and the last four (``buf``, both delay cells and the diode) join the
+reset pins on ``tiehi_0``. ``tiehi_1`` is left without loads for a fix that
+needs a high constant.
 
 Each spare flop has its ``Q`` fed back to ``D``, ``SCE`` on ``scan_en`` and
-``RESET_B`` on the group's ``tiehi``. Its clock pin joins the free root of
+``RESET_B`` on the group's ``tiehi_0``. Its clock pin joins the free root of
 its domain (``u_core_clock.clock_out``, ``u_acq_clock.clock_out`` or
 ``u_axi_clock.clock_out``) before the clock trees are built, so the tree
 builder takes it in as an ordinary sink and no clock gate is added. A grid
@@ -755,9 +756,12 @@ was not measured by sign-off's power check.
 Protection in the later stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The placement stage marks the spare logic cells, the ties, the tie nets
-and the loop nets as untouchable after the chains are stitched, and before
-its own repair. The flops are marked in ``flow/cts.tcl`` once their tree is
+The placement stage marks the spare logic cells, the ties and the tie nets
+as untouchable after the chains are stitched, and before its own repair.
+The loop net of a flop also carries its ``Q`` to the ``SCD`` pin of the next
+flop on the chain, so it stays open to hold repair on that branch. A repair
+buffer there drives only the scan input, and the loop from ``Q`` to ``D``
+stays one net. The flops are marked in ``flow/cts.tcl`` once their tree is
 built and before timing repair, because the tree builder stops with
 ODB-0370 on an untouchable sink. Routing, the timing ECO and the finish
 stage then neither move, resize, buffer nor remove a spare cell, and fill

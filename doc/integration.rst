@@ -719,19 +719,48 @@ capture and scan shift checks on the final layout. In run 013 both
 patterns came out of all 16 chains after each chain's length, 6,201 flops
 in all.
 
-Spare cells
+Metal fixes
 -----------
 
-From release 2.1 the block carries 44 groups of spare cells, so that a
-later fix can be made in the metal and via layers alone. Each group holds
-two ``nand2``, two ``nor2``, two inverters, an ``xor2``, a ``mux2``, an
-``a21oi``, a ``buf_4``, a ``dlygate4sd1_1`` delay cell, two scan flops
-``sg13g2_sdfrbpq_1`` and its own two ``tielo`` and one ``tiehi`` cells. The
-groups stand on a 300 um grid over the standard-cell area, with one more at
-the register slave, and no function cell is more than 400 um from one
-(:doc:`floorplan`). ``spare_cells.csv`` in the hand-off folder lists every
-spare cell with its master, group, place in um and orientation, written from
-the final DEF by ``flow/spare_table.py``.
+From release 2.1 the block is a base for fixes in the metal and via layers
+alone. Such a fix rewires cells that the base already holds, the spare
+cells and the revision ties, and leaves every cell, fill cell and
+placement as it is, so the front-end masks can be reused.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``REVISION`` (0x028) reads the metal revision in bits 3:0 and ``ID``
+(0x000) the version of the programming model (:doc:`interface`). Each
+revision bit is a net from one cell of its own pair of tie cells,
+``u_axi_slave.u_register_file.u_revision_<n>.u_low`` (``sg13g2_tielo``) or
+``.u_high`` (``sg13g2_tiehi``), to the read logic. In release 2.1 every bit
+is on its ``u_low`` cell and reads 0, and each ``u_high`` output is open.
+The eight ties stand fixed beside the read multiplexer of the register
+slave.
+
+To raise the revision, move each bit that changes from one tie output to
+the other: cut the wire from ``L_LO`` of ``u_low`` and join the bit net to
+``L_HI`` of ``u_high`` in Metal1 and Via1, within a few um. Set the same
+value in the ``VALUE`` parameter of ``u_revision_<n>`` in
+``rtl/ha_register_file.sv``, so that the RTL, the resynthesized netlist
+and the layout agree. ``make revision-check`` then shows each bit on the
+tie that the RTL names. ``ID`` stays 0x4841_0102 unless the fix changes a
+register.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries 44 groups of 20 spare cells. Each group holds two
+``nand2``, two ``nor2``, two inverters, an ``xor2``, a ``mux2``, an
+``a21oi``, a ``buf_4``, the delay cells ``dlygate4sd1_1`` and
+``dlygate4sd3_1``, an antenna diode ``antennanp``, two scan flops
+``sg13g2_sdfrbpq_1``, and its own three ``tielo`` and two ``tiehi`` cells.
+The groups stand on a 300 um grid over the standard-cell area, with one
+more at the register slave, and no function cell is more than 400 um from
+one (:doc:`floorplan`). ``spare_cells.csv`` in the hand-off folder lists
+every spare cell with its master, group, place in um and orientation,
+written from the final DEF by ``flow/spare_table.py``.
 
 .. list-table:: Spare cells in the hand-off folder
    :header-rows: 1
@@ -754,27 +783,47 @@ the final DEF by ``flow/spare_table.py``.
 To use a spare logic cell, you take the inputs that the fix needs off the
 group's tie net in metal and wire them to the new sources, and wire the
 output, which is open in the base, to its loads. An input that the fix does
-not need stays on its tie, and a free tie output can take another input of
-the same group, up to eight a tie. Use cells of the group nearest the
-change, so that the new wires stay short.
+not need stays on its tie. Every loaded tie has six inputs, so it can take
+two more, and ``tiehi_1`` has none. Use cells of the group nearest the
+change, so that the new wires stay short, and put the group's diode on a
+new wire that breaks the antenna rule.
 
 A spare flop is already clocked from the free root of its domain, on a scan
 chain, with ``SCE`` on ``scan_en`` and ``RESET_B`` on its group's
-``tiehi``. Its ``Q`` is fed back to ``D`` on one net, which also carries
-``Q`` to the ``SCD`` pin of the next flop on its chain. To use it, you cut
-the wire into ``D`` and connect ``D`` to the new logic, and keep ``Q`` on
-the chain. A flag with an asynchronous reset takes ``RESET_B`` off the
-``tiehi`` and from the reset of its domain. Pick a flop whose domain
-matches the logic that it joins, which ``scan_chains.csv`` and the clock of
-its chain tell you. When the new path into ``D`` is short and fails hold,
-put the group's ``dlygate4sd1_1`` in it. The ``buf_4`` can drive a longer
-new wire.
+``tiehi_0``. Its ``Q`` is fed back to ``D`` on one net, which also carries
+``Q`` to the ``SCD`` pin of the next flop on its chain, directly or through
+a hold buffer. To use it, you cut the wire into ``D`` and connect ``D`` to
+the new logic, and keep ``Q`` on the chain. An enable goes through the
+group's ``mux2`` in front of ``D``, since moving the clock pin to a gated
+leaf would overload that leaf. A flag with an asynchronous reset takes
+``RESET_B`` off the tie and from the reset of its domain, through the
+group's ``buf_4`` where the reset buffer already drives eight pins. Pick a
+flop whose domain matches the logic that it joins, which the clock of its
+chain in ``scan_chains.csv`` tells you. When the new path into ``D`` is
+short and fails hold at the fast corner, put one of the group's delay
+cells in it. Run ``make spare-hold`` on the base to see the hold slack
+around each spare flop.
 
-The spare cells are fixed in place and marked untouchable, and the base
-keeps them through routing, the timing ECO and the finish stage. A metal
-fix that changes their connections must still be timed in every mode, and
-sign-off's ``[frozen]`` check with ``keep = ["base_layers"]`` shows that
-no cell moved.
+Making a fix
+~~~~~~~~~~~~
+
+No stage of this flow makes a metal-only change yet. The route and timing
+ECO stages resize, buffer and insert diodes, which a metal fix may not do.
+A fix is made on ``8_finish.odb`` by a script of its own:
+
+#. Change the RTL and resynthesize it, so that sign-off's equivalence
+   checks have the new netlist to compare with.
+#. Connect the spare cells and revision ties as the new netlist needs,
+   and rename each spare instance that now holds a register to that
+   register's name, so that the equivalence checks can pair it. Instance
+   names are on no mask.
+#. Destroy the wires of every net whose pins changed, route them
+   incrementally, and run detailed routing. Leave every cell, fill cell
+   and diode where it is.
+#. Sign off with a ``[frozen]`` table whose start is the 2.1 final DEF and
+   whose ``keep`` holds ``base_layers``, ``pins``, ``pin_order`` and
+   ``outline``. If the frozen check compares instance names, list the
+   renamed spares under ``except``, with the reason above.
 
 Known limits
 ------------

@@ -164,11 +164,12 @@ def bypass(progress):
 def fll_step(progress):
     channels = channel_components([(2400, 3), (2000, 5), (1400, 7)], [(3000, 5), (1500, 7), (1200, 3.5)])
 
-    # Step the fundamental while the first count runs, so that the loop's first step lands mid-window
+    # Step the fundamental while the first count runs, so that the loop's first step lands mid-window.
+    # The third window holds the rounds that the bench halts while the first waits for the FFT.
     up = 4000
     segments = [(0, 0, at_hertz(49.5)), (up, 0, at_hertz(50.5))]
     draft = stimulus(segments, channels, DRAFT_INSTANTS)
-    return until(draft, nth_window(2), progress)
+    return until(draft, nth_window(3), progress)
 
 
 def settings(progress):

@@ -31,6 +31,12 @@ module ha_tb;
   localparam int          STALL_CYCLES   = 2000;
   localparam int          EXTRA_LOOP     = 0;
   localparam int          EXTRA_SKIP     = 1;
+  localparam int          EXTRA_ROUNDS   = 2;
+  localparam int          EXTRA_LOCK     = 3;
+  localparam int          SHORT_CROSSINGS = 4;
+  localparam int          ROUND_CYCLES   = 8;
+  localparam int          RESET_CYCLES   = 60;
+  localparam int          HALT_CYCLES    = 400;
 
   // Register map
   localparam logic [11:0] ID_ADDRESS               = 12'h000;
@@ -43,9 +49,11 @@ module ha_tb;
   localparam logic [11:0] TRANSFORM_CYCLES_ADDRESS = 12'h01C;
   localparam logic [11:0] WRITEBACK_CYCLES_ADDRESS = 12'h020;
   localparam logic [11:0] EVENTS_ADDRESS           = 12'h024;
+  localparam logic [11:0] REVISION_ADDRESS         = 12'h028;
   localparam logic [11:0] TWIDDLE_ADDRESS          = 12'h400;
   localparam logic [11:0] COEFFICIENT_ADDRESS      = 12'h800;
-  localparam logic [31:0] ID_VALUE                 = 32'h4841_0101;
+  localparam logic [31:0] ID_VALUE                 = 32'h4841_0102;
+  localparam logic [31:0] REVISION_VALUE           = 32'h0;
 
   // Window events
   localparam logic [31:0] INVALID_WINDOW  = 32'h1;
@@ -218,6 +226,17 @@ module ha_tb;
   logic        stop_armed;
   int          stop_instant;
   int          stop_channel;
+  int          swap_instant;
+  logic        records_unchecked;
+  int          lock_crossing [0:LOOP_CROSSINGS-1];
+  int          lock_crossings;
+
+  // Loop as the samples taken drive it
+  logic        seen_below;
+  logic        seen_counting;
+  int          seen_crossings;
+  int          seen_count;
+  int          seen_period;
 
   // Window events
   longint      clock_ps;
@@ -664,6 +683,16 @@ module ha_tb;
     stop_armed = 1'b0;
     stop_instant = 0;
     stop_channel = 0;
+    swap_instant = -1;
+    records_unchecked = 1'b0;
+    foreach (lock_crossing[i])
+      lock_crossing[i] = 0;
+    lock_crossings = 0;
+    seen_below = 1'b0;
+    seen_counting = 1'b0;
+    seen_crossings = 0;
+    seen_count = 0;
+    seen_period = 0;
 
     close_sample_ps = -1;
     hold_armed = 1'b0;
@@ -783,15 +812,56 @@ module ha_tb;
     return 1'b0;
   endfunction
 
+  // Start negative, then rise at each planned crossing after a negative half
+  function automatic logic lock_negative(input int instant);
+    if (instant < lock_crossing[0])
+      return 1'b1;
+    for (int crossing = 0; crossing < lock_crossings - 1; crossing++)
+      if (instant < lock_crossing[crossing + 1])
+        return instant - lock_crossing[crossing] >= (lock_crossing[crossing + 1] - lock_crossing[crossing]) / 2;
+    return 1'b0;
+  endfunction
+
+  // Follow the loop's count on the watched channel, for 50 Hz alone
+  function automatic void follow_loop(input logic [2:0] channel, input logic [23:0] data);
+    logic crossing;
+
+    if (channel != {1'b0, applied_control[3:2]})
+      return;
+    crossing = seen_below && !data[23];
+    if (crossing && !seen_counting) begin
+      seen_counting = 1'b1;
+      seen_crossings = 0;
+      seen_count = 1;
+    end else if (crossing && seen_crossings == 9) begin
+      seen_period = seen_count;
+      seen_crossings = 0;
+      seen_count = 1;
+    end else if (seen_counting) begin
+      if (crossing)
+        seen_crossings++;
+      seen_count++;
+    end
+    seen_below = data[23];
+  endfunction
+
   function automatic logic [2:0] extra_channel(input int index);
     if (extra_kind == EXTRA_LOOP)
       return {1'b0, applied_control[3:2]};
+    if (extra_kind == EXTRA_ROUNDS || extra_kind == EXTRA_LOCK)
+      return 3'(index % 8);
     return (index % 7 < 5) ? 3'(index % 7) : 3'(index % 7 + 1);
   endfunction
 
   function automatic logic [23:0] extra_data(input int index);
     if (extra_kind == EXTRA_SKIP)
       return 24'h00_1000 + 24'(index % 4096);
+    if (extra_kind == EXTRA_ROUNDS)
+      return 24'h10_0000 + 24'((index * 7919) % 524288);
+    if (extra_kind == EXTRA_LOCK && index % 8 == int'(applied_control[3:2]))
+      return lock_negative(index / 8) ? 24'hF0_0000 : 24'h10_0000;
+    if (extra_kind == EXTRA_LOCK)
+      return 24'h08_0000 + 24'((index * 7919) % 262144);
     return loop_negative(index) ? 24'hFF_F000 : 24'h00_1000;
   endfunction
 
@@ -821,6 +891,13 @@ module ha_tb;
     end
   endfunction
 
+  // Send channel 3 before channel 2 in the swapped instant
+  function automatic int offered_channel();
+    if (stream_instant == swap_instant && (stream_channel == 2 || stream_channel == 3))
+      return 5 - stream_channel;
+    return stream_channel;
+  endfunction
+
   function automatic void offer_sample();
     if (extra_on) begin
       smp_valid <= extra_next < extra_end;
@@ -844,8 +921,8 @@ module ha_tb;
         prepare_instant();
       if (instant_prepared && segment_ready()) begin
         smp_valid <= 1'b1;
-        smp_channel <= 3'(stream_channel);
-        smp_data <= instant_samples[stream_channel];
+        smp_channel <= 3'(offered_channel());
+        smp_data <= instant_samples[offered_channel()];
       end else begin
         smp_valid <= 1'b0;
       end
@@ -871,8 +948,10 @@ module ha_tb;
     if (stream_hold) begin
       smp_valid <= 1'b0;
     end else begin
-      if (smp_valid && smp_ready === 1'b1)
+      if (smp_valid && smp_ready === 1'b1) begin
+        follow_loop(smp_channel, smp_data);
         take_sample();
+      end
       if (!smp_valid || smp_ready === 1'b1)
         offer_sample();
     end
@@ -1041,6 +1120,8 @@ module ha_tb;
     logic [63:0] expected;
 
     last_progress = $realtime;
+    if (records_unchecked)
+      return;
     while (rx_epoch + 1 < epoch_count && rx_window >= epoch_first_window[rx_epoch + 1])
       rx_epoch++;
     file_window = rx_window - epoch_first_window[rx_epoch];
@@ -1724,6 +1805,7 @@ module ha_tb;
     wait_status(0, 1'b1, 50, "ACQ_READY after reset");
     wait_status(1, 1'b1, 50, "CORE_READY after reset");
     check_read(ID_ADDRESS, ID_VALUE, "ID");
+    check_read(REVISION_ADDRESS, REVISION_VALUE, "REVISION after reset");
     check_read(CONTROL_ADDRESS, 32'h0, "CONTROL after reset");
     check_read(TABLES_ADDRESS, 32'h0, "TABLES after reset");
     check_read(WINDOWS_ADDRESS, 32'h0, "WINDOWS after reset");
@@ -1748,6 +1830,8 @@ module ha_tb;
       write_coefficient_table();
       write_register(TABLES_ADDRESS, 32'h1, OKAY, "TABLES");
       start_engines();
+      if (test_name == "system60")
+        check_tables_in_round();
       stream_on = 1'b1;
       write_twiddle_table();
       write_register(TABLES_ADDRESS, 32'h3, OKAY, "TABLES");
@@ -1827,6 +1911,7 @@ module ha_tb;
     check_error_read(coefficient_address(8), 1'b0, "coefficient read in the first cycle after rst_acq_n");
     repeat (12) @(posedge clk_axi);
     check_read(coefficient_address(9), coefficient_word(9), "coefficient read after rst_acq_n");
+    check_read(REVISION_ADDRESS, REVISION_VALUE, "REVISION after rst_acq_n");
 
     // Check that the word was written whole or not at all
     if (write_in_flight) begin
@@ -1994,6 +2079,7 @@ module ha_tb;
       check_error_read(twiddle_address(13), 1'b1, "twiddle read with TWIDDLES_VALID set");
     end
     check_read(WINDOWS_ADDRESS, 32'h0, "WINDOWS after rst_core_n");
+    check_read(REVISION_ADDRESS, REVISION_VALUE, "REVISION after rst_core_n");
 
     end_disturbance();
   endtask
@@ -2094,6 +2180,81 @@ module ha_tb;
     write_register(TABLES_ADDRESS, 32'h3, OKAY, "TABLES after rst_axi_n");
   endtask
 
+  // Wait until an interpolator round has held smp_ready low for some cycles
+  // with a sample offered, since a round takes no sample for 128 cycles
+  task automatic wait_for_round(input int cycles, input string what);
+    int waited;
+
+    waited = 0;
+    while (ready_low_run > 0) begin
+      @(posedge clk_acq);
+      waited++;
+      if (waited > 20000)
+        fail_now($sformatf("%s: smp_ready stayed low", what));
+    end
+    while (ready_low_run < cycles) begin
+      @(posedge clk_acq);
+      waited++;
+      if (waited > 20000)
+        fail_now($sformatf("%s: no interpolator round started", what));
+    end
+  endtask
+
+  // Access both tables while an interpolator round runs on samples outside
+  // the case, then reset clk_acq in the middle of a round. A coefficient
+  // access waits for the round and starts in the cycle after its last tap.
+  task automatic check_tables_in_round();
+    logic [31:0] new_word;
+
+    extra_kind = EXTRA_ROUNDS;
+    extra_next = 0;
+    extra_end = 1 << 30;
+    extra_on = 1'b1;
+
+    // Read a coefficient during a round
+    wait_for_round(ROUND_CYCLES, "coefficient read in a round");
+    write_register(TABLES_ADDRESS, 32'h0, OKAY, "TABLES cleared in a round");
+    check_read(coefficient_address(300), coefficient_word(300), "coefficient read in a round");
+    write_register(TABLES_ADDRESS, 32'h1, OKAY, "TABLES after a coefficient read in a round");
+
+    // Write one during the next round
+    new_word = coefficient_word(301) ^ 32'h0000_3C3C;
+    wait_for_round(ROUND_CYCLES, "coefficient write in a round");
+    write_register(TABLES_ADDRESS, 32'h0, OKAY, "TABLES cleared in a round");
+    write_register(coefficient_address(301), new_word, OKAY, "coefficient write in a round");
+    check_read(coefficient_address(301), new_word, "coefficient written in a round");
+    check_read(coefficient_address(300), coefficient_word(300), "coefficient next to one written in a round");
+    for (int entry = 0; entry < 16; entry++)
+      check_read(coefficient_address(entry), coefficient_word(entry), "coefficient of phase 0 after a write in a round");
+    write_register(coefficient_address(301), coefficient_table[301], OKAY, "coefficient restore");
+    write_register(TABLES_ADDRESS, 32'h1, OKAY, "TABLES after a coefficient write in a round");
+
+    // Access the twiddle table during a round
+    wait_for_round(ROUND_CYCLES, "twiddle access in a round");
+    write_register(twiddle_address(201), 32'h2010_0201, OKAY, "twiddle write in a round");
+    check_read(twiddle_address(201), 32'h2010_0201, "twiddle written in a round");
+    $display("[%0t] coefficient read and write and twiddle access during interpolator rounds", $realtime);
+
+    // Reset clk_acq in the middle of a round
+    wait_for_round(RESET_CYCLES, "rst_acq_n in a round");
+    start_disturbance();
+    stream_hold = 1'b1;
+    @(posedge clk_acq);
+    #3.0;
+    rst_acq_n = 1'b0;
+    extra_on = 1'b0;
+    $display("[%0t] rst_acq_n low in the middle of a round", $realtime);
+    repeat (12) @(posedge clk_acq);
+    #3.0;
+    rst_acq_n = 1'b1;
+    stream_hold = 1'b0;
+    wait_status(0, 1'b1, 50, "ACQ_READY after rst_acq_n in a round");
+    check_read(REVISION_ADDRESS, REVISION_VALUE, "REVISION after rst_acq_n");
+    check_read(TABLES_ADDRESS, 32'h1, "TABLES after rst_acq_n");
+    check_loop(1'b0, -1, NOMINAL_STEP, "loop after rst_acq_n in a round");
+    end_disturbance();
+  endtask
+
   // Hold the records at the first one, which must leave the input running up
   // to the sample that completes window 2, then close window 3 with no window
   // left in the FFT
@@ -2131,6 +2292,23 @@ module ha_tb;
   task automatic run_stream();
     stream_on = 1'b1;
     wait_for_windows(windows_to_check);
+  endtask
+
+  // Swap channels 2 and 3 in one instant ahead of the stream, which must
+  // leave the records of every window that holds it unchanged
+  task automatic run_bypass();
+    int window;
+
+    run_stream();
+    swap_instant = stream_instant + 2;
+    window = 0;
+    while (window < window_total && int'(window_list[window + 1]) < swap_instant)
+      window++;
+    if (window == window_total)
+      fail_now($sformatf("no window of the case holds instant %0d", swap_instant));
+    $display("[%0t] channels 2 and 3 swapped at instant %0d, compared up to window %0d",
+             $realtime, swap_instant, window);
+    wait_for_windows(window + 1);
   endtask
 
   task automatic run_reset_acq();
@@ -2305,6 +2483,7 @@ module ha_tb;
     check_reset_lag(read_edges, "a read in the first cycle after rst_axi_n");
     check_read(TABLES_ADDRESS, 32'h0, "TABLES after rst_axi_n");
     check_read(ID_ADDRESS, ID_VALUE, "ID after rst_axi_n");
+    check_read(REVISION_ADDRESS, REVISION_VALUE, "REVISION after rst_axi_n");
     repeat (10) @(posedge clk_acq);
     expect_ready_low = 1'b1;
 
@@ -2341,20 +2520,21 @@ module ha_tb;
     logic [1:0]  write_response;
     logic [1:0]  read_response;
     logic [31:0] data;
-    logic [11:0] read_only [0:6];
+    logic [11:0] read_only [0:7];
     logic [11:0] unmapped [0:3];
     logic [31:0] control;
 
     stream_on = 1'b1;
     control = control_value(applied_control);
     read_only = '{ID_ADDRESS, STATUS_ADDRESS, FLL_STEP_ADDRESS, FLL_PERIOD_ADDRESS, WINDOWS_ADDRESS,
-                  TRANSFORM_CYCLES_ADDRESS, WRITEBACK_CYCLES_ADDRESS};
-    unmapped = '{12'h028, 12'h0FC, 12'h200, 12'h3FC};
+                  TRANSFORM_CYCLES_ADDRESS, WRITEBACK_CYCLES_ADDRESS, REVISION_ADDRESS};
+    unmapped = '{12'h02C, 12'h0FC, 12'h200, 12'h3FC};
 
     // Write to read-only registers
     foreach (read_only[i])
       write_register(read_only[i], 32'hFFFF_FFFF, SLVERR, "write to a read-only register");
     check_read(ID_ADDRESS, ID_VALUE, "ID after writes");
+    check_read(REVISION_ADDRESS, REVISION_VALUE, "REVISION after writes");
     read_register(STATUS_ADDRESS, data, OKAY, "STATUS");
     if (data[1:0] !== 2'b11)
       fail_now($sformatf("STATUS is 0x%08h, ACQ_READY and CORE_READY should be set", data));
@@ -2433,6 +2613,12 @@ module ha_tb;
   task automatic run_fll_step();
     stream_on = 1'b1;
 
+    // Keep the first window from the FFT, so that the ring writer stops at
+    // the sample that closes the second one and the interpolator's results
+    // fill the FIFO until one waits and halts the issue
+    write_register(TABLES_ADDRESS, 32'h1, OKAY, "TABLES without TWIDDLES_VALID");
+    start_disturbance();
+
     // Check the flags of the first window, which is neither clean nor locked
     wait_for_stream_window(0);
     wait_for_window_count(1, "WINDOWS after the first window");
@@ -2449,6 +2635,15 @@ module ha_tb;
     check_read(WINDOWS_ADDRESS, 32'd1, "WINDOWS after the writes to EVENTS");
     $display("[%0t] first window unlocked: EVENTS set both flags, UNLOCKED_WINDOW cleared alone", $realtime);
 
+    // Release the FFT once a waiting result has stopped the input
+    wait_for_stream_window(1);
+    wait_for_full_fifo(HALT_CYCLES);
+    check_read(WINDOWS_ADDRESS, 32'd1, "WINDOWS with the ring writer stopped");
+    write_register(TABLES_ADDRESS, 32'h3, OKAY, "TABLES with TWIDDLES_VALID");
+    end_disturbance();
+    $display("[%0t] input stopped for %0d cycles at instant %0d with the first window held, FFT released",
+             $realtime, HALT_CYCLES, stream_instant);
+
     // Set both again with the second window and clear INVALID_WINDOW alone
     wait_for_stream_window(1);
     wait_for_window_count(2, "WINDOWS after the second window");
@@ -2464,6 +2659,64 @@ module ha_tb;
     $display("[%0t] second window unlocked: EVENTS set both flags, INVALID_WINDOW cleared alone", $realtime);
 
     wait_for_windows(windows_to_check);
+    check_lock_loss();
+  endtask
+
+  // Lock the loop through the interpolators with a second count equal to the
+  // first, lose the lock with a short count, and check that the windows after
+  // the loss carry the next configuration number
+  task automatic check_lock_loss();
+    logic [31:0] status;
+    logic [31:0] windows;
+    logic [1:0]  number;
+    int          measure;
+    int          loss;
+    int          first_period;
+    int          remaining;
+
+    // Plan the crossings from where the count stands
+    first_period = seen_period;
+    check_loop(1'b0, first_period, loop_step(first_period), "loop after the case");
+    if (first_period < 8348 || first_period > 11294)
+      fail_now($sformatf("the first count of %0d samples lies outside the loop's range", first_period));
+    measure = first_period - seen_count;
+    remaining = 10 - seen_crossings;
+    for (int crossing = 1; crossing <= remaining; crossing++)
+      lock_crossing[crossing - 1] = measure * crossing / remaining;
+    for (int crossing = 1; crossing <= 10; crossing++)
+      lock_crossing[remaining + crossing - 1] = measure + SHORT_CROSSINGS * crossing;
+    lock_crossings = remaining + 10;
+    loss = lock_crossing[lock_crossings - 1];
+    read_register(STATUS_ADDRESS, status, OKAY, "STATUS before the lock");
+    number = status[5:4];
+    $display("[%0t] count of %0d samples at %0d, %0d crossings: lock planned at extra instant %0d, loss at %0d",
+             $realtime, first_period, seen_count, seen_crossings, measure, loss);
+
+    // Lock with a steady count, then lose the lock
+    records_unchecked = 1'b1;
+    extra_kind = EXTRA_LOCK;
+    extra_next = 0;
+    extra_end = 1 << 30;
+    extra_on = 1'b1;
+    while (extra_next <= 8 * measure + 8)
+      @(posedge clk_acq);
+    check_loop(1'b1, first_period, loop_step(first_period), "loop after a steady count through the interpolators");
+    while (extra_next <= 8 * loss + 8)
+      @(posedge clk_acq);
+    check_loop(1'b0, SHORT_CROSSINGS * 10, NOMINAL_STEP, "loop after a short count");
+
+    // Wait for a window whose last hop opens after the loss, since a hop
+    // takes the number of its first sample
+    while (extra_next <= 8 * (loss + 50))
+      @(posedge clk_acq);
+    read_register(WINDOWS_ADDRESS, windows, OKAY, "WINDOWS after the loss of lock");
+    wait_for_window_count(int'(windows) + 2, "WINDOWS after the loss of lock");
+    read_register(STATUS_ADDRESS, status, OKAY, "STATUS after the loss of lock");
+    extra_on = 1'b0;
+    if (status[5:4] !== number + 2'd1 || status[7] !== 1'b0)
+      fail_now($sformatf("STATUS is 0x%08h after the loss of lock, expected configuration number %0d and bit 7 (clean) 0",
+                         status, number + 2'd1));
+    $display("[%0t] loss of lock stepped the configuration number from %0d to %0d", $realtime, number, status[5:4]);
   endtask
 
   task automatic run_events();
@@ -2678,6 +2931,7 @@ module ha_tb;
     set_up_block();
     last_progress = $realtime;
     case (test_name)
+      "bypass":     run_bypass();
       "reset_acq":  run_reset_acq();
       "reset_core": run_reset_core();
       "reset_axi":  run_reset_axi();

@@ -343,21 +343,25 @@ serious or minor fault was shown, and no output differed.
    * - A halt of the issue by a waiting result, in channel 1, and that none
        can fall in channel 0 (channel 0's first result comes after its last
        tap)
-     - ``settings`` (halts in channels 4 to 6) and the RTL assertion. No
-       bench run halts in channels 0 to 3
+     - ``settings`` (halts in channels 4 to 6), ``fll_step`` (a halt in
+       channel 2, whose round lies in the compared window 2) and the RTL
+       assertion. No bench run halts in channels 1 or 3 (see
+       :doc:`verification`, "Release 2.1")
    * - A table write during a round, between rounds and in the cycle after
        the last tap: the access waits for the issue to end, no fill is
        started, and the next round refills the buffer from the new table
-     - bench runs ``workload`` and ``axi`` for writes between rounds. No
-       bench run makes a table access during a round or right after it
+     - bench runs ``workload`` and ``axi`` for writes between rounds.
+       ``system60`` writes a coefficient during a round before its case,
+       and the write starts in the cycle after the round's last tap
    * - A table read at the same points: the answer takes the memory's
        word, never the buffer's
-     - bench run ``axi`` (reads between rounds)
+     - bench run ``axi`` (reads between rounds), and ``system60``, which
+       reads a coefficient during a round before its case
    * - A restart, and a reset of ``clk_acq`` in mid-round: the buffer words
        have no reset, but every round's first sixteen read stages refill
        them at least 16 cycles before channel 1 reads them
-     - ``settings`` (restarts). No bench run resets ``clk_acq`` during a
-       round
+     - ``settings`` (restarts), and ``system60``, which resets ``clk_acq``
+       at tap 62 of a round and then compares its window
    * - Bypass, and ``COEFFICIENTS_VALID`` cleared during a round: no round
        starts, so no buffer word is loaded
      - ``bypass`` and ``reset_acq``
@@ -372,6 +376,6 @@ serious or minor fault was shown, and no output differed.
 The reader noted three documents out of step with the RTL, which were
 mended: the specification's description of the reads, the arguments of two
 mutant survivors that assumed a read for every tap, and a comment. The
-cases that no bench run reaches (a table access during a round, a halt in
-the first four channels, a reset in mid-round) rest on the review's own
-simulation and the RTL assertion, not on the locked bench.
+bench of release 2.1 reaches a table access during a round, a halt in
+channel 2 and a reset in mid-round. Halts in channels 1 and 3 still rest
+on the review's own simulation and the RTL assertion.

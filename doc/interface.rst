@@ -125,9 +125,15 @@ Sample input
 
 The stream is an ordinary valid/ready stream. ``smp_valid``, ``smp_channel``
 and ``smp_data`` must stay stable while ``smp_valid`` is high and
-``smp_ready`` is low. The source sends the eight channels of one sample
-instant in the order 0 to 7, then the next instant. The block does not check
-this order beyond the rules below.
+``smp_ready`` is low. The source sends each of the eight channels once in
+every sample instant, channel 0 first, then the next instant. The order 0 to
+7 is the usual one, but channels 1 to 7 may come in any order within an
+instant. The block places every sample by the count of its own channel since
+acquisition started, so such an instant gives the same records as the order
+0 to 7. The block does not check the order beyond the rules below. A channel
+that is left out of an instant or sent twice shifts that channel's later
+samples by one instant against the other channels until the next restart,
+and a window closes only when every channel has reached its end.
 
 * After ``rst_acq_n`` is released, and after a change of ``BYPASS``, the
   block takes and discards every sample until the first sample of

@@ -188,3 +188,28 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/events_axi_reset.patch"
 fails = "bench"
+
+# Faults of release 2.1: the register map and the coefficient buffer's cases
+[[fault]]
+patch = "tests/cases/faults/revision_tie.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/revision_writable.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/cases/faults/coefficient_access_in_round.patch"
+fails = "bench:run/test=system60"
+
+[[fault]]
+patch = "tests/cases/faults/result_count_without_reset.patch"
+fails = "bench:run/test=system60"
+
+[[fault]]
+patch = "tests/cases/faults/halt_upper_channels.patch"
+fails = "bench:run/test=fll_step"
+
+[[fault]]
+patch = "tests/cases/faults/lock_loss_without_step.patch"
+fails = "bench:run/test=fll_step"

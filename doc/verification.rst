@@ -55,9 +55,12 @@ finished every round it can make), writes ``CONTROL``, waits another 100
 cycles and goes on. The model applies the new control word from the first
 sample of the segment.
 
-``reset_acq`` also offers samples that no case file describes, before the
-case starts. Its loop samples go to the watched channel alone, as a square
-wave of 0x001000 and 0xFFF000 whose positive crossings the bench places so
+``system60`` runs interpolator rounds on samples that no case file
+describes before its case starts, and ``fll_step`` goes on with such
+samples after its last window, as `Release 2.1`_ describes. ``reset_acq``
+also offers samples that no case file describes, before the case starts.
+Its loop samples go to the watched channel alone, as a square wave of
+0x001000 and 0xFFF000 whose positive crossings the bench places so
 that each count has a chosen length, and its hop samples leave out
 channel 5. ``tb/README.rst`` lists the steps. The block stays in bypass, and
 a reset of ``clk_acq`` ends the part, so that the case starts as in the
@@ -86,14 +89,18 @@ Runs
        ``TRANSFORM_CYCLES`` between 4,864 and 6,000 with ``WRITEBACK_CYCLES``
        at 11 (checked in every run)
    * - ``system60``
-     - 60 Hz system and signal through the interpolators, with V3 driven
-       past full scale
-     - records against the model
+     - first rounds on samples outside the case with table accesses and a
+       reset of ``clk_acq`` in mid-round, then a 60 Hz system and signal
+       through the interpolators, with V3 driven past full scale
+     - table words read and written during a round, then records against
+       the model
    * - ``bypass``
-     - bypass, one sample in every ``clk_acq`` cycle, at least eight windows
+     - bypass, one sample in every ``clk_acq`` cycle, at least eight windows,
+       then channels 2 and 3 swapped in one instant
      - records against the model, latency of every window below 1 ms, cycles
        with ``smp_ready`` low counted, and at every ``rec_last`` of window w
-       the last sample of window w + 2 already taken
+       the last sample of window w + 2 already taken. The windows that hold
+       the swapped instant keep their records
    * - ``backpressure``
      - as ``bypass`` with ``rec_ready`` low at random, the first record held
        until the input stalls, and the sample that completes window 3 held
@@ -102,8 +109,13 @@ Runs
        before the one that completes window 2 taken while the first record
        is held, window 3 closed with no window in the FFT
    * - ``fll_step``
-     - the fundamental steps from 49.5 to 50.5 Hz within two windows
-     - records against the model, one phase for the eight channels of a round
+     - the fundamental steps from 49.5 to 50.5 Hz within two windows, the
+       first window held from the FFT until a waiting result halts the
+       interpolator, then samples outside the case that lock the loop and
+       lose the lock
+     - records of three windows against the model, one phase for the eight
+       channels of a round, ``LOCKED`` through the interpolators, the
+       configuration number stepped by the loss
    * - ``settings``
      - ``SYSTEM_60HZ`` changed in bypass on a hop boundary and followed by a
        clean window, then two changes of ``BYPASS``, and a change to 60 Hz
@@ -135,8 +147,9 @@ Runs
        later than on the idle slave, analysis stops and restarts
    * - ``axi``
      - accesses that meet on one register or table, table writes while the
-       engines run, unmapped addresses
-     - responses as :doc:`interface` states
+       engines run, read-only and unmapped addresses
+     - responses as :doc:`interface` states, ``REVISION`` unchanged by a
+       write
 
 Test mode in the bench
 ----------------------
@@ -1382,3 +1395,299 @@ every tap reads the coefficient memory. In 2.0 channels 1 to 7 take their
 coefficients from the buffer, which loads the memory's output only at the
 read stage of a channel 0 tap, an edge after a read cycle in both designs,
 so both arguments hold for 2.0 as well.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the read-only ``REVISION`` register at 0x028 and moves
+``ID`` to 0x4841_0102. The bench follows the new register map, and it now
+reaches the cases that the review of the coefficient buffer
+(:doc:`design_review`) and the mutant draws of 1.2 and 2.0 left without a
+run. The twelve runs stay, and each keeps the stimulus that it had. The new
+cases run before a case starts, after its last window, or in the added
+third window of ``fll_step``, and ``workload`` is unchanged.
+
+``python3 model/make_cases.py fll_step`` now cuts the ``fll_step`` draft
+after its third window instead of its second. The first 10,408 instants and
+the records of windows 0 and 1 are those of 2.0, and the case gains 799
+instants and the 1,208 records of window 2.
+
+New checks
+~~~~~~~~~~
+
+Each check was seen failing on a scratch copy of the RTL under ``build/``
+in which the mutation is selected by a plusarg. The committed bench was
+built from that copy with Verilator and the kit's memory models, and run
+with ``+verilator+noassert``, so that the RTL assertions stay out as in the
+mutant check. With no mutation selected, all twelve runs pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 33 25 28
+
+   * - Run
+     - Check
+     - Mutation
+     - Failure
+   * - every run
+     - ``ID`` reads 0x4841_0102 and ``REVISION`` reads 0 after reset
+     - none: the 2.0 bench on the 2.1 RTL, and a copy with
+       ``u_revision_1`` at ``VALUE`` 1
+     - ``ID: read of 0x000 gave 0x48410102, expected 0x48410101``, and
+       ``REVISION after reset: read of 0x028 gave 0x00000002, expected
+       0x00000000``
+   * - ``reset_acq``, ``reset_core``, ``reset_axi``, ``system60``
+     - ``REVISION`` reads 0 after each pulse of ``rst_acq_n``,
+       ``rst_core_n`` and ``rst_axi_n``
+     - the same copy, which fails at the read after reset first
+     - as above
+   * - ``axi``
+     - A write of 0xFFFF_FFFF to ``REVISION`` answers SLVERR and the
+       register still reads 0. 0x02C is outside the map
+     - ``REVISION`` added to the writable addresses
+     - ``write to a read-only register: write of 0xffffffff to 0x028
+       answered OKAY, expected SLVERR``
+   * - ``system60``, before the case
+     - Coefficient 300 read during a round and coefficient 301 written
+       during the next one give the table's and the written word, and
+       entries 0 to 15 and 300 are unchanged. Twiddle entry 201 is written
+       and read during a round
+     - ``access_start`` without ``!issuing``, so that an access is taken
+       during the issue
+     - ``coefficient read in a round: read of 0xcb0 gave 0x0000ffe9,
+       expected 0x000002c6``
+   * - ``system60``, before the case
+     - ``rst_acq_n`` is asserted at tap 62 of a round, and the case's
+       window that follows matches the model
+     - ``result_count`` without reset, and ``term`` without reset
+     - ``watchdog: nothing moved for 1000 us (instant 9609 ...)``, and
+       ``MISMATCH value: window 0 ... record 0``
+   * - ``fll_step``
+     - Window 2 holds a round whose issue a waiting result halts in
+       channel 2, and its records match the model
+     - the halt taken only with ``tap[6]`` set (channels 4 to 7)
+     - ``watchdog: nothing moved for 1000 us (instant 11207 ... window 2
+       record 0 ...)``. ``settings``, which halts in channels 4 to 6,
+       passes with it
+   * - ``fll_step``, after the case
+     - ``LOCKED`` is set after a second count equal to the first, with the
+       interpolators in use, and clear after a count of 40 samples. The
+       window after the loss carries the next configuration number in
+       ``STATUS`` bits 5:4 and is not clean
+     - 4/14 of 1.2: ``lock_lost && !bypass`` stuck at 0 in
+       ``ha_acq_config.sv``
+     - ``STATUS is 0x0000000b after the loss of lock, expected
+       configuration number 1 and bit 7 (clean) 0``
+   * - ``bypass``, after its windows
+     - Channels 2 and 3 swapped in instant 2,820, and windows 8 to 11
+       match the model
+     - mutant 90 of 2.0, bit 7 of ``count[2]`` inverted at the flop output
+       for all its readers
+     - ``MISMATCH value: window 11 (epoch 0, case window 11) record 604
+       pair 2``
+
+A monitor bound into the interpolator of the same scratch build, and not
+part of the bench, showed where the phases land. Both coefficient accesses
+of ``system60`` reached the interpolator at tap 32 of a round and started
+in the cycle after its last tap, the reset came at tap 62, the one halt of
+``fll_step`` fell in channel 2 at tap 38, and ``settings`` still halts in
+channels 4, 5 and 6.
+
+The ``fll_step`` phase after the case follows the loop from the samples
+taken. The first count of the case is 9,585 samples, so the bench places
+the crossings of a square wave on channel 0 so that the second count ends at
+9,585 as well, then gives ten crossings four samples apart. The added
+samples are not compared with the model, and the bench takes their records
+without checking them.
+
+The order of the channels within an instant is now stated in
+:doc:`interface`. The block places each sample by the count of its own
+channel, so channels 1 to 7 may come in any order, and the ``bypass`` check
+above holds the block to it.
+
+Cases that stay open
+~~~~~~~~~~~~~~~~~~~~
+
+* Halts in channels 1 and 3. With the interpolators in use the ring writer
+  stops only at the sample that closes a window, which is always one of
+  channel 7, and the FIFO and the output stage then fill with the results
+  that follow it, so the waiting result is always one of channel 1 and the
+  halt falls in channel 2. Other channels need bypass samples in the FIFO
+  when the interpolators take over, as in ``settings``. A halt in channel 0
+  cannot occur, because channel 0's result comes after its last tap.
+* Mutant 2/26 of 1.2 (bit 1 of ``number_step`` stuck at 0). It shows only
+  when the loss of lock and a change of ``BYPASS`` or ``SYSTEM_60HZ`` fall
+  in one ``clk_acq`` cycle. The RTL's own result then depends on that
+  cycle: a change one cycle before the crossing sample restarts the loop,
+  which drops the loss, and the number steps once instead of twice. The
+  bench sees neither event at the ports, so a check would rest on an aim
+  that it cannot confirm. The mutation made by hand passes ``fll_step``.
+* Mutant 2/110 of 1.2 (bit 24 of ``window_count`` stuck at 0 in its
+  increment). ``WINDOWS`` differs only after 2^24 windows, which at one
+  window every 128 instants at 48 kS/s is 12.4 hours of operation. No port
+  or register loads the count, which only a reset of ``clk_core`` clears,
+  and no run can reach it, so the mutant stays argued.
+* Mutants 19, 106 and 107 of 2.0 stay argued equivalent, as in `Mutants of
+  release 2.0`_. Each was applied to the scratch copy and all twelve runs
+  of this bench passed with each, 36 runs in all. The new accesses of
+  ``system60`` put ``access_issue`` one cycle after the last tap with
+  ``COEFFICIENTS_VALID`` clear, as the register side requires, so
+  ``round_start`` stays low as the argument for 106 says. Its reset in
+  mid-round asserts ``rst_acq_n`` while the output stage may hold a result,
+  and ``online`` falls with the reset, as the argument for 107 says.
+
+Mutant draws and coverage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each draw was run on commit ``f347432`` with ``signoff run
+signoff/harmonic_analyzer.toml -j 4 --only coverage,mutants`` (standard
+draw, folder ``build/signoff/mutants``) or ``--only mutants --seed N``
+(folders ``seed4`` and ``seed2``). The bars are 26 of 30 over all modules
+and 14 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - standard, 2.0 bench (release run 014)
+     - 29 of 30, 1 proved equivalent
+     - 17 of 20, 1 proved equivalent
+     - 19, 90, 106, 107
+   * - standard
+     - 29 of 30, 1 proved equivalent
+     - 18 of 20, 1 proved equivalent
+     - 19, 106, 107
+   * - ``--seed 4``
+     - 27 of 30, 1 set aside
+     - 20 of 20
+     - 3, 6, 17
+   * - ``--seed 2``
+     - 27 of 30, 1 proved equivalent, 2 set aside
+     - 18 of 20, 1 proved equivalent, 1 set aside
+     - 23, 25, 27, 105, 106
+
+In the standard draw, mutant 90 is now caught by ``bypass``. The survivors
+of ``--seed 4`` are mutants 4/2, 4/6 and 4/15 of 1.2 at new numbers, argued
+in `Draw --seed 4`_, and its mutant 16 is 4/14 of 1.2, now caught by
+``fll_step``. In ``--seed 2``, mutants 23, 25, 27 and 106 are 2/23, 2/25,
+2/26 and 2/103 of 1.2, the first two and the last argued in `Draws with
+other seeds`_ and 2/26 open as above. Mutant 105 is new. It drops
+``acq_request_control`` from the condition that loads the bridge's request
+register, so that a control word also loads the address, the write bit and
+the write data. The argument for mutant 19 covers it: the interpolator uses
+these words only from ``access_start`` to ``coefficient_done``, and the
+``start`` of the access loads them with the access's own words and holds
+``busy`` high, so that no other ``start`` is taken until the access ends.
+This draw holds no mutant of ``window_count``, so 2/110 was not redrawn.
+
+Coverage in the standard run was 98.96 % of lines (1,707 of 1,725) and
+96.84 % of branches (643 of 664), against 98.96 % and 96.83 % for 2.0.
+``coverage/uncovered.txt`` lists, among others, the register side's waits
+on a late acknowledge, the saturation branches of the lanes and of the
+twiddle rotator, and the loop's count saturation.
+
+Run time of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the simulated time of each run with the 2.0 bench and with
+this one, and the processor time of this bench in ``signoff run
+signoff/harmonic_analyzer.toml -j 4 --only design,bench --out
+build/signoff/bench``, which ran while other jobs loaded the machine. The
+2.0 bench was run from a copy with only its ``ID`` value and its unmapped
+address 0x028 changed, since it fails on the new ``ID`` otherwise. For the
+runs whose stimulus changed, the instruction counts come from ``valgrind
+--tool=callgrind`` on the binary of each bench, built with the sign-off
+command's options.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated, 2.0 (us)
+     - Simulated, 2.1 (us)
+     - Processor, 2.1 (s)
+     - Instructions, 2.0 and 2.1 (billions)
+   * - ``workload``
+     - 3,356
+     - 3,356
+     - 6.48
+     -
+   * - ``system60``
+     - 3,127
+     - 3,140
+     - 4.62
+     - 14.86, 15.60
+   * - ``bypass``
+     - 1,710
+     - 2,481
+     - 3.86
+     - 9.00, 13.54
+   * - ``backpressure``
+     - 951
+     - 951
+     - 1.90
+     -
+   * - ``fll_step``
+     - 3,589
+     - 6,552
+     - 8.44
+     - 17.12, 32.89
+   * - ``settings``
+     - 1,343
+     - 1,343
+     - 2.75
+     -
+   * - ``reset_acq``
+     - 2,883
+     - 2,883
+     - 3.61
+     -
+   * - ``reset_core``
+     - 1,497
+     - 1,497
+     - 3.01
+     -
+   * - ``reset_axi``
+     - 2,224
+     - 2,224
+     - 3.33
+     -
+   * - ``axi``
+     - 543
+     - 543
+     - 1.13
+     - 3.29, 3.41
+   * - ``events``
+     - 1,711
+     - 1,711
+     - 2.52
+     -
+   * - ``events_reset``
+     - 899
+     - 899
+     - 1.54
+     -
+   * - All runs
+     - 23,833
+     - 27,580
+     - 43.2
+     -
+
+The bench grows by 3.7 ms of simulated time (16 %) and by 21.2 billion
+instructions in the changed runs. Most of it, 15.8 billion, is the lock
+phase of ``fll_step``, because two counts of about 9,600 instants through
+the interpolators cannot be shortened: the loop locks only on a second
+count within 8 samples of the first, and each instant through the
+interpolators costs about 32 ``clk_acq`` cycles. The added windows of
+``bypass`` cost 4.5 billion. At the rate of the 2.0 ``fll_step`` run in the
+same measurement (17.1 billion in 4.4 s), the additions take about 5 s, so
+a release run as fast as run 014 (40.1 s) would give about 45 s. That is
+over the 40 s that sign-off asks for, which it notes without failing, and
+over the bench's 30 s goal. Dropping the lock phase (the call of
+``check_lock_loss`` in ``run_fll_step``) would save about 4 s and leave
+4/14 without a check.
+
+``make bench4`` passed all twelve runs in the four-state simulator.

@@ -1430,7 +1430,9 @@ mutant check. With no mutation selected, all twelve runs pass.
      - Mutation
      - Failure
    * - every run
-     - ``ID`` reads 0x4841_0102 and ``REVISION`` reads 0 after reset
+     - ``ID`` reads 0x4841_0102 after reset, and ``REVISION`` reads 0 in
+       every run but ``workload``, whose register traffic stays as in 2.0
+       because sign-off measures its power
      - none: the 2.0 bench on the 2.1 RTL, and a copy with
        ``u_revision_1`` at ``VALUE`` 1
      - ``ID: read of 0x000 gave 0x48410102, expected 0x48410101``, and
@@ -1485,6 +1487,15 @@ mutant check. With no mutation selected, all twelve runs pass.
        for all its readers
      - ``MISMATCH value: window 11 (epoch 0, case window 11) record 604
        pair 2``
+
+The mutations of ``REVISION``, of the access and the reset of
+``system60``, of the halt and of the loss of lock are also committed as
+patches in ``tests/cases/faults`` and listed in the sign-off configuration.
+``signoff run signoff/harmonic_analyzer.toml -j 4 --only faults --out
+build/signoff/faults`` plants each in a copy of the project, and each was
+caught by the run that the configuration names, with the failures of the
+table (the halt by the RTL assertion ``interpolator result overwritten``,
+since the bench check runs with assertions).
 
 A monitor bound into the interpolator of the same scratch build, and not
 part of the bench, showed where the phases land. Both coefficient accesses

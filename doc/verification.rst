@@ -1606,7 +1606,8 @@ Run time of release 2.1
 The table gives the simulated time of each run with the 2.0 bench and with
 this one, and the processor time of this bench in ``signoff run
 signoff/harmonic_analyzer.toml -j 4 --only design,bench --out
-build/signoff/bench``, which ran while other jobs loaded the machine. The
+build/signoff/bench2`` on commit ``bff83dc``, with other jobs on the
+machine. The same check on ``f347432``, under a heavier load, gave 43.2 s. The
 2.0 bench was run from a copy with only its ``ID`` value and its unmapped
 address 0x028 changed, since it fails on the new ``ID`` otherwise. For the
 runs whose stimulus changed, the instruction counts come from ``valgrind
@@ -1624,75 +1625,76 @@ command's options.
    * - ``workload``
      - 3,356
      - 3,356
-     - 6.48
+     - 4.04
      -
    * - ``system60``
      - 3,127
      - 3,140
-     - 4.62
+     - 3.86
      - 14.86, 15.60
    * - ``bypass``
      - 1,710
      - 2,481
-     - 3.86
+     - 3.72
      - 9.00, 13.54
    * - ``backpressure``
      - 951
      - 951
-     - 1.90
+     - 1.41
      -
    * - ``fll_step``
      - 3,589
      - 6,552
-     - 8.44
+     - 7.70
      - 17.12, 32.89
    * - ``settings``
      - 1,343
      - 1,343
-     - 2.75
+     - 1.91
      -
    * - ``reset_acq``
      - 2,883
      - 2,883
-     - 3.61
+     - 3.76
      -
    * - ``reset_core``
      - 1,497
      - 1,497
-     - 3.01
+     - 1.77
      -
    * - ``reset_axi``
      - 2,224
      - 2,224
-     - 3.33
+     - 2.84
      -
    * - ``axi``
      - 543
      - 543
-     - 1.13
+     - 0.88
      - 3.29, 3.41
    * - ``events``
      - 1,711
      - 1,711
-     - 2.52
+     - 2.23
      -
    * - ``events_reset``
      - 899
      - 899
-     - 1.54
+     - 1.18
      -
    * - All runs
      - 23,833
      - 27,580
-     - 43.2
+     - 35.3
      -
 
 The bench grows by 3.7 ms of simulated time (16 %) and by 21.2 billion
-instructions in the changed runs. Most of it, 15.8 billion, is the lock
-phase of ``fll_step``, because two counts of about 9,600 instants through
-the interpolators cannot be shortened: the loop locks only on a second
-count within 8 samples of the first, and each instant through the
-interpolators costs about 32 ``clk_acq`` cycles. The added windows of
+instructions in the changed runs. Most of it, 15.8 billion, is added to
+``fll_step``, and 2.8 ms of its 3.0 ms of added simulated time are the lock
+phase. That phase cannot be shortened much, because the loop locks only on
+a second count within 8 samples of the first (9,585 samples here), and each
+instant through the interpolators costs about 32 ``clk_acq`` cycles. The
+added windows of
 ``bypass`` cost 4.5 billion. At the rate of the 2.0 ``fll_step`` run in the
 same measurement (17.1 billion in 4.4 s), the additions take about 5 s, so
 a release run as fast as run 014 (40.1 s) would give about 45 s. That is

@@ -1541,7 +1541,7 @@ Cases that stay open
 * Mutants 19, 106 and 107 of 2.0 stay argued equivalent, as in `Mutants of
   release 2.0`_. Each was applied to the scratch copy and all twelve runs
   of this bench passed with each, 36 runs in all. The new accesses of
-  ``system60`` put ``access_issue`` one cycle after the last tap with
+  ``system60`` put ``access_issue`` two cycles after the last tap with
   ``COEFFICIENTS_VALID`` clear, as the register side requires, so
   ``round_start`` stays low as the argument for 106 says. Its reset in
   mid-round asserts ``rst_acq_n`` while the output stage may hold a result,

@@ -1553,8 +1553,11 @@ Mutant draws and coverage
 Each draw was run on commit ``f347432`` with ``signoff run
 signoff/harmonic_analyzer.toml -j 4 --only coverage,mutants`` (standard
 draw, folder ``build/signoff/mutants``) or ``--only mutants --seed N``
-(folders ``seed4`` and ``seed2``). The bars are 26 of 30 over all modules
-and 14 of 20 in control logic.
+(folders ``seed4`` and ``seed2``). The standard draw and coverage were run
+again on commit ``bff83dc``, whose bench differs only in the workload's
+``REVISION`` read (folder ``mutants2``), and gave the same scores,
+survivors and coverage. The bars are 26 of 30 over all modules and 14 of
+20 in control logic.
 
 .. list-table::
    :header-rows: 1

@@ -1403,9 +1403,13 @@ Release 2.1 adds the read-only ``REVISION`` register at 0x028 and moves
 ``ID`` to 0x4841_0102. The bench follows the new register map, and it now
 reaches the cases that the review of the coefficient buffer
 (:doc:`design_review`) and the mutant draws of 1.2 and 2.0 left without a
-run. The twelve runs stay, and each keeps the stimulus that it had. The new
-cases run before a case starts, after its last window, or in the added
-third window of ``fll_step``, and ``workload`` is unchanged.
+run. The twelve runs stay, and each offers the samples of its case as
+before. The new cases run before a case starts, after its last window, or
+in the added third window of ``fll_step``, and ``workload`` is unchanged.
+Two runs changed their register traffic within the case: ``fll_step``
+clears ``TWIDDLES_VALID`` until its halt, which delays the transforms of
+windows 0 and 1 but not their records, and ``system60`` writes the twiddle
+table after its first phase.
 
 ``python3 model/make_cases.py fll_step`` now cuts the ``fll_step`` draft
 after its third window instead of its second. The first 10,408 instants and

@@ -1443,8 +1443,9 @@ mutant check. With no mutation selected, all twelve runs pass.
        ``REVISION after reset: read of 0x028 gave 0x00000002, expected
        0x00000000``
    * - ``reset_acq``, ``reset_core``, ``reset_axi``, ``system60``
-     - ``REVISION`` reads 0 after each pulse of ``rst_acq_n``,
-       ``rst_core_n`` and ``rst_axi_n``
+     - ``REVISION`` reads 0 after each pulse of ``rst_acq_n`` and
+       ``rst_core_n``, after the first pulse of ``rst_axi_n`` in
+       ``reset_axi`` and after the reset in mid-round of ``system60``
      - the same copy, which fails at the read after reset first
      - as above
    * - ``axi``

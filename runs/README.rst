@@ -171,3 +171,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 45,536 (the flow's count)
      - 766,217 (the flow's count)
+   * - `016 <016_spare_cells.rst>`_
+     - ``dd0070c``
+     - sign-off's logic, layout and timing checks but DRC, LVS and power, and the own checks, with the spare groups and revision ties
+     - +0.370
+     - 0
+     - +0.061
+     - 52 edges over adjusted capacity, none over real
+     - 0
+     - 46,233 (the flow's count, 880 of them spare)
+     - not taken

@@ -26,7 +26,8 @@ SRAM_MODELS := $(foreach size,256x32 512x16 512x64 1024x64,$(KIT)/sg13g2_sram/ve
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: all synth floorplan place cts route eco finish bench bench4 equivalence equivalence-place early \
-        layout-check layout-check-fault ci signoff release-signoff handoff model picture clean clock-check views FORCE
+        layout-check layout-check-fault ci signoff release-signoff handoff model picture clean clock-check views \
+        revision-trial FORCE
 
 all: place
 
@@ -195,6 +196,20 @@ ci:
 	$(MAKE) --no-print-directory bench4 capture reset-x targets
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-check
+
+# Trial metal revision on the final layout
+# The revision bits move to their other ties in metal alone, and sign-off's frozen check compares the result with
+# the final layout, cell by cell and shape by shape below Metal1.
+REVISION_TRIAL ?= 1
+REVISION_TRIAL_DIR := build/revision
+revision-trial: $(LAYOUT_DIR)/8_finish.odb
+	@mkdir -p $(REVISION_TRIAL_DIR)
+	@REVISION=$(REVISION_TRIAL) REVISION_START=$(LAYOUT_DIR)/8_finish.odb REVISION_DIR=$(REVISION_TRIAL_DIR) \
+	  BUILD_DIR=$(LAYOUT_DIR) $(call layout,flow/revision_change.tcl,$(REVISION_TRIAL_DIR)/9_revision.log) > /dev/null \
+	  || { tail -5 $(REVISION_TRIAL_DIR)/9_revision.log; exit 1; }
+	@grep "^revision_change:" $(REVISION_TRIAL_DIR)/9_revision.log
+	python3 checks/revision/revision_ties.py $(REVISION_TRIAL_DIR)/9_revision.def --revision $(REVISION_TRIAL)
+	signoff run signoff/revision_trial.toml --only frozen,routing,antenna --out build/signoff/revision_trial
 
 # Layout picture of the latest stage, for the README
 PICTURE_DEF ?= $(lastword $(wildcard $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/8_finish.def))

@@ -101,10 +101,13 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--netlist", help="Verilog netlist of the same layout")
     parser.add_argument("--rtl", default="rtl/ha_register_file.sv")
+    parser.add_argument("--revision", type=int, help="expected revision in place of the RTL's, for a trial in metal")
     arguments = parser.parse_args()
 
     try:
         values = expected_values(arguments.rtl)
+        if arguments.revision is not None:
+            values = {bit: (arguments.revision >> bit) & 1 for bit in range(BITS)}
         say("reading %s" % arguments.def_file)
         cells, pins_of, net_of = read_def(arguments.def_file)
         connections = read_netlist(arguments.netlist) if arguments.netlist else None
@@ -112,7 +115,8 @@ def main():
         say(str(error))
         say("FAIL")
         return 1
-    say("expected revision %d from %s" % (sum(values[bit] << bit for bit in range(BITS)), arguments.rtl))
+    source = "the command line" if arguments.revision is not None else arguments.rtl
+    say("expected revision %d from %s" % (sum(values[bit] << bit for bit in range(BITS)), source))
 
     for bit in range(BITS):
         driving = []
@@ -138,7 +142,7 @@ def main():
         check(len(logic) == len(loads) and len(logic) > 0,
               "bit %d: net %s runs from %s to %d read logic pins (%s)" % (
                   bit, net, name, len(logic), ", ".join("%s/%s" % load for load in logic[:3])))
-        check(value == values[bit], "bit %d: tied to %d, the RTL gives %d" % (bit, value, values[bit]))
+        check(value == values[bit], "bit %d: tied to %d, expected %d" % (bit, value, values[bit]))
         if logic and cell["x"] is not None:
             distance = min(math.hypot(cells[load[0]]["x"] - cell["x"], cells[load[0]]["y"] - cell["y"]) for load in logic)
             check(distance <= LOAD_DISTANCE_UM, "bit %d: %.1f um from its nearest load (at most %.0f)" % (

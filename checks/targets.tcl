@@ -70,14 +70,14 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     incr placed_macros
-  } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} {
-    incr physical_cells
   } elseif {[string match spare_* [$inst getName]]} {
     incr spare_cells
     set spare_area [expr {$spare_area + [area_um2 $master]}]
     if {[$master isSequential]} {
       incr spare_flops
     }
+  } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} {
+    incr physical_cells
   } else {
     incr placed_cells
     set name [$master getName]

@@ -181,3 +181,23 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 46,233 (the flow's count, 880 of them spare)
      - not taken
+   * - `017 <017_record_2_1.rst>`_
+     - ``f59a6d4``
+     - sign-off with ``--record`` and every own check, SIGNOFF PASS
+     - +0.370
+     - 0
+     - +0.061
+     - 52 edges over adjusted capacity, none over real
+     - 0
+     - 46,223 (880 of them spare)
+     - 777,931
+   * - `018 <018_revision_trial.rst>`_
+     - ``c4d2f3c``
+     - a metal revision of the 017 layout, with sign-off's frozen, routing and antenna checks
+     - not timed
+     - not timed
+     - not timed
+     - not routed globally again
+     - 0
+     - 46,223
+     - 777,931

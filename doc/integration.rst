@@ -9,195 +9,109 @@ row, and clocks, resets and test pins enter through a gap in the south row.
 The ports and registers are described in :doc:`interface`, and the layout in
 :doc:`floorplan`.
 
-This page describes release 2.0. It has the function of release 1.2,
-whose ``EVENTS`` register is now part of the RTL, and it is built from
-synthesis with the floorplan, outline, supply grid and pins of release 1.0.
-Its 58 new clock gates and the interpolator's coefficient buffer lower the
-power of the ``workload`` run from 27.09 mW in release 1.0 to 19.86 mW.
-Releases 1.0, 1.1 and 1.2 rebuild from their own commits (``1e911a3``,
-``f3105fa`` and ``a4130a1``), and their release runs are runs 006, 008 and
-010 in ``runs/``. The figures of 2.0 on this page come from run 013, the
-sign-off run that recorded the 2.0 layout, and those of earlier releases
-name their run.
+This page describes release 2.1. It has the function of release 2.0 and
+adds the read-only ``REVISION`` register, 44 groups of spare cells and
+metal-programmable revision ties, so that a later fix can be made in the
+metal and via layers alone (`Metal fixes`_). Its clock trees are balanced
+within each domain to 0.172 ns at most, against 0.381 ns in 2.0. It is
+built from synthesis with the floorplan, outline, supply grid and pins of
+release 1.0. Releases 1.0, 1.1, 1.2 and 2.0 rebuild from their own commits
+(``1e911a3``, ``f3105fa``, ``a4130a1`` and ``a26d782``), and their release
+runs are runs 006, 008, 010 and 014 in ``runs/``. The figures of 2.1 on
+this page come from run 017, the sign-off run that recorded the 2.1 layout,
+and those of earlier releases name their run.
 
-Changes in release 2.0
+Changes in release 2.1
 ----------------------
 
-For the level above, release 2.0 is a new layout behind the pins of
-release 1.0. The outline, every signal pin, the ``VDD`` and ``VSS``
-stripes and the register map are those of release 1.2, so the block fits a
-floorplan made for 1.0 or 1.2 as it stands. ``ID`` reads 0x4841_0101 and
-``EVENTS`` sits at 0x024, as in 1.2 (:doc:`interface`). Against 1.0 these
-two registers are the only change to the programming model. Everything
-inside the outline was synthesized, placed and routed anew, so the
-instance names, the clock arrivals, the port timing and the scan chains
-differ from both earlier releases. Replace every view of the hand-off
-folder. Only the waveform pin table is the same file.
+For the level above, release 2.1 is a new layout behind the pins of
+release 1.0. The outline, every signal pin and the ``VDD`` and ``VSS``
+stripes are those of 2.0, so the block fits a floorplan made for 1.0, 1.2
+or 2.0 as it stands. The programming model gains ``REVISION`` at 0x028, so
+``ID`` reads 0x4841_0102, and an access to 0x028 answers OKAY for a read
+and SLVERR for a write where 2.0 answered SLVERR to both
+(:doc:`interface`). Everything inside the outline was placed and routed
+anew, so the clock arrivals, the port timing and the scan chains differ
+from 2.0. Replace every view of the hand-off folder. Only the waveform pin
+table is the same file.
 
-.. list-table:: Hand-off views of 2.0 against 1.2 and 1.0
+.. list-table:: Hand-off views of 2.1 against 2.0
    :header-rows: 1
-   :widths: 22 42 36
+   :widths: 25 75
 
    * - File
-     - Change against 1.2
-     - Change against 1.0
+     - Change against 2.0
    * - ``harmonic_analyzer.lef``
-     - The antenna figures of 466 of the 571 pins changed with the new
-       routes, and the router of the level above reads them. Without them
-       the file equals that of 1.2 line for line, and
-       ``checks/handoff/lef_pins.py`` finds the outline and every pin
-       shape equal to ``doc/lef_pins.csv``
-     - As against 1.2, because the abstract of 1.2 is that of 1.0
+     - The outline and every pin shape equal ``doc/lef_pins.csv``, the
+       table of the 1.0 abstract (``make handoff-check``). The antenna
+       figures of the pins follow the new routes
    * - ``wave_pins.csv``
      - None. It equals ``doc/wave_pins.csv`` byte for byte
-     - None
    * - ``harmonic_analyzer.gds``
-     - New placement and routing inside the same outline. The pin shapes
-       and labels and the TopMetal1 stripes are those of 1.2
-     - As against 1.2
+     - New placement and routing inside the same outline, with the spare
+       groups and the revision ties. The pin shapes and labels and the
+       TopMetal1 stripes are those of 2.0
    * - ``harmonic_analyzer.v``, ``harmonic_analyzer.pg.v``
-     - A new netlist with new instance names. The port list is unchanged.
-       It holds 46,129 standard cells and the ten SRAMs, with 6,225 flops
-       and 131 clock gates (46,486 cells, 5,972 flops and 73 gates in 1.2)
-     - 46,443 cells, 5,968 flops and 73 gates in 1.0
+     - A new netlist with the same port list. It holds 46,223 standard
+       cells and the ten SRAMs (46,129 in 2.0), among them 880 spare cells
+       and the eight revision ties, with 6,313 flops, 88 of them spare, and
+       131 clock gates
    * - ``harmonic_analyzer.spef``
      - New parasitics. Replace it with the netlists
-     - As against 1.2
    * - ``harmonic_analyzer_slow.lib``, ``harmonic_analyzer_fast.lib``
-     - Written from the 2.0 layout, with the same pins. The port arcs
-       moved by up to 1.24 ns (table below). The arcs of ``scan_in[11]``
-       and ``scan_out[11]`` now refer to ``clk_acq`` instead of
-       ``clk_core``
-     - As against 1.2. The port arcs of 1.2 differ from those of 1.0 by
-       0.19 ns at most (``axi_awvalid`` setup)
+     - Written from the 2.1 layout, with the same pins. The port arcs moved
+       with the new clock trees, and were not tabulated against 2.0. The
+       hand-off check compares every port arc with flat timing of the
+       netlist and SPEF at each corner
    * - ``func_*.sdc``, ``shift_*.sdc``, ``capture_*.sdc``
      - The mean clock arrivals, and the port delays with them, moved by
-       91 ps at most (``clk_acq`` at the slow corner, from 1.627 to
-       1.535 ns). The ``set_case_analysis`` on the outputs of the two scan
-       clock gates names new instances (``_31389_/X`` and ``_31392_/X``).
-       Apart from the comment that names the layout, nothing else changed
-     - The same moves, to within 2 ps
+       0.113 ns at most at the slow corner (``clk_acq`` from 1.535 to
+       1.648 ns and ``clk_axi`` from 1.617 to 1.504 ns) and by 0.057 ns at
+       the fast corner, with the new balance of the trees
    * - ``scan_chains.csv``
-     - 6,201 flops on the 16 chains against 5,948. The 256 flops of the
-       coefficient buffer and five other interpolator flops were added,
-       and the eight bits of ``history_write_data`` that were always 0 are
-       gone. Every chain has a new length and order, and chain 11 moved
-       from ``clk_core`` to ``clk_acq`` (`Test`_). Regenerate the test
-       patterns
-     - 5,944 flops in 1.0, otherwise as against 1.2
+     - 6,289 flops on the 16 chains against 6,201. The 88 spare flops join
+       the chains of their domains, so every chain has a new length and
+       order (`Test`_). Regenerate the test patterns
+   * - ``spare_cells.csv``
+     - New. Every spare cell with its master, group and place
+       (`Metal fixes`_)
    * - ``MANIFEST.csv``
-     - Names the 2.0 layout and the commit it was built at
-     - As against 1.2
+     - Names the 2.1 layout and the commit it was built at
 
-The port arcs of the Liberty models moved with the new port logic and
-clock trees. The table gives representative arcs of the slow models at a
-transition of 0.1 ns and a load of 20 fF, from the views of 1.0 and 1.2
-that run 010 built and the views of 2.0 that run 013 checked. Each figure
-is the larger of the rising and falling arc.
-
-.. list-table:: Port arcs of the slow models (ns)
-   :header-rows: 1
-
-   * - Port
-     - Arc
-     - 1.0
-     - 1.2
-     - 2.0
-   * - ``smp_valid``
-     - setup
-     - +0.068
-     - +0.068
-     - +0.601
-   * - ``smp_channel[2]``
-     - setup
-     - -0.524
-     - -0.524
-     - +0.141
-   * - ``smp_data[17]``
-     - hold
-     - +1.047
-     - +1.047
-     - +0.776
-   * - ``wave_in[63]``
-     - setup
-     - -0.633
-     - -0.633
-     - -0.340
-   * - ``wave_in[63]``
-     - hold
-     - +0.995
-     - +0.995
-     - +0.707
-   * - ``wave_out[122]``
-     - clock to output
-     - 2.543
-     - 2.543
-     - 2.269
-   * - ``rec_data[51]``
-     - clock to output
-     - 3.529
-     - 3.529
-     - 2.286
-   * - ``rec_ready``
-     - setup
-     - +0.747
-     - +0.747
-     - +0.927
-   * - ``axi_awvalid``
-     - setup
-     - +1.763
-     - +1.952
-     - +2.299
-   * - ``axi_wdata[27]``
-     - setup
-     - -0.282
-     - -0.284
-     - -0.617
-   * - ``axi_bvalid``
-     - clock to output
-     - 4.066
-     - 4.099
-     - 3.486
-
-The largest change is the clock-to-output time of ``rec_data[51]``,
-1.24 ns shorter than in 1.0 and 1.2. That output had the least slack of
-the outputs of 1.0 (`Port timing`_). Among the inputs, the setup time of
-``smp_channel[2]`` grew most, by 0.66 ns. At the fast corner the same arcs
-moved by 0.51 ns at most.
-
-.. list-table:: Sign-off figures of the three releases
+.. list-table:: Sign-off figures of the last two releases
    :header-rows: 1
 
    * - Figure
-     - 1.0 (run 010)
-     - 1.2 (run 010)
-     - 2.0 (run 013)
+     - 2.0 (run 014)
+     - 2.1 (run 017)
    * - Setup slack, slow corner, ``func`` and ``capture`` / ``shift`` (ns)
-     - +0.357 / +5.570
-     - +0.355 / +5.569
      - +0.675 / +4.379
+     - +0.370 / +4.625
    * - Hold slack, fast corner, every mode (ns)
-     - +0.090
-     - +0.090
      - +0.102
+     - +0.061
    * - Final cells (sign-off), cell area (um2)
-     - 46,443, 758,753
-     - 46,486, 759,335
      - 46,129, 772,417
+     - 46,223, 777,931
    * - Wire length (um)
-     - 3,551,971
-     - 3,560,883
      - 3,549,343
+     - 3,589,165
+   * - Workload power (mW)
+     - 19.86
+     - 20.53
 
-In 2.0 the worst setup path runs from the read data of ring bank 3 into
-``u_fft.u_crossbar.ring_data[9]``, and the worst hold path into the data
-input of the interpolator's coefficient memory. The port skew is given
-under `Clocks`_, and the IR drop and the power under `Supply`_.
+In 2.1 the worst setup path runs from ``u_fft.u_sequencer.upper_pair`` into
+``u_fft.g_lane[1].u_lane.y_sum[17]``, and the worst hold path from
+``u_fft.u_twiddle_unit.lookup_address[0]`` into the twiddle memory's
+address. The memories' clock pins now arrive with their domain's flops
+instead of up to 0.2 ns ahead of them, which costs setup on their read
+paths and hold on their inputs. The port skew is given under `Clocks`_, and
+the IR drop and the power under `Supply`_.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout of release 2.0 into
+``make handoff`` writes the views of the final layout of release 2.1 into
 ``build/handoff/``, and ``make handoff-check`` checks them. It reads the
 abstract back against the final DEF and compares its outline and pin
 shapes with ``doc/lef_pins.csv``, the table of the 1.0 abstract. It writes
@@ -208,7 +122,7 @@ the netlist and SPEF at its corner. ``MANIFEST.csv`` names the stage and
 commit that every file comes from, with a checksum of each.
 
 The constraints come in one file for each mode and corner, because the mean
-clock arrivals at the two corners differ by 0.8 to 1.0 ns (run 013). On the
+clock arrivals at the two corners differ by 0.8 to 1.0 ns (run 017). On the
 layout of release 1.0 (run 005), a single file with the slow arrivals on
 the maximum delays and the fast ones on the minimum delays gave a false
 input hold miss of 0.49 ns at the slow corner.
@@ -287,16 +201,18 @@ join the Metal1 rails of the cells and the Metal5 straps over the
 memories, so they are the only supply connection of the block. Drop onto
 every stripe from your TopMetal2 grid, at every crossing.
 
-The block was held to a static IR drop of 3% of the supply. Run 013
-measured 0.060% (0.72 mV) on ``VDD`` and 0.130% (1.56 mV) on ``VSS``, at
+The block was held to a static IR drop of 3% of the supply. Run 017
+measured 0.061% (0.73 mV) on ``VDD`` and 0.158% (1.89 mV) on ``VSS``, at
 the workload's activity, with every TopMetal1 stripe fed as an ideal source
 (0.084% and 0.172% in release 1.0, run 006). The worst point lies at the
 east edge, beside the second waveform stage's output buffers and beyond
 the last stripe of each net. That leaves you about 2.8% of the supply for
 the drop from your bumps to the stripes, provided that every stripe is fed.
-The power in run 013 was 19.86 mW (the ``workload`` bench run, ``func``
-mode, typical corner), 3.49 mW of it in the clock trees, against 5.10 mW
-in the clock trees of release 1.0 (run 006).
+The power in run 017 was 20.53 mW (the ``workload`` bench run, ``func``
+mode, typical corner), 3.75 mW of it in the clock trees, against 19.86 mW
+and 3.49 mW in release 2.0 (run 014) and 5.10 mW in the clock trees of
+release 1.0 (run 006). The 880 spare cells take 0.37 mW of it, nearly all
+in the clock pins of the 88 spare flops.
 
 Clocks
 ------
@@ -339,13 +255,13 @@ the faster clock.
 The port delays of the constraints are placed at the mean clock arrival at
 the registers of each tree, and the stand-alone SDC files of the hand-off
 folder give those means as numbers (``flow/clock_arrivals.tcl``). The table
-gives them for run 013, with the register count, the largest insertion and
+gives them for run 017, with the register count, the largest insertion and
 the skew from the project's own clock tree check
 (``checks/clock_tree.tcl``), which counts the SRAM clock pins with the
 registers. Both limits are the specification's: 3.0 ns of insertion from the
 port and 0.6 ns of skew in each domain.
 
-.. list-table:: Clock arrivals of run 013 (ns)
+.. list-table:: Clock arrivals of run 017 (ns)
    :header-rows: 1
 
    * - Clock
@@ -359,59 +275,60 @@ port and 0.6 ns of skew in each domain.
      - Skew, fast
    * - ``clk_core``
      - ``func``, ``capture``
-     - 4,425
-     - 1.677
-     - 0.775
-     - 1.919
-     - 0.909
-     - 0.381
-     - 0.198
+     - 4,485
+     - 1.600
+     - 0.747
+     - 1.789
+     - 0.865
+     - 0.172
+     - 0.132
    * - ``clk_acq``
      - ``func``, ``capture``
-     - 1,640
-     - 1.535
-     - 0.716
-     - 1.721
-     - 0.815
-     - 0.292
-     - 0.128
+     - 1,664
+     - 1.648
+     - 0.766
+     - 1.863
+     - 0.904
+     - 0.125
+     - 0.105
    * - ``clk_axi``
      - ``func``
-     - 146
-     - 1.617
-     - 0.702
-     - 1.724
-     - 0.761
-     - 0.025
-     - 0.034
+     - 150
+     - 1.504
+     - 0.645
+     - 1.615
+     - 0.705
+     - 0.026
+     - 0.028
    * - ``scan_clk``
      - ``shift``
-     - 6,211
-     - 1.763
-     - 0.809
-     - 2.047
-     - 0.961
-     - 0.489
-     - 0.222
+     - 6,299
+     - 1.746
+     - 0.806
+     - 2.004
+     - 0.962
+     - 0.249
+     - 0.207
    * - ``scan_clk``
      - ``capture`` (``clk_axi`` registers)
-     - 146
-     - 1.745
-     - 0.756
-     - 1.906
-     - 0.839
-     - 0.025
-     - 0.034
+     - 150
+     - 1.637
+     - 0.702
+     - 1.799
+     - 0.783
+     - 0.026
+     - 0.028
 
-The largest insertion of every tree is 2.047 ns and the largest skew
-0.489 ns, both for ``scan_clk`` in ``shift`` at the slow corner. The skew
-lies between the clock pin of the interpolator's coefficient memory and a
-flop of the FFT crossbar. It was 0.241 ns in release 1.0 (run 006). The
-sign-off command also holds the port registers alone to their own mean,
-with its own extraction. In run 013 they lay within 0.144 ns of it
-(``scan_clk`` in ``shift`` at the slow corner, where their mean was
-1.805 ns), and in ``func`` within 0.086 ns (``clk_acq`` at the slow
-corner, mean 1.576 ns). In release 1.0 (run 006) the largest was 0.097 ns.
+The register counts include the spare flops (60 in ``clk_core``, 24 in
+``clk_acq`` and 4 in ``clk_axi``). The largest insertion of every tree is
+2.004 ns and the largest skew 0.249 ns, both for ``scan_clk`` in ``shift``
+at the slow corner, between a ``clk_core`` flop of the twiddle unit and a
+``clk_acq`` flop of the second waveform stage, which no path joins. Within
+one domain the largest skew is 0.172 ns, in ``clk_core`` between a flop of
+the twiddle unit and a spare flop on the free root (0.381 ns in 2.0). The
+sign-off command also holds the port registers alone
+to their own mean, with its own extraction. In run 017 they lay within
+0.131 ns of it (0.144 ns in 2.0 and 0.097 ns in 1.0).
 
 Resets
 ------
@@ -509,12 +426,12 @@ the other modes. ``test_mode``, ``scan_en`` and the resets have no budget.
 Hold ``test_mode`` and ``scan_en`` low in functional operation, and tie
 ``scan_in`` at the level above, since the block does not.
 
-Sign-off met every budget in every mode and corner in run 013. The table
+Sign-off met every budget in every mode and corner in run 017. The table
 gives the worst slack of each port group in ``func`` with the budgets
 above, setup at the slow corner and hold at the fast corner. The waveform
 ports are given under `Waveform bus`_.
 
-.. list-table:: Worst port slack in ``func``, run 013 (ns)
+.. list-table:: Worst port slack in ``func``, run 017 (ns)
    :header-rows: 1
 
    * - Ports
@@ -523,25 +440,25 @@ ports are given under `Waveform bus`_.
      - Output setup
      - Output hold
    * - ``smp_*``
-     - +3.161 (``smp_valid``)
-     - +0.178
-     - +4.199 (``smp_ready``)
-     - +0.305
+     - +3.280 (``smp_valid``)
+     - +0.173
+     - +4.308 (``smp_ready``)
+     - +0.278
    * - ``rec_*``
-     - +2.898 (``rec_ready``)
-     - +0.155
-     - +4.536 (``rec_valid``)
-     - +0.192
+     - +2.735 (``rec_ready``)
+     - +0.247
+     - +4.665 (``rec_valid``)
+     - +0.195
    * - ``axi_*``
-     - +6.799 (``axi_awvalid``)
-     - +0.131
-     - +8.505 (``axi_rvalid``)
-     - +0.159
+     - +7.712 (``axi_awvalid``)
+     - +0.139
+     - +8.541 (``axi_bvalid``)
+     - +0.148
 
 In release 1.0 (run 010) the worst output setup slack was +3.369 ns on
 ``rec_data[51]``, and the worst input setup slack +3.056 ns on
-``rec_ready``. In 2.0 the worst output is ``wave_out`` (`Waveform bus`_),
-and ``rec_ready`` has 0.16 ns less slack than in 1.0.
+``rec_ready``. In 2.1, as in 2.0, the worst output is ``wave_out``
+(`Waveform bus`_), and ``rec_ready`` has 0.32 ns less slack than in 1.0.
 
 Waveform bus
 ------------
@@ -567,7 +484,7 @@ second track. Route the bus straight on those layers.
 
 In run 004 both stages still stood in one fence at the west end, so the
 crossing lay on the ``wave_out`` port path. The table compares it with
-releases 1.0 and 2.0, whose layouts have the two fences.
+releases 1.0, 2.0 and 2.1, whose layouts have the two fences.
 
 .. list-table:: Waveform bus slack (ns)
    :header-rows: 1
@@ -578,45 +495,52 @@ releases 1.0 and 2.0, whose layouts have the two fences.
      - Run 004
      - 1.0 (run 006)
      - 2.0 (run 013)
+     - 2.1 (run 017)
    * - ``wave_in`` to first stage
      - setup
      - slow
      - +3.373
      - +3.347
      - +3.405
+     - +3.342
    * - ``wave_in`` to first stage
      - hold
      - fast
      - +0.139
      - +0.153
      - +0.190
+     - +0.210
    * - second stage to ``wave_out``
      - setup
      - slow
      - +0.914
      - +4.110
      - +4.172
+     - +3.633
    * - second stage to ``wave_out``
      - hold
      - fast
      - +0.761
      - +0.227
      - +0.200
+     - +0.253
    * - first stage to second stage
      - setup
      - slow
      - +8.770
      - +5.663
      - +5.903
+     - +5.855
    * - first stage to second stage
      - hold
      - fast
      - +0.161
      - +0.678
      - +0.662
+     - +0.646
 
 The figures are the worst bit of each path in ``func`` from the sign-off
-timing reports of each run. In run 013 the ``clk_acq`` arrivals at the two
+timing reports of each run. In run 017 the ``clk_acq`` arrivals at the two
 ends differ by less than 0.1 ns, so the crossing takes about 4.3 ns of its
 10.172 ns period at the slow corner.
 
@@ -631,7 +555,7 @@ registers of the two clock controllers (24 flops) are not on a chain, since
 they make the test clocks. Each domain has a share of the chains in
 proportion to its flops.
 
-.. list-table:: Scan chains of release 2.0
+.. list-table:: Scan chains of release 2.1
    :header-rows: 1
 
    * - Domain
@@ -640,21 +564,22 @@ proportion to its flops.
      - Flops a chain
    * - ``clk_core``
      - 11 (0 to 10)
-     - 4,417
-     - 401 or 402
+     - 4,477, 60 of them spare
+     - 407
    * - ``clk_acq``
      - 4 (11 to 14)
-     - 1,638
-     - 409 or 410
+     - 1,662, 24 of them spare
+     - 415 or 416
    * - ``clk_axi``
      - 1 (15)
-     - 146
-     - 146
+     - 150, 4 of them spare
+     - 150
 
-With the coefficient buffer, ``clk_acq`` has 253 more flops than in 1.2
-and takes four chains instead of three, so chain 11 now belongs to
-``clk_acq``. In 1.2 it was the last ``clk_core`` chain, and the chains held
-367 to 372 flops (``clk_core``) and 461 or 462 (``clk_acq``).
+The spare flops are stitched by location like the others, so they stand
+anywhere on their domain's chains, up to 16 on one chain. A metal fix that
+uses a spare flop keeps it on its chain (`Metal fixes`_). In 2.0 the chains
+held 401 or 402 flops (``clk_core``), 409 or 410 (``clk_acq``) and 146
+(``clk_axi``).
 
 Test patterns must follow this sequence, because the controllers hand each
 clock over through synchronizers:
@@ -685,11 +610,11 @@ final netlist. It passes when both controllers give exactly two pulses one
 functional period apart after every fall of ``scan_en``, no pulse or low
 phase is shorter than half a functional period on entering or leaving
 shift, and every ``scan_clk`` edge while ``scan_en`` is high gives one
-pulse. In run 013 the check passed on the RTL and on the final netlist of
-2.0, with the same figures in both and the same as in releases 1.0 and 1.2
-(runs 006 and 010).
+pulse. In run 017 the check passed on the RTL and on the final netlist of
+2.1, with the same figures in both and the same as in releases 1.0, 1.2 and
+2.0 (runs 006, 010 and 013).
 
-.. list-table:: Capture check, RTL and final netlist, run 013
+.. list-table:: Capture check, RTL and final netlist, run 017
    :header-rows: 1
 
    * - Figure
@@ -715,9 +640,9 @@ Both are zero-delay simulations, so they show the controllers' logic and
 not the pulse widths after the clock trees.
 ``make scan-shift SCAN_DB=build/layout/8_finish.odb`` shifts a pattern
 through every chain of the final netlist, and ``make signoff`` runs the
-capture and scan shift checks on the final layout. In run 013 both
-patterns came out of all 16 chains after each chain's length, 6,201 flops
-in all.
+capture and scan shift checks on the final layout. In run 017 both
+patterns came out of all 16 chains after each chain's length, 6,289 flops
+in all, 88 of them spare.
 
 Metal fixes
 -----------
@@ -807,9 +732,16 @@ around each spare flop.
 Making a fix
 ~~~~~~~~~~~~
 
-No stage of this flow makes a metal-only change yet. The route and timing
-ECO stages resize, buffer and insert diodes, which a metal fix may not do.
-A fix is made on ``8_finish.odb`` by a script of its own:
+The route and timing ECO stages resize, buffer and insert diodes, which a
+metal fix may not do. A revision change alone is made by
+``flow/revision_change.tcl``, which moves the bits, routes the moved nets
+again and keeps every cell. ``make revision-trial`` runs it on the final
+layout and checks the result with sign-off's ``frozen``, ``routing`` and
+``antenna`` checks against the base (``signoff/revision_trial.toml``). On
+the 2.1 layout it raised the revision to 1 with no cell added, removed,
+resized or moved and one net routed again (run 018). A fix that uses spare
+cells is made on ``8_finish.odb`` by a script of its own, which can follow
+the revision script:
 
 #. Change the RTL and resynthesize it, so that sign-off's equivalence
    checks have the new netlist to compare with.

@@ -15,16 +15,18 @@ files, so the link can point anywhere and nothing in it needs to be kept.
 
 ## Releases
 
-Main builds release 2.0, from its RTL through the stages below into
-`build/layout`, and its hand-off folder into `build/handoff`. Release 2.0
-has the function of release 1.2 and the floorplan, pins, outline and grid of
-release 1.0. Earlier releases build from their own commits: 1.0 from
-`1e911a3` (`make finish` gives its final DEF, md5
-`218316f3ff95d90ac09d8fcb6c679092`), 1.1 from `f3105fa` and 1.2, the ECO on
-1.0, from `a4130a1`. Their sign-off verdicts are those of their release
-runs (`runs/006_release_1_0.rst`, `runs/008_release_1_1.rst` and
-`runs/010_release_1_2.rst`). A sign-off at those commits now fails the lock
-check, because the locked bench and limits have moved on.
+Main builds release 2.1, from its RTL through the stages below into
+`build/layout`, and its hand-off folder into `build/handoff`. Release 2.1
+has the function of release 2.0 with the `REVISION` register, the spare
+cell groups and the floorplan, pins, outline and grid of release 1.0.
+Earlier releases build from their own commits: 1.0 from `1e911a3` (`make
+finish` gives its final DEF, md5 `218316f3ff95d90ac09d8fcb6c679092`), 1.1
+from `f3105fa`, 1.2, the ECO on 1.0, from `a4130a1`, and 2.0 from
+`a26d782`. Their sign-off verdicts are those of their release runs
+(`runs/006_release_1_0.rst`, `runs/008_release_1_1.rst`,
+`runs/010_release_1_2.rst` and `runs/014_release_2_0.rst`). A sign-off at
+those commits now fails the lock check, because the locked limits have
+moved on.
 
 ## Stages
 
@@ -67,10 +69,10 @@ synthesis to GDS takes about two to three minutes at `THREADS=8`.
 `make signoff` is the whole sign-off. It rebuilds what changed, from
 synthesis to the final layout, with the timing views and the hand-off
 folder. It then runs the `signoff` command on `signoff/harmonic_analyzer.toml`
-and every own check, each to its own log in `build/verdict/2.0/`, and ends
+and every own check, each to its own log in `build/verdict/2.1/`, and ends
 with one line that names every verdict:
 
-    2.0: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass
+    2.1: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass, revision-check pass
 
 It exits non-zero when any verdict fails. A configuration with rows in
 `signoff/pending` runs without `--release`, whose bars admit nothing open,

@@ -766,9 +766,7 @@ stays one net. The flops are marked in ``flow/cts.tcl`` once their tree is
 built and before timing repair, because the tree builder stops with
 ODB-0370 on an untouchable sink. Routing, the timing ECO and the finish
 stage then neither move, resize, buffer nor remove a spare cell, and fill
-goes around the groups. In the build below all 704 spare cells stood in the
-final DEF where placement had put them, with the same masters and
-orientations.
+goes around the groups.
 
 .. list-table:: Spare groups of release 2.1 (run 017)
    :header-rows: 1
@@ -874,11 +872,11 @@ with a count of passed and failed items and exits with 1 if any failed.
 * There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]`` in one
   clock domain and none ending on a synchronizer's first stage. Every scan
   flop is on a chain, and each domain has its share of chains within one.
-* Every spare group holds its 16 cells, and no spare cell stands outside a
+* Every spare group holds its 20 cells, and no spare cell stands outside a
   group. Every spare logic input is on a tie of its own group, no tie has
-  more than eight inputs, and every spare output is open.
-* Every spare flop has ``Q`` fed back to ``D``, ``RESET_B`` on its group's
-  ``tiehi`` and ``SCE`` on ``scan_en`` (through buffers), and is on a
+  more than six inputs, and every spare output is open.
+* Every spare flop has ``Q`` fed back to ``D``, ``RESET_B`` on one of its
+  group's ``tiehi`` cells and ``SCE`` on ``scan_en`` (through buffers), and is on a
   chain. The flops of a group share one domain, the domain of most flops
   around the group, and the group at the register slave is in ``clk_axi``.
 * Every spare cell is fixed in place, and no function cell is farther than

@@ -1709,6 +1709,7 @@ a release run as fast as run 014 (40.1 s) would give about 45 s. That is
 over the 40 s that sign-off asks for, which it notes without failing, and
 over the bench's 30 s goal. Dropping the lock phase (the call of
 ``check_lock_loss`` in ``run_fll_step``) would save about 4 s and leave
-4/14 without a check.
+4/14 without a check. The record run of 2.1 (run 017) took 36.6 s for all
+twelve runs, so the host was faster there than in run 014.
 
 ``make bench4`` passed all twelve runs in the four-state simulator.

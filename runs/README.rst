@@ -201,3 +201,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 46,223
      - 777,931
+   * - `019 <019_release_2_1.rst>`_
+     - ``c4d2f3c``
+     - release sign-off and own checks of release 2.1, SIGNOFF PASS
+     - +0.370
+     - 0
+     - +0.061
+     - not judged again (the layout of run 017)
+     - 0
+     - 46,223 (880 of them spare)
+     - 777,931

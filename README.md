@@ -7,103 +7,117 @@ each voltage and current pair as one complex 1,536-point FFT, and streams
 64-bit records of harmonic and interharmonic subgroups and of the active and
 reactive power of each harmonic. It is one flat level in IHP SG13G2 with ten
 SRAM macros, four clocks (`clk_core`, `clk_acq`, `clk_axi`, `scan_clk`) and
-three sign-off modes (`func`, `shift`, `capture`). Release 2.0 builds the
-function of release 1.2 from its RTL, in the outline and with the pins of
-release 1.0, and cuts the workload power from 27.09 mW to 19.86 mW with
-clock gates and a coefficient buffer in the interpolators.
+three sign-off modes (`func`, `shift`, `capture`). Release 2.1 makes the
+block a base for fixes in the metal and via layers alone: it adds 44 groups
+of spare cells, a `REVISION` register whose bits a metal change can set, and
+clock trees balanced within each domain to 0.172 ns.
 
 ![Final layout](doc/layout.png)
 
-The final layout of release 2.0, with the wiring hidden: a die of
+The final layout of release 2.1, with the wiring hidden: a die of
 3061.92 x 1530.90 um around a core of 3001.44 x 1500.66 um. The memories
 (green) stand along the edges: the interpolator's history and coefficient
 memories at the west corners, the four ring banks in the north and south
 rows, and the FFT working-store banks and twiddle memory on the east side.
-The standard cells (grey) fill the rest. The waveform corridor is the
-macro-free band from 585.90 to 706.86 um, and its two fences (darker grey)
-hold the first waveform stage at the west edge and the second at the east
-edge. The TopMetal1 supply stripes (blue) run north to south, 4 um wide,
-75.6 um apart for each net, and the diamonds mark the centres of their pins.
+The standard cells (grey) fill the rest, with the spare groups among them
+on a 300 um grid (too small to show at this scale, see
+`doc/floorplan.rst`). The waveform corridor is the macro-free band from
+585.90 to 706.86 um, and its two fences (darker grey) hold the first
+waveform stage at the west edge and the second at the east edge. The
+TopMetal1 supply stripes (blue) run north to south, 4 um wide, 75.6 um apart
+for each net, and the diamonds mark the centres of their pins.
 
 ## Targets and results
 
 The sign-off command `signoff` is the project's sign-off. The figures are
-those of release 2.0 from its release run (`runs/014_release_2_0.rst`) at
-commit `a26d782`, whose layout is the one recorded in run 013. Bench
-figures are the largest over the twelve runs. The figures of 1.0 are in
-`runs/006_release_1_0.rst` and those of 1.2 in `runs/010_release_1_2.rst`.
+those of release 2.1 from its release run (`runs/019_release_2_1.rst`) at
+commit `c4d2f3c`, whose layout is the one recorded in run 017. Bench
+figures are the largest over the twelve runs. The figures of 2.0 are in
+`runs/014_release_2_0.rst`, and those of 1.0 and 1.2 in runs 006 and 010.
 
 | Target | Limit or goal | Measured |
 |---|---|---|
 | Sign-off, every check in all three modes | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars, 32 checks passed, and every own check passed |
-| Workload power, `+test=workload` from 0 ns to its end, `func`, typical corner | at most 24.0 mW | 19.86 mW (27.09 mW in 1.0, 27.12 mW in 1.2) |
-| Workload energy | at most 80,550 nJ | 66,670 nJ (90,926 nJ in 1.0) |
-| Workload length | at least 3,290,000 ns | 3,356,375 ns (3,356,316 ns in 1.0) |
+| Workload power, `+test=workload` from 0 ns to its end, `func`, typical corner | at most 24.0 mW | 20.53 mW, 0.37 mW of it in the spare cells (19.86 mW in 2.0, 27.09 mW in 1.0) |
+| Workload energy | at most 80,550 nJ | 68,897 nJ (66,670 nJ in 2.0) |
+| Workload length | at least 3,290,000 ns | 3,356,375 ns, as in 2.0 |
 | Abstract outline, pin shapes and order, waveform pin table | equal to 1.0's (`doc/lef_pins.csv`, `doc/wave_pins.csv`) | equal, all 648 pin shapes and 160 bit pairs (`make handoff-check`) |
-| Setup slack, slow corner, every mode | at least 0 | +0.675 ns (+0.357 ns in 1.0, +0.355 ns in 1.2) |
-| Hold slack, fast corner, every mode | at least 0 | +0.102 ns (+0.090 ns in 1.0) |
-| Clock skew in each domain, every mode and corner (own check) | at most 0.6 ns | 0.489 ns (`scan_clk` in `shift`, slow corner; 0.241 ns in 1.2) |
-| Clock insertion from each port, every mode and corner (own check) | at most 3.0 ns | 2.047 ns (`scan_clk` in `shift`, slow corner; 2.032 ns in 1.2) |
-| Port budgets (sample input, waveform bus, record stream, AXI4-Lite) | slack at least 0 with the specification's port delays | met in every mode and corner; largest port skew 0.144 ns (0.097 ns in 1.0), within sign-off's 2% of the period |
-| Waveform bus, two `clk_acq` stages, one at each edge | latency of exactly two cycles | two cycles, the stages in their fences at the two edges as in 1.0 (`doc/integration.rst`) |
-| Static IR drop | at most 3% per rail | 0.130% (1.56 mV), fed at every TopMetal1 stripe |
-| Placed cells (own check) | about 32,000 (an estimate), at most 64,000 | 42,912 at placement, 34% over the estimate; 46,129 in the final layout with the clock trees and repair buffers |
-| Synthesized cells | | 37,085 (37,075 as sign-off counts them), 6,227 of them registers |
-| Starting utilization (own check) | 52% | 52.05% from the scan netlist (51.92% in 1.0) |
+| Setup slack, slow corner, every mode | at least 0 | +0.370 ns (+0.675 ns in 2.0) |
+| Hold slack, fast corner, every mode | at least 0 | +0.061 ns (+0.102 ns in 2.0) |
+| Clock skew within `clk_core`, `clk_acq`, `clk_axi`, every mode, slow corner (own check) | aim at most 0.30 ns | 0.172, 0.125 and 0.026 ns (0.381, 0.292 and 0.025 ns in 2.0) |
+| Clock skew in each tree, every mode and corner (own check) | at most 0.6 ns | 0.249 ns (`scan_clk` in `shift`, slow corner, between a `clk_core` and a `clk_acq` flop; 0.489 ns in 2.0) |
+| Clock insertion from each port, every mode and corner (own check) | at most 3.0 ns | 2.004 ns (`scan_clk` in `shift`, slow corner; 2.047 ns in 2.0) |
+| Port budgets (sample input, waveform bus, record stream, AXI4-Lite) | slack at least 0 with the specification's port delays | met in every mode and corner; largest port skew 0.131 ns (0.144 ns in 2.0), within sign-off's 2% of the period |
+| Hold slack at the fast corner around the spare flops (own report, `make spare-hold`) | at least 0 | +0.099 ns into the function flops within 50 um of a spare flop, +0.178 ns into the spare flops |
+| Static IR drop | at most 3% per rail | 0.158% (1.89 mV), fed at every TopMetal1 stripe |
+| Placed cells (own check) | about 32,000 (an estimate), at most 64,000 | 42,916 function cells and 880 spare cells at placement; 46,223 in the final layout with the clock trees and repair buffers |
+| Spare cells (own layout check) | about 1.5% of the placed cells, every function cell near a group | 44 groups of 20, 880 cells (2.05%, 13,013 um2, 0.29% of the core), 88 of them scan flops; every function cell within 371 um of a group |
+| Revision bits (own check) | each a net from its own tie cell to the read logic | 4 of 4, in the final DEF and netlist |
+| Synthesized cells | | 37,145 as sign-off counts them, 6,227 of them registers |
+| Starting utilization (own check) | 52% | 52.07% from the scan netlist, spare cells left out |
 | Die | aspect ratio 2, locked at 4,687,493 um2 | 3061.92 x 1530.90 um, 4,687,493 um2, aspect ratio 2.00, as in 1.0 |
 | Transform time | at most 6,000 `clk_core` cycles | 4,964 |
 | Working-store read to write-back | at most 11 `clk_core` cycles | 11 |
 | Record latency after a window's last sample | at most 1 ms | 214 us in the workload, 600 us in `bypass` and `backpressure` |
-| Bench | at most 12 runs, 30 s of processor time | 12 runs, 40.1 s in the release run (27.8 to 44.3 s in runs alone on this machine), see Status |
-| Mutants | 85% caught, 70% in control logic | 29 of 30, 17 of 20 (the four left argued in `doc/verification.rst`); three faults of the `EVENTS` logic each fail the bench |
-| Line and branch coverage | at least 90% | 98.96% of lines, 96.83% of branches |
+| Bench | at most 12 runs, 30 s of processor time | 12 runs, 53 s in the release run and 36.6 s in the record run, see Status |
+| Mutants | 85% caught, 70% in control logic | 29 of 30, 18 of 20 (the three left argued in `doc/verification.rst`); nine faults each fail their run |
+| Line and branch coverage | at least 90% | 98.96% of lines, 96.84% of branches |
 | Capture pulses (own check, RTL and final netlist) | two functional-period pulses, none shorter than half a period | 615 captures of each controller on each, all two pulses, shortest 4.932 ns |
-| Scan shift (own check) | every chain shifts | 16 chains, 6,201 flops |
-| Reset in four-state simulation (own check) | no control output unknown | none in 3 seeds |
+| Scan shift (own check) | every chain shifts | 16 chains, 6,289 flops, 88 of them spare |
+| Reset in four-state simulation (own check) | no control output unknown | none in 3 seeds, with the revision ties in |
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is commit `a26d782`. From a clean checkout, `make signoff
+Release 2.1 is commit `c4d2f3c`. From a clean checkout, `make signoff
 SIGNOFF_ARGS=--release` rebuilt it from synthesis to the hand-off folder,
 ran the sign-off command with the release bars and then every own check,
 and ended with:
 
 ```
-2.0: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass
+2.1: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass, revision-check pass
 ```
 
-Release 2.0 has the function and the register map of release 1.2, so `ID`
-still reads 0x4841_0101 (`doc/interface.rst`). The `EVENTS` register, which
-1.2 added as an ECO, is now part of the RTL, the bench is the locked bench
-of 1.2 with its twelve runs, and the flow builds the block from synthesis
-with the floorplan, outline and grid of 1.0. The pins are placed from the
-committed table of the 1.0 abstract (`doc/lef_pins.csv`), and the hand-off
-check compares the new abstract and waveform pin table with the tables of
-1.0.
+What changed against 2.0:
 
-The power changes, each traced to the lines of the power report that it
-answers (`runs/012_power_attempts.rst`):
+- `REVISION` at 0x028 reads the metal revision, 0 in 2.1, and `ID` reads
+  0x4841_0102 (`doc/interface.rst`). Each bit is a net from one cell of its
+  own tie-high and tie-low pair, placed and fixed beside the read logic, so
+  that a metal change can move it. `make revision-check` shows each bit so
+  in the final layout and netlist and fails on a folded bit, and `make
+  revision-trial` raised the revision to 1 in metal alone with sign-off's
+  `[frozen]` check passing on `base_layers` (`runs/018_revision_trial.rst`).
+- 44 groups of 20 spare cells stand on a 300 um grid over the standard-cell
+  area, with one at the register slave: NAND, NOR, inverters, XOR, a
+  multiplexer, an AND-OR-invert, a buffer, two delay cells, an antenna
+  diode, two scan flops and the group's own ties. Every spare input is tied
+  in its group and every output is open. The spare flops are clocked from
+  their domain's free root, stitched into its chains and hold `Q` on `D`,
+  so a fix only cuts that loop. The rule and the figures are in
+  `doc/floorplan.rst`, the way a fix uses them in `doc/integration.rst`,
+  and `spare_cells.csv` in the hand-off folder lists them.
+- The clock trees are balanced within each domain to 0.172 ns, against
+  0.381 ns in 2.0, by a tighter bound for the tree builder and a step that
+  delays the early branches (`runs/015_clock_skew.rst`). Setup slack fell
+  to +0.370 ns and hold slack to +0.061 ns, because the memories' clock
+  pins no longer arrive ahead of the flops.
+- The bench reads `REVISION` and `ID` after every reset and reaches the
+  cases that 2.0 left open: table accesses during an interpolator round,
+  a halt in channel 2, a `clk_acq` reset in mid-round, a loss of lock and
+  a swap of channel order, which the interface now allows
+  (`doc/verification.rst`, "Release 2.1").
+- The design review of the spare cells and revision ties, before they were
+  built, found eleven faults, each fixed or stated with its limit
+  (`doc/design_review.rst`, S1 to S6 and V1 to V11).
 
-- 58 new clock gates, each on a register or a group of registers of at
-  least 8 flops that holds its value in most cycles, such as the sample
-  FIFO's entries (1.29 mW in 1.0, one gate an entry), the ring writer's
-  counts, the bridge's words, the loop, the tags and counts of the FFT
-  sequencer and the post-processor, and the twiddle unit's access words.
-  Port registers stay on the free clock. 5,453 of 6,225 flops now sit
-  behind a gate, against 3,924 of 5,968 in 1.0.
-- The interpolator reads each coefficient once a round for channel 0 and
-  keeps the sixteen words in a gated buffer for channels 1 to 7, which
-  read the same words, so the coefficient memory takes 0.19 mW against
-  1.26 mW. The change had a review with concrete cases
-  (`doc/design_review.rst`).
-- The twiddle unit no longer reads the memory for a lookup whose data the
-  lanes bypass.
+## Release 2.0 (signed off, superseded by 2.1)
 
-The clock trees were rebuilt on the gated netlist with the same settings,
-and their free leaves fell from 139 to 65 in `clk_core` and from 269 to
-100 in `clk_acq` (`doc/floorplan.rst`, "Clock gating").
-`doc/integration.rst` says what changed for chip integration against 1.2
-and 1.0.
+Release 2.0 is commit `a26d782`. Its release run
+(`runs/014_release_2_0.rst`) gave SIGNOFF PASS with every own check, and it
+cut the workload power from 27.09 mW to 19.86 mW with 58 clock gates and a
+coefficient buffer in the interpolators. It has no spare cells and no
+`REVISION` register, and its `ID` reads 0x4841_0101. Check out `a26d782`
+to rebuild its layout (final DEF md5 `55664e164f7f74a7e6e144c757937f53`)
+and hand-off views.
 
 ## Release 1.2 (not signed off, superseded by 2.0)
 
@@ -130,72 +144,72 @@ Release 1.0 is commit `1e911a3`. Its release run (`runs/006_release_1_0.rst`)
 gave SIGNOFF PASS and every own check passed. `make finish` at that commit
 rebuilds its final layout (DEF md5 `218316f3ff95d90ac09d8fcb6c679092`), and
 `make handoff` there its views. Its workload power is the 27.09 mW
-that release 2.0 was measured against.
+that the power goal of 2.0 was set against.
 
-A sign-off at the commits of 1.0, 1.1 and 1.2 now fails the lock check,
-because the locked bench and limits have moved on to 2.0. Their verdicts
-are those of their release runs, and those commits are kept for their
-layouts and hand-off views.
+A sign-off at the commits of 1.0, 1.1, 1.2 and 2.0 now fails the lock
+check, because the locked limits have moved on. Their verdicts are those
+of their release runs, and those commits are kept for their layouts and
+hand-off views.
 
 ## Status
 
 Closed:
 
-- The RTL of every unit, with the `EVENTS` register of 1.2 and the power
-  changes of 2.0, the reference model and its cases, and the locked
-  self-checking bench, whose twelve runs pass in Verilator and in the
-  four-state simulator.
-- The workload power, 19.86 mW against the goal of 24.0 mW, with the
-  energy and length goals, on sign-off's power check of the routed layout.
-  Every attempt on the way is recorded with its cause (`runs/011` to
-  `runs/013`).
-- Synthesis, floorplan, scan, power grid, placement, clock trees, routing,
-  the scripted timing ECO and the GDS, inside the frozen outline and with
-  the pins of 1.0, with the waveform stages fenced at the two edges.
+- The RTL of every unit, with `REVISION` and its tie cells, the reference
+  model and its cases, and the self-checking bench, whose twelve runs pass
+  in Verilator and in the four-state simulator.
+- The power goals, 20.53 mW against 24.0 mW with the spare cells in, on
+  sign-off's power check of the routed layout.
+- Synthesis, floorplan, scan, power grid, placement with the spare groups
+  and revision ties, clock trees balanced within each domain, routing, the
+  scripted timing ECO and the GDS, inside the frozen outline and with the
+  pins of 1.0.
 - The own checks on the final layout, run by `make signoff`: the clock
-  tree check in every mode at both corners, the scan shift through all 16
-  chains, the capture check on the RTL and the final netlist, the
-  four-state reset run, and the cell-count, utilization and outline
-  targets.
-- The hand-off folder (`make handoff`) and its checks (`make
-  handoff-check`), including the abstract and waveform pins against the
-  committed tables of 1.0, each seen to fail on a broken input (`make
-  handoff-check-fault`).
+  tree check in every mode at both corners with the skew within each
+  domain, the scan shift through all 16 chains, the capture check on the
+  RTL and the final netlist, the four-state reset run, the cell-count,
+  utilization and outline targets with the spare cells apart, and the
+  revision check. The layout check (`make layout-check`) holds the spare
+  groups to their rule and was seen to fail on seven broken groups (`make
+  layout-check-fault`).
+- The hand-off folder (`make handoff`) with the spare cell table, and its
+  checks (`make handoff-check`), including the abstract and waveform pins
+  against the committed tables of 1.0, each seen to fail on a broken input
+  (`make handoff-check-fault`).
 
 Open, and weaknesses, with the reason:
 
-- The bench's processor time is over its 30 s goal, and at about the 40 s
-  that sign-off asks for, which sign-off notes without failing: 40.1 s in
-  the release run, and 27.8 to 44.3 s for the same RTL in runs alone on
-  this machine, whose speed varies. The clock gates make the simulator do
-  1.31 times the instructions of the bench before them, about the same for
-  each gate (`doc/verification.rst`). The gate-level and mutant checks
-  repeat the bench, and took 18 and 27 minutes of the release run. The
-  bench is locked, so its runs were not shortened. One gate for the FIFO
-  entries and one for the coefficient buffer, in place of 16 each, would
-  save about 13% of the instructions, at a power cost not yet measured.
-- Four mutants of the standard draw survive. They are argued equivalent in
-  `doc/verification.rst` from the RTL and a simulation of each, not proved
-  by a tool. Mutant 90 changes records if a source breaks the channel order
-  that the interface requires. No case can be added, because the bench is
-  locked.
-- The review of the coefficient buffer found no fault, but three of its
-  cases (a table access during a round, a halt in the first four channels
-  and a `clk_acq` reset in mid-round) are reached by the review's own
-  simulation and the RTL assertion, not by the locked bench.
+- The bench's processor time is over its 30 s goal: 53 s in the release
+  run, where sign-off ran its other checks beside it, and 36.6 s in the
+  record run on the same RTL and bench. Over 40 s, sign-off notes that its
+  gate-level and mutant checks slow down, and passes the check. The new
+  cases add 16% of simulated time, most of it the loss of lock in
+  `fll_step`, which needs the loop locked through the interpolators
+  (`doc/verification.rst`).
+- Three mutants of the standard draw survive (19, 106 and 107). They are
+  argued equivalent in `doc/verification.rst` from the RTL and a simulation
+  of each, not proved by a tool. Mutant 90 of 2.0 is now caught.
+- Three cases stay without a test: halts in channels 1 and 3 (the ring
+  writer always stops on channel 7, so a halt falls in channel 2), mutant
+  2/26 of 1.2 (it needs a setting change in the same `clk_acq` cycle as
+  a loss of lock, which the ports cannot aim at), and mutant 2/110 of 1.2
+  (2^24 windows, 12.4 hours of operation).
+- No fix that uses spare cells has been tried. The trial changed only the
+  revision ties, and checked them with sign-off's frozen, routing and
+  antenna checks, not DRC, LVS or timing. A fix that uses a spare flop must
+  rename it to its register's name for the equivalence checks, and may
+  need the spares under the frozen check's `except` if that check compares
+  names (`doc/integration.rst`).
+- The spare cells are 2.05% of the placed cells, above the usual 1.5%,
+  because each group carries its own five ties, two delay cells and a
+  diode. No group stands inside a waveform fence, and the groups were not
+  kept out of the memories' pin channels.
+- The setup slack fell from +0.675 to +0.370 ns and the hold slack from
+  +0.102 to +0.061 ns with the balanced trees, since the memories' clock
+  pins now arrive with the flops.
 - Sign-off's power check weighs each power condition of an SRAM by the
-  product of its pins' duty cycles (`runs/012_power_attempts.rst`). With the
-  released wrappers, whose read enable is the inverse of the write, this
-  is close for memories that are rarely written and counts the history
-  memory's reads somewhat low, as it did for the 1.0 figure that the goal
-  comes from. Raising the read enable only with the macro enable would save
-  about 0.3 mW of idle clock charge, but the check would then count each
-  read at the square of its enable's duty, so the wrappers stay as
-  released.
-- The own clock check's largest skew rose to 0.489 ns (limit 0.6 ns), and
-  the largest port skew to 0.144 ns (sign-off's bar is about 0.197 ns),
-  because the tree builder balances the branches behind the 58 new gates
-  against the free ones only coarsely.
+  product of its pins' duty cycles (`runs/012_power_attempts.rst`), so the
+  memory wrappers stay as released in 1.0.
 - The placed cell count is 34% over the plan's estimate of 32,000. The FFT
   has two butterfly lanes that both gather streams share, and one lane
   would miss the 6,000-cycle transform goal. The ceiling of 64,000 is met.
@@ -205,8 +219,8 @@ Open, and weaknesses, with the reason:
   not checked.
 - The extraction rules have one nominal corner, which sign-off scales for
   the slow and fast corners.
-- The sign-off RTL check proves all but 561 of 21,325 compare points,
-  which rest on 20,000 random cycles (run 013).
+- The sign-off RTL check proves all but 571 of 21,325 compare points,
+  which rest on 20,000 random cycles (run 017).
 - No assertion checks the FFT twiddle register's load and use order
   directly. A change that breaks it is caught by the record comparison of
   the bench.
@@ -236,14 +250,17 @@ the IHP SG13G2 PDK under `$PDK_ROOT` with OpenROAD's flow platform under
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: the sign-off lock, design, bench, coverage and mutant checks, synthesis and its equivalence check, placement with the early sign-off and the placement checks, the four-state bench, the capture, reset and target checks, and the hand-off folder with its checks |
+| `make ci` | the test command: the sign-off lock, design, bench, coverage and mutant checks, synthesis and its equivalence check, placement with the early sign-off, the placement and spare group checks and the revision check, the four-state bench, the capture, reset and target checks, and the hand-off folder with its checks |
 | `make synth`, `make place`, `make route`, `make finish` | the flow up to a stage; a stage reruns when its inputs' content changes |
 | `make equivalence`, `make equivalence-place` | equivalence of the synthesized and the placed netlist with the RTL |
 | `make views`, `make clock-check` | Liberty views of the block, and the clock tree check |
-| `make signoff` | the whole sign-off and every own check, ending with one verdict line (46 min in the release run) |
+| `make signoff` | the whole sign-off and every own check, ending with one verdict line (43 min in the release run) |
 | `make handoff`, `make handoff-check`, `make handoff-check-fault` | the hand-off folder `build/handoff/`, its checks (with the abstract and waveform pins against 1.0's tables), and the checks on broken inputs |
 | `make bench`, `make bench4` | the bench through the sign-off command, or in the four-state simulator |
-| `make capture reset-x scan-shift targets` | the own checks one by one |
+| `make capture reset-x scan-shift targets revision-check` | the own checks one by one |
+| `make layout-check`, `make layout-check-fault` | the floorplan and spare group checks of the placed layout, and the same on broken copies |
+| `make spare-hold` | hold slack at the fast corner around every spare flop, in every mode |
+| `make revision-trial` | a trial metal revision of the final layout, with sign-off's frozen check against it |
 | `make picture` | `doc/layout.png` from the final layout |
 | `make model` | the reference model's tables and cases in `tests/cases` |
 | `python3 runs/power_units.py` | the power report of a sign-off run split by unit and clock tree, as in the run records |

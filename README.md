@@ -77,6 +77,10 @@ and ended with:
 2.1: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass, revision-check pass
 ```
 
+The commits after `c4d2f3c` change the documents and run records, and the
+target check's count of the spare antenna diodes (`ea5a0d6`), not the
+layout.
+
 What changed against 2.0:
 
 - `REVISION` at 0x028 reads the metal revision, 0 in 2.1, and `ID` reads

@@ -97,6 +97,7 @@ release_files = $(shell python3 -c "import json; design = json.load(open('$(RELE
 
 include checks/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # Timing views of the finished block, each corner in a session of its own
 VIEW_CORNERS := slow fast

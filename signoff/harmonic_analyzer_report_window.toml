@@ -1,0 +1,50 @@
+# Release 2.2: metal revision 1 of the 2.1 layout, which adds the report window flag to EVENTS
+include = ["signoff/harmonic_analyzer.limits.toml", "signoff/harmonic_analyzer.common.toml"]
+design = "build/eco/report_window/source/design.json"
+
+[files]
+synth = "build/eco/report_window/synth/harmonic_analyzer.v"
+def = "build/eco/report_window/layout/8_finish.def"
+gds = "build/eco/report_window/layout/8_finish.gds"
+
+# A metal revision keeps every cell, fill cell, diode and placement of the base, its pins and its outline
+[frozen]
+start = "build/layout/8_finish.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+# Faults of the EVENTS logic, which the standard mutant draw does not reach
+[[fault]]
+patch = "tests/cases/faults/events_clear_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/events_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/events_axi_reset.patch"
+fails = "bench"
+
+# Faults of release 2.1: the register map and the coefficient buffer's cases
+[[fault]]
+patch = "tests/cases/faults/revision_tie.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/revision_writable.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/cases/faults/coefficient_access_in_round.patch"
+fails = "bench:run/test=system60"
+
+[[fault]]
+patch = "tests/cases/faults/result_count_without_reset.patch"
+fails = "bench:run/test=system60"
+
+[[fault]]
+patch = "tests/cases/faults/halt_upper_channels.patch"
+fails = "bench:run/test=fll_step"
+
+[[fault]]
+patch = "tests/cases/faults/lock_loss_without_step.patch"
+fails = "bench:run/test=fll_step"

@@ -670,8 +670,10 @@ the other: cut the wire from ``L_LO`` of ``u_low`` and join the bit net to
 value in the ``VALUE`` parameter of ``u_revision_<n>`` in
 ``rtl/ha_register_file.sv``, so that the RTL, the resynthesized netlist
 and the layout agree. ``make revision-check`` then shows each bit on the
-tie that the RTL names. ``ID`` stays 0x4841_0102 unless the fix changes a
-register.
+tie that the RTL names. ``ID`` stays 0x4841_0102 in every metal revision,
+also one that adds a register bit, because its value is built from cells
+that the metal layers cannot change. ``REVISION`` names the revision, and
+firmware tells the added functions apart by it.
 
 Spare cells
 ~~~~~~~~~~~

@@ -257,12 +257,14 @@ and a write that arrive in the same cycle are taken write first.
      - ``ID``
      - RO
      - 0x4841_0102
-     - Block identifier and version of the programming model, which changes
-       whenever a register is added or its meaning changes. 0x4841_0102
-       names release 2.1 and later, with ``REVISION``. 0x4841_0101 names
-       releases 1.1, 1.2 and 2.0, which share one register map without
-       ``REVISION``. 0x4841_0100 names release 1.0, which has no ``EVENTS``
-       register. A metal revision keeps the value
+     - Block identifier and version of the programming model of the base
+       layout. It changes when a new base adds a register or changes the
+       meaning of one. A metal revision cannot change it, so it keeps
+       ``ID`` and is named by ``REVISION``. 0x4841_0102 names release 2.1
+       and its metal revisions, such as 2.2, with ``REVISION``.
+       0x4841_0101 names releases 1.1, 1.2 and 2.0, which share one
+       register map without ``REVISION``. 0x4841_0100 names release 1.0,
+       which has no ``EVENTS`` register
    * - 0x004
      - ``CONTROL``
      - RW
@@ -319,16 +321,20 @@ and a write that arrive in the same cycle are taken write first.
      - Sticky window events. Bit 0 ``INVALID_WINDOW``, set when a window
        closes that is not clean. Bit 1 ``UNLOCKED_WINDOW``, set when a
        window closes in which not every hop was locked (the window's
-       ``STATUS`` bit 6 low). Bits 31:2 read 0. Writing 1 to a bit clears
-       it, writing 0 leaves it. Release 1.0 lacks this register and answers
-       SLVERR at 0x024
+       ``STATUS`` bit 6 low). Bit 2 ``REPORT_WINDOW``, set when a window
+       closes that carries the report bit (see `Windows`_), from
+       ``REVISION`` 1. Bits 31:3 read 0, and so does bit 2 while
+       ``REVISION`` reads 0. Writing 1 to a bit clears it, writing 0
+       leaves it. Release 1.0 lacks this register and answers SLVERR at
+       0x024
    * - 0x028
      - ``REVISION``
      - RO
      - see text
-     - Bits 3:0 the metal revision of the layout, 0 in release 2.1. Bits
-       31:4 read 0. A write answers SLVERR and changes nothing. Releases
-       before 2.1 answer SLVERR at 0x028
+     - Bits 3:0 the metal revision of the layout, 0 in release 2.1 and 1
+       in release 2.2. ``REVISION`` 1 or more names a block with
+       ``REPORT_WINDOW``. Bits 31:4 read 0. A write answers SLVERR and
+       changes nothing. Releases before 2.1 answer SLVERR at 0x028
    * - 0x02C to 0x3FC
      - reserved
      - none
@@ -377,9 +383,12 @@ Window events
 ``STATUS`` at a slower rate would miss. A window closes at a ``clk_core``
 rising edge, the edge at which ``WINDOWS`` steps by one and ``STATUS`` bits
 7:4 take the window's values. At the same edge ``INVALID_WINDOW`` is set if
-the window is not clean, and ``UNLOCKED_WINDOW`` if not every hop of it was
-locked. A flag stays set until it is cleared by a write or by a reset of
-``clk_core``.
+the window is not clean, ``UNLOCKED_WINDOW`` if not every hop of it was
+locked, and ``REPORT_WINDOW`` if it carries the report bit. A flag stays set
+until it is cleared by a write or by a reset of ``clk_core``. Firmware that
+aggregates the 200 ms values polls ``REPORT_WINDOW`` and clears it, so that
+it learns of each new value even when it polls less often than windows
+close.
 
 In bypass, a window closes at the eighth ``clk_core`` rising edge after the
 ``clk_acq`` rising edge at which the block takes the channel 7 sample that
@@ -397,7 +406,7 @@ outcome of a write to ``EVENTS`` is:
 
    * - Write
      - Outcome
-   * - ``axi_wstrb[0]`` high, bit n of ``axi_wdata`` set (n = 0 or 1)
+   * - ``axi_wstrb[0]`` high, bit n of ``axi_wdata`` set (n = 0, 1 or 2)
      - Flag n is cleared at the middle edge of the write cycle, and only
        there. A window that closes at the middle edge or later sets its flag
        again, because at one edge a set wins over the clear. A window that
@@ -405,7 +414,7 @@ outcome of a write to ``EVENTS`` is:
    * - ``axi_wstrb[0]`` high, bit n of ``axi_wdata`` clear
      - Flag n is unchanged
    * - ``axi_wstrb[0]`` low
-     - Both flags are unchanged
+     - Every flag is unchanged
    * - Any of these while ``clk_core`` is in reset
      - Nothing changes, and the flags read 0
 
@@ -445,8 +454,8 @@ table while its valid bit is clear, then sets the bit.
      - The flag of that window stays set
    * - Clearing write of ``EVENTS`` accepted at or after the ``clk_axi``
        edge at which a window closes
-     - The flag is cleared, and the next window that is not clean or not
-       locked sets it again
+     - The flag is cleared, and the next window that is not clean, not
+       locked or a report window sets it again
    * - Read of ``EVENTS`` in the ``clk_axi`` cycle in which a window closes
      - The flags after the middle ``clk_core`` edge of the cycle in which
        ``axi_arready`` is high

@@ -84,20 +84,33 @@ route: $(BASE_LAYOUT)/6_route.odb
 eco: $(BASE_LAYOUT)/7_eco.odb
 finish: $(BASE_LAYOUT)/8_finish.odb
 
+include eco/eco.mk
+
 # Release
-# Main builds release 2.1 from its RTL. Earlier releases rebuild from their own commits (README).
-RELEASE := 2.1
+# Main builds release 2.1 from its RTL and release 2.2, its metal revision, from the 2.1 layout (eco/eco.mk).
+# The views, the checks, the hand-off and sign-off read the layout of the release that RELEASE names. Earlier
+# releases rebuild from their own commits (README).
+RELEASE ?= 2.2
+ifeq ($(RELEASE),2.1)
 LAYOUT_DIR := $(BASE_LAYOUT)
 RELEASE_SYNTH := $(SYNTH_NETLIST)
 RELEASE_DESIGN := design.json
 RELEASE_CONFIG := $(CONFIG)
+HANDOFF_DIR := build/handoff-2.1
+else ifeq ($(RELEASE),2.2)
+LAYOUT_DIR := $(ECO_LAYOUT)
+RELEASE_SYNTH := $(ECO_SYNTH_NETLIST)
+RELEASE_DESIGN := $(ECO_DESIGN)
+RELEASE_CONFIG := $(ECO_CONFIG)
 HANDOFF_DIR := build/handoff
+else
+$(error RELEASE is 2.1 or 2.2, not '$(RELEASE)')
+endif
 LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(RELEASE_SYNTH) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS)
 release_files = $(shell python3 -c "import json; design = json.load(open('$(RELEASE_DESIGN)')); print(' '.join($(1)))")
 
 include checks/checks.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 # Timing views of the finished block, each corner in a session of its own
 VIEW_CORNERS := slow fast
@@ -225,7 +238,7 @@ picture:
 # own log, so that one failure does not hide the others. The last line gives every verdict.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff
-SIGNOFF_RELEASES := $(RELEASE)
+SIGNOFF_RELEASES := 2.1 2.2
 VERDICT_DIR ?= build/verdict
 OWN_CHECKS := clock-check scan-shift capture reset-x targets revision-check
 OWN_CHECK_VARS := SCAN_DB=$(LAYOUT_DIR)/8_finish.odb CAPTURE_NETLIST=$(LAYOUT_DIR)/8_finish.v \

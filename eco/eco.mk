@@ -12,7 +12,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_COPIED := $(RTL) $(BENCH_FILES) tb/README.rst $(wildcard tests/cases/*.hex) design.json
 
-.PHONY: eco-source eco-synth eco-nets eco-equivalence eco-fix eco-finish
+.PHONY: eco-source eco-synth eco-nets eco-connect eco-fix eco-finish eco-timing
 
 # Patched copy of the sources
 $(ECO_DIR)/source.inputs.md5: $(ECO_COPIED) $(ECO_PATCHES) eco/design_copy.py FORCE
@@ -45,3 +45,57 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.md5
 	@grep -h "^cells\|^area\|^worst slack" $(ECO_SYNTH_DIR)/results.txt
 
 eco-synth: $(ECO_SYNTH_NETLIST)
+
+# Nets of the base that the fix needs, found by simulation
+ECO_LAYOUT := $(ECO_DIR)/layout
+FUNCTION_NETS := $(ECO_DIR)/function_nets.tcl
+ECO_KIT_VIEWS := --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach size,256x32 512x16 512x64 1024x64,--lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef) \
+  --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(ECO_DIR)/function_nets.inputs.md5: $(BASE_LAYOUT)/8_finish.v $(ECO_SRC)/find_nets.py FORCE
+	$(stamp)
+
+$(FUNCTION_NETS): $(ECO_DIR)/function_nets.inputs.md5
+	python3 $(ECO_SRC)/find_nets.py --netlist $(BASE_LAYOUT)/8_finish.v $(ECO_KIT_VIEWS) --output $@ \
+	  > $(ECO_DIR)/function_nets.log || { cat $(ECO_DIR)/function_nets.log; exit 1; }
+	@grep -v "^find_nets:     " $(ECO_DIR)/function_nets.log
+
+eco-nets: $(FUNCTION_NETS)
+
+# Layout of the revision
+# The connection stage stops before routing, for the equivalence checks of the gate-level change. The fix stage
+# connects again and routes, and the finish stage of 2.1 writes the views.
+ECO_ENV := BUILD_DIR=$(ECO_LAYOUT) BASE_DIR=$(BASE_LAYOUT) FUNCTION_NETS=$(FUNCTION_NETS) THREADS=$(THREADS) \
+  SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC)
+ECO_FIX_INPUTS := $(BASE_LAYOUT)/8_finish.odb $(FUNCTION_NETS) $(ECO_SRC)/change.tcl flow/revision_bits.tcl
+
+define eco_stage
+$(ECO_LAYOUT)/$(1).inputs.md5: $(2) $(3) $(LAYOUT_COMMON) FORCE
+	$$(stamp)
+
+$(ECO_LAYOUT)/$(1).odb: $(ECO_LAYOUT)/$(1).inputs.md5
+	@echo "Revision stage $(1)"
+	@$(ECO_ENV) $(4) $$(call layout,$(3),$(ECO_LAYOUT)/$(1).log) > /dev/null \
+	  || { grep "^fix: FAIL" $(ECO_LAYOUT)/$(1).log; tail -20 $(ECO_LAYOUT)/$(1).log; exit 1; }
+	@grep "^fix: \|^revision_change: " $(ECO_LAYOUT)/$(1).log || true
+	@test -s $$@
+	@test -s $(ECO_LAYOUT)/$(1).def
+endef
+
+$(eval $(call eco_stage,7_connect,$(ECO_FIX_INPUTS),$(ECO_SRC)/fix.tcl,FIX_STOP=connect))
+$(eval $(call eco_stage,7_eco,$(ECO_FIX_INPUTS),$(ECO_SRC)/fix.tcl,FIX_STOP=))
+$(eval $(call eco_stage,8_finish,$(ECO_LAYOUT)/7_eco.odb,flow/finish.tcl,))
+
+eco-connect: $(ECO_LAYOUT)/7_connect.odb
+eco-fix: $(ECO_LAYOUT)/7_eco.odb
+eco-finish: $(ECO_LAYOUT)/8_finish.odb
+
+# Slack through the fix and the load of each changed net, each mode in a session of its own
+eco-timing: $(ECO_LAYOUT)/8_finish.odb
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  BUILD_DIR=$(ECO_LAYOUT) FIX_MODE=$$mode $(call layout,$(ECO_SRC)/timing.tcl,$(ECO_LAYOUT)/timing.$$mode.log) > /dev/null || status=1; \
+	  grep "^fix_timing: \(PASS\|FAIL\)" $(ECO_LAYOUT)/timing.$$mode.log || { tail -5 $(ECO_LAYOUT)/timing.$$mode.log; status=1; }; \
+	done; \
+	exit $$status

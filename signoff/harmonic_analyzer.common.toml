@@ -163,9 +163,3 @@ reason = "AXI4-Lite responses are OKAY or SLVERR only, so bit 0 of each response
 what = "latch"
 names = ["u_core_clock.scan_open", "u_acq_clock.scan_open"]
 reason = "each clock controller gates scan_clk with a latch that is open while scan_clk is low"
-
-# Committed views
-
-[[rebuilt]]
-committed = "doc/wave_pins.csv"
-built = "build/handoff/wave_pins.csv"

@@ -6,6 +6,12 @@ synth = "build/synth/harmonic_analyzer.v"
 def = "build/layout/8_finish.def"
 gds = "build/layout/8_finish.gds"
 
+# Committed views
+
+[[rebuilt]]
+committed = "doc/wave_pins.csv"
+built = "build/handoff-2.1/wave_pins.csv"
+
 # Faults of the EVENTS logic, which the standard mutant draw does not reach
 [[fault]]
 patch = "tests/cases/faults/events_clear_held.patch"

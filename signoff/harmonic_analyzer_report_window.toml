@@ -2,15 +2,25 @@
 include = ["signoff/harmonic_analyzer.limits.toml", "signoff/harmonic_analyzer.common.toml"]
 design = "build/eco/report_window/source/design.json"
 
+# -D stage=7_connect compares the connected layout before routing
+[vars]
+stage = "8_finish"
+
 [files]
 synth = "build/eco/report_window/synth/harmonic_analyzer.v"
-def = "build/eco/report_window/layout/8_finish.def"
+def = "build/eco/report_window/layout/$stage.def"
 gds = "build/eco/report_window/layout/8_finish.gds"
 
 # A metal revision keeps every cell, fill cell, diode and placement of the base, its pins and its outline
 [frozen]
 start = "build/layout/8_finish.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+# Committed views
+
+[[rebuilt]]
+committed = "doc/wave_pins.csv"
+built = "build/handoff/wave_pins.csv"
+
 # Faults of the EVENTS logic, which the standard mutant draw does not reach
 [[fault]]
 patch = "tests/cases/faults/events_clear_held.patch"

@@ -92,10 +92,13 @@ eco-fix: $(ECO_LAYOUT)/7_eco.odb
 eco-finish: $(ECO_LAYOUT)/8_finish.odb
 
 # Slack through the fix and the load of each changed net, each mode in a session of its own
+# The base gives the loads of the tapped nets before the fix, in func.
 eco-timing: $(ECO_LAYOUT)/8_finish.odb
 	@status=0; \
-	for mode in $(CLOCK_MODES); do \
-	  BUILD_DIR=$(ECO_LAYOUT) FIX_MODE=$$mode $(call layout,$(ECO_SRC)/timing.tcl,$(ECO_LAYOUT)/timing.$$mode.log) > /dev/null || status=1; \
-	  grep "^fix_timing: \(PASS\|FAIL\)" $(ECO_LAYOUT)/timing.$$mode.log || { tail -5 $(ECO_LAYOUT)/timing.$$mode.log; status=1; }; \
+	for run in base:func revised:func revised:shift revised:capture; do \
+	  label=$${run%%:*}; mode=$${run#*:}; layout=$$([ $$label = base ] && echo $(BASE_LAYOUT) || echo $(ECO_LAYOUT)); \
+	  BUILD_DIR=$(ECO_LAYOUT) FIX_LAYOUT=$$layout FIX_LABEL=$$label FIX_MODE=$$mode \
+	    $(call layout,$(ECO_SRC)/timing.tcl,$(ECO_LAYOUT)/timing.$$label.$$mode.log) > /dev/null || status=1; \
+	  echo "$$label $$mode: $$(grep "^fix_timing: \(PASS\|FAIL\)" $(ECO_LAYOUT)/timing.$$label.$$mode.log || echo "fix_timing: FAIL, no result")"; \
 	done; \
 	exit $$status

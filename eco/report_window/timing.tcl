@@ -5,7 +5,8 @@ source flow/settings.tcl
 set mode $::env(FIX_MODE)
 set layout_dir [expr {[info exists ::env(FIX_LAYOUT)] ? $::env(FIX_LAYOUT) : $build_dir}]
 set database $layout_dir/8_finish.odb
-set report_file $build_dir/timing.$mode.[file tail $layout_dir].txt
+set label [expr {[info exists ::env(FIX_LABEL)] ? $::env(FIX_LABEL) : "revised"}]
+set report_file $build_dir/timing.$label.$mode.txt
 set nets_file $build_dir/7_eco.nets.txt
 
 # Read both corners and the extracted wires of the revised layout

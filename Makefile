@@ -97,12 +97,14 @@ RELEASE_SYNTH := $(SYNTH_NETLIST)
 RELEASE_DESIGN := design.json
 RELEASE_CONFIG := $(CONFIG)
 HANDOFF_DIR := build/handoff-2.1
+PLACED_STAGE := 4_place
 else ifeq ($(RELEASE),2.2)
 LAYOUT_DIR := $(ECO_LAYOUT)
 RELEASE_SYNTH := $(ECO_SYNTH_NETLIST)
 RELEASE_DESIGN := $(ECO_DESIGN)
 RELEASE_CONFIG := $(ECO_CONFIG)
 HANDOFF_DIR := build/handoff
+PLACED_STAGE := 8_finish
 else
 $(error RELEASE is 2.1 or 2.2, not '$(RELEASE)')
 endif

@@ -11,8 +11,11 @@ CHECKS_DESIGN := $(RELEASE_DESIGN)
 CHECKS_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECKS_DESIGN)'))['files']))")
 CHECKS_SYNTH_NETLIST := $(RELEASE_SYNTH)
 
-# Targets and the default shift netlist come from the placed layout.
-CHECKS_PLACED_DB := $(LAYOUT_DIR)/4_place.odb
+# Targets and the default shift netlist come from the placed layout. A metal revision has no placement stage of
+# its own, so they come from its final layout, with the list of the spare cells that it used.
+CHECKS_PLACED_DB := $(LAYOUT_DIR)/$(PLACED_STAGE).odb
+SPARE_USED := $(if $(filter 8_finish,$(PLACED_STAGE)),$(LAYOUT_DIR)/spares_used.txt)
+REVISION_RTL = $(filter %/ha_register_file.sv rtl/ha_register_file.sv,$(CHECKS_RTL))
 
 # Netlists and seeds
 CAPTURE_NETLIST ?=
@@ -42,14 +45,15 @@ $(SCAN_NETLIST): $(SCAN_DB)
 	@test -s $@
 
 scan-shift: $(SCAN_NETLIST) $(CHECKS_DESIGN)
-	python3 checks/scan_shift/run_scan_shift.py $(SCAN_NETLIST) --design $(CHECKS_DESIGN) --build $(CHECKS_DIR)/scan_shift
+	python3 checks/scan_shift/run_scan_shift.py $(SCAN_NETLIST) --design $(CHECKS_DESIGN) --build $(CHECKS_DIR)/scan_shift \
+	  $(if $(SPARE_USED),--spare-used $(SPARE_USED))
 
 # Cell count, starting utilization and outline against the plan
 targets: $(CHECKS_PLACED_DB) $(CHECKS_SYNTH_NETLIST)
 	$(if $(value layout),,@echo "targets: no layout command in tools/tools.mk"; echo "targets: FAIL"; exit 1)
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	BUILD_DIR=$(LAYOUT_DIR) PLACED_DB=$(CHECKS_PLACED_DB) SYNTH_NETLIST=$(CHECKS_SYNTH_NETLIST) \
+	BUILD_DIR=$(LAYOUT_DIR) PLACED_DB=$(CHECKS_PLACED_DB) SYNTH_NETLIST=$(CHECKS_SYNTH_NETLIST) SPARE_USED=$(SPARE_USED) \
 	  $(call layout,checks/targets.tcl,$(CHECKS_DIR)/targets.log) > /dev/null 2>&1 || status=$$?; \
 	grep '^targets:' $(CHECKS_DIR)/targets.log || true; \
 	if [ $$status -ne 0 ] && ! grep -q '^targets: FAIL' $(CHECKS_DIR)/targets.log; then \
@@ -64,7 +68,7 @@ spare-hold:
 	@mkdir -p $(CHECKS_DIR)/spare_hold
 	@status=0; \
 	for mode in $(SPARE_HOLD_MODES); do \
-	  BUILD_DIR=$(LAYOUT_DIR) SPARE_HOLD_MODE=$$mode SPARE_HOLD_REPORT=$(CHECKS_DIR)/spare_hold/$$mode.txt \
+	  BUILD_DIR=$(LAYOUT_DIR) SPARE_USED=$(SPARE_USED) SPARE_HOLD_MODE=$$mode SPARE_HOLD_REPORT=$(CHECKS_DIR)/spare_hold/$$mode.txt \
 	    $(call layout,checks/spare_hold.tcl,$(CHECKS_DIR)/spare_hold/$$mode.log) > /dev/null || status=1; \
 	  grep '^spare_hold:' $(CHECKS_DIR)/spare_hold/$$mode.log | tail -3 || { echo "spare_hold: FAIL, no result in $$mode"; status=1; }; \
 	done; \
@@ -74,7 +78,7 @@ spare-hold:
 REVISION_DEF ?= $(LAYOUT_DIR)/8_finish.def
 REVISION_NETLIST ?= $(if $(filter %8_finish.def,$(REVISION_DEF)),$(REVISION_DEF:.def=.v))
 revision-check:
-	python3 checks/revision/revision_ties.py $(REVISION_DEF) $(if $(REVISION_NETLIST),--netlist $(REVISION_NETLIST))
+	python3 checks/revision/revision_ties.py $(REVISION_DEF) $(if $(REVISION_NETLIST),--netlist $(REVISION_NETLIST)) --rtl $(REVISION_RTL)
 
 # Show that the revision check fails on a folded bit
 revision-check-fault:

@@ -36,6 +36,18 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 puts "spare_hold: $database in $mode at the fast corner"
 
+# Read the spare cells that a metal revision used, under their final names
+set used_spares {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set handle [open $::env(SPARE_USED)]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] ne "" && ![string match "#*" $line]} {
+      lappend used_spares [lindex [regexp -all -inline {\S+} $line] 0]
+    }
+  }
+  close $handle
+}
+
 # Sort the flops
 set spares {}
 set flops {}
@@ -45,7 +57,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set item [list $inst [$box xCenter] [$box yCenter]]
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] || [$inst getName] in $used_spares} {
     lappend spares $item
   } else {
     lappend flops $item
@@ -108,19 +120,27 @@ foreach spare $spares {
       }
     }
   }
+  # A used flop takes its register's data, which a test mode can leave untimed, as in capture for the clears that
+  # come from the register access. Its neighbours must still be timed.
+  set is_used [expr {[$inst getName] in $used_spares}]
+  if {$own eq "" && $is_used} {
+    set own untimed
+  }
   if {$spare_worst eq "" || $own eq ""} {
     incr unread
   } elseif {$worst eq "" || $spare_worst < $worst} {
     set worst $spare_worst
     set worst_pin $spare_pin
   }
-  puts $out [format "%-28s %6d %12s %12s %s" [$inst getName] [llength $chosen] $own $spare_worst $spare_pin]
+  set label [expr {[$inst getName] in $used_spares ? "[$inst getName] (used)" : [$inst getName]}]
+  puts $out [format "%-28s %6d %12s %12s %s" $label [llength $chosen] $own $spare_worst $spare_pin]
 }
 close $out
 
 # Conclude
-puts [format "spare_hold: %d spare flops, %d timed pins of their neighbours, worst hold slack %s ns at %s" \
-  [llength $spares] $total $worst $worst_pin]
+set used_flops [llength [lmap spare $spares {expr {[[lindex $spare 0] getName] in $used_spares ? 1 : [continue]}}]]
+puts [format "spare_hold: %d spare flops (%d used, %d free), %d timed pins of their neighbours, worst hold slack %s ns at %s" \
+  [llength $spares] $used_flops [expr {[llength $spares] - $used_flops}] $total $worst $worst_pin]
 puts "spare_hold: table in $report_file"
 if {$unread > 0} {
   fail "$unread spare flops without a timed path into them or their neighbours"

@@ -57,6 +57,27 @@ proc area_um2 {master} {
 
 # Count the placed cells, leaving out fill and taps
 # The spare cells are counted apart, so that the targets hold for the function's cells alone.
+# A metal revision lists the spare cells that it used, under their final names
+set used_spares [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set handle [open $::env(SPARE_USED)]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] ne "" && ![string match "#*" $line]} {
+      set words [regexp -all -inline {\S+} $line]
+      dict set used_spares [lindex $words 0] [lindex $words 2]
+    }
+  }
+  close $handle
+  dict for {name master} $used_spares {
+    if {[$block findInst $name] eq "NULL"} {
+      result spares 0 "used spare cell $name is not in the layout"
+      finish
+    }
+  }
+}
+set spare_used 0
+set spare_used_flops 0
+
 set placed_cells 0
 set placed_macros 0
 set physical_cells 0
@@ -68,8 +89,16 @@ set spare_flops 0
 set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[dict exists $used_spares [$inst getName]]} {
+    incr spare_used
+    if {[$master isSequential]} {
+      incr spare_used_flops
+    }
+  }
   if {[$master isBlock]} {
     incr placed_macros
+  } elseif {[dict exists $used_spares [$inst getName]] && [$master isSequential]} {
+    incr scan_flops
   } elseif {[string match spare_* [$inst getName]]} {
     incr spare_cells
     set spare_area [expr {$spare_area + [area_um2 $master]}]
@@ -97,6 +126,10 @@ result cells [expr {$placed_cells >= $cell_floor && $placed_cells <= $cell_ceili
     $placed_cells $distance $planned_cells $cell_floor $cell_ceiling $physical_cells]
 puts "targets: $buffers of the placed cells are buffers and inverters, $sequential are flops, latches and clock gates"
 puts [format "targets: %d spare cells of %.0f um2 besides, %d of them flops" $spare_cells $spare_area $spare_flops]
+if {[dict size $used_spares]} {
+  puts [format "targets: %d spare cells used by the revision, %d of them flops that now hold registers, %d free" \
+    $spare_used $spare_used_flops [expr {$spare_cells + $spare_used_flops - $spare_used}]]
+}
 result macros [expr {$placed_macros == $macro_count}] "$placed_macros macros placed, $macro_count planned"
 
 # Measure the synthesized netlist, each flop outside the clock controllers at its scan twin's area

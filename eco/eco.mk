@@ -12,7 +12,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_COPIED := $(RTL) $(BENCH_FILES) tb/README.rst $(wildcard tests/cases/*.hex) design.json
 
-.PHONY: eco-source eco-synth eco-nets eco-connect eco-fix eco-finish eco-timing
+.PHONY: eco-source eco-synth eco-nets eco-connect eco-equivalence eco-fix eco-finish eco-timing picture-eco
 
 # Patched copy of the sources
 $(ECO_DIR)/source.inputs.md5: $(ECO_COPIED) $(ECO_PATCHES) eco/design_copy.py FORCE
@@ -102,3 +102,13 @@ eco-timing: $(ECO_LAYOUT)/8_finish.odb
 	  echo "$$label $$mode: $$(grep "^fix_timing: \(PASS\|FAIL\)" $(ECO_LAYOUT)/timing.$$label.$$mode.log || echo "fix_timing: FAIL, no result")"; \
 	done; \
 	exit $$status
+
+# Equivalence of the gate-level change, before routing, with the patched RTL
+eco-equivalence: $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT)/7_connect.odb
+	@SYNTH_DIR=$(ECO_SYNTH_DIR) THREADS=$(THREADS) $(call equivalence,eco_connect,$(ECO_LAYOUT)/7_connect.odb,scan)
+
+# Close-up of the fix, for its run record
+picture-eco: $(ECO_LAYOUT)/8_finish.odb
+	klayout -zz -r $(ECO_SRC)/picture.py -rd def_file=$(ECO_LAYOUT)/8_finish.def \
+	  -rd lef_file=$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef -rd spares=$(ECO_LAYOUT)/spares_used.txt \
+	  -rd nets=$(ECO_LAYOUT)/7_eco.nets.txt -rd output=doc/eco_report_window.png

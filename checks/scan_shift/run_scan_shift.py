@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--build", default="build/checks/scan_shift", help="folder for the simulation")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the build and for the run")
+    parser.add_argument("--spare-used", help="spare cells that a metal revision used, under their final names")
     arguments = parser.parse_args()
 
     # Read the netlist and the cell pins
@@ -119,6 +120,15 @@ def main():
     spare_flops = {name for name in tracer.scan_flops if name.startswith(SPARE_PREFIX)}
     say("%d cells, %d scan flops, of which %d spare cells and %d spare scan flops"
         % (len(netlist.instances), len(tracer.scan_flops), len(spare_cells), len(spare_flops)))
+    used_flops = set()
+    if arguments.spare_used:
+        with open(arguments.spare_used) as stream:
+            used = [line.split()[0].replace("\\", "") for line in stream if line.strip() and not line.startswith("#")]
+        used_flops = {name for name in used if name in tracer.scan_flops}
+        missing = [name for name in used if name not in connectivity.cells]
+        if missing:
+            fail("used spare cells not in the netlist: %s" % ", ".join(missing))
+        say("%d used spare cells, %d of them scan flops that now hold registers" % (len(used), len(used_flops)))
 
     # Trace each chain from scan_in to scan_out
     chains = []
@@ -215,8 +225,9 @@ def main():
             say("chain %2d: %d flops, %d cycles match" % (index, length, compared))
     if failed:
         fail("%d of %d chains do not shift" % (failed, CHAINS))
-    say("%d chains, %d flops (%d function, %d spare), both patterns seen at scan_out after each chain's length"
-        % (CHAINS, sum(lengths), sum(lengths) - len(spare_flops), len(spare_flops)))
+    say("%d chains, %d flops (%d function, %d spare, %d of them used), both patterns seen at scan_out after each"
+        " chain's length" % (CHAINS, sum(lengths), sum(lengths) - len(spare_flops) - len(used_flops),
+                             len(spare_flops) + len(used_flops), len(used_flops)))
     say("PASS")
 
 

@@ -229,6 +229,7 @@ if {$stop ne "connect"} {
 }
 
 # Take the flops
+set used {}
 set flop_inst [dict create]
 foreach row $fix_flops {
   lassign $row role name q_name data
@@ -237,6 +238,7 @@ foreach row $fix_flops {
   puts "fix: flop $role is [$inst getName] of group [spare_group $inst], renamed $name"
   $q setDoNotTouch 0
   $q rename $q_name
+  lappend used [list $name [$inst getName] $spare_flop_master [spare_group $inst] $role]
   $inst rename $name
   dict set flop_inst $role $inst
 }
@@ -249,6 +251,7 @@ foreach row $fix_gates {
   set net [odb::dbNet_create $block ${prefix}_$role]
   move_pin [$inst findITerm $output] $net
   dict set gate_inst $role $inst
+  lappend used [list [$inst getName] [$inst getName] $master [spare_group $inst] $role]
   puts "fix: gate $role is [$inst getName] ($master) of group [spare_group $inst]"
 }
 
@@ -321,6 +324,8 @@ proc reach {net inst} {
   move_pin [$buffer findITerm A] $net
   move_pin [$buffer findITerm X] $buffered
   dict set ::tap_buffers [$net getName] $buffered
+  lappend ::used [list [$buffer getName] [$buffer getName] sg13g2_buf_4 [spare_group $buffer] \
+    [dict get $::function_net_names [$net getName]]_buffer]
   puts [format "fix: tap of %s at %.0f um from its net goes through %s of group %s" [$net getName] $nearest_gap \
     [$buffer getName] [spare_group $buffer]]
   return $buffered
@@ -473,6 +478,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set diode [take_spare $antenna_cell [centre [[driver $net] getInst]]]
     move_pin [$diode findITerm A] $net
+    lappend used [list [$diode getName] [$diode getName] $antenna_cell [spare_group $diode] diode]
     odb::dbWire_destroy [$net getWire]
     puts "fix: diode [$diode getName] of group [spare_group $diode] on $name"
   }
@@ -488,12 +494,19 @@ if {$antennas != 0} {
 set markers [route_markers $build_dir/7_eco.drc.rpt]
 puts "fix: $markers router violations"
 
-# Write the revised design
+# Write the revised design and the used spare cells
 set nets_file [open $build_dir/7_eco.nets.txt w]
 foreach name [lsort [dict keys $changed]] {
   puts $nets_file $name
 }
 close $nets_file
+set spares_file [open $build_dir/spares_used.txt w]
+puts $spares_file "# instance original master group role"
+foreach row $used {
+  puts $spares_file [join $row " "]
+}
+close $spares_file
+puts "fix: [llength $used] spare cells used"
 write_db $build_dir/7_eco.odb
 write_def $build_dir/7_eco.def
 puts "fix: routed [dict size $changed] nets"

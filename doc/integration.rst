@@ -666,7 +666,8 @@ slave.
 
 To raise the revision, move each bit that changes from one tie output to
 the other: cut the wire from ``L_LO`` of ``u_low`` and join the bit net to
-``L_HI`` of ``u_high`` in Metal1 and Via1, within a few um. Set the same
+``L_HI`` of ``u_high``. The ties stand within 20 um of their read logic, and
+in release 2.2 the router joined bit 0 in 12 um of Metal2. Set the same
 value in the ``VALUE`` parameter of ``u_revision_<n>`` in
 ``rtl/ha_register_file.sv``, so that the RTL, the resynthesized netlist
 and the layout agree. ``make revision-check`` then shows each bit on the
@@ -706,12 +707,16 @@ written from the final DEF by ``flow/spare_table.py``.
      - DEF orientation
    * - ``status``
      - ``fixed`` for every spare cell
+   * - ``use``
+     - ``free``, or the role that a metal revision gave the cell. A used
+       flop is listed under the name of the register that it now holds
 
 To use a spare logic cell, you take the inputs that the fix needs off the
 group's tie net in metal and wire them to the new sources, and wire the
 output, which is open in the base, to its loads. An input that the fix does
-not need stays on its tie. Every loaded tie has six inputs, so it can take
-two more, and ``tiehi_1`` has none. Use cells of the group nearest the
+not need stays on its tie. Each ``tielo`` holds six inputs, so it can take
+two more. ``tiehi_0`` holds the two flops' ``RESET_B`` and ``tiehi_1`` the
+inputs of the buffer, the two delay cells and the diode. Use cells of the group nearest the
 change, so that the new wires stay short, and put the group's diode on a
 new wire that breaks the antenna rule.
 

@@ -85,7 +85,7 @@ $(HANDOFF_DIR)/wave_pins.csv: $(FINISH_DB) flow/wave_pins.py
 # List the spare cells
 $(HANDOFF_DIR)/spare_cells.csv: $(FINISH_DB) flow/spare_table.py
 	@mkdir -p $(@D)
-	python3 flow/spare_table.py $(LAYOUT_DIR)/8_finish.def $@
+	python3 flow/spare_table.py $(LAYOUT_DIR)/8_finish.def $@ $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # Measure the mean clock arrivals, each mode and corner in a session of its own
 $(HANDOFF_WORK)/arrivals.%.txt: $(FINISH_DB) flow/clock_arrivals.tcl flow/settings.tcl $(SDC) constraints/$$(word 1,$$(subst ., ,$$*)).sdc

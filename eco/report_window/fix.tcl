@@ -156,7 +156,11 @@ proc is_free {inst} {
       if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
         return 0
       }
-    } elseif {[$master getName] ne $::antenna_cell && ($net eq "NULL" || ![tie_net $net])} {
+    } elseif {[$master getName] eq $::antenna_cell} {
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1 && ![tie_net $net]} {
+        return 0
+      }
+    } elseif {$net eq "NULL" || ![tie_net $net]} {
       return 0
     }
   }

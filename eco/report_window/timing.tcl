@@ -43,7 +43,7 @@ set cells [lsort -unique $cells]
 
 # Worst slack of the paths through a pin, or none
 proc worst {side corner args} {
-  set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 {*}$args]
+  set paths [find_timing_paths -path_delay $side -corner $corner -sort_by_slack -group_path_count 1 {*}$args]
   if {[llength $paths] == 0} {
     return none
   }

@@ -546,3 +546,150 @@ V11).
        ``spare_cells.csv``, and :doc:`integration` describes a revision
        change.
      - the layout check's slave group item, ``make handoff``
+
+Metal revision 1 (release 2.2)
+------------------------------
+
+Release 2.2 adds ``REPORT_WINDOW`` to ``EVENTS`` in the metal and via layers
+of the 2.1 layout. The plan was reviewed before any work on it (M1 to M8).
+The detailed design in ``eco/README.rst``, with the gate-level change on
+named spare cells, the nets found by function and the first equivalence
+run, then had a second review by a reader who had no part in it. The reader
+worked a clear at the edge of a report window, a ``clk_core`` reset during a
+write, the longest new net at the slow corner, hold into the new flops at
+the fast corner in every mode and the equivalence run, and checked the
+revised netlist's new cones on every input combination (F1 to F8). The
+layout of the fix had been routed once for that run, and was routed again
+after the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Only the ``bypass`` case has a report window, its window 11, and no
+       run went that far, so no run could see the flag set. The count
+       across an unclean window needs at least 13 windows.
+     - serious
+     - Every read of ``EVENTS`` checks bit 2 against the model, and the
+       runs that need it go on to window 11, as :doc:`verification`
+       gives with their added processor time.
+     - bench runs on both releases, each new check seen failing on a
+       mutated RTL
+   * - M2
+     - Two new ``RESET_B`` pins on a reset net that drives 7 give 9, and
+       every tapped net gains a load that a metal fix cannot buffer.
+     - serious
+     - The reset comes from a point of the ``clk_core`` reset tree that
+       keeps a load of room (``net5724``, 5 to 7 pins). The loads of every
+       tapped net before and after are listed in ``eco/README.rst``, the
+       largest 98 fF and 0.625 ns against 300 fF and 2.507 ns.
+     - ``make eco-timing``, sign-off's electrical check, recovery and
+       removal slack in the fix's timing report
+   * - M3
+     - One group holds nine logic cells, and the read and clear terms
+       could need about fifteen each if the base had no decode nets.
+     - serious
+     - ``find_nets.py`` found the write decode, the ``EVENTS`` address, the
+       report term and a read pin by function, so the fix takes the nine
+       logic cells and both flops of one group and a buffer of another.
+     - the equivalence run on the unrouted change, sign-off's ``equiv``
+       and ``rtl``, the gate-level bench
+   * - M4
+     - The resynthesis of changed RTL can build unchanged logic differently
+       and leave ``equiv`` points undecided, with no metal remedy.
+     - serious
+     - The change was compared before routing. The resynthesis with the
+       base's script served as ``files.synth``, so no partial synthesis was
+       needed.
+     - sign-off's ``equiv`` and ``rtl`` on the revised layout
+   * - M5
+     - A flag set one edge late changes the write rules.
+     - minor
+     - The flag is set at the close edge, like bits 0 and 1, so the write
+       table holds for all three bits.
+     - the bench's aimed write cases
+   * - M6
+     - A used flop that keeps its ``spare_`` name falls outside the capture
+       crossing entries, and a renamed one drops out of the spare counts.
+     - minor
+     - The flops take the names of the registers that synthesis gives, in
+       ``u_ring``, and ``spares_used.txt`` lets the own checks count used
+       spares apart.
+     - sign-off's crossings check, own checks ``targets``, ``scan-shift``
+       and ``spare-hold``
+   * - M7
+     - New wires can push an untouched net over its load limit.
+     - minor
+     - Folded into M2.
+     - sign-off's electrical check
+   * - M8
+     - One diode per group may not serve three long new nets.
+     - minor
+     - A violating net takes the free diode nearest its driver, from any
+       group. No new wire broke the antenna rule.
+     - sign-off's antenna check, the fix's antenna rounds
+   * - F1
+     - The 2.2 bench was the 2.1 bench. It expected ``REVISION`` 0 and
+       never set or cleared bit 2, and two fault patches did not apply to
+       the patched RTL.
+     - serious
+     - The bench reads ``REVISION`` and checks bit 2 from revision 1 on,
+       with aimed clears and resets, and the faults have 2.2 versions.
+     - bench and fault checks of both configurations
+   * - F2
+     - The first equivalence runs compared a connection made before the
+       reset point changed from ``net5727`` to ``net5724``.
+     - minor
+     - The connection stage was run again, and both equivalence runs were
+       repeated on it and on the final layout.
+     - ``make eco-equivalence``, sign-off's ``equiv`` and ``rtl``
+   * - F3
+     - The fix's timing report took the first path of a pin, not the worst,
+       and left out the scan path from the flag to its chain neighbour.
+     - minor
+     - The report sorts by slack. The lowest fast hold through the fix is
+       0.126 ns, on that scan path, so no delay cell is needed.
+     - ``make eco-timing``
+   * - F4
+     - The hand-off's spare table still named the used flops as spares,
+       and a spare diode counted as free whatever its pin was on.
+     - minor
+     - The table gives each cell's use and lists used flops under their
+       register names. A diode is free only while its pin is on a tie or
+       open.
+     - ``make handoff`` for 2.2
+   * - F5
+     - The report tap's buffer stands south of the tapped driver, so that
+       net grew from 117 to 167 um and its slew from 0.496 to 0.680 ns.
+     - note
+     - Kept. A direct tap of about 60 fF would have given the ``nor3_1``
+       about 1.3 ns of slew, within the limit but slower for the count's
+       own loads. The buffered net is the longest new one, 334 um, 39 fF
+       and 0.109 ns at the slow corner.
+     - ``make eco-timing``
+   * - F6
+     - The revised layout had not yet been signed off.
+     - note
+     - The release run signs off both configurations.
+     - the release run
+   * - F7
+     - The clear and read paths between ``clk_axi`` and ``clk_core`` fail
+       hold when the two clocks are about 0.3 ns apart at the pins, for
+       bits 0 and 1 as much as for bit 2.
+     - note
+     - Unchanged by the fix. :doc:`integration` already requires the two
+       pins within 0.05 ns.
+     - sign-off's slack check
+   * - F8
+     - The integration notes gave ``tiehi_1`` no loads and said a revision
+       bit is joined in Metal1, while the base ties four inputs to it and
+       the router joined the bit in Metal2.
+     - note
+     - The notes now give the ties' loads and the route.
+     - ``make revision-check``

@@ -201,17 +201,19 @@ layout-check-fault: $(BASE_LAYOUT)/4_place.odb
 
 # Continuous integration
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equivalence-place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory layout-check
-	$(MAKE) --no-print-directory revision-check revision-check-fault REVISION_DEF=$(BASE_LAYOUT)/4_place.def
-	$(MAKE) --no-print-directory bench4 capture reset-x targets
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory revision-check revision-check-fault REVISION_DEF=$(BASE_LAYOUT)/4_place.def RELEASE=2.1
+	$(MAKE) --no-print-directory bench4 capture reset-x targets RELEASE=2.1
+	$(MAKE) --no-print-directory handoff handoff-check RELEASE=2.1
+	$(MAKE) --no-print-directory eco-synth eco-nets eco-connect eco-finish
+	$(MAKE) --no-print-directory revision-check targets RELEASE=2.2
 
 # Trial metal revision on the final layout
 # The revision bits move to their other ties in metal alone, and sign-off's frozen check compares the result with
@@ -242,7 +244,8 @@ SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_RELEASES := 2.1 2.2
 VERDICT_DIR ?= build/verdict
-OWN_CHECKS := clock-check scan-shift capture reset-x targets revision-check
+OWN_CHECKS := clock-check scan-shift capture reset-x targets revision-check \
+  $(if $(filter 2.2,$(RELEASE)),spare-hold eco-equivalence eco-timing)
 OWN_CHECK_VARS := SCAN_DB=$(LAYOUT_DIR)/8_finish.odb CAPTURE_NETLIST=$(LAYOUT_DIR)/8_finish.v \
   REVISION_DEF=$(LAYOUT_DIR)/8_finish.def THREADS=$(THREADS)
 

@@ -92,8 +92,11 @@ eco-fix: $(ECO_LAYOUT)/7_eco.odb
 eco-finish: $(ECO_LAYOUT)/8_finish.odb
 
 # Slack through the fix and the load of each changed net, each mode in a session of its own
-# The base gives the loads of the tapped nets before the fix, in func.
+# The base gives the loads of the tapped nets before the fix, in func. The routed length of each changed net
+# comes first.
 eco-timing: $(ECO_LAYOUT)/8_finish.odb
+	@python3 $(ECO_SRC)/net_report.py $(ECO_LAYOUT)/8_finish.def $(ECO_LAYOUT)/7_eco.nets.txt \
+	  --output $(ECO_LAYOUT)/net_lengths.txt
 	@status=0; \
 	for run in base:func revised:func revised:shift revised:capture; do \
 	  label=$${run%%:*}; mode=$${run#*:}; layout=$$([ $$label = base ] && echo $(BASE_LAYOUT) || echo $(ECO_LAYOUT)); \

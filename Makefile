@@ -27,7 +27,7 @@ SRAM_MODELS := $(foreach size,256x32 512x16 512x64 1024x64,$(KIT)/sg13g2_sram/ve
 
 .PHONY: all synth floorplan place cts route eco finish bench bench4 equivalence equivalence-place early \
         layout-check layout-check-fault ci signoff release-signoff handoff model picture clean clock-check views \
-        revision-trial FORCE
+        revision-trial release-inputs FORCE
 
 all: place
 
@@ -98,6 +98,7 @@ RELEASE_DESIGN := design.json
 RELEASE_CONFIG := $(CONFIG)
 HANDOFF_DIR := build/handoff-2.1
 PLACED_STAGE := 4_place
+RELEASE_INPUTS := design.json
 else ifeq ($(RELEASE),2.2)
 LAYOUT_DIR := $(ECO_LAYOUT)
 RELEASE_SYNTH := $(ECO_SYNTH_NETLIST)
@@ -105,6 +106,7 @@ RELEASE_DESIGN := $(ECO_DESIGN)
 RELEASE_CONFIG := $(ECO_CONFIG)
 HANDOFF_DIR := build/handoff
 PLACED_STAGE := 8_finish
+RELEASE_INPUTS := $(ECO_DESIGN) $(ECO_SPLICE_NETLIST)
 else
 $(error RELEASE is 2.1 or 2.2, not '$(RELEASE)')
 endif
@@ -113,6 +115,9 @@ release_files = $(shell python3 -c "import json; design = json.load(open('$(RELE
 
 include checks/checks.mk
 include flow/handoff.mk
+
+# Sources and netlists that sign-off reads besides the layout
+release-inputs: $(RELEASE_INPUTS)
 
 # Timing views of the finished block, each corner in a session of its own
 VIEW_CORNERS := slow fast
@@ -255,7 +260,7 @@ signoff:
 	  mkdir -p $(VERDICT_DIR)/$$release; \
 	  rm -f $(VERDICT_DIR)/$$release/summary.txt; \
 	  echo "Build of $$release: layout, views and hand-off"; \
-	  if $(MAKE) --no-print-directory views handoff RELEASE=$$release > $(VERDICT_DIR)/$$release/build.log 2>&1; then \
+	  if $(MAKE) --no-print-directory release-inputs views handoff RELEASE=$$release > $(VERDICT_DIR)/$$release/build.log 2>&1; then \
 	    built[$$release]=pass; \
 	  else \
 	    tail -20 $(VERDICT_DIR)/$$release/build.log; \

@@ -12,7 +12,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_COPIED := $(RTL) $(BENCH_FILES) tb/README.rst $(wildcard tests/cases/*.hex) design.json
 
-.PHONY: eco-source eco-synth eco-nets eco-connect eco-equivalence eco-fix eco-finish eco-timing picture-eco
+.PHONY: eco-source eco-synth eco-splice eco-nets eco-connect eco-equivalence eco-fix eco-finish eco-timing picture-eco
 
 # Patched copy of the sources
 $(ECO_DIR)/source.inputs.md5: $(ECO_COPIED) $(ECO_PATCHES) eco/design_copy.py FORCE
@@ -115,3 +115,17 @@ picture-eco: $(ECO_LAYOUT)/8_finish.odb
 	klayout -zz -r $(ECO_SRC)/picture.py -rd def_file=$(ECO_LAYOUT)/8_finish.def \
 	  -rd lef_file=$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef -rd spares=$(ECO_LAYOUT)/spares_used.txt \
 	  -rd nets=$(ECO_LAYOUT)/7_eco.nets.txt -rd output=doc/eco_report_window.png
+
+# Synthesized netlist for sign-off's equiv check: the base synthesis with the patched synthesis' cones of the new and
+# changed registers spliced in (signoff/harmonic_analyzer_report_window.toml gives the reason)
+ECO_SPLICE_NETLIST := $(ECO_DIR)/splice/$(TOP).v
+
+$(ECO_DIR)/splice/inputs.md5: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_SRC)/synth_splice.py $(ECO_SRC)/find_nets.py FORCE
+	$(stamp)
+
+$(ECO_SPLICE_NETLIST): $(ECO_DIR)/splice/inputs.md5
+	python3 $(ECO_SRC)/synth_splice.py --base $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) $(ECO_KIT_VIEWS) \
+	  --output $@ > $(ECO_DIR)/splice/splice.log || { cat $(ECO_DIR)/splice/splice.log; exit 1; }
+	@grep -v "^synth_splice:   splice_cell" $(ECO_DIR)/splice/splice.log
+
+eco-splice: $(ECO_SPLICE_NETLIST)

@@ -6,8 +6,13 @@ design = "build/eco/report_window/source/design.json"
 [vars]
 stage = "8_finish"
 
+# The synthesis of the patched RTL builds unchanged logic differently from the base, and equiv left 23 next states
+# of FFT lane 0's multiplier undecided against the base's gates, which a metal fix keeps. files.synth is therefore
+# the base's synthesized netlist with the cones of the two new registers and of axi_rdata[2], copied from the
+# synthesis of the patched RTL with the same script and settings, and the moved revision tie, made by
+# eco/report_window/synth_splice.py (make eco-splice). The rtl check compares the layout with the patched RTL itself.
 [files]
-synth = "build/eco/report_window/synth/harmonic_analyzer.v"
+synth = "build/eco/report_window/splice/harmonic_analyzer.v"
 def = "build/eco/report_window/layout/$stage.def"
 gds = "build/eco/report_window/layout/8_finish.gds"
 

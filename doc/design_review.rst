@@ -604,9 +604,12 @@ after the review.
      - The resynthesis of changed RTL can build unchanged logic differently
        and leave ``equiv`` points undecided, with no metal remedy.
      - serious
-     - The change was compared before routing. The resynthesis with the
-       base's script served as ``files.synth``, so no partial synthesis was
-       needed.
+     - It happened: against the resynthesis, ``equiv`` left 23 next states
+       of FFT lane 0's multiplier undecided. ``files.synth`` is now the
+       base's synthesis with the patched synthesis' cones of the two new
+       registers and of ``axi_rdata[2]`` spliced in
+       (``eco/report_window/synth_splice.py``), and ``equiv`` proves every
+       point in 31 s.
      - sign-off's ``equiv`` and ``rtl`` on the revised layout
    * - M5
      - A flag set one edge late changes the write rules.

@@ -52,6 +52,10 @@ Stages
    * - ``eco-finish``
      - ``flow/finish.tcl`` of 2.1
      - Writes the netlists, SPEF, abstract and merged GDS
+   * - ``eco-splice``
+     - ``synth_splice.py``
+     - Makes the synthesized netlist that sign-off's ``equiv`` check reads
+       (`Equivalence of the change`_)
    * - ``eco-timing``
      - ``timing.tcl``
      - Gives the slack through every pin of the fix in each mode at both
@@ -192,14 +196,25 @@ Equivalence of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Before any routing, ``make eco-connect`` wrote the changed netlist of the
-base, and the equivalence tool compared it with the patched RTL, with
-``scan_en`` held low. It reported the two designs equivalent.
-Sign-off's ``equiv`` and ``rtl`` checks then compare the revised layout
-with the synthesis of the patched RTL and with the patched RTL
-(``signoff/harmonic_analyzer_report_window.toml``, ``-D stage=7_connect``
-for the unrouted change). The resynthesis keeps the base's script and
-settings, so that the renamed flops pair with the synthesized
-``events[2]`` and ``events_clear_last[2]``.
+base, and ``make eco-equivalence`` compared it with the patched RTL, with
+``scan_en`` held low. The equivalence tool reported the two designs
+equivalent. Sign-off's ``rtl`` check then compared the revised layout with
+the patched RTL and passed, with 571 of 21,331 compare points left to
+random cycles, all of them in the interpolator and FFT multipliers as in
+2.1 (571 of 21,325).
+
+Sign-off's ``equiv`` check compares the layout with ``files.synth``.
+Against the synthesis of the patched RTL it left 23 next states of FFT lane
+0's multiplier (``u_multiplier.low_high[25]`` and others) undecided, because
+that synthesis built the unchanged multiplier differently from the base,
+whose gates the layout keeps. ``synth_splice.py`` therefore makes
+``files.synth`` from the base's synthesized netlist. It moves the revision
+tie of bit 0 as the patch does and finds the registers that the patch
+changed: the two new ones and ``axi_rdata[2]``, whose next state a new
+register reaches. It copies their fan-in cones from the synthesis of the
+patched RTL, which ran with the base's script and settings, taking 13 base
+nets that it proves equal on every combination of their support and making
+15 gates. Against that netlist ``equiv`` proved every point in 31 s.
 
 Loads of the tapped nets
 ~~~~~~~~~~~~~~~~~~~~~~~~

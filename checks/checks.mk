@@ -21,7 +21,7 @@ SCAN_DB ?= $(CHECKS_PLACED_DB)
 SCAN_NETLIST ?= $(CHECKS_DIR)/scan_shift/$(basename $(notdir $(SCAN_DB))).v
 RESET_X_SEEDS ?= 3
 
-.PHONY: capture scan-shift reset-x targets revision-check revision-check-fault spare-hold
+.PHONY: capture scan-shift reset-x targets revision-check revision-check-fault spare-hold gds-layers gds-layers-fault
 
 # Capture pulses of the clock controllers, on the RTL and on a netlist when one is named
 capture: $(CHECKS_DESIGN)
@@ -85,5 +85,41 @@ revision-check-fault:
 	fi
 	@grep "FAIL" $(CHECKS_DIR)/revision/folded.log
 	@echo "revision-check-fault: the check failed on the folded bit, as it must"
+
+# Layer by layer comparison of two GDS files, the mask list of a metal revision
+# The script needs the klayout module, which the system Python may lack.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_BASE ?= $(LAYOUT_DIR)/8_finish.gds
+GDS_REVISED ?= build/eco/report_window/layout/8_finish.gds
+GDS_LAYERS_DIR := $(CHECKS_DIR)/gds_layers
+gds-layers:
+	@mkdir -p $(GDS_LAYERS_DIR)
+	$(GDS_PYTHON) checks/revision/gds_layers.py $(GDS_BASE) $(GDS_REVISED) --threads $(THREADS) \
+	  --csv $(GDS_LAYERS_DIR)/$(basename $(notdir $(GDS_REVISED))).csv
+
+# Show that the layer check fails on a moved cell, a contact and a TopMetal1 shape, and passes a Metal2 shape
+GDS_FAULTS := $(GDS_LAYERS_DIR)/faults
+gds-layers-fault:
+	@mkdir -p $(GDS_FAULTS)
+	@$(GDS_PYTHON) checks/revision/gds_faults.py $(GDS_BASE) $(GDS_FAULTS)
+	@status=0; \
+	for gds in $(GDS_FAULTS)/*.gds; do \
+	  fault=$$(basename $$gds .gds); log=$(GDS_FAULTS)/$$fault.log; \
+	  verdict=$$(head -1 $(GDS_FAULTS)/$$fault.expect); \
+	  echo "fault $$fault: running the layer check"; \
+	  if $(GDS_PYTHON) checks/revision/gds_layers.py $(GDS_BASE) $$gds --threads $(THREADS) \
+	      --csv $(GDS_FAULTS)/$$fault.csv > $$log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  if [ $$verdict = FAIL ]; then line=$$(grep "^gds_layers: FAIL" $$log); else line=$$(grep "^gds_layers: mask list" $$log); fi; \
+	  missing=$$(tail -n +2 $(GDS_FAULTS)/$$fault.expect | while read layer; do \
+	    echo "$$line" | grep -qF "$$layer (" || echo "$$layer"; done); \
+	  if [ $$result != $$verdict ]; then \
+	    echo "fault $$fault: the check gave $$result, not $$verdict"; tail -3 $$log; status=1; \
+	  elif [ -n "$$missing" ]; then \
+	    echo "fault $$fault: $$verdict without" $$missing; tail -3 $$log; status=1; \
+	  else \
+	    echo "fault $$fault: $$verdict as it should"; grep "^gds_layers: \(FAIL\|mask list\)" $$log; \
+	  fi; \
+	done; \
+	exit $$status
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -218,7 +218,7 @@ ci:
 	$(MAKE) --no-print-directory bench4 capture reset-x targets RELEASE=2.1
 	$(MAKE) --no-print-directory handoff handoff-check RELEASE=2.1
 	$(MAKE) --no-print-directory eco-synth eco-nets eco-connect eco-finish
-	$(MAKE) --no-print-directory revision-check targets RELEASE=2.2
+	$(MAKE) --no-print-directory revision-check targets gds-layers RELEASE=2.2
 
 # Trial metal revision on the final layout
 # The revision bits move to their other ties in metal alone, and sign-off's frozen check compares the result with
@@ -250,7 +250,7 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_RELEASES := 2.1 2.2
 VERDICT_DIR ?= build/verdict
 OWN_CHECKS := clock-check scan-shift capture reset-x targets revision-check \
-  $(if $(filter 2.2,$(RELEASE)),spare-hold eco-equivalence eco-timing)
+  $(if $(filter 2.2,$(RELEASE)),spare-hold eco-equivalence eco-timing gds-layers gds-layers-fault)
 OWN_CHECK_VARS := SCAN_DB=$(LAYOUT_DIR)/8_finish.odb CAPTURE_NETLIST=$(LAYOUT_DIR)/8_finish.v \
   REVISION_DEF=$(LAYOUT_DIR)/8_finish.def THREADS=$(THREADS)
 

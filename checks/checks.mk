@@ -93,8 +93,8 @@ revision-check-fault:
 # Layer by layer comparison of two GDS files, the mask list of a metal revision
 # The script needs the klayout module, which the system Python may lack.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-GDS_BASE ?= $(LAYOUT_DIR)/8_finish.gds
-GDS_REVISED ?= build/eco/report_window/layout/8_finish.gds
+GDS_BASE ?= $(BASE_LAYOUT)/8_finish.gds
+GDS_REVISED ?= $(ECO_LAYOUT)/8_finish.gds
 GDS_LAYERS_DIR := $(CHECKS_DIR)/gds_layers
 gds-layers:
 	@mkdir -p $(GDS_LAYERS_DIR)

@@ -36,9 +36,8 @@ Layout
 ------
 
 The fix stage routed the 25 changed nets incrementally, and the whole stage
-took 3 s. The
-detailed router left no violation, and no new wire broke the antenna rule,
-so no spare diode was used::
+took 3 s. The detailed router left no violation, and no new wire broke the
+antenna rule, so no spare diode was used::
 
    fix: reset from net5724 (sg13g2_buf_1, 5 loads before, 42 um away), tree root _03575_ of 130 nets
    fix: tap of _12062_ at 247 um from its net goes through spare_x03y02_buf of group x03y02

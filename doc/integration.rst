@@ -9,17 +9,87 @@ row, and clocks, resets and test pins enter through a gap in the south row.
 The ports and registers are described in :doc:`interface`, and the layout in
 :doc:`floorplan`.
 
-This page describes release 2.1. It has the function of release 2.0 and
-adds the read-only ``REVISION`` register, 44 groups of spare cells and
-metal-programmable revision ties, so that a later fix can be made in the
-metal and via layers alone (`Metal fixes`_). Its clock trees are balanced
-within each domain to 0.172 ns at most, against 0.381 ns in 2.0. It is
-built from synthesis with the floorplan, outline, supply grid and pins of
-release 1.0. Releases 1.0, 1.1, 1.2 and 2.0 rebuild from their own commits
-(``1e911a3``, ``f3105fa``, ``a4130a1`` and ``a26d782``), and their release
-runs are runs 006, 008, 010 and 014 in ``runs/``. The figures of 2.1 on
-this page come from run 017, the sign-off run that recorded the 2.1 layout,
-and those of earlier releases name their run.
+This page describes release 2.2, metal revision 1 of release 2.1. It adds
+``REPORT_WINDOW``, bit 2 of ``EVENTS``, made from the 2.1 layout's spare
+cells in the metal and via layers alone, and ``REVISION`` reads 1
+(`Changes in release 2.2`_). Release 2.1 added the read-only ``REVISION``
+register, 44 groups of spare cells and metal-programmable revision ties, so
+that such a fix can be made (`Metal fixes`_), and balanced its clock trees
+within each domain to 0.172 ns at most. It is built from synthesis with the
+floorplan, outline, supply grid and pins of release 1.0, and ``make`` still
+builds it from ``rtl/``. Releases 1.0, 1.1, 1.2 and 2.0 rebuild from their
+own commits (``1e911a3``, ``f3105fa``, ``a4130a1`` and ``a26d782``), and
+their release runs are runs 006, 008, 010 and 014 in ``runs/``. The figures
+of 2.1 on this page come from run 017, the sign-off run that recorded the
+2.1 layout, and those of other releases name their run.
+
+Changes in release 2.2
+----------------------
+
+For the level above, release 2.2 is the 2.1 layout with new wiring in eight
+masks. The outline, every pin, the supply grid, the cells and their places
+are those of 2.1. ``make gds-layers`` compares the two GDS files layer by
+layer, and the masks that change are:
+
+.. list-table:: Masks of revision 1 (``make gds-layers``)
+   :header-rows: 1
+
+   * - Layer
+     - Area of the difference (um2)
+   * - Metal2, Via1
+     - 68.568, 0.600
+   * - Metal3, Via2
+     - 156.320, 3.076
+   * - Metal4, Via3
+     - 213.971, 1.264
+   * - Metal5, Via4
+     - 124.594, 0.433
+
+Every layer below Metal1, Metal1 itself, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 are unchanged. The Metal1 shapes of the via cells that moved lie
+on unchanged Metal1, so the layer's geometry is the same. Metal4 and Metal5
+change because the tapped base nets are routed again whole, and some of
+them ran there in 2.1.
+
+The programming model keeps ``ID`` 0x4841_0102. Firmware reads
+``REVISION``, and from 1 on it can poll ``REPORT_WINDOW`` and clear it by
+writing 1 to bit 2 of ``EVENTS`` (:doc:`interface`). On a block that reads
+``REVISION`` 0, bit 2 reads 0.
+
+.. list-table:: Hand-off views of 2.2 against 2.1
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Change against 2.1
+   * - ``harmonic_analyzer.gds``
+     - New wiring in the masks above. Cells, fill, diodes, pins and the
+       supply stripes are those of 2.1
+   * - ``harmonic_analyzer.lef``, ``wave_pins.csv``
+     - None in the outline, the pin shapes and the pin order
+       (``make handoff-check``)
+   * - ``harmonic_analyzer.v``, ``harmonic_analyzer.pg.v``
+     - The same 46,223 standard cells and ten SRAMs. Two spare flops are
+       renamed to ``u_ring.u_scheduler.events[2]`` and
+       ``u_ring.u_scheduler.events_clear_last[2]``, and 25 nets change
+       their pins
+   * - ``harmonic_analyzer.spef``
+     - New parasitics on the changed nets. Replace it with the netlists
+   * - ``harmonic_analyzer_slow.lib``, ``harmonic_analyzer_fast.lib``
+     - Written again from the 2.2 layout, with the same pins
+   * - ``func_*.sdc``, ``shift_*.sdc``, ``capture_*.sdc``
+     - Written again from the mean clock arrivals of the 2.2 layout, whose
+       clock trees are those of 2.1
+   * - ``scan_chains.csv``
+     - The same chains and order. The two renamed flops now capture the
+       flag and its clear edge, so the test patterns must be regenerated
+       for the changed capture logic
+   * - ``spare_cells.csv``
+     - A ``use`` column: 12 cells are used by the revision, 868 stay free
+   * - ``MANIFEST.csv``
+     - Names the 2.2 layout and the commit it was built at
+
+The fix itself is described in ``eco/README.rst``, and its run in run 020.
 
 Changes in release 2.1
 ----------------------

@@ -156,7 +156,9 @@ def system60(progress):
 
 def bypass(progress):
     channels = channel_components([(2400, 3), (2000, 5), (1400, 7)], [(3000, 5), (1500, 7), (1200, 3.5)])
-    windows = 12
+    # Window 11 is the first report window. The register run makes window 0
+    # not clean, which moves its report window to window 12.
+    windows = 13
     return stimulus([(0, BYPASS, at_cycles(BYPASS_CYCLES_50HZ))], channels,
                     model.WINDOW + (windows - 1) * model.HOP)
 

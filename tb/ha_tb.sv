@@ -53,17 +53,19 @@ module ha_tb;
   localparam logic [11:0] TWIDDLE_ADDRESS          = 12'h400;
   localparam logic [11:0] COEFFICIENT_ADDRESS      = 12'h800;
   localparam logic [31:0] ID_VALUE                 = 32'h4841_0102;
-  localparam logic [31:0] REVISION_VALUE           = 32'h0;
+  localparam int          LAST_REVISION            = 1;
 
   // Window events
   localparam logic [31:0] INVALID_WINDOW  = 32'h1;
   localparam logic [31:0] UNLOCKED_WINDOW = 32'h2;
-  localparam int HOP_INSTANTS          = 128;
-  localparam int HOPS_PER_WINDOW       = 12;
-  localparam int EARLIEST_LOCK_INSTANT = 2 * 8348;
-  localparam int CLOSE_EDGES           = 8;
-  localparam int EVENTS_SYSTEM_INSTANT = 1700;
-  localparam int RESET_SYSTEM_INSTANT  = 40;
+  localparam logic [31:0] REPORT_WINDOW   = 32'h4;
+  localparam int HOP_INSTANTS             = 128;
+  localparam int HOPS_PER_WINDOW          = 12;
+  localparam int EARLIEST_LOCK_INSTANT    = 2 * 8348;
+  localparam int CLOSE_EDGES              = 8;
+  localparam int EVENTS_SYSTEM_INSTANT    = 1700;
+  localparam int FIRST_HOP_SYSTEM_INSTANT = 40;
+  localparam int REPORT_POLL_CYCLES       = 500;
 
   // Responses
   localparam logic [1:0] OKAY   = 2'b00;
@@ -256,6 +258,12 @@ module ha_tb;
   logic        events_written;
   int          write_lag;
   int          read_lag;
+  logic [31:0] revision;
+  logic        revision_read;
+  logic        report_enabled;
+  logic        report_set;
+  int          report_close_count;
+  logic        scan_clock_on;
 
   // Clocks
   // Keep every rising edge at its period and move each falling edge onto a
@@ -327,15 +335,18 @@ module ha_tb;
     end
   end
 
-  // Run scan_clk only in the register run, where it checks that functional
-  // operation ignores it, because every edge costs simulation time.
+  // Run scan_clk only in the first part of the register run, where it checks
+  // that functional operation ignores it, because every edge costs simulation
+  // time.
   initial begin
     scan_clk = 1'b0;
     wait (options_ready);
     if (test_name == "axi") begin
-      forever begin
+      while (scan_clock_on) begin
         #(SCAN_PERIOD_NS / 2.0);
-        scan_clk = ~scan_clk;
+        scan_clk = 1'b1;
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = 1'b0;
       end
     end
   end
@@ -709,6 +720,12 @@ module ha_tb;
     events_written = 1'b0;
     write_lag = 0;
     read_lag = 0;
+    revision = '0;
+    revision_read = 1'b0;
+    report_enabled = 1'b0;
+    report_set = 1'b0;
+    report_close_count = -1;
+    scan_clock_on = 1'b1;
   endtask
 
   // Sample generator
@@ -881,6 +898,8 @@ module ha_tb;
           && stream_instant == int'(window_list[next_stream_window + 1])) begin
         completion_time[stream_epoch][next_stream_window] = $realtime;
         close_sample_ps = clock_ps;
+        if (window_reported(stream_epoch, next_stream_window))
+          expect_report_close(next_stream_window);
         next_stream_window++;
       end
       stream_instant++;
@@ -1062,6 +1081,31 @@ module ha_tb;
     return control[0];
   endfunction
 
+  // REPORT_WINDOW in the model
+  // report_close_count is the WINDOWS count that the close of a report window
+  // whose last sample has been taken will give, or -1.
+  function automatic void expect_report_close(input int file_window);
+    if (stream_epoch >= epoch_count)
+      fail_now($sformatf("report window %0d completed before its epoch was counted", file_window));
+    report_close_count = epoch_first_count[stream_epoch] + file_window + 1;
+  endfunction
+
+  function automatic void settle_report(input int windows);
+    if (report_close_count >= 0 && windows >= report_close_count) begin
+      report_set = 1'b1;
+      report_close_count = -1;
+    end
+  endfunction
+
+  function automatic void forget_report();
+    report_set = 1'b0;
+    report_close_count = -1;
+  endfunction
+
+  function automatic logic [31:0] report_flag();
+    return report_enabled && report_set ? REPORT_WINDOW : 32'h0;
+  endfunction
+
   function automatic void finish_window(input int file_window);
     real done;
     real latency;
@@ -1076,6 +1120,7 @@ module ha_tb;
       if (int'(window_list[file_window + 1]) >= EARLIEST_LOCK_INSTANT)
         lock_unknown = 1'b1;
     end
+    settle_report(epoch_first_count[rx_epoch] + file_window + 1);
 
     // Measure the latency unless a deliberate stop overlaps it
     done = completion_time[rx_epoch][file_window];
@@ -1488,12 +1533,114 @@ module ha_tb;
     logic [1:0]  write_response;
     logic [1:0]  read_response;
     logic [31:0] read_data;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic        clears_report;
 
+    // Bracket a clear of REPORT_WINDOW with reads of WINDOWS while a report
+    // window may be closing, and refuse a close within the write, whose edge
+    // only an aimed write knows
     events_written = 1'b1;
+    clears_report = strobe[0] && data[2];
+    count_before = '0;
+    if (clears_report && report_close_count >= 0)
+      read_register(WINDOWS_ADDRESS, count_before, OKAY, what);
     axi_access(1'b1, EVENTS_ADDRESS, data, strobe, 1'b0, '0, 0, 0, 0, write_response, read_response, read_data);
     if (write_response !== OKAY)
       fail_now($sformatf("%s: write of 0x%08h with strobes %b to EVENTS answered %s",
                          what, data, strobe, response_name(write_response)));
+    if (clears_report && report_close_count >= 0) begin
+      read_register(WINDOWS_ADDRESS, count_after, OKAY, what);
+      if (int'(count_before) < report_close_count && int'(count_after) >= report_close_count)
+        fail_now($sformatf("%s: report window %0d closed during a clearing write that was not aimed at it",
+                           what, report_close_count - 1));
+      settle_report(int'(count_before));
+    end
+    if (clears_report)
+      report_set = 1'b0;
+  endtask
+
+  // Read EVENTS, bracketed by reads of WINDOWS while a report window may be
+  // closing, so that the model knows whether the read saw the close
+  task automatic read_events(output logic [31:0] data, input string what);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      if (report_close_count < 0) begin
+        read_register(EVENTS_ADDRESS, data, OKAY, what);
+        return;
+      end
+      read_register(WINDOWS_ADDRESS, count_before, OKAY, what);
+      read_register(EVENTS_ADDRESS, data, OKAY, what);
+      read_register(WINDOWS_ADDRESS, count_after, OKAY, what);
+      if (int'(count_before) >= report_close_count || int'(count_after) < report_close_count) begin
+        settle_report(int'(count_before));
+        return;
+      end
+    end
+    fail_now($sformatf("%s: report window %0d closed during 20 reads of EVENTS", what, report_close_count - 1));
+  endtask
+
+  // Check EVENTS, with REPORT_WINDOW added from the model
+  task automatic check_events(input logic [31:0] flags, input string what);
+    logic [31:0] data;
+
+    read_events(data, what);
+    if (data !== (flags | report_flag()))
+      fail_now($sformatf("%s: read of 0x%03h gave 0x%08h, expected 0x%08h",
+                         what, EVENTS_ADDRESS, data, flags | report_flag()));
+  endtask
+
+  // Read REVISION, which names the release and so whether EVENTS has
+  // REPORT_WINDOW, and hold later reads to the first
+  task automatic check_revision(input string what);
+    logic [31:0] data;
+
+    read_register(REVISION_ADDRESS, data, OKAY, what);
+    if (!revision_read) begin
+      if (data > 32'(LAST_REVISION))
+        fail_now($sformatf("%s: read of 0x%03h gave 0x%08h, the bench knows revisions 0 to %0d",
+                           what, REVISION_ADDRESS, data, LAST_REVISION));
+      revision = data;
+      revision_read = 1'b1;
+      report_enabled = data >= 32'd1;
+      $display("[%0t] REVISION %0d: REPORT_WINDOW %s", $realtime, data,
+               report_enabled ? "expected at report windows" : "reads 0");
+    end else if (data !== revision) begin
+      fail_now($sformatf("%s: read of 0x%03h gave 0x%08h, expected 0x%08h", what, REVISION_ADDRESS, data, revision));
+    end
+  endtask
+
+  // Read EVENTS with WINDOWS on both sides every few microseconds until
+  // WINDOWS reaches count, checking REPORT_WINDOW at each count, and at least
+  // once between the closes that give count - 1 and count
+  task automatic watch_report_flag(input int count, input string what);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] data;
+    logic        seen_before_last;
+
+    seen_before_last = 1'b0;
+    count_before = '0;
+    while (int'(count_before) < count) begin
+      read_register(WINDOWS_ADDRESS, count_before, OKAY, what);
+      read_register(EVENTS_ADDRESS, data, OKAY, what);
+      read_register(WINDOWS_ADDRESS, count_after, OKAY, what);
+      if (count_before == count_after) begin
+        settle_report(int'(count_before));
+        if (data[31:3] !== 29'h0 || data[2] !== report_flag()[2])
+          fail_now($sformatf("%s: EVENTS reads 0x%08h with WINDOWS at %0d, expected REPORT_WINDOW %0d",
+                             what, data, count_before, report_flag()[2]));
+        if (int'(count_before) == count - 1)
+          seen_before_last = 1'b1;
+      end
+      if (int'(count_before) < count)
+        repeat (REPORT_POLL_CYCLES) @(posedge clk_axi);
+    end
+    if (!seen_before_last)
+      fail_now($sformatf("%s: EVENTS was never read with WINDOWS at %0d", what, count - 1));
+    $display("[%0t] %s: REPORT_WINDOW %0d with WINDOWS at %0d, 0 before", $realtime, what, report_flag()[2], count);
   endtask
 
   task automatic check_status_window(input logic [1:0] expected, input string what);
@@ -1594,6 +1741,10 @@ module ha_tb;
     aimed_access(1'b0, 32'h0, edge_ps, accepted_ps, response, data);
     if (response !== OKAY)
       fail_now($sformatf("read of EVENTS answered %s", response_name(response)));
+    if (report_close_count >= 0)
+      fail_now("the lags of EVENTS were measured while a report window could close");
+    if (data[31:3] !== 29'h0 || data[2] !== report_flag()[2])
+      fail_now($sformatf("read of EVENTS gave 0x%08h, expected REPORT_WINDOW %0d", data, report_flag()[2]));
     read_lag = int'((accepted_ps - edge_ps) / axi_period_ps);
     $display("[%0t] EVENTS accepts a write %0d and a read %0d clk_axi edges after the valid signals rise",
              $realtime, write_lag, read_lag);
@@ -1629,10 +1780,10 @@ module ha_tb;
                          accepted_ps, accept_ps));
   endfunction
 
-  // Close an invalid window edges_after clk_core edges after the edge that
-  // accepts a clearing write of INVALID_WINDOW, then read the flags
-  task automatic aim_clearing_write(input int window, input int edges_after, input logic [31:0] expected,
-                                    input string what);
+  // Close a window edges_after clk_core edges after the edge that accepts a
+  // write that clears flags, then read the flags
+  task automatic aim_clearing_write(input int window, input int edges_after, input logic [31:0] flags,
+                                    input logic [31:0] expected, input string what);
     longint      take_ps;
     longint      close_ps;
     longint      accept_ps;
@@ -1645,14 +1796,22 @@ module ha_tb;
     check_read(WINDOWS_ADDRESS, window, "WINDOWS before an aimed close");
     release_for_close(edges_after != 1, take_ps, close_ps);
     accept_ps = close_ps - edges_after * core_period_ps;
-    aimed_access(1'b1, INVALID_WINDOW, accept_ps - write_lag * axi_period_ps, accepted_ps, response, data);
+    aimed_access(1'b1, flags, accept_ps - write_lag * axi_period_ps, accepted_ps, response, data);
     check_aim(window, take_ps, accept_ps, accepted_ps);
     if (response !== OKAY)
       fail_now($sformatf("%s: clearing write answered %s", what, response_name(response)));
+
+    // Clear REPORT_WINDOW in the model at the middle edge, after a close at
+    // the accepting edge and before a later one
+    if (flags[2]) begin
+      settle_report(epoch_first_count[epoch_count - 1] + window + (edges_after == 0 ? 1 : 0));
+      report_set = 1'b0;
+    end
     check_read(WINDOWS_ADDRESS, window + 1, "WINDOWS after an aimed close");
-    check_read(EVENTS_ADDRESS, expected, what);
+    settle_report(epoch_first_count[epoch_count - 1] + window + 1);
+    check_events(expected, what);
     $display("[%0t] window %0d closed at %0d ps, clearing write accepted at %0d ps: EVENTS 0x%08h",
-             $realtime, window, close_ps, accepted_ps, expected);
+             $realtime, window, close_ps, accepted_ps, expected | report_flag());
   endtask
 
   // Close an invalid window at the middle edge or at the edge that ends the
@@ -1673,11 +1832,13 @@ module ha_tb;
     accept_ps = close_ps - edges_after * core_period_ps;
     aimed_access(1'b0, 32'h0, accept_ps - read_lag * axi_period_ps, accepted_ps, response, data);
     check_aim(window, take_ps, accept_ps, accepted_ps);
-    if (response !== OKAY || data !== expected)
+    settle_report(epoch_first_count[epoch_count - 1] + window + (edges_after == 1 ? 1 : 0));
+    if (response !== OKAY || data !== (expected | report_flag()))
       fail_now($sformatf("%s: read answered %s with 0x%08h, expected 0x%08h",
-                         what, response_name(response), data, expected));
+                         what, response_name(response), data, expected | report_flag()));
     check_read(WINDOWS_ADDRESS, window + 1, "WINDOWS after an aimed close");
-    check_read(EVENTS_ADDRESS, expected_next, {what, ", next read"});
+    settle_report(epoch_first_count[epoch_count - 1] + window + 1);
+    check_events(expected_next, {what, ", next read"});
     $display("[%0t] window %0d closed at %0d ps, read accepted at %0d ps: EVENTS 0x%08h, then 0x%08h",
              $realtime, window, close_ps, accepted_ps, expected, expected_next);
   endtask
@@ -1807,7 +1968,7 @@ module ha_tb;
     check_read(ID_ADDRESS, ID_VALUE, "ID");
     // Leave the workload's register traffic as it was, since sign-off measures its power
     if (test_name != "workload")
-      check_read(REVISION_ADDRESS, REVISION_VALUE, "REVISION after reset");
+      check_revision("REVISION after reset");
     check_read(CONTROL_ADDRESS, 32'h0, "CONTROL after reset");
     check_read(TABLES_ADDRESS, 32'h0, "TABLES after reset");
     check_read(WINDOWS_ADDRESS, 32'h0, "WINDOWS after reset");
@@ -1913,7 +2074,7 @@ module ha_tb;
     check_error_read(coefficient_address(8), 1'b0, "coefficient read in the first cycle after rst_acq_n");
     repeat (12) @(posedge clk_axi);
     check_read(coefficient_address(9), coefficient_word(9), "coefficient read after rst_acq_n");
-    check_read(REVISION_ADDRESS, REVISION_VALUE, "REVISION after rst_acq_n");
+    check_revision("REVISION after rst_acq_n");
 
     // Check that the word was written whole or not at all
     if (write_in_flight) begin
@@ -2038,6 +2199,7 @@ module ha_tb;
     invalid_seen = 1'b0;
     unlocked_seen = 1'b0;
     lock_unknown = 1'b0;
+    forget_report();
     @(posedge clk_acq);
     #3.0;
     rewind_stream(first_junk_channel);
@@ -2081,7 +2243,7 @@ module ha_tb;
       check_error_read(twiddle_address(13), 1'b1, "twiddle read with TWIDDLES_VALID set");
     end
     check_read(WINDOWS_ADDRESS, 32'h0, "WINDOWS after rst_core_n");
-    check_read(REVISION_ADDRESS, REVISION_VALUE, "REVISION after rst_core_n");
+    check_revision("REVISION after rst_core_n");
 
     end_disturbance();
   endtask
@@ -2251,7 +2413,7 @@ module ha_tb;
     rst_acq_n = 1'b1;
     stream_hold = 1'b0;
     wait_status(0, 1'b1, 50, "ACQ_READY after rst_acq_n in a round");
-    check_read(REVISION_ADDRESS, REVISION_VALUE, "REVISION after rst_acq_n");
+    check_revision("REVISION after rst_acq_n");
     check_read(TABLES_ADDRESS, 32'h1, "TABLES after rst_acq_n");
     check_loop(1'b0, -1, NOMINAL_STEP, "loop after rst_acq_n in a round");
     end_disturbance();
@@ -2296,21 +2458,38 @@ module ha_tb;
     wait_for_windows(windows_to_check);
   endtask
 
+  function automatic int first_report_window();
+    for (int window = 0; window < window_total; window++)
+      if (window_reported(epoch_count - 1, window))
+        return window;
+    fail_now($sformatf("case %s holds no report window", case_name));
+    return -1;
+  endfunction
+
   // Swap channels 2 and 3 in one instant ahead of the stream, which must
-  // leave the records of every window that holds it unchanged
+  // leave the records of every window that holds it unchanged. Meanwhile
+  // follow REPORT_WINDOW up to the first report window.
   task automatic run_bypass();
     int window;
+    int report;
 
-    run_stream();
-    swap_instant = stream_instant + 2;
-    window = 0;
-    while (window < window_total && int'(window_list[window + 1]) < swap_instant)
-      window++;
-    if (window == window_total)
-      fail_now($sformatf("no window of the case holds instant %0d", swap_instant));
-    $display("[%0t] channels 2 and 3 swapped at instant %0d, compared up to window %0d",
-             $realtime, swap_instant, window);
-    wait_for_windows(window + 1);
+    report = first_report_window();
+    fork
+      watch_report_flag(report + 1, "bypass windows");
+      begin
+        run_stream();
+        swap_instant = stream_instant + 2;
+        window = 0;
+        while (window < window_total && int'(window_list[window + 1]) < swap_instant)
+          window++;
+        if (window == window_total)
+          fail_now($sformatf("no window of the case holds instant %0d", swap_instant));
+        $display("[%0t] channels 2 and 3 swapped at instant %0d, compared up to window %0d",
+                 $realtime, swap_instant, window);
+        wait_for_windows(window + 1);
+      end
+    join
+    check_events(32'h0, "EVENTS after the bypass windows");
   endtask
 
   task automatic run_reset_acq();
@@ -2485,7 +2664,7 @@ module ha_tb;
     check_reset_lag(read_edges, "a read in the first cycle after rst_axi_n");
     check_read(TABLES_ADDRESS, 32'h0, "TABLES after rst_axi_n");
     check_read(ID_ADDRESS, ID_VALUE, "ID after rst_axi_n");
-    check_read(REVISION_ADDRESS, REVISION_VALUE, "REVISION after rst_axi_n");
+    check_revision("REVISION after rst_axi_n");
     repeat (10) @(posedge clk_acq);
     expect_ready_low = 1'b1;
 
@@ -2525,9 +2704,17 @@ module ha_tb;
     logic [11:0] read_only [0:7];
     logic [11:0] unmapped [0:3];
     logic [31:0] control;
+    int          report;
 
     stream_on = 1'b1;
     control = control_value(applied_control);
+
+    // Make window 0 not clean, so that the report window is window 12, and
+    // hold its last sample for an aimed close
+    change_system_in_hop(FIRST_HOP_SYSTEM_INSTANT);
+    report = first_report_window();
+    arm_hold(int'(window_list[report + 1]), 7);
+
     read_only = '{ID_ADDRESS, STATUS_ADDRESS, FLL_STEP_ADDRESS, FLL_PERIOD_ADDRESS, WINDOWS_ADDRESS,
                   TRANSFORM_CYCLES_ADDRESS, WRITEBACK_CYCLES_ADDRESS, REVISION_ADDRESS};
     unmapped = '{12'h02C, 12'h0FC, 12'h200, 12'h3FC};
@@ -2536,7 +2723,7 @@ module ha_tb;
     foreach (read_only[i])
       write_register(read_only[i], 32'hFFFF_FFFF, SLVERR, "write to a read-only register");
     check_read(ID_ADDRESS, ID_VALUE, "ID after writes");
-    check_read(REVISION_ADDRESS, REVISION_VALUE, "REVISION after writes");
+    check_revision("REVISION after writes");
     read_register(STATUS_ADDRESS, data, OKAY, "STATUS");
     if (data[1:0] !== 2'b11)
       fail_now($sformatf("STATUS is 0x%08h, ACQ_READY and CORE_READY should be set", data));
@@ -2609,7 +2796,68 @@ module ha_tb;
     write_register(TABLES_ADDRESS, 32'h3, OKAY, "TABLES");
     end_disturbance();
 
+    wait_for_windows(2);
+    scan_clock_on = 1'b0;
+    check_report_writes(report);
     wait_for_windows(windows_to_check);
+  endtask
+
+  // Follow REPORT_WINDOW across the window that is not clean, close the
+  // report window at the middle edge of a write that clears the flag, which
+  // must leave it set, then try writes and resets of clk_acq and clk_axi that
+  // must keep it, and clear it
+  task automatic check_report_writes(input int report);
+    watch_report_flag(report, "windows after one that is not clean");
+    measure_lags();
+    aim_clearing_write(report, 1, INVALID_WINDOW | REPORT_WINDOW, 32'h0,
+                       "EVENTS after a report window closed at the middle edge of a clearing write");
+    wait_for_windows(report + 1);
+
+    // Try writes that must leave the flag
+    write_events(32'h0, 4'hF, "EVENTS with no bit set");
+    check_events(32'h0, "EVENTS after writing 0");
+    write_events(~REPORT_WINDOW, 4'hF, "EVENTS with every bit but REPORT_WINDOW set");
+    check_events(32'h0, "EVENTS after writing 1 to every other bit");
+    write_events(32'hFFFF_FFFF, 4'hE, "EVENTS with axi_wstrb[0] low");
+    check_events(32'h0, "EVENTS after a write with axi_wstrb[0] low");
+    write_events(REPORT_WINDOW, 4'h0, "EVENTS without strobes");
+    check_events(32'h0, "EVENTS after a write without strobes");
+    $display("[%0t] REPORT_WINDOW 0x%08h kept by writes without a set bit 2 or strobe", $realtime, report_flag());
+
+    // Pulse rst_acq_n and read in the first cycle after, then offer the case
+    // again until the ring writer has restarted its windows
+    start_disturbance();
+    @(posedge clk_acq);
+    #3.0;
+    rst_acq_n = 1'b0;
+    rewind_stream(8);
+    repeat (12) @(posedge clk_acq);
+    #3.0;
+    rst_acq_n = 1'b1;
+    stream_hold = 1'b0;
+    check_events(32'h0, "EVENTS in the first cycle after rst_acq_n");
+    wait_for_samples(64);
+    repeat (8) @(posedge clk_core);
+    check_events(32'h0, "EVENTS after the acquisition restarted");
+
+    // Stop the stream, pulse rst_axi_n and read in the first cycle after
+    stream_paused = 1'b1;
+    wait_for_idle_input(100);
+    @(posedge clk_axi);
+    #2.0;
+    rst_axi_n = 1'b0;
+    repeat (6) @(posedge clk_axi);
+    #3.0;
+    rst_axi_n = 1'b1;
+    check_events(32'h0, "EVENTS in the first cycle after rst_axi_n");
+    end_disturbance();
+    $display("[%0t] REPORT_WINDOW 0x%08h kept by rst_acq_n, the restart after it and rst_axi_n", $realtime,
+             report_flag());
+
+    // Clear it
+    write_events(REPORT_WINDOW, 4'hF, "clear REPORT_WINDOW");
+    check_events(32'h0, "EVENTS after clearing REPORT_WINDOW");
+    $display("[%0t] REPORT_WINDOW cleared", $realtime);
   endtask
 
   task automatic run_fll_step();
@@ -2625,15 +2873,15 @@ module ha_tb;
     wait_for_stream_window(0);
     wait_for_window_count(1, "WINDOWS after the first window");
     check_status_window(2'b00, "STATUS after an unlocked window");
-    check_read(EVENTS_ADDRESS, INVALID_WINDOW | UNLOCKED_WINDOW, "EVENTS after an unlocked window");
+    check_events(INVALID_WINDOW | UNLOCKED_WINDOW, "EVENTS after an unlocked window");
 
     // Clear UNLOCKED_WINDOW alone, then INVALID_WINDOW
     write_events(UNLOCKED_WINDOW, 4'hF, "clear UNLOCKED_WINDOW");
-    check_read(EVENTS_ADDRESS, INVALID_WINDOW, "EVENTS after clearing UNLOCKED_WINDOW");
+    check_events(INVALID_WINDOW, "EVENTS after clearing UNLOCKED_WINDOW");
     write_events(32'hFFFF_FFFF, 4'hE, "EVENTS with axi_wstrb[0] low");
-    check_read(EVENTS_ADDRESS, INVALID_WINDOW, "EVENTS after a write with axi_wstrb[0] low");
+    check_events(INVALID_WINDOW, "EVENTS after a write with axi_wstrb[0] low");
     write_events(INVALID_WINDOW, 4'hF, "clear INVALID_WINDOW");
-    check_read(EVENTS_ADDRESS, 32'h0, "EVENTS after clearing INVALID_WINDOW");
+    check_events(32'h0, "EVENTS after clearing INVALID_WINDOW");
     check_read(WINDOWS_ADDRESS, 32'd1, "WINDOWS after the writes to EVENTS");
     $display("[%0t] first window unlocked: EVENTS set both flags, UNLOCKED_WINDOW cleared alone", $realtime);
 
@@ -2650,14 +2898,14 @@ module ha_tb;
     wait_for_stream_window(1);
     wait_for_window_count(2, "WINDOWS after the second window");
     check_status_window(2'b00, "STATUS after the second unlocked window");
-    check_read(EVENTS_ADDRESS, INVALID_WINDOW | UNLOCKED_WINDOW, "EVENTS after the second unlocked window");
+    check_events(INVALID_WINDOW | UNLOCKED_WINDOW, "EVENTS after the second unlocked window");
     write_events(INVALID_WINDOW, 4'hF, "clear INVALID_WINDOW");
-    check_read(EVENTS_ADDRESS, UNLOCKED_WINDOW, "EVENTS after clearing INVALID_WINDOW");
+    check_events(UNLOCKED_WINDOW, "EVENTS after clearing INVALID_WINDOW");
     write_events(32'h0, 4'hF, "EVENTS with no bit set");
     write_events(UNLOCKED_WINDOW, 4'h0, "EVENTS without strobes");
-    check_read(EVENTS_ADDRESS, UNLOCKED_WINDOW, "EVENTS after writes that clear nothing");
+    check_events(UNLOCKED_WINDOW, "EVENTS after writes that clear nothing");
     write_events(UNLOCKED_WINDOW, 4'hF, "clear UNLOCKED_WINDOW");
-    check_read(EVENTS_ADDRESS, 32'h0, "EVENTS after clearing UNLOCKED_WINDOW");
+    check_events(32'h0, "EVENTS after clearing UNLOCKED_WINDOW");
     $display("[%0t] second window unlocked: EVENTS set both flags, INVALID_WINDOW cleared alone", $realtime);
 
     wait_for_windows(windows_to_check);
@@ -2723,12 +2971,12 @@ module ha_tb;
 
   task automatic run_events();
     // Check that clean windows set no flag
-    check_read(EVENTS_ADDRESS, 32'h0, "EVENTS after reset");
+    check_events(32'h0, "EVENTS after reset");
     stream_on = 1'b1;
     wait_for_hold();
     wait_for_window_count(2, "WINDOWS after two clean windows");
     check_status_window(2'b11, "STATUS after a clean window");
-    check_read(EVENTS_ADDRESS, 32'h0, "EVENTS after clean windows");
+    check_events(32'h0, "EVENTS after clean windows");
     $display("[%0t] two clean windows closed, EVENTS 0", $realtime);
 
     // Change SYSTEM_60HZ within hop 13, so that windows 2 to 13 are not clean
@@ -2736,36 +2984,36 @@ module ha_tb;
     arm_hold(int'(window_list[4]), 7);
     wait_for_window_count(3, "WINDOWS after the first invalid window");
     check_status_window(2'b01, "STATUS after an invalid window");
-    check_read(EVENTS_ADDRESS, INVALID_WINDOW, "EVENTS after an invalid window");
+    check_events(INVALID_WINDOW, "EVENTS after an invalid window");
 
     // Try writes that must leave the flag, then clear it
     write_events(32'h0, 4'hF, "EVENTS with no bit set");
-    check_read(EVENTS_ADDRESS, INVALID_WINDOW, "EVENTS after writing 0");
+    check_events(INVALID_WINDOW, "EVENTS after writing 0");
     write_events(INVALID_WINDOW, 4'h0, "EVENTS without strobes");
-    check_read(EVENTS_ADDRESS, INVALID_WINDOW, "EVENTS after a write without strobes");
+    check_events(INVALID_WINDOW, "EVENTS after a write without strobes");
     write_events(32'hFFFF_FFFF, 4'hE, "EVENTS with axi_wstrb[0] low");
-    check_read(EVENTS_ADDRESS, INVALID_WINDOW, "EVENTS after a write with axi_wstrb[0] low");
+    check_events(INVALID_WINDOW, "EVENTS after a write with axi_wstrb[0] low");
     write_events(~INVALID_WINDOW, 4'hF, "EVENTS with every other bit set");
-    check_read(EVENTS_ADDRESS, INVALID_WINDOW, "EVENTS after writing 1 to every other bit");
+    check_events(INVALID_WINDOW, "EVENTS after writing 1 to every other bit");
     write_events(INVALID_WINDOW, 4'hF, "clear INVALID_WINDOW");
-    check_read(EVENTS_ADDRESS, 32'h0, "EVENTS after clearing INVALID_WINDOW");
+    check_events(32'h0, "EVENTS after clearing INVALID_WINDOW");
     check_read(WINDOWS_ADDRESS, 32'd3, "WINDOWS after the writes to EVENTS");
     $display("[%0t] window 2 not clean: INVALID_WINDOW set, kept by writes without a set bit 0 or strobe, then cleared",
              $realtime);
 
     // Close windows in the clk_axi cycle of a clearing write, the middle edge first
     measure_lags();
-    aim_clearing_write(3, 1, INVALID_WINDOW, "EVENTS after a close at the middle edge of a clearing write");
+    aim_clearing_write(3, 1, INVALID_WINDOW, INVALID_WINDOW, "EVENTS after a close at the middle edge of a clearing write");
     arm_hold(int'(window_list[5]), 7);
-    aim_clearing_write(4, 2, INVALID_WINDOW, "EVENTS after a close at the edge that ends a clearing write");
+    aim_clearing_write(4, 2, INVALID_WINDOW, INVALID_WINDOW, "EVENTS after a close at the edge that ends a clearing write");
     arm_hold(int'(window_list[6]), 7);
-    aim_clearing_write(5, 0, 32'h0, "EVENTS after a close at the edge that accepts a clearing write");
+    aim_clearing_write(5, 0, INVALID_WINDOW, 32'h0, "EVENTS after a close at the edge that accepts a clearing write");
 
     // Close windows in the cycle of a read
     arm_hold(int'(window_list[7]), 7);
     aim_read(6, 1, INVALID_WINDOW, INVALID_WINDOW, "EVENTS read with a close at its middle edge");
     write_events(INVALID_WINDOW, 4'hF, "clear INVALID_WINDOW");
-    check_read(EVENTS_ADDRESS, 32'h0, "EVENTS after clearing INVALID_WINDOW");
+    check_events(32'h0, "EVENTS after clearing INVALID_WINDOW");
     arm_hold(int'(window_list[8]), 7);
     aim_read(7, 2, 32'h0, INVALID_WINDOW, "EVENTS read with a close at its last edge");
 
@@ -2786,15 +3034,16 @@ module ha_tb;
     invalid_seen = 1'b0;
     unlocked_seen = 1'b0;
     lock_unknown = 1'b0;
+    forget_report();
     @(posedge clk_acq);
     #3.0;
     rewind_stream(first_junk_channel);
 
     // Access EVENTS during the reset
     repeat (3) @(posedge clk_axi);
-    check_read(EVENTS_ADDRESS, 32'h0, "EVENTS during rst_core_n");
+    check_events(32'h0, "EVENTS during rst_core_n");
     write_events(INVALID_WINDOW | UNLOCKED_WINDOW, 4'hF, "EVENTS during rst_core_n");
-    check_read(EVENTS_ADDRESS, 32'h0, "EVENTS after a write during rst_core_n");
+    check_events(32'h0, "EVENTS after a write during rst_core_n");
     repeat (16) @(posedge clk_core);
 
     // Release the reset and access EVENTS in the first cycle after
@@ -2804,9 +3053,9 @@ module ha_tb;
     stream_hold = 1'b0;
     if (write_first)
       write_events(INVALID_WINDOW | UNLOCKED_WINDOW, 4'hF, "EVENTS in the first cycle after rst_core_n");
-    check_read(EVENTS_ADDRESS, 32'h0, "EVENTS in the first cycle after rst_core_n");
+    check_events(32'h0, "EVENTS in the first cycle after rst_core_n");
     repeat (10) @(posedge clk_axi);
-    check_read(EVENTS_ADDRESS, 32'h0, "EVENTS after rst_core_n");
+    check_events(32'h0, "EVENTS after rst_core_n");
     check_read(WINDOWS_ADDRESS, 32'h0, "WINDOWS after rst_core_n");
     $display("[%0t] rst_core_n released, EVENTS 0 with a %s in the first cycle after", $realtime,
              write_first ? "write" : "read");
@@ -2815,27 +3064,27 @@ module ha_tb;
 
   task automatic run_events_reset();
     // Set INVALID_WINDOW with a change of SYSTEM_60HZ in the first hop
-    check_read(EVENTS_ADDRESS, 32'h0, "EVENTS after reset");
+    check_events(32'h0, "EVENTS after reset");
     stream_on = 1'b1;
-    change_system_in_hop(RESET_SYSTEM_INSTANT);
+    change_system_in_hop(FIRST_HOP_SYSTEM_INSTANT);
     wait_for_window_count(1, "WINDOWS after the first window");
-    check_read(EVENTS_ADDRESS, INVALID_WINDOW, "EVENTS before rst_core_n");
+    check_events(INVALID_WINDOW, "EVENTS before rst_core_n");
     $display("[%0t] window 0 not clean: INVALID_WINDOW set", $realtime);
 
     // Clear the flags with rst_core_n, twice, and hold the new stream where
     // SYSTEM_60HZ changes again
-    arm_hold(RESET_SYSTEM_INSTANT, 0);
+    arm_hold(FIRST_HOP_SYSTEM_INSTANT, 0);
     pulse_core_reset_events(3, 1'b0);
     pulse_core_reset_events(6, 1'b1);
 
     // Set the flag again
-    change_system_in_hop(RESET_SYSTEM_INSTANT);
+    change_system_in_hop(FIRST_HOP_SYSTEM_INSTANT);
     wait_for_window_count(1, "WINDOWS after the first window following rst_core_n");
-    check_read(EVENTS_ADDRESS, INVALID_WINDOW, "EVENTS after an invalid window following rst_core_n");
+    check_events(INVALID_WINDOW, "EVENTS after an invalid window following rst_core_n");
 
     // Keep it through rst_axi_n, read in the first cycle after
     stop_by_axi_reset(1'b1);
-    check_read(EVENTS_ADDRESS, INVALID_WINDOW, "EVENTS in the first cycle after rst_axi_n");
+    check_events(INVALID_WINDOW, "EVENTS in the first cycle after rst_axi_n");
     check_read(CONTROL_ADDRESS, 32'h0, "CONTROL after rst_axi_n");
     $display("[%0t] rst_axi_n released, INVALID_WINDOW kept", $realtime);
 
@@ -2848,14 +3097,14 @@ module ha_tb;
     #3.0;
     rst_axi_n = 1'b1;
     write_events(INVALID_WINDOW, 4'hF, "EVENTS in the first cycle after rst_axi_n");
-    check_read(EVENTS_ADDRESS, 32'h0, "EVENTS after clearing INVALID_WINDOW");
+    check_events(32'h0, "EVENTS after clearing INVALID_WINDOW");
     $display("[%0t] rst_axi_n released, INVALID_WINDOW cleared in the first cycle after", $realtime);
 
     // Restart and check that clean windows leave the flags clear
     write_register(TABLES_ADDRESS, 32'h3, OKAY, "TABLES after rst_axi_n");
     resume_after_axi_reset();
     wait_for_windows(windows_to_check);
-    check_read(EVENTS_ADDRESS, 32'h0, "EVENTS after clean windows");
+    check_events(32'h0, "EVENTS after clean windows");
   endtask
 
   // Figures
@@ -2873,10 +3122,11 @@ module ha_tb;
     $display("transforms: last %0d cycles, largest %0d cycles", transform_cycles[15:0], transform_cycles[31:16]);
 
     // Hold the flags to the windows received since the reset of clk_core,
-    // unless the run has written EVENTS
-    read_register(EVENTS_ADDRESS, events, OKAY, "EVENTS");
-    if (!events_written && (events[31:2] !== 30'h0 || events[0] !== invalid_seen
-                            || (!lock_unknown && events[1] !== unlocked_seen)))
+    // INVALID_WINDOW and UNLOCKED_WINDOW unless the run has written EVENTS
+    read_events(events, "EVENTS");
+    if (events[31:3] !== 29'h0 || events[2] !== report_flag()[2])
+      fail_now($sformatf("EVENTS reads 0x%08h, expected REPORT_WINDOW %0d", events, report_flag()[2]));
+    if (!events_written && (events[0] !== invalid_seen || (!lock_unknown && events[1] !== unlocked_seen)))
       fail_now($sformatf("EVENTS reads 0x%08h, expected INVALID_WINDOW %0d and UNLOCKED_WINDOW %0d",
                          events, invalid_seen, unlocked_seen));
     $display("EVENTS 0x%08h at the end of the run", events);
@@ -2910,7 +3160,6 @@ module ha_tb;
       "reset_acq":  windows_to_check = 3;
       "reset_core": windows_to_check = 2;
       "reset_axi":  windows_to_check = 2;
-      "axi":        windows_to_check = 2;
       "events":     windows_to_check = 8;
       "events_reset": windows_to_check = 1;
       "bypass":     windows_to_check = 8;
@@ -2926,8 +3175,8 @@ module ha_tb;
     // Stop the stream where the event runs change SYSTEM_60HZ
     if (test_name == "events")
       arm_hold(EVENTS_SYSTEM_INSTANT, 0);
-    if (test_name == "events_reset")
-      arm_hold(RESET_SYSTEM_INSTANT, 0);
+    if (test_name == "events_reset" || test_name == "axi")
+      arm_hold(FIRST_HOP_SYSTEM_INSTANT, 0);
 
     release_resets();
     set_up_block();
@@ -2945,6 +3194,11 @@ module ha_tb;
       default:      run_stream();
     endcase
     report_figures();
+
+    // Clear REPORT_WINDOW with rst_core_n after the figures, because the
+    // reset also clears the counters that they read
+    if (test_name == "bypass")
+      pulse_core_reset_events(3, 1'b0);
     if (bad_windows > 0)
       fail_now($sformatf("%0d windows hold mismatching records", bad_windows));
     if (!failed) begin

@@ -11,40 +11,125 @@ gds = "build/eco/report_window/layout/8_finish.gds"
 [frozen]
 start = "build/layout/8_finish.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+
+# The bench of this configuration reads the patched copy of the sources under build/eco/report_window/source,
+# which sign-off copies with the project. A fault patches the rtl/ of that copy, in its build command, because a
+# patch at the root would change the 2.1 sources, which this bench never reads.
+
 # Faults of the EVENTS logic, which the standard mutant draw does not reach
 [[fault]]
-patch = "tests/cases/faults/events_clear_held.patch"
+name = "events_clear_held"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/events_clear_held_report_window.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/events_clear_wins.patch"
+name = "events_clear_wins"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/events_clear_wins.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/events_axi_reset.patch"
+name = "events_axi_reset"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/events_axi_reset_report_window.patch"
 fails = "bench"
 
 # Faults of release 2.1: the register map and the coefficient buffer's cases
 [[fault]]
-patch = "tests/cases/faults/revision_tie.patch"
+name = "revision_tie"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/revision_tie.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/revision_writable.patch"
+name = "revision_writable"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/revision_writable.patch"
 fails = "bench:run/test=axi"
 
 [[fault]]
-patch = "tests/cases/faults/coefficient_access_in_round.patch"
+name = "coefficient_access_in_round"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/coefficient_access_in_round.patch"
 fails = "bench:run/test=system60"
 
 [[fault]]
-patch = "tests/cases/faults/result_count_without_reset.patch"
+name = "result_count_without_reset"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/result_count_without_reset.patch"
 fails = "bench:run/test=system60"
 
 [[fault]]
-patch = "tests/cases/faults/halt_upper_channels.patch"
+name = "halt_upper_channels"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/halt_upper_channels.patch"
 fails = "bench:run/test=fll_step"
 
 [[fault]]
-patch = "tests/cases/faults/lock_loss_without_step.patch"
+name = "lock_loss_without_step"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/lock_loss_without_step.patch"
 fails = "bench:run/test=fll_step"
+
+# Faults of release 2.2: REPORT_WINDOW and the revision bit that names it
+[[fault]]
+name = "report_every_clean_window"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/report_every_clean_window.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+name = "report_one_window_early"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/report_one_window_early.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+name = "report_read_zero"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/report_read_zero.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+name = "revision_low_tie"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/revision_low_tie.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+name = "report_core_reset_kept"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/report_core_reset_kept.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+name = "report_by_window_count"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/report_by_window_count.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+name = "report_clear_wins"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/report_clear_wins.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+name = "report_clear_held"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/report_clear_held.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+name = "report_clear_unwired"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/report_clear_unwired.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+name = "report_clear_on_any_write"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/report_clear_on_any_write.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+name = "report_clear_by_other_bits"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/report_clear_by_other_bits.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+name = "report_clear_without_strobe"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/report_clear_without_strobe.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+name = "report_cleared_by_restart"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/report_cleared_by_restart.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+name = "report_axi_reset"
+build = "patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/report_axi_reset.patch"
+fails = "bench:run/test=axi"

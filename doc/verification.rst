@@ -96,11 +96,13 @@ Runs
        the model
    * - ``bypass``
      - bypass, one sample in every ``clk_acq`` cycle, at least eight windows,
-       then channels 2 and 3 swapped in one instant
+       then channels 2 and 3 swapped in one instant, up to window 11, then
+       ``rst_core_n`` after the figures
      - records against the model, latency of every window below 1 ms, cycles
        with ``smp_ready`` low counted, and at every ``rec_last`` of window w
        the last sample of window w + 2 already taken. The windows that hold
-       the swapped instant keep their records
+       the swapped instant keep their records. ``REPORT_WINDOW`` set by
+       window 11 alone and cleared by ``rst_core_n``
    * - ``backpressure``
      - as ``bypass`` with ``rec_ready`` low at random, the first record held
        until the input stalls, and the sample that completes window 3 held
@@ -146,10 +148,12 @@ Runs
      - registers at reset values, the access taken two ``clk_axi`` edges
        later than on the idle slave, analysis stops and restarts
    * - ``axi``
-     - accesses that meet on one register or table, table writes while the
-       engines run, read-only and unmapped addresses
+     - window 0 not clean, accesses that meet on one register or table,
+       table writes while the engines run, read-only and unmapped addresses,
+       then 13 windows with the close of window 12 aimed at a clearing
+       write, and resets of ``clk_acq`` and ``clk_axi``
      - responses as :doc:`interface` states, ``REVISION`` unchanged by a
-       write
+       write, ``REPORT_WINDOW`` as `Release 2.2`_ describes
 
 Test mode in the bench
 ----------------------
@@ -1713,3 +1717,337 @@ over the bench's 30 s goal. Dropping the lock phase (the call of
 twelve runs, so the host was faster there than in run 014.
 
 ``make bench4`` passed all twelve runs in the four-state simulator.
+
+Release 2.2
+-----------
+
+Release 2.2 is metal revision 1 of the 2.1 layout. It adds bit 2
+``REPORT_WINDOW`` to ``EVENTS``, and ``REVISION`` reads 1. The 2.1 RTL
+stays in ``rtl/``, and ``make eco-source`` applies
+``eco/report_window/rtl.patch`` to a copy in
+``build/eco/report_window/source``, together with copies of the bench and
+the case files. The bench is the same for both releases. It reads
+``REVISION`` and expects ``REPORT_WINDOW`` only when that reads 1, so it
+also passes on the 2.1 RTL, where bit 2 must read 0. You run it on 2.2
+with::
+
+   make eco-source
+   signoff run signoff/harmonic_analyzer_report_window.toml --only design,bench --out build/signoff/bench-2.2
+
+Run ``make eco-source`` again after every change in ``tb/`` or
+``tests/cases``, because the 2.2 configuration reads the copies.
+
+The bench's model of the flag and the runs that test it are described in
+``tb/README.rst``. Every read of ``EVENTS`` in every run now checks bit 2
+and bits 31:3. Only the ``bypass`` case has a report window, window 11, and
+``python3 model/make_cases.py bypass`` now writes 13 windows (3,072
+instants) instead of 12. Windows 0 to 11 and their records are unchanged.
+``bypass`` already compared its windows up to window 11 with the swapped
+instant, so it follows the flag without more windows. ``axi`` now makes
+window 0 not clean and runs to window 12, which is then the report window,
+and it tests the writes and the resets of ``clk_acq`` and ``clk_axi``.
+``bypass`` pulses ``rst_core_n`` after its figures, because the reset also
+clears ``TRANSFORM_CYCLES`` and ``WRITEBACK_CYCLES``. ``workload`` and its
+stimulus are unchanged.
+
+New checks
+~~~~~~~~~~
+
+Each check was seen failing on a fault patch of the patched RTL, in the
+faults check of ``signoff run signoff/harmonic_analyzer_report_window.toml
+--only design,bench,coverage,mutants,faults --out build/signoff/f22``. The
+failures below are taken from that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 24 32
+
+   * - Run
+     - Check
+     - Fault patch
+     - Failure
+   * - ``bypass``
+     - ``REPORT_WINDOW`` clear while windows 0 to 10 close (at least one
+       read with ``WINDOWS`` at 11), set after window 11
+     - ``report_every_clean_window.patch``
+     - ``bypass windows: EVENTS reads 0x00000004 with WINDOWS at 2, expected
+       REPORT_WINDOW 0``
+   * - ``bypass``
+     - the same, set by window 11 and not by window 10
+     - ``report_one_window_early.patch``
+     - ``bypass windows: EVENTS reads 0x00000004 with WINDOWS at 11, expected
+       REPORT_WINDOW 0``
+   * - ``bypass``
+     - with ``REVISION`` at 1, bit 2 set after window 11
+     - ``report_read_zero.patch``
+     - ``bypass windows: EVENTS reads 0x00000000 with WINDOWS at 12, expected
+       REPORT_WINDOW 1``
+   * - ``bypass``
+     - with ``REVISION`` at 0, bit 2 clear after window 11
+     - ``revision_low_tie.patch``
+     - ``bypass windows: EVENTS reads 0x00000004 with WINDOWS at 12, expected
+       REPORT_WINDOW 0``
+   * - ``bypass``
+     - ``EVENTS`` reads 0 during ``rst_core_n``, in the first cycle after and
+       later, with the flag set before
+     - ``report_core_reset_kept.patch``
+     - ``EVENTS during rst_core_n: read of 0x024 gave 0x00000004, expected
+       0x00000000``
+   * - ``axi``
+     - ``REPORT_WINDOW`` clear after window 11, the twelfth window but the
+       eleventh clean one
+     - ``report_by_window_count.patch``
+     - ``windows after one that is not clean: EVENTS reads 0x00000005 with
+       WINDOWS at 12, expected REPORT_WINDOW 0``
+   * - ``axi``
+     - window 12 closed at the middle edge of a write of bits 0 and 2 sets the
+       flag
+     - ``report_clear_wins.patch``
+     - ``EVENTS after a report window closed at the middle edge of a clearing
+       write: read of 0x024 gave 0x00000000, expected 0x00000004``
+   * - ``axi``
+     - the same
+     - ``report_clear_held.patch``
+     - ``EVENTS after a report window closed at the middle edge of a clearing
+       write: read of 0x024 gave 0x00000000, expected 0x00000004``
+   * - ``axi``
+     - a write of 1 to bit 2 alone clears the flag
+     - ``report_clear_unwired.patch``
+     - ``EVENTS after clearing REPORT_WINDOW: read of 0x024 gave 0x00000004,
+       expected 0x00000000``
+   * - ``axi``
+     - a write of 0 leaves the flag
+     - ``report_clear_on_any_write.patch``
+     - ``EVENTS after writing 0: read of 0x024 gave 0x00000000, expected
+       0x00000004``
+   * - ``axi``
+     - a write of 1 to every bit but bit 2 leaves the flag
+     - ``report_clear_by_other_bits.patch``
+     - ``EVENTS after writing 1 to every other bit: read of 0x024 gave
+       0x00000000, expected 0x00000004``
+   * - ``axi``
+     - writes with ``axi_wstrb[0]`` low and without strobes leave the flag
+     - ``report_clear_without_strobe.patch``
+     - ``EVENTS after a write with axi_wstrb[0] low: read of 0x024 gave
+       0x00000000, expected 0x00000004``
+   * - ``axi``
+     - the flag is kept through ``rst_acq_n`` and the restart of the windows
+       after it
+     - ``report_cleared_by_restart.patch``
+     - ``EVENTS after the acquisition restarted: read of 0x024 gave 0x00000000,
+       expected 0x00000004``
+   * - ``axi``
+     - the flag is kept through ``rst_axi_n``, read in the first cycle after
+     - ``report_axi_reset.patch``
+     - ``EVENTS in the first cycle after rst_axi_n: read of 0x024 gave
+       0x00000000, expected 0x00000004``
+   * - every run
+     - ``REVISION`` reads 0 or 1, the same after every reset
+     - ``revision_tie.patch``
+     - ``REVISION after reset: read of 0x028 gave 0x00000003, the bench knows
+       revisions 0 to 1``
+
+The last row is the 2.1 fault of ``REVISION``, which now reads 3 on the
+patched RTL. The other faults of 2.1 were caught in the 2.2 configuration as
+well, ``events_clear_wins`` and both three-bit versions also by the aimed
+close of ``axi``. All 23 faults of the 2.2 configuration and all 9 of the
+2.1 configuration were caught.
+
+Fault patches for 2.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off plants a fault with ``patch -p1`` at the root of a copy of the
+project. The build folder is a link to a folder outside the project, and
+sign-off copies what it holds into the copy as an ordinary folder, so the
+patched sources under ``build/eco/report_window/source`` are there too.
+The 2.2 ``design.json`` names those sources by relative paths, so the copy's
+bench builds from the copy's own patched sources. A patch of ``rtl/``, as in
+the 2.1 configuration, would change only the 2.1 sources, which the 2.2
+bench never reads, and the fault could never be caught. Each fault of the
+2.2 configuration is therefore given with a ``build`` command that applies
+its patch in the copied source folder::
+
+   patch -p1 --batch -d build/eco/report_window/source < tests/cases/faults/NAME.patch
+
+The patches themselves have the usual form, a diff of ``rtl/`` against the
+patched RTL, so you can also apply one by hand to the copy. The patches of
+2.1 apply to the patched RTL as they are, except ``events_axi_reset.patch``
+and ``events_clear_held.patch``, whose lines hold the two-bit widths of 2.1.
+``events_axi_reset_report_window.patch`` and
+``events_clear_held_report_window.patch`` make the same changes with three
+bits, and the 2.2 configuration names them. The 2.1 configuration keeps its
+entries.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+Both configurations were run with ``--only
+design,bench,coverage,mutants,faults`` (folders ``build/signoff/f21`` and
+``build/signoff/f22``) on commit ``13daa34``. The bars are 26 of 30 over all
+modules and 14 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - All modules
+     - Control logic
+     - Survivors
+     - Lines
+     - Branches
+   * - 2.1, this bench
+     - 29 of 30, 1 proved equivalent
+     - 18 of 20, 1 proved equivalent
+     - 19, 106, 107
+     - 98.96 % (1,707 of 1,725)
+     - 96.84 % (643 of 664)
+   * - 2.2, this bench
+     - 29 of 30, 1 proved equivalent
+     - 18 of 20, 1 proved equivalent
+     - 19, 106, 107
+     - 98.96 % (1,707 of 1,725)
+     - 96.84 % (644 of 665)
+
+The draw follows the text of each expression, and the patch changes only
+the widths of the flags, their set and clear, the read word and one tie
+parameter. The standard draw on the patched RTL holds the same 52 mutants as
+on 2.1, with the same numbers and changes (two of them a line or two lower in
+the patched files), and none of them lies in the new logic (the set, clear
+and read of bit 2, or bit 0 of ``REVISION``). Its survivors are
+mutants 19, 106 and 107, argued in `Mutants of release 2.0`_, in modules
+that the patch leaves alone. In 2.2, mutants 27, 99 and 110 hang the
+``events_reset`` run instead of failing it, which counts as caught. The
+faults of the table above stand in for mutants of the new logic.
+
+Run time of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The simulated time of every run is fixed by the bench. Processor time was
+measured by running each binary of the sign-off runs above, and the 2.1
+bench's binary with its own case files, one run at a time in turn, twice,
+on a machine shared with other jobs. The table gives the mean of the two
+passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated, 2.1 bench (us)
+     - Simulated, now (us)
+     - Processor, 2.1 bench on 2.1 (s)
+     - Processor, now on 2.1 (s)
+     - Processor, now on 2.2 (s)
+   * - ``workload``
+     - 3,356
+     - 3,356
+     - 5.12
+     - 5.62
+     - 5.44
+   * - ``system60``
+     - 3,141
+     - 3,141
+     - 5.04
+     - 5.08
+     - 5.35
+   * - ``bypass``
+     - 2,482
+     - 2,491
+     - 4.15
+     - 3.80
+     - 4.50
+   * - ``backpressure``
+     - 951
+     - 951
+     - 2.26
+     - 2.29
+     - 1.69
+   * - ``fll_step``
+     - 6,552
+     - 6,552
+     - 9.01
+     - 10.08
+     - 10.15
+   * - ``settings``
+     - 1,343
+     - 1,343
+     - 2.33
+     - 2.20
+     - 2.72
+   * - ``reset_acq``
+     - 2,884
+     - 2,884
+     - 4.76
+     - 4.25
+     - 4.27
+   * - ``reset_core``
+     - 1,497
+     - 1,497
+     - 2.35
+     - 2.75
+     - 2.15
+   * - ``reset_axi``
+     - 2,224
+     - 2,224
+     - 3.34
+     - 3.42
+     - 3.29
+   * - ``axi``
+     - 543
+     - 2,821
+     - 0.88
+     - 4.42
+     - 4.37
+   * - ``events``
+     - 1,711
+     - 1,711
+     - 2.76
+     - 2.98
+     - 3.03
+   * - ``events_reset``
+     - 899
+     - 899
+     - 1.42
+     - 1.40
+     - 1.69
+   * - All runs
+     - 27,584
+     - 29,870
+     - 43.4
+     - 48.3
+     - 48.7
+
+The bench adds 2.3 ms of simulated time (8 %), almost all of it in
+``axi``, whose eleven added windows are paced by the transforms (four of
+about 4,940 ``clk_core`` cycles a window, about 195 us). ``bypass`` adds only
+its ``rst_core_n`` pulse after the figures, and the other runs keep their
+simulated time, so their differences in the table are the load on the
+machine. ``axi`` alone adds 3.5 s here, and the whole bench 4.9 s on 2.1 and
+5.3 s on 2.2 (11 % and 12 %). At the speed of the record run of 2.1, which
+took 36.6 s, that is about 39.6 s from ``axi`` alone and about 41 s by the
+ratio of the totals, at or over the 40 s that sign-off asks for and over the
+bench's goal of 30 s. The window that is not clean costs one window of this,
+about 0.3 s, because ``axi`` would otherwise have had to reach window 11.
+Dropping the lock phase of ``fll_step``, as `Run time of release 2.1`_
+describes, would save about 4 s.
+
+Cases that stay open
+~~~~~~~~~~~~~~~~~~~~
+
+* Every clear of ``REPORT_WINDOW`` other than the aimed one is made while no
+  report window can close, so the report window closed at the accepting
+  edge and at the last edge of a clearing write is not tested. The rules of
+  those edges are shared with bits 0 and 1, which ``events`` tests at all
+  three edges. A second report window in ``axi`` would cost twelve more
+  windows, about 2.3 ms of simulated time and 3.5 s of processor time.
+* A read of ``EVENTS`` in the ``clk_axi`` cycle of a report window's close
+  is not aimed either, for the same reason and at the same cost.
+* The bench has not been run on a netlist of 2.2, whose layout is built
+  elsewhere, nor on the 2.1 netlists. The gate simulation of sign-off runs
+  it on both once their layouts stand.
+
+Four-state runs
+~~~~~~~~~~~~~~~
+
+``make bench4`` passed all twelve runs on 2.1, and ``make bench4
+RELEASE=2.2 RELEASE_DESIGN=build/eco/report_window/source/design.json``
+passed all twelve on the patched copy, with no change to the Makefile.

@@ -211,3 +211,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 46,223 (880 of them spare)
      - 777,931
+   * - `020 <020_report_window_fix.rst>`_
+     - ``1c66f0e``
+     - metal revision 1 of the 017 layout, with the fix's own checks and sign-off's equiv, rtl, frozen, antenna and crossings checks
+     - +6.254 through the fix
+     - 0
+     - +0.126 through the fix
+     - incremental, 25 nets
+     - 0
+     - 46,223 (12 spare cells used)
+     - 777,931

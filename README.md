@@ -7,10 +7,11 @@ each voltage and current pair as one complex 1,536-point FFT, and streams
 64-bit records of harmonic and interharmonic subgroups and of the active and
 reactive power of each harmonic. It is one flat level in IHP SG13G2 with ten
 SRAM macros, four clocks (`clk_core`, `clk_acq`, `clk_axi`, `scan_clk`) and
-three sign-off modes (`func`, `shift`, `capture`). Release 2.1 makes the
-block a base for fixes in the metal and via layers alone: it adds 44 groups
-of spare cells, a `REVISION` register whose bits a metal change can set, and
-clock trees balanced within each domain to 0.172 ns.
+three sign-off modes (`func`, `shift`, `capture`). Release 2.2 is metal
+revision 1 of release 2.1: it adds `REPORT_WINDOW`, bit 2 of `EVENTS`, which
+tells firmware that a 200 ms value has been produced, and `REVISION` reads 1.
+The flag is built from the 2.1 layout's spare cells in the metal and via
+layers alone, so every cell, placement and front-end mask of 2.1 stays.
 
 ![Final layout](doc/layout.png)
 

@@ -159,6 +159,13 @@ Checks
      - pass, 88 spare flops (2 used), worst +0.099 ns (``shift``)
    * - ``make scan-shift``, ``capture``, ``reset-x``, ``clock-check`` (2.2)
      - pass
+   * - ``scan_chains.csv`` of 2.2 against 2.1
+     - the same 16 chains in the same order, once the two renamed flops
+       are mapped back to ``spare_x03y03_flop_1`` and ``flop_0``
+   * - ``.ci/run`` on a clean clone of ``b126feb``
+     - pass in 19 min 51 s, beside the record run of 2.2. The base DEF
+       md5 ``b6badb0949b7d5e91f0103e0ecbe6ddc`` and the revised
+       ``68c47cfc96e7452e382cdfa721b78029`` came out again
 
 Not run here: DRC, LVS, power, IR drop and the gate-level bench, which the
 sign-off runs of the release take, and the bench with ``REPORT_WINDOW``

@@ -221,3 +221,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 46,223 (12 spare cells used)
      - 777,931
+   * - `021 <021_record_2_2.rst>`_
+     - ``b126feb``
+     - sign-off of release 2.2 with ``--record``, SIGNOFF PASS
+     - +0.370
+     - 0
+     - +0.061
+     - not judged again (the layout of run 020)
+     - 0
+     - 46,223 (12 spare cells used)
+     - 777,931

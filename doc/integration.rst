@@ -148,29 +148,35 @@ table is the same file.
    * - ``MANIFEST.csv``
      - Names the 2.1 layout and the commit it was built at
 
-.. list-table:: Sign-off figures of the last two releases
+.. list-table:: Sign-off figures of the last three releases
    :header-rows: 1
 
    * - Figure
      - 2.0 (run 014)
      - 2.1 (run 017)
+     - 2.2 (run 021)
    * - Setup slack, slow corner, ``func`` and ``capture`` / ``shift`` (ns)
      - +0.675 / +4.379
+     - +0.370 / +4.625
      - +0.370 / +4.625
    * - Hold slack, fast corner, every mode (ns)
      - +0.102
      - +0.061
+     - +0.061
    * - Final cells (sign-off), cell area (um2)
      - 46,129, 772,417
+     - 46,223, 777,931
      - 46,223, 777,931
    * - Wire length (um)
      - 3,549,343
      - 3,589,165
+     - 3,589,988
    * - Workload power (mW)
      - 19.86
      - 20.53
+     - 20.53
 
-In 2.1 the worst setup path runs from ``u_fft.u_sequencer.upper_pair`` into
+In 2.1 and 2.2 the worst setup path runs from ``u_fft.u_sequencer.upper_pair`` into
 ``u_fft.g_lane[1].u_lane.y_sum[17]``, and the worst hold path from
 ``u_fft.u_twiddle_unit.lookup_address[0]`` into the twiddle memory's
 address. The memories' clock pins now arrive with their domain's flops
@@ -181,8 +187,9 @@ the IR drop and the power under `Supply`_.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout of release 2.1 into
-``build/handoff/``, and ``make handoff-check`` checks them. It reads the
+``make handoff`` writes the views of the final layout of release 2.2 into
+``build/handoff/``, and ``make handoff RELEASE=2.1`` those of 2.1 into
+``build/handoff-2.1/``. ``make handoff-check`` checks them. It reads the
 abstract back against the final DEF and compares its outline and pin
 shapes with ``doc/lef_pins.csv``, the table of the 1.0 abstract. It writes
 the waveform pin table again and compares it with the built and the

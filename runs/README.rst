@@ -231,3 +231,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 46,223 (12 spare cells used)
      - 777,931
+   * - `022 <022_release_2_2.rst>`_
+     - ``9907452``
+     - release sign-off and own checks of releases 2.1 and 2.2, SIGNOFF PASS on both
+     - +0.370
+     - 0
+     - +0.061
+     - not judged again (the layouts of runs 017 and 020)
+     - 0
+     - 46,223 (12 spare cells used)
+     - 777,931

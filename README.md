@@ -15,7 +15,8 @@ layers alone, so every cell, placement and front-end mask of 2.1 stays.
 
 ![Final layout](doc/layout.png)
 
-The final layout of release 2.1, with the wiring hidden: a die of
+The final layout of release 2.2, with the wiring hidden, which shows the
+cells and places of 2.1 unchanged: a die of
 3061.92 x 1530.90 um around a core of 3001.44 x 1500.66 um. The memories
 (green) stand along the edges: the interpolator's history and coefficient
 memories at the west corners, the four ring banks in the north and south
@@ -31,88 +32,104 @@ for each net, and the diamonds mark the centres of their pins.
 ## Targets and results
 
 The sign-off command `signoff` is the project's sign-off. The figures are
-those of release 2.1 from its release run (`runs/019_release_2_1.rst`) at
-commit `c4d2f3c`, whose layout is the one recorded in run 017. Bench
-figures are the largest over the twelve runs. The figures of 2.0 are in
-`runs/014_release_2_0.rst`, and those of 1.0 and 1.2 in runs 006 and 010.
+those of release 2.2 from its release run (`runs/022_release_2_2.rst`) at
+commit `9907452`, whose layout is the one of runs 020 and 021, with 2.1's
+beside them where they differ. Bench figures are the largest over the
+twelve runs. The figures of 2.1 are in `runs/019_release_2_1.rst`, those of
+2.0 in run 014, and those of 1.0 and 1.2 in runs 006 and 010.
 
 | Target | Limit or goal | Measured |
 |---|---|---|
-| Sign-off, every check in all three modes | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars, 32 checks passed, and every own check passed |
-| Workload power, `+test=workload` from 0 ns to its end, `func`, typical corner | at most 24.0 mW | 20.53 mW, 0.37 mW of it in the spare cells (19.86 mW in 2.0, 27.09 mW in 1.0) |
-| Workload energy | at most 80,550 nJ | 68,897 nJ (66,670 nJ in 2.0) |
+| Sign-off, every check in all three modes, both releases | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars on both, 32 checks for 2.1 and 33 for 2.2, and every own check passed |
+| Metal revision: the layers below Metal1 and the top metals unchanged, every cell and place kept (own GDS check, sign-off's `frozen`) | no change | none; Metal2 to Metal5 and Via1 to Via4 change, `base_layers` 0 changes, 12 spare cells used |
+| `REPORT_WINDOW` and `REVISION` 1 | as `doc/interface.rst` | equivalent to the patched RTL (`equiv` on every point, `rtl` with 571 points on random cycles) and checked in every `EVENTS` read of the bench |
+| Workload power, `+test=workload` from 0 ns to its end, `func`, typical corner | at most 24.0 mW | 20.53 mW, as in 2.1 (19.86 mW in 2.0, 27.09 mW in 1.0) |
+| Workload energy | at most 80,550 nJ | 68,898 nJ (68,897 nJ in 2.1) |
 | Workload length | at least 3,290,000 ns | 3,356,375 ns, as in 2.0 |
 | Abstract outline, pin shapes and order, waveform pin table | equal to 1.0's (`doc/lef_pins.csv`, `doc/wave_pins.csv`) | equal, all 648 pin shapes and 160 bit pairs (`make handoff-check`) |
-| Setup slack, slow corner, every mode | at least 0 | +0.370 ns (+0.675 ns in 2.0) |
-| Hold slack, fast corner, every mode | at least 0 | +0.061 ns (+0.102 ns in 2.0) |
-| Clock skew within `clk_core`, `clk_acq`, `clk_axi`, every mode, slow corner (own check) | aim at most 0.30 ns | 0.172, 0.125 and 0.026 ns (0.381, 0.292 and 0.025 ns in 2.0) |
-| Clock skew in each tree, every mode and corner (own check) | at most 0.6 ns | 0.249 ns (`scan_clk` in `shift`, slow corner, between a `clk_core` and a `clk_acq` flop; 0.489 ns in 2.0) |
-| Clock insertion from each port, every mode and corner (own check) | at most 3.0 ns | 2.004 ns (`scan_clk` in `shift`, slow corner; 2.047 ns in 2.0) |
-| Port budgets (sample input, waveform bus, record stream, AXI4-Lite) | slack at least 0 with the specification's port delays | met in every mode and corner; largest port skew 0.131 ns (0.144 ns in 2.0), within sign-off's 2% of the period |
-| Hold slack at the fast corner around the spare flops (own report, `make spare-hold`) | at least 0 | +0.099 ns into the function flops within 50 um of a spare flop, +0.178 ns into the spare flops |
+| Setup slack, slow corner, every mode | at least 0 | +0.370 ns, as in 2.1 (+0.675 ns in 2.0); +6.254 ns through the fix |
+| Hold slack, fast corner, every mode | at least 0 | +0.061 ns, as in 2.1 (+0.102 ns in 2.0); +0.126 ns through the fix |
+| Loads of the nets that the fix taps (fanout, capacitance, slew) | within the kit's 8, 300 fF and 2.507 ns | at most 7, 98 fF and 0.680 ns at the slow corner |
+| Clock skew within `clk_core`, `clk_acq`, `clk_axi`, every mode, slow corner (own check) | aim at most 0.30 ns | 0.172, 0.125 and 0.026 ns, as in 2.1 (0.381, 0.292 and 0.025 ns in 2.0) |
+| Clock skew in each tree, every mode and corner (own check) | at most 0.6 ns | 0.249 ns (`scan_clk` in `shift`, slow corner) |
+| Clock insertion from each port, every mode and corner (own check) | at most 3.0 ns | 2.004 ns (`scan_clk` in `shift`, slow corner) |
+| Port budgets (sample input, waveform bus, record stream, AXI4-Lite) | slack at least 0 with the specification's port delays | met in every mode and corner |
+| Hold slack at the fast corner around the spare flops (own report, `make spare-hold`) | at least 0 | +0.099 ns, over 88 spare flops, 2 of them used |
 | Static IR drop | at most 3% per rail | 0.158% (1.89 mV), fed at every TopMetal1 stripe |
-| Placed cells (own check) | about 32,000 (an estimate), at most 64,000 | 42,916 function cells and 880 spare cells at placement; 46,223 in the final layout with the clock trees and repair buffers |
-| Spare cells (own layout check) | about 1.5% of the placed cells, every function cell near a group | 44 groups of 20, 880 cells (2.05%, 13,013 um2, 0.29% of the core), 88 of them scan flops; every function cell within 371 um of a group |
-| Revision bits (own check) | each a net from its own tie cell to the read logic | 4 of 4, in the final DEF and netlist |
-| Synthesized cells | | 37,145 as sign-off counts them, 6,227 of them registers |
-| Starting utilization (own check) | 52% | 52.07% from the scan netlist, spare cells left out |
+| Placed cells (own check) | about 32,000 (an estimate), at most 64,000 | 42,916 function cells and 880 spare cells at placement; 46,223 in the final layout |
+| Spare cells (own checks) | about 1.5% of the placed cells, every function cell near a group | 44 groups of 20, 880 cells (2.05%), 12 used by 2.2 and 868 free; every function cell within 371 um of a group |
+| Revision bits (own check) | each a net from its own tie cell to the read logic | 4 of 4, bit 0 on its high tie, in the final DEF and netlist |
 | Die | aspect ratio 2, locked at 4,687,493 um2 | 3061.92 x 1530.90 um, 4,687,493 um2, aspect ratio 2.00, as in 1.0 |
 | Transform time | at most 6,000 `clk_core` cycles | 4,964 |
 | Working-store read to write-back | at most 11 `clk_core` cycles | 11 |
 | Record latency after a window's last sample | at most 1 ms | 214 us in the workload, 600 us in `bypass` and `backpressure` |
-| Bench | at most 12 runs, 30 s of processor time | 12 runs, 53 s in the release run and 36.6 s in the record run, see Status |
-| Mutants | 85% caught, 70% in control logic | 29 of 30, 18 of 20 (the three left argued in `doc/verification.rst`); nine faults each fail their run |
+| Bench | at most 12 runs, 30 s of processor time | 12 runs, 25.9 s (2.2) and 25.0 s (2.1) in the release run, 44.2 s in record run 021, see Status |
+| Mutants | 85% caught, 70% in control logic | 29 of 30, 18 of 20 (the three left argued in `doc/verification.rst`, none in the new logic); 23 faults each fail their run |
 | Line and branch coverage | at least 90% | 98.96% of lines, 96.84% of branches |
-| Capture pulses (own check, RTL and final netlist) | two functional-period pulses, none shorter than half a period | 615 captures of each controller on each, all two pulses, shortest 4.932 ns |
-| Scan shift (own check) | every chain shifts | 16 chains, 6,289 flops, 88 of them spare |
-| Reset in four-state simulation (own check) | no control output unknown | none in 3 seeds, with the revision ties in |
+| Capture pulses (own check, RTL and final netlist) | two functional-period pulses, none shorter than half a period | all two pulses, shortest 4.932 ns |
+| Scan shift (own check) | every chain shifts | 16 chains, 6,289 flops in the order of 2.1, 88 of them spare, 2 of those used |
+| Reset in four-state simulation (own check) | no control output unknown | none in 3 seeds on the patched RTL |
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is commit `c4d2f3c`. From a clean checkout, `make signoff
-SIGNOFF_ARGS=--release` rebuilt it from synthesis to the hand-off folder,
-ran the sign-off command with the release bars and then every own check,
-and ended with:
+Release 2.2 is commit `9907452`. From a clean checkout, `make signoff
+SIGNOFF_ARGS=--release` rebuilt 2.1 from synthesis and 2.2 from the 2.1
+layout, with the hand-off folder of each, ran the sign-off command on both
+with the release bars and then every own check, and ended with:
 
 ```
 2.1: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass, revision-check pass
+2.2: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass, revision-check pass, spare-hold pass, eco-equivalence pass, eco-timing pass, gds-layers pass, gds-layers-fault pass
 ```
 
-The commits after `c4d2f3c` change the documents and run records, and the
-target check's count of the spare antenna diodes (`ea5a0d6`), not the
-layout.
+The run took 49 minutes on a fresh `build/` and reproduced the final DEFs
+of runs 017 and 020. The commits after `9907452` change the documents, run
+records and notes, not a script, constraint or configuration.
 
-What changed against 2.0:
+What changed against 2.1:
 
-- `REVISION` at 0x028 reads the metal revision, 0 in 2.1, and `ID` reads
-  0x4841_0102 (`doc/interface.rst`). Each bit is a net from one cell of its
-  own tie-high and tie-low pair, placed and fixed beside the read logic, so
-  that a metal change can move it. `make revision-check` shows each bit so
-  in the final layout and netlist and fails on a folded bit, and `make
-  revision-trial` raised the revision to 1 in metal alone with sign-off's
-  `[frozen]` check passing on `base_layers` (`runs/018_revision_trial.rst`).
-- 44 groups of 20 spare cells stand on a 300 um grid over the standard-cell
-  area, with one at the register slave: NAND, NOR, inverters, XOR, a
-  multiplexer, an AND-OR-invert, a buffer, two delay cells, an antenna
-  diode, two scan flops and the group's own ties. Every spare input is tied
-  in its group and every output is open. The spare flops are clocked from
-  their domain's free root, stitched into its chains and hold `Q` on `D`,
-  so a fix only cuts that loop. The rule and the figures are in
-  `doc/floorplan.rst`, the way a fix uses them in `doc/integration.rst`,
-  and `spare_cells.csv` in the hand-off folder lists them.
-- The clock trees are balanced within each domain to 0.172 ns, against
-  0.381 ns in 2.0, by a tighter bound for the tree builder and a step that
-  delays the early branches (`runs/015_clock_skew.rst`). Setup slack fell
-  to +0.370 ns and hold slack to +0.061 ns, because the memories' clock
-  pins no longer arrive ahead of the flops.
-- The bench reads `REVISION` and `ID` after every reset and reaches the
-  cases that 2.0 left open: table accesses during an interpolator round,
-  a halt in channel 2, a `clk_acq` reset in mid-round, a loss of lock and
-  a swap of channel order, which the interface now allows
-  (`doc/verification.rst`, "Release 2.1").
-- The design review of the spare cells and revision ties, before they were
-  built, found eleven faults, each fixed or stated with its limit
-  (`doc/design_review.rst`, S1 to S6 and V1 to V11).
+- `EVENTS` bit 2 `REPORT_WINDOW` is set when a window that carries the
+  report bit closes, at the edge that sets bits 0 and 1, and is cleared by
+  a write of 1 with the same rules (`doc/interface.rst`). `REVISION` reads
+  1 and names a block with the flag. `ID` stays 0x4841_0102, because a
+  metal revision keeps it.
+- The 2.1 RTL stays in `rtl/`, and `make` still builds the 2.1 layout
+  (final DEF md5 `b6badb0949b7d5e91f0103e0ecbe6ddc`). The change is
+  `eco/report_window/rtl.patch`, applied to a copy, and the layout of 2.2
+  is made from the 2.1 database by a scripted stage (`eco/README.rst`). It
+  finds the base nets that it needs by simulation, takes 11 cells of one
+  spare group and the buffer of another, renames the two spare flops to
+  the registers that synthesis gives, moves bit 0 of `REVISION` to its
+  high tie, and routes the 25 nets whose pins changed. The revised final
+  DEF has md5 `68c47cfc96e7452e382cdfa721b78029`.
+- Eight masks change, Metal2 to Metal5 and Via1 to Via4. No layer below
+  Metal1, and neither top metal, changes (`make gds-layers`). Every cell,
+  fill cell, diode and place of 2.1 stays, as sign-off's `frozen` check
+  with `base_layers` shows.
+- Sign-off's `equiv` check compares the layout with the base's synthesis
+  into which the patched synthesis' cones of the changed registers are
+  spliced, because the resynthesis of the whole patched RTL built FFT lane
+  0's multiplier differently and left 23 points undecided
+  (`signoff/harmonic_analyzer_report_window.toml`).
+- The bench checks bit 2 in every read of `EVENTS` on both releases, and
+  `axi` and `bypass` test the flag's set, clear and resets, each new check
+  seen failing on one of 14 new fault patches (`doc/verification.rst`,
+  "Release 2.2").
+- The detailed design was reviewed before the release layout was built
+  (`doc/design_review.rst`, M1 to M8 and F1 to F8). The fix is in run 020,
+  with a close-up of its cells and nets.
+
+## Release 2.1 (signed off, the base of 2.2)
+
+Release 2.1 is commit `c4d2f3c`, and its release run
+(`runs/019_release_2_1.rst`) gave SIGNOFF PASS with every own check. Main
+still builds its layout, and every release run of 2.2 signs it off again
+with the bench of 2.2. It added `REVISION` at 0x028 with tie cells that a
+metal change can move, 44 groups of 20 spare cells on a 300 um grid with
+their table in the hand-off folder, and clock trees balanced within each
+domain to 0.172 ns (`runs/015_clock_skew.rst`), which took the setup slack
+from +0.675 to +0.370 ns and the hold slack from +0.102 to +0.061 ns. Its
+`ID` reads 0x4841_0102, and `REVISION` 0.
 
 ## Release 2.0 (signed off, superseded by 2.1)
 
@@ -160,58 +177,53 @@ hand-off views.
 
 Closed:
 
-- The RTL of every unit, with `REVISION` and its tie cells, the reference
-  model and its cases, and the self-checking bench, whose twelve runs pass
-  in Verilator and in the four-state simulator.
-- The power goals, 20.53 mW against 24.0 mW with the spare cells in, on
-  sign-off's power check of the routed layout.
-- Synthesis, floorplan, scan, power grid, placement with the spare groups
-  and revision ties, clock trees balanced within each domain, routing, the
-  scripted timing ECO and the GDS, inside the frozen outline and with the
-  pins of 1.0.
-- The own checks on the final layout, run by `make signoff`: the clock
-  tree check in every mode at both corners with the skew within each
-  domain, the scan shift through all 16 chains, the capture check on the
-  RTL and the final netlist, the four-state reset run, the cell-count,
-  utilization and outline targets with the spare cells apart, and the
-  revision check. The layout check (`make layout-check`) holds the spare
-  groups to their rule and was seen to fail on seven broken groups (`make
-  layout-check-fault`).
-- The hand-off folder (`make handoff`) with the spare cell table, and its
-  checks (`make handoff-check`), including the abstract and waveform pins
-  against the committed tables of 1.0, each seen to fail on a broken input
-  (`make handoff-check-fault`).
+- The RTL of every unit with `REVISION`, the 2.2 patch with
+  `REPORT_WINDOW`, the reference model and its cases, and the
+  self-checking bench, whose twelve runs pass on both releases in
+  Verilator and in the four-state simulator.
+- The power goals on sign-off's power check of each routed layout.
+- The 2.1 flow from synthesis to GDS, inside the frozen outline and with
+  the pins of 1.0, and the 2.2 revision made from it in the metal and via
+  layers alone, with its feasibility, equivalence, timing and layer
+  checks (`eco/README.rst`).
+- The own checks on each final layout, run by `make signoff`: the clock
+  tree check in every mode at both corners, the scan shift through all 16
+  chains, the capture check on the RTL and the final netlist, the
+  four-state reset run, the targets with the spare cells apart, and the
+  revision check, and for 2.2 also the hold around the spare flops, the
+  equivalence of the unrouted change, the fix's timing report and the GDS
+  layer check with its faults.
+- The hand-off folders of both releases (`make handoff`) and their checks
+  (`make handoff-check`), each seen to fail on a broken input.
 
 Open, and weaknesses, with the reason:
 
-- The bench's processor time is over its 30 s goal: 53 s in the release
-  run, where sign-off ran its other checks beside it, and 36.6 s in the
-  record run on the same RTL and bench. Over 40 s, sign-off notes that its
-  gate-level and mutant checks slow down, and passes the check. The new
-  cases add 16% of simulated time, most of it the loss of lock in
-  `fll_step`, which needs the loop locked through the interpolators
-  (`doc/verification.rst`).
-- Three mutants of the standard draw survive (19, 106 and 107). They are
-  argued equivalent in `doc/verification.rst` from the RTL and a simulation
-  of each, not proved by a tool. Mutant 90 of 2.0 is now caught.
-- Three cases stay without a test: halts in channels 1 and 3 (the ring
-  writer always stops on channel 7, so a halt falls in channel 2), mutant
-  2/26 of 1.2 (it needs a setting change in the same `clk_acq` cycle as
-  a loss of lock, which the ports cannot aim at), and mutant 2/110 of 1.2
-  (2^24 windows, 12.4 hours of operation).
-- No fix that uses spare cells has been tried. The trial changed only the
-  revision ties, and checked them with sign-off's frozen, routing and
-  antenna checks, not DRC, LVS or timing. A fix that uses a spare flop must
-  rename it to its register's name for the equivalence checks, and may
-  need the spares under the frozen check's `except` if that check compares
-  names (`doc/integration.rst`).
-- The spare cells are 2.05% of the placed cells, above the usual 1.5%,
-  because each group carries its own five ties, two delay cells and a
-  diode. No group stands inside a waveform fence, and the groups were not
-  kept out of the memories' pin channels.
-- The setup slack fell from +0.675 to +0.370 ns and the hold slack from
-  +0.102 to +0.061 ns with the balanced trees, since the memories' clock
-  pins now arrive with the flops.
+- The bench's processor time depends on the machine and its load: 25.9 s
+  in the release run, within the 30 s goal, but 44.2 s in record run 021
+  beside a CI run and 54.0 s in an earlier release run of the same commit
+  on another machine, over the goal and sign-off's 40 s guideline. The
+  `axi` run grew by 3.5 s to reach the report window after a window that
+  is not clean, and the loss of lock in
+  `fll_step` costs about 4 s. Over 40 s, sign-off notes that its
+  gate-level and mutant checks slow down, and passes the check.
+- No mutant of the standard draw falls in the new logic, so the rule that
+  every such mutant is caught holds only because none was drawn. Fourteen
+  fault patches of `REPORT_WINDOW` and the revision bit stand in, each
+  caught by its run. Mutants 19, 106 and 107 survive as in 2.1 and are
+  argued in `doc/verification.rst`, not proved by a tool.
+- Not tested: a report window that closes at the accepting or the last
+  edge of a clearing write, or at a read's edges (bits 0 and 1 test those
+  rules), halts in channels 1 and 3, mutant 2/26 of 1.2, which the ports
+  cannot aim at, and mutant 2/110 of 1.2 (2^24 windows).
+- The fix routes each tapped base net again whole, so Metal4 and Metal5
+  change with Metal2 and Metal3, where the new wires alone would have
+  needed fewer masks. `hold_data[2]` and the reset point `net5724` now
+  drive 7 of the 8 loads that the kit allows.
+- The spare cells are 2.05% of the placed cells, above the usual 1.5%. No
+  group stands inside a waveform fence, and the groups were not kept out
+  of the memories' pin channels.
+- The setup and hold slack of 2.1 (+0.370 and +0.061 ns) came with the
+  balanced trees, since the memories' clock pins arrive with the flops.
 - Sign-off's power check weighs each power condition of an SRAM by the
   product of its pins' duty cycles (`runs/012_power_attempts.rst`), so the
   memory wrappers stay as released in 1.0.
@@ -224,18 +236,18 @@ Open, and weaknesses, with the reason:
   not checked.
 - The extraction rules have one nominal corner, which sign-off scales for
   the slow and fast corners.
-- The sign-off RTL check proves all but 571 of 21,325 compare points,
-  which rest on 20,000 random cycles (run 017).
+- The sign-off RTL check proves all but 571 compare points of each
+  release, which rest on 20,000 random cycles.
 - No assertion checks the FFT twiddle register's load and use order
   directly. A change that breaks it is caught by the record comparison of
   the bench.
 - The bench clocks keep their periods on the rising edges but not a 50%
   duty cycle (`doc/verification.rst`), and `clk_core` runs at 9.865 ns
   there, within the 1% that sign-off allows.
-- The Liberty models of the hand-off folder cover `func` only, and the
-  views check compares them with flat timing in `func` at the slow and fast
-  corners. Their delay arcs carry no derates (`doc/integration.rst`). Time
-  the test modes flat with the netlist, SPEF and SDC files.
+- The Liberty models of the hand-off folder cover `func` only, and their
+  port arcs were not tabulated against the previous release. The views
+  check compares them with flat timing in `func` at the slow and fast
+  corners. Time the test modes flat with the netlist, SPEF and SDC files.
 - The flow's hold exception from `scan_en` rests on the capture check's
   assertion of the `scan_en` timing, not on a proof
   (`constraints/README.rst`). Sign-off times those paths in every mode.
@@ -255,13 +267,16 @@ the IHP SG13G2 PDK under `$PDK_ROOT` with OpenROAD's flow platform under
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: the sign-off lock, design, bench, coverage and mutant checks, synthesis and its equivalence check, placement with the early sign-off, the placement and spare group checks and the revision check, the four-state bench, the capture, reset and target checks, and the hand-off folder with its checks |
+| `make ci` | the test command: the sign-off lock, design, bench, coverage and mutant checks of 2.2, synthesis of 2.1 and its equivalence check, placement with the early sign-off, the placement, spare group and revision checks, the four-state bench, the capture, reset, target and hand-off checks of 2.1, then the 2.2 revision with its revision, target and GDS layer checks |
 | `make synth`, `make place`, `make route`, `make finish` | the flow up to a stage; a stage reruns when its inputs' content changes |
 | `make equivalence`, `make equivalence-place` | equivalence of the synthesized and the placed netlist with the RTL |
 | `make views`, `make clock-check` | Liberty views of the block, and the clock tree check |
-| `make signoff` | the whole sign-off and every own check, ending with one verdict line (43 min in the release run) |
-| `make handoff`, `make handoff-check`, `make handoff-check-fault` | the hand-off folder `build/handoff/`, its checks (with the abstract and waveform pins against 1.0's tables), and the checks on broken inputs |
-| `make bench`, `make bench4` | the bench through the sign-off command, or in the four-state simulator |
+| `make signoff` | the whole sign-off and every own check of both releases, ending with one verdict line each (49 min in the release run) |
+| `make handoff`, `make handoff-check`, `make handoff-check-fault` | the hand-off folder `build/handoff/` of 2.2 (`build/handoff-2.1/` with `RELEASE=2.1`), its checks (with the abstract and waveform pins against 1.0's tables), and the checks on broken inputs |
+| `make eco-source eco-synth eco-nets eco-connect eco-fix eco-finish` | the 2.2 revision step by step: the patched sources and their synthesis, the base nets found by function, the unrouted change, the routed fix and its views |
+| `make eco-equivalence eco-splice eco-timing picture-eco` | the unrouted change against the patched RTL, the netlist for sign-off's `equiv`, the fix's slack, loads and wire lengths, and its close-up picture |
+| `make gds-layers gds-layers-fault` | the layer-by-layer comparison of the 2.1 and 2.2 GDS, and the same on broken copies |
+| `make bench`, `make bench4` | the bench through the sign-off command, or in the four-state simulator, for the release that `RELEASE` names (2.2 by default) |
 | `make capture reset-x scan-shift targets revision-check` | the own checks one by one |
 | `make layout-check`, `make layout-check-fault` | the floorplan and spare group checks of the placed layout, and the same on broken copies |
 | `make spare-hold` | hold slack at the fast corner around every spare flop, in every mode |
@@ -272,6 +287,6 @@ the IHP SG13G2 PDK under `$PDK_ROOT` with OpenROAD's flow platform under
 
 `doc/` holds the specification, the interface, the floorplan with the clock
 gating, the integration notes with the hand-off views, the verification
-plan and the review table. `constraints/README.rst` lists the modes and
-every exception with its reason, and `runs/` the runs that decided
-something.
+plan and the review table. `eco/` holds the metal revisions of 2.1 with
+their detailed design, `constraints/README.rst` lists the modes and every
+exception with its reason, and `runs/` the runs that decided something.

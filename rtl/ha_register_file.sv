@@ -22,8 +22,8 @@ module ha_register_file (
   output logic        twiddles_valid,
 
   // Window events, clk_core
-  input  logic [1:0]  events,
-  output logic [1:0]  events_clear,
+  input  logic [2:0]  events,
+  output logic [2:0]  events_clear,
 
   // Status
   input  logic        acq_ready,
@@ -61,16 +61,17 @@ module ha_register_file (
 
   // Clear the events whose bits are written with 1
   // The write is high for one clk_axi cycle, and the window scheduler acts on its first clk_core cycle.
-  assign events_clear = write && write_low_byte && address == EVENTS ? write_data[1:0] : 2'd0;
+  assign events_clear = write && write_low_byte && address == EVENTS ? write_data[2:0] : 3'd0;
 
   // Take the metal revision from its tie cells
   logic [3:0] revision;
 
+  // Revision 2 (release 3.0): bit 1 on its high tie. A metal revision moves a bit to its other tie.
   ha_revision_bit #(.VALUE(1'b0)) u_revision_0 (
     .value (revision[0])
   );
 
-  ha_revision_bit #(.VALUE(1'b0)) u_revision_1 (
+  ha_revision_bit #(.VALUE(1'b1)) u_revision_1 (
     .value (revision[1])
   );
 
@@ -117,7 +118,7 @@ module ha_register_file (
       WINDOWS:          read_data = window_count;
       TRANSFORM_CYCLES: read_data = {transform_cycles_max, transform_cycles_last};
       WRITEBACK_CYCLES: read_data = {24'd0, writeback_cycles_max};
-      EVENTS:           read_data = {30'd0, events};
+      EVENTS:           read_data = {29'd0, events};
       REVISION:         read_data = {28'd0, revision};
       default:          read_data = 32'd0;
     endcase

@@ -28,8 +28,8 @@ module ha_ring (
   // Status
   output logic [31:0] window_count,
   output logic [3:0]  window_status,
-  output logic [1:0]  window_events,
-  input  logic [1:0]  window_events_clear
+  output logic [2:0]  window_events,
+  input  logic [2:0]  window_events_clear
 );
 
   logic        protect_valid_0;

@@ -34,8 +34,8 @@ module ha_window_scheduler (
   output logic [3:0]  window_status,
 
   // Sticky window events and their clear from clk_axi
-  output logic [1:0]  events,
-  input  logic [1:0]  events_clear
+  output logic [2:0]  events,
+  input  logic [2:0]  events_clear
 );
 
   // Tag the closing window
@@ -78,11 +78,13 @@ module ha_window_scheduler (
   // Keep the window events until software clears them
   // A clear is high for one clk_axi cycle, which spans two clk_core cycles. It acts only in the first of
   // them, and a window that closes in the same cycle sets its flag, so that no event is lost.
-  logic [1:0] events_set;
-  logic [1:0] events_clear_last;
-  logic [1:0] events_clear_first;
+  // Bit 2 marks the close of a report window, at the same edge as bits 0 and 1. Metal revision 1 builds its two
+  // registers from spare flops and its logic from spare gates, with the same next-state functions.
+  logic [2:0] events_set;
+  logic [2:0] events_clear_last;
+  logic [2:0] events_clear_first;
 
-  assign events_set = {window_close && !window_locked, window_close && !window_clean};
+  assign events_set = {window_close && report, window_close && !window_locked, window_close && !window_clean};
   assign events_clear_first = events_clear & ~events_clear_last;
 
   always_ff @(posedge clock or negedge reset_n) begin

@@ -196,8 +196,8 @@ module harmonic_analyzer (
   logic [63:0] ring_read_data;
   logic [31:0] window_count;
   logic [3:0]  window_status;
-  logic [1:0]  window_events;
-  logic [1:0]  window_events_clear;
+  logic [2:0]  window_events;
+  logic [2:0]  window_events_clear;
   logic        control_system_60hz;
 
   ha_ring u_ring (

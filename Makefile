@@ -26,8 +26,8 @@ SRAM_MODELS := $(foreach size,256x32 512x16 512x64 1024x64,$(KIT)/sg13g2_sram/ve
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: all synth floorplan place cts route eco finish bench bench4 equivalence equivalence-place early \
-        layout-check layout-check-fault ci signoff release-signoff handoff model picture clean clock-check views \
-        revision-trial release-inputs FORCE
+        layout-check layout-check-fault ci signoff grade-signoff handoff model picture clean clock-check views \
+        revision-trial grade-designs setup-classes FORCE
 
 all: place
 
@@ -84,48 +84,46 @@ route: $(BASE_LAYOUT)/6_route.odb
 eco: $(BASE_LAYOUT)/7_eco.odb
 finish: $(BASE_LAYOUT)/8_finish.odb
 
-include eco/eco.mk
-
-# Release
-# Main builds release 2.1 from its RTL and release 2.2, its metal revision, from the 2.1 layout (eco/eco.mk).
-# The views, the checks, the hand-off and sign-off read the layout of the release that RELEASE names. Earlier
-# releases rebuild from their own commits (README).
-RELEASE ?= 2.2
-ifeq ($(RELEASE),2.1)
-LAYOUT_DIR := $(BASE_LAYOUT)
-RELEASE_SYNTH := $(SYNTH_NETLIST)
-RELEASE_DESIGN := design.json
-RELEASE_CONFIG := $(CONFIG)
-HANDOFF_DIR := build/handoff-2.1
-PLACED_STAGE := 4_place
-RELEASE_INPUTS := design.json
-else ifeq ($(RELEASE),2.2)
-LAYOUT_DIR := $(ECO_LAYOUT)
-RELEASE_SYNTH := $(ECO_SYNTH_NETLIST)
-RELEASE_DESIGN := $(ECO_DESIGN)
-RELEASE_CONFIG := $(ECO_CONFIG)
-HANDOFF_DIR := build/handoff
-PLACED_STAGE := 8_finish
-RELEASE_INPUTS := $(ECO_DESIGN) $(ECO_SPLICE_NETLIST)
+# Grades
+# One layout is signed off at two clock grades: nominal (clk_core 101.376 MHz) and fast (115.2 MHz), which the layout
+# is built against. GRADE names the one that the views, the checks, the hand-off and sign-off read. Earlier releases
+# rebuild from their own commits (README).
+GRADES := nominal fast
+GRADE ?= fast
+ifeq ($(GRADE),nominal)
+GRADE_DESIGN := design.json
+GRADE_CONFIG := $(CONFIG)
+else ifeq ($(GRADE),fast)
+GRADE_DESIGN := build/grades/fast/design.json
+GRADE_CONFIG := signoff/$(TOP)_fast.toml
 else
-$(error RELEASE is 2.1 or 2.2, not '$(RELEASE)')
+$(error GRADE is nominal or fast, not '$(GRADE)')
 endif
-LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(RELEASE_SYNTH) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS)
-release_files = $(shell python3 -c "import json; design = json.load(open('$(RELEASE_DESIGN)')); print(' '.join($(1)))")
+FAST_CLOCKS := clk_core=8.680 clk_axi=17.360
+LAYOUT_DIR := $(BASE_LAYOUT)
+HANDOFF_DIR := build/handoff-$(GRADE)
+PLACED_STAGE := 4_place
+LAYOUT_ENV := BUILD_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS)
+grade_files = $(shell python3 -c "import json; design = json.load(open('$(GRADE_DESIGN)')); print(' '.join($(1)))")
+
+# Design description of the fast grade, design.json with the fast clock periods
+build/grades/fast/design.json: design.json flow/grade_design.py
+	python3 flow/grade_design.py design.json $@ $(FAST_CLOCKS)
 
 include checks/checks.mk
 include flow/handoff.mk
 
-# Sources and netlists that sign-off reads besides the layout
-release-inputs: $(RELEASE_INPUTS)
+# Design descriptions that sign-off reads
+grade-designs: $(GRADE_DESIGN)
 
 # Timing views of the finished block, each corner in a session of its own
 VIEW_CORNERS := slow fast
 views: $(LAYOUT_DIR)/8_finish.odb
 	@for corner in $(VIEW_CORNERS); do \
-	  echo "Timing view of $(RELEASE) at the $$corner corner"; \
-	  $(LAYOUT_ENV) VIEW_CORNER=$$corner $(call layout,flow/finish.tcl,$(LAYOUT_DIR)/8_finish.$$corner.log) > /dev/null \
-	    || { tail -20 $(LAYOUT_DIR)/8_finish.$$corner.log; exit 1; }; \
+	  echo "Timing view at the $(GRADE) grade and the $$corner corner"; \
+	  $(LAYOUT_ENV) VIEW_GRADE=$(GRADE) VIEW_CORNER=$$corner \
+	    $(call layout,flow/finish.tcl,$(LAYOUT_DIR)/8_finish.$(GRADE).$$corner.log) > /dev/null \
+	    || { tail -20 $(LAYOUT_DIR)/8_finish.$(GRADE).$$corner.log; exit 1; }; \
 	done
 
 # Clock skew and insertion on the routed layout, each mode and corner in a session of its own
@@ -133,7 +131,7 @@ views: $(LAYOUT_DIR)/8_finish.odb
 CLOCK_MODES := func shift capture
 CLOCK_CORNERS := slow fast
 CLOCK_STAGE ?= 8_finish
-CLOCK_LOGS := $(LAYOUT_DIR)/clock_check$(if $(filter-out 8_finish,$(CLOCK_STAGE)),/$(CLOCK_STAGE))
+CLOCK_LOGS := $(LAYOUT_DIR)/clock_check/$(GRADE)$(if $(filter-out 8_finish,$(CLOCK_STAGE)),/$(CLOCK_STAGE))
 CLOCK_ESTIMATE := $(if $(filter-out 6_route 7_eco 8_finish,$(CLOCK_STAGE)),1,0)
 clock-check: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 	@mkdir -p $(CLOCK_LOGS)
@@ -141,8 +139,8 @@ clock-check: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 	for mode in $(CLOCK_MODES); do \
 	  for corner in $(CLOCK_CORNERS); do \
 	    log=$(CLOCK_LOGS)/$$mode.$$corner.log; \
-	    echo "Clock tree check of $(RELEASE) $(CLOCK_STAGE) in $$mode at the $$corner corner"; \
-	    $(LAYOUT_ENV) CLOCK_DB=$< CLOCK_ESTIMATE=$(CLOCK_ESTIMATE) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    echo "Clock tree check of $(CLOCK_STAGE) at the $(GRADE) grade in $$mode at the $$corner corner"; \
+	    $(LAYOUT_ENV) CLOCK_DB=$< CLOCK_GRADE=$(GRADE) CLOCK_ESTIMATE=$(CLOCK_ESTIMATE) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	      $(call layout,checks/clock_tree.tcl,$$log) > /dev/null || status=1; \
 	    grep -E "^(PASS|FAIL)" $$log || { echo "FAIL clock_tree $$mode $$corner gave no result"; status=1; }; \
 	  done; \
@@ -150,19 +148,21 @@ clock-check: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 	exit $$status
 
 # Bench runs in Verilator, through the sign-off command
-bench: $(RELEASE_DESIGN)
-	signoff run $(RELEASE_CONFIG) --only design,bench --out build/signoff/bench-$(RELEASE)
+bench: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff/bench-$(GRADE)
 
 # Bench runs in the four-state simulator
-bench4: $(RELEASE_DESIGN)
-	@mkdir -p build/bench4/$(RELEASE)
-	@printf '%s\n' -DFUNCTIONAL $(call release_files,design['files'] + design['bench']['files']) \
-	  tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v tb/models/sg13g2_tielo.v $(SRAM_MODELS) > build/bench4/$(RELEASE)/files.f
-	@for run in $(call release_files,argument.split('=')[1] for argument in design['bench']['plusargs']); do \
-	  echo "Four-state run $$run of $(RELEASE)"; \
-	  $(call simulate,build/bench4/$(RELEASE)/files.f,$$run) > build/bench4/$(RELEASE)/$$run.log 2>&1 \
-	    || { tail -5 build/bench4/$(RELEASE)/$$run.log; exit 1; }; \
-	  tail -1 build/bench4/$(RELEASE)/$$run.log; \
+# Each run takes the clk_core period of the grade.
+BENCH4_PERIOD = $(call grade_files,[str(clock['period_ns']) for clock in design['clocks'] if clock['port'] == 'clk_core'])
+bench4: $(GRADE_DESIGN)
+	@mkdir -p build/bench4/$(GRADE)
+	@printf '%s\n' -DFUNCTIONAL $(call grade_files,design['files'] + design['bench']['files']) \
+	  tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v tb/models/sg13g2_tielo.v $(SRAM_MODELS) > build/bench4/$(GRADE)/files.f
+	@for run in $(call grade_files,argument.split('=')[1] for argument in design['bench']['plusargs']); do \
+	  echo "Four-state run $$run at the $(GRADE) grade, clk_core $(BENCH4_PERIOD) ns"; \
+	  $(call simulate,build/bench4/$(GRADE)/files.f,$$run) +period_ns=$(BENCH4_PERIOD) > build/bench4/$(GRADE)/$$run.log 2>&1 \
+	    || { tail -5 build/bench4/$(GRADE)/$$run.log; exit 1; }; \
+	  tail -1 build/bench4/$(GRADE)/$$run.log; \
 	done
 
 # Equivalence of the synthesis with the RTL
@@ -173,8 +173,8 @@ equivalence-place: $(SYNTH_NETLIST) $(BASE_LAYOUT)/4_place.odb
 	@SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) $(call equivalence,place,$(BASE_LAYOUT)/4_place.odb,scan)
 
 # Constraints and taps on the placed layout
-early: $(BASE_LAYOUT)/4_place.odb
-	signoff run $(CONFIG) --early $(BASE_LAYOUT)/4_place.def --out build/signoff/early
+early: $(BASE_LAYOUT)/4_place.odb $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --early $(BASE_LAYOUT)/4_place.def --out build/signoff/early-$(GRADE)
 
 # Placement reports and the floorplan's own check
 layout-check: $(BASE_LAYOUT)/4_place.odb
@@ -205,25 +205,32 @@ layout-check-fault: $(BASE_LAYOUT)/4_place.odb
 	exit $$status
 
 # Continuous integration
-ci:
-	$(MAKE) --no-print-directory eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+# The bench runs at both grades. Mutants and coverage run at the fast grade, whose clk_core is the faster against
+# the fixed clk_acq, so that every aimed access meets its edge at the ratio the next release is built for.
+ci: build/grades/fast/design.json
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci-nominal
+	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-fast
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equivalence-place
-	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory early GRADE=fast
 	$(MAKE) --no-print-directory layout-check
-	$(MAKE) --no-print-directory revision-check revision-check-fault REVISION_DEF=$(BASE_LAYOUT)/4_place.def RELEASE=2.1
-	$(MAKE) --no-print-directory bench4 capture reset-x targets RELEASE=2.1
-	$(MAKE) --no-print-directory handoff handoff-check RELEASE=2.1
-	$(MAKE) --no-print-directory eco-synth eco-nets eco-connect eco-finish
-	$(MAKE) --no-print-directory revision-check targets gds-layers RELEASE=2.2
+	$(MAKE) --no-print-directory revision-check revision-check-fault REVISION_DEF=$(BASE_LAYOUT)/4_place.def
+	$(MAKE) --no-print-directory bench4 capture reset-x targets GRADE=fast
+
+# Failing setup endpoints by class, from the timing tables of the grade's last sign-off run at the slow corner
+CLASSES_MODES := func shift capture
+CLASSES_DIR := build/classes/$(GRADE)
+setup-classes:
+	@mkdir -p $(CLASSES_DIR)
+	python3 flow/setup_classes.py --def $(LAYOUT_DIR)/8_finish.def --output $(CLASSES_DIR)/classes.csv \
+	  --timing $(foreach mode,$(CLASSES_MODES),$(mode)=$(GRADE_SIGNOFF_OUT)/timing/$(mode)/slow_1p08V_125C/sta.tsv)
 
 # Trial metal revision on the final layout
 # The revision bits move to their other ties in metal alone, and sign-off's frozen check compares the result with
 # the final layout, cell by cell and shape by shape below Metal1.
-REVISION_TRIAL ?= 1
+REVISION_TRIAL ?= 3
 REVISION_TRIAL_DIR := build/revision
 revision-trial: $(LAYOUT_DIR)/8_finish.odb
 	@mkdir -p $(REVISION_TRIAL_DIR)
@@ -243,64 +250,63 @@ picture:
 	@echo "picture: doc/layout.png from $(PICTURE_DEF)"
 
 # Whole sign-off
-# The release is built first, to its own log. Then it gets the sign-off command and every own check, each to its
-# own log, so that one failure does not hide the others. The last line gives every verdict.
+# The layout, the views and the hand-off of each grade are built first, to their own log. Then each grade gets the
+# sign-off command and every own check, each to its own log, so that one failure does not hide the others. The last
+# lines give every verdict.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff
-SIGNOFF_RELEASES := 2.1 2.2
 VERDICT_DIR ?= build/verdict
-OWN_CHECKS := clock-check scan-shift capture reset-x targets revision-check \
-  $(if $(filter 2.2,$(RELEASE)),spare-hold eco-equivalence eco-timing gds-layers gds-layers-fault)
+OWN_CHECKS := clock-check scan-shift capture reset-x targets revision-check spare-hold
 OWN_CHECK_VARS := SCAN_DB=$(LAYOUT_DIR)/8_finish.odb CAPTURE_NETLIST=$(LAYOUT_DIR)/8_finish.v \
   REVISION_DEF=$(LAYOUT_DIR)/8_finish.def THREADS=$(THREADS)
 
 signoff:
 	@status=0; declare -A built; \
-	for release in $(SIGNOFF_RELEASES); do \
-	  mkdir -p $(VERDICT_DIR)/$$release; \
-	  rm -f $(VERDICT_DIR)/$$release/summary.txt; \
-	  echo "Build of $$release: layout, views and hand-off"; \
-	  if $(MAKE) --no-print-directory release-inputs views handoff RELEASE=$$release > $(VERDICT_DIR)/$$release/build.log 2>&1; then \
-	    built[$$release]=pass; \
+	for grade in $(GRADES); do \
+	  mkdir -p $(VERDICT_DIR)/$$grade; \
+	  rm -f $(VERDICT_DIR)/$$grade/summary.txt; \
+	  echo "Build of the $$grade grade: layout, views and hand-off"; \
+	  if $(MAKE) --no-print-directory grade-designs views handoff GRADE=$$grade > $(VERDICT_DIR)/$$grade/build.log 2>&1; then \
+	    built[$$grade]=pass; \
 	  else \
-	    tail -20 $(VERDICT_DIR)/$$release/build.log; \
-	    built[$$release]=FAIL; \
+	    tail -20 $(VERDICT_DIR)/$$grade/build.log; \
+	    built[$$grade]=FAIL; \
 	  fi; \
 	done; \
-	for release in $(SIGNOFF_RELEASES); do \
-	  $(MAKE) --no-print-directory release-signoff RELEASE=$$release RELEASE_BUILD=$${built[$$release]} || status=1; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory grade-signoff GRADE=$$grade GRADE_BUILD=$${built[$$grade]} || status=1; \
 	done; \
 	echo "Verdicts"; \
-	for release in $(SIGNOFF_RELEASES); do \
-	  cat $(VERDICT_DIR)/$$release/summary.txt 2>/dev/null || { echo "$$release: no verdict"; status=1; }; \
+	for grade in $(GRADES); do \
+	  cat $(VERDICT_DIR)/$$grade/summary.txt 2>/dev/null || { echo "$$grade: no verdict"; status=1; }; \
 	done; \
 	exit $$status
 
-# Sign-off of one release, on the layout and hand-off folder as they stand
+# Sign-off of one grade, on the layout and hand-off folder as they stand
 # A configuration with rows in signoff/pending runs without the release bars, which admit nothing open, and its
 # verdict can then be SIGNOFF OPEN, which names the rows.
-RELEASE_BUILD ?=
-RELEASE_NAME := $(basename $(notdir $(RELEASE_CONFIG)))
-RELEASE_SIGNOFF_OUT := $(SIGNOFF_OUT)/$(RELEASE_NAME)
-RELEASE_PENDING = $(shell test -f signoff/pending && grep -o "^$(RELEASE_NAME):[^ ]*" signoff/pending)
-RELEASE_SIGNOFF_ARGS = $(if $(RELEASE_PENDING),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
-release-signoff:
-	@mkdir -p $(VERDICT_DIR)/$(RELEASE)
-	@verdicts=$(VERDICT_DIR)/$(RELEASE); status=0; summary="$(RELEASE):"; \
-	if [ -n "$(RELEASE_BUILD)" ] && [ "$(RELEASE_BUILD)" != pass ]; then summary="$$summary build $(RELEASE_BUILD),"; status=1; fi; \
-	echo "Sign-off of $(RELEASE): signoff run $(RELEASE_CONFIG) --out $(RELEASE_SIGNOFF_OUT) $(RELEASE_SIGNOFF_ARGS)"; \
-	signoff run $(RELEASE_CONFIG) --out $(RELEASE_SIGNOFF_OUT) $(RELEASE_SIGNOFF_ARGS) > $$verdicts/signoff.log 2>&1 || status=1; \
+GRADE_BUILD ?=
+GRADE_NAME := $(basename $(notdir $(GRADE_CONFIG)))
+GRADE_SIGNOFF_OUT := $(SIGNOFF_OUT)/$(GRADE_NAME)
+GRADE_PENDING = $(shell test -f signoff/pending && grep -o "^$(GRADE_NAME):[^ ]*" signoff/pending)
+GRADE_SIGNOFF_ARGS = $(if $(GRADE_PENDING),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
+grade-signoff:
+	@mkdir -p $(VERDICT_DIR)/$(GRADE)
+	@verdicts=$(VERDICT_DIR)/$(GRADE); status=0; summary="$(GRADE):"; \
+	if [ -n "$(GRADE_BUILD)" ] && [ "$(GRADE_BUILD)" != pass ]; then summary="$$summary build $(GRADE_BUILD),"; status=1; fi; \
+	echo "Sign-off of the $(GRADE) grade: signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) $(GRADE_SIGNOFF_ARGS)"; \
+	signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) $(GRADE_SIGNOFF_ARGS) > $$verdicts/signoff.log 2>&1 || status=1; \
 	grep -E "^(FAIL|ERROR)|SIGNOFF" $$verdicts/signoff.log || true; \
 	verdict=$$(grep -Eo "SIGNOFF [A-Z]+" $$verdicts/signoff.log | tail -1); \
-	if [ "$$verdict" = "SIGNOFF OPEN" ] && [ -n "$(RELEASE_PENDING)" ]; then \
-	  verdict="$$verdict on $(RELEASE_PENDING) (pending)"; \
+	if [ "$$verdict" = "SIGNOFF OPEN" ] && [ -n "$(GRADE_PENDING)" ]; then \
+	  verdict="$$verdict on $(GRADE_PENDING) (pending)"; \
 	elif [ "$$verdict" != "SIGNOFF PASS" ]; then \
 	  status=1; \
 	fi; \
 	summary="$$summary $${verdict:-SIGNOFF no verdict}"; \
 	for check in $(OWN_CHECKS); do \
-	  echo "Own check of $(RELEASE): $$check"; \
-	  if $(MAKE) --no-print-directory $$check RELEASE=$(RELEASE) $(OWN_CHECK_VARS) > $$verdicts/$$check.log 2>&1; then \
+	  echo "Own check of the $(GRADE) grade: $$check"; \
+	  if $(MAKE) --no-print-directory $$check GRADE=$(GRADE) $(OWN_CHECK_VARS) > $$verdicts/$$check.log 2>&1; then \
 	    result=pass; \
 	  else \
 	    result=FAIL; status=1; \

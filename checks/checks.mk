@@ -5,11 +5,11 @@ CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 BUILD ?= build
 THREADS ?= 4
-CHECKS_DIR := $(BUILD)/checks/$(RELEASE)
+CHECKS_DIR := $(BUILD)/checks/$(GRADE)
 CHECKS_TOP := harmonic_analyzer
-CHECKS_DESIGN := $(RELEASE_DESIGN)
+CHECKS_DESIGN := $(GRADE_DESIGN)
 CHECKS_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECKS_DESIGN)'))['files']))")
-CHECKS_SYNTH_NETLIST := $(RELEASE_SYNTH)
+CHECKS_SYNTH_NETLIST := $(SYNTH_NETLIST)
 
 # Targets and the default shift netlist come from the placed layout. A metal revision has no placement stage of
 # its own, so they come from its final layout, with the list of the spare cells that it used.
@@ -68,7 +68,7 @@ spare-hold:
 	@mkdir -p $(CHECKS_DIR)/spare_hold
 	@status=0; \
 	for mode in $(SPARE_HOLD_MODES); do \
-	  BUILD_DIR=$(LAYOUT_DIR) SPARE_USED=$(SPARE_USED) SPARE_HOLD_MODE=$$mode SPARE_HOLD_REPORT=$(CHECKS_DIR)/spare_hold/$$mode.txt \
+	  BUILD_DIR=$(LAYOUT_DIR) SPARE_USED=$(SPARE_USED) SPARE_HOLD_GRADE=$(GRADE) SPARE_HOLD_MODE=$$mode SPARE_HOLD_REPORT=$(CHECKS_DIR)/spare_hold/$$mode.txt \
 	    $(call layout,checks/spare_hold.tcl,$(CHECKS_DIR)/spare_hold/$$mode.log) > /dev/null || status=1; \
 	  grep '^spare_hold:' $(CHECKS_DIR)/spare_hold/$$mode.log | tail -3 || { echo "spare_hold: FAIL, no result in $$mode"; status=1; }; \
 	done; \
@@ -94,9 +94,10 @@ revision-check-fault:
 # The script needs the klayout module, which the system Python may lack.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_BASE ?= $(BASE_LAYOUT)/8_finish.gds
-GDS_REVISED ?= $(ECO_LAYOUT)/8_finish.gds
+GDS_REVISED ?=
 GDS_LAYERS_DIR := $(CHECKS_DIR)/gds_layers
 gds-layers:
+	@test -n "$(GDS_REVISED)" || { echo "gds_layers: FAIL, GDS_REVISED names no revised layout"; exit 1; }
 	@mkdir -p $(GDS_LAYERS_DIR)
 	$(GDS_PYTHON) checks/revision/gds_layers.py $(GDS_BASE) $(GDS_REVISED) --threads $(THREADS) \
 	  --csv $(GDS_LAYERS_DIR)/$(basename $(notdir $(GDS_REVISED))).csv

@@ -19,6 +19,7 @@ proc setting {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
 
+set grade [setting CLOCK_GRADE fast]
 set mode [setting CLOCK_MODE func]
 set corner [setting CLOCK_CORNER slow]
 set database [setting CLOCK_DB $build_dir/8_finish.odb]
@@ -26,9 +27,9 @@ set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 3.0]
 set domain_aim [setting CLOCK_DOMAIN_AIM 0.3]
 set estimate [setting CLOCK_ESTIMATE 0]
-set sdc constraints/$mode.sdc
-set label "$mode $corner"
-puts "clock_tree: $database in $mode at the $corner corner"
+set sdc constraints/$grade/$mode.sdc
+set label "$grade $mode $corner"
+puts "clock_tree: $database at the $grade grade in $mode at the $corner corner"
 
 # Find the inputs
 foreach file [list $database $sdc] {

@@ -6,6 +6,7 @@ proc setting {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
 
+set grade [setting SPARE_HOLD_GRADE fast]
 set mode [setting SPARE_HOLD_MODE func]
 set database [setting SPARE_HOLD_DB $build_dir/8_finish.odb]
 set report_file [setting SPARE_HOLD_REPORT $build_dir/spare_hold.$mode.txt]
@@ -32,9 +33,9 @@ set spef [file rootname $report_file].spef
 time_routed_wires $spef
 file delete $spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc constraints/$grade/$mode.sdc
 set_propagated_clock [all_clocks]
-puts "spare_hold: $database in $mode at the fast corner"
+puts "spare_hold: $database at the $grade grade in $mode at the fast corner"
 
 # Read the spare cells that a metal revision used, under their final names
 set used_spares {}

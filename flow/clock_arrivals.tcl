@@ -1,6 +1,7 @@
 # Mean clock arrivals of the final layout
 source flow/settings.tcl
 
+set grade $::env(HANDOFF_GRADE)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set output $::env(HANDOFF_ARRIVALS)
@@ -21,7 +22,7 @@ read_db $build_dir/8_finish.odb
 # Read the mode's constraints, then the parasitics
 # The SPEF is read after the SDC, because a load set after it is timed wrongly until it is read again.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc constraints/$grade/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/8_finish.spef
 

@@ -6,6 +6,7 @@ source flow/settings.tcl
 # corners loaded takes the slow clock-to-output at the fast corner too.
 if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
   set corner $::env(VIEW_CORNER)
+  set grade $::env(VIEW_GRADE)
   set index [lsearch -exact $view_corners $corner]
   if {$index < 0 || $index % 3 != 0} {
     error "finish: no corner named $corner"
@@ -23,8 +24,9 @@ if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
   set source [open constraints/harmonic_analyzer.sdc]
   set lines [split [read $source] \n]
   close $source
-  set view_sdc $build_dir/8_finish.views.sdc
+  set view_sdc $build_dir/8_finish.$grade.views.sdc
   set stream [open $view_sdc w]
+  puts $stream "set grade $grade"
   puts $stream "set mode func"
   foreach line $lines {
     if {![string match "set_driving_cell *" [string trim $line]]} {
@@ -36,8 +38,8 @@ if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
   read_sdc $view_sdc
   set_propagated_clock [all_clocks]
 
-  write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/8_finish.$corner.lib
-  puts "finish: wrote $build_dir/8_finish.$corner.lib"
+  write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/8_finish.$grade.$corner.lib
+  puts "finish: wrote $build_dir/8_finish.$grade.$corner.lib"
   exit
 }
 

@@ -59,12 +59,13 @@ $(HANDOFF_DIR)/$(TOP).lef: $(FINISH_DB) flow/abstract_lef.py
 # An existing view is taken when it is newer than the layout and the scripts, as the views target leaves it.
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(FINISH_DB) flow/finish.tcl flow/settings.tcl $(SDC)
 	@mkdir -p $(@D)
-	@view=$(LAYOUT_DIR)/8_finish.$*.lib; fresh=1; \
+	@view=$(LAYOUT_DIR)/8_finish.$(GRADE).$*.lib; fresh=1; \
 	  for input in $^; do [ -s $$view ] && [ $$view -nt $$input ] || fresh=0; done; \
 	  if [ $$fresh = 0 ]; then \
-	    echo "Timing view at the $* corner"; \
-	    $(LAYOUT_ENV) VIEW_CORNER=$* $(call layout,flow/finish.tcl,$(LAYOUT_DIR)/8_finish.$*.log) > /dev/null \
-	      || { tail -20 $(LAYOUT_DIR)/8_finish.$*.log; exit 1; }; \
+	    echo "Timing view at the $(GRADE) grade and the $* corner"; \
+	    $(LAYOUT_ENV) VIEW_GRADE=$(GRADE) VIEW_CORNER=$* \
+	      $(call layout,flow/finish.tcl,$(LAYOUT_DIR)/8_finish.$(GRADE).$*.log) > /dev/null \
+	      || { tail -20 $(LAYOUT_DIR)/8_finish.$(GRADE).$*.log; exit 1; }; \
 	  fi; \
 	  cp $$view $@
 	@echo "handoff: wrote $@"
@@ -88,9 +89,9 @@ $(HANDOFF_DIR)/spare_cells.csv: $(FINISH_DB) flow/spare_table.py
 	python3 flow/spare_table.py $(LAYOUT_DIR)/8_finish.def $@ $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # Measure the mean clock arrivals, each mode and corner in a session of its own
-$(HANDOFF_WORK)/arrivals.%.txt: $(FINISH_DB) flow/clock_arrivals.tcl flow/settings.tcl $(SDC) constraints/$$(word 1,$$(subst ., ,$$*)).sdc
+$(HANDOFF_WORK)/arrivals.%.txt: $(FINISH_DB) flow/clock_arrivals.tcl flow/settings.tcl $(SDC) constraints/$(GRADE)/$$(word 1,$$(subst ., ,$$*)).sdc
 	@mkdir -p $(@D)
-	@$(LAYOUT_ENV) HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) HANDOFF_ARRIVALS=$@ \
+	@$(LAYOUT_ENV) HANDOFF_GRADE=$(GRADE) HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) HANDOFF_ARRIVALS=$@ \
 	  $(call layout,flow/clock_arrivals.tcl,$(@D)/arrivals.$*.log) | grep '^clock_arrivals:' \
 	  || { tail -20 $(@D)/arrivals.$*.log; exit 1; }
 	@test -s $@
@@ -98,14 +99,14 @@ $(HANDOFF_WORK)/arrivals.%.txt: $(FINISH_DB) flow/clock_arrivals.tcl flow/settin
 # Write the stand-alone constraints
 $(HANDOFF_SDC) &: $(HANDOFF_ARRIVALS) flow/write_sdc.tcl $(SDC) $(FINISH_DB)
 	@mkdir -p $(HANDOFF_DIR)
-	@$(LAYOUT_ENV) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PROVENANCE="$(handoff_provenance)" \
+	@$(LAYOUT_ENV) HANDOFF_GRADE=$(GRADE) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PROVENANCE="$(handoff_provenance)" \
 	  $(call layout,flow/write_sdc.tcl,$(HANDOFF_WORK)/write_sdc.log) | grep '^write_sdc:' \
 	  || { tail -20 $(HANDOFF_WORK)/write_sdc.log; exit 1; }
 
 # List the folder
 $(HANDOFF_DIR)/MANIFEST.csv: $(HANDOFF_FILES) flow/handoff_manifest.py
 	python3 flow/handoff_manifest.py $(HANDOFF_DIR) --top $(TOP) --layout $(LAYOUT_DIR) \
-	  --commit $(handoff_commit) --tree $(handoff_tree) --stamp $(LAYOUT_DIR)/8_finish.inputs.md5
+	  --grade $(GRADE) --commit $(handoff_commit) --tree $(handoff_tree) --stamp $(LAYOUT_DIR)/8_finish.inputs.md5
 
 # Check the folder
 handoff-check:

@@ -43,20 +43,22 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--top", required=True)
     parser.add_argument("--layout", required=True)
+    parser.add_argument("--grade", required=True, choices=("nominal", "fast"))
     parser.add_argument("--commit", required=True)
     parser.add_argument("--tree", required=True)
     parser.add_argument("--stamp", required=True)
     arguments = parser.parse_args()
     top = arguments.top
+    grade = arguments.grade
 
     entries = [
         (top + ".gds", "final layout, merged with the standard cells and memories", "8_finish", "8_finish.gds"),
         (top + ".lef", "abstract: Metal1 to Metal5 obstructed over the block, VDD and VSS on TopMetal1, TopMetal2 free",
          "8_finish", "8_finish.lef"),
-        (top + "_slow.lib", "timing model, slow corner (slow_1p08V_125C), func mode without driving cells",
-         "8_finish view", "8_finish.slow.lib"),
-        (top + "_fast.lib", "timing model, fast corner (fast_1p32V_m40C, memories m55C), func mode without driving cells",
-         "8_finish view", "8_finish.fast.lib"),
+        (top + "_slow.lib", "timing model, %s grade, slow corner (slow_1p08V_125C), func mode without driving cells" % grade,
+         "8_finish view", "8_finish.%s.slow.lib" % grade),
+        (top + "_fast.lib", "timing model, %s grade, fast corner (fast_1p32V_m40C, memories m55C), func mode without driving cells" % grade,
+         "8_finish view", "8_finish.%s.fast.lib" % grade),
         (top + ".v", "scan-inserted netlist without supply pins or fill cells", "8_finish", "8_finish.v"),
         (top + ".pg.v", "scan-inserted netlist with supply pins and fill cells", "8_finish", "8_finish.power.v"),
         (top + ".spef", "parasitics, one extraction model (rcx_patterns.rules) for both corners", "8_finish",
@@ -68,7 +70,7 @@ def main():
     for mode in ("func", "shift", "capture"):
         for corner in ("slow", "fast"):
             entries.append(("%s_%s.sdc" % (mode, corner),
-                            "%s mode constraints with the %s corner's mean clock arrivals" % (mode, corner),
+                            "%s grade, %s mode constraints with the %s corner's mean clock arrivals" % (grade, mode, corner),
                             "8_finish", "constraints/harmonic_analyzer.sdc, 8_finish.odb, 8_finish.spef"))
 
     # Check the folder

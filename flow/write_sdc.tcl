@@ -4,6 +4,7 @@ source flow/settings.tcl
 set work_dir $::env(HANDOFF_WORK)
 set output_dir $::env(HANDOFF_DIR)
 set provenance $::env(HANDOFF_PROVENANCE)
+set grade $::env(HANDOFF_GRADE)
 set modes {func shift capture}
 set corners {slow fast}
 
@@ -175,6 +176,7 @@ proc comment_above {line} {
 # the harder corner for every bound read input hold 0.5 ns short at the slow corner. Each corner has its own file.
 foreach mode $modes {
   set handoff::statements {}
+  namespace eval handoff [list set grade $grade]
   namespace eval handoff [list set mode $mode]
   namespace eval handoff {
     source constraints/harmonic_analyzer.sdc
@@ -190,9 +192,9 @@ foreach mode $modes {
     array unset used
     set file $output_dir/${mode}_$corner.sdc
     set stream [open $file w]
-    puts $stream "# $design constraints, $mode mode, $corner corner"
+    puts $stream "# $design constraints, $grade grade, $mode mode, $corner corner"
     puts $stream "#"
-    puts $stream "# Written from constraints/harmonic_analyzer.sdc with mode $mode. Each port delay is its budget"
+    puts $stream "# Written from constraints/harmonic_analyzer.sdc with grade $grade and mode $mode. Each port delay is its budget"
     puts $stream "# counted from the mean clock arrival at the registers of the final layout at this corner: the mean"
     puts $stream "# is added to input delays and taken from output delays."
     puts $stream "#"

@@ -1,19 +1,7 @@
-# Settings shared by the configurations of releases 2.1 and 2.2: modes, macros, scan, ports, crossings and structure
+# Settings shared by the nominal and fast grades: macros, scan, ports, crossings, structure and faults
 
-# clk_axi is clk_core divided by two outside the block, with aligned rising edges
+# clk_axi is clk_core divided by two outside the block, with rising edges within 0.25 ns of each other at the pins
 related_clocks = [["clk_axi", "clk_core"]]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -163,3 +151,103 @@ reason = "AXI4-Lite responses are OKAY or SLVERR only, so bit 0 of each response
 what = "latch"
 names = ["u_core_clock.scan_open", "u_acq_clock.scan_open"]
 reason = "each clock controller gates scan_clk with a latch that is open while scan_clk is low"
+
+# Faults
+# Each patch changes rtl/ at the project's root, and the named bench run must fail on it at either grade.
+
+# Faults of the EVENTS logic, which the standard mutant draw does not reach
+[[fault]]
+patch = "tests/cases/faults/events_clear_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/events_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/events_axi_reset.patch"
+fails = "bench"
+
+
+# Faults of the register map and the coefficient buffer's cases
+[[fault]]
+patch = "tests/cases/faults/revision_tie.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/revision_writable.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/cases/faults/coefficient_access_in_round.patch"
+fails = "bench:run/test=system60"
+
+[[fault]]
+patch = "tests/cases/faults/result_count_without_reset.patch"
+fails = "bench:run/test=system60"
+
+[[fault]]
+patch = "tests/cases/faults/halt_upper_channels.patch"
+fails = "bench:run/test=fll_step"
+
+[[fault]]
+patch = "tests/cases/faults/lock_loss_without_step.patch"
+fails = "bench:run/test=fll_step"
+
+
+# Faults of REPORT_WINDOW and the revision bits that name it
+[[fault]]
+patch = "tests/cases/faults/report_every_clean_window.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "tests/cases/faults/report_one_window_early.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "tests/cases/faults/report_read_zero.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "tests/cases/faults/revision_low_tie.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "tests/cases/faults/report_core_reset_kept.patch"
+fails = "bench:run/test=bypass"
+
+[[fault]]
+patch = "tests/cases/faults/report_by_window_count.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/cases/faults/report_clear_wins.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/cases/faults/report_clear_held.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/cases/faults/report_clear_unwired.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/cases/faults/report_clear_on_any_write.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/cases/faults/report_clear_by_other_bits.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/cases/faults/report_clear_without_strobe.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/cases/faults/report_cleared_by_restart.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/cases/faults/report_axi_reset.patch"
+fails = "bench:run/test=axi"

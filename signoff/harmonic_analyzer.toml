@@ -1,5 +1,18 @@
+# Nominal grade: clk_core at 101.376 MHz, on the layout built against the fast grade
 include = ["signoff/harmonic_analyzer.limits.toml", "signoff/harmonic_analyzer.common.toml"]
 design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nominal/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nominal/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/nominal/capture.sdc"]
 
 [files]
 synth = "build/synth/harmonic_analyzer.v"
@@ -7,45 +20,6 @@ def = "build/layout/8_finish.def"
 gds = "build/layout/8_finish.gds"
 
 # Committed views
-
 [[rebuilt]]
 committed = "doc/wave_pins.csv"
-built = "build/handoff-2.1/wave_pins.csv"
-
-# Faults of the EVENTS logic, which the standard mutant draw does not reach
-[[fault]]
-patch = "tests/cases/faults/events_clear_held.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/events_clear_wins.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/events_axi_reset.patch"
-fails = "bench"
-
-# Faults of release 2.1: the register map and the coefficient buffer's cases
-[[fault]]
-patch = "tests/cases/faults/revision_tie.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/revision_writable.patch"
-fails = "bench:run/test=axi"
-
-[[fault]]
-patch = "tests/cases/faults/coefficient_access_in_round.patch"
-fails = "bench:run/test=system60"
-
-[[fault]]
-patch = "tests/cases/faults/result_count_without_reset.patch"
-fails = "bench:run/test=system60"
-
-[[fault]]
-patch = "tests/cases/faults/halt_upper_channels.patch"
-fails = "bench:run/test=fll_step"
-
-[[fault]]
-patch = "tests/cases/faults/lock_loss_without_step.patch"
-fails = "bench:run/test=fll_step"
+built = "build/handoff-nominal/wave_pins.csv"

@@ -5,7 +5,7 @@ design = "design.json"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/fast/func.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -23,6 +23,35 @@ their release runs are runs 006, 008, 010 and 014 in ``runs/``. The figures
 of 2.1 on this page come from run 017, the sign-off run that recorded the
 2.1 layout, and those of other releases name their run.
 
+Release 3.0
+-----------
+
+Release 3.0 is in preparation, and 2.2 stays the release to integrate. Its
+RTL holds the 2.2 function, and one layout is to be signed off at two speed
+grades, with the outline, pins and supply grid of 2.2, so that it drops in
+for 2.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_core`` (MHz)
+     - ``clk_axi`` (MHz)
+     - ``clk_acq`` (MHz)
+   * - nominal
+     - 101.376
+     - 50.688
+     - 98.31
+   * - fast
+     - 115.2
+     - 57.6
+     - 98.31
+
+``REVISION`` reads 2 in release 3.0, which tells a die that may run at the
+fast grade from a 2.2 die (:doc:`interface`). The port delays stay in ns at
+both grades, and ``clk_axi`` may arrive up to 0.25 ns before or after
+``clk_core`` at the pins. The README gives which grade is signed off.
+
 Changes in release 2.2
 ----------------------
 
@@ -317,12 +346,20 @@ Derive ``clk_axi`` from ``clk_core`` so that their rising edges are aligned
 at the block's pins. The sign-off configuration lists the two as related
 clocks, and the constraints define each on its own port with no source
 latency and no exception between them. Paths between the two domains are
-therefore timed as synchronous, with the block's own tree delays included
-and zero skew at the pins assumed. Any skew and jitter between the two pins
-must fit in the clock uncertainty: 0.296 ns (``clk_core``) and 0.592 ns
-(``clk_axi``) for setup, and 0.05 ns for hold. Keep the skew at the pins
-within 0.05 ns, or time the block flat with the netlist and SPEF and your
-real skew.
+therefore timed as synchronous, with the block's own tree delays included.
+Releases 2.1 and 2.2 assume zero skew at the pins, so any skew and jitter
+between the two pins must fit in the clock uncertainty: 0.296 ns
+(``clk_core``) and 0.592 ns (``clk_axi``) for setup, and 0.05 ns for hold.
+Keep the skew at the pins within 0.05 ns for these releases, or time the
+block flat with the netlist and SPEF and your real skew. The clears of
+``EVENTS`` from ``clk_axi`` have 0.286 ns of hold margin before any pin skew
+(run 020), so 0.25 ns of skew and the 0.05 ns uncertainty would leave
+-0.014 ns.
+
+Release 3.0 is timed with ``clk_axi`` up to 0.25 ns before or after
+``clk_core`` at the pins, on top of the 0.05 ns hold uncertainty, at both of
+its grades (`Release 3.0`_). A chip that may carry a 2.1, 2.2 or 3.0 block
+must still keep the two pins within 0.05 ns.
 
 ``clk_acq`` and ``scan_clk`` can have any phase. Every path between
 asynchronous clocks passes through a two-stage synchronizer or a held word

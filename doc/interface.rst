@@ -331,10 +331,9 @@ and a write that arrive in the same cycle are taken write first.
      - ``REVISION``
      - RO
      - see text
-     - Bits 3:0 the metal revision of the layout, 0 in release 2.1 and 1
-       in release 2.2. ``REVISION`` 1 or more names a block with
-       ``REPORT_WINDOW``. Bits 31:4 read 0. A write answers SLVERR and
-       changes nothing. Releases before 2.1 answer SLVERR at 0x028
+     - Bits 3:0 the revision of the layout (see below). Bits 31:4 read 0.
+       A write answers SLVERR and changes nothing. Releases before 2.1
+       answer SLVERR at 0x028
    * - 0x02C to 0x3FC
      - reserved
      - none
@@ -369,6 +368,30 @@ writes, answers OKAY at any time.
 is wired in the layout from tie cells, one pair for each bit, so that a
 change of the metal and via layers alone can give a new value (see
 doc/integration.rst).
+
+.. list-table:: ``REVISION`` values
+   :header-rows: 1
+
+   * - ``REVISION``
+     - Release
+     - ``REPORT_WINDOW``
+     - Fast grade (``clk_core`` at 115.2 MHz)
+   * - 0
+     - 2.1
+     - no
+     - no
+   * - 1
+     - 2.2, metal revision 1 of 2.1
+     - yes
+     - no
+   * - 2
+     - 3.0
+     - yes
+     - allowed
+
+``REPORT_WINDOW`` is present from ``REVISION`` 1 on, and the fast grade from
+``REVISION`` 2 on. A die reading 0 or 1 must run ``clk_core`` at the nominal
+101.376 MHz at most.
 
 The acquisition side takes ``BYPASS``, ``SYSTEM_60HZ`` and ``FLL_CHANNEL`` at
 the start of the next interpolator round, or at the next sample in bypass,

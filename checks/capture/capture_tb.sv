@@ -2,7 +2,8 @@
 `timescale 1ps/1ps
 module capture_tb;
 
-  localparam longint CORE_HALF = 4932;
+  // Half of the clk_core period of the grade, which the check sets from the design description
+  parameter longint CORE_HALF = 4932;
   localparam longint ACQ_HALF = 5086;
   localparam longint SCAN_HALF = 20000;
   localparam longint SCAN_PERIOD = 2 * SCAN_HALF;

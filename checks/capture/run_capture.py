@@ -51,6 +51,19 @@ def reference(netlist, net):
     return "u_top.\\%s " % net
 
 
+def core_half_period(design_file):
+    """Half of the clk_core period that the design description gives, in ps."""
+    try:
+        with open(design_file) as handle:
+            clocks = json.load(handle)["clocks"]
+        periods = [clock["period_ns"] for clock in clocks if clock["port"] == "clk_core"]
+    except (OSError, ValueError, KeyError) as error:
+        fail("cannot read the clocks from %s: %s" % (design_file, error))
+    if len(periods) != 1:
+        fail("%s names clk_core %d times" % (design_file, len(periods)))
+    return int(round(periods[0] * 1000.0 / 2))
+
+
 def through_buffers(connectivity, net, steps=8):
     """Nets reached from a net through a chain of buffers and delay cells, such as a clock tree's root cells."""
     reached = []
@@ -146,10 +159,11 @@ def main():
         fail("missing %s" % ", ".join(missing))
 
     # Build
-    say("building from %d files" % len(sources))
+    core_half = core_half_period(arguments.design)
+    say("building from %d files, clk_core at %d ps" % (len(sources), 2 * core_half))
     build_log = os.path.join(folder, "build.log")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
-               "-j", "4", "--top-module", "capture_tb", "-I" + folder, "--Mdir", os.path.join(folder, "obj"),
+               "-j", "4", "--top-module", "capture_tb", "-GCORE_HALF=%d" % core_half, "-I" + folder, "--Mdir", os.path.join(folder, "obj"),
                "-o", "capture_sim"] + sources
     if run(command, build_log, arguments.timeout) != 0:
         with open(build_log) as log:

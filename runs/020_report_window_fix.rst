@@ -83,7 +83,9 @@ Metal2.
    report buffer (orange) over the placed cells, new nets in red and tapped
    base nets in blue. Group ``x03y03`` is at the top, next to the
    scheduler's registers, and ``x03y02`` with the buffer at the bottom, next
-   to the clean count.
+   to the clean count. Drawn by ``eco/report_window/picture.py`` (``make
+   picture-eco``), which stays at commit ``9907452`` with the rest of the
+   2.2 revision.
 
 Timing of the fix
 -----------------

@@ -13,26 +13,34 @@ A run that is to be recorded in `runs/` starts this way, from a clean
 checkout of the commit it names. `make` rebuilds every result from committed
 files, so the link can point anywhere and nothing in it needs to be kept.
 
-## Releases
+## Grades and releases
 
-Main builds two releases. Release 2.1 is built from its RTL through the
-stages below into `build/layout`, and its hand-off folder into
-`build/handoff-2.1` (`RELEASE=2.1`). It has the function of release 2.0
-with the `REVISION` register, the spare cell groups and the floorplan,
-pins, outline and grid of release 1.0, and its final DEF keeps the md5
-`b6badb0949b7d5e91f0103e0ecbe6ddc`. Release 2.2, the default of
-`RELEASE`, is metal revision 1 of that layout: `eco/eco.mk` applies the
-patches of `eco/report_window/` to a copy of the sources under
-`build/eco/report_window/source`, and its own stages rewire the 2.1 final
-database into `build/eco/report_window/layout` (`eco/README.rst`). Its
-hand-off folder is `build/handoff`. Earlier releases build from their own
+Main builds the RTL of release 3.0, which carries the function of release
+2.2 with `REVISION` 2, into one layout in `build/layout`. The layout is
+built against the fast grade (`constraints/flow.sdc`) and signed off at
+two grades:
+
+| Grade | `clk_core` | `clk_axi` | Configuration | Design description |
+|---|---|---|---|---|
+| nominal | 9.864 ns | 19.728 ns | `signoff/harmonic_analyzer.toml` | `design.json` |
+| fast | 8.680 ns | 17.360 ns | `signoff/harmonic_analyzer_fast.toml` | `build/grades/fast/design.json`, written by `flow/grade_design.py` |
+
+`GRADE` (`nominal` or `fast`, the default) names the grade that the views,
+the hand-off folder (`build/handoff-GRADE`), the own checks and the bench
+targets read.
+
+Releases 2.1 and 2.2 build from commit `9907452`: `make finish` there gives
+the 2.1 layout (final DEF md5 `b6badb0949b7d5e91f0103e0ecbe6ddc`) and `make
+eco-finish` the 2.2 metal revision (md5
+`68c47cfc96e7452e382cdfa721b78029`). Earlier releases build from their own
 commits: 1.0 from `1e911a3` (`make finish` gives its final DEF, md5
 `218316f3ff95d90ac09d8fcb6c679092`), 1.1 from `f3105fa`, 1.2, the ECO on
 1.0, from `a4130a1`, and 2.0 from `a26d782`. Their sign-off verdicts are
 those of their release runs (`runs/006_release_1_0.rst`,
-`runs/008_release_1_1.rst`, `runs/010_release_1_2.rst` and
-`runs/014_release_2_0.rst`). A sign-off at those commits now fails the
-lock check, because the locked limits have moved on.
+`runs/008_release_1_1.rst`, `runs/010_release_1_2.rst`,
+`runs/014_release_2_0.rst` and `runs/022_release_2_2.rst` for 2.1 and 2.2).
+A sign-off at those commits now fails the lock check, because the locked
+limits have moved on.
 
 ## Stages
 
@@ -54,62 +62,47 @@ restart from the stage that changed. The stages are these:
 | Timing ECO | `make eco` | `flow/eco.tcl` | `7_eco.odb` |
 | Finish | `make finish` | `flow/finish.tcl` | `8_finish.{odb,def,gds,v,spef,lef}` |
 
-The 2.2 revision has its own stages, after the 2.1 finish stage:
-
-| Stage | Target | Script | Writes |
-|---|---|---|---|
-| Patched sources | `make eco-source` | `eco/design_copy.py` | `build/eco/report_window/source/` |
-| Synthesis of the patched RTL | `make eco-synth` | `tools/synthesis.tcl` | `build/eco/report_window/synth/` |
-| Nets by function | `make eco-nets` | `eco/report_window/find_nets.py` | `function_nets.tcl` |
-| Unrouted change | `make eco-connect` | `eco/report_window/fix.tcl` | `layout/7_connect.{odb,def}` |
-| Routed fix | `make eco-fix` | `eco/report_window/fix.tcl` | `layout/7_eco.{odb,def}`, `spares_used.txt` |
-| Finish | `make eco-finish` | `flow/finish.tcl` | `layout/8_finish.{odb,def,gds,v,spef,lef}` |
-| Netlist for `equiv` | `make eco-splice` | `eco/report_window/synth_splice.py` | `splice/harmonic_analyzer.v` |
-
-These targets work on the final layout of the release that `RELEASE`
-names:
+These targets work on the final layout at the grade that `GRADE` names:
 
 | Target | Script | Writes |
 |---|---|---|
 | `make views` | `flow/finish.tcl` | Liberty at each corner, one session a corner |
 | `make handoff` | `flow/handoff.mk` | the hand-off folder |
+| `make setup-classes` | `flow/setup_classes.py` | the failing setup endpoints by class, from the grade's last sign-off run |
 
-To build both releases and their hand-off folders, you run:
+To build the layout and the hand-off folders of both grades, you run:
 
-    make finish eco-finish
-    make release-inputs views handoff handoff-check RELEASE=2.1
-    make release-inputs views handoff handoff-check
+    make finish
+    make grade-designs views handoff handoff-check GRADE=nominal
+    make grade-designs views handoff handoff-check GRADE=fast
 
 `THREADS` sets the thread count of every layout stage (4 by default). Runs
 repeat exactly only at a fixed count, so records name it. The flow from
-synthesis to GDS takes about two to three minutes at `THREADS=8`.
+synthesis to GDS takes about one and a half minutes at `THREADS=8`.
 
 ## Checks
 
 `make signoff` is the whole sign-off. It rebuilds what changed, from
-synthesis to the final layouts of 2.1 and 2.2, with the timing views and
-the hand-off folders. It then runs the `signoff` command on
-`signoff/harmonic_analyzer.toml` (2.1) and
-`signoff/harmonic_analyzer_report_window.toml` (2.2), and every own check
-of each, each to its own log in `build/verdict/2.1/` and
-`build/verdict/2.2/`, and ends with one line for each release that names
+synthesis to the final layout, with the timing views and the hand-off
+folder of each grade. It then runs the `signoff` command on
+`signoff/harmonic_analyzer.toml` (nominal) and
+`signoff/harmonic_analyzer_fast.toml` (fast), and every own check at each
+grade, each to its own log in `build/verdict/nominal/` and
+`build/verdict/fast/`, and ends with one line for each grade that names
 every verdict, such as:
 
-    2.1: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass, revision-check pass
+    nominal: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass, revision-check pass, spare-hold pass
 
-The 2.2 line adds `spare-hold`, `eco-equivalence`, `eco-timing`,
-`gds-layers` and `gds-layers-fault`. It exits non-zero when any verdict
-fails. A configuration with rows in
+It exits non-zero when any verdict fails. A configuration with rows in
 `signoff/pending` runs without `--release`, whose bars admit nothing open,
 and its verdict `SIGNOFF OPEN` then counts as passed and names the pending
 keys. `SIGNOFF_ARGS` passes options to the run (`--record` to renew
 `runs/signoff.csv`, `--release` for the release bars). The reports go to
 `build/signoff/harmonic_analyzer/` and
-`build/signoff/harmonic_analyzer_report_window/`. Run one whole sign-off at
-a time.
+`build/signoff/harmonic_analyzer_fast/`. Run one whole sign-off at a time.
 
-`make release-signoff` runs the sign-off command and the own checks on what
-is built, with the same logs and verdict line.
+`make grade-signoff GRADE=...` runs the sign-off command and the own checks
+of one grade on what is built, with the same logs and verdict line.
 
 While you work, run parts of the sign-off with `--only` and give each its own
 output folder, since a run empties its folder first:
@@ -129,12 +122,11 @@ floorplan places the pins from the same table. `make handoff-check-fault`
 shows every hand-off check failing on a broken input.
 
 `make ci` is the test command that CI runs on a clean checkout. It runs the
-lock, design, bench, coverage and mutant checks of 2.2, synthesis of 2.1
-with its equivalence check, placement with the early sign-off and the
-placement and revision checks, the four-state bench and the capture, reset
-and target checks of 2.1, the 2.1 layout and hand-off folder with their
-checks, and then the 2.2 revision with its revision, target and GDS layer
-checks.
+lock, design and bench checks at the nominal grade, the same with coverage
+and mutants at the fast grade, synthesis with its equivalence check,
+placement with the early sign-off at the fast grade, the placement and
+revision checks, and the four-state bench and the capture, reset and target
+checks at the fast grade.
 
 ## Tools
 

@@ -552,7 +552,8 @@ Metal revision 1 (release 2.2)
 
 Release 2.2 adds ``REPORT_WINDOW`` to ``EVENTS`` in the metal and via layers
 of the 2.1 layout. The plan was reviewed before any work on it (M1 to M8).
-The detailed design in ``eco/README.rst``, with the gate-level change on
+The detailed design in ``eco/README.rst`` (at commit ``9907452``, where
+the 2.2 revision's scripts stay), with the gate-level change on
 named spare cells, the nets found by function and the first equivalence
 run, then had a second review by a reader who had no part in it. The reader
 worked a clear at the edge of a report window, a ``clk_core`` reset during a

@@ -118,7 +118,7 @@ writing 1 to bit 2 of ``EVENTS`` (:doc:`interface`). On a block that reads
    * - ``MANIFEST.csv``
      - Names the 2.2 layout and the commit it was built at
 
-The fix itself is described in ``eco/README.rst``, and its run in run 020.
+The fix itself is described in ``eco/README.rst`` at commit ``9907452``, and its run in run 020.
 
 Changes in release 2.1
 ----------------------
@@ -216,9 +216,12 @@ the IR drop and the power under `Supply`_.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout of release 2.2 into
-``build/handoff/``, and ``make handoff RELEASE=2.1`` those of 2.1 into
-``build/handoff-2.1/``. ``make handoff-check`` checks them. It reads the
+At commit ``9907452``, ``make handoff`` writes the views of the final
+layout of release 2.2 into ``build/handoff/``, and ``make handoff
+RELEASE=2.1`` those of 2.1 into ``build/handoff-2.1/``. On main, ``make
+handoff GRADE=nominal`` and ``GRADE=fast`` write those of the 3.0 layout
+at each grade into ``build/handoff-nominal/`` and ``build/handoff-fast/``.
+``make handoff-check`` checks them. It reads the
 abstract back against the final DEF and compares its outline and pin
 shapes with ``doc/lef_pins.csv``, the table of the 1.0 abstract. It writes
 the waveform pin table again and compares it with the built and the

@@ -697,3 +697,131 @@ after the review.
      - note
      - The notes now give the ties' loads and the route.
      - ``make revision-check``
+
+Fast grade (release 3.0)
+------------------------
+
+Release 3.0 signs off one layout at the nominal grade and at a fast grade
+with ``clk_core`` at 115.2 MHz. The plan of the job was reviewed against the
+requirements before it was started, by a reader who had no part in it, with
+the figures of runs 014, 020 and 022 and the memories' Liberty (G1 to G4).
+The plan of fixes in :doc:`fast_grade`, written from the baseline's failing
+endpoints (run 023), was then reviewed before any RTL change by another
+reader who had no part in it. That reader built the planned changes into a
+scratch copy of the RTL, compared every new register with the value the old
+design gives in every cycle of the twelve bench runs, drove two unit
+testbenches of the ring read and the write queue, and ran the capture check
+at 8.680 ns (H1 to H8). The RTL changes themselves come in the next part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Power goals scaled with the clock, 27.2 mW and 91,500 nJ, lie above
+       1.0's 27.09 mW, although only the ``clk_core`` and ``clk_axi`` trees,
+       their gates and the ungated registers follow the clock, about 4 mW
+       of 2.0's 19.86 mW.
+     - serious
+     - The fast grade keeps 24.0 mW, 80,550 nJ and a workload of at least
+       3,290,000 ns. The baseline is measured at both grades, and each fix
+       is costed against 24.0 mW.
+     - sign-off's power check and goals at both grades (run 023)
+   * - G2
+     - A chip built to a 0.25 ns ``clk_axi`` alignment that carries a 2.2
+       block has 0.286 - 0.25 - 0.05 = -0.014 ns of hold on the ``EVENTS``
+       clears.
+     - serious
+     - 3.0 is timed with 0.25 ns either way on top of the 0.05 ns hold
+       uncertainty, and :doc:`integration` keeps 0.05 ns for 2.1 and 2.2.
+     - sign-off's slack check at both grades with the alignment in the
+       constraints (run 023)
+   * - G3
+     - The ring read budget was taken at the smallest clock slew and load
+       of the Liberty table, 7.27 ns, where a placed bank gives 7.79 ns
+       derated and leaves about 0.36 ns for wire.
+     - minor
+     - The plan states the placed budget and needs a register beside each
+       ring bank.
+     - ``make setup-classes`` on the baseline, :doc:`fast_grade`
+   * - G4
+     - A 3.0 die and a 2.2 die would read alike, so firmware could not
+       tell which may run at 115.2 MHz.
+     - minor
+     - ``REVISION`` reads 2 in 3.0, and the bench takes revision 2 with
+       ``REPORT_WINDOW`` from 1 on.
+     - the bench's ``REVISION`` reads, the ``revision_tie`` fault, ``make
+       revision-check``
+   * - H1
+     - With the ring word registered beside its bank in place of
+       ``ring_data``, the 1.3 to 1.9 mm to the lanes falls into the
+       load-select and stage-one adder path, which has +0.14 ns at the fast
+       grade in the baseline.
+     - serious
+     - The ring read gets a stage of its own: registers beside the banks,
+       and ``ring_data`` kept by the lanes. The sequencer delays the
+       radix-3 pass's twiddle requests and lane steps by one cycle, and a
+       transform takes 4,931 cycles.
+     - the baseline's timing of ``ring_data`` into the lanes; global-route
+       timing of the change at the fast grade
+   * - H2
+     - The bank-to-register sum used 7.71 ns where the budget table gives
+       7.79, and left out the 0.19 ns by which the gated clock of
+       ``ring_data`` arrives early, so the margin could be near 0.06 ns.
+     - minor
+     - The plan requires the banks' register clocks to arrive no earlier
+       than the bank's clock pin, and keeps an early bank clock as the next
+       step.
+     - ``make clock-check CLOCK_STAGE=5_cts`` and the bank-to-register
+       slack at global route
+   * - H3
+     - A per-lane copy of the ring's read bank is valid one cycle before
+       the load, so two reads of different banks in a row give the lanes
+       the wrong word. The sequencer never reads two banks back to back, so
+       the bench would not see it.
+     - minor
+     - The bank travels with each word through the fetch stages, and the
+       select uses it.
+     - the reviewer's ring unit testbench with random banks; an assertion
+       in the next part
+   * - H4
+     - A head register updated as ``entry[count-2]`` on a pop gives a wrong
+       head on a push and a pop together at a count of 1 (2,351 wrong heads
+       in 47,267 pops of a unit testbench). No bench run has that case.
+     - minor
+     - The plan gives the next value for every case, and an assertion
+       compares the register with ``entry[count-1]`` in every cycle.
+     - the reviewer's queue unit testbench; the assertion in the next part
+   * - H5
+     - The plan counted four lanes where the FFT has two, 12 flops for a
+       20-bit head entry, and a transform time of 4,940 cycles.
+     - minor
+     - Corrected: two lanes, 20 head flops, 4,930 cycles today and 4,931
+       with the change, and the second load select counted in the area.
+     - :doc:`fast_grade`
+   * - H6
+     - The plan gave no reset for the new registers. Without one, a mode
+       copy disagreed with ``mode`` for 14,416 cycles after ``rst_core_n``
+       in ``reset_core``, harmlessly.
+     - minor
+     - The ring and head registers need none, the enable flops and every
+       copy take their original's reset.
+     - ``reset_core`` and ``events_reset`` on the changed RTL
+   * - H7
+     - An ``upper_pair`` copy registered from ``upper_pair`` one cycle late
+       fails ``workload`` from record 0.
+     - minor
+     - Each copy is a duplicate with the original's next value.
+     - the ``workload`` run
+   * - H8
+     - The plan did not say that the new clock gates take ``scan_en`` on
+       their test enable. Tied low, the 256 ring registers would not shift.
+     - minor
+     - Each new gate is an ``ha_clock_gate`` with ``test_enable`` on
+       ``scan_en``, as every other gate outside the clock controllers.
+     - ``make scan-shift``

@@ -110,23 +110,40 @@ gated clock of ``ring_data`` arrives 0.19 ns before the bank's, so the word
 is 0.42 ns late. The layout cannot close it, since the access alone leaves
 0.71 ns for the select, the wire, the register's setup and skew.
 
-The fix is a 64-bit register beside each ring bank, loaded through a clock
-gate of its own in the cycle after a granted read of that bank, as the
-working-store banks' ``bank_data`` registers are. It takes the place of
-``ring_data``, so the ring word reaches the lanes in the same cycle as
-today. The four-way select by bank moves into the crossbar's load select,
-where the working-store select already stands, and is driven by the bank
-registered one cycle after the read. The path from a bank to its register
-is then the access, about 50 um of wire and the flop's setup: 7.71 + 0.05
-+ 0.32 ns against 8.419 ns, which leaves about 0.34 ns for skew.
+The word cannot simply be registered beside its bank instead. The path from
+``ring_data`` through the load select into the lanes' stage-one adders and
+operand registers (``a0`` to ``a3``) has only +0.14 ns at the fast grade,
+so the 1.3 to 1.9 mm that ``ring_data`` now covers on its input would then
+come on top of that path and break it.
 
-Cost: 256 new flops less the 64 of ``ring_data``, four clock gates less one,
-about 12,300 um2 of cells, no cycle, and no change to the sequencer. Each
-register loads only after a read of its own bank, so the clock power is
-that of ``ring_data`` today plus four idle gates, well under 0.1 mW. The
-select path from the ring registers to the lanes carries the wire that
-``ring_data`` carried before, but starts at the beginning of a cycle and
-has the whole 8.4 ns.
+The fix adds one register stage on the ring read. A 64-bit register stands
+beside each ring bank and loads, through an ``ha_clock_gate`` of its own
+with ``test_enable`` on ``scan_en``, in the cycle after a granted read of
+that bank. ``ring_data`` stays in the crossbar by the lanes and takes the
+word one cycle later, through the four-way select by bank, which moves out
+of ``ha_ring``. The bank of each word travels with it through the fetch
+stages, so the select always picks the register of the word that is due,
+also when two reads of different banks follow each other. The path from a
+bank to its register is then the access, about 50 um of wire and the flop's
+setup: 7.71 + 0.05 + 0.32 ns against 8.419 ns, which leaves 0.34 ns for
+skew. The four gated clocks must therefore arrive no earlier than their
+bank's ``A_CLK``, where the gated clock of ``ring_data`` now arrives
+0.19 ns early. The select and the wire to ``ring_data`` get a whole cycle.
+
+The ring word then reaches the lanes one cycle later. In the radix-3 pass
+the sequencer issues the twiddle requests and lane steps of each gather one
+cycle later to match, and the gap after the pass (``RADIX3_GAP``) grows
+from 9 to 10 cycles, since the last ring word is written back 13 cycles
+after its read instead of 12. A transform takes one cycle more, 4,931
+cycles when no ring write meets a radix-3 read, against the goal of 6,000.
+The working-store read to write-back, which the radix-3 pass does not use,
+stays at 11 cycles, and passes 1 to 5 are unchanged.
+
+Cost: 256 scan flops, four clock gates, about 16,400 um2 of cells and one cycle
+a transform. Each register loads only after a read of its own bank, so its
+clock runs in about one cycle in four of the radix-3 pass. Their clock and
+data power together is that of ``ring_data`` today, about 0.05 mW, plus
+four idle gates.
 
 Write queue and unload
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -139,21 +156,26 @@ the fetch counters of ``u_post_processor.u_fetch`` (``bin_third``,
 through about 20 cells and up to 755 um, and the queue's clock arrives
 about 0.3 ns after the fetch unit's.
 
-The fix keeps the head entry and ``empty`` in registers that are written on
-each push and pop, so the grant starts at a register rather than at a
-multiplexer by ``count``. The queue then gives the same head in the same
-cycle, and the working-store read to write-back stays at 11 cycles. Cost:
-12 flops and their next-value logic, about 1,000 um2, no cycle, under
-0.01 mW.
+The fix keeps the head entry in a register that holds ``entry[count-1]``
+whenever the queue is not empty. On a cycle with a push and a pop at a
+count of 1 it takes the pushed word, on a pop alone ``entry[count-2]``, and
+on a push into an empty queue the pushed word. An assertion compares it with
+``entry[count-1]`` in every cycle with a nonzero count. The grant then starts
+at a register rather than at a multiplexer by ``count``, the queue gives the
+same head in the same cycle, and the working-store read to write-back stays
+at 11 cycles. The register needs no reset, because ``count`` masks it.
+Cost: 20 flops, about 1,600 um2 with their next-value logic, no cycle,
+under 0.01 mW.
 
 Load select
 ~~~~~~~~~~~
 
 ``load_ring`` in the crossbar selects the ring word or a working-store word
-for the operand registers of all four lanes, through a buffer tree to 256
-select inputs. The fix gives each lane its own copy of ``load_ring`` and
-``load_bank`` (and, with the ring fix, of the ring's read bank), placed by
-the lane. Cost: 15 flops, about 950 um2, no cycle.
+for the operand registers of both lanes, through a buffer tree to 128 select
+inputs for each lane. The fix gives each of the two lanes its own copies of
+``load_ring`` and ``load_bank``, reset with the originals and placed by the
+lane, and splits the 64-bit load select into a copy for each lane. Cost: 3
+more flops, about 6,200 um2 with the second load select, no cycle.
 
 Sequencer mode
 ~~~~~~~~~~~~~~
@@ -161,8 +183,10 @@ Sequencer mode
 The single miss inside the lanes is a path from ``u_fft.u_sequencer.mode``
 to lane 0's ``y_sum``, 7 ps short. The nominal grade's worst path in
 release 2.2, from ``upper_pair`` to lane 1's ``y_sum``, is the same kind.
-The fix gives each lane a copy of ``mode`` and ``upper_pair``. Cost: 12
-flops, about 760 um2, no cycle.
+The fix gives each lane its own copy of ``mode`` and ``upper_pair`` in the
+sequencer, each a duplicate with the same next value and reset as its
+original, so that the copies equal the originals in every cycle. Cost: 3
+more flops, about 200 um2, no cycle.
 
 Hold at the fast corner
 -----------------------
@@ -182,54 +206,64 @@ Cost of the plan
      - Flops
      - Clock gates
      - Area (um2)
-     - Cycles
+     - Cycles a transform
      - Power (mW)
    * - Ring bank registers
-     - +192
-     - +3
-     - about 12,300
-     - 0
-     - under 0.1
+     - +256
+     - +4
+     - about 16,400
+     - +1
+     - about 0.05
    * - Write queue head register
-     - +12
+     - +20
      - 0
-     - about 1,000
+     - about 1,600
      - 0
      - under 0.01
    * - Load select copies
-     - +15
+     - +3
      - 0
-     - about 950
+     - about 6,200
      - 0
-     - under 0.01
+     - under 0.05
    * - Sequencer mode copies
-     - +12
+     - +3
      - 0
-     - about 760
+     - about 200
      - 0
      - under 0.01
    * - Total
-     - +231
-     - +3
-     - about 15,000
-     - 0
+     - +282
+     - +4
+     - about 24,400
+     - +1
      - under 0.15
 
-The working-store read to write-back stays at 11 cycles, and the transform
-time stays at 4,940 cycles, well below the 6,000-cycle goal, because no
-stage is added. Against the 24.0 mW that both grades keep, the baseline
-reads the figures of run 023, and the plan adds under 0.15 mW to them.
+The transform time grows from 4,930 to 4,931 cycles when no ring write
+meets a radix-3 read, well below the 6,000-cycle goal, and the working-store
+read to write-back stays at 11 cycles. The baseline's workload power is
+20.42 mW at the nominal grade and 21.00 mW at the fast grade (run 023),
+so the plan leaves about 2.8 mW of the 24.0 mW goal at the fast grade.
 
 Risks
 -----
 
-The ring bank registers leave about 0.34 ns for skew and wire, so they must
-stand within about 50 um of their bank's data pins and on the same clock
-branch as the bank's clock pin. If the first layout reads less, the next
-step is a clock arrangement that launches the ring banks up to 0.2 ns early,
-which their address and write paths can afford (they have over 4 ns of
-setup slack), at the cost of hold buffers on their inputs.
+The ring bank registers leave about 0.34 ns for skew, so they must stand
+within about 50 um of their bank's data pins, with gated clocks that arrive
+no earlier than the bank's clock pin. If the first layout reads less, the
+next step is a clock arrangement that launches the ring banks up to 0.2 ns
+early, which their address and write paths can afford (they have over 4 ns
+of setup slack), at the cost of hold buffers on their inputs.
+
+The working-store registers to the lanes have +0.015 ns at the fast grade
+in the baseline, through the same load select. The split select of the
+load-select fix shortens that path too, and it is the first to watch at
+global route.
 
 The flow builds the layout against the fast grade, and every repair is
 spent on its misses. A fix that moves a miss elsewhere shows first at global
 route, where each change is judged before detailed routing.
+
+The plan was reviewed before it is built (:doc:`design_review`, H1 to H8),
+and the review changed the ring fix from a register that replaced
+``ring_data`` to a stage of its own.

@@ -53,7 +53,8 @@ module ha_tb;
   localparam logic [11:0] TWIDDLE_ADDRESS          = 12'h400;
   localparam logic [11:0] COEFFICIENT_ADDRESS      = 12'h800;
   localparam logic [31:0] ID_VALUE                 = 32'h4841_0102;
-  localparam int          LAST_REVISION            = 1;
+  localparam int          LAST_REVISION            = 2;
+  localparam int          REPORT_REVISION          = 1;
 
   // Window events
   localparam logic [31:0] INVALID_WINDOW  = 32'h1;
@@ -1604,7 +1605,7 @@ module ha_tb;
                            what, REVISION_ADDRESS, data, LAST_REVISION));
       revision = data;
       revision_read = 1'b1;
-      report_enabled = data >= 32'd1;
+      report_enabled = data >= 32'(REPORT_REVISION);
       $display("[%0t] REVISION %0d: REPORT_WINDOW %s", $realtime, data,
                report_enabled ? "expected at report windows" : "reads 0");
     end else if (data !== revision) begin

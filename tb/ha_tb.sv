@@ -15,6 +15,7 @@ module ha_tb;
 
   // Timing
   localparam real ACQ_PERIOD_NS   = 10.172;
+  localparam longint ACQ_DELAY_PS = 2300;
   localparam real SCAN_PERIOD_NS  = 40.0;
   localparam real STALL_LIMIT_NS  = 1.0e6;
   localparam real LATENCY_LIMIT_NS = 1.0e6;
@@ -63,7 +64,9 @@ module ha_tb;
   localparam int HOP_INSTANTS             = 128;
   localparam int HOPS_PER_WINDOW          = 12;
   localparam int EARLIEST_LOCK_INSTANT    = 2 * 8348;
-  localparam int CLOSE_EDGES              = 8;
+  localparam int CLOSE_ACQ_EDGES          = 2;
+  localparam int CLOSE_CORE_EDGES         = 6;
+  localparam longint CLOSE_MARGIN_PS      = 100;
   localparam int EVENTS_SYSTEM_INSTANT    = 1700;
   localparam int FIRST_HOP_SYSTEM_INSTANT = 40;
   localparam int REPORT_POLL_CYCLES       = 500;
@@ -300,7 +303,7 @@ module ha_tb;
     acq_period = acq_period_ps;
     now = 0;
     core_rise = core_period / 2;
-    acq_rise = 2300 + acq_period / 2;
+    acq_rise = ACQ_DELAY_PS + acq_period / 2;
     core_fall = -1;
     acq_fall = -1;
     forever begin
@@ -1493,6 +1496,29 @@ module ha_tb;
     return ((core_rise_ps - core_period_ps / 2) / core_period_ps) % 2 == 0;
   endfunction
 
+  // The last sample of a window, taken with the FIFO empty, is written into
+  // the FIFO at the second clk_acq edge after the take, and the window closes
+  // at the sixth clk_core edge after that write. How many clk_core edges
+  // fall between the take and the write depends on the phase of the clocks.
+  function automatic longint fifo_write_after_take(input longint take_ps);
+    return take_ps + CLOSE_ACQ_EDGES * acq_period_ps;
+  endfunction
+
+  function automatic longint close_after_take(input longint take_ps);
+    return core_rise_after(fifo_write_after_take(take_ps)) + (CLOSE_CORE_EDGES - 1) * core_period_ps;
+  endfunction
+
+  // Avoid a clk_core edge close to the FIFO write, where the close would
+  // depend on the order in which the simulator takes two edges
+  function automatic logic close_in_doubt(input longint take_ps);
+    longint write_ps;
+    longint next_ps;
+
+    write_ps = fifo_write_after_take(take_ps);
+    next_ps = core_rise_after(write_ps);
+    return next_ps - write_ps < CLOSE_MARGIN_PS || write_ps - (next_ps - core_period_ps) < CLOSE_MARGIN_PS;
+  endfunction
+
   function automatic void arm_hold(input int instant, input int channel);
     hold_instant = instant;
     hold_channel = channel;
@@ -1655,8 +1681,8 @@ module ha_tb;
 
   // Raise the valid signals 1 ns after the clk_axi edge at raise_ps and give
   // back the edge at which the ready signals rose
-  task automatic aimed_access(input logic do_write, input logic [31:0] data, input longint raise_ps,
-                              output longint accepted_ps, output logic [1:0] response,
+  task automatic aimed_access(input logic do_write, input logic [11:0] address, input logic [31:0] data,
+                              input longint raise_ps, output longint accepted_ps, output logic [1:0] response,
                               output logic [31:0] read_data);
     longint edge_ps;
     logic   taken;
@@ -1665,19 +1691,21 @@ module ha_tb;
     int     cycle;
 
     if (raise_ps <= clock_ps)
-      fail_now($sformatf("an aimed access to EVENTS would have to start after %0d ps, which has passed", raise_ps));
+      fail_now($sformatf("an aimed access to 0x%03h would have to start after %0d ps, which has passed",
+                         address, raise_ps));
     while (clock_ps < raise_ps)
       @(posedge clk_axi);
     if (clock_ps != raise_ps)
-      fail_now($sformatf("an aimed access to EVENTS should start after %0d ps, which is no clk_axi edge", raise_ps));
+      fail_now($sformatf("an aimed access to 0x%03h should start after %0d ps, which is no clk_axi edge",
+                         address, raise_ps));
     #1.0;
     accepted_ps = -1;
     response = OKAY;
     read_data = '0;
-    axi_awaddr = EVENTS_ADDRESS;
+    axi_awaddr = address;
     axi_wdata = data;
     axi_wstrb = 4'hF;
-    axi_araddr = EVENTS_ADDRESS;
+    axi_araddr = address;
     axi_awvalid = do_write;
     axi_wvalid = do_write;
     axi_bready = do_write;
@@ -1692,7 +1720,7 @@ module ha_tb;
         taken = axi_awvalid && axi_awready === 1'b1;
         data_taken = axi_wvalid && axi_wready === 1'b1;
         if (taken !== data_taken)
-          fail_now("axi_awready and axi_wready of a write to EVENTS rose at different edges");
+          fail_now($sformatf("axi_awready and axi_wready of a write to 0x%03h rose at different edges", address));
       end else begin
         taken = axi_arvalid && axi_arready === 1'b1;
       end
@@ -1700,15 +1728,15 @@ module ha_tb;
         accepted_ps = edge_ps - axi_period_ps;
       if ((do_write ? axi_bvalid : axi_rvalid) === 1'b1) begin
         if (accepted_ps < 0 || edge_ps != accepted_ps + 2 * axi_period_ps)
-          fail_now($sformatf("the %s response of EVENTS came at %0d ps, the ready signals rose at %0d ps",
-                             do_write ? "write" : "read", edge_ps - axi_period_ps, accepted_ps));
+          fail_now($sformatf("the %s response of 0x%03h came at %0d ps, the ready signals rose at %0d ps",
+                             do_write ? "write" : "read", address, edge_ps - axi_period_ps, accepted_ps));
         response = do_write ? axi_bresp : axi_rresp;
         read_data = axi_rdata;
         done = 1'b1;
       end
       cycle++;
       if (cycle > 100)
-        fail_now("an aimed access to EVENTS got no answer in 100 cycles");
+        fail_now($sformatf("an aimed access to 0x%03h got no answer in 100 cycles", address));
       #1.0;
       if (taken) begin
         axi_awvalid = 1'b0;
@@ -1732,14 +1760,14 @@ module ha_tb;
     events_written = 1'b1;
     @(posedge clk_axi);
     edge_ps = clock_ps + axi_period_ps;
-    aimed_access(1'b1, 32'h0, edge_ps, accepted_ps, response, data);
+    aimed_access(1'b1, EVENTS_ADDRESS, 32'h0, edge_ps, accepted_ps, response, data);
     if (response !== OKAY)
       fail_now($sformatf("write of 0 to EVENTS answered %s", response_name(response)));
     write_lag = int'((accepted_ps - edge_ps) / axi_period_ps);
 
     repeat (4) @(posedge clk_axi);
     edge_ps = clock_ps + axi_period_ps;
-    aimed_access(1'b0, 32'h0, edge_ps, accepted_ps, response, data);
+    aimed_access(1'b0, EVENTS_ADDRESS, 32'h0, edge_ps, accepted_ps, response, data);
     if (response !== OKAY)
       fail_now($sformatf("read of EVENTS answered %s", response_name(response)));
     if (report_close_count >= 0)
@@ -1763,8 +1791,8 @@ module ha_tb;
       edge_ps = clock_ps;
       #1.0;
       take_ps = edge_ps + 2 * acq_period_ps;
-      close_ps = core_rise_after(take_ps) + (CLOSE_EDGES - 1) * core_period_ps;
-      if (at_axi_rise(close_ps) == at_rise) begin
+      close_ps = close_after_take(take_ps);
+      if (at_axi_rise(close_ps) == at_rise && !close_in_doubt(take_ps)) begin
         release_hold();
         released = 1'b1;
       end
@@ -1780,6 +1808,41 @@ module ha_tb;
       fail_now($sformatf("aim missed: the access to EVENTS was accepted at %0d ps, not at %0d ps",
                          accepted_ps, accept_ps));
   endfunction
+
+  // Check a predicted close with a read of WINDOWS, which returns the count
+  // after the clk_core edge that follows the read's acceptance. A close aimed
+  // at a clk_axi fall must show in a read accepted one edge before it, and
+  // one aimed at a clk_axi rise must not show in a read accepted two edges
+  // before it. WINDOWS is read because no write to EVENTS can change it.
+  task automatic check_close_edge(input int window, input logic at_rise);
+    longint      take_ps;
+    longint      close_ps;
+    longint      accept_ps;
+    longint      accepted_ps;
+    logic [1:0]  response;
+    logic [31:0] data;
+
+    wait_for_record(window - 1, 1);
+    wait_for_hold();
+    check_read(WINDOWS_ADDRESS, window, "WINDOWS before a close aimed at a read");
+    release_for_close(at_rise, take_ps, close_ps);
+    accept_ps = close_ps - (at_rise ? 2 : 1) * core_period_ps;
+    aimed_access(1'b0, WINDOWS_ADDRESS, 32'h0, accept_ps - read_lag * axi_period_ps, accepted_ps, response, data);
+    check_aim(window, take_ps, accept_ps, accepted_ps);
+    if (response !== OKAY)
+      fail_now($sformatf("read of WINDOWS at the close of window %0d answered %s", window, response_name(response)));
+    if (!at_rise && data != window + 1)
+      fail_now($sformatf("aim missed: window %0d closed after %0d ps, the clk_core edge given by its take at %0d ps",
+                         window, close_ps, take_ps));
+    if (at_rise && data != window)
+      fail_now($sformatf("aim missed: window %0d closed before %0d ps, the clk_core edge given by its take at %0d ps",
+                         window, close_ps, take_ps));
+    settle_report(int'(data));
+    check_read(WINDOWS_ADDRESS, window + 1, "WINDOWS after a close aimed at a read");
+    $display("[%0t] window %0d closed at %0d ps as aimed, %0d clk_core edges after its last sample, WINDOWS %0d in a read accepted at %0d ps",
+             $realtime, window, close_ps, (close_ps - core_rise_after(take_ps)) / core_period_ps + 1, data,
+             accepted_ps);
+  endtask
 
   // Close a window edges_after clk_core edges after the edge that accepts a
   // write that clears flags, then read the flags
@@ -1797,7 +1860,7 @@ module ha_tb;
     check_read(WINDOWS_ADDRESS, window, "WINDOWS before an aimed close");
     release_for_close(edges_after != 1, take_ps, close_ps);
     accept_ps = close_ps - edges_after * core_period_ps;
-    aimed_access(1'b1, flags, accept_ps - write_lag * axi_period_ps, accepted_ps, response, data);
+    aimed_access(1'b1, EVENTS_ADDRESS, flags, accept_ps - write_lag * axi_period_ps, accepted_ps, response, data);
     check_aim(window, take_ps, accept_ps, accepted_ps);
     if (response !== OKAY)
       fail_now($sformatf("%s: clearing write answered %s", what, response_name(response)));
@@ -1831,7 +1894,7 @@ module ha_tb;
     check_read(WINDOWS_ADDRESS, window, "WINDOWS before an aimed close");
     release_for_close(edges_after != 1, take_ps, close_ps);
     accept_ps = close_ps - edges_after * core_period_ps;
-    aimed_access(1'b0, 32'h0, accept_ps - read_lag * axi_period_ps, accepted_ps, response, data);
+    aimed_access(1'b0, EVENTS_ADDRESS, 32'h0, accept_ps - read_lag * axi_period_ps, accepted_ps, response, data);
     check_aim(window, take_ps, accept_ps, accepted_ps);
     settle_report(epoch_first_count[epoch_count - 1] + window + (edges_after == 1 ? 1 : 0));
     if (response !== OKAY || data !== (expected | report_flag()))
@@ -2799,6 +2862,16 @@ module ha_tb;
 
     wait_for_windows(2);
     scan_clock_on = 1'b0;
+
+    // Check the closes of windows 6 and 7 before the aimed close of the
+    // report window relies on them. The transforms hold the stream within
+    // two windows of the records, so neither last sample has been taken yet.
+    measure_lags();
+    arm_hold(int'(window_list[7]), 7);
+    check_close_edge(6, 1'b0);
+    arm_hold(int'(window_list[8]), 7);
+    check_close_edge(7, 1'b1);
+    arm_hold(int'(window_list[report + 1]), 7);
     check_report_writes(report);
     wait_for_windows(windows_to_check);
   endtask
@@ -2809,7 +2882,6 @@ module ha_tb;
   // must keep it, and clear it
   task automatic check_report_writes(input int report);
     watch_report_flag(report, "windows after one that is not clean");
-    measure_lags();
     aim_clearing_write(report, 1, INVALID_WINDOW | REPORT_WINDOW, 32'h0,
                        "EVENTS after a report window closed at the middle edge of a clearing write");
     wait_for_windows(report + 1);
@@ -2971,17 +3043,24 @@ module ha_tb;
   endtask
 
   task automatic run_events();
-    // Check that clean windows set no flag
+    // Check that clean windows set no flag, and the close of window 1 at a
+    // clk_axi fall
     check_events(32'h0, "EVENTS after reset");
     stream_on = 1'b1;
+    measure_lags();
+    check_close_edge(1, 1'b0);
+    arm_hold(EVENTS_SYSTEM_INSTANT, 0);
     wait_for_hold();
     wait_for_window_count(2, "WINDOWS after two clean windows");
     check_status_window(2'b11, "STATUS after a clean window");
     check_events(32'h0, "EVENTS after clean windows");
     $display("[%0t] two clean windows closed, EVENTS 0", $realtime);
 
-    // Change SYSTEM_60HZ within hop 13, so that windows 2 to 13 are not clean
+    // Change SYSTEM_60HZ within hop 13, so that windows 2 to 13 are not
+    // clean, and check the close of window 2 at a clk_axi rise
     change_system_in_hop(EVENTS_SYSTEM_INSTANT);
+    arm_hold(int'(window_list[3]), 7);
+    check_close_edge(2, 1'b1);
     arm_hold(int'(window_list[4]), 7);
     wait_for_window_count(3, "WINDOWS after the first invalid window");
     check_status_window(2'b01, "STATUS after an invalid window");
@@ -3003,7 +3082,6 @@ module ha_tb;
              $realtime);
 
     // Close windows in the clk_axi cycle of a clearing write, the middle edge first
-    measure_lags();
     aim_clearing_write(3, 1, INVALID_WINDOW, INVALID_WINDOW, "EVENTS after a close at the middle edge of a clearing write");
     arm_hold(int'(window_list[5]), 7);
     aim_clearing_write(4, 2, INVALID_WINDOW, INVALID_WINDOW, "EVENTS after a close at the edge that ends a clearing write");
@@ -3173,9 +3251,10 @@ module ha_tb;
     if (test_name.substr(0, 5) == "reset_")
       run_limit_ns = run_limit_ns * 3.0;
 
-    // Stop the stream where the event runs change SYSTEM_60HZ
+    // Hold the stream where events closes window 1, and where the other
+    // event runs change SYSTEM_60HZ
     if (test_name == "events")
-      arm_hold(EVENTS_SYSTEM_INSTANT, 0);
+      arm_hold(int'(window_list[2]), 7);
     if (test_name == "events_reset" || test_name == "axi")
       arm_hold(FIRST_HOP_SYSTEM_INSTANT, 0);
 

@@ -566,6 +566,9 @@ window can be locked.
 Window closes at chosen edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Release 3.0 replaces the rule of this section, which held only at the
+nominal ratio of the clocks (see `Window closes at both grades`_).
+
 In bypass a window closes at the eighth ``clk_core`` edge after the
 ``clk_acq`` edge at which its channel 7 sample is taken, provided that the
 FIFO is empty and no window waits for the FFT. ``events`` holds that sample
@@ -2051,3 +2054,451 @@ Four-state runs
 ``make bench4`` passed all twelve runs on 2.1, and ``make bench4
 RELEASE=2.2 RELEASE_DESIGN=build/eco/report_window/source/design.json``
 passed all twelve on the patched copy, with no change to the Makefile.
+
+Release 3.0
+-----------
+
+Release 3.0 takes the report window change of release 2.2 into ``rtl/``,
+and ``REVISION`` reads 2 from its tie cells (bit 1 on the high tie). One
+layout is signed off at two clock grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_core`` (ns)
+     - ``clk_axi`` (ns)
+   * - Nominal
+     - 9.864
+     - 19.728
+   * - Fast
+     - 8.680
+     - 17.360
+
+``clk_acq`` stays at 10.172 ns and ``scan_clk`` at 40 ns in both grades.
+The bench takes the ``clk_core`` period from ``+period_ns``, which sign-off
+appends from the first clock of ``design.json``, and runs ``clk_axi`` at
+twice that period. Its first read of ``REVISION`` may now give 0, 1 or 2,
+and ``REPORT_WINDOW`` is expected from revision 1 on, so the same bench
+still runs on releases 2.1 and 2.2.
+
+Window closes at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the bench of 2.2, eleven of the twelve runs passed at 8.680 ns, and
+``events`` failed::
+
+   [860032 ns] ERROR EVENTS after a close at the edge that accepts a clearing write: read of 0x024 gave 0x00000001, expected 0x00000000
+
+It failed in the same way at 8.8, 9.0 and 9.3 ns and passed at 9.864 ns.
+The bench took the close as the eighth ``clk_core`` edge after the
+``clk_acq`` edge that takes the window's last sample (`Window closes at
+chosen edges`_). In the RTL that sample passes these registers, with the
+FIFO empty and no window waiting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Source
+   * - ``clk_acq``, the take
+     - hold register of the sample input
+     - ``ha_sample_input.sv``, lines 63 and 74
+   * - ``clk_acq`` 1
+     - output stage (``fifo_write_valid``, ``fifo_write_data``)
+     - ``ha_acq_output.sv``, lines 39 and 62
+   * - ``clk_acq`` 2
+     - FIFO entry and Gray write pointer
+     - ``ha_sample_fifo.sv``, line 64
+   * - ``clk_core`` 1 and 2
+     - the two stages of ``u_write_pointer_sync``
+     - ``ha_sample_fifo.sv``, line 99, and ``ha_sync.sv``, lines 18 and 19
+   * - ``clk_core`` 3
+     - ``write_gray_seen``, after which ``read_valid`` rises
+     - ``ha_sample_fifo.sv``, lines 112 and 128
+   * - ``clk_core`` 4
+     - the ring writer takes the sample
+     - ``ha_ring_writer.sv``, lines 51 and 58
+   * - ``clk_core`` 5
+     - the ring writer accepts it and sets ``window_close``
+     - ``ha_ring_writer.sv``, lines 108 and 254
+   * - ``clk_core`` 6
+     - the scheduler counts the window and sets the flags
+     - ``ha_window_scheduler.sv``, lines 72 and 95
+
+The close is therefore the sixth ``clk_core`` edge after the FIFO write,
+which comes two ``clk_acq`` periods after the take. The eighth edge after
+the take holds only while exactly two ``clk_core`` edges fall within those
+two periods. A third one falls within them when the first ``clk_core`` edge
+after the take comes less than 2 x 10.173 - 2 x T ns after it, T being the
+``clk_core`` period of the bench (its periods are 1 ps longer than stated,
+see `Cases that stay open in 3.0`_). That is 0.616 ns at the nominal grade,
+6 % of the phases, but 1.744 ns (19 %) at 9.3 ns and 2.984 ns (34 %) at the
+fast grade. The aims of the nominal run all fell outside that part of the
+phase. The design is not at fault: a crossing gains or loses one edge of
+the receiving clock with the phase, and the RTL closes where its registers
+say.
+
+A scratch copy of the bench that prints the scheduler's close gave these
+times for the failing aim at 8.680 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time (ps)
+   * - Last sample of window 5 taken
+     - 859,829,346
+   * - First ``clk_core`` edge after it, 2.001 ns later
+     - 859,831,347
+   * - FIFO write, after the third ``clk_core`` edge
+     - 859,849,692
+   * - Close aimed at the eighth edge, the one that accepts the write
+     - 859,892,114
+   * - Close in the RTL, the ninth edge, the middle edge of the write
+     - 859,900,795
+
+The clear acted at the middle edge, where the close set the flag again, so
+``EVENTS`` read 1. Window 4, aimed at the last edge of a clearing write,
+had also closed one edge late (687,183,619 ps instead of 687,174,938 ps)
+without a failure, because a close at the last edge and one after it both
+leave the flag set. At 9.3 ns the first edge came 0.865 ns after the take
+of window 5, with the same result.
+
+The bench now derives the close from the edges of its clock generator, as
+the sixth ``clk_core`` edge after the second ``clk_acq`` edge after the take
+(``CLOSE_ACQ_EDGES`` and ``CLOSE_CORE_EDGES``). It does not release a sample
+whose FIFO write lies within 100 ps of a ``clk_core`` edge, because the
+close would then depend on the order in which the simulator takes two edges
+at one instant. The aimed accesses to ``EVENTS`` are unchanged.
+
+Each aimed access to ``EVENTS`` bounds the close from one side only, and
+its result also depends on the flag logic that it tests, so the prediction
+is now checked on its own. ``events`` closes windows 1 and 2, and ``axi``
+windows 6 and 7, next to an aimed read of ``WINDOWS``, which returns the
+count after the ``clk_core`` edge that follows the read's acceptance. The
+first window of each pair is aimed at a ``clk_axi`` fall and must show in a
+read accepted one edge earlier. The second is aimed at a ``clk_axi`` rise
+and must not show in a read accepted two edges earlier. A miss ends the run
+with ``aim missed``. The windows are held while the transforms hold the
+stream anyway, so the simulated time of both runs stays within 0.2 us of
+what it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` (ns)
+     - ``events``, bench of 2.2
+     - ``events``, this bench
+     - All twelve runs, this bench
+   * - 9.864
+     - pass
+     - pass
+     - pass
+   * - 9.3
+     - fail at 909,588 ns
+     - pass
+     - pass
+   * - 8.680
+     - fail at 860,032 ns
+     - pass
+     - pass
+
+The twelve runs passed in ``signoff run ... --only design,bench`` at all
+three periods, with scratch copies of ``design.json`` and the configuration
+for 9.3 and 8.680 ns. ``events`` also ran in the scratch copy that prints
+the scheduler's close at 61 periods from 8.500 to 10.000 ns in steps of
+25 ps. It passed at every period, and all 427 aimed closes (seven in each
+run) fell on the predicted edge. That copy reaches inside ``dut`` and is not
+kept.
+
+Two fault patches move the close by one edge, and the new check fails on
+both, at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault patch
+     - ``clk_core`` (ns)
+     - Failure in ``events``
+   * - ``close_one_edge_late.patch``
+     - 9.864
+     - ``aim missed: window 1 closed after 175355307 ps, the clk_core edge
+       given by its take at 175278003 ps``
+   * - ``close_one_edge_late.patch``
+     - 8.680
+     - ``aim missed: window 1 closed after 170594671 ps, the clk_core edge
+       given by its take at 170527212 ps``
+   * - ``close_one_edge_early.patch``
+     - 9.864
+     - ``aim missed: window 2 closed before 370060812 ps, the clk_core edge
+       given by its take at 369989223 ps``
+   * - ``close_one_edge_early.patch``
+     - 8.680
+     - ``aim missed: window 2 closed before 342382980 ps, the clk_core edge
+       given by its take at 342318663 ps``
+
+``axi`` fails on the same patches at windows 6 and 7.
+
+Fault patches of 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+The faults now patch ``rtl/`` itself, as sign-off plants them with ``patch
+-p1`` at the root of its copy. Every patch applies without offset or fuzz.
+The two-bit patches of 2.1 were removed, and the three-bit patches of 2.2
+took their names. ``revision_tie.patch`` now raises bit 0, so ``REVISION``
+reads 3, and ``revision_low_tie.patch`` drops bit 1 to its low tie, so
+``REVISION`` reads 0 while ``EVENTS`` has ``REPORT_WINDOW``.
+
+Each patch was applied to a scratch copy, and all twelve runs were made at
+9.864 ns and at 8.680 ns. Every patch failed the run named in the table at
+both periods, and the same runs failed at both. The failure is the first
+one at 9.864 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 20 44
+
+   * - Fault patch
+     - Run that fails
+     - Other runs that fail
+     - Failure
+   * - ``events_clear_held``
+     - ``events``
+     - ``axi``
+     - ``EVENTS after a close at the middle edge of a clearing write: read
+       of 0x024 gave 0x00000000, expected 0x00000001``
+   * - ``events_clear_wins``
+     - ``events``
+     - ``axi``
+     - the same
+   * - ``events_axi_reset``
+     - ``events_reset``
+     - ``axi``
+     - ``EVENTS in the first cycle after rst_axi_n: read of 0x024 gave
+       0x00000000, expected 0x00000001``
+   * - ``revision_tie``
+     - every run but ``workload``
+     -
+     - ``REVISION after reset: read of 0x028 gave 0x00000003, the bench
+       knows revisions 0 to 2``
+   * - ``revision_writable``
+     - ``axi``
+     -
+     - ``write to a read-only register: write of 0xffffffff to 0x028
+       answered OKAY, expected SLVERR``
+   * - ``coefficient_access_in_round``
+     - ``system60``
+     -
+     - ``coefficient read in a round: read of 0xcb0 gave 0x0000ffe9,
+       expected 0x000002c6``
+   * - ``result_count_without_reset``
+     - ``system60``
+     -
+     - ``watchdog: nothing moved for 1000 us (instant 9609 channel 0
+       smp_valid 0 smp_ready 1 window 0 record 0 rec_valid 0)``
+   * - ``halt_upper_channels``
+     - ``fll_step``
+     -
+     - assertion ``interpolator result overwritten`` in
+       ``ha_interpolator.sv``, line 456
+   * - ``lock_loss_without_step``
+     - ``fll_step``
+     -
+     - ``STATUS is 0x0000000b after the loss of lock, expected configuration
+       number 1 and bit 7 (clean) 0``
+   * - ``report_every_clean_window``
+     - ``bypass``
+     - every run but ``workload``, ``system60`` and ``fll_step``
+     - ``bypass windows: EVENTS reads 0x00000004 with WINDOWS at 2, expected
+       REPORT_WINDOW 0``
+   * - ``report_one_window_early``
+     - ``bypass``
+     - ``axi``
+     - ``bypass windows: EVENTS reads 0x00000004 with WINDOWS at 11, expected
+       REPORT_WINDOW 0``
+   * - ``report_read_zero``
+     - ``bypass``
+     - ``axi``
+     - ``bypass windows: EVENTS reads 0x00000000 with WINDOWS at 12, expected
+       REPORT_WINDOW 1``
+   * - ``revision_low_tie``
+     - ``bypass``
+     - ``axi``
+     - ``bypass windows: EVENTS reads 0x00000004 with WINDOWS at 12, expected
+       REPORT_WINDOW 0``, after ``REVISION 0: REPORT_WINDOW reads 0``
+   * - ``report_core_reset_kept``
+     - ``bypass``
+     -
+     - ``EVENTS during rst_core_n: read of 0x024 gave 0x00000004, expected
+       0x00000000``
+   * - ``report_by_window_count``
+     - ``axi``
+     - ``reset_axi``
+     - ``windows after one that is not clean: EVENTS reads 0x00000005 with
+       WINDOWS at 12, expected REPORT_WINDOW 0``
+   * - ``report_clear_wins``
+     - ``axi``
+     -
+     - ``EVENTS after a report window closed at the middle edge of a
+       clearing write: read of 0x024 gave 0x00000000, expected 0x00000004``
+   * - ``report_clear_held``
+     - ``axi``
+     -
+     - the same
+   * - ``report_clear_unwired``
+     - ``axi``
+     -
+     - ``EVENTS after clearing REPORT_WINDOW: read of 0x024 gave 0x00000004,
+       expected 0x00000000``
+   * - ``report_clear_on_any_write``
+     - ``axi``
+     -
+     - ``EVENTS after writing 0: read of 0x024 gave 0x00000000, expected
+       0x00000004``
+   * - ``report_clear_by_other_bits``
+     - ``axi``
+     -
+     - ``EVENTS after writing 1 to every other bit: read of 0x024 gave
+       0x00000000, expected 0x00000004``
+   * - ``report_clear_without_strobe``
+     - ``axi``
+     -
+     - ``EVENTS after a write with axi_wstrb[0] low: read of 0x024 gave
+       0x00000000, expected 0x00000004``
+   * - ``report_cleared_by_restart``
+     - ``axi``
+     -
+     - ``EVENTS after the acquisition restarted: read of 0x024 gave
+       0x00000000, expected 0x00000004``
+   * - ``report_axi_reset``
+     - ``axi``
+     -
+     - ``EVENTS in the first cycle after rst_axi_n: read of 0x024 gave
+       0x00000000, expected 0x00000004``
+   * - ``close_one_edge_late``
+     - ``events``
+     - ``axi``
+     - ``aim missed: window 1 closed after 175355307 ps, the clk_core edge
+       given by its take at 175278003 ps``
+   * - ``close_one_edge_early``
+     - ``events``
+     - ``axi``
+     - ``aim missed: window 2 closed before 370060812 ps, the clk_core edge
+       given by its take at 369989223 ps``
+
+Run time of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the simulated time and the processor time (user and system
+time of the simulation program, without the build) of each run at both
+grades. The runs were made one at a time with the binary that the sign-off
+command builds, twice at each grade, and the table gives the mean. The
+machine was shared with two other jobs at full load, and a run's time moved
+by up to 20 % between passes. The bench of 2.2 and this one took the same
+time for ``events`` and ``axi`` within that spread (four passes of each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated at 9.864 ns (us)
+     - Simulated at 8.680 ns (us)
+     - Processor at 9.864 ns (s)
+     - Processor at 8.680 ns (s)
+   * - ``workload``
+     - 3,356
+     - 3,320
+     - 2.71
+     - 2.93
+   * - ``system60``
+     - 3,140
+     - 3,103
+     - 2.47
+     - 2.70
+   * - ``bypass``
+     - 2,491
+     - 2,220
+     - 2.09
+     - 2.13
+   * - ``backpressure``
+     - 951
+     - 853
+     - 0.84
+     - 0.89
+   * - ``fll_step``
+     - 6,552
+     - 6,468
+     - 5.36
+     - 6.04
+   * - ``settings``
+     - 1,343
+     - 1,217
+     - 1.15
+     - 1.24
+   * - ``reset_acq``
+     - 2,883
+     - 2,672
+     - 2.58
+     - 2.62
+   * - ``reset_core``
+     - 1,497
+     - 1,399
+     - 1.29
+     - 1.47
+   * - ``reset_axi``
+     - 2,224
+     - 2,003
+     - 1.94
+     - 1.88
+   * - ``axi``
+     - 2,821
+     - 2,514
+     - 2.46
+     - 2.44
+   * - ``events``
+     - 1,711
+     - 1,529
+     - 1.52
+     - 1.46
+   * - ``events_reset``
+     - 899
+     - 839
+     - 0.77
+     - 0.78
+   * - All runs
+     - 29,867
+     - 28,139
+     - 25.2
+     - 26.6
+
+The two passes gave 26.0 s and 24.4 s at 9.864 ns, and 26.3 s and 26.8 s at
+8.680 ns. The sign-off runs, four at a time, reported ``rtl_simulation_s``
+of 27.0 s at 9.864 ns and 26.7 s at 8.680 ns. The fast grade shortens the
+runs paced by the transforms and leaves those paced by ``clk_acq`` (the
+interpolator runs) nearly as they were, so it costs about as much
+processor time as the nominal grade for less simulated time.
+
+Cases that stay open in 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The prediction is checked on two windows of each run, at two phases of
+  the clocks. Each aimed access to ``EVENTS`` still bounds its own close
+  from one side only: a write at the accepting edge and a read at the
+  middle edge from later, a write at the middle edge and a read at the last
+  edge from earlier, and a write at the last edge only from two edges
+  earlier. The slave takes one access at a time, three ``clk_axi`` cycles
+  apart, so no second access can bound the same close from the other side.
+* The bench turns each period into ps with ``longint'(P * 1000.0 + 0.5)``.
+  The conversion already rounds to the nearest integer, so the added half
+  makes every period 1 ps longer, and the clocks run at 9.865, 8.681 and
+  10.173 ns. The bench check reports ``period_ns is 9.864;
+  the runs applied 9.865 ns`` and accepts it within its 1 %. The fix would
+  change the clocks of ``workload``, whose power sign-off measures, so it
+  was left.
+* The prediction holds for a FIFO that is empty and a ring writer that holds
+  nothing back, as the holds arrange. The bench aims no close otherwise.
+* Not run with this bench: coverage, mutants, the gate simulation, the
+  four-state runs and the faults check of sign-off. The fault patches were
+  run in scratch copies, outside sign-off.

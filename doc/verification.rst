@@ -2393,11 +2393,12 @@ Run time of release 3.0
 
 The table gives the simulated time and the processor time (user and system
 time of the simulation program, without the build) of each run at both
-grades. The runs were made one at a time with the binary that the sign-off
-command builds, twice at each grade, and the table gives the mean. The
-machine was shared with two other jobs at full load, and a run's time moved
-by up to 20 % between passes. The bench of 2.2 and this one took the same
-time for ``events`` and ``axi`` within that spread (four passes of each).
+grades. The runs were made one at a time, with the bench built by the
+sign-off command's steps, twice at each grade, and the table gives the
+mean. Two other jobs kept two processors of the machine busy, and a run's
+time moved by up to 20 % between passes. The bench before the change of
+the close took the same time for ``events`` and ``axi`` within that spread
+(four passes of each).
 
 .. list-table::
    :header-rows: 1

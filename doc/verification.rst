@@ -2241,6 +2241,11 @@ both, at both grades:
 
 ``axi`` fails on the same patches at windows 6 and 7.
 
+All twelve runs also passed in the four-state simulator at 9.864 and
+8.680 ns, with the file list of ``make bench4`` and ``+period_ns`` added,
+and ``events`` failed there on ``close_one_edge_late.patch`` with the same
+lines as above.
+
 Fault patches of 3.0
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -2500,6 +2505,6 @@ Cases that stay open in 3.0
   was left.
 * The prediction holds for a FIFO that is empty and a ring writer that holds
   nothing back, as the holds arrange. The bench aims no close otherwise.
-* Not run with this bench: coverage, mutants, the gate simulation, the
-  four-state runs and the faults check of sign-off. The fault patches were
-  run in scratch copies, outside sign-off.
+* Not run with this bench: coverage, mutants, the gate simulation and the
+  faults check of sign-off. The fault patches were run in scratch copies,
+  outside sign-off.

@@ -251,3 +251,12 @@ fails = "bench:run/test=axi"
 [[fault]]
 patch = "tests/cases/faults/report_axi_reset.patch"
 fails = "bench:run/test=axi"
+
+# Faults of the bench's aim at a window close, which must land on the clk_core edge that the clocks give
+[[fault]]
+patch = "tests/cases/faults/close_one_edge_late.patch"
+fails = "bench:run/test=events"
+
+[[fault]]
+patch = "tests/cases/faults/close_one_edge_early.patch"
+fails = "bench:run/test=events"

@@ -241,3 +241,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 46,223 (12 spare cells used)
      - 777,931
+   * - `023 <023_fast_grade_baseline.rst>`_
+     - ``c4ad173``
+     - sign-off of the 3.0 RTL at both grades with ``--record``: SIGNOFF PASS at the nominal grade, SIGNOFF OPEN at the fast grade on its pending setup items
+     - +0.727 nominal, -0.422 fast
+     - 0 nominal, -13.97 fast
+     - +0.066
+     - not recorded (0 router violations)
+     - 0
+     - 47,538
+     - 792,084

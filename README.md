@@ -7,36 +7,71 @@ each voltage and current pair as one complex 1,536-point FFT, and streams
 64-bit records of harmonic and interharmonic subgroups and of the active and
 reactive power of each harmonic. It is one flat level in IHP SG13G2 with ten
 SRAM macros, four clocks (`clk_core`, `clk_acq`, `clk_axi`, `scan_clk`) and
-three sign-off modes (`func`, `shift`, `capture`). Release 2.2 is metal
-revision 1 of release 2.1: it adds `REPORT_WINDOW`, bit 2 of `EVENTS`, which
-tells firmware that a 200 ms value has been produced, and `REVISION` reads 1.
-The flag is built from the 2.1 layout's spare cells in the metal and via
-layers alone, so every cell, placement and front-end mask of 2.1 stays.
+three sign-off modes (`func`, `shift`, `capture`).
+
+Release 2.2 is the current release. It is metal revision 1 of release 2.1:
+it adds `REPORT_WINDOW`, bit 2 of `EVENTS`, which tells firmware that a
+200 ms value has been produced, and `REVISION` reads 1. It builds from
+commit `9907452` (final DEF md5 `68c47cfc96e7452e382cdfa721b78029`, and
+`b6badb0949b7d5e91f0103e0ecbe6ddc` for its 2.1 base), and its verdicts are
+those of its release run, run 022, since a sign-off at that commit no longer
+equals the locked limits.
+
+Main now builds release 3.0, part 1: the 2.2 function in the RTL with
+`REVISION` 2, and one layout signed off at two speed grades, the nominal
+grade (`clk_core` at 101.376 MHz) and a fast grade (`clk_core` at 115.2 MHz,
+`clk_axi` at 57.6 MHz). The layout is built against the fast grade. The
+nominal grade gives SIGNOFF PASS. The fast grade misses setup on 90
+endpoints by up to 0.422 ns, which stand in `signoff/pending`, and
+`doc/fast_grade.rst` gives their classes and the reviewed plan of RTL
+changes that the next part makes.
 
 ![Final layout](doc/layout.png)
 
-The final layout of release 2.2, with the wiring hidden, which shows the
-cells and places of 2.1 unchanged: a die of
-3061.92 x 1530.90 um around a core of 3001.44 x 1500.66 um. The memories
-(green) stand along the edges: the interpolator's history and coefficient
-memories at the west corners, the four ring banks in the north and south
-rows, and the FFT working-store banks and twiddle memory on the east side.
-The standard cells (grey) fill the rest, with the spare groups among them
-on a 300 um grid (too small to show at this scale, see
-`doc/floorplan.rst`). The waveform corridor is the macro-free band from
-585.90 to 706.86 um, and its two fences (darker grey) hold the first
-waveform stage at the west edge and the second at the east edge. The
-TopMetal1 supply stripes (blue) run north to south, 4 um wide, 75.6 um apart
-for each net, and the diamonds mark the centres of their pins.
+The final layout that main builds, with the wiring hidden: a die of
+3061.92 x 1530.90 um around a core of 3001.44 x 1500.66 um, the outline,
+pins and supply grid of 1.0. The memories (green) stand along the edges:
+the interpolator's history and coefficient memories at the west corners,
+the four ring banks in the north and south rows, and the FFT working-store
+banks and twiddle memory on the east side. The standard cells (grey) fill
+the rest, with the spare groups among them on a 300 um grid (too small to
+show at this scale, see `doc/floorplan.rst`). The waveform corridor is the
+macro-free band from 585.90 to 706.86 um, and its two fences (darker grey)
+hold the first waveform stage at the west edge and the second at the east
+edge. The TopMetal1 supply stripes (blue) run north to south, 4 um wide,
+75.6 um apart for each net, and the diamonds mark the centres of their
+pins.
 
-## Targets and results
+## Main: release 3.0 baseline at two grades
 
-The sign-off command `signoff` is the project's sign-off. The figures are
-those of release 2.2 from its release run (`runs/022_release_2_2.rst`) at
-commit `9907452`, whose layout is the one of runs 020 and 021, with 2.1's
-beside them where they differ. Bench figures are the largest over the
-twelve runs. The figures of 2.1 are in `runs/019_release_2_1.rst`, those of
-2.0 in run 014, and those of 1.0 and 1.2 in runs 006 and 010.
+The figures come from run 023 (`runs/023_fast_grade_baseline.rst`), the
+sign-off of both grades on one layout from a clean clone of commit
+`c4ad173`, and bench figures are the largest over the twelve runs.
+
+| Target | Limit or goal | Nominal grade, 9.864 ns | Fast grade, 8.680 ns |
+|---|---|---|---|
+| Sign-off, every check in all three modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks, and every own check passed | SIGNOFF OPEN on the two pending setup items, 30 checks passed, and every own check passed |
+| Setup slack, slow corner, every mode | at least 0 | +0.727 ns | -0.422 ns, 90 endpoints in `func` and `capture`, -13.97 ns in all (pending) |
+| Hold slack, fast corner, every mode, with `clk_axi` up to 0.25 ns off `clk_core` | at least 0 | +0.066 ns | +0.066 ns |
+| Workload power, `+test=workload`, `func`, typical corner | at most 24.0 mW | 20.42 mW | 21.00 mW |
+| Workload energy | at most 80,550 nJ | 68,544 nJ | 69,716 nJ |
+| Workload length | at least 3,290,000 ns | 3,356,375 ns | 3,320,193 ns |
+| Transform time | at most 6,000 `clk_core` cycles | 4,963 | 5,106 |
+| Working-store read to write-back | at most 11 cycles | 11 | 11 |
+| Record latency after a window's last sample | at most 1 ms | 600 us | 530 us |
+| Bench, twelve runs in RTL | all pass, 30 s of processor time | all pass, 28.2 s | all pass, 35.1 s |
+| Mutants, coverage | 85% and 70% caught, 90% of lines and branches | 29 of 30, 18 of 20; 98.96% of lines, 96.84% of branches | 29 of 30, 18 of 20; 98.96% of lines, 96.84% of branches |
+| Clock skew within `clk_core`, `clk_acq`, `clk_axi`, slow corner (own check) | aim at most 0.30 ns | 0.150, 0.173 and 0.014 ns | the same trees |
+| Port skew | within 2% of the period or 300 ps | 0.094 ns | 0.094 ns |
+| Static IR drop | at most 3% per rail | 0.101% | 0.101% |
+| Capture pulses (own check, RTL and final netlist) | two functional-period pulses, none shorter than half a period | shortest 4.932 ns | shortest 4.340 ns |
+| Abstract outline, pin shapes and order, waveform pin table | equal to 1.0's | equal, all 648 pin shapes and 160 bit pairs (`make handoff-check` at both grades) | the same layout |
+| Die | locked at 4,687,493 um2 | 3061.92 x 1530.90 um | the same layout |
+
+## Release 2.2 (current)
+
+The figures of 2.2 come from its release run (`runs/022_release_2_2.rst`) at
+commit `9907452`, with 2.1's beside them where they differ.
 
 | Target | Limit or goal | Measured |
 |---|---|---|
@@ -70,7 +105,7 @@ twelve runs. The figures of 2.1 are in `runs/019_release_2_1.rst`, those of
 | Scan shift (own check) | every chain shifts | 16 chains, 6,289 flops in the order of 2.1, 88 of them spare, 2 of those used |
 | Reset in four-state simulation (own check) | no control output unknown | none in 3 seeds on the patched RTL |
 
-## Release 2.2
+### Release run of 2.2
 
 Release 2.2 is commit `9907452`. From a clean checkout, `make signoff
 SIGNOFF_ARGS=--release` rebuilt 2.1 from synthesis and 2.2 from the 2.1
@@ -83,8 +118,9 @@ with the release bars and then every own check, and ended with:
 ```
 
 The run took 49 minutes on a fresh `build/` and reproduced the final DEFs
-of runs 017 and 020. The commits after `9907452` change the documents, run
-records and notes, not a script, constraint or configuration.
+of runs 017 and 020. Check out `9907452` to rebuild both layouts and their
+hand-off folders: `make finish eco-finish`, then `make release-inputs views
+handoff RELEASE=2.1` and the same without `RELEASE`.
 
 What changed against 2.1:
 
@@ -93,8 +129,8 @@ What changed against 2.1:
   a write of 1 with the same rules (`doc/interface.rst`). `REVISION` reads
   1 and names a block with the flag. `ID` stays 0x4841_0102, because a
   metal revision keeps it.
-- The 2.1 RTL stays in `rtl/`, and `make` still builds the 2.1 layout
-  (final DEF md5 `b6badb0949b7d5e91f0103e0ecbe6ddc`). The change is
+- At `9907452` the 2.1 RTL stands in `rtl/`, and `make` builds the 2.1
+  layout (final DEF md5 `b6badb0949b7d5e91f0103e0ecbe6ddc`). The change is
   `eco/report_window/rtl.patch`, applied to a copy, and the layout of 2.2
   is made from the 2.1 database by a scripted stage (`eco/README.rst`). It
   finds the base nets that it needs by simulation, takes 11 cells of one
@@ -122,9 +158,9 @@ What changed against 2.1:
 ## Release 2.1 (signed off, the base of 2.2)
 
 Release 2.1 is commit `c4d2f3c`, and its release run
-(`runs/019_release_2_1.rst`) gave SIGNOFF PASS with every own check. Main
-still builds its layout, and every release run of 2.2 signs it off again
-with the bench of 2.2. It added `REVISION` at 0x028 with tie cells that a
+(`runs/019_release_2_1.rst`) gave SIGNOFF PASS with every own check.
+Commit `9907452` also builds its layout, and the release run of 2.2 signed
+it off again with the bench of 2.2. It added `REVISION` at 0x028 with tie cells that a
 metal change can move, 44 groups of 20 spare cells on a 300 um grid with
 their table in the hand-off folder, and clock trees balanced within each
 domain to 0.172 ns (`runs/015_clock_skew.rst`), which took the setup slack
@@ -175,86 +211,82 @@ hand-off views.
 
 ## Status
 
-Closed:
+This section describes main at commit `c4ad173` and run 023. Release 2.2
+at `9907452` is closed, with the weaknesses that run 022 lists.
 
-- The RTL of every unit with `REVISION`, the 2.2 patch with
-  `REPORT_WINDOW`, the reference model and its cases, and the
-  self-checking bench, whose twelve runs pass on both releases in
-  Verilator and in the four-state simulator.
-- The power goals on sign-off's power check of each routed layout.
-- The 2.1 flow from synthesis to GDS, inside the frozen outline and with
-  the pins of 1.0, and the 2.2 revision made from it in the metal and via
-  layers alone, with its feasibility, equivalence, timing and layer
-  checks (`eco/README.rst`).
-- The own checks on each final layout, run by `make signoff`: the clock
-  tree check in every mode at both corners, the scan shift through all 16
-  chains, the capture check on the RTL and the final netlist, the
-  four-state reset run, the targets with the spare cells apart, and the
-  revision check, and for 2.2 also the hold around the spare flops, the
-  equivalence of the unrouted change, the fix's timing report and the GDS
-  layer check with its faults.
-- The hand-off folders of both releases (`make handoff`) and their checks
-  (`make handoff-check`), each seen to fail on a broken input.
+Closed on main:
 
-Open, and weaknesses, with the reason:
+- The RTL with the 2.2 function (`REPORT_WINDOW`) and `REVISION` 2 from its
+  tie cells, and the bench, whose twelve runs pass at 9.864 and 8.680 ns in
+  Verilator and in the four-state simulator, and at 9.3 ns outside
+  sign-off. The bench now takes a window close from the clock edges and
+  checks each aimed close with reads of `WINDOWS` (`doc/verification.rst`,
+  "Release 3.0"). The cause of the `events` failure at the fast grade was
+  the bench's prediction, which held at the nominal clock ratio only, not
+  the design. 25 fault patches each fail their run at both grades.
+- One set of constraints for both grades, with every figure that follows a
+  period derived from the grade's periods, and `clk_axi` allowed 0.25 ns
+  either way of `clk_core` at the pins (`constraints/README.rst`).
+- The flow from synthesis to GDS, built against the fast grade, inside the
+  frozen outline with the pins of 1.0, and the nominal grade's sign-off
+  with every own check.
+- The fast grade's failing setup endpoints, sorted into classes with their
+  cause, and a plan of fixes with its cost, reviewed before it is built
+  (`doc/fast_grade.rst`, `doc/design_review.rst` G1 to G4 and H1 to H8).
 
-- The bench's processor time depends on the machine and its load: 25.9 s
-  in the release run, within the 30 s goal, but 44.2 s in record run 021
-  beside a CI run and 54.0 s in an earlier release run of the same commit
-  on another machine, over the goal and sign-off's 40 s guideline. The
-  `axi` run grew by 3.5 s to reach the report window after a window that
-  is not clean, and the loss of lock in
-  `fll_step` costs about 4 s. Over 40 s, sign-off notes that its
-  gate-level and mutant checks slow down, and passes the check.
-- No mutant of the standard draw falls in the new logic, so the rule that
-  every such mutant is caught holds only because none was drawn. Fourteen
-  fault patches of `REPORT_WINDOW` and the revision bit stand in, each
-  caught by its run. Mutants 19, 106 and 107 survive as in 2.1 and are
-  argued in `doc/verification.rst`, not proved by a tool.
+Open on main, with the reason:
+
+- Fast grade setup at the slow corner: -0.422 ns on 90 endpoints in `func`
+  and in `capture`, -13.97 ns in all, in `signoff/pending`. 64 are the ring
+  bank outputs into `u_fft.u_crossbar.ring_data`, which no layout can close
+  because a ring bank's access leaves 0.71 ns of the period for the
+  select, 1.3 to 1.9 mm of wire and the register. The rest are control
+  fanout from the write queue's count and the crossbar's `load_ring`, and
+  one path from the sequencer's `mode`. The RTL changes for speed come in
+  the next part, after its bench is locked.
+- The fast grade costs 0.58 mW before any fix (21.00 against 20.42 mW on
+  the same layout), mostly in the `clk_core` tree and the registers that
+  follow it. The plan adds under 0.15 mW.
+
+Weaknesses, with the reason:
+
+- The bench's processor time depends on the machine and its load: 25.2 s
+  at the nominal grade and 26.6 s at the fast grade on a machine with two
+  other busy cores, and 28.2 s and 35.1 s in run 023, where
+  sign-off ran its checks side by side. The fast grade's figure is over the
+  30 s goal and within sign-off's 40 s guideline. Release 2.2's bench
+  took 44.2 s in its record run beside a CI run.
+- The bench's clocks run 1 ps long (9.865 and 8.681 ns), within the 1%
+  that sign-off allows. Correcting it would change the `workload` run, on
+  which the power goals of both grades are measured.
+- Each aimed `EVENTS` access bounds its close from one side only. The
+  `WINDOWS` reads bound the close from both sides on two windows a run at
+  two phases. The 100 ps guard against coincident clock edges never
+  skipped a release, so it is untested.
+- No mutant of the standard draw falls in the `REPORT_WINDOW` logic.
+  Fourteen fault patches stand in. Mutants 19, 106 and 107 survive as in
+  2.1 and are argued in `doc/verification.rst`, not proved by a tool.
 - Not tested: a report window that closes at the accepting or the last
-  edge of a clearing write, or at a read's edges (bits 0 and 1 test those
-  rules), halts in channels 1 and 3, mutant 2/26 of 1.2, which the ports
-  cannot aim at, and mutant 2/110 of 1.2 (2^24 windows).
-- The fix routes each tapped base net again whole, so Metal4 and Metal5
-  change with Metal2 and Metal3, where the new wires alone would have
-  needed fewer masks. `hold_data[2]` and the reset point `net5724` now
-  drive 7 of the 8 loads that the kit allows.
-- The spare cells are 2.05% of the placed cells, above the usual 1.5%. No
-  group stands inside a waveform fence, and the groups were not kept out
-  of the memories' pin channels.
-- The setup and hold slack of 2.1 (+0.370 and +0.061 ns) came with the
-  balanced trees, since the memories' clock pins arrive with the flops.
-- Sign-off's power check weighs each power condition of an SRAM by the
-  product of its pins' duty cycles (`runs/012_power_attempts.rst`), so the
-  memory wrappers stay as released in 1.0.
-- The placed cell count is 34% over the plan's estimate of 32,000. The FFT
-  has two butterfly lanes that both gather streams share, and one lane
-  would miss the 6,000-cycle transform goal. The ceiling of 64,000 is met.
-- The IR drop is static with the supply fed at every TopMetal1 stripe, so it
-  says nothing of the grid above the block.
-- DRC and LVS treat the kit's SRAMs as black boxes, and metal density was
-  not checked.
-- The extraction rules have one nominal corner, which sign-off scales for
-  the slow and fast corners.
-- The sign-off RTL check proves all but 571 compare points of each
-  release, which rest on 20,000 random cycles.
-- No assertion checks the FFT twiddle register's load and use order
-  directly. A change that breaks it is caught by the record comparison of
-  the bench.
-- The bench clocks keep their periods on the rising edges but not a 50%
-  duty cycle (`doc/verification.rst`), and `clk_core` runs at 9.865 ns
-  there, within the 1% that sign-off allows.
-- The Liberty models of the hand-off folder cover `func` only, and their
-  port arcs were not tabulated against the previous release. The views
-  check compares them with flat timing in `func` at the slow and fast
-  corners. Time the test modes flat with the netlist, SPEF and SDC files.
-- The flow's hold exception from `scan_en` rests on the capture check's
-  assertion of the `scan_en` timing, not on a proof
-  (`constraints/README.rst`). Sign-off times those paths in every mode.
-
-Nothing is pending: there is no `signoff/pending` and no `tb/pending`, and
-the locked limits were copied in unchanged. No locked item was found to
-misstate the requirements.
+  edge of a clearing write, or at a read's edges, halts in channels 1 and
+  3, and the two reviewer cases that no bench run reaches (two ring reads
+  of different banks back to back, a write queue push and pop at a count
+  of 1), which the next part covers with assertions.
+- The mutants and coverage of CI run at the fast grade only, where the
+  aims are hardest. Sign-off runs both at each grade.
+- Compared with 2.2, the layout is a new build from synthesis, not a
+  metal revision, so the spare groups and revision ties are placed anew
+  and none is used. `make revision-trial` moves the revision to 3 in
+  metal on this layout.
+- The spare cells are 2.05% of the placed cells, above the usual 1.5%.
+- The IR drop is static with the supply fed at every TopMetal1 stripe.
+  DRC and LVS treat the kit's SRAMs as black boxes, and metal density was
+  not checked. The extraction rules have one nominal corner. The Liberty
+  models of the hand-off cover `func` only. The sign-off RTL check leaves
+  part of its compare points to random cycles. The flow's hold exception
+  from `scan_en` rests on the capture check's assertion.
+- The class table of failing endpoints (`make setup-classes`) reads
+  sign-off's timing tables of the last run, so its figures are sign-off's
+  and it needs a run at the grade first.
 
 ## Use
 
@@ -267,26 +299,25 @@ the IHP SG13G2 PDK under `$PDK_ROOT` with OpenROAD's flow platform under
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: the sign-off lock, design, bench, coverage and mutant checks of 2.2, synthesis of 2.1 and its equivalence check, placement with the early sign-off, the placement, spare group and revision checks, the four-state bench, the capture, reset, target and hand-off checks of 2.1, then the 2.2 revision with its revision, target and GDS layer checks |
-| `make synth`, `make place`, `make route`, `make finish` | the flow up to a stage; a stage reruns when its inputs' content changes |
+| `make ci` | the test command: the sign-off lock, design and bench checks at both grades with coverage and mutants at the fast grade, synthesis with its equivalence check, placement with the early sign-off at the fast grade, the placement, spare group and revision checks, the four-state bench and the capture, reset and target checks at the fast grade |
+| `make synth`, `make place`, `make route`, `make finish` | the flow up to a stage, built against the fast grade; a stage reruns when its inputs' content changes |
 | `make equivalence`, `make equivalence-place` | equivalence of the synthesized and the placed netlist with the RTL |
-| `make views`, `make clock-check` | Liberty views of the block, and the clock tree check |
-| `make signoff` | the whole sign-off and every own check of both releases, ending with one verdict line each (49 min in the release run) |
-| `make handoff`, `make handoff-check`, `make handoff-check-fault` | the hand-off folder `build/handoff/` of 2.2 (`build/handoff-2.1/` with `RELEASE=2.1`), its checks (with the abstract and waveform pins against 1.0's tables), and the checks on broken inputs |
-| `make eco-source eco-synth eco-nets eco-connect eco-fix eco-finish` | the 2.2 revision step by step: the patched sources and their synthesis, the base nets found by function, the unrouted change, the routed fix and its views |
-| `make eco-equivalence eco-splice eco-timing picture-eco` | the unrouted change against the patched RTL, the netlist for sign-off's `equiv`, the fix's slack, loads and wire lengths, and its close-up picture |
-| `make gds-layers gds-layers-fault` | the layer-by-layer comparison of the 2.1 and 2.2 GDS, and the same on broken copies |
-| `make bench`, `make bench4` | the bench through the sign-off command, or in the four-state simulator, for the release that `RELEASE` names (2.2 by default) |
-| `make capture reset-x scan-shift targets revision-check` | the own checks one by one |
+| `make views`, `make clock-check` | Liberty views of the block, and the clock tree check, at the grade that `GRADE` names (`fast` by default, or `nominal`) |
+| `make signoff` | the whole sign-off and every own check of both grades, ending with one verdict line each |
+| `make grade-signoff GRADE=...` | the sign-off command and the own checks of one grade on what is built |
+| `make setup-classes GRADE=fast` | the failing setup endpoints of the grade's last sign-off run, by class |
+| `make handoff`, `make handoff-check`, `make handoff-check-fault` | the hand-off folder `build/handoff-GRADE/`, its checks (with the abstract and waveform pins against 1.0's tables), and the checks on broken inputs |
+| `make bench`, `make bench4` | the bench through the sign-off command, or in the four-state simulator, at the grade's `clk_core` period |
+| `make capture reset-x scan-shift targets revision-check spare-hold` | the own checks one by one |
 | `make layout-check`, `make layout-check-fault` | the floorplan and spare group checks of the placed layout, and the same on broken copies |
-| `make spare-hold` | hold slack at the fast corner around every spare flop, in every mode |
-| `make revision-trial` | a trial metal revision of the final layout, with sign-off's frozen check against it |
+| `make gds-layers GDS_REVISED=...`, `make gds-layers-fault` | the layer-by-layer comparison of a metal revision's GDS with the base, and the same on broken copies |
+| `make revision-trial` | a trial metal revision of the final layout to `REVISION` 3, with sign-off's frozen check against it |
 | `make picture` | `doc/layout.png` from the final layout |
 | `make model` | the reference model's tables and cases in `tests/cases` |
 | `python3 runs/power_units.py` | the power report of a sign-off run split by unit and clock tree, as in the run records |
 
 `doc/` holds the specification, the interface, the floorplan with the clock
 gating, the integration notes with the hand-off views, the verification
-plan and the review table. `eco/` holds the metal revisions of 2.1 with
-their detailed design, `constraints/README.rst` lists the modes and every
-exception with its reason, and `runs/` the runs that decided something.
+plan, the fast grade plan and the review table. `constraints/README.rst`
+lists the modes, grades and every exception with its reason, and `runs/`
+the runs that decided something.

@@ -24,6 +24,7 @@
     "rtl/ha_post_processor.sv",
     "rtl/ha_record_output.sv",
     "rtl/ha_register_file.sv",
+    "rtl/ha_reset_sense.sv",
     "rtl/ha_reset_sync.sv",
     "rtl/ha_revision_bit.sv",
     "rtl/ha_ring.sv",

@@ -55,7 +55,8 @@ switch $mode {
   func {
     # Functional operation holds test_mode low
     set_case_analysis 0 [get_ports test_mode]
-    # With test_mode low the scan synchronizer is held in reset, so the scan gates stay shut
+    # With test_mode low the scan synchronizer is held in reset, so the scan gates shut while scan_clk is low
+    # scan_clk must be low or running while test_mode is low, because with scan_clk held high from power-up each scan gate latch keeps its power-up state
     set_case_analysis 0 [scan_gates]
   }
   shift {

@@ -8,6 +8,7 @@ module ha_acq_bridge (
 
   // Requests from the register side, clk_axi
   output logic        acq_ready_status,
+  output logic        acq_linking,
   output logic        acq_configured,
   input  logic        acq_request,
   input  logic        acq_request_control,
@@ -44,11 +45,13 @@ module ha_acq_bridge (
   logic        ready;
   logic        configured;
   logic        acknowledge;
+  logic        busy;
   logic        snapshot_request;
   logic        snapshot_acknowledge;
   logic [38:0] snapshot;
+  logic        ready_sync;
 
-  // Synchronize the register side's requests, reset and view of ready to clk_acq
+  // Synchronize the register side's requests and view of ready to clk_acq
   // Leave the synchronizers out of reset so that they show the true levels as
   // soon as this domain's reset ends.
   logic ready_echo;
@@ -57,11 +60,18 @@ module ha_acq_bridge (
   logic request_sync;
   logic snapshot_request_sync;
 
-  ha_sync #(.WIDTH(4)) u_acq_sync (
+  ha_sync #(.WIDTH(3)) u_acq_sync (
     .clock    (clock),
     .reset_n  (1'b1),
-    .data_in  ({axi_reset_n, ready_echo, snapshot_request, acq_request}),
-    .data_out ({axi_online, ready_echo_sync, snapshot_request_sync, request_sync})
+    .data_in  ({ready_echo, snapshot_request, acq_request}),
+    .data_out ({ready_echo_sync, snapshot_request_sync, request_sync})
+  );
+
+  ha_reset_sense u_axi_reset_sense (
+    .clock         (clock),
+    .reset_n       (reset_n),
+    .other_reset_n (axi_reset_n),
+    .other_online  (axi_online)
   );
 
   // Report ready only once the register side echoes ready low and both
@@ -69,6 +79,10 @@ module ha_acq_bridge (
   // cycle that it sees ready fall, so no request raised before that is ever
   // acted on. The echo must read low in two cycles in a row, so that a request
   // raised one cycle before the drop has crossed by then.
+  // Drop ready while clk_axi is in reset too, and raise it again only once the
+  // access in progress has ended. The register side holds the echo high
+  // through its reset and lowers it only after seeing ready low, so no answer
+  // from before its reset reaches a request raised after it.
   logic echo_low;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -76,8 +90,10 @@ module ha_acq_bridge (
       echo_low <= 1'b0;
       ready <= 1'b0;
     end else begin
-      echo_low <= !ready_echo_sync;
-      if (echo_low && !ready_echo_sync && !request_sync && !snapshot_request_sync) begin
+      echo_low <= axi_online && !ready_echo_sync;
+      if (!axi_online) begin
+        ready <= 1'b0;
+      end else if (echo_low && !ready_echo_sync && !request_sync && !snapshot_request_sync && !busy) begin
         ready <= 1'b1;
       end
     end
@@ -85,10 +101,12 @@ module ha_acq_bridge (
 
   // Take a new request
   logic start;
-  logic busy;
 
   assign start = ready && axi_online && request_sync && !acknowledge && !busy;
 
+  // Answer an access only while ready, so that one cut off by a clk_axi reset
+  // ends without an acknowledge. Forget the configuration with that reset, so
+  // that the register side sends its control word again.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       acknowledge <= 1'b0;
@@ -97,14 +115,18 @@ module ha_acq_bridge (
       coefficient_access <= 1'b0;
     end else begin
       coefficient_access <= start && !acq_request_control;
+      if (!axi_online) begin
+        configured <= 1'b0;
+      end else if (start && acq_request_control) begin
+        configured <= 1'b1;
+      end
       if (start && acq_request_control) begin
         acknowledge <= 1'b1;
-        configured <= 1'b1;
       end else if (start) begin
         busy <= 1'b1;
       end else if (busy && coefficient_done) begin
         busy <= 1'b0;
-        acknowledge <= 1'b1;
+        acknowledge <= ready;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
@@ -205,17 +227,29 @@ module ha_acq_bridge (
     .clock    (axi_clock),
     .reset_n  (1'b1),
     .data_in  ({configured, snapshot_acknowledge, acknowledge, ready}),
-    .data_out ({acq_configured, snapshot_acknowledge_sync, acq_acknowledge, acq_ready_status})
+    .data_out ({acq_configured, snapshot_acknowledge_sync, acq_acknowledge, ready_sync})
   );
 
   // Echo ready back to clk_acq, falling in the cycle that drops the requests
+  // Hold the echo high through a reset of this domain, and take ready only
+  // once it has been seen low since, because a ready from before the reset can
+  // still be in the synchronizer.
+  logic linked;
+
   always_ff @(posedge axi_clock or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
-      ready_echo <= 1'b0;
+      ready_echo <= 1'b1;
+      linked <= 1'b0;
     end else begin
-      ready_echo <= acq_ready_status;
+      ready_echo <= ready_sync;
+      if (!ready_echo && ready_sync) begin
+        linked <= 1'b1;
+      end
     end
   end
+
+  assign acq_ready_status = ready_sync && linked;
+  assign acq_linking = !linked;
 
   // Request snapshots continuously and keep the last one through a clk_acq reset
   logic snapshot_taken;

@@ -40,12 +40,13 @@ module ha_axi_slave (
   output logic        twiddle_write,
   output logic [7:0]  twiddle_address,
   output logic [31:0] twiddle_write_data,
-  input  logic        twiddle_acknowledge,
+  input  logic        core_twiddle_acknowledge,
   input  logic        twiddle_error,
   input  logic [31:0] twiddle_read_data,
 
   // Acquisition bridge, already in clk_axi
   input  logic        acq_ready_status,
+  input  logic        acq_linking,
   input  logic        acq_configured,
   output logic        acq_request,
   output logic        acq_request_control,
@@ -71,15 +72,26 @@ module ha_axi_slave (
 
   state_t state;
 
-  // Synchronize the core reset, whose assertion is asynchronous
+  // Sense the core reset, whose assertion is asynchronous
   logic core_ready;
 
-  ha_sync #(.WIDTH(1)) u_core_sync (
-    .clock    (clock),
-    .reset_n  (1'b1),
-    .data_in  (core_reset_n),
-    .data_out (core_ready)
+  ha_reset_sense u_core_reset_sense (
+    .clock         (clock),
+    .reset_n       (reset_n),
+    .other_reset_n (core_reset_n),
+    .other_online  (core_ready)
   );
+
+  // Register the twiddle acknowledge, which a core reset clears between clk_axi edges
+  logic twiddle_acknowledge;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      twiddle_acknowledge <= 1'b0;
+    end else begin
+      twiddle_acknowledge <= core_twiddle_acknowledge;
+    end
+  end
 
   // Hold the transaction and the table requests without reset, so that a
   // reset of clk_axi never disturbs a word that the other side is sampling
@@ -230,7 +242,7 @@ module ha_axi_slave (
             response_error <= !readable;
           end else if (twiddle_page && !twiddles_valid && core_ready) begin
             state <= TWIDDLE;
-          end else if (coefficient_page && !coefficients_valid && acq_ready_status) begin
+          end else if (coefficient_page && !coefficients_valid && (acq_ready_status || acq_linking)) begin
             state <= COEFFICIENT;
           end
         end
@@ -249,16 +261,17 @@ module ha_axi_slave (
           end
         end
 
+        // Wait while the acquisition side answers a reset of this domain
         COEFFICIENT: begin
           if (acq_request && acq_acknowledge) begin
             acq_request <= 1'b0;
             axi_rdata <= hold_write ? 32'd0 : {16'd0, acq_response_data};
             response_error <= 1'b0;
             state <= RESPOND;
-          end else if (!acq_ready_status) begin
+          end else if (!acq_ready_status && !acq_linking) begin
             acq_request <= 1'b0;
             state <= RESPOND;
-          end else if (!acq_acknowledge) begin
+          end else if (acq_ready_status && !acq_acknowledge) begin
             acq_request <= 1'b1;
           end
         end

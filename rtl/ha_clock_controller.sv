@@ -70,8 +70,9 @@ module ha_clock_controller (
   );
 
   // Gate scan_clock directly with scan_enable, which the tester times to scan_clk
-  // Take test_mode in as well, so that the gate is shut in functional mode
-  // even if scan_clock has never run.
+  // Take test_mode in as well, so that the gate shuts in functional mode once
+  // scan_clock is low. scan_clk must be low or running while test_mode is low,
+  // because with scan_clk held high the latch keeps its power-up state.
   always_latch begin
     if (!scan_clock) begin
       scan_open = test_mode & scan_enable & functional_shut_scan;

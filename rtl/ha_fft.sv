@@ -103,11 +103,22 @@ module ha_fft (
   logic                       write_measured;
   logic [FFT_LANES-1:0][31:0] store_data;
 
+  // Register TWIDDLES_VALID, which a clk_axi reset clears between clk_core edges
+  logic twiddles_valid_core;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      twiddles_valid_core <= 1'b0;
+    end else begin
+      twiddles_valid_core <= twiddles_valid;
+    end
+  end
+
   ha_fft_sequencer u_sequencer (
     .clock                 (clock),
     .reset_n               (reset_n),
     .test_enable           (test_enable),
-    .twiddles_valid        (twiddles_valid),
+    .twiddles_valid        (twiddles_valid_core),
     .busy                  (busy),
     .transform_request     (transform_request),
     .transform_pair        (transform_pair),

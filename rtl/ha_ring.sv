@@ -51,11 +51,22 @@ module ha_ring (
   logic [3:0]  write_lane;
   logic [15:0] write_sample;
 
+  // Register SYSTEM_60HZ, which a clk_axi reset clears between clk_core edges
+  logic system_60hz_core;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      system_60hz_core <= 1'b0;
+    end else begin
+      system_60hz_core <= system_60hz;
+    end
+  end
+
   ha_ring_writer u_writer (
     .clock                (clock),
     .reset_n              (reset_n),
     .test_enable          (test_enable),
-    .system_60hz          (system_60hz),
+    .system_60hz          (system_60hz_core),
     .fifo_valid           (fifo_valid),
     .fifo_data            (fifo_data),
     .fifo_ready           (fifo_ready),

@@ -6,6 +6,7 @@ module ha_sample_fifo (
   input  logic        write_valid,
   input  logic [22:0] write_data,
   output logic        write_ready,
+  output logic        write_open,
   output logic        write_online,
 
   // Read side, clk_core
@@ -32,12 +33,23 @@ module ha_sample_fifo (
   logic       write;
 
   // Go online when both sides are out of reset
+  // The read side's reset clears the synchronizer at once, so that a pulse of
+  // any length is caught, and write_open falls with it. The write side's
+  // decisions take it one clk_acq register later.
   ha_sync u_read_reset_sync (
     .clock    (write_clock),
-    .reset_n  (write_reset_n),
-    .data_in  (read_reset_n),
-    .data_out (write_online)
+    .reset_n  (write_reset_n && read_reset_n),
+    .data_in  (1'b1),
+    .data_out (write_open)
   );
+
+  always_ff @(posedge write_clock or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      write_online <= 1'b0;
+    end else begin
+      write_online <= write_open;
+    end
+  end
 
   ha_sync #(.WIDTH(5)) u_read_pointer_sync (
     .clock    (write_clock),

@@ -10,6 +10,7 @@ module ha_sample_input (
   output logic        smp_ready,
 
   // Control
+  input  logic        port_open,
   input  logic        accept,
   input  logic        hold_blocked,
   input  logic        realign,
@@ -22,6 +23,7 @@ module ha_sample_input (
   input  logic        sample_take
 );
 
+  logic        port_ready;
   logic        hold_valid;
   logic        skid_valid;
   logic [2:0]  skid_channel;
@@ -58,13 +60,16 @@ module ha_sample_input (
     if (!reset_n) begin
       hold_valid <= 1'b0;
       skid_valid <= 1'b0;
-      smp_ready <= 1'b0;
+      port_ready <= 1'b0;
     end else begin
       hold_valid <= hold_valid_next;
       skid_valid <= skid_valid_next;
-      smp_ready <= accept && !skid_valid_next && !(hold_blocked && hold_valid_next);
+      port_ready <= accept && !skid_valid_next && !(hold_blocked && hold_valid_next);
     end
   end
+
+  // Close the port at once with a core reset, which can come between clk_acq edges
+  assign smp_ready = port_ready && port_open;
 
   always_ff @(posedge clock) begin
     if (hold_free && skid_valid) begin

@@ -210,8 +210,25 @@ module ha_twiddle_unit (
     end
   end
 
+  // Register the request, which a clk_axi reset clears between clk_core edges
+  // Act only on a request raised after this domain's reset, so wait to see it low first.
+  logic request;
+  logic request_armed;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      request <= 1'b0;
+      request_armed <= 1'b0;
+    end else begin
+      request <= twiddle_request;
+      if (!request) begin
+        request_armed <= 1'b1;
+      end
+    end
+  end
+
   // Table access handshake: the busy state at the request decides the refusal
-  assign access_start = (access_state == ACCESS_IDLE) && twiddle_request && !twiddle_acknowledge;
+  assign access_start = (access_state == ACCESS_IDLE) && request && request_armed && !twiddle_acknowledge;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -224,7 +241,7 @@ module ha_twiddle_unit (
         ACCESS_IDLE: begin
           if (access_start) begin
             access_state <= ACCESS_MEMORY;
-          end else if (!twiddle_request) begin
+          end else if (!request) begin
             twiddle_acknowledge <= 1'b0;
           end
         end
@@ -255,13 +272,16 @@ module ha_twiddle_unit (
       access_write <= 1'b0;
       access_address <= '0;
       access_data <= '0;
-      twiddle_error <= 1'b0;
     end else begin
       access_write <= twiddle_write;
       access_address <= twiddle_address;
       access_data <= twiddle_write_data;
-      twiddle_error <= busy;
     end
+  end
+
+  // Hold the answer without reset, so that a core reset never changes a word that clk_axi is taking
+  always_ff @(posedge access_clock) begin
+    twiddle_error <= busy;
   end
 
   // Answer with the entry, or zero for a write or a refused access
@@ -272,12 +292,8 @@ module ha_twiddle_unit (
     .gated_clock (answer_clock)
   );
 
-  always_ff @(posedge answer_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      twiddle_read_data <= '0;
-    end else begin
-      twiddle_read_data <= (access_write || twiddle_error) ? 32'd0 : raw;
-    end
+  always_ff @(posedge answer_clock) begin
+    twiddle_read_data <= (access_write || twiddle_error) ? 32'd0 : raw;
   end
 
   assign access_memory = (access_state == ACCESS_MEMORY) && !twiddle_error;

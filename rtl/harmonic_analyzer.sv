@@ -128,6 +128,7 @@ module harmonic_analyzer (
   logic        fifo_write_valid;
   logic [22:0] fifo_write_data;
   logic        fifo_write_ready;
+  logic        fifo_open;
   logic        fifo_online;
   logic        fifo_read_valid;
   logic [22:0] fifo_read_data;
@@ -155,6 +156,7 @@ module harmonic_analyzer (
     .fll_locked             (fll_locked),
     .fll_step               (fll_step),
     .fll_period             (fll_period),
+    .fifo_open              (fifo_open),
     .fifo_online            (fifo_online),
     .fifo_write_valid       (fifo_write_valid),
     .fifo_write_data        (fifo_write_data),
@@ -167,6 +169,7 @@ module harmonic_analyzer (
     .write_valid   (fifo_write_valid),
     .write_data    (fifo_write_data),
     .write_ready   (fifo_write_ready),
+    .write_open    (fifo_open),
     .write_online  (fifo_online),
     .read_clock    (core_clock),
     .read_reset_n  (core_reset_n),
@@ -317,6 +320,7 @@ module harmonic_analyzer (
 
   // Register access
   logic        acq_ready_status;
+  logic        acq_linking;
   logic        acq_configured;
   logic        acq_request;
   logic        acq_request_control;
@@ -366,10 +370,11 @@ module harmonic_analyzer (
     .twiddle_write       (twiddle_write),
     .twiddle_address     (twiddle_address),
     .twiddle_write_data  (twiddle_write_data),
-    .twiddle_acknowledge (twiddle_acknowledge),
+    .core_twiddle_acknowledge (twiddle_acknowledge),
     .twiddle_error       (twiddle_error),
     .twiddle_read_data   (twiddle_read_data),
     .acq_ready_status    (acq_ready_status),
+    .acq_linking         (acq_linking),
     .acq_configured      (acq_configured),
     .acq_request         (acq_request),
     .acq_request_control (acq_request_control),
@@ -390,6 +395,7 @@ module harmonic_analyzer (
     .axi_reset_n            (axi_reset_n),
     .test_enable            (scan_en),
     .acq_ready_status       (acq_ready_status),
+    .acq_linking            (acq_linking),
     .acq_configured         (acq_configured),
     .acq_request            (acq_request),
     .acq_request_control    (acq_request_control),

@@ -150,7 +150,7 @@ reason = "AXI4-Lite responses are OKAY or SLVERR only, so bit 0 of each response
 [[allow]]
 what = "latch"
 names = ["u_core_clock.scan_open", "u_acq_clock.scan_open"]
-reason = "each clock controller gates scan_clk with a latch that is open while scan_clk is low"
+reason = "each clock controller gates scan_clk with a latch that is open while scan_clk is low, and scan_clk must be low or running while test_mode is low so that the latch takes test_mode"
 
 # Faults
 # Each patch changes rtl/ at the project's root, and the named bench run must fail on it at either grade.

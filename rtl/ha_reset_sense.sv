@@ -1,0 +1,28 @@
+// Reset sense
+module ha_reset_sense (
+  input  logic clock,
+  input  logic reset_n,
+  input  logic other_reset_n,
+  output logic other_online
+);
+
+  // Catch the other domain's reset, however short, in a stage that it clears
+  logic caught;
+
+  always_ff @(posedge clock or negedge other_reset_n) begin
+    if (!other_reset_n) begin
+      caught <= 1'b0;
+    end else begin
+      caught <= 1'b1;
+    end
+  end
+
+  // Carry it to this clock, so that its fall never reaches logic between edges
+  ha_sync u_sync (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (caught),
+    .data_out (other_online)
+  );
+
+endmodule

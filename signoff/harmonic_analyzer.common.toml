@@ -72,8 +72,8 @@ uncertainty_ns = [0.05, 1.2]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_axi_slave.acq_request", "u_acq_bridge.acknowledge", "u_acq_bridge.configured", "u_acq_bridge.ready", "u_acq_bridge.ready_echo", "u_acq_bridge.snapshot_request", "u_acq_bridge.snapshot_acknowledge", "u_core_clock.functional_shut", "u_acq_clock.functional_shut", "u_core_clock.scan_open", "u_acq_clock.scan_open"]
-reason = "Gray pointers of the sample FIFO, handshake bits of the acquisition bridge and the gate states of the clock controllers, each into a two-stage ha_sync"
+from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_sample_fifo.write_online", "u_axi_slave.acq_request", "u_acq_bridge.acknowledge", "u_acq_bridge.configured", "u_acq_bridge.ready", "u_acq_bridge.ready_echo", "u_acq_bridge.snapshot_request", "u_acq_bridge.snapshot_acknowledge", "u_core_clock.functional_shut", "u_acq_clock.functional_shut", "u_core_clock.scan_open", "u_acq_clock.scan_open"]
+reason = "Gray pointers and the online state of the sample FIFO, handshake bits of the acquisition bridge and the gate states of the clock controllers, each into a two-stage ha_sync"
 
 [[crossing]]
 scheme = "static"
@@ -89,8 +89,8 @@ reason = "each reset is asserted asynchronously and released through the two-sta
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_core_reset.second_stage", "u_axi_reset.second_stage", "u_sample_fifo.u_read_reset_sync.data_out"]
-reason = "a synchronized reset of one domain clears the synchronizers that carry it into another"
+from = ["u_core_reset.second_stage", "u_axi_reset.second_stage"]
+reason = "a synchronized reset of one domain clears the first stage of the synchronizer that carries it into another (ha_reset_sense), or the whole of the FIFO's reset synchronizer, so that a pulse of any length is caught and its release is synchronized"
 
 [[crossing]]
 scheme = "qualified"
@@ -108,12 +108,6 @@ from = ["u_acq_bridge.snapshot", "u_acq_bridge.acq_response_data"]
 reason = "the answer words stay still from before the acknowledge rises until the next request"
 
 # Crossings in the test modes
-
-[[crossing]]
-scheme = "other"
-modes = ["shift", "capture"]
-from = ["u_sample_fifo.u_read_reset_sync.data_out"]
-reason = "with test_mode high the FIFO's reset synchronizer passes rst_acq_n, which the tester holds high through shift and capture, so the reset state that crosses to clk_core stands still"
 
 [[crossing]]
 scheme = "other"

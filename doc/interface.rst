@@ -413,10 +413,14 @@ aggregates the 200 ms values polls ``REPORT_WINDOW`` and clears it, so that
 it learns of each new value even when it polls less often than windows
 close.
 
-In bypass, a window closes at the eighth ``clk_core`` rising edge after the
-``clk_acq`` rising edge at which the block takes the channel 7 sample that
-completes it (``smp_valid`` and ``smp_ready`` high), provided that the sample
-FIFO was empty and no earlier window still waits for the FFT.
+In bypass, with the sample FIFO empty and no earlier window waiting for the
+FFT, a window closes at the sixth ``clk_core`` rising edge after the FIFO
+write of the channel 7 sample that completes it. The FIFO write is at the
+second ``clk_acq`` rising edge after the edge at which the block takes that
+sample (``smp_valid`` and ``smp_ready`` high). Depending on the phase of the
+two clocks, the close is therefore the eighth or the ninth ``clk_core`` edge
+after the take. A ``clk_core`` edge that falls within the setup time of the
+FIFO pointer synchronizer after the write may or may not count.
 
 A write is accepted at the ``clk_axi`` rising edge at which ``axi_awready``
 and ``axi_wready`` rise. They stay high for one ``clk_axi`` cycle, the write

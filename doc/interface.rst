@@ -227,9 +227,12 @@ started. Window counts start at 0 after a reset of ``clk_core`` and step by
 one for each window.
 
 A window is clean when all of its samples carry the same configuration
-number and the lock bit. The configuration number changes when ``BYPASS`` or
-``SYSTEM_60HZ`` takes a new value, after a reset of ``clk_acq``, and when the
-frequency-locked loop loses lock. In bypass the lock bit is always set. Every
+number and the lock bit. The configuration number steps by one when
+``BYPASS`` or ``SYSTEM_60HZ`` takes a new value, and when the
+frequency-locked loop loses lock while the interpolators are in use. A reset
+of ``clk_acq`` sets it to 0, and the copy of ``CONTROL`` that the register
+side sends again after the reset steps it once if that copy sets ``BYPASS``
+or ``SYSTEM_60HZ``. In bypass the lock bit is always set. Every
 record of a window that is not clean has the invalid bit set. The count of
 twelve for the 200 ms value restarts at the first clean window after a
 window that was not clean, and that window is the first of twelve: its

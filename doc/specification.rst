@@ -146,9 +146,9 @@ That count ``P`` is ``FLL_PERIOD``. Each new ``P`` sets the step.
 
 A change of ``SYSTEM_60HZ`` or ``BYPASS`` restarts the loop: it is unlocked,
 its step is nominal, and it counts from the next crossing. A loss of lock
-steps the configuration number. The interpolator takes a new
-step only at the start of a round, so that all eight channels of a round are
-resampled at one instant.
+steps the configuration number while the interpolators are in use. The
+interpolator takes a new step only at the start of a round, so that all
+eight channels of a round are resampled at one instant.
 
 Interpolator engine
 -------------------
@@ -468,10 +468,12 @@ Acquisition configuration
 -------------------------
 
 ``ha_acq_config`` holds the ``clk_acq`` copy of ``BYPASS``, ``SYSTEM_60HZ``
-and ``FLL_CHANNEL`` and the 2-bit configuration number, which starts at 0
-after reset and steps by one on each change of ``BYPASS`` or
-``SYSTEM_60HZ`` and on each loss of lock while the interpolators are in use.
-A reset of ``clk_acq`` sets it to 0. The first sample after a reset of either
+and ``FLL_CHANNEL`` and the 2-bit configuration number. A reset of
+``clk_acq`` sets the number to 0. It steps by one on each change of
+``BYPASS`` or ``SYSTEM_60HZ`` and on each loss of lock while the
+interpolators are in use. The control word that the register side sends
+again after a reset of ``clk_acq`` steps it once if it sets ``BYPASS`` or
+``SYSTEM_60HZ``. The first sample after a reset of either
 domain carries the start bit, and the ring writer then restarts its windows,
 so that no window mixes samples from before and after a reset, and the count
 of twelve for the 200 ms value restarts.

@@ -396,11 +396,16 @@ doc/integration.rst).
 ``REVISION`` 2 on. A die reading 0 or 1 must run ``clk_core`` at the nominal
 101.376 MHz at most.
 
-The acquisition side takes ``BYPASS``, ``SYSTEM_60HZ`` and ``FLL_CHANNEL`` at
-the start of the next interpolator round, or at the next sample in bypass,
-and the ring writer takes them with the first sample that carries the new
-configuration number. ``ENABLE`` low stops the sample input after the
-current sample and holds ``smp_ready`` low. Windows in progress then finish.
+The acquisition side takes ``BYPASS``, ``SYSTEM_60HZ`` and ``FLL_CHANNEL`` in
+every ``clk_acq`` cycle in which the interpolator engine neither computes a
+round nor starts one. That is at the end of the round that is running,
+before the next one, and at once in bypass. The configuration number steps
+only when a value taken differs from the one in force, so a change that is
+undone before it is taken counts for nothing. The ring writer takes
+``SYSTEM_60HZ`` from ``CONTROL`` with the first sample that carries the start
+bit or a new configuration number. ``ENABLE`` low stops the sample input
+after the current sample and holds ``smp_ready`` low. Windows in progress
+then finish.
 
 Window events
 -------------

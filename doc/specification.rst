@@ -177,9 +177,9 @@ Between rounds, each waiting sample is written to the history memory in one
 cycle. In bypass nothing is written to the history. A change of ``BYPASS``
 restarts the engine: sample indices count from the first sample after the
 change and ``A`` is 15.0 again. A change of ``SYSTEM_60HZ`` or
-``FLL_CHANNEL`` takes effect at the start of the next round, or at the next
-sample in bypass, and does not restart the engine. The configuration that a
-round uses is the one in force when the round starts, and the bench's rule
+``FLL_CHANNEL`` is taken between rounds, and at once in bypass, and does not
+restart the engine. The configuration that a round uses is the one in force
+when the round starts, and the bench's rule
 (the control word of the segment that holds sample ``I``) gives the same
 result because the bench lets every round that needs only older samples
 finish before it writes ``CONTROL``. The first output sample of channel 0 after a restart carries the start

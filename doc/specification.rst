@@ -331,7 +331,9 @@ Pass k (k from 1 to 4) works on groups of span ``L = 512 / 4^(k-1)``
 
 Offset n takes ``y0`` with exponent 0, n + L/4 takes ``y1`` with exponent
 ``2 n * 1536 / L``, n + L/2 takes ``y2`` with exponent ``n * 1536 / L``, and
-n + 3L/4 takes ``y3`` with exponent ``3 n * 1536 / L``.
+n + 3L/4 takes ``y3`` with exponent ``3 n * 1536 / L``. In the second half of
+pass 1, the outputs ``y1`` to ``y3`` of stream B take the rotated twiddles
+given in `Schedule`_ instead of the table's ``W^e``.
 
 Radix-2 pass
 ~~~~~~~~~~~~
@@ -401,9 +403,10 @@ twiddle memory is read six times in eight cycles. In the second half of
 pass 1, stream B works at offsets 64 higher than stream A, so its exponents
 are stream A's plus 192 j, with j = 1 for the output at n + L/2, 2 for
 n + L/4 and 3 for n + 3L/4. Its twiddles are stream A's ``W^e`` rotated by
-``W_8^j``, always through the multiplier, even where stream A's exponent is
-0. The rotation by ``W_8^2`` is ``(wi, -wr)``, and the rotations by ``W_8``
-and ``W_8^3`` are
+``W_8^j``, always through the multiplier. Where stream A's exponent is 0, the
+rotated twiddle is the table's ``(C[0], -S[0])``, not the ``(2^15, 0)`` that
+an exponent of 0 otherwise takes. The rotation by ``W_8^2`` is ``(wi, -wr)``,
+and the rotations by ``W_8`` and ``W_8^3`` are
 
 * ``W_8``: ``(r(wr + wi), r(wi - wr))``
 * ``W_8^3``: ``(r(wi - wr), r(-wr - wi))``

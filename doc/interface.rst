@@ -299,7 +299,10 @@ and a write that arrive in the same cycle are taken write first.
      - RO
      - 0
      - Last measured count of samples in 10 (50 Hz) or 12 (60 Hz)
-       fundamental cycles
+       fundamental cycles, 14 bits. A count above 16,383 reads 16,383 and
+       is out of range. After a reset of ``clk_acq`` it reads 0 until the
+       loop's first count ends, and a restart of the loop keeps the last
+       count
    * - 0x018
      - ``WINDOWS``
      - RO

@@ -145,10 +145,19 @@ That count ``P`` is ``FLL_PERIOD``. Each new ``P`` sets the step.
   crossing starts the first count.
 
 A change of ``SYSTEM_60HZ`` or ``BYPASS`` restarts the loop: it is unlocked,
-its step is nominal, and it counts from the next crossing. A loss of lock
-steps the configuration number while the interpolators are in use. The
-interpolator takes a new step only at the start of a round, so that all
-eight channels of a round are resampled at one instant.
+its step is nominal, and it counts from the next crossing. After a reset or
+a restart, the first sample of the channel never completes a crossing. A
+loss of lock steps the configuration number while the interpolators are in
+use. The interpolator takes a new step only at the start of a round, so that
+all eight channels of a round are resampled at one instant.
+
+A change of ``FLL_CHANNEL`` does not restart the loop. The count runs on with
+the new channel's samples, and the first of them is compared with the last
+sample of the old channel, so a change taken between the two channels'
+samples of one instant counts one sample more or less.
+
+The loop also runs in bypass, where ``FLL_PERIOD``, ``FLL_STEP`` and
+``LOCKED`` show its counts, although no sample takes its step or lock.
 
 Interpolator engine
 -------------------

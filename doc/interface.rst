@@ -525,8 +525,13 @@ cycles its synchronizer takes afterwards, its logic is in reset.
        falls with the reset and stays low until a window completes. The
        acquisition side holds ``smp_ready`` low and clears the FIFO
    * - ``rst_axi_n``
-     - ``CONTROL`` and ``TABLES`` return to 0, so the engines stop at the
-       end of their current round or transform. An AXI transaction in
+     - ``CONTROL`` and ``TABLES`` return to 0, and so do the acquisition
+       side's copies of them while ``clk_axi`` is in reset, so the engines
+       stop at the end of their current round or transform. In bypass or at
+       60 Hz the reset is therefore a change of ``BYPASS`` or
+       ``SYSTEM_60HZ``. The configuration number steps, and a change of
+       ``BYPASS`` restarts the engine. The later write of ``CONTROL`` that
+       sets them again is another such change. An AXI transaction in
        progress is lost. ``EVENTS`` keeps its flags
 
 .. list-table:: SLVERR window of table accesses

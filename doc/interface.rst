@@ -205,7 +205,9 @@ order h from 0 to 50, the records are:
      - The window is not clean, see `Windows`_
    * - 39
      - system
-     - 0 for 50 Hz, 1 for 60 Hz, from the window's own configuration
+     - 0 for 50 Hz, 1 for 60 Hz, from the window's own configuration. A
+       window that mixes 50 Hz and 60 Hz samples, which is never clean,
+       takes the system of its last sample's configuration
    * - 38:32
      - reserved
      - 0

@@ -474,7 +474,8 @@ The harmonic of order h lies in bin ``B h``, with B = 10 at 50 Hz and 12 at
   32 bits. Reactive power: ``(Vi Ir - Vr Ii) >>> 3``.
 
 The post-processor has one pipelined multiplier pair, and it takes the
-window's system (50 or 60 Hz) from the window's own configuration.
+window's system (50 or 60 Hz) from the configuration of the window's last
+sample.
 
 Acquisition configuration
 -------------------------

@@ -244,7 +244,9 @@ Register access
 ---------------
 
 Addresses are byte addresses. Every register is 32 bits wide and word
-aligned. ``axi_wstrb`` is honoured for registers and ignored for the tables,
+aligned. Address bits 1:0 are ignored, so an access reaches the word that
+holds its byte address, and a table write to 0x401 writes entry 0 whole.
+``axi_wstrb`` is honoured for registers and ignored for the tables,
 which are always written whole. Every writable register bit lies in byte 0,
 so only ``axi_wstrb[0]`` has an effect. An address outside the map returns SLVERR
 and writes nothing. The slave handles one transaction at a time, and a read
@@ -557,6 +559,9 @@ cycles its synchronizer takes afterwards, its logic is in reset.
        if the synchronizer resolves late)
      - two ``clk_axi`` edges after the core side leaves reset, which is two
        ``clk_core`` edges after ``rst_core_n`` rises
+
+An access accepted at the edge in the "SLVERR until" column, which ends the
+window, answers OKAY.
 
 A coefficient access that is waiting for the acquisition side when its ready
 status falls ends with SLVERR. The acquisition side acts only on a request

@@ -540,8 +540,11 @@ The functional budgets are locked in ``signoff/harmonic_analyzer.limits.toml``,
 and the test modes repeat them in ``signoff/harmonic_analyzer.toml``. The scan
 ports take a fifth of the ``scan_clk`` period in ``shift`` and stand still in
 the other modes. ``test_mode``, ``scan_en`` and the resets have no budget.
-Hold ``test_mode`` and ``scan_en`` low in functional operation, and tie
-``scan_in`` at the level above, since the block does not.
+Hold ``test_mode`` and ``scan_en`` low in functional operation, keep
+``scan_clk`` low or running whenever ``test_mode`` is low, and tie
+``scan_in`` at the level above, since the block does not. With ``scan_clk``
+held high from power-up, the scan gate latch of each clock controller keeps
+its power-up state and can hold ``clk_core`` and ``clk_acq`` stopped.
 
 Sign-off met every budget in every mode and corner in run 017. The table
 gives the worst slack of each port group in ``func`` with the budgets

@@ -30,7 +30,10 @@ registers.
        block, rising edges aligned with ``clk_core``
    * - ``scan_clk``
      - in
-     - Test clock, 25 MHz, asynchronous
+     - Test clock, 25 MHz, asynchronous. It must be low or running whenever
+       ``test_mode`` is low. Held high from power-up, it leaves the scan
+       gate latch of each clock controller in its power-up state, which can
+       hold ``clk_core`` and ``clk_acq`` stopped
    * - ``rst_core_n``, ``rst_acq_n``, ``rst_axi_n``
      - in
      - Active-low reset of each domain, asserted asynchronously, released

@@ -497,7 +497,8 @@ Resets and clocking
 Each domain's reset is asserted asynchronously and released by
 ``ha_reset_sync`` (two stages). With ``test_mode`` high the domain's reset is
 taken from its port. ``ha_clock_controller`` at the roots of ``clk_core`` and
-``clk_acq`` passes the functional clock with ``test_mode`` low, switches
+``clk_acq`` passes the functional clock with ``test_mode`` low (and
+``scan_clk`` low or running, see :doc:`interface`), switches
 glitch-free to ``scan_clk`` when ``test_mode`` and ``scan_en`` are high, and
 after ``scan_en`` falls gives exactly two pulses at the functional period,
 then holds the clock low until ``scan_en`` rises. ``ha_clock_mux`` selects

@@ -145,10 +145,19 @@ That count ``P`` is ``FLL_PERIOD``. Each new ``P`` sets the step.
   crossing starts the first count.
 
 A change of ``SYSTEM_60HZ`` or ``BYPASS`` restarts the loop: it is unlocked,
-its step is nominal, and it counts from the next crossing. A loss of lock
-steps the configuration number. The interpolator takes a new
-step only at the start of a round, so that all eight channels of a round are
-resampled at one instant.
+its step is nominal, and it counts from the next crossing. After a reset or
+a restart, the first sample of the channel never completes a crossing. A
+loss of lock steps the configuration number while the interpolators are in
+use. The interpolator takes a new step only at the start of a round, so that
+all eight channels of a round are resampled at one instant.
+
+A change of ``FLL_CHANNEL`` does not restart the loop. The count runs on with
+the new channel's samples, and the first of them is compared with the last
+sample of the old channel, so a change taken between the two channels'
+samples of one instant counts one sample more or less.
+
+The loop also runs in bypass, where ``FLL_PERIOD``, ``FLL_STEP`` and
+``LOCKED`` show its counts, although no sample takes its step or lock.
 
 Interpolator engine
 -------------------
@@ -177,9 +186,9 @@ Between rounds, each waiting sample is written to the history memory in one
 cycle. In bypass nothing is written to the history. A change of ``BYPASS``
 restarts the engine: sample indices count from the first sample after the
 change and ``A`` is 15.0 again. A change of ``SYSTEM_60HZ`` or
-``FLL_CHANNEL`` takes effect at the start of the next round, or at the next
-sample in bypass, and does not restart the engine. The configuration that a
-round uses is the one in force when the round starts, and the bench's rule
+``FLL_CHANNEL`` is taken between rounds, and at once in bypass, and does not
+restart the engine. The configuration that a round uses is the one in force
+when the round starts, and the bench's rule
 (the control word of the segment that holds sample ``I``) gives the same
 result because the bench lets every round that needs only older samples
 finish before it writes ``CONTROL``. The first output sample of channel 0 after a restart carries the start
@@ -331,7 +340,9 @@ Pass k (k from 1 to 4) works on groups of span ``L = 512 / 4^(k-1)``
 
 Offset n takes ``y0`` with exponent 0, n + L/4 takes ``y1`` with exponent
 ``2 n * 1536 / L``, n + L/2 takes ``y2`` with exponent ``n * 1536 / L``, and
-n + 3L/4 takes ``y3`` with exponent ``3 n * 1536 / L``.
+n + 3L/4 takes ``y3`` with exponent ``3 n * 1536 / L``. In the second half of
+pass 1, the outputs ``y1`` to ``y3`` of stream B take the rotated twiddles
+given in `Schedule`_ instead of the table's ``W^e``.
 
 Radix-2 pass
 ~~~~~~~~~~~~
@@ -401,9 +412,10 @@ twiddle memory is read six times in eight cycles. In the second half of
 pass 1, stream B works at offsets 64 higher than stream A, so its exponents
 are stream A's plus 192 j, with j = 1 for the output at n + L/2, 2 for
 n + L/4 and 3 for n + 3L/4. Its twiddles are stream A's ``W^e`` rotated by
-``W_8^j``, always through the multiplier, even where stream A's exponent is
-0. The rotation by ``W_8^2`` is ``(wi, -wr)``, and the rotations by ``W_8``
-and ``W_8^3`` are
+``W_8^j``, always through the multiplier. Where stream A's exponent is 0, the
+rotated twiddle is the table's ``(C[0], -S[0])``, not the ``(2^15, 0)`` that
+an exponent of 0 otherwise takes. The rotation by ``W_8^2`` is ``(wi, -wr)``,
+and the rotations by ``W_8`` and ``W_8^3`` are
 
 * ``W_8``: ``(r(wr + wi), r(wi - wr))``
 * ``W_8^3``: ``(r(wi - wr), r(-wr - wi))``
@@ -462,16 +474,19 @@ The harmonic of order h lies in bin ``B h``, with B = 10 at 50 Hz and 12 at
   32 bits. Reactive power: ``(Vi Ir - Vr Ii) >>> 3``.
 
 The post-processor has one pipelined multiplier pair, and it takes the
-window's system (50 or 60 Hz) from the window's own configuration.
+window's system (50 or 60 Hz) from the configuration of the window's last
+sample.
 
 Acquisition configuration
 -------------------------
 
 ``ha_acq_config`` holds the ``clk_acq`` copy of ``BYPASS``, ``SYSTEM_60HZ``
-and ``FLL_CHANNEL`` and the 2-bit configuration number, which starts at 0
-after reset and steps by one on each change of ``BYPASS`` or
-``SYSTEM_60HZ`` and on each loss of lock while the interpolators are in use.
-A reset of ``clk_acq`` sets it to 0. The first sample after a reset of either
+and ``FLL_CHANNEL`` and the 2-bit configuration number. A reset of
+``clk_acq`` sets the number to 0. It steps by one on each change of
+``BYPASS`` or ``SYSTEM_60HZ`` and on each loss of lock while the
+interpolators are in use. The control word that the register side sends
+again after a reset of ``clk_acq`` steps it once if it sets ``BYPASS`` or
+``SYSTEM_60HZ``. The first sample after a reset of either
 domain carries the start bit, and the ring writer then restarts its windows,
 so that no window mixes samples from before and after a reset, and the count
 of twelve for the 200 ms value restarts.
@@ -482,7 +497,8 @@ Resets and clocking
 Each domain's reset is asserted asynchronously and released by
 ``ha_reset_sync`` (two stages). With ``test_mode`` high the domain's reset is
 taken from its port. ``ha_clock_controller`` at the roots of ``clk_core`` and
-``clk_acq`` passes the functional clock with ``test_mode`` low, switches
+``clk_acq`` passes the functional clock with ``test_mode`` low (and
+``scan_clk`` low or running, see :doc:`interface`), switches
 glitch-free to ``scan_clk`` when ``test_mode`` and ``scan_en`` are high, and
 after ``scan_en`` falls gives exactly two pulses at the functional period,
 then holds the clock low until ``scan_en`` rises. ``ha_clock_mux`` selects

@@ -30,7 +30,10 @@ registers.
        block, rising edges aligned with ``clk_core``
    * - ``scan_clk``
      - in
-     - Test clock, 25 MHz, asynchronous
+     - Test clock, 25 MHz, asynchronous. It must be low or running whenever
+       ``test_mode`` is low. Held high from power-up, it leaves the scan
+       gate latch of each clock controller in its power-up state, which can
+       hold ``clk_core`` and ``clk_acq`` stopped
    * - ``rst_core_n``, ``rst_acq_n``, ``rst_axi_n``
      - in
      - Active-low reset of each domain, asserted asynchronously, released
@@ -205,7 +208,9 @@ order h from 0 to 50, the records are:
      - The window is not clean, see `Windows`_
    * - 39
      - system
-     - 0 for 50 Hz, 1 for 60 Hz, from the window's own configuration
+     - 0 for 50 Hz, 1 for 60 Hz, from the window's own configuration. A
+       window that mixes 50 Hz and 60 Hz samples, which is never clean,
+       takes the system of its last sample's configuration
    * - 38:32
      - reserved
      - 0
@@ -227,9 +232,12 @@ started. Window counts start at 0 after a reset of ``clk_core`` and step by
 one for each window.
 
 A window is clean when all of its samples carry the same configuration
-number and the lock bit. The configuration number changes when ``BYPASS`` or
-``SYSTEM_60HZ`` takes a new value, after a reset of ``clk_acq``, and when the
-frequency-locked loop loses lock. In bypass the lock bit is always set. Every
+number and the lock bit. The configuration number steps by one when
+``BYPASS`` or ``SYSTEM_60HZ`` takes a new value, and when the
+frequency-locked loop loses lock while the interpolators are in use. A reset
+of ``clk_acq`` sets it to 0, and the copy of ``CONTROL`` that the register
+side sends again after the reset steps it once if that copy sets ``BYPASS``
+or ``SYSTEM_60HZ``. In bypass the lock bit is always set. Every
 record of a window that is not clean has the invalid bit set. The count of
 twelve for the 200 ms value restarts at the first clean window after a
 window that was not clean, and that window is the first of twelve: its
@@ -239,7 +247,9 @@ Register access
 ---------------
 
 Addresses are byte addresses. Every register is 32 bits wide and word
-aligned. ``axi_wstrb`` is honoured for registers and ignored for the tables,
+aligned. Address bits 1:0 are ignored, so an access reaches the word that
+holds its byte address, and a table write to 0x401 writes entry 0 whole.
+``axi_wstrb`` is honoured for registers and ignored for the tables,
 which are always written whole. Every writable register bit lies in byte 0,
 so only ``axi_wstrb[0]`` has an effect. An address outside the map returns SLVERR
 and writes nothing. The slave handles one transaction at a time, and a read
@@ -296,7 +306,10 @@ and a write that arrive in the same cycle are taken write first.
      - RO
      - 0
      - Last measured count of samples in 10 (50 Hz) or 12 (60 Hz)
-       fundamental cycles
+       fundamental cycles, 14 bits. A count above 16,383 reads 16,383 and
+       is out of range. After a reset of ``clk_acq`` it reads 0 until the
+       loop's first count ends, and a restart of the loop keeps the last
+       count
    * - 0x018
      - ``WINDOWS``
      - RO
@@ -393,11 +406,16 @@ doc/integration.rst).
 ``REVISION`` 2 on. A die reading 0 or 1 must run ``clk_core`` at the nominal
 101.376 MHz at most.
 
-The acquisition side takes ``BYPASS``, ``SYSTEM_60HZ`` and ``FLL_CHANNEL`` at
-the start of the next interpolator round, or at the next sample in bypass,
-and the ring writer takes them with the first sample that carries the new
-configuration number. ``ENABLE`` low stops the sample input after the
-current sample and holds ``smp_ready`` low. Windows in progress then finish.
+The acquisition side takes ``BYPASS``, ``SYSTEM_60HZ`` and ``FLL_CHANNEL`` in
+every ``clk_acq`` cycle in which the interpolator engine neither computes a
+round nor starts one. That is at the end of the round that is running,
+before the next one, and at once in bypass. The configuration number steps
+only when a value taken differs from the one in force, so a change that is
+undone before it is taken counts for nothing. The ring writer takes
+``SYSTEM_60HZ`` from ``CONTROL`` with the first sample that carries the start
+bit or a new configuration number. ``ENABLE`` low stops the sample input
+after the current sample and holds ``smp_ready`` low. Windows in progress
+then finish.
 
 Window events
 -------------
@@ -413,10 +431,14 @@ aggregates the 200 ms values polls ``REPORT_WINDOW`` and clears it, so that
 it learns of each new value even when it polls less often than windows
 close.
 
-In bypass, a window closes at the eighth ``clk_core`` rising edge after the
-``clk_acq`` rising edge at which the block takes the channel 7 sample that
-completes it (``smp_valid`` and ``smp_ready`` high), provided that the sample
-FIFO was empty and no earlier window still waits for the FFT.
+In bypass, with the sample FIFO empty and no earlier window waiting for the
+FFT, a window closes at the sixth ``clk_core`` rising edge after the FIFO
+write of the channel 7 sample that completes it. The FIFO write is at the
+second ``clk_acq`` rising edge after the edge at which the block takes that
+sample (``smp_valid`` and ``smp_ready`` high). Depending on the phase of the
+two clocks, the close is therefore the eighth or the ninth ``clk_core`` edge
+after the take. A ``clk_core`` edge that falls within the setup time of the
+FIFO pointer synchronizer after the write may or may not count.
 
 A write is accepted at the ``clk_axi`` rising edge at which ``axi_awready``
 and ``axi_wready`` rise. They stay high for one ``clk_axi`` cycle, the write
@@ -510,8 +532,13 @@ cycles its synchronizer takes afterwards, its logic is in reset.
        falls with the reset and stays low until a window completes. The
        acquisition side holds ``smp_ready`` low and clears the FIFO
    * - ``rst_axi_n``
-     - ``CONTROL`` and ``TABLES`` return to 0, so the engines stop at the
-       end of their current round or transform. An AXI transaction in
+     - ``CONTROL`` and ``TABLES`` return to 0, and so do the acquisition
+       side's copies of them while ``clk_axi`` is in reset, so the engines
+       stop at the end of their current round or transform. In bypass or at
+       60 Hz the reset is therefore a change of ``BYPASS`` or
+       ``SYSTEM_60HZ``. The configuration number steps, and a change of
+       ``BYPASS`` restarts the engine. The later write of ``CONTROL`` that
+       sets them again is another such change. An AXI transaction in
        progress is lost. ``EVENTS`` keeps its flags
 
 .. list-table:: SLVERR window of table accesses
@@ -535,6 +562,9 @@ cycles its synchronizer takes afterwards, its logic is in reset.
        if the synchronizer resolves late)
      - two ``clk_axi`` edges after the core side leaves reset, which is two
        ``clk_core`` edges after ``rst_core_n`` rises
+
+An access accepted at the edge in the "SLVERR until" column, which ends the
+window, answers OKAY.
 
 A coefficient access that is waiting for the acquisition side when its ready
 status falls ends with SLVERR. The acquisition side acts only on a request

@@ -466,10 +466,15 @@ A reset of one domain leaves the others running.
 * ``rst_core_n`` restarts the FIFO's read side, ring, FFT and
   post-processor. Records in progress are lost, ``rec_valid`` falls with the
   reset, and the acquisition side holds ``smp_ready`` low until the FIFO has
-  been cleared.
+  been cleared. ``smp_ready`` falls as soon as the reset is asserted, between
+  ``clk_acq`` edges. A sample offered at the edge that this fall meets can be
+  taken twice or lost, like a channel sent twice or left out (see
+  :doc:`interface`), so assert ``rst_core_n`` with ``smp_valid`` low where
+  that matters.
 * ``rst_axi_n`` clears ``CONTROL`` and ``TABLES``, so the engines stop at the
   end of their current round or transform. An AXI transaction in progress is
-  lost.
+  lost, and a coefficient access right after the reset waits until the
+  acquisition side has answered it.
 
 Table accesses that meet a reset of the domain that holds the table end with
 SLVERR, and a table word is written either whole or not at all. The exact

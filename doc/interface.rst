@@ -146,6 +146,8 @@ and a window closes only when every channel has reached its end.
   channel 0, which carries the start bit.
 * ``smp_ready`` is low while either ``clk_acq`` or ``clk_core`` logic is in
   reset, and until both are out of reset and the sample FIFO has been cleared.
+  It falls as soon as ``rst_core_n`` is asserted, also between ``clk_acq``
+  edges, so no sample is taken after that.
 * With the interpolators in use, ``smp_ready`` is low while the interpolator
   engine computes a round (128 cycles) and while the history memory is busy.
   A sample can then wait up to 130 ``clk_acq`` cycles.
@@ -374,7 +376,9 @@ last snapshot while ``clk_acq`` is in reset. ``WINDOWS``,
 and 7:4 are read directly from the ``clk_core`` domain, which is synchronous to
 ``clk_axi``. They read 0 while ``clk_core`` is in reset and are not cleared
 by a reset of ``clk_axi``. ``ACQ_READY`` and ``CORE_READY`` come through
-two-stage synchronizers. Every status register, and ``EVENTS`` for reads and
+two-stage synchronizers, and ``CORE_READY`` behind a stage that the core
+reset clears, so a reset of any length shows. After a reset of ``clk_axi``,
+``ACQ_READY`` reads 0 until the acquisition side has answered it. Every status register, and ``EVENTS`` for reads and
 writes, answers OKAY at any time.
 
 ``ID`` and ``REVISION`` are constants, which no reset changes. ``REVISION``
@@ -539,7 +543,12 @@ cycles its synchronizer takes afterwards, its logic is in reset.
        ``SYSTEM_60HZ``. The configuration number steps, and a change of
        ``BYPASS`` restarts the engine. The later write of ``CONTROL`` that
        sets them again is another such change. An AXI transaction in
-       progress is lost. ``EVENTS`` keeps its flags
+       progress is lost. A coefficient access that the reset cuts off gets
+       no answer from the acquisition side, which reports ready again only
+       once that access has ended and the register side has seen its ready
+       status low. Until then a new coefficient access waits, and the
+       register side then sends ``CONTROL`` and ``TABLES`` again. ``EVENTS``
+       keeps its flags
 
 .. list-table:: SLVERR window of table accesses
    :header-rows: 1
@@ -553,15 +562,15 @@ cycles its synchronizer takes afterwards, its logic is in reset.
      - the second ``clk_axi`` edge after ``rst_acq_n`` falls (the third
        if the synchronizer resolves late)
      - two to three ``clk_axi`` edges after the acquisition side reports
-       ready, which is at least four ``clk_acq`` edges after ``rst_acq_n``
+       ready, which is at least six ``clk_acq`` edges after ``rst_acq_n``
        rises and only after the ``clk_axi`` side has dropped every request
        raised before the reset
    * - Twiddles
      - ``clk_core``
      - the second ``clk_axi`` edge after ``rst_core_n`` falls (the third
        if the synchronizer resolves late)
-     - two ``clk_axi`` edges after the core side leaves reset, which is two
-       ``clk_core`` edges after ``rst_core_n`` rises
+     - three ``clk_axi`` edges after the core side leaves reset, which is
+       two ``clk_core`` edges after ``rst_core_n`` rises
 
 An access accepted at the edge in the "SLVERR until" column, which ends the
 window, answers OKAY.

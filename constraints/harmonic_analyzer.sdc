@@ -85,12 +85,12 @@ if {$mode eq "flow"} {
   set_max_capacitance 0.040 $memory_outputs
 }
 
-# Flop outputs
-# For the same reason the flow holds the flops' outputs to 260 fF of their 300 fF. A flop of the waveform bus that
-# drove 1.2 mm of wire read 275 fF in the flow and 308 fF at sign-off.
+# Cell outputs
+# For the same reason the flow holds every standard cell's outputs to 260 fF of their 300 fF. Flops and buffers that
+# drive a millimetre of wire, as on the waveform bus, read up to 308 fF at sign-off from 275 fF in the flow.
 if {$mode eq "flow"} {
-  set flop_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" *] -filter "direction == output"]
-  set_max_capacitance 0.260 $flop_outputs
+  set cell_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*" *] -filter "direction == output"]
+  set_max_capacitance 0.260 $cell_outputs
 }
 
 # Derates

@@ -10,7 +10,7 @@ module ha_tb;
   localparam int MAX_WINDOWS        = 96;
   localparam int MAX_RECORDS        = MAX_WINDOWS * RECORDS_PER_WINDOW;
   localparam int MAX_STIMULUS_WORDS = 16384;
-  localparam int MAX_EPOCHS         = 8;
+  localparam int MAX_EPOCHS         = 16;
   localparam int PRINTED_MISMATCHES = 8;
 
   // Timing
@@ -70,6 +70,21 @@ module ha_tb;
   localparam int EVENTS_SYSTEM_INSTANT    = 1700;
   localparam int FIRST_HOP_SYSTEM_INSTANT = 40;
   localparam int REPORT_POLL_CYCLES       = 500;
+
+  // Reset cases
+  localparam int LOST_WRITE_TRIALS  = 12;
+  localparam int SHORT_PULSE_TRIALS = 6;
+  localparam int RESET_WAIT_LIMIT   = 200;
+  localparam int SAMPLE_WAIT_LIMIT  = 1000;
+  localparam int READY_RISE_LIMIT   = 200;
+  localparam int CORE_FALL_AT_EDGE        = 0;
+  localparam int CORE_FALL_IN_TEST_MODE   = 1;
+  localparam int CORE_FALL_WRITE_WAITING  = 2;
+  localparam int CORE_FALL_BETWEEN_ACQ    = 3;
+  localparam int CORE_FALL_AT_ACKNOWLEDGE = 4;
+  localparam int LOST_WRITE_CASE  = 0;
+  localparam int CORE_FALL_CASE   = 1;
+  localparam int SHORT_PULSE_CASE = 2;
 
   // Responses
   localparam logic [1:0] OKAY   = 2'b00;
@@ -269,6 +284,14 @@ module ha_tb;
   int          report_close_count;
   logic        scan_clock_on;
 
+  // Reset cases
+  string       case_names [0:2];
+  int          case_failures [0:2];
+  logic        watch_core_reset;
+  int          watch_case;
+  int          watch_core_edges;
+  longint      axi_edge_count;
+
   // Clocks
   // Keep every rising edge at its period and move each falling edge onto a
   // rising or falling edge of the other clock where the high phase stays
@@ -363,6 +386,13 @@ module ha_tb;
       $display("BENCH FAIL");
       $fatal(1, "test %s failed", test_name);
     end
+  endfunction
+
+  // Report a failed trial of a reset case and go on, so that one run shows
+  // how many trials of each case fail. The run fails at its end.
+  function automatic void fail_case(input int reset_case, input string reason);
+    $display("[%0t] ERROR %s: %s", $realtime, case_names[reset_case], reason);
+    case_failures[reset_case]++;
   endfunction
 
   function automatic logic [31:0] next_random();
@@ -730,6 +760,16 @@ module ha_tb;
     report_set = 1'b0;
     report_close_count = -1;
     scan_clock_on = 1'b1;
+
+    case_names[LOST_WRITE_CASE] = "access after a lost coefficient write";
+    case_names[CORE_FALL_CASE] = "rst_core_n at clk_acq";
+    case_names[SHORT_PULSE_CASE] = "short rst_core_n pulse";
+    foreach (case_failures[i])
+      case_failures[i] = 0;
+    watch_core_reset = 1'b0;
+    watch_case = CORE_FALL_CASE;
+    watch_core_edges = 0;
+    axi_edge_count = 0;
   endtask
 
   // Sample generator
@@ -1029,6 +1069,18 @@ module ha_tb;
     if (expect_ready_low && smp_ready !== 1'b0)
       fail_now("smp_ready is high while ENABLE is clear");
 
+    // Hold smp_ready low from the fall of rst_core_n to the first edge after its rise
+    if (watch_core_reset) begin
+      watch_core_edges++;
+      if (smp_ready !== 1'b0 && smp_valid)
+        fail_case(watch_case, $sformatf("sample taken at clk_acq edge %0d after rst_core_n fell", watch_core_edges));
+      else if (smp_ready !== 1'b0)
+        fail_case(watch_case, $sformatf("smp_ready is %b at clk_acq edge %0d after rst_core_n fell",
+                                        smp_ready, watch_core_edges));
+      if (rst_core_n)
+        watch_core_reset = 1'b0;
+    end
+
     if (rst_acq_n) begin
       acq_high_edges++;
       acq_started = 1'b1;
@@ -1262,6 +1314,7 @@ module ha_tb;
 
   // Check the AXI outputs
   always @(posedge clk_axi) begin
+    axi_edge_count++;
     if (!rst_axi_n) begin
       axi_low_edges++;
       axi_high_edges = 0;
@@ -2223,31 +2276,74 @@ module ha_tb;
       fail_now("rec_valid stayed high after rst_core_n fell in test mode");
   endtask
 
+  // Assert rst_core_n half a clk_core cycle after the edge at which the core
+  // side raises the acknowledge of a twiddle write, while the clk_axi side
+  // still waits for it. The slave raises its request one clk_axi edge after
+  // the edge at which the write is seen taken, and the core side answers
+  // four clk_core edges later.
+  task automatic assert_core_reset_at_acknowledge();
+    int waited;
+
+    waited = 0;
+    do begin
+      @(posedge clk_axi);
+      waited++;
+      if (waited > 100)
+        fail_now("the twiddle write was not taken");
+    end while (!(axi_awvalid && axi_awready === 1'b1));
+    #(3.0 * real'(axi_period_ps) / 1000.0 + core_period_ns / 2.0);
+    rst_core_n = 1'b0;
+  endtask
+
   task automatic pulse_core_reset(input int first_junk_channel, input logic twiddles_cleared,
-                                  input logic write_in_flight = 1'b0, input logic in_test_mode = 1'b0);
+                                  input int fall = CORE_FALL_AT_EDGE);
     logic [31:0] data;
     logic [1:0]  write_response;
     logic [1:0]  read_response;
+    logic        write_in_flight;
+    int          entry;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
 
     start_disturbance();
+    write_in_flight = fall == CORE_FALL_WRITE_WAITING || fall == CORE_FALL_AT_ACKNOWLEDGE;
+    entry = fall == CORE_FALL_AT_ACKNOWLEDGE ? 241 : 240;
+    old_word = fall == CORE_FALL_AT_ACKNOWLEDGE ? 32'h0241_0241 : 32'h0240_0240;
+    new_word = fall == CORE_FALL_AT_ACKNOWLEDGE ? 32'hA5A5_5A5A : 32'h5A5A_A5A5;
 
     // Assert the reset and drop the partial window, with a twiddle write
     // waiting for the core or in test mode if asked
-    if (in_test_mode) begin
+    if (fall == CORE_FALL_IN_TEST_MODE) begin
       assert_core_reset_in_test_mode();
     end else if (write_in_flight) begin
-      write_register(twiddle_address(240), 32'h0240_0240, OKAY, "twiddle entry before rst_core_n");
+      write_register(twiddle_address(entry), old_word, OKAY, "twiddle entry before rst_core_n");
+      if (fall == CORE_FALL_AT_ACKNOWLEDGE) begin
+        watch_case = CORE_FALL_CASE;
+        watch_core_edges = 0;
+      end
       fork
-        axi_access(1'b1, twiddle_address(240), 32'h5A5A_A5A5, 4'hF, 1'b0, '0, 0, 0, 0,
+        axi_access(1'b1, twiddle_address(entry), new_word, 4'hF, 1'b0, '0, 0, 0, 0,
                    write_response, read_response, data);
         begin
-          @(posedge clk_axi);
-          @(posedge clk_core);
-          #2.0;
-          rst_core_n = 1'b0;
+          if (fall == CORE_FALL_AT_ACKNOWLEDGE) begin
+            assert_core_reset_at_acknowledge();
+            watch_core_reset = 1'b1;
+          end else begin
+            @(posedge clk_axi);
+            @(posedge clk_core);
+            #2.0;
+            rst_core_n = 1'b0;
+          end
         end
       join
       $display("[%0t] twiddle write across rst_core_n answered %s", $realtime, response_name(write_response));
+    end else if (fall == CORE_FALL_BETWEEN_ACQ) begin
+      @(posedge clk_acq);
+      #(ACQ_PERIOD_NS / 2.0);
+      rst_core_n = 1'b0;
+      watch_case = CORE_FALL_CASE;
+      watch_core_edges = 0;
+      watch_core_reset = 1'b1;
     end else begin
       @(posedge clk_core);
       #2.0;
@@ -2270,7 +2366,7 @@ module ha_tb;
 
     // Leave test mode with the reset still asserted, so that the reset
     // synchronizer holds the domain until rst_core_n rises
-    if (in_test_mode) begin
+    if (fall == CORE_FALL_IN_TEST_MODE) begin
       repeat (4) @(posedge clk_core);
       set_test_mode(1'b0);
       rec_ready_low = 1'b0;
@@ -2293,12 +2389,15 @@ module ha_tb;
     if (twiddles_cleared) begin
       check_read(twiddle_address(13), twiddle_table[13], "twiddle read after rst_core_n");
 
-      // Check that a write answered with SLVERR left the entry alone
+      // Check that a write answered with SLVERR left the entry alone. Once the
+      // core side has raised its acknowledge, SLVERR may also come with the
+      // entry written before the reset.
       if (write_in_flight) begin
-        read_register(twiddle_address(240), data, OKAY, "twiddle entry written across rst_core_n");
-        if (write_response === SLVERR ? data !== 32'h0240_0240 : data !== 32'h5A5A_A5A5)
-          fail_now($sformatf("twiddle entry 240 reads 0x%08h after a write answered %s",
-                             data, response_name(write_response)));
+        read_register(twiddle_address(entry), data, OKAY, "twiddle entry written across rst_core_n");
+        if (write_response === SLVERR ? data !== old_word && (fall == CORE_FALL_WRITE_WAITING || data !== new_word)
+                                      : data !== new_word)
+          fail_now($sformatf("twiddle entry %0d reads 0x%08h after a write answered %s",
+                             entry, data, response_name(write_response)));
       end
       write_register(twiddle_address(250), 32'h1234_8765, OKAY, "unused twiddle entry");
       check_read(twiddle_address(250), 32'h1234_8765, "unused twiddle entry");
@@ -2309,6 +2408,64 @@ module ha_tb;
     check_read(WINDOWS_ADDRESS, 32'h0, "WINDOWS after rst_core_n");
     check_revision("REVISION after rst_core_n");
 
+    end_disturbance();
+  endtask
+
+  // Pulse rst_core_n for 0.1 ns, 0.2 ns after a clk_acq edge that a clk_core
+  // edge follows within 0.4 to 1.2 ns. At the fast grade the core side then
+  // leaves reset before the next clk_acq edge, so only a path that reaches
+  // clk_acq at once can drop smp_ready and clear the FIFO.
+  task automatic pulse_core_reset_short(input int first_junk_channel, input int trial);
+    longint earliest;
+    longint latest;
+    longint lead;
+    int     waited;
+
+    earliest = 400 + trial * 800 / SHORT_PULSE_TRIALS;
+    latest = earliest + 800 / SHORT_PULSE_TRIALS;
+
+    // Find the phase with the stream at full rate
+    wait_for_samples(64);
+    waited = 0;
+    do begin
+      @(posedge clk_acq);
+      lead = core_rise_after(clock_ps) - clock_ps;
+      waited++;
+      if (waited > 5000)
+        fail_now($sformatf("no clk_acq edge with a clk_core edge %0d to %0d ps after it", earliest, latest));
+    end while (!(lead >= earliest && lead < latest && smp_valid && ready_low_run == 0));
+
+    // Pulse the reset and drop the partial window
+    start_disturbance();
+    #0.2;
+    rst_core_n = 1'b0;
+    watch_case = SHORT_PULSE_CASE;
+    watch_core_edges = 0;
+    watch_core_reset = 1'b1;
+    #0.1;
+    rst_core_n = 1'b1;
+    $display("[%0t] rst_core_n pulsed for 0.1 ns, %0d ps before a clk_core edge, %0d records of window %0d lost",
+             $realtime, lead - 300, rx_index, rx_window);
+    rx_index = 0;
+    record_held = 1'b0;
+    open_epoch(rx_window, 0);
+    invalid_seen = 1'b0;
+    unlocked_seen = 1'b0;
+    lock_unknown = 1'b0;
+    forget_report();
+    rewind_stream(first_junk_channel);
+
+    // Release the stream after the first clk_acq edge and wait for smp_ready
+    @(posedge clk_acq);
+    #3.0;
+    stream_hold = 1'b0;
+    waited = 0;
+    while (smp_ready !== 1'b1 && waited <= READY_RISE_LIMIT) begin
+      @(posedge clk_acq);
+      waited++;
+    end
+    if (smp_ready !== 1'b1)
+      fail_case(SHORT_PULSE_CASE, $sformatf("smp_ready did not rise within %0d clk_acq cycles", READY_RISE_LIMIT));
     end_disturbance();
   endtask
 
@@ -2589,7 +2746,7 @@ module ha_tb;
 
     // Reset while a window is being sent, asserted in test mode
     wait_for_record(0, 500);
-    pulse_core_reset(5, 1'b0, 1'b0, 1'b1);
+    pulse_core_reset(5, 1'b0, CORE_FALL_IN_TEST_MODE);
 
     // Reset during a transform, with the twiddle table released
     wait_for_record(1, 0);
@@ -2609,7 +2766,23 @@ module ha_tb;
     wait_for_record(0, 100);
     write_register(TABLES_ADDRESS, 32'h1, OKAY, "TABLES");
     wait_status(3, 1'b0, 2000, "FFT_BUSY after TABLES");
-    pulse_core_reset(4, 1'b1, 1'b1);
+    pulse_core_reset(4, 1'b1, CORE_FALL_WRITE_WAITING);
+
+    // Reset between two clk_acq edges with a sample offered in every cycle
+    wait_for_samples(64);
+    pulse_core_reset(6, 1'b0, CORE_FALL_BETWEEN_ACQ);
+
+    // Reset half a clk_core cycle after the core side acknowledges a twiddle write
+    write_register(TABLES_ADDRESS, 32'h1, OKAY, "TABLES");
+    wait_status(3, 1'b0, 2000, "FFT_BUSY after TABLES");
+    pulse_core_reset(1, 1'b1, CORE_FALL_AT_ACKNOWLEDGE);
+
+    // Pulse the reset for 0.1 ns at six phases, and reset the core side in
+    // full where a pulse was missed, so that the windows can be compared
+    for (int trial = 0; trial < SHORT_PULSE_TRIALS; trial++)
+      pulse_core_reset_short((3 * trial + 2) % 8, trial);
+    if (case_failures[SHORT_PULSE_CASE] > 0)
+      pulse_core_reset(3, 1'b0);
 
     wait_for_windows(windows_to_check);
   endtask
@@ -2706,6 +2879,180 @@ module ha_tb;
                          what, accept_edges, idle_edges + 2, idle_edges));
   endfunction
 
+  // Accesses that a reset of clk_axi cuts off
+  // Raise a write or a read and return once the slave has taken it, with its
+  // response left waiting.
+  task automatic send_access(input logic do_write, input logic [11:0] address, input logic [31:0] data);
+    logic taken;
+    int   waited;
+
+    leave_axi_edge();
+    axi_awaddr = address;
+    axi_araddr = address;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_awvalid = do_write;
+    axi_wvalid = do_write;
+    axi_arvalid = !do_write;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    taken = 1'b0;
+    waited = 0;
+    while (!taken) begin
+      @(posedge clk_axi);
+      taken = do_write ? axi_awready === 1'b1 && axi_wready === 1'b1 : axi_arready === 1'b1;
+      waited++;
+      if (waited > 200)
+        fail_now($sformatf("access to 0x%03h was not taken", address));
+    end
+    #1.0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+  endtask
+
+  // Hold rst_axi_n low for two clk_axi cycles from now and drop the master's signals
+  task automatic pulse_axi_reset(input string what);
+    rst_axi_n = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    $display("[%0t] rst_axi_n low %s", $realtime, what);
+    #(2.0 * real'(axi_period_ps) / 1000.0);
+    rst_axi_n = 1'b1;
+  endtask
+
+  // Reset clk_axi half a clk_core cycle after the edge at which the slave
+  // raises the request of a twiddle read, one edge after the read is seen
+  // taken, so that the reset falls while the core side starts the access
+  task automatic reset_axi_at_twiddle_start();
+    send_access(1'b0, twiddle_address(97), '0);
+    @(posedge clk_axi);
+    #(core_period_ns / 2.0);
+    pulse_axi_reset("half a clk_core cycle after the twiddle request rose");
+  endtask
+
+  // Set TWIDDLES_VALID with a transform waiting for it, and reset clk_axi half
+  // a clk_core cycle after the edge at which the write is seen taken, which
+  // is the edge at which TABLES changes and the core side can accept
+  task automatic reset_axi_at_transform_accept();
+    send_access(1'b1, TABLES_ADDRESS, 32'h3);
+    #(axi_rise_time + core_period_ns / 2.0 - $realtime);
+    pulse_axi_reset("half a clk_core cycle after TWIDDLES_VALID was set with a transform waiting");
+  endtask
+
+  // Reset clk_axi while a write of coefficient A waits for the end of an
+  // interpolator round, then write coefficient B or CONTROL at once. The
+  // acknowledge of the lost write must not answer the new access, which may
+  // wait until the acquisition side has answered the reset but must not end
+  // with SLVERR.
+  task automatic check_access_after_lost_write(input int trial);
+    string       what;
+    logic        control_write;
+    int          edges;
+    real         phase;
+    int          word_a;
+    int          word_b;
+    logic [31:0] value_a;
+    logic [31:0] value_b;
+    logic        waiting;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] data;
+    longint      start;
+    longint      taken;
+    int          waited;
+
+    control_write = trial >= LOST_WRITE_TRIALS / 2;
+    edges = 3 + trial % 6;
+    phase = 0.18 + 0.142 * real'((trial + trial / 6) % 6);
+    word_a = 400 + trial;
+    word_b = 420 + trial;
+    value_a = coefficient_word(word_a) ^ 32'h0000_0F0F;
+    value_b = coefficient_word(word_b) ^ 32'h0000_5A5A;
+    what = $sformatf("%s, trial %0d", case_names[LOST_WRITE_CASE], trial);
+
+    // Run a round through the interpolators and clear COEFFICIENTS_VALID in it
+    write_register(TABLES_ADDRESS, 32'h3, OKAY, what);
+    write_register(CONTROL_ADDRESS, 32'h1, OKAY, what);
+    wait_for_round(ROUND_CYCLES, what);
+    write_register(TABLES_ADDRESS, 32'h2, OKAY, what);
+
+    // Send word A, which waits for the round, and reset clk_axi
+    send_access(1'b1, coefficient_address(word_a), value_a);
+    repeat (edges) @(posedge clk_axi);
+    #(phase * real'(axi_period_ps) / 1000.0);
+    waiting = axi_bvalid !== 1'b1;
+    pulse_axi_reset($sformatf("%0d.%02d clk_axi cycles after coefficient %0d was taken", edges,
+                              $rtoi(phase * 100.0), word_a));
+
+    // Write CONTROL or word B at once
+    start = axi_edge_count;
+    if (control_write)
+      axi_access(1'b1, CONTROL_ADDRESS, 32'h3, 4'hF, 1'b0, '0, 0, 0, 0, write_response, read_response, data);
+    else
+      axi_access(1'b1, coefficient_address(word_b), value_b, 4'hF, 1'b0, '0, 0, 0, 0,
+                 write_response, read_response, data);
+    waited = int'(axi_edge_count - start);
+    if (write_response !== OKAY || waited > RESET_WAIT_LIMIT)
+      fail_case(LOST_WRITE_CASE, $sformatf("trial %0d: write of 0x%08h to 0x%03h answered %s after %0d clk_axi cycles",
+                                           trial, control_write ? 32'h3 : value_b,
+                                           control_write ? CONTROL_ADDRESS : coefficient_address(word_b),
+                                           response_name(write_response), waited));
+
+    // Expect bypass samples, or word B to read back
+    if (control_write) begin
+      taken = samples_accepted;
+      waited = 0;
+      while (samples_accepted == taken && waited < SAMPLE_WAIT_LIMIT) begin
+        @(posedge clk_acq);
+        waited++;
+      end
+      if (samples_accepted == taken)
+        fail_case(LOST_WRITE_CASE, $sformatf("trial %0d: no sample taken in %0d clk_acq cycles after CONTROL = 0x3",
+                                             trial, SAMPLE_WAIT_LIMIT));
+    end else begin
+      axi_access(1'b0, '0, '0, '0, 1'b1, coefficient_address(word_b), 0, 0, 0, write_response, read_response, data);
+      if (read_response !== OKAY || data !== value_b)
+        fail_case(LOST_WRITE_CASE, $sformatf("trial %0d: coefficient %0d reads 0x%08h (%s) after a write of 0x%08h",
+                                             trial, word_b, data, response_name(read_response), value_b));
+    end
+
+    // Check that word A was written whole or not at all, and restore both words
+    read_register(coefficient_address(word_a), data, OKAY, what);
+    if (data !== value_a && data !== coefficient_word(word_a))
+      fail_case(LOST_WRITE_CASE, $sformatf("trial %0d: coefficient %0d reads 0x%08h after a lost write of 0x%08h",
+                                           trial, word_a, data, value_a));
+    write_register(coefficient_address(word_a), coefficient_table[word_a], OKAY, what);
+    write_register(coefficient_address(word_b), coefficient_table[word_b], OKAY, what);
+    if (waiting)
+      $display("[%0t] %s done, coefficient %0d still waiting at the reset", $realtime, what, word_a);
+    else
+      $display("[%0t] %s done, coefficient %0d answered before the reset", $realtime, what, word_a);
+  endtask
+
+  // Run the lost-write trials on samples outside the case, with the stream paused
+  task automatic check_lost_writes();
+    extra_kind = EXTRA_ROUNDS;
+    extra_next = 0;
+    extra_end = 1 << 30;
+    extra_on = 1'b1;
+    for (int trial = 0; trial < LOST_WRITE_TRIALS; trial++)
+      check_access_after_lost_write(trial);
+
+    // Withdraw the last sample once ENABLE is clear, and leave BYPASS clear for the restart
+    write_register(CONTROL_ADDRESS, 32'h0, OKAY, "CONTROL after the lost writes");
+    write_register(TABLES_ADDRESS, 32'h3, OKAY, "TABLES after the lost writes");
+    repeat (20) @(posedge clk_acq);
+    stream_hold = 1'b1;
+    repeat (2) @(posedge clk_acq);
+    #3.0;
+    extra_on = 1'b0;
+    stream_hold = 1'b0;
+  endtask
+
   task automatic run_reset_axi();
     logic [31:0] data;
     int          read_edges;
@@ -2740,9 +3087,12 @@ module ha_tb;
       if (data[3])
         fail_now("a transform started with TWIDDLES_VALID clear");
     end
+    reset_axi_at_twiddle_start();
+    wait_status(1, 1'b1, 50, "CORE_READY after rst_axi_n");
     check_read(twiddle_address(0), twiddle_table[0], "twiddle read after rst_axi_n");
     check_read(twiddle_address(96), twiddle_table[96], "twiddle read after rst_axi_n");
     check_read(coefficient_address(300), coefficient_word(300), "coefficient read after rst_axi_n");
+    reset_axi_at_transform_accept();
 
     // Restart
     expect_ready_low = 1'b0;
@@ -2756,6 +3106,7 @@ module ha_tb;
     check_reset_lag(write_edges, "a write in the first cycle after rst_axi_n");
     check_read(TABLES_ADDRESS, 32'h3, "TABLES after rst_axi_n");
     check_read(CONTROL_ADDRESS, 32'h0, "CONTROL after rst_axi_n");
+    check_lost_writes();
     resume_after_axi_reset();
 
     wait_for_windows(windows_to_check);
@@ -3224,6 +3575,21 @@ module ha_tb;
       $display("FIGURE record_latency_ns %0d", $rtoi(largest_latency + 0.5));
   endtask
 
+  // Fail the run on a failed trial of a reset case
+  task automatic check_reset_cases();
+    string failures;
+
+    failures = "";
+    foreach (case_failures[i]) begin
+      if (case_failures[i] > 0 && failures != "")
+        failures = {failures, ", "};
+      if (case_failures[i] > 0)
+        failures = {failures, $sformatf("%s %0d", case_names[i], case_failures[i])};
+    end
+    if (failures != "")
+      fail_now($sformatf("failed reset cases: %s", failures));
+  endtask
+
   // Main sequence
   initial begin
     $timeformat(-9, 0, " ns", 12);
@@ -3273,6 +3639,7 @@ module ha_tb;
       "events_reset": run_events_reset();
       default:      run_stream();
     endcase
+    check_reset_cases();
     report_figures();
 
     // Clear REPORT_WINDOW with rst_core_n after the figures, because the

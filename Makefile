@@ -152,11 +152,13 @@ bench: $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) --only design,bench --out build/signoff/bench-$(GRADE)
 
 # Bench runs in the four-state simulator
-# Each run takes the clk_core period of the grade.
+# Each run takes the clk_core period of the grade. The decision probes reach inside the design, which the sign-off
+# bench must not, so they are bound in here alone.
 BENCH4_PERIOD = $(call grade_files,[str(clock['period_ns']) for clock in design['clocks'] if clock['port'] == 'clk_core'])
+BENCH4_PROBES := tb/ha_decision_probes.sv
 bench4: $(GRADE_DESIGN)
 	@mkdir -p build/bench4/$(GRADE)
-	@printf '%s\n' -DFUNCTIONAL $(call grade_files,design['files'] + design['bench']['files']) \
+	@printf '%s\n' -DFUNCTIONAL $(call grade_files,design['files'] + design['bench']['files']) $(BENCH4_PROBES) \
 	  tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v tb/models/sg13g2_tielo.v $(SRAM_MODELS) > build/bench4/$(GRADE)/files.f
 	@for run in $(call grade_files,argument.split('=')[1] for argument in design['bench']['plusargs']); do \
 	  echo "Four-state run $$run at the $(GRADE) grade, clk_core $(BENCH4_PERIOD) ns"; \

@@ -134,19 +134,24 @@ Runs
        ``rst_axi_n`` within ``rst_acq_n``, SLVERR window, no stale FIFO
        entry, channel counts aligned
    * - ``reset_core``
-     - ``rst_core_n`` alone pulsed in mid-traffic four times, a twiddle
+     - ``rst_core_n`` alone pulsed in mid-traffic six times, a twiddle
        access in the first cycle after, once with a twiddle write waiting
-       for the core, and once asserted in test mode with a record held at
-       the port
+       for the core, once asserted in test mode with a record held at
+       the port, once between two ``clk_acq`` edges and once just after the
+       core side acknowledges a twiddle write, then six pulses of 0.1 ns
      - ``rec_valid`` low in reset, records resume, SLVERR window, a write
        answered with SLVERR leaves the entry alone, ``clk_core`` and
        ``clk_acq`` held in test mode with ``scan_en`` low, ``rec_valid`` low
-       as soon as ``rst_core_n`` falls in test mode
+       as soon as ``rst_core_n`` falls in test mode, no sample taken after
+       ``rst_core_n`` falls, ``smp_ready`` low after a 0.1 ns pulse and the
+       FIFO cleared by it (`Reset crossings`_)
    * - ``reset_axi``
      - ``rst_axi_n`` alone pulsed, a register access in the first cycle
-       after
+       after, then pulses that cut off a twiddle read, a transform accept
+       and twelve coefficient writes that wait for an interpolator round
      - registers at reset values, the access taken two ``clk_axi`` edges
-       later than on the idle slave, analysis stops and restarts
+       later than on the idle slave, analysis stops and restarts, no access
+       after the reset answered by the acknowledge of a lost one
    * - ``axi``
      - window 0 not clean, accesses that meet on one register or table,
        table writes while the engines run, read-only and unmapped addresses,
@@ -2508,3 +2513,175 @@ Cases that stay open in 3.0
 * Not run with this bench: coverage, mutants, the gate simulation and the
   faults check of sign-off. The fault patches were run in scratch copies,
   outside sign-off.
+
+Reset crossings
+---------------
+
+A reset of one domain must reach the other domains as :doc:`interface`
+describes under resets, sample input and the SLVERR window, and their
+decisions only through a register of the receiving domain. The RTL in
+``rtl/`` breaks this in three places, and its mend is made on another
+branch. The bench now has a case for each in ``reset_axi``
+and ``reset_core``, so that you can see it fail on the present RTL and pass
+on the mended one. ``tb/README.rst`` gives what each case drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Case
+     - Run
+     - Check
+   * - ``access after a lost coefficient write``
+     - ``reset_axi``
+     - After ``rst_axi_n`` cuts off a coefficient write that waits for an
+       interpolator round, the next coefficient write answers OKAY within
+       200 ``clk_axi`` cycles and reads back, or the next write of 3 to
+       ``CONTROL`` answers OKAY and a bypass sample is taken within 1,000
+       ``clk_acq`` cycles. Twelve trials, six of each
+   * - ``rst_core_n at clk_acq``
+     - ``reset_core``
+     - ``smp_ready`` low at every ``clk_acq`` edge from the fall of
+       ``rst_core_n`` to the first edge after its rise, on two pulses that
+       fall between ``clk_acq`` edges with the stream at full rate
+   * - ``short rst_core_n pulse``
+     - ``reset_core``
+     - After each of six pulses of 0.1 ns, ``smp_ready`` low at the next
+       ``clk_acq`` edge and high again within 200 cycles, and the two
+       windows after the last pulse equal to the model's
+   * - Decision probes
+     - both, four-state runs
+     - ``transform_accept``, ``access_start`` and the slave's
+       ``twiddle_acknowledge`` change only at a rising edge of their own
+       clock or in their own domain's reset
+
+Each failed trial is reported as it happens, and the run fails at its end
+with a count of them, so a single run shows how many trials of each case
+fail. The probes are bound into the design in the four-state runs alone
+(``tb/ha_decision_probes.sv``, added by ``make bench4``), because sign-off's
+bench check refuses a bench that reaches inside ``dut``. A first version
+with the probes inside ``ha_tb.sv`` failed the design check with ``fail
+bench/inside: 15 places where the bench reaches inside the design``. The
+bench therefore aims the resets that drive the probes from the port timing,
+and the probes show where they fell.
+
+Results on the present RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench GRADE=nominal`` and ``make bench GRADE=fast`` were run, and
+every run of the bench in the four-state simulator with the probes bound,
+one by one from the file list of ``make bench4``, at 9.864 ns and 8.680 ns
+(``make bench4`` itself stops at the first run that fails). At both grades
+and in both simulators, ``reset_axi`` and ``reset_core`` failed and the other
+ten runs passed. Sign-off reported ``bench 16 of 18 items passed`` at both
+grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Case
+     - Failed
+     - First lines at 9.864 ns
+   * - ``access after a lost coefficient write``
+     - 12 of 12 trials at both grades
+     - ``trial 0: coefficient 420 reads 0x00000925 (OKAY) after a write of
+       0x0000537f`` and ``trial 6: no sample taken in 1000 clk_acq cycles
+       after CONTROL = 0x3``
+   * - ``rst_core_n at clk_acq``
+     - both pulses at both grades
+     - ``sample taken at clk_acq edge 1 after rst_core_n fell``, the same
+       at edge 2, and ``smp_ready is 1 at clk_acq edge 3``
+   * - ``short rst_core_n pulse``
+     - 6 of 6 pulses at both grades
+     - ``sample taken at clk_acq edge 1 after rst_core_n fell``
+   * - Decision probes
+     - every probe at both grades
+     - ``u_fft.u_twiddle_unit.access_start changed 4933 ps after a rising
+       edge of its clock`` and the same for ``transform_accept``
+       (``reset_axi``), ``u_axi_slave.twiddle_acknowledge changed 4933 ps``
+       at the sixth pulse (``reset_core``)
+
+Besides the aimed change, ``u_axi_slave.twiddle_acknowledge`` moves one
+``clk_core`` period after a ``clk_axi`` edge in every twiddle access, 197
+times in ``reset_axi`` and 210 in ``reset_core``, because today it is the
+core side's register. In every trial of the lost write, the write was still
+waiting when ``rst_axi_n`` fell, and after a failed short pulse the full
+pulse that follows let the two windows of ``reset_core`` match the model.
+
+Results on the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/`` and ``design.json`` of branch ``reset32`` at commit 25ca4e0, which
+holds the mend (69ce4e4), were copied into a scratch folder outside the
+repository with this bench and the sign-off configurations. The sign-off
+bench check passed there with ``bench 18 of 18 items passed`` at both
+grades (its design check failed only on the files that the copy left out).
+``reset_axi`` and ``reset_core`` also passed in the four-state simulator at
+both grades, with no change seen by any probe. In all twelve lost-write
+trials the write was still waiting at the reset. On the mended RTL,
+``CORE_READY`` reads 0 for some cycles after ``rst_axi_n``, so a twiddle read
+right after the reset answered SLVERR until the bench was made to wait for
+``CORE_READY`` first. The mended runs took 2.06 s and 1.89 s of processor
+time for ``reset_axi`` and 1.29 s and 1.34 s for ``reset_core``, at 9.864 ns
+and 8.680 ns, with the other sign-off runs beside them.
+
+Run time
+~~~~~~~~
+
+The processor time of the two runs was measured on the sign-off build of
+the bench, each run alone and twice, before and after the new cases. The
+runs that fail stop before the figures, which take a few reads. The spread
+between passes was up to 0.1 s, about as large as any change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grade
+     - Simulated before (us)
+     - Simulated now (us)
+     - Processor before (s)
+     - Processor now (s)
+   * - ``reset_axi``
+     - 9.864 ns
+     - 2,224
+     - 2,230
+     - 1.91
+     - 1.88
+   * - ``reset_axi``
+     - 8.680 ns
+     - 2,003
+     - 2,006
+     - 1.87
+     - 1.92
+   * - ``reset_core``
+     - 9.864 ns
+     - 1,497
+     - 1,527
+     - 1.31
+     - 1.27
+   * - ``reset_core``
+     - 8.680 ns
+     - 1,399
+     - 1,409
+     - 1.30
+     - 1.31
+
+Cases that stay open
+~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off's bench check does not run the probes. Only the four-state runs
+  do.
+* The aims of the probe stimuli assume the latencies of the present slave:
+  its twiddle request one ``clk_axi`` edge after the access is seen taken,
+  ``TABLES`` written at that edge, and the core side's acknowledge four
+  ``clk_core`` edges after the request. With other latencies the resets still
+  fall between clock edges but may miss the cycle in which the signal
+  decides.
+* At 9.864 ns a short pulse holds the core side in reset across the next
+  ``clk_acq`` edge, so the present RTL fails there only because
+  ``smp_ready`` is still high at that edge. The pulse that the acquisition
+  side misses entirely is reached at 8.680 ns alone.
+* The mended RTL was run only from the scratch copy, not merged, and only
+  the design and bench checks of sign-off were run on it.

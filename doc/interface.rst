@@ -562,7 +562,7 @@ cycles its synchronizer takes afterwards, its logic is in reset.
      - the second ``clk_axi`` edge after ``rst_acq_n`` falls (the third
        if the synchronizer resolves late)
      - two to three ``clk_axi`` edges after the acquisition side reports
-       ready, which is at least six ``clk_acq`` edges after ``rst_acq_n``
+       ready, which is at least four ``clk_acq`` edges after ``rst_acq_n``
        rises and only after the ``clk_axi`` side has dropped every request
        raised before the reset
    * - Twiddles

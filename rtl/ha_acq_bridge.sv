@@ -69,7 +69,6 @@ module ha_acq_bridge (
 
   ha_reset_sense u_axi_reset_sense (
     .clock         (clock),
-    .reset_n       (reset_n),
     .other_reset_n (axi_reset_n),
     .other_online  (axi_online)
   );

@@ -77,7 +77,6 @@ module ha_axi_slave (
 
   ha_reset_sense u_core_reset_sense (
     .clock         (clock),
-    .reset_n       (reset_n),
     .other_reset_n (core_reset_n),
     .other_online  (core_ready)
   );

@@ -1,7 +1,6 @@
 // Reset sense
 module ha_reset_sense (
   input  logic clock,
-  input  logic reset_n,
   input  logic other_reset_n,
   output logic other_online
 );
@@ -18,9 +17,10 @@ module ha_reset_sense (
   end
 
   // Carry it to this clock, so that its fall never reaches logic between edges
+  // Leave the synchronizer out of this domain's reset, so that it shows the true level as soon as that reset ends.
   ha_sync u_sync (
     .clock    (clock),
-    .reset_n  (reset_n),
+    .reset_n  (1'b1),
     .data_in  (caught),
     .data_out (other_online)
   );

@@ -25,7 +25,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(foreach size,256x32 512x16 512x64 1024x64,$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: all synth floorplan place cts route eco finish bench bench4 equivalence equivalence-place early \
+.PHONY: all synth floorplan place cts route eco finish bench bench4 reset-probes probe-faults equivalence equivalence-place early \
         layout-check layout-check-fault ci signoff grade-signoff handoff model picture clean clock-check views \
         revision-trial grade-designs setup-classes FORCE
 
@@ -160,12 +160,39 @@ bench4: $(GRADE_DESIGN)
 	@mkdir -p build/bench4/$(GRADE)
 	@printf '%s\n' -DFUNCTIONAL $(call grade_files,design['files'] + design['bench']['files']) $(BENCH4_PROBES) \
 	  tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v tb/models/sg13g2_tielo.v $(SRAM_MODELS) > build/bench4/$(GRADE)/files.f
-	@for run in $(call grade_files,argument.split('=')[1] for argument in design['bench']['plusargs']); do \
+	@for run in $(or $(BENCH4_RUNS),$(call grade_files,argument.split('=')[1] for argument in design['bench']['plusargs'])); do \
 	  echo "Four-state run $$run at the $(GRADE) grade, clk_core $(BENCH4_PERIOD) ns"; \
 	  $(call simulate,build/bench4/$(GRADE)/files.f,$$run) +period_ns=$(BENCH4_PERIOD) > build/bench4/$(GRADE)/$$run.log 2>&1 \
 	    || { tail -5 build/bench4/$(GRADE)/$$run.log; exit 1; }; \
 	  tail -1 build/bench4/$(GRADE)/$$run.log; \
 	done
+
+# Reset runs with the decision probes, and the probes on broken copies of the RTL
+reset-probes:
+	@$(MAKE) --no-print-directory bench4 GRADE=$(GRADE) BENCH4_RUNS="reset_axi reset_core" && echo "reset-probes: PASS" || { echo "reset-probes: FAIL"; exit 1; }
+
+
+# Each patch takes one signal from another domain straight into its decisions, and reset_axi must fail on the
+# probe of that signal at the grade's period.
+PROBE_FAULTS := twiddles_valid_unregistered:transform_accept twiddle_request_unregistered:access_start \
+  twiddle_acknowledge_unregistered:twiddle_acknowledge
+probe-faults: $(GRADE_DESIGN)
+	@status=0; for fault in $(PROBE_FAULTS); do \
+	  name=$${fault%%:*}; probe=$${fault##*:}; copy=build/probe-faults/$(GRADE)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
+	  (cd $$copy && patch -s -p1 < $(CURDIR)/tests/cases/faults/$$name.patch) || { echo "$$name: patch does not apply"; status=1; continue; }; \
+	  printf '%s\n' -DFUNCTIONAL $(addprefix $$copy/,$(call grade_files,design['files'])) $(call grade_files,design['bench']['files']) \
+	    $(BENCH4_PROBES) tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v tb/models/sg13g2_tielo.v $(SRAM_MODELS) > $$copy/files.f; \
+	  echo "Four-state run reset_axi with $$name"; \
+	  if $(call simulate,$$copy/files.f,reset_axi) +period_ns=$(BENCH4_PERIOD) > $$copy/reset_axi.log 2>&1; then \
+	    echo "$$name: reset_axi passed, FAIL"; status=1; \
+	  elif grep -q "decision probe: .*$$probe changed" $$copy/reset_axi.log; then \
+	    echo "$$name: the $$probe probe fired, as it must"; \
+	  else \
+	    echo "$$name: reset_axi failed without the $$probe probe, FAIL"; tail -3 $$copy/reset_axi.log; status=1; \
+	  fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "probe-faults: PASS"; else echo "probe-faults: FAIL"; fi; exit $$status
 
 # Equivalence of the synthesis with the RTL
 equivalence: $(SYNTH_NETLIST)
@@ -219,7 +246,7 @@ ci: build/grades/fast/design.json
 	$(MAKE) --no-print-directory early GRADE=fast
 	$(MAKE) --no-print-directory layout-check
 	$(MAKE) --no-print-directory revision-check revision-check-fault REVISION_DEF=$(BASE_LAYOUT)/4_place.def
-	$(MAKE) --no-print-directory bench4 capture reset-x targets GRADE=fast
+	$(MAKE) --no-print-directory bench4 probe-faults capture reset-x targets GRADE=fast
 
 # Failing setup endpoints by class, from the timing tables of the grade's last sign-off run at the slow corner
 CLASSES_MODES := func shift capture
@@ -258,7 +285,7 @@ picture:
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff
 VERDICT_DIR ?= build/verdict
-OWN_CHECKS := clock-check scan-shift capture reset-x targets revision-check spare-hold
+OWN_CHECKS := clock-check scan-shift capture reset-x reset-probes probe-faults targets revision-check spare-hold
 OWN_CHECK_VARS := SCAN_DB=$(LAYOUT_DIR)/8_finish.odb CAPTURE_NETLIST=$(LAYOUT_DIR)/8_finish.v \
   REVISION_DEF=$(LAYOUT_DIR)/8_finish.def THREADS=$(THREADS)
 

@@ -163,6 +163,15 @@ patch = "tests/cases/faults/events_axi_reset.patch"
 fails = "bench"
 
 
+# Faults of the crossings of one domain's reset into another
+[[fault]]
+patch = "tests/cases/faults/stale_acquisition_answer.patch"
+fails = "bench:run/test=reset_axi"
+
+[[fault]]
+patch = "tests/cases/faults/core_reset_as_level.patch"
+fails = "bench:run/test=reset_core"
+
 # Faults of the register map and the coefficient buffer's cases
 [[fault]]
 patch = "tests/cases/faults/revision_tie.patch"

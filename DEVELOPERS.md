@@ -91,7 +91,7 @@ grade, each to its own log in `build/verdict/nominal/` and
 `build/verdict/fast/`, and ends with one line for each grade that names
 every verdict, such as:
 
-    nominal: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, targets pass, revision-check pass, spare-hold pass
+    nominal: SIGNOFF PASS, clock-check pass, scan-shift pass, capture pass, reset-x pass, reset-probes pass, probe-faults pass, targets pass, revision-check pass, spare-hold pass
 
 It exits non-zero when any verdict fails. A configuration with rows in
 `signoff/pending` runs without `--release`, whose bars admit nothing open,

@@ -299,7 +299,7 @@ the IHP SG13G2 PDK under `$PDK_ROOT` with OpenROAD's flow platform under
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: the sign-off lock, design and bench checks at both grades with coverage and mutants at the fast grade, synthesis with its equivalence check, placement with the early sign-off at the fast grade, the placement, spare group and revision checks, the four-state bench and the capture, reset and target checks at the fast grade |
+| `make ci` | the test command: the sign-off lock, design and bench checks at both grades with coverage and mutants at the fast grade, synthesis with its equivalence check, placement with the early sign-off at the fast grade, the placement, spare group and revision checks, the four-state bench, the decision probes on broken copies and the capture, reset and target checks at the fast grade |
 | `make synth`, `make place`, `make route`, `make finish` | the flow up to a stage, built against the fast grade; a stage reruns when its inputs' content changes |
 | `make equivalence`, `make equivalence-place` | equivalence of the synthesized and the placed netlist with the RTL |
 | `make views`, `make clock-check` | Liberty views of the block, and the clock tree check, at the grade that `GRADE` names (`fast` by default, or `nominal`) |
@@ -308,7 +308,7 @@ the IHP SG13G2 PDK under `$PDK_ROOT` with OpenROAD's flow platform under
 | `make setup-classes GRADE=fast` | the failing setup endpoints of the grade's last sign-off run, by class |
 | `make handoff`, `make handoff-check`, `make handoff-check-fault` | the hand-off folder `build/handoff-GRADE/`, its checks (with the abstract and waveform pins against 1.0's tables), and the checks on broken inputs |
 | `make bench`, `make bench4` | the bench through the sign-off command, or in the four-state simulator, at the grade's `clk_core` period |
-| `make capture reset-x scan-shift targets revision-check spare-hold` | the own checks one by one |
+| `make capture reset-x reset-probes probe-faults scan-shift targets revision-check spare-hold` | the own checks one by one |
 | `make layout-check`, `make layout-check-fault` | the floorplan and spare group checks of the placed layout, and the same on broken copies |
 | `make gds-layers GDS_REVISED=...`, `make gds-layers-fault` | the layer-by-layer comparison of a metal revision's GDS with the base, and the same on broken copies |
 | `make revision-trial` | a trial metal revision of the final layout to `REVISION` 3, with sign-off's frozen check against it |

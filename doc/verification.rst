@@ -571,12 +571,10 @@ window can be locked.
 Window closes at chosen edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.0 replaces the rule of this section, which held only at the
-nominal ratio of the clocks (see `Window closes at both grades`_).
-
-In bypass a window closes at the eighth ``clk_core`` edge after the
-``clk_acq`` edge at which its channel 7 sample is taken, provided that the
-FIFO is empty and no window waits for the FFT. ``events`` holds that sample
+In bypass a window closes at the sixth ``clk_core`` edge after the FIFO
+write of its channel 7 sample, which is the second ``clk_acq`` edge after the
+take, provided that the FIFO is empty and no window waits for the FFT (see
+`Window closes at both grades`_ for the derivation). ``events`` holds that sample
 until the first record of the window before has arrived and ``smp_ready``
 has been high for 100 cycles. It then offers the sample at the ``clk_acq``
 edge that puts the close on a ``clk_core`` edge at a ``clk_axi`` rise or at
@@ -590,7 +588,7 @@ It times these steps in ps from the clock generator, because Verilator gives
 ``$realtime`` in whole ns.
 
 ``WINDOWS`` is read before and after each aimed close and must step by one.
-The results also tie the close to the eighth edge. If it came one
+The results also tie the close to that edge. If it came one
 ``clk_core`` edge later, the close aimed at the accepting edge would fall on
 the middle edge and leave the flag set. If it came one edge earlier, the
 close aimed at the middle edge would fall on the accepting edge and be
@@ -2109,19 +2107,19 @@ FIFO empty and no window waiting:
      - Source
    * - ``clk_acq``, the take
      - hold register of the sample input
-     - ``ha_sample_input.sv``, lines 63 and 74
+     - ``ha_sample_input.sv``, lines 65 and 79
    * - ``clk_acq`` 1
      - output stage (``fifo_write_valid``, ``fifo_write_data``)
      - ``ha_acq_output.sv``, lines 39 and 62
    * - ``clk_acq`` 2
      - FIFO entry and Gray write pointer
-     - ``ha_sample_fifo.sv``, line 64
+     - ``ha_sample_fifo.sv``, line 76
    * - ``clk_core`` 1 and 2
      - the two stages of ``u_write_pointer_sync``
-     - ``ha_sample_fifo.sv``, line 99, and ``ha_sync.sv``, lines 18 and 19
+     - ``ha_sample_fifo.sv``, line 111, and ``ha_sync.sv``, lines 18 and 19
    * - ``clk_core`` 3
      - ``write_gray_seen``, after which ``read_valid`` rises
-     - ``ha_sample_fifo.sv``, lines 112 and 128
+     - ``ha_sample_fifo.sv``, lines 124 and 140
    * - ``clk_core`` 4
      - the ring writer takes the sample
      - ``ha_ring_writer.sv``, lines 51 and 58

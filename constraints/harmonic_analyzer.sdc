@@ -85,12 +85,12 @@ if {$mode eq "flow"} {
   set_max_capacitance 0.040 $memory_outputs
 }
 
-# Cell outputs
-# For the same reason the flow holds every standard cell's outputs to 260 fF of their 300 fF. Flops and buffers that
-# drive a millimetre of wire, as on the waveform bus, read up to 308 fF at sign-off from 275 fF in the flow.
+# Outputs of the smallest cells
+# For the same reason the flow holds the outputs of every drive-1 cell to 260 fF of their 300 fF. Flops and buffers
+# that drive a millimetre of wire, as on the waveform bus, read up to 308 fF at sign-off from 275 fF in the flow.
 if {$mode eq "flow"} {
-  set cell_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*" *] -filter "direction == output"]
-  set_max_capacitance 0.260 $cell_outputs
+  set small_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*_1" *] -filter "direction == output"]
+  set_max_capacitance 0.260 $small_outputs
 }
 
 # Derates

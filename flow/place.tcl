@@ -311,6 +311,41 @@ if {$flow_sdc ne ""} {
   repair_design
 }
 
+# Size up the buffers behind the tie cells
+# The layout's timer takes a tie's net as a constant, so repair never sizes its buffer chain for slew, but sign-off
+# times it: a chain that fed the mask pins of a working-store bank read 0.607 ns at sign-off against 0.595 ns.
+set tie_buffers {}
+set queue {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]
+      && ![string match $revision_prefix\_* [$inst getName]]} {
+    lappend queue $inst
+  }
+}
+while {[llength $queue] > 0} {
+  set inst [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set next [$load getInst]
+      set master [[$next getMaster] getName]
+      if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind drive]
+          && [lsearch -exact $tie_buffers [$next getName]] < 0} {
+        lappend tie_buffers [$next getName]
+        lappend queue $next
+        if {$drive < 4} {
+          replace_cell [$next getName] sg13g2_${kind}_4
+        }
+      }
+    }
+  }
+}
+puts "place: [llength $tie_buffers] buffers behind tie cells, sized to drive 4 at least"
+
 # Legalize
 detailed_placement
 check_placement -verbose

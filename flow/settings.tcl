@@ -202,6 +202,11 @@ proc read_corner_libraries {} {
       read_liberty -corner $corner $::kit_dir/sg13g2_sram/lib/${master}_$sram_corner.lib
     }
   }
+
+  # Keep repair to buffers of drive 2 and more
+  # A drive-1 buffer that repair puts on a long net of the waveform corridor is held only to its 300 fF, and sign-off
+  # read 313 and 318 fF on two such buffers where the flow found them within it.
+  set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 }
 
 # Read the flow constraints behind the tree

@@ -55,7 +55,8 @@ switch $mode {
   func {
     # Functional operation holds test_mode low
     set_case_analysis 0 [get_ports test_mode]
-    # With test_mode low the scan synchronizer is held in reset, so the scan gates stay shut
+    # With test_mode low the scan synchronizer is held in reset, so the scan gates shut while scan_clk is low
+    # scan_clk must be low or running while test_mode is low, because with scan_clk held high from power-up each scan gate latch keeps its power-up state
     set_case_analysis 0 [scan_gates]
   }
   shift {
@@ -84,12 +85,12 @@ if {$mode eq "flow"} {
   set_max_capacitance 0.040 $memory_outputs
 }
 
-# Flop outputs
-# For the same reason the flow holds the flops' outputs to 260 fF of their 300 fF. A flop of the waveform bus that
-# drove 1.2 mm of wire read 275 fF in the flow and 308 fF at sign-off.
+# Outputs of the smallest cells
+# For the same reason the flow holds the outputs of every drive-1 cell to 260 fF of their 300 fF. Flops and buffers
+# that drive a millimetre of wire, as on the waveform bus, read up to 308 fF at sign-off from 275 fF in the flow.
 if {$mode eq "flow"} {
-  set flop_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" *] -filter "direction == output"]
-  set_max_capacitance 0.260 $flop_outputs
+  set small_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*_1" *] -filter "direction == output"]
+  set_max_capacitance 0.260 $small_outputs
 }
 
 # Derates

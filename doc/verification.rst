@@ -2517,11 +2517,11 @@ Reset crossings
 
 A reset of one domain must reach the other domains as :doc:`interface`
 describes under resets, sample input and the SLVERR window, and their
-decisions only through a register of the receiving domain. The RTL in
-``rtl/`` breaks this in three places, and its mend is made on another
-branch. The bench now has a case for each in ``reset_axi``
-and ``reset_core``, so that you can see it fail on the present RTL and pass
-on the mended one. ``tb/README.rst`` gives what each case drives.
+decisions only through a register of the receiving domain. The RTL before
+the mend (commit ``f84af29``) broke this in three places. The bench has a
+case for each in ``reset_axi`` and ``reset_core``, which fails on that RTL
+and passes on the RTL of main. ``tb/README.rst`` gives what each case
+drives.
 
 .. list-table::
    :header-rows: 1
@@ -2563,8 +2563,8 @@ bench/inside: 15 places where the bench reaches inside the design``. The
 bench therefore aims the resets that drive the probes from the port timing,
 and the probes show where they fell.
 
-Results on the present RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results on the RTL before the mend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make bench GRADE=nominal`` and ``make bench GRADE=fast`` were run, and
 every run of the bench in the four-state simulator with the probes bound,
@@ -2602,27 +2602,28 @@ grades.
 
 Besides the aimed change, ``u_axi_slave.twiddle_acknowledge`` moves one
 ``clk_core`` period after a ``clk_axi`` edge in every twiddle access, 197
-times in ``reset_axi`` and 210 in ``reset_core``, because today it is the
-core side's register. In every trial of the lost write, the write was still
+times in ``reset_axi`` and 210 in ``reset_core``, because before the mend it
+was the core side's register. In every trial of the lost write, the write was still
 waiting when ``rst_axi_n`` fell, and after a failed short pulse the full
 pulse that follows let the two windows of ``reset_core`` match the model.
 
 Results on the mended RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rtl/`` and ``design.json`` of branch ``reset32`` at commit 25ca4e0, which
-holds the mend (69ce4e4), were copied into a scratch folder outside the
-repository with this bench and the sign-off configurations. The sign-off
-bench check passed there with ``bench 18 of 18 items passed`` at both
-grades (its design check failed only on the files that the copy left out).
-``reset_axi`` and ``reset_core`` also passed in the four-state simulator at
-both grades, with no change seen by any probe. In all twelve lost-write
-trials the write was still waiting at the reset. On the mended RTL,
-``CORE_READY`` reads 0 for some cycles after ``rst_axi_n``, so a twiddle read
-right after the reset answered SLVERR until the bench was made to wait for
-``CORE_READY`` first. The mended runs took 2.06 s and 1.89 s of processor
-time for ``reset_axi`` and 1.29 s and 1.34 s for ``reset_core``, at 9.864 ns
-and 8.680 ns, with the other sign-off runs beside them.
+On the RTL of main, the sign-off bench check passes with ``bench 18 of 18
+items passed`` at both grades, and ``reset_axi`` and ``reset_core`` pass in
+the four-state simulator with the probes bound (``make reset-probes``), in
+run 024 at both grades. In all twelve lost-write trials the write was still
+waiting at the reset. Two fault patches put back a cause each and are
+sign-off faults: ``stale_acquisition_answer`` fails ``reset_axi`` (every
+lost-write trial) and ``core_reset_as_level`` fails ``reset_core`` (samples
+taken at the first two ``clk_acq`` edges after the fall). Three patches
+take ``TWIDDLES_VALID``, the twiddle request or the twiddle acknowledge
+straight into the other domain's decisions. The sign-off bench cannot see
+them, because it binds no probe, so ``make probe-faults`` applies each to a
+copy and requires ``reset_axi`` to fail on that probe's message. It passed
+in run 024 at both grades and in CI, and failed as it must on an empty
+patch.
 
 Run time
 ~~~~~~~~
@@ -2671,15 +2672,18 @@ Cases that stay open
 
 * Sign-off's bench check does not run the probes. Only the four-state runs
   do.
-* The aims of the probe stimuli assume the latencies of the present slave:
+* The aims of the probe stimuli assume the latencies of the slave before the mend:
   its twiddle request one ``clk_axi`` edge after the access is seen taken,
   ``TABLES`` written at that edge, and the core side's acknowledge four
   ``clk_core`` edges after the request. With other latencies the resets still
   fall between clock edges but may miss the cycle in which the signal
   decides.
 * At 9.864 ns a short pulse holds the core side in reset across the next
-  ``clk_acq`` edge, so the present RTL fails there only because
+  ``clk_acq`` edge, so the RTL before the mend fails there only because
   ``smp_ready`` is still high at that edge. The pulse that the acquisition
   side misses entirely is reached at 8.680 ns alone.
-* The mended RTL was run only from the scratch copy, not merged, and only
-  the design and bench checks of sign-off were run on it.
+* The mend registers the twiddle request on the core side and the
+  acknowledge on the ``clk_axi`` side, which moves those latencies by a
+  cycle. ``make probe-faults`` shows that each aim still reaches its
+  signal on a copy without the register, but not that it reaches the
+  deciding cycle in every case.

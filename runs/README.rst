@@ -251,3 +251,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 47,538
      - 792,084
+   * - `024 <024_reset_crossings.rst>`_
+     - ``6549b45``
+     - sign-off of the 3.0 RTL with the reset-crossing mends at both grades with ``--record``: SIGNOFF PASS at the nominal grade, SIGNOFF OPEN at the fast grade on its pending setup items
+     - +0.715 nominal, -0.434 fast
+     - 0 nominal, -16.52 fast
+     - +0.050
+     - not recorded (0 router violations)
+     - 0
+     - 47,583
+     - 803,277

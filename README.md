@@ -17,14 +17,15 @@ commit `9907452` (final DEF md5 `68c47cfc96e7452e382cdfa721b78029`, and
 those of its release run, run 022, since a sign-off at that commit no longer
 equals the locked limits.
 
-Main now builds release 3.0, part 1: the 2.2 function in the RTL with
-`REVISION` 2, and one layout signed off at two speed grades, the nominal
-grade (`clk_core` at 101.376 MHz) and a fast grade (`clk_core` at 115.2 MHz,
+Main now builds release 3.0 in progress: the 2.2 function in the RTL with
+`REVISION` 2, the mends of three faults where one domain's reset meets
+another, and one layout signed off at two speed grades, the nominal grade
+(`clk_core` at 101.376 MHz) and a fast grade (`clk_core` at 115.2 MHz,
 `clk_axi` at 57.6 MHz). The layout is built against the fast grade. The
-nominal grade gives SIGNOFF PASS. The fast grade misses setup on 90
-endpoints by up to 0.422 ns, which stand in `signoff/pending`, and
+nominal grade gives SIGNOFF PASS. The fast grade misses setup on 68
+endpoints by up to 0.434 ns, which stand in `signoff/pending`, and
 `doc/fast_grade.rst` gives their classes and the reviewed plan of RTL
-changes that the next part makes.
+changes for speed.
 
 ![Final layout](doc/layout.png)
 
@@ -42,30 +43,32 @@ edge. The TopMetal1 supply stripes (blue) run north to south, 4 um wide,
 75.6 um apart for each net, and the diamonds mark the centres of their
 pins.
 
-## Main: release 3.0 baseline at two grades
+## Main: release 3.0 at two grades
 
-The figures come from run 023 (`runs/023_fast_grade_baseline.rst`), the
+The figures come from run 024 (`runs/024_reset_crossings.rst`), the
 sign-off of both grades on one layout from a clean clone of commit
-`c4ad173`, and bench figures are the largest over the twelve runs.
+`6549b45` (final DEF md5 `5741f197301ac728f08f4791a6a5de38`), and bench
+figures are the largest over the twelve runs.
 
 | Target | Limit or goal | Nominal grade, 9.864 ns | Fast grade, 8.680 ns |
 |---|---|---|---|
 | Sign-off, every check in all three modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks, and every own check passed | SIGNOFF OPEN on the two pending setup items, 30 checks passed, and every own check passed |
-| Setup slack, slow corner, every mode | at least 0 | +0.727 ns | -0.422 ns, 90 endpoints in `func` and `capture`, -13.97 ns in all (pending) |
-| Hold slack, fast corner, every mode, with `clk_axi` up to 0.25 ns off `clk_core` | at least 0 | +0.066 ns | +0.066 ns |
-| Workload power, `+test=workload`, `func`, typical corner | at most 24.0 mW | 20.42 mW | 21.00 mW |
-| Workload energy | at most 80,550 nJ | 68,544 nJ | 69,716 nJ |
-| Workload length | at least 3,290,000 ns | 3,356,375 ns | 3,320,193 ns |
-| Transform time | at most 6,000 `clk_core` cycles | 4,963 | 5,106 |
+| Setup slack, slow corner, every mode | at least 0 | +0.715 ns | -0.434 ns, 68 endpoints in `func` and `capture`, -16.52 ns in all (pending) |
+| Hold slack, fast corner, every mode, with `clk_axi` up to 0.25 ns off `clk_core` | at least 0 | +0.050 ns | +0.050 ns |
+| Workload power, `+test=workload`, `func`, typical corner | at most 24.0 mW | 20.56 mW | 21.13 mW |
+| Workload energy | at most 80,550 nJ | 69,024 nJ | 70,157 nJ |
+| Workload length | at least 3,290,000 ns | 3,356,710 ns | 3,320,488 ns |
+| Transform time | at most 6,000 `clk_core` cycles | 4,962 | 5,106 |
 | Working-store read to write-back | at most 11 cycles | 11 | 11 |
 | Record latency after a window's last sample | at most 1 ms | 600 us | 530 us |
-| Bench, twelve runs in RTL | all pass, 30 s of processor time | all pass, 28.2 s | all pass, 35.1 s |
-| Mutants, coverage | 85% and 70% caught, 90% of lines and branches | 29 of 30, 18 of 20; 98.96% of lines, 96.84% of branches | 29 of 30, 18 of 20; 98.96% of lines, 96.84% of branches |
-| Clock skew within `clk_core`, `clk_acq`, `clk_axi`, slow corner (own check) | aim at most 0.30 ns | 0.150, 0.173 and 0.014 ns | the same trees |
-| Port skew | within 2% of the period or 300 ps | 0.094 ns | 0.094 ns |
-| Static IR drop | at most 3% per rail | 0.101% | 0.101% |
+| Bench, twelve runs in RTL | all pass, 30 s of processor time | all pass, 24.9 s | all pass, 31.9 s |
+| Reset crossings (bench cases, and the decision probes in the four-state runs) | pass, and fail before the mend | pass at both grades; each failed on the RTL of `f84af29` | the same |
+| Mutants, coverage | 85% and 70% caught, 90% of lines and branches | 30 of 30, 18 of 20; 98.98% of lines, 97.22% of branches | 30 of 30, 18 of 20; 98.98% of lines, 97.22% of branches |
+| Clock skew within `clk_core`, `clk_acq`, `clk_axi`, slow corner (own check) | aim at most 0.30 ns | 0.144, 0.138 and 0.027 ns | the same trees |
+| Port skew, `func` | within 2% of the period or 300 ps | 0.101 ns | 0.101 ns |
+| Static IR drop | at most 3% per rail | 0.105% | 0.105% |
 | Capture pulses (own check, RTL and final netlist) | two functional-period pulses, none shorter than half a period | shortest 4.932 ns | shortest 4.340 ns |
-| Abstract outline, pin shapes and order, waveform pin table | equal to 1.0's | equal, all 648 pin shapes and 160 bit pairs (`make handoff-check` at both grades) | the same layout |
+| Abstract outline, pin shapes and order, waveform pin table | equal to 1.0's | equal (`make handoff-check` at both grades) | the same layout |
 | Die | locked at 4,687,493 um2 | 3061.92 x 1530.90 um | the same layout |
 
 ## Release 2.2 (current)
@@ -211,7 +214,7 @@ hand-off views.
 
 ## Status
 
-This section describes main at commit `c4ad173` and run 023. Release 2.2
+This section describes main at commit `6549b45` and run 024. Release 2.2
 at `9907452` is closed, with the weaknesses that run 022 lists.
 
 Closed on main:
@@ -223,7 +226,23 @@ Closed on main:
   checks each aimed close with reads of `WINDOWS` (`doc/verification.rst`,
   "Release 3.0"). The cause of the `events` failure at the fast grade was
   the bench's prediction, which held at the nominal clock ratio only, not
-  the design. 25 fault patches each fail their run at both grades.
+  the design. 27 fault patches each fail their run at both grades.
+- The three faults where one domain's reset meets another. After
+  `rst_axi_n` the acquisition bridge no longer answers an access from
+  before the reset, and a new coefficient access waits until the bridge has
+  answered the reset. `smp_ready` falls as soon as `rst_core_n` is asserted,
+  and a core reset of any length clears the FIFO. Every signal that a
+  reset can change between another domain's clock edges passes a register
+  of that domain, and the crossing reasons hold for the paths they cover.
+  Each fault has a bench case (`reset_axi`, `reset_core`) or decision probe
+  that failed on `f84af29` and passes now (`doc/verification.rst`, "Reset
+  crossings"). The mends are in the RTL and the layout is rebuilt from
+  synthesis, so no ECO or metal patch is carried. The `scan_clk` rule is
+  stated in the clock controller's comment, the functional case analysis
+  and the latch's `allow` row.
+- The documents' corrections of the window close edge, the configuration
+  number, the loop, the twiddle rotation, the register map and the
+  `scan_clk` rule.
 - One set of constraints for both grades, with every figure that follows a
   period derived from the grade's periods, and `clk_axi` allowed 0.25 ns
   either way of `clk_core` at the pins (`constraints/README.rst`).
@@ -236,26 +255,48 @@ Closed on main:
 
 Open on main, with the reason:
 
-- Fast grade setup at the slow corner: -0.422 ns on 90 endpoints in `func`
-  and in `capture`, -13.97 ns in all, in `signoff/pending`. 64 are the ring
+- Fast grade setup at the slow corner: -0.434 ns on 68 endpoints in `func`
+  and in `capture`, -16.52 ns in all, in `signoff/pending`. 64 are the ring
   bank outputs into `u_fft.u_crossbar.ring_data`, which no layout can close
   because a ring bank's access leaves 0.71 ns of the period for the
-  select, 1.3 to 1.9 mm of wire and the register. The rest are control
-  fanout from the write queue's count and the crossbar's `load_ring`, and
-  one path from the sequencer's `mode`. The RTL changes for speed come in
-  the next part, after its bench is locked.
-- The fast grade costs 0.58 mW before any fix (21.00 against 20.42 mW on
+  select, up to a millimetre of wire and the register. The other 4 are
+  register-to-register paths in the lanes (-0.297 ns). The RTL changes for
+  speed are planned and not made.
+- The fast grade costs 0.57 mW before any fix (21.13 against 20.56 mW on
   the same layout), mostly in the `clk_core` tree and the registers that
   follow it. The plan adds under 0.15 mW.
 
 Weaknesses, with the reason:
 
-- The bench's processor time depends on the machine and its load: 25.2 s
-  at the nominal grade and 26.6 s at the fast grade on a machine with two
-  other busy cores, and 28.2 s and 35.1 s in run 023, where
-  sign-off ran its checks side by side. The fast grade's figure is over the
-  30 s goal and within sign-off's 40 s guideline. Release 2.2's bench
-  took 44.2 s in its record run beside a CI run.
+- The bench's processor time depends on the machine and its load: 24.9 s
+  at the nominal grade and 31.9 s at the fast grade in run 024, where
+  sign-off ran its checks side by side and CI ran beside it. The fast
+  grade's figure is over the 30 s goal and within sign-off's 40 s
+  guideline.
+- `smp_ready` falls between `clk_acq` edges when `rst_core_n` is asserted,
+  as the interface asks. A sample offered at the edge that this fall meets
+  can be taken twice or lost, by the block and by the source, and the flops
+  that take it can disagree at that edge (`doc/integration.rst` tells the
+  integrator to assert the reset with `smp_valid` low where that matters).
+- A signal that another domain's reset changes between edges passes one
+  register of the receiving domain, not two, so a change near an edge
+  rests on that register resolving within a cycle. `EVENTS` clear strobes
+  are not registered: a `clk_axi` reset at the clearing edge either clears
+  a flag or leaves it, as for a write lost to the reset (argued, not
+  tested).
+- After `rst_axi_n` a coefficient access waits until the acquisition side
+  has answered the reset, so it stalls the bus while `clk_acq` is stopped
+  or in reset. That a twiddle answer from before a `clk_axi` reset cannot
+  reach a request raised after it rests on the fixed 2:1 ratio of
+  `clk_core` to `clk_axi` and the four-cycle table access (argued, not
+  tested).
+- The decision probes run only in the four-state simulator, because
+  sign-off's bench check refuses a bench that reaches inside the design.
+  Their aims assume the slave's latencies before the mend (`make
+  probe-faults` shows they still reach each signal).
+- The layout's timer takes the nets behind tie cells as constant, so the
+  flow sizes the 1,086 buffers behind them to drive 4 by rule rather than
+  by a slew check.
 - The bench's clocks run 1 ps long (9.865 and 8.681 ns), within the 1%
   that sign-off allows. Correcting it would change the `workload` run, on
   which the power goals of both grades are measured.
@@ -264,8 +305,9 @@ Weaknesses, with the reason:
   two phases. The 100 ps guard against coincident clock edges never
   skipped a release, so it is untested.
 - No mutant of the standard draw falls in the `REPORT_WINDOW` logic.
-  Fourteen fault patches stand in. Mutants 19, 106 and 107 survive as in
-  2.1 and are argued in `doc/verification.rst`, not proved by a tool.
+  Fourteen fault patches stand in. The draw changed with the mended RTL,
+  and all 30 are caught, with 18 of the 20 in control logic. Mutants 19,
+  106 and 107 of the earlier draw stay argued in `doc/verification.rst`.
 - Not tested: a report window that closes at the accepting or the last
   edge of a clearing write, or at a read's edges, halts in channels 1 and
   3, and the two reviewer cases that no bench run reaches (two ring reads
@@ -277,7 +319,7 @@ Weaknesses, with the reason:
   metal revision, so the spare groups and revision ties are placed anew
   and none is used. `make revision-trial` moves the revision to 3 in
   metal on this layout.
-- The spare cells are 2.05% of the placed cells, above the usual 1.5%.
+- The spare cells are 2.0% of the placed cells, above the usual 1.5%.
 - The IR drop is static with the supply fed at every TopMetal1 stripe.
   DRC and LVS treat the kit's SRAMs as black boxes, and metal density was
   not checked. The extraction rules have one nominal corner. The Liberty

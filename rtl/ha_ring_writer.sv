@@ -94,18 +94,24 @@ module ha_ring_writer (
   // Check ring space behind each protected window
   // A position is free when it lies in the 512 samples after a window's end,
   // counted modulo the 2,048-sample ring, so the test also holds across a restart.
+  // The window that closed at the last edge enters the scheduler's queue only at
+  // the next edge, so while window_close is high its end is checked here.
   logic [3:0] distance_0;
   logic [3:0] distance_1;
+  logic [3:0] distance_closed;
   logic       clear_0;
   logic       clear_1;
+  logic       clear_closed;
   logic       hold_window;
 
   assign distance_0 = position[10:7] - protect_end_0;
   assign distance_1 = position[10:7] - protect_end_1;
+  assign distance_closed = position[10:7] - window_end;
   assign clear_0 = !protect_valid_0 || !protect_pairs_0[pair] || distance_0[3:2] == 2'b00;
   assign clear_1 = !protect_valid_1 || distance_1[3:2] == 2'b00;
+  assign clear_closed = !window_close || distance_closed[3:2] == 2'b00;
   assign hold_window = window_completes && (window_waiting || window_close);
-  assign accept = sample_valid && clear_0 && clear_1 && !hold_window;
+  assign accept = sample_valid && clear_0 && clear_1 && clear_closed && !hold_window;
 
   // Clock the counters, hop flags and runs only on an accepted sample
   // The ring write registers below share this gate.

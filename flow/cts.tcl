@@ -72,27 +72,6 @@ read_tree_constraints
 # until the next would overshoot. The latest sink of the first round stays the mark, so that an overshoot cannot
 # raise it round after round.
 
-# Read the late arrival of a clock's rising edge at the slow corner
-proc sink_arrival {clock pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-  foreach line [split $text \n] {
-    if {[regexp "^\\($clock \\^\\) r \\S+:(\\S+) f" $line -> late] && [string is double -strict $late]} {
-      return $late
-    }
-  }
-  return ""
-}
-
-# Tell the cells of the clock controllers
-proc controller_cell {name} {
-  foreach pattern [concat $::controller_registers {u_*_clock.*}] {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Find the pin in front of which a register's branch is delayed
 proc branch_point {pin} {
   set leaf ""
@@ -213,15 +192,6 @@ puts [format "cts: ring register at %.3f ns against the latest sink at %.3f ns a
 # register's setup, while the bank's inputs have about 2 ns to spare. Each bank's clock pin therefore leaves its
 # branch at the first shared net up the tree that the clock reaches the lead before the domain's mean arrival, and
 # takes a buffer of its own at the pin, which also sharpens the edge that starts the access. Buffers left without loads go.
-proc tree_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 estimate_parasitics -placement
 set ring_clock_target [expr {[mean_clock_arrival clk_core slow] - $ring_clock_lead}]
 set ring_banks [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] \

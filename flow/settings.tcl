@@ -194,6 +194,11 @@ set eco_hold_margin 0.05
 set eco_setup_trigger 0.1
 set eco_setup_margin 0.15
 
+# The ECO moves a ring bank's clock no earlier than this before the latest sink of the clk_core tree. The clock check
+# allows 0.6 ns of skew, and 0.04 ns is kept for the moved nets' wires, which are routed again after the move.
+set eco_ring_skew 0.56
+set eco_ring_least_gain 0.05
+
 # Hand-off views
 set stdcell_gds $kit_dir/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set view_corners [list slow $slow_corner $slow_corner fast $fast_corner $fast_sram_corner]
@@ -213,6 +218,37 @@ proc read_corner_libraries {} {
   # A drive-1 buffer that repair puts on a long net of the waveform corridor is held only to its 300 fF, and sign-off
   # read 313 and 318 fF on two such buffers where the flow found them within it.
   set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
+}
+
+# Tell the cells of the clock controllers
+proc controller_cell {name} {
+  foreach pattern [concat $::controller_registers {u_*_clock.*}] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Read the late arrival of a clock's rising edge at the slow corner
+proc sink_arrival {clock pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  foreach line [split $text \n] {
+    if {[regexp "^\\($clock \\^\\) r \\S+:(\\S+) f" $line -> late] && [string is double -strict $late]} {
+      return $late
+    }
+  }
+  return ""
+}
+
+# Find the cell that drives a net
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 # Read the flow constraints behind the tree

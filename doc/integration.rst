@@ -465,9 +465,9 @@ A reset of one domain leaves the others running.
   after the reset.
 * ``rst_core_n`` restarts the FIFO's read side, ring, FFT and
   post-processor. Records in progress are lost, and ``rec_valid`` falls with
-  the reset. ``smp_ready`` goes low at the first ``clk_acq`` edge after the
-  reset is asserted and stays low while ``clk_core`` logic is in reset and
-  until the FIFO has been cleared. A sample taken at that first edge is kept.
+  the reset. ``smp_ready`` falls at the ``clk_acq`` edge that the Sample
+  input list of :doc:`interface` gives, and stays low while ``clk_core``
+  logic is in reset and until the FIFO has been cleared.
 * ``rst_axi_n`` clears ``CONTROL`` and ``TABLES``, so the engines stop at the
   end of their current round or transform. An AXI transaction in progress is
   lost. A coefficient access right after the reset waits until the

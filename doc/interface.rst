@@ -537,8 +537,8 @@ cycles its synchronizer takes afterwards, its logic is in reset.
      - The FIFO read side, ring, window count, ``EVENTS``, FFT and
        post-processor restart. Pending and partly sent records are lost, ``rec_valid``
        falls with the reset and stays low until a window completes. The
-       acquisition side holds ``smp_ready`` low from the first ``clk_acq``
-       edge after the reset is asserted and clears the FIFO
+       acquisition side holds ``smp_ready`` low from the edge that
+       `Sample input`_ gives and clears the FIFO
    * - ``rst_axi_n``
      - ``CONTROL`` and ``TABLES`` return to 0, and so do the acquisition
        side's copies of them while ``clk_axi`` is in reset, so the engines

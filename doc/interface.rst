@@ -378,7 +378,13 @@ last snapshot while ``clk_acq`` is in reset. ``WINDOWS``,
 ``TRANSFORM_CYCLES``, ``WRITEBACK_CYCLES``, ``EVENTS`` and ``STATUS`` bits 3
 and 7:4 are read directly from the ``clk_core`` domain, which is synchronous to
 ``clk_axi``. They read 0 while ``clk_core`` is in reset and are not cleared
-by a reset of ``clk_axi``. ``ACQ_READY`` and ``CORE_READY`` come through
+by a reset of ``clk_axi``. Because ``rst_core_n`` clears them between
+``clk_axi`` edges, a read whose data is taken at the ``clk_axi`` edge that
+the fall of ``rst_core_n`` meets can return any mix of the register's old
+bits and 0 (a ``WINDOWS`` value of 15 can read as 5, for example). In the
+same way, a write of 1 to an ``EVENTS`` bit that ``rst_axi_n`` cuts off
+within its write cycle either clears that flag or leaves it, as a write lost
+to the reset would. ``ACQ_READY`` and ``CORE_READY`` come through
 two-stage synchronizers, and ``CORE_READY`` behind a stage that the core
 reset clears, so a reset of any length shows. After a reset of ``clk_axi``,
 ``ACQ_READY`` reads 0 until the acquisition side has answered it. Every status register, and ``EVENTS`` for reads and
@@ -556,7 +562,9 @@ cycles its synchronizer takes afterwards, its logic is in reset.
        ``rst_axi_n`` is released. If ``clk_acq`` logic is in reset at the
        release or enters it during the wait, the access ends with SLVERR as
        in the SLVERR window below. Once ready returns, the register side sends
-       ``CONTROL`` and ``TABLES`` again. ``EVENTS`` keeps its flags
+       ``CONTROL`` and ``TABLES`` again. ``EVENTS`` keeps its flags, but
+       for one that a write cut off by the reset was clearing (see
+       `Register access`_)
 
 .. list-table:: SLVERR window of table accesses
    :header-rows: 1

@@ -503,10 +503,14 @@ takes the core reset through a reset synchronizer that it clears whole, and
 its decisions and ``smp_ready`` take it from the ``clk_acq`` register
 ``write_online`` behind that synchronizer. Every signal that a reset can
 change between the edges of another domain's clock passes a register of
-that domain before it reaches its logic, except the ``EVENTS`` clear strobes
-from ``clk_axi``. Each of them decides only its own flag, so a ``clk_axi``
-reset at a clearing edge either clears that flag or leaves it, as a write
-lost to the reset would. ``ha_clock_controller`` at the roots of ``clk_core`` and
+that domain before it reaches its logic, with two exceptions. The
+``EVENTS`` clear strobes from ``clk_axi`` each decide only their own flag,
+so a ``clk_axi`` reset at a clearing edge either clears that flag or leaves
+it, as a write lost to the reset would. The ``clk_core`` status registers
+that a register read returns reach ``axi_rdata`` through the read
+multiplexer alone, so a read whose data is loaded at the ``clk_axi`` edge
+that the fall of ``rst_core_n`` meets can return any mix of the old bits
+and 0 (see :doc:`interface`, Register access). ``ha_clock_controller`` at the roots of ``clk_core`` and
 ``clk_acq`` passes the functional clock with ``test_mode`` low (and
 ``scan_clk`` low or running, see :doc:`interface`), switches
 glitch-free to ``scan_clk`` when ``test_mode`` and ``scan_en`` are high, and

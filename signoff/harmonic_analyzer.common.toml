@@ -90,7 +90,7 @@ reason = "each reset is asserted asynchronously and released through the two-sta
 scheme = "reset"
 modes = ["func"]
 from = ["u_core_reset.second_stage", "u_axi_reset.second_stage"]
-reason = "a synchronized reset of one domain clears the first stage of the synchronizer that carries it into another (ha_reset_sense), or the whole of the FIFO's reset synchronizer, so that a pulse of any length is caught and its release is synchronized; the receiving domain's logic takes it only from a register of its own clock (other_online, write_online)"
+reason = "a synchronized reset of one domain clears the first stage of the synchronizer that carries it into another (ha_reset_sense), or the whole of the FIFO's reset synchronizer, so that a pulse of any length is caught and its release is synchronized. The receiving domain's logic takes it from a register of its own clock (other_online, write_online), with two exceptions whose effect doc/interface.rst states under Register access: the clk_axi reset clears u_axi_slave.state, which decodes the EVENTS clear strobes of u_ring.u_scheduler (events, events_clear_last), and each strobe decides only its own flag, so a flag that a write was clearing at that edge is cleared or kept, as by a write lost to the reset; and the clk_core reset clears the status registers that u_axi_slave.axi_rdata takes through the read multiplexer (WINDOWS, TRANSFORM_CYCLES, WRITEBACK_CYCLES, EVENTS and STATUS bits 3 and 7:4), so a read loaded at the clk_axi edge that the reset's fall meets returns any mix of the old bits and 0"
 
 [[crossing]]
 scheme = "qualified"

@@ -232,8 +232,9 @@ Closed on main:
   answered the reset, and a core reset of any length clears the FIFO.
   Every signal that a reset can change between another domain's clock
   edges passes a register of that domain before it reaches its logic,
-  except the `EVENTS` clear strobes (see Weaknesses), and the crossing
-  reasons hold for the paths they cover.
+  except the `EVENTS` clear strobes and the `clk_core` status registers
+  that a register read returns (see Weaknesses), and the crossing reasons
+  state both exceptions.
   Each fault has a bench case (`reset_axi`, `reset_core`) or decision probe
   that failed on `f84af29` and passes now (`doc/verification.rst`, "Reset
   crossings"). The mends are in the RTL and the layout is rebuilt from
@@ -289,7 +290,10 @@ Weaknesses, with the reason:
   rests on that register resolving within a cycle. `EVENTS` clear strobes
   are not registered: a `clk_axi` reset at the clearing edge either clears
   a flag or leaves it, as for a write lost to the reset (argued, not
-  tested).
+  tested). The `clk_core` status registers reach `axi_rdata` with no
+  `clk_axi` register between, so a read whose data is taken at the
+  `clk_axi` edge that the fall of `rst_core_n` meets can return any mix of
+  the old bits and 0 (stated in `doc/interface.rst`, not tested).
 - After `rst_axi_n` a coefficient access waits while the acquisition side
   ends an access that the reset cut off. With `clk_acq` stopped but not in
   reset it waits until the clock runs, as any coefficient access does. The

@@ -2722,6 +2722,81 @@ module ha_tb;
     stop_armed = 1'b0;
     $display("[%0t] sample that completes window 3 offered after the rec_last of window 2", $realtime);
     wait_for_windows(windows_to_check);
+
+    // Restart behind a closed window at window_end 2, 1 and 14
+    // Leave the latency unmeasured from here on, because each restart queues
+    // the first windows of the new stream behind the stalled ones.
+    start_disturbance();
+    restart_behind_close(6, 30, 3);
+    restart_behind_close(5, 1, 5);
+    restart_behind_close(2, 12, 1);
+  endtask
+
+  // Restart the stream with the sample that completes a window held
+  // Holding the first record of window - 2 leaves window - 1 waiting for the
+  // FFT, so the ring writer holds the channel 7 sample that completes the
+  // window. After the pulse of rst_acq_n the start sample of the new stream
+  // waits in the FIFO right behind it, and the window must still give the
+  // records of its own samples.
+  task automatic restart_behind_close(input int window, input int reset_cycles, input int first_junk_channel);
+    int          epoch;
+    int          last_instant;
+    int          window_end;
+    logic [31:0] windows;
+
+    epoch = epoch_count - 1;
+    last_instant = int'(window_list[window + 1]);
+    window_end = (HOPS_PER_WINDOW + window) % 16;
+
+    // Hold the records until the input stalls
+    wait_for_record(window - 2, 0);
+    rec_ready_low = 1'b1;
+    wait (record_held);
+    wait_for_full_fifo(STALL_CYCLES);
+    if (next_stream_window != window + 1 || stream_instant > last_instant + 4)
+      fail_now($sformatf("with window %0d held in the FFT, the input stopped at instant %0d channel %0d, not just after the sample that completes window %0d (instant %0d channel 7)",
+                         window - 2, stream_instant, stream_channel, window, last_instant));
+    read_register(WINDOWS_ADDRESS, windows, OKAY, "WINDOWS with the input stalled");
+    if (int'(windows) != epoch_first_count[epoch] + window)
+      fail_now($sformatf("WINDOWS reads %0d with the sample that completes window %0d held, expected %0d",
+                         windows, window, epoch_first_count[epoch] + window));
+    $display("[%0t] sample that completes window %0d (window_end %0d) held, window %0d waiting, input stopped at instant %0d channel %0d",
+             $realtime, window, window_end, window - 1, stream_instant, stream_channel);
+
+    // Pulse rst_acq_n, offering junk from the first edge in the reset on
+    @(posedge clk_acq);
+    #3.0;
+    rst_acq_n = 1'b0;
+    rewind_stream(first_junk_channel);
+    @(posedge clk_acq);
+    #3.0;
+    stream_hold = 1'b0;
+    if (reset_cycles > 1) begin
+      repeat (reset_cycles - 1) @(posedge clk_acq);
+      #3.0;
+    end
+    rst_acq_n = 1'b1;
+
+    // Let the new stream fill the FIFO behind the held sample
+    while (junk_remaining > 0 || (stream_instant == 0 && stream_channel == 0))
+      @(posedge clk_acq);
+    wait_for_full_fifo(200);
+    $display("[%0t] rst_acq_n low for %0d cycles, new stream stopped at instant %0d channel %0d",
+             $realtime, reset_cycles, stream_instant, stream_channel);
+
+    // Release the records and count the windows of the old stream
+    rec_ready_low = 1'b0;
+    rec_ready_high = 1'b1;
+    wait_for_samples(64);
+    repeat (8) @(posedge clk_core);
+    read_register(WINDOWS_ADDRESS, windows, OKAY, "WINDOWS after the restart");
+    if (int'(windows) != epoch_first_count[epoch] + window + 1)
+      fail_now($sformatf("WINDOWS reads %0d after the restart behind window %0d, expected %0d",
+                         windows, window, epoch_first_count[epoch] + window + 1));
+    open_epoch(epoch_first_window[epoch] + window + 1, int'(windows));
+    while (rx_window < epoch_first_window[epoch_count - 1])
+      @(posedge clk_core);
+    rec_ready_high = 1'b0;
   endtask
 
   // Runs

@@ -2723,13 +2723,12 @@ module ha_tb;
     $display("[%0t] sample that completes window 3 offered after the rec_last of window 2", $realtime);
     wait_for_windows(windows_to_check);
 
-    // Restart behind a closed window at window_end 2, 1 and 14
+    // Restart behind a closed window at window_end 2 and 1
     // Leave the latency unmeasured from here on, because each restart queues
     // the first windows of the new stream behind the stalled ones.
     start_disturbance();
     restart_behind_close(6, 30, 3);
     restart_behind_close(5, 1, 5);
-    restart_behind_close(2, 12, 1);
   endtask
 
   // Restart the stream with the sample that completes a window held

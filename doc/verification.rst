@@ -106,10 +106,14 @@ Runs
    * - ``backpressure``
      - as ``bypass`` with ``rec_ready`` low at random, the first record held
        until the input stalls, and the sample that completes window 3 held
-       until the ``rec_last`` of window 2
+       until the ``rec_last`` of window 2. Then two pulses of ``rst_acq_n``
+       while the ring writer holds the sample that completes a window
+       (``window_end`` 2 and 1) and another window waits for the FFT
      - records against the model, no record lost or repeated, every sample
        before the one that completes window 2 taken while the first record
-       is held, window 3 closed with no window in the FFT
+       is held, window 3 closed with no window in the FFT. Each window
+       closed by a held sample gives the records of its own samples,
+       although the start sample of the new stream waits right behind it
    * - ``fll_step``
      - the fundamental steps from 49.5 to 50.5 Hz within two windows, the
        first window held from the FFT until a waiting result halts the

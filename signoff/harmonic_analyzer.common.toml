@@ -267,3 +267,8 @@ fails = "bench:run/test=events"
 [[fault]]
 patch = "tests/cases/faults/close_one_edge_early.patch"
 fails = "bench:run/test=events"
+
+# Fault of the ring writer's check of the window that has just closed, which a restart behind it must meet
+[[fault]]
+patch = "tests/cases/faults/closed_window_unprotected.patch"
+fails = "bench:run/test=backpressure"

@@ -50,14 +50,14 @@ north and south memory rows. With a balanced tree the access, the select
 and about 1.3 mm of buffered wire come to 8.4 ns, and the 64 ring bank
 outputs missed setup by up to 0.43 ns (run 024).
 
-The path from ``ring_data`` into the lanes has over 6 ns to spare, and the
-banks' address, data and enable inputs over 2 ns. The clock tree is
-therefore skewed on purpose around ``ring_data`` (:doc:`floorplan`, "Clock
-tree balance"). The clock of ``ring_data`` runs up to 0.15 ns after the
-latest sink of ``clk_core``, about 0.3 ns later than in run 024, and each
-ring bank takes its clock from higher up the tree, through a buffer of its
-own at the clock pin, about 0.2 ns earlier. Together they give the read
-about 0.45 ns.
+The banks' address, data and enable inputs have over 3 ns to spare, so the
+clock tree is skewed on purpose around ``ring_data`` (:doc:`floorplan`,
+"Clock tree balance"). The clock of ``ring_data`` runs up to 0.15 ns after
+the latest sink of ``clk_core``, and each ring bank takes its clock from
+higher up the tree, through a buffer of its own at the clock pin. The ECO
+moves a bank whose read still misses on the routed wires one level further
+up. The paths from ``ring_data`` into the lanes pay for its later clock,
+and they are the tightest of the fast grade (+0.044 ns in run 026).
 
 .. list-table:: Setup at the fast grade, slow corner, ``func`` (``capture`` alike)
    :header-rows: 1
@@ -82,14 +82,24 @@ about 0.45 ns.
      - 0
      - 0
      - 0.466
+   * - Skewed ring read, RTL of run 026, without the ECO's bank step (trial)
+     - -0.065
+     - 6
+     - -0.185
+     - 0.542
+   * - Skewed ring read with the ECO's bank step, run 026
+     - +0.044
+     - 0
+     - 0
+     - 0.540
 
 The skew stays within the 0.6 ns limit in every mode and is over the
-0.30 ns aim by design. At the fast corner it is 0.219 ns. Hold is met at
-+0.10 ns at both grades, and the nominal grade keeps +1.16 ns of setup
-(run 025).
-The margin at the fast grade is small, so a change of the netlist or the
-flow can bring the ring read back. The RTL changes below are then the next
-step.
+0.30 ns aim by design. At the fast corner it is 0.262 ns. Hold is met at
++0.10 ns at both grades, and the nominal grade keeps +1.19 ns of setup
+(run 026).
+The margin at the fast grade is small, and the tree's taps step a whole
+buffer level, so a change of the netlist can move it by a tenth of a
+nanosecond either way. The RTL changes below are then the next step.
 
 Hold at the fast corner
 -----------------------

@@ -546,10 +546,25 @@ other branches and that the clock reaches 0.20 ns (``ring_clock_lead``)
 before the domain's mean arrival, both from the placement estimate. An
 ``sg13g2_buf_8`` at the bank's clock pin drives it from there, which also
 sharpens the edge that starts the access, and the buffers of the old branch
-go. The ``ring_data`` register feeds the lanes with over 6 ns to spare and
-the banks' inputs keep over 1.8 ns, so neither side needs the time. In run
-025 the earliest ring bank's clock pin arrives at 1.526 ns and the latest
-``ring_data`` flop at 1.992 ns, at the slow corner.
+go. The banks' inputs keep over 3 ns at the fast grade. The paths from
+``ring_data`` into the lanes, on the other hand, are the tightest of the
+fast grade once the register is delayed (+0.044 ns in run 026), so the lag
+cannot grow further.
+
+The estimates can still leave a bank late once the layout is routed. The
+ECO (``flow/eco.tcl``) therefore times each bank's read into ``ring_data``
+on the routed wires before it repairs anything. A bank whose read has less
+than the ECO's setup margin of 0.15 ns takes the clock of its pin buffer
+from the net one buffer further up the tree, a level at a time. Its clock
+must stay behind the earliest other sink of ``clk_core`` or within 0.56 ns
+(``eco_ring_skew``) of the latest, which keeps 0.04 ns of the clock
+check's 0.6 ns for the wires of the moved nets. Where a whole level would
+pass that bound, ``sg13g2_buf_1`` delay buffers in front of the pin buffer
+give part of it back, and a level that then gains less than 0.05 ns
+(``eco_ring_least_gain``) is taken back. In run 026 banks 1 and 2 moved
+one level, bank 2 with one delay buffer. The earliest ring bank's clock pin
+then arrives at 1.336 ns and the latest ``ring_data`` flop at 1.877 ns, at
+the slow corner.
 
 .. list-table:: Skew within each domain, slow and fast corner, release 2.0 (run 013) and run 015 (ns)
    :header-rows: 1
@@ -577,10 +592,10 @@ the banks' inputs keep over 1.8 ns, so neither side needs the time. In run
 
 The figures hold in all three modes, within 1 ps. The check fails a domain
 above 0.6 ns and reports the aim of 0.30 ns as met or missed. With the
-skewed ring read, ``clk_core`` reads 0.466 ns at the slow corner and
-0.219 ns at the fast corner in run 025, so its aim is missed by design,
-and ``scan_clk`` in ``shift`` reads 0.466 ns over every register. The other
-domains keep their aims (0.162 and 0.041 ns). To judge a tree
+skewed ring read, ``clk_core`` reads 0.540 ns at the slow corner and
+0.262 ns at the fast corner in run 026, so its aim is missed by design,
+and ``scan_clk`` in ``shift`` reads 0.540 ns over every register. The other
+domains keep their aims (0.159 and 0.032 ns). To judge a tree
 before routing, run ``make clock-check CLOCK_STAGE=5_cts``, which estimates
 the wires from placement. In run 015 that read 0.094 ns for ``clk_core``
 and 0.113 ns for ``clk_acq`` at the slow corner, against 0.125 ns for both

@@ -2497,6 +2497,12 @@ runs paced by the transforms and leaves those paced by ``clk_acq`` (the
 interpolator runs) nearly as they were, so it costs about as much
 processor time as the nominal grade for less simulated time.
 
+The table was not measured again after ``backpressure`` gained its two
+restarts behind a closed window, which take it to 2,823 us simulated at
+9.864 ns and 2,504 us at 8.680 ns. Beside the earlier bench on the machine
+of run 026, they added 3.6 s and 2.2 s of processor time, and the whole
+bench read 46.3 s and 44.2 s there, run alone after that run's sign-off.
+
 Cases that stay open in 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

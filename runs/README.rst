@@ -271,3 +271,13 @@ area of the placed or routed database, the ten SRAMs left out.
      - 0
      - 47,779
      - 804,273
+   * - `026 <026_restart_behind_close.rst>`_
+     - ``fc7ee30``
+     - sign-off of the 3.0 RTL with the ring writer's check of the window that has just closed and the ECO's ring bank step at both grades with ``--record``: SIGNOFF PASS at both grades
+     - +1.193 nominal, +0.044 fast
+     - 0
+     - +0.102
+     - not recorded (0 router violations)
+     - 0
+     - 47,282
+     - 799,443

@@ -44,28 +44,29 @@ pins.
 
 ## Main: release 3.0 at two grades
 
-The figures come from run 025 (`runs/025_reset_wait_and_ring_skew.rst`),
+The figures come from run 026 (`runs/026_restart_behind_close.rst`),
 the sign-off of both grades on one layout from a clean clone of commit
-`4e7ca8e` (final DEF md5 `11b02038ec9b8eb9e8c6ee6d4726e768`), and bench
+`fc7ee30` (final DEF md5 `8feedf13af49e966c2a62b0192d4175d`), and bench
 figures are the largest over the twelve runs.
 
 | Target | Limit or goal | Nominal grade, 9.864 ns | Fast grade, 8.680 ns |
 |---|---|---|---|
 | Sign-off, every check in all three modes | SIGNOFF PASS | SIGNOFF PASS, 31 checks, and every own check passed | SIGNOFF PASS, 31 checks, and every own check passed |
-| Setup slack, slow corner, every mode | at least 0 | +1.164 ns | +0.015 ns |
-| Hold slack, fast corner, every mode, with `clk_axi` up to 0.25 ns off `clk_core` | at least 0 | +0.101 ns | +0.101 ns |
-| Workload power, `+test=workload`, `func`, typical corner | at most 24.0 mW | 20.84 mW | 21.46 mW |
-| Workload energy | at most 80,550 nJ | 69,961 nJ | 71,247 nJ |
+| Setup slack, slow corner, every mode | at least 0 | +1.193 ns | +0.044 ns |
+| Hold slack, fast corner, every mode, with `clk_axi` up to 0.25 ns off `clk_core` | at least 0 | +0.102 ns | +0.102 ns |
+| Workload power, `+test=workload`, `func`, typical corner | at most 24.0 mW | 20.56 mW | 21.12 mW |
+| Workload energy | at most 80,550 nJ | 69,013 nJ | 70,128 nJ |
 | Workload length | at least 3,290,000 ns | 3,356,710 ns | 3,320,488 ns |
 | Transform time | at most 6,000 `clk_core` cycles | 4,962 | 5,106 |
 | Working-store read to write-back | at most 11 cycles | 11 | 11 |
 | Record latency after a window's last sample | at most 1 ms | 600 us | 530 us |
-| Bench, twelve runs in RTL | all pass, 30 s of processor time | all pass, 32.9 s | all pass, 27.0 s |
+| Bench, twelve runs in RTL | all pass, 30 s of processor time | all pass, 44.7 s beside sign-off's other checks, 46.3 s alone (over the goal, see Status) | all pass, 49.5 s and 44.2 s alone |
 | Reset crossings (bench cases, and the decision probes in the four-state runs) | pass, and fail before the mend | pass at both grades; the cases of run 024 failed on `f84af29`, those of run 025 on `ae2680f` | the same |
+| Restart behind a closed window (`backpressure`) | pass, and fail before the mend | pass; failed on `0a22157` (109 wrong records) | the same |
 | Mutants, coverage | 85% and 70% caught, 90% of lines and branches | 30 of 30, 18 of 20; 98.98% of lines, 97.23% of branches | 30 of 30, 18 of 20; 98.98% of lines, 97.23% of branches |
-| Clock skew within `clk_core`, `clk_acq`, `clk_axi`, slow corner (own check) | at most 0.6 ns, aim 0.30 ns | 0.466 (aim missed on purpose, see Status), 0.162 and 0.041 ns | the same trees |
-| Port skew, `func` | within 2% of the period or 300 ps | 0.113 ns | 0.113 ns |
-| Static IR drop | at most 3% per rail | 0.141% | 0.141% |
+| Clock skew within `clk_core`, `clk_acq`, `clk_axi`, slow corner (own check) | at most 0.6 ns, aim 0.30 ns | 0.540 (aim missed on purpose, see Status), 0.159 and 0.032 ns | the same trees |
+| Port skew, `func` | within 2% of the period or 300 ps | 0.153 ns | 0.153 ns |
+| Static IR drop | at most 3% per rail | 0.164% | 0.164% |
 | Capture pulses (own check, RTL and final netlist) | two functional-period pulses, none shorter than half a period | shortest 4.932 ns | shortest 4.340 ns |
 | Abstract outline, pin shapes and order, waveform pin table | equal to 1.0's | equal (`make handoff-check` at both grades) | the same layout |
 | Die | locked at 4,687,493 um2 | 3061.92 x 1530.90 um | the same layout |
@@ -213,7 +214,7 @@ hand-off views.
 
 ## Status
 
-This section describes main at commit `4e7ca8e` and run 025. Release 2.2
+This section describes main at commit `fc7ee30` and run 026. Release 2.2
 at `9907452` is closed, with the weaknesses that run 022 lists.
 
 Closed on main:
@@ -249,6 +250,22 @@ Closed on main:
   between; it now takes it from `write_online` and changes only at
   `clk_acq` edges. Each has a bench case or decision probe that failed on
   `ae2680f` and passes now.
+- The ring writer's check of the window that has just closed (run 026).
+  A start sample, after `rst_acq_n` or a change of `BYPASS`, that waited
+  right behind the sample completing a window could be written at ring
+  position 0 of that window before its radix-3 pass had read it, because
+  the window scheduler queues a closed window one edge after
+  `window_close`. The ring writer now tests each sample against
+  `window_end` while `window_close` is high. `backpressure` restarts twice
+  behind a closed window, and the trial at `window_end` 1 failed on
+  `0a22157` with 109 wrong records of 1,208 and passes now. The fault patch
+  `closed_window_unprotected` fails it in sign-off's faults check.
+- The reason of the synchronized-reset waiver, the specification and the
+  interface state the two reset paths into another domain that pass no
+  register of it, the `EVENTS` clear strobes and the reads of the
+  `clk_core` status registers, and their effect. The edge at which
+  `smp_ready` falls after `rst_core_n` is given once, in the interface's
+  Sample input list.
 - The documents' corrections of the window close edge, the configuration
   number, the loop, the twiddle rotation, the register map and the
   `scan_clk` rule.
@@ -259,8 +276,10 @@ Closed on main:
   frozen outline with the pins of 1.0, and the sign-off of both grades
   with every own check.
 - The fast grade's setup. The flow delays the clock of `ring_data` and
-  takes the ring banks' clocks from higher up the tree, which gives the
-  ring read about 0.45 ns (`doc/floorplan.rst`, "Clock tree balance"). The
+  takes the ring banks' clocks from higher up the tree, and the ECO moves
+  a bank whose read still misses on the routed wires one level further up,
+  within a skew bound (`doc/floorplan.rst`, "Clock tree balance"). No
+  metal patch is carried. The
   RTL changes planned for speed and reviewed (`doc/design_review.rst` G1 to
   G4 and H1 to H8) are held back in `doc/fast_grade.rst`.
 
@@ -271,20 +290,28 @@ Open on main, with the reason:
 
 Weaknesses, with the reason:
 
-- The bench's processor time depends on the machine and its load: 32.9 s
-  at the nominal grade and 27.0 s at the fast grade in run 025, where
-  sign-off ran its checks side by side (24.9 and 31.9 s in run 024). The
-  nominal grade's figure is over the 30 s goal and within sign-off's 40 s
-  guideline.
-- The fast grade's setup margin is +0.015 ns, and it rests on useful skew:
-  the skew within `clk_core` is 0.466 ns, within the 0.6 ns limit and over
-  the 0.30 ns aim on purpose. The flow picks each ring bank's tap from
-  placement estimates, so a change of netlist or flow can move the figure
-  by a whole buffer level. The held-back RTL changes are then the next step.
-- The fast grade costs 0.62 mW over the nominal grade on the same layout
-  (21.46 against 20.84 mW), mostly in the `clk_core` tree and the
-  registers that follow it. The layout of run 025 takes 0.28 mW more than
-  that of run 024 at the nominal grade, not split by unit in this run.
+- The bench's processor time is over the 30 s goal and over sign-off's
+  40 s guideline, which its bench check does not fail: 44.7 s at the
+  nominal grade and 49.5 s at the fast grade in run 026, where sign-off ran
+  its checks side by side, and 46.3 and 44.2 s run alone after it on the
+  same machine (32.9 and 27.0 s in run 025, on another machine). Beside the
+  bench of `0a22157` on this machine, the two restarts of `backpressure`
+  added 3.6 s at the nominal grade and 2.2 s at the fast grade, and the old
+  bench read 39.7 and 38.3 s there.
+- The new `backpressure` case catches the overwrite at one ring position
+  (`window_end` 1). No trial has position 0 outside the closed window, and
+  the restart after a change of `BYPASS`, which takes the same path
+  through the FIFO, has no trial of its own.
+- The fast grade's setup margin is +0.044 ns, and it rests on useful skew:
+  the skew within `clk_core` is 0.540 ns, within the 0.6 ns limit and over
+  the 0.30 ns aim on purpose. The tree stage picks each ring bank's tap
+  from placement estimates and the ECO moves it from routed timing, a
+  buffer level at a time, so a change of netlist or flow can move the
+  figure by a tenth of a nanosecond. The paths from `ring_data` into the
+  lanes are then the tightest. The held-back RTL changes are the next step.
+- The fast grade costs 0.56 mW over the nominal grade on the same layout
+  (21.12 against 20.56 mW), mostly in the `clk_core` tree and the
+  registers that follow it.
 - A signal that another domain's reset changes between edges passes one
   register of the receiving domain, not two, so a change near an edge
   rests on that register resolving within a cycle. `EVENTS` clear strobes

@@ -214,7 +214,8 @@ hand-off views.
 
 ## Status
 
-This section describes main at commit `fc7ee30` and run 026. Release 2.2
+This section describes main at commit `fc7ee30` and run 026; the later
+commits change only documents and the run record. Release 2.2
 at `9907452` is closed, with the weaknesses that run 022 lists.
 
 Closed on main:
